@@ -1,0 +1,279 @@
+Humite-PCC specification
+========================
+
+Humite-PCC is the paired-carrier canceller bank of a satellite hub modem. The hub transmits and receives on the same carrier, so each
+return composite carries the hub's own signal back from the satellite. For 48 carrier pairs the bank forms an adaptive 32-tap complex
+FIR estimate of that echo from a fine window of reference samples, subtracts it from the receive sample and sends the residual on. The
+coefficients adapt by delayed LMS, and a delay-tracking loop moves each pair's integer window when the tap energy drifts off center.
+The coarse round trip (about 250 ms) is held in DDR by the delay-line controller outside the block.
+
+The block is built in IHP SG13G2 for a 115 MHz core clock and a fifteen-year life. Ports and registers are given in the interface
+manual (Humite-PCC interface).
+
+Organisation
+------------
+
+The top level ``pcc_bank`` holds the receive staging, the pair scheduler, the loop-state store, the distribution and collection of
+engine traffic, the register file and the register-ring node. Four identical hardened partitions ``pcc_engine`` (``u_engine0`` to
+``u_engine3``, west to east) each serve 12 pairs. Pair ``p`` belongs to engine ``p / 12`` and is its local pair ``p % 12``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - core clock ``clk`` (SDC ``core_clk``)
+     - 115 MHz, 8.695 ns
+   * - ring clock ``ring_clk`` (SDC ``ring_clk``)
+     - 25 MHz, 40 ns, asynchronous to ``clk``
+   * - MAC lanes per engine (``LANES``)
+     - 2, so a pass takes 32 / 2 = 16 cycles
+   * - throughput
+     - one sample per engine every 16 cycles, at most 4 idle cycles per 16-sample block (260 cycles a block); 4 x 115 / 16 = 28.75
+       Msample/s across the bank
+   * - SRAMs
+     - 15 (below)
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - use
+   * - ``u_engine*/u_coef_even``, ``u_engine*/u_coef_odd``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - coefficients at even and odd physical tap indices, word ``pair*16 + index/2``, I in bits 31:16 and Q in 15:0
+   * - ``u_engine*/u_window``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - reference window, 64 samples of each of 12 pairs, word ``pair*32 + (m mod 64)/2``; even ``m`` in bits 15:0 and odd ``m`` in
+       31:16, each sample ``{i[7:0], q[7:0]}``
+   * - ``u_rxbuf0``, ``u_rxbuf1``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - receive staging, 1,024 words of ``{i[11:0], q[11:0]}`` in 256 pieces of four samples
+   * - ``u_loopstate``
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - loop state of the 48 pairs, word ``p``
+
+Every SRAM sits behind a wrapper with its BIST inputs inactive and ``A_DLY`` and ``B_DLY`` at 1. The macros have no conflict handling,
+so each two-port wrapper holds an assertion against a same-word access with a write on both ports in one cycle. After ``rst_n`` the
+engines clear the coefficient and window SRAMs and the top clears the loop-state SRAM.
+
+Signal processing
+-----------------
+
+All arithmetic is two's complement. ``>>>`` is an arithmetic shift right, and ``sat_N`` clamps to the range of an N-bit signed number.
+Each of the 48 pairs is processed alone: its residuals depend only on its own receive and reference samples, its configuration and
+the block boundaries.
+
+Filter
+~~~~~~
+
+For receive sample ``n`` of a pair with window offset ``d`` and coefficients ``c_k`` (16-bit I and Q, k = 0 newest), each tap gives
+the lane product ``P_k = c_k * x(n-d-k)``:
+
+- ``P_i = c_i*x_i - c_q*x_q`` and ``P_q = c_i*x_q + c_q*x_i``, exact (24 bits);
+- ``R_k = (P_k + 2) >>> 2``, in I and in Q (at most 2^21 in size);
+- ``acc = R_0 + R_1 + ... + R_31``, which fits 28 bits and is formed two taps a cycle by one three-input add;
+- ``est = (acc + 256) >>> 9``;
+- residual ``e(n) = sat_12(r(n) - est)`` in I and in Q.
+
+The product rounding keeps the worst-case sum (32 x 2^21 = 2^26) inside the 28-bit accumulator, so the accumulator never wraps. A
+coefficient of 2^15 gives a gain of 16 receive steps per reference step.
+
+Update
+~~~~~~
+
+The LMS update is delayed by two samples. In the pass of sample ``n``, with step shift ``s`` from ``CONFIG[p]``:
+
+- ``g_k = e(n-2) * conj(x(n-2-d-k))``: ``g_i = e_i*x_i + e_q*x_q``, ``g_q = e_q*x_i - e_i*x_q``;
+- ``delta_k = (g_k + 2^(s+7)) >>> (s+8)``;
+- ``c_k`` becomes ``sat_16(c_k + delta_k)``, written back to the SRAM.
+
+The filter of that pass uses the value read, before the update. There is no update when adaptation is off, when the block passes
+through, or when ``e(n-2)`` is not valid. The two residuals still in flight at a block end are carried in the loop state
+(``old`` for the second-last sample, ``new`` for the last) and used in the first two passes of the pair's next block.
+
+Delay tracking
+~~~~~~~~~~~~~~
+
+In pass 0 of each block the engine forms ``q_k = (c_i >>> 8)^2 + (c_q >>> 8)^2`` for every tap read, and the sums ``early`` over k = 0
+to 13, ``late`` over k = 18 to 31 and ``total`` over all 32. The central taps 14 to 17 are left out of both halves, so an echo at the
+center never pushes the window. With ``T`` and ``L`` from ``CONTROL``, at the block end:
+
+- ``late`` heavy if ``late - early > total >> T``; ``early`` heavy if ``early - late > total >> T``;
+- if ``L`` is 0, nothing changes; otherwise ``drift`` steps by +1 (late heavy) or -1 (early heavy), or one step toward 0;
+- at ``drift >= L`` the window moves later: ``d`` and ``base`` step up by one, ``drift`` becomes 0, ``dir`` becomes 1 and both carried
+  errors are made not valid;
+- at ``drift <= -L`` it moves earlier in the same way, with ``dir`` 0;
+- a move beyond ``d`` = 15 or below 0 is not made: ``d`` and ``base`` hold, ``drift`` stays at ``+L`` or ``-L``, and the engine reports
+  an edge event, which sets ``PSTATUS[p]`` bit 1 and counts in its edge count.
+
+``base`` counts modulo 32, so a move keeps each coefficient at its physical place while its tap number changes by one and the filter
+output does not jump. The coefficient that wraps to the far edge is stale. In pass 0 of a block whose ``old`` error is not valid, the
+tap at the edge given by ``dir`` (k = 31 for 1, k = 0 for 0) contributes zero to the sum and to ``total``, and is written back as zero.
+After a reset that tap is zero already.
+
+Pass through
+~~~~~~~~~~~~
+
+A block of a pair that is out of step passes through: each residual equals its receive sample, no coefficient changes, and the loop
+state comes back unchanged with no edge event. The out-of-step flag is sampled when the block becomes complete, that is when its 16th
+receive sample is taken.
+
+Engine
+------
+
+An engine processes one 16-sample block of one pair at a time, one pass of 16 cycles a sample. Cycle ``j`` of a pass reads logical taps
+``2j`` and ``2j+1``. Tap ``k`` is stored at physical index ``(k + base) mod 32``, so an odd ``base`` swaps the lanes between
+``u_coef_even`` and ``u_coef_odd``. The same read serves the filter and the update.
+
+Pipeline of a pass: address; SRAM access with its output register (no logic between a macro output and its flop); lane swap; complex
+16 x 8 multiply in two stages; accumulate (one three-input 28-bit add, in I and in Q); round, subtract from the receive sample and
+saturate; residual register. The residual of pass ``n`` reaches the update lanes at most 9 cycles after that pass's last tap read, so it
+is applied in pass ``n+2``. The updated word is written back on port B a fixed number of cycles (under 16) after its read, so the next
+pass of the pair reads the new value without a bypass.
+
+A pass needs 34 reference samples, ``x(n-d)`` to ``x(n-d-33)``, in 17 or 18 window words. Port A of ``u_window`` reads one word a cycle.
+Port B reads the extra words in fixed cycles of each pass and writes arriving reference samples in the other cycles. A port B write to
+the word that port A reads in that cycle is held one cycle. The engine keeps the index of the newest reference sample written for each
+local pair.
+
+A pass starts when the engine holds a header, the pass's receive sample, a residual credit and room in its westward queue, and (unless
+the block passes through) the window holds ``x(n-d)``. Passes of consecutive blocks follow with no gap when these hold. The engine keeps
+the loop state of the block it finished last, and a header marked ``cont`` takes that state in place of its own. At each block end the
+engine sends the saved loop state westward.
+
+Top
+---
+
+Receive staging
+~~~~~~~~~~~~~~~
+
+Receive samples are kept in ``u_rxbuf0`` and ``u_rxbuf1`` as one store of 1,024 words, allocated in 256 pieces of four samples from a
+free list. A block takes up to four pieces, and each piece goes back to the free list once its samples have been sent to the engine.
+A block is complete after its 16th sample. ``rx_ready`` is low when no piece is free for the next sample.
+
+Pair scheduler
+~~~~~~~~~~~~~~
+
+For each pair the scheduler keeps the receive count ``R``, the reference count ``F``, the residual count ``S`` (residuals collected),
+the number of blocks run, the blocks outstanding (0 to 2) and ``D``, the window offset of the pair's oldest unrun block. A block counts
+as run when its loop state is back in ``u_loopstate``. ``D`` is taken from each write-back and each ring write of the loop state. Counts
+are kept modulo 2^16 and compared by difference.
+
+Reference samples. A reference sample of pair ``p`` is sample ``m = F``. It is a breach if ``m >= R``. Otherwise it is taken only if
+``m <= S - D + 29``, because it overwrites ``x(m-64)`` and a pass at or after ``S`` reads back to ``x(S - D - 34)`` (allowing one move).
+While it waits, ``ref_ready`` is low.
+
+Dispatch. The oldest complete block of a pair, starting at sample ``nb``, may be sent to its engine when all of these hold:
+
+- the engine has a header credit;
+- fewer than two blocks of the pair are outstanding;
+- every reference sample the block can need has been taken: ``F >= nb + 16 - max(D - j, 0)``, where ``j`` is 1 if a block of the pair
+  is outstanding and 0 otherwise (a move can lower ``d`` by one per block);
+- if a block of the pair is outstanding, its header was the last header sent to that engine; the new header is then marked ``cont``.
+  Otherwise the pair waits until the outstanding block is written back, so that an engine never continues from another pair's state.
+
+A header that is not marked ``cont`` carries the loop state read from ``u_loopstate``. A pair whose reference sample is waiting is
+dispatched first. Other pairs are served in round-robin order.
+
+Distribution and collection
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The distribution sends headers, receive samples, reference samples and residual credits eastward, each by its own credit for each
+engine. The collection takes residuals, saved loop states and credit returns from the westward link. It keeps a queue of eight residuals
+for each engine and grants a residual credit back as each entry leaves on ``res_``, so ``res_ready`` held low stops whole passes and
+loses nothing. Each engine has a reserved entry for its loop-state write-back.
+
+Stream contract
+~~~~~~~~~~~~~~~
+
+Reference sample ``m`` of a pair is sent only after its receive sample ``m``. Under this rule a pair whose window is full always has a
+complete oldest block with its reference samples, so a stall on ``ref_ready`` always clears. A breach is discarded and counted, and the
+pair is marked out of step. Its blocks then pass through until the pair is re-armed over the ring. Other breaches (a pair number over
+47, a block start inside a block) are counted and otherwise handled as given in the interface manual.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are asserted asynchronously. Each level synchronizes ``rst_n`` itself (two flops, synchronous release),
+so engines may leave reset a cycle apart. The links then start from credits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - what it does alone
+   * - ``rst_n``
+     - 4 core cycles (35 ns)
+     - Clears the core domain. Every port but the ring holds ready and valid low until the SRAMs are cleared (about 400 cycles) and
+       ``STATUS`` bit 0 is set. The ring node keeps working. A register request while ``rst_n`` is low gets an error response.
+   * - ``ring_rst_n``
+     - 4 ring cycles (160 ns)
+     - Clears the ring domain. ``ring_in_ready`` and ``ring_out_valid`` are low while it is asserted. Traffic on the other ports runs on.
+       An access under way is done in full or not at all.
+   * - both
+     - the longer of the two
+     - Both of the above.
+
+The lengths cover the two-flop synchronizers of the reset and of the register handshake on each side. The register handshake is
+four-phase. Address, data and command are loaded one ring cycle before the request rises and are not cleared by ``ring_rst_n``. Read
+data and response status are loaded one core cycle before the acknowledge rises, are not cleared by ``rst_n``, and hold until the next
+request. So a core reset that falls between the acknowledge and its capture in the ring domain cannot change the data returned.
+
+Clocks, modes and test
+----------------------
+
+The only crossing between ``clk`` and ``ring_clk`` is inside the ring node: two-flop synchronizers on the request, the acknowledge and
+the core-reset status, and held data taken through an enable. Modes are ``func`` and ``shift`` (scan shift, ``scan_en`` 1, both clocks
+at 40 ns). There are four scan chains in each partition and two at the top. Top chain ``4e+c`` is chain ``c`` of engine ``e``; the
+ring-domain flops sit at the end of chain 17 behind a lockup latch. With ``test_mode`` at 1 each reset synchronizer passes its raw reset
+pin, so shifting does not reset the chains. Clock gates (``sg13g2_slgcp_1`` behind a wrapper) have their test enable on ``test_mode |
+scan_en``.
+
+Timing is signed off at slow_1p08V_125C and fast_1p32V_m40C with 5% OCV on cells and nets and a 4% end-of-life late derate on every cell
+(1.09 in all on late cell delays). Setup uncertainty is 0.26 ns on ``core_clk`` and 1.2 ns on ``ring_clk``, hold uncertainty 50 ps.
+Maximum transition is 1.0 ns on data and 0.5 ns on clocks, maximum fanout 20.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - outside share (``func``)
+   * - ``rx_``
+     - 3.9 ns, inputs and outputs
+   * - ``ref_``
+     - 4.3 ns
+   * - ``res_``
+     - 3.5 ns
+   * - ``ring_in_``, ``ring_out_``
+     - 16 ns of ``ring_clk``
+
+Port budgets count from the mean clock arrival at the registers. Ports are driven by ``sg13g2_buf_4`` and loaded with 20 fF.
+
+Physical design
+---------------
+
+The outline is about 5,150 x 1,000 um (5.2:1). Its long sides face the demodulator array (north) and the delay-line controller
+(south). From west to east: the hub region of the top (about 805 um), then the four partitions in R0 with plain gaps of 15 um, over a
+plain channel 30 um high along the south edge that carries the clock trunk, the ring, reset, scan and test wires and their buffers.
+
+A partition is about 1,070 x 970 um. Its SRAMs take 343,200 um2 (396,100 um2 with 10 um halos). At about 20 um2 a placed cell,
+16,000 cells at 52% need 615,000 um2 of placeable area and the partition leaves 641,800 um2 (49.9% before hold buffers). The top's
+SRAMs take 351,800 um2. 10,000 cells at 54% need about 370,000 um2, and the hub leaves about 399,000 um2. Utilization is standard-cell
+area over the core less macros, their halos and the plain channels.
+
+Signals use Metal1 to Metal5 at both levels. The partition grid is Metal5 and TopMetal1 with supply pins on TopMetal1; the top grid
+adds TopMetal2 across the outline. Clock nets above the last buffer level use Metal4 and Metal5 only, at double width and spacing,
+and Metal5 only over SRAMs. The clock root enters at the middle of the south edge and feeds the four partition pins by a
+one-dimensional H-tree in the channel. The hub branch is buffered so that branch plus tree is equal for the hub and the partitions.
+Targets, flat over every register and SRAM clock pin: skew 0.6 ns, insertion delay 5.1 ns or less, clock slew 0.5 ns at every pin at
+every corner and 150 ps at register clock pins at the typical corner.
+
+The static IR drop of 2% per rail is shared as 1.2% in the partition and 0.8% at the top. Supply current density is held to 0.85 of
+the technology's DC limits. Those limits are rated for eleven years at 105 C. The junction temperature assumed over the fifteen-year
+life is 105 C, and with a current exponent of 2 the allowed density scales by (11/15)^(1/2) = 0.86, rounded down to 0.85.
