@@ -1,0 +1,99 @@
+Verification plan
+=================
+
+The bank is verified by a self-checking testbench of ``pcc_bank`` that drives the ports and compares every residual and register read
+with the reference model. The model (``model/``) is bit-accurate to the specification and writes each run's stimulus and expected
+results into ``tests/cases/``. The testbench is written from the specification and the interface manual and does not look inside the
+design. ``pcc_engine`` is tested where it stands, as ``dut.u_engine0`` to ``dut.u_engine3`` of the same runs.
+
+Case files
+----------
+
+Each run reads one case, ``tests/cases/NAME.stim`` and ``tests/cases/NAME.exp``. Both are text, one item a line, fields separated by
+single spaces, numbers in hexadecimal without a prefix. Lines starting with ``#`` are comments.
+
+Stimulus lines, in the order in which the model applies them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - meaning
+   * - ``R pp s iii qqq``
+     - receive sample: pair ``pp``, start flag ``s``, 12-bit ``i`` and ``q``
+   * - ``F pp ii qq``
+     - reference sample: pair ``pp``, 8-bit ``i`` and ``q``. The testbench offers it only after the pair's matching receive sample has
+       been taken (the stream contract), counting receive lines of that pair before it in the file.
+   * - ``B pp ii qq``
+     - reference sample sent as a breach: offered once every earlier stimulus line has been taken, and no later receive or reference
+       line is offered before it has been taken
+   * - ``W aaaa dddd``
+     - register write over the ring; later lines wait for its response
+   * - ``Q aaaa dddd``
+     - register read over the ring, expecting ``dddd``; later lines wait for its response
+   * - ``S``
+     - barrier: every earlier line has been taken and every residual it causes has left ``res_`` before any later line starts
+   * - ``I nnnn``
+     - idle: after the barrier semantics of ``S``, wait ``nnnn`` core cycles more
+   * - ``X c nnnn`` or ``X r nnnn`` or ``X b nnnn``
+     - reset of the core domain (``c``), the ring domain (``r``) or both (``b``) for ``nnnn`` cycles of that domain's clock, asserted
+       while the earlier lines are still being driven. At a core reset the testbench abandons the earlier lines not yet taken and drops
+       the expected residuals not yet seen, then waits for ``STATUS`` bit 0 (polled over the ring) before the next line. The model
+       returns the core domain to its reset state there. A ring reset alone changes nothing in the model.
+
+The ``R`` and ``F`` lines drive two independent port processes, so receive and reference samples flow in parallel, each in file order.
+Register lines run on a third process in file order, and ``S``, ``I``, ``B`` and ``X`` lines hold all three.
+
+Expected lines, one residual each, in the order in which the model produces them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - meaning
+   * - ``E pp s iii qqq``
+     - residual of pair ``pp``: start flag ``s``, 12-bit ``i`` and ``q``
+
+Residuals of one pair must arrive in the order of their lines. Residuals of different pairs may interleave freely. Every expected line
+must be met by the end of the run, and no residual may arrive without one.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run (plusargs)
+     - what it shows
+   * - ``+case=workload``
+     - all 48 pairs at full rate with echoes on every pair: residuals equal to the model, ``FIGURE block_cycles N``, power activity
+   * - ``+case=workload +res=stall``
+     - ``res_ready`` low for 20,000 cycles, then random: no residual lost or repeated, ``block_cycles`` recovers (R6)
+   * - ``+case=aligned``
+     - block starts aligned across all 48 pairs at full rate: ``block_cycles`` 260 or less, no ready low beyond the limit (R1)
+   * - ``+case=ahead``
+     - a reference source running as far ahead as ``ref_ready`` allows while the pair's block waits behind another pair's; receive
+       paused with 15-sample reference bursts for pairs 0 to 11 (R3, R4); a block dispatched before its reference samples
+   * - ``+case=single``
+     - one active pair per engine with a window move: ``block_cycles`` 260 or less across block boundaries (R16)
+   * - ``+case=moves``
+     - echo delay ramped past both window limits with non-zero edge taps: ``d`` saturates, edge status set, residuals equal to the
+       model (R5, R10); an echo centred on tap 16 does not move the window
+   * - ``+case=breach``
+     - a 64-sample reference burst before its receive samples (R7): breach count, pass-through, re-arm; pair numbers over 47; block
+       start inside a block
+   * - ``+case=ring``
+     - register reads and writes of every register class, loop-state access
+   * - ``+case=resets``
+     - each reset alone in mid-traffic, both together, at the minimum length from a random start state, an access in the first cycle
+       after each reset ends, and a reset in each cycle of a ring transfer (R8)
+   * - ``+case=overflow``
+     - large coefficients with a weak reference that then returns strong: the estimate keeps its sign and the residual saturates
+
+Figures
+-------
+
+``block_cycles`` is the mean number of core cycles per block per engine at saturation. For each engine the testbench takes the cycle
+at which the first residual of each block leaves ``res_``, and divides the span from its first to its last block by the number of
+blocks between them. The figure is the mean over the four engines, printed as ``FIGURE block_cycles N`` by the workload run. The
+workload offers samples faster than the bank takes them, so the engines run at saturation between the first and the last block.
