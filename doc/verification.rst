@@ -97,3 +97,22 @@ Figures
 at which the first residual of each block leaves ``res_``, and divides the span from its first to its last block by the number of
 blocks between them. The figure is the mean over the four engines, printed as ``FIGURE block_cycles N`` by the workload run. The
 workload offers samples faster than the bank takes them, so the engines run at saturation between the first and the last block.
+
+Case generation
+---------------
+
+The case files are written by ``python3 model/cases.py`` from fixed seeds, so the command reproduces them exactly, and each file is
+replayed through the model after it is written (``python3 model/pcc_model.py tests/cases/NAME.stim`` does the same for one case).
+The reference of a pair is a complex Gaussian stream of 50 LSB rms in I and in Q, clipped to 8 bits. Its receive samples are that
+stream through a sparse complex channel of a few taps around an integer delay chosen for the pair, plus a small independent signal
+and noise, clipped to 12 bits. Pairs whose echo lies beyond the window at ``d`` = 0 get their offset by a ``LOOPSTATE`` write behind a
+barrier at the start of the run, and the step shifts are set by ``CONFIG`` writes there too, so that the echo falls by 15 to 35 dB
+within a few hundred samples. The model itself is checked by ``python3 model/test_model.py``.
+
+The model takes the lines in file order. A block runs as soon as it is complete and the reference sample ``x(n-d)`` of its last
+sample has been written, or at the next ``S`` or ``I`` line, core reset (``X c``, ``X b``) or the end of the file, whichever comes
+first. A ring reset alone does not run blocks, because the sample lines go on across it. Under the stream contract the window then
+holds exactly the samples that the bank reads. Register lines run beside the sample lines, so the generator puts an ``S`` between a
+register line and the next sample line unless the register cannot be changed by traffic. In ``NAME.exp`` a comment line ``# X c`` or
+``# X b`` marks each core reset, and the residuals between it and the previous mark are the ones that the testbench may drop at that
+reset.
