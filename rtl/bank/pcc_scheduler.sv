@@ -1,0 +1,459 @@
+module pcc_scheduler (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 test_enable,
+
+  input  logic                 reference_valid,
+  input  logic [5:0]           reference_pair,
+  input  logic [15:0]          reference_index,
+  input  logic [7:0]           reference_i,
+  input  logic [7:0]           reference_q,
+  output logic [2:0]           queue_count,
+
+  input  logic [47:0][15:0]    receive_count,
+  input  logic [47:0][15:0]    reference_count,
+  input  logic [47:0][6:0]     switch_block,
+  input  logic [47:0]          recorded_flag,
+  input  logic [47:0][15:0]    residual_count,
+  input  logic [47:0][3:0]     offset,
+  input  logic [47:0][1:0]     runs,
+  input  logic [47:0][4:0]     config_bank,
+  input  logic [2:0]           threshold,
+  input  logic [2:0]           limit,
+
+  input  logic [3:0]           reference_credit,
+  input  logic                 reference_slot_free,
+  output logic                 reference_accept,
+  output logic [1:0]           reference_engine,
+  output logic [3:0]           reference_local,
+  output logic [15:0]          reference_message_index,
+  output logic [7:0]           reference_message_i,
+  output logic [7:0]           reference_message_q,
+
+  input  logic [3:0]           header_credit,
+  output logic                 header_take,
+  output logic [1:0]           header_take_engine,
+  output logic                 header_valid,
+  output logic [1:0]           header_engine,
+  output logic [5:0]           header_pair,
+  output logic [96:0]          header_payload,
+  input  logic                 header_sent,
+
+  output logic                 state_request,
+  output logic [5:0]           state_pair,
+  input  logic                 state_grant,
+  input  logic                 state_valid,
+  input  logic [63:0]          state_data
+);
+
+  function automatic logic [1:0] engine_of(input logic [5:0] pair);
+    if (pair >= 6'd36) begin
+      return 2'd3;
+    end else if (pair >= 6'd24) begin
+      return 2'd2;
+    end else if (pair >= 6'd12) begin
+      return 2'd1;
+    end
+    return 2'd0;
+  endfunction
+
+  function automatic logic [5:0] first_pair(input logic [1:0] engine);
+    return 6'(engine * pcc_pkg::LOCAL_PAIRS);
+  endfunction
+
+  // reference queue and window rule
+  logic [37:0] queue_head;
+  logic [5:0] head_pair;
+  logic [15:0] head_index;
+  logic [1:0] head_engine;
+  logic check_valid;
+  logic [15:0] check_residual;
+  logic [3:0] check_offset;
+  logic [15:0] window_room;
+  logic window_ok;
+  logic waiting;
+  logic check_clk;
+
+  // Four entries that move toward the head as it leaves. The dispatch rule
+  // needs the pairs of all of them, because the reference count already
+  // includes samples that still wait here.
+  logic [3:0][37:0] queue_entry;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_count <= 3'd0;
+    end else begin
+      queue_count <= queue_count + {2'd0, reference_valid} - {2'd0, reference_accept};
+    end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_queue
+    logic entry_clk;
+    logic write_here;
+    logic [37:0] stored;
+
+    assign write_here = reference_valid && queue_count - {2'd0, reference_accept} == 3'(k);
+
+    pcc_clock_gate u_gate (
+      .clk(clk),
+      .enable(reference_accept || write_here),
+      .test_enable(test_enable),
+      .gated_clk(entry_clk)
+    );
+
+    if (k < 3) begin : g_move
+      always_ff @(posedge entry_clk) begin
+        stored <= write_here ? {reference_pair, reference_index, reference_i, reference_q} : queue_entry[k + 1];
+      end
+    end else begin : g_last
+      always_ff @(posedge entry_clk) begin
+        stored <= {reference_pair, reference_index, reference_i, reference_q};
+      end
+    end
+
+    assign queue_entry[k] = stored;
+  end
+
+  assign queue_head = queue_entry[0];
+
+  // checks start once the reset has acted
+  logic checking;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checking <= 1'b0;
+    end else begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking) begin
+      assert (!(reference_valid && !reference_accept && queue_count == 3'd4))
+        else $error("pcc_scheduler: reference queue overwritten");
+    end
+  end
+
+  assign head_pair = queue_head[37:32];
+  assign head_index = queue_head[31:16];
+  assign head_engine = engine_of(head_pair);
+
+  // The counts of the head's pair are registered first and may be one cycle
+  // old, which only delays an acceptance.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_valid <= 1'b0;
+    end else begin
+      check_valid <= queue_count != 3'd0 && !reference_accept;
+    end
+  end
+
+  pcc_clock_gate u_check_gate (
+    .clk(clk),
+    .enable(queue_count != 3'd0),
+    .test_enable(test_enable),
+    .gated_clk(check_clk)
+  );
+
+  always_ff @(posedge check_clk) begin
+    check_residual <= residual_count[head_pair];
+    check_offset <= offset[head_pair];
+  end
+
+  // Taken only if index <= S - D + 29: the sample overwrites x(index - 64),
+  // and a pass at or after S reads back to x(S - D - 34) allowing one move.
+  assign window_room = check_residual + 16'(pcc_pkg::WINDOW - 35) - {12'd0, check_offset} - head_index;
+  assign window_ok = $signed(window_room) >= 0;
+  assign waiting = check_valid && !window_ok;
+  assign reference_accept = check_valid && window_ok && reference_credit[head_engine] && reference_slot_free;
+  assign reference_engine = head_engine;
+  assign reference_local = 4'(head_pair - first_pair(head_engine));
+  assign reference_message_index = head_index;
+  assign reference_message_i = queue_head[15:8];
+  assign reference_message_q = queue_head[7:0];
+
+  // candidate: the waiting pair every other cycle, round robin otherwise
+  logic alternate;
+  logic [1:0] scan_engine;
+  logic [3:0] scan_local;
+  logic use_waiting;
+  logic s1_valid;
+  logic [5:0] s1_pair;
+  logic [1:0] s1_engine;
+  logic [3:0] s1_local;
+
+  assign use_waiting = alternate && waiting;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      alternate <= 1'b0;
+      scan_engine <= 2'd0;
+      scan_local <= 4'd0;
+      s1_valid <= 1'b0;
+      s1_pair <= 6'd0;
+      s1_engine <= 2'd0;
+      s1_local <= 4'd0;
+    end else begin
+      alternate <= !alternate;
+      s1_valid <= 1'b1;
+      if (use_waiting) begin
+        s1_pair <= head_pair;
+        s1_engine <= head_engine;
+        s1_local <= 4'(head_pair - first_pair(head_engine));
+      end else begin
+        s1_pair <= first_pair(scan_engine) + {2'd0, scan_local};
+        s1_engine <= scan_engine;
+        s1_local <= scan_local;
+        if (scan_local == 4'd11) begin
+          scan_local <= 4'd0;
+          scan_engine <= scan_engine + 1'b1;
+        end else begin
+          scan_local <= scan_local + 1'b1;
+        end
+      end
+    end
+  end
+
+  // stage 2: the candidate's state
+  logic [47:0][11:0] dispatched;
+  logic dispatch;
+  logic s2_valid;
+  logic [5:0] s2_pair;
+  logic [1:0] s2_engine;
+  logic [3:0] s2_local;
+  logic [11:0] s2_blocks;
+  logic [15:0] s2_reference;
+  logic [6:0] s2_switch;
+  logic s2_recorded;
+  logic [11:0] s2_dispatched;
+  logic [1:0] s2_runs;
+  logic [3:0] s2_offset;
+  logic [4:0] s2_config;
+  logic [11:0] dispatched_load;
+  logic [2:0] s2_waiting;
+  logic [2:0] waiting_load;
+  logic s2_clk;
+
+  // samples of the candidate still in the reference queue
+  logic [3:0] waiting_match;
+
+  for (genvar k = 0; k < 4; k++) begin : g_waiting
+    assign waiting_match[k] = 3'(k) < queue_count && queue_entry[k][37:32] == s1_pair;
+  end
+
+  assign waiting_load = {2'd0, waiting_match[0]} + {2'd0, waiting_match[1]} + {2'd0, waiting_match[2]}
+                      + {2'd0, waiting_match[3]};
+
+  // s3 fields used for the bypass of the dispatch count
+  logic s3_valid;
+  logic [5:0] s3_pair;
+  logic [1:0] s3_engine;
+  logic [3:0] s3_local;
+  logic [11:0] s3_dispatched;
+
+  logic [47:0][11:0] receive_blocks;
+
+  for (genvar p = 0; p < pcc_pkg::PAIRS; p++) begin : g_blocks
+    assign receive_blocks[p] = receive_count[p][15:4];
+  end
+
+  assign dispatched_load = (dispatch && s3_pair == s1_pair) ? s3_dispatched + 1'b1 : dispatched[s1_pair];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s2_valid <= 1'b0;
+    end else begin
+      s2_valid <= s1_valid && s1_pair < 6'd48;
+    end
+  end
+
+  pcc_clock_gate u_s2_gate (
+    .clk(clk),
+    .enable(s1_valid),
+    .test_enable(test_enable),
+    .gated_clk(s2_clk)
+  );
+
+  always_ff @(posedge s2_clk) begin
+    s2_pair <= s1_pair;
+    s2_engine <= s1_engine;
+    s2_local <= s1_local;
+    s2_blocks <= receive_blocks[s1_pair];
+    s2_reference <= reference_count[s1_pair];
+    s2_switch <= switch_block[s1_pair];
+    s2_recorded <= recorded_flag[s1_pair];
+    s2_dispatched <= dispatched_load;
+    s2_waiting <= waiting_load;
+    s2_runs <= runs[s1_pair];
+    s2_offset <= offset[s1_pair];
+    s2_config <= config_bank[s1_pair];
+  end
+
+  // stage 3: the dispatch rules
+  logic [11:0] complete_blocks;
+  logic complete;
+  logic [1:0] outstanding;
+  logic busy;
+  logic [3:0] back;
+  logic [4:0] back_threshold;
+  logic [15:0] needed;
+  logic [15:0] reference_margin;
+  logic references_ok;
+  logic [6:0] blocks_after;
+  logic [6:0] blocks_since_switch;
+  logic bypass;
+
+  assign complete_blocks = s2_blocks;
+  assign complete = complete_blocks != s2_dispatched;
+  assign outstanding = s2_dispatched[1:0] - s2_runs;
+  assign busy = outstanding != 2'd0;
+  assign back = (s2_offset > {3'd0, busy}) ? s2_offset - {3'd0, busy} : 4'd0;
+  assign back_threshold = 5'd16 - {1'b0, back};
+  assign needed = {s2_dispatched, 4'd0} + {11'd0, back_threshold};
+  assign reference_margin = s2_reference - {13'd0, s2_waiting} - needed;
+  assign references_ok = $signed(reference_margin) >= 0;
+
+  // Blocks completed from the recorded switch on carry the recorded flag,
+  // older ones its other value. At most 64 blocks wait, so seven bits of the
+  // block indices are enough.
+  assign blocks_after = complete_blocks[6:0] - s2_dispatched[6:0];
+  assign blocks_since_switch = complete_blocks[6:0] - s2_switch;
+  assign bypass = (blocks_after <= blocks_since_switch) ? s2_recorded : !s2_recorded;
+
+  logic s3_eligible;
+  logic s3_continue;
+  logic s3_bypass;
+  logic [4:0] s3_config;
+  logic s3_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s3_valid <= 1'b0;
+    end else begin
+      s3_valid <= s2_valid && !(dispatch && s3_pair == s2_pair);
+    end
+  end
+
+  pcc_clock_gate u_s3_gate (
+    .clk(clk),
+    .enable(s2_valid),
+    .test_enable(test_enable),
+    .gated_clk(s3_clk)
+  );
+
+  always_ff @(posedge s3_clk) begin
+    s3_pair <= s2_pair;
+    s3_engine <= s2_engine;
+    s3_local <= s2_local;
+    s3_dispatched <= s2_dispatched;
+    s3_eligible <= complete && outstanding != 2'd2 && (bypass || references_ok);
+    s3_continue <= busy;
+    s3_bypass <= bypass;
+    s3_config <= s2_config;
+  end
+
+  // last header sent to each engine
+  logic [3:0] last_valid;
+  logic [3:0][3:0] last_local;
+  logic follows_last;
+
+  localparam logic [1:0] JOB_IDLE = 2'd0;
+  localparam logic [1:0] JOB_FETCH = 2'd1;
+  localparam logic [1:0] JOB_WAIT = 2'd2;
+  localparam logic [1:0] JOB_READY = 2'd3;
+
+  logic [1:0] job;
+
+  assign follows_last = last_valid[s3_engine] && last_local[s3_engine] == s3_local;
+  assign dispatch = s3_valid && s3_eligible && header_credit[s3_engine] && job == JOB_IDLE
+                 && (!s3_continue || follows_last);
+  assign header_take = dispatch;
+  assign header_take_engine = s3_engine;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_valid <= 4'd0;
+      last_local <= '0;
+    end else if (dispatch) begin
+      last_valid[s3_engine] <= 1'b1;
+      last_local[s3_engine] <= s3_local;
+    end
+  end
+
+  pcc_pair_bank #(.WIDTH(12)) u_dispatched_bank (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_enable(test_enable),
+    .write_enable(dispatch),
+    .write_pair(s3_pair),
+    .write_data(s3_dispatched + 1'b1),
+    .value(dispatched)
+  );
+
+  // header job
+  logic [32:0] header_fields;
+  logic [63:0] header_state;
+  logic header_clk;
+  logic state_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      job <= JOB_IDLE;
+    end else begin
+      case (job)
+        JOB_IDLE: begin
+          if (dispatch) begin
+            job <= s3_continue ? JOB_READY : JOB_FETCH;
+          end
+        end
+        JOB_FETCH: begin
+          if (state_grant) begin
+            job <= JOB_WAIT;
+          end
+        end
+        JOB_WAIT: begin
+          if (state_valid) begin
+            job <= JOB_READY;
+          end
+        end
+        default: begin
+          if (header_sent) begin
+            job <= JOB_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  pcc_clock_gate u_header_gate (
+    .clk(clk),
+    .enable(dispatch),
+    .test_enable(test_enable),
+    .gated_clk(header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    header_engine <= s3_engine;
+    header_pair <= s3_pair;
+    header_fields <= {s3_local, s3_dispatched, 4'd0, s3_config[3:0], s3_config[4], s3_bypass, s3_continue,
+                      threshold, limit};
+  end
+
+  // a continued header carries no state
+  pcc_clock_gate u_state_gate (
+    .clk(clk),
+    .enable(dispatch || (job == JOB_WAIT && state_valid)),
+    .test_enable(test_enable),
+    .gated_clk(state_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
+    header_state <= dispatch ? 64'd0 : state_data;
+  end
+
+  assign state_request = job == JOB_FETCH;
+  assign state_pair = header_pair;
+  assign header_valid = job == JOB_READY;
+  assign header_payload = {header_fields, header_state};
+
+endmodule

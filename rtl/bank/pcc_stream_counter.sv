@@ -1,0 +1,252 @@
+module pcc_stream_counter (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                test_enable,
+
+  input  logic                rx_take,
+  input  logic                rx_start,
+  input  logic [5:0]          rx_pair,
+  input  logic [11:0]         rx_i,
+  input  logic [11:0]         rx_q,
+
+  input  logic                ref_take,
+  input  logic [5:0]          ref_pair,
+  input  logic [7:0]          ref_i,
+  input  logic [7:0]          ref_q,
+
+  input  logic                rearm_request,
+  input  logic [5:0]          rearm_pair,
+  output logic                rearm_done,
+
+  output logic                rx_busy,
+  output logic                ref_busy,
+
+  output logic                sample_valid,
+  output logic [5:0]          sample_pair,
+  output logic [1:0]          sample_slot,
+  output logic [11:0]         sample_i,
+  output logic [11:0]         sample_q,
+
+  output logic                reference_valid,
+  output logic [5:0]          reference_pair,
+  output logic [15:0]         reference_index,
+  output logic [7:0]          reference_i,
+  output logic [7:0]          reference_q,
+
+  output logic                rx_pair_error,
+  output logic                ref_pair_error,
+  output logic                start_error,
+  output logic                breach,
+  output logic [5:0]          breach_pair,
+
+  output logic [47:0][15:0]   receive_count,
+  output logic [47:0][6:0]    switch_block,
+  output logic [47:0]         recorded_flag,
+  output logic [47:0][15:0]   reference_count,
+  output logic [47:0]         out_of_step
+);
+
+  // execute stage, receive lane
+  logic rx_valid_x;
+  logic rx_start_x;
+  logic [5:0] rx_pair_x;
+  logic [11:0] rx_i_x;
+  logic [11:0] rx_q_x;
+  logic [15:0] rx_count_x;
+  logic [6:0] rx_switch_x;
+  logic rx_recorded_x;
+  logic rx_flag_x;
+  logic rx_write;
+  logic [15:0] rx_count_next;
+  logic [6:0] rx_blocks;
+  logic [6:0] rx_since;
+  logic [6:0] rx_switch_new;
+  logic rx_recorded_new;
+
+  // execute stage, reference lane
+  logic ref_valid_x;
+  logic ref_rearm_x;
+  logic [5:0] ref_pair_x;
+  logic [7:0] ref_i_x;
+  logic [7:0] ref_q_x;
+  logic [15:0] ref_receive_x;
+  logic [15:0] ref_count_x;
+  logic ref_flag_x;
+  logic ref_write;
+  logic [15:0] receive_now;
+  logic ref_breach;
+  logic [15:0] ref_count_new;
+  logic ref_flag_new;
+
+  // loads into the execute stage
+  logic load_rearm;
+  logic [5:0] ref_load_pair;
+  logic [23:0] rx_state_load;
+  logic rx_flag_load;
+  logic [15:0] ref_receive_load;
+  logic [16:0] ref_state_load;
+  logic [47:0][23:0] rx_state;
+  logic [47:0][16:0] ref_state;
+
+  assign rx_write = rx_valid_x && rx_pair_x < 6'd48;
+  assign rx_count_next = rx_count_x + 1'b1;
+
+  // The receive lane records the block index from which completed blocks
+  // carry the out-of-step flag as last seen here, and the flag itself.
+  // Older blocks carry the other value. The record is moved up on every
+  // sample so that it never trails by more than 64 blocks, which is more than
+  // the staging can hold, and seven bits of the index are enough.
+  assign rx_blocks = rx_count_x[10:4];
+  assign rx_since = rx_blocks - rx_switch_x;
+
+  always_comb begin
+    rx_switch_new = rx_switch_x;
+    rx_recorded_new = rx_recorded_x;
+    if (rx_flag_x != rx_recorded_x) begin
+      rx_switch_new = rx_blocks;
+      rx_recorded_new = rx_flag_x;
+    end else if (rx_since > 7'd64) begin
+      rx_switch_new = rx_blocks - 7'd64;
+    end
+  end
+
+  // A receive taken in the same cycle as a reference of its pair counts first.
+  assign receive_now = (rx_write && rx_pair_x == ref_pair_x) ? rx_count_next : ref_receive_x;
+  assign ref_write = (ref_valid_x || ref_rearm_x) && ref_pair_x < 6'd48;
+  assign ref_breach = ref_valid_x && ref_count_x == receive_now;
+
+  always_comb begin
+    ref_count_new = ref_count_x;
+    ref_flag_new = ref_flag_x;
+    if (ref_rearm_x) begin
+      ref_count_new = receive_now;
+      ref_flag_new = 1'b0;
+    end else if (ref_breach) begin
+      ref_flag_new = 1'b1;
+    end else begin
+      ref_count_new = ref_count_x + 1'b1;
+    end
+  end
+
+  // pair state read with bypass of this cycle's writes
+  assign load_rearm = rearm_request && !ref_take && !ref_rearm_x;
+  assign ref_load_pair = ref_take ? ref_pair : rearm_pair;
+
+  always_comb begin
+    rx_state_load = (rx_pair < 6'd48) ? rx_state[rx_pair] : 24'd0;
+    if (rx_write && rx_pair_x == rx_pair) begin
+      rx_state_load = {rx_count_next, rx_switch_new, rx_recorded_new};
+    end
+    rx_flag_load = (rx_pair < 6'd48) ? out_of_step[rx_pair] : 1'b0;
+    if (ref_write && ref_pair_x == rx_pair) begin
+      rx_flag_load = ref_flag_new;
+    end
+    ref_receive_load = (ref_load_pair < 6'd48) ? receive_count[ref_load_pair] : 16'd0;
+    if (rx_write && rx_pair_x == ref_load_pair) begin
+      ref_receive_load = rx_count_next;
+    end
+    ref_state_load = (ref_load_pair < 6'd48) ? ref_state[ref_load_pair] : 17'd0;
+    if (ref_write && ref_pair_x == ref_load_pair) begin
+      ref_state_load = {ref_count_new, ref_flag_new};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_valid_x <= 1'b0;
+      ref_valid_x <= 1'b0;
+      ref_rearm_x <= 1'b0;
+    end else begin
+      rx_valid_x <= rx_take;
+      ref_valid_x <= ref_take;
+      ref_rearm_x <= load_rearm;
+    end
+  end
+
+  logic rx_clk;
+  logic ref_clk;
+
+  pcc_clock_gate u_rx_gate (
+    .clk(clk),
+    .enable(rx_take),
+    .test_enable(test_enable),
+    .gated_clk(rx_clk)
+  );
+
+  always_ff @(posedge rx_clk) begin
+    rx_start_x <= rx_start;
+    rx_pair_x <= rx_pair;
+    rx_i_x <= rx_i;
+    rx_q_x <= rx_q;
+    {rx_count_x, rx_switch_x, rx_recorded_x} <= rx_state_load;
+    rx_flag_x <= rx_flag_load;
+  end
+
+  pcc_clock_gate u_ref_gate (
+    .clk(clk),
+    .enable(ref_take || load_rearm),
+    .test_enable(test_enable),
+    .gated_clk(ref_clk)
+  );
+
+  always_ff @(posedge ref_clk) begin
+    ref_pair_x <= ref_load_pair;
+    ref_i_x <= ref_i;
+    ref_q_x <= ref_q;
+    ref_receive_x <= ref_receive_load;
+    {ref_count_x, ref_flag_x} <= ref_state_load;
+  end
+
+  // per-pair banks
+  pcc_pair_bank #(.WIDTH(24)) u_receive_bank (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_enable(test_enable),
+    .write_enable(rx_write),
+    .write_pair(rx_pair_x),
+    .write_data({rx_count_next, rx_switch_new, rx_recorded_new}),
+    .value(rx_state)
+  );
+
+  pcc_pair_bank #(.WIDTH(17)) u_reference_bank (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_enable(test_enable),
+    .write_enable(ref_write),
+    .write_pair(ref_pair_x),
+    .write_data({ref_count_new, ref_flag_new}),
+    .value(ref_state)
+  );
+
+  for (genvar p = 0; p < pcc_pkg::PAIRS; p++) begin : g_split
+    assign receive_count[p] = rx_state[p][23:8];
+    assign switch_block[p] = rx_state[p][7:1];
+    assign recorded_flag[p] = rx_state[p][0];
+    assign reference_count[p] = ref_state[p][16:1];
+    assign out_of_step[p] = ref_state[p][0];
+  end
+
+  // outputs
+  assign rx_busy = rx_valid_x;
+  assign ref_busy = ref_valid_x;
+  assign rearm_done = ref_rearm_x;
+
+  assign sample_valid = rx_write;
+  assign sample_pair = rx_pair_x;
+  assign sample_slot = rx_count_x[1:0];
+  assign sample_i = rx_i_x;
+  assign sample_q = rx_q_x;
+
+  assign reference_valid = ref_valid_x && ref_pair_x < 6'd48 && !ref_breach;
+  assign reference_pair = ref_pair_x;
+  assign reference_index = ref_count_x;
+  assign reference_i = ref_i_x;
+  assign reference_q = ref_q_x;
+
+  assign rx_pair_error = rx_valid_x && rx_pair_x >= 6'd48;
+  assign ref_pair_error = ref_valid_x && ref_pair_x >= 6'd48;
+  assign start_error = rx_write && (rx_start_x != (rx_count_x[3:0] == 4'd0));
+  assign breach = ref_breach && ref_pair_x < 6'd48;
+  assign breach_pair = ref_pair_x;
+
+endmodule

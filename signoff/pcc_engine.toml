@@ -1,0 +1,33 @@
+include = "signoff/pcc_engine.limits.toml"
+design = "designs/pcc_engine.json"
+
+[files]
+synth = "build/pcc_engine/results/ihp-sg13g2/pcc_engine/base/1_2_yosys.v"
+odb = "build/pcc_engine/results/ihp-sg13g2/pcc_engine/base/6_final.odb"
+gds = "build/pcc_engine/results/ihp-sg13g2/pcc_engine/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/pcc_engine.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/pcc_engine.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the raw core reset is asynchronous and reaches only the partition's reset synchronizer"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the flow after global placement"
