@@ -17,8 +17,8 @@ package pcc_pkg;
 
   // engine queue depths, which are also the initial credits
   localparam int HEADER_SLOTS = 2;
-  localparam int RX_SLOTS = 32;
-  localparam int REF_SLOTS = 16;
+  localparam int RX_SLOTS = 16;
+  localparam int REF_SLOTS = 8;
   localparam int RESIDUAL_SLOTS = 8;
 
   // loop state of one pair, as held in the loop-state SRAM

@@ -237,7 +237,7 @@ module pcc_engine_tb;
       end else if (value.kind == COLL_CREDIT) begin
         credit_t credit;
         credit = credit_t'(value.payload);
-        if (!ready[e] && (credit.header != 3'd2 || credit.receive != 6'd32 || credit.reference != 5'd16)) begin
+        if (!ready[e] && (credit.header != 3'(HEADER_SLOTS) || credit.receive != 6'(RX_SLOTS) || credit.reference != 5'(REF_SLOTS))) begin
           $display("ERROR: engine %0d first credit return %0d %0d %0d", e, credit.header, credit.receive,
                    credit.reference);
           errors++;
