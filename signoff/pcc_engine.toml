@@ -31,3 +31,20 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after global placement"
+
+# link budgets: every link signal is registered on both sides of a partition boundary, so 40% of the period is left on each side
+# and 20% covers the gap between partitions and their clock skew
+[[timing.port]]
+name = "scan_en"
+input_pct = [0, 40]
+
+[[timing.port]]
+name = "test_mode"
+input_pct = [0, 40]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20
+input_pct = [0, 60]
+output_pct = [0, 60]

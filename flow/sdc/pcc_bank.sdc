@@ -1,0 +1,151 @@
+# mode
+# Sign-off names the mode and holds the test inputs by case analysis. The flow
+# names none: it times func clocks with scan_en and test_mode free, so that
+# repair also sees the shift paths and fixes their hold.
+set mode func
+set test_held 0
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+  set test_held 1
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+  set test_held 1
+}
+if {$mode ni {func shift}} {
+  error "pcc_bank.sdc: unknown mode $mode"
+}
+
+# clock period
+set clk_period 8.695
+if {$mode eq "shift"} {
+  set clk_period 40.0
+}
+
+# core_clk
+create_clock -name core_clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 0.26 [get_clocks core_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
+
+# ring_clk
+create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
+set_clock_uncertainty -setup 1.2 [get_clocks ring_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks ring_clk]
+
+# on-chip variation and aging
+# The 4% end-of-life derate rides on the late cell derate (1.05 + 0.04). The
+# late derate acts on the launch clock and data for setup and on the capture
+# clock for hold, so it covers every cell for setup and the capture-clock cells
+# for hold, as aging does.
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.09
+set_timing_derate -late -net_delay 1.05
+
+# electrical limits
+set_max_transition 1.0 [current_design]
+set_max_transition -clock_path 0.5 [all_clocks]
+set_max_fanout 20 [current_design]
+
+# drivers and loads
+# Timing views are written without drivers, because write_timing_model counts
+# the clock port's driver into every arc.
+if {![info exists ::env(TIMING_VIEWS)]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
+set_load 0.020 [all_outputs]
+
+# test mode
+if {$test_held} {
+  if {$mode eq "shift"} {
+    # scan shift: chains enabled, clock gates open, reset synchronizers bypassed
+    set_case_analysis 1 [get_ports scan_en]
+    set_case_analysis 1 [get_ports test_mode]
+  } else {
+    # functional: scan muxes, clock-gate test enables and reset bypasses off
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+  }
+}
+
+# port budgets
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+set ring_outside [at_mean_arrival ring_clk]
+
+# receive, west
+set receive_inputs [get_ports {rx_valid rx_start rx_pair* rx_i* rx_q*}]
+set_input_delay {*}$outside -max 3.9 $receive_inputs
+set_input_delay {*}$outside -min 0 $receive_inputs
+set_output_delay {*}$outside -max 3.9 [get_ports rx_ready]
+set_output_delay {*}$outside -min 0 [get_ports rx_ready]
+
+# reference, south
+set reference_inputs [get_ports {ref_valid ref_pair* ref_i* ref_q*}]
+set_input_delay {*}$outside -max 4.3 $reference_inputs
+set_input_delay {*}$outside -min 0 $reference_inputs
+set_output_delay {*}$outside -max 4.3 [get_ports ref_ready]
+set_output_delay {*}$outside -min 0 [get_ports ref_ready]
+
+# residual, north
+set residual_outputs [get_ports {res_valid res_start res_pair* res_i* res_q*}]
+set_output_delay {*}$outside -max 3.5 $residual_outputs
+set_output_delay {*}$outside -min 0 $residual_outputs
+set_input_delay {*}$outside -max 3.5 [get_ports res_ready]
+set_input_delay {*}$outside -min 0 [get_ports res_ready]
+
+# scan chains
+# The tester gets 20% of the period. The partitions keep 40% inside at their
+# scan pins, which leaves 40% for the channel between pin and partition.
+set_input_delay {*}$outside -max [expr {0.2 * $clk_period}] [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max [expr {0.2 * $clk_period}] [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# test controls
+# The partitions want scan_en and test_mode at their pins by 40% of the
+# period, so the tester gets 20% and the channel the other 20%.
+set test_controls [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -max [expr {0.2 * $clk_period}] $test_controls
+set_input_delay {*}$outside -min 0 $test_controls
+
+# register ring, east
+set ring_inputs [get_ports {ring_in_valid ring_in_data* ring_out_ready}]
+set ring_outputs [get_ports {ring_in_ready ring_out_valid ring_out_data*}]
+set_input_delay {*}$ring_outside -max 16.0 $ring_inputs
+set_input_delay {*}$ring_outside -min 0 $ring_inputs
+set_output_delay {*}$ring_outside -max 16.0 $ring_outputs
+set_output_delay {*}$ring_outside -min 0 $ring_outputs
+
+# resets
+# The zero input delays only name each reset's clock. Their timing is the
+# bounds below.
+set_input_delay 0 -clock core_clk [get_ports rst_n]
+set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
+
+# rst_n is asynchronous and released through the reset synchronizers of the
+# top and of each partition, so its hold and removal checks are not real. Its
+# release must still reach every synchronizer, and in test mode every flop,
+# within one core cycle.
+set_max_delay 8.695 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# ring_rst_n is asynchronous and released through the ring reset
+# synchronizer, so its hold and removal checks are not real. Its release must
+# reach the synchronizer, and in test mode every ring flop, within half a ring
+# cycle.
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports ring_rst_n]
+set_false_path -hold -from [get_ports ring_rst_n]
+
+# ring node crossing
+# core_clk and ring_clk are asynchronous. Between them run only the two-flop
+# synchronizers (request, acknowledge, core-reset status) and the held address,
+# data, command and read data, which an enable from a synchronized handshake
+# takes at least two cycles after they settle, so hold between the clocks is
+# not real. Each path is still bounded to one core cycle, counted without clock
+# latency, so that held data settles before the handshake can take it. In shift
+# the clocks stay apart too. The one scan crossing, at the end of chain 17,
+# passes a lockup latch, which gives it half a shift period of hold margin.
+set_max_delay 8.695 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay 8.695 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

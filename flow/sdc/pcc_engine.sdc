@@ -1,0 +1,104 @@
+# mode
+# Sign-off names the mode and holds the test inputs by case analysis. The flow
+# names none: it times func clocks with scan_en and test_mode free, so that
+# repair also sees the shift paths and fixes their hold.
+set mode func
+set test_held 0
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+  set test_held 1
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+  set test_held 1
+}
+if {$mode ni {func shift}} {
+  error "pcc_engine.sdc: unknown mode $mode"
+}
+
+# clock period
+set clk_period 8.695
+if {$mode eq "shift"} {
+  set clk_period 40.0
+}
+
+# core_clk
+create_clock -name core_clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 0.26 [get_clocks core_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
+
+# on-chip variation and aging
+# The 4% end-of-life derate rides on the late cell derate (1.05 + 0.04). The
+# late derate acts on the launch clock and data for setup and on the capture
+# clock for hold, so it covers every cell for setup and the capture-clock cells
+# for hold, as aging does.
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.09
+set_timing_derate -late -net_delay 1.05
+
+# electrical limits
+set_max_transition 1.0 [current_design]
+set_max_transition -clock_path 0.5 [all_clocks]
+set_max_fanout 20 [current_design]
+
+# drivers and loads
+# Timing views are written without drivers, because write_timing_model counts
+# the clock port's driver into every arc.
+if {![info exists ::env(TIMING_VIEWS)]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
+set_load 0.020 [all_outputs]
+
+# test mode
+if {$test_held} {
+  if {$mode eq "shift"} {
+    # scan shift: chains enabled, clock gates open, reset synchronizers bypassed
+    set_case_analysis 1 [get_ports scan_en]
+    set_case_analysis 1 [get_ports test_mode]
+  } else {
+    # functional: scan muxes, clock-gate test enables and reset bypasses off
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+  }
+}
+
+# port budgets
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+# eastward and westward links
+# Every link signal is registered on both sides of a partition edge, so the
+# period is shared by two inside stretches and the gap. 60% outside leaves
+# each side 40% (3.48 ns) from its register to the pin, and the remaining 20%
+# covers the 15 um gap and the skew between partitions.
+set link_inputs [get_ports {dist_in_* coll_in_*}]
+set link_outputs [get_ports {dist_out_* coll_out_*}]
+set_input_delay {*}$outside -max [expr {0.6 * $clk_period}] $link_inputs
+set_input_delay {*}$outside -min 0 $link_inputs
+set_output_delay {*}$outside -max [expr {0.6 * $clk_period}] $link_outputs
+set_output_delay {*}$outside -min 0 $link_outputs
+
+# scan chains
+set_input_delay {*}$outside -max [expr {0.6 * $clk_period}] [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max [expr {0.6 * $clk_period}] [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# test controls
+# scan_en and test_mode reach every scan flop and clock gate, so they get 60%
+# of the period inside for their buffer trees.
+set test_controls [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -max [expr {0.4 * $clk_period}] $test_controls
+set_input_delay {*}$outside -min 0 $test_controls
+
+# core reset
+# The zero input delay only names the reset's clock. Its timing is the bound
+# below.
+set_input_delay 0 -clock core_clk [get_ports rst_n]
+
+# rst_n is asynchronous and released through the reset synchronizer, so its
+# hold and removal checks are not real. Its release must still reach every
+# synchronizer stage, and in test mode every flop, within half a core cycle,
+# which leaves the other half to the top's channel.
+set_max_delay 4.3 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
