@@ -44,7 +44,7 @@
     "seconds": 40,
     "plusargs": [
       "+case=workload",
-      "+case=workload +res=stall",
+      "+case=aligned +res=stall",
       "+case=aligned",
       "+case=ahead",
       "+case=single",

@@ -54,7 +54,7 @@ First review
      - serious
      - Residual queue per engine at the top, residual credits on the eastward link, a pass starts only with a credit, batched credit
        returns, a reserved entry for each loop-state write-back.
-     - ``+case=workload +res=stall``; queue overflow assertions in the engines and the collection.
+     - ``+case=aligned +res=stall``; queue overflow assertions in the engines and the collection.
    * - R7
      - Reference samples in 64-sample bursts per pair: pair 0's window fills, 47 pairs wait behind it, staging fills and the bank
        deadlocks.

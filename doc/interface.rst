@@ -428,5 +428,5 @@ engine's own messages take the free cycles.
      - credit return
      - pad, ``header[2:0]``, ``receive[5:0]``, ``reference[4:0]``: entries freed since the last return
 
-After its reset an engine clears its SRAMs and then returns its whole queue depth as credits: 2 headers, 32 receive samples and 16
+After its reset an engine clears its SRAMs and then returns its whole queue depth as credits: 2 headers, 16 receive samples and 8
 reference samples. The top grants 8 residual credits to each engine once it has seen those returns.

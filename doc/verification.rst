@@ -67,7 +67,7 @@ Runs
      - what it shows
    * - ``+case=workload``
      - all 48 pairs at full rate with echoes on every pair: residuals equal to the model, ``FIGURE block_cycles N``, power activity
-   * - ``+case=workload +res=stall``
+   * - ``+case=aligned +res=stall``
      - ``res_ready`` low for 20,000 cycles, then random: no residual lost or repeated, ``block_cycles`` recovers (R6)
    * - ``+case=aligned``
      - block starts aligned across all 48 pairs at full rate: ``block_cycles`` 260 or less, no ready low beyond the limit (R1)

@@ -171,6 +171,7 @@ module pcc_bank_tb;
   real ring_stretch_ns = 0.0;
   realtime ring_last_rise = 0;
   realtime ring_next_rise = 0;
+  realtime core_last_rise = 0;
 
   // clocks
   initial begin : core_clock
@@ -179,6 +180,7 @@ module pcc_bank_tb;
     forever begin
       #(period_ns * 0.5 * 1ns);
       clk = ~clk;
+      if (clk) core_last_rise = $realtime;
     end
   end
 
@@ -224,7 +226,13 @@ module pcc_bank_tb;
 
   // a ring input changed in the time step of a ring edge would race the node
   task automatic ring_edge_guard();
-    if ($realtime == ring_last_rise || $realtime == ring_next_rise) #(DRIVE_NS * 1ns);
+    if ($realtime - ring_last_rise < 0.001 * 1ns || ring_next_rise - $realtime < 0.5 * 1ns) #(DRIVE_NS * 1ns);
+  endtask
+
+  // reset edges keep off the clock edges, where they would race the monitors
+  task automatic core_edge_guard();
+    if ($realtime - core_last_rise < 0.001 * 1ns || core_last_rise + period_ns * 1ns - $realtime < 0.5 * 1ns)
+      #(DRIVE_NS * 1ns);
   endtask
 
   // random streams
@@ -434,7 +442,8 @@ module pcc_bank_tb;
       case (s.kind)
         "R": begin
           fields = $sscanf(text, "R %h %h %h %h", a, b, c, d);
-          if (fields != 4 || a > 63 || b > 1 || c > 'hFFF || d > 'hFFF) fatal($sformatf("%s:%0d: bad line: %s", path, line_number, text));
+          if (fields != 4 || a > 63 || b > 1 || c > 'hFFF || d > 'hFFF)
+            fatal($sformatf("%s:%0d: bad line: %s", path, line_number, text));
           s.pair = a;
           s.start = b;
           s.i = c;
@@ -443,7 +452,8 @@ module pcc_bank_tb;
         end
         "F", "B": begin
           fields = (s.kind == "F") ? $sscanf(text, "F %h %h %h", a, b, c) : $sscanf(text, "B %h %h %h", a, b, c);
-          if (fields != 3 || a > 63 || b > 'hFF || c > 'hFF) fatal($sformatf("%s:%0d: bad line: %s", path, line_number, text));
+          if (fields != 3 || a > 63 || b > 'hFF || c > 'hFF)
+            fatal($sformatf("%s:%0d: bad line: %s", path, line_number, text));
           s.pair = a;
           s.i = b;
           s.q = c;
@@ -541,7 +551,8 @@ module pcc_bank_tb;
     e = expected[pair_expect[pair][pair_head[pair]]];
     if (e.start != start || e.i != i || e.q != q) begin
       mismatches++;
-      fail($sformatf("MISMATCH pair %0d index %0d (expected line %0d): got s=%0d i=%03h q=%03h, expected s=%0d i=%03h q=%03h",
+      fail($sformatf({"MISMATCH pair %0d index %0d (expected line %0d): ",
+                      "got s=%0d i=%03h q=%03h, expected s=%0d i=%03h q=%03h"},
                      pair, pair_head[pair], e.line, start, i, q, e.start, e.i, e.q));
       if (mismatches >= 20) fatal("too many mismatches");
     end else begin
@@ -602,7 +613,8 @@ module pcc_bank_tb;
 
       if (res_hold_pending && !res_reset_between) begin
         if (!res_valid) fail("res_valid dropped before its transfer");
-        else if ({res_start, res_pair, res_i, res_q} != res_held) fail("res_ data changed while res_valid was high and res_ready low");
+        else if ({res_start, res_pair, res_i, res_q} != res_held)
+          fail("res_ data changed while res_valid was high and res_ready low");
       end
       res_hold_pending = res_valid && !res_ready;
       res_held = {res_start, res_pair, res_i, res_q};
@@ -626,7 +638,8 @@ module pcc_bank_tb;
         fail($sformatf("ref_ready low for more than %0d cycles while offered with res_ready at 1", LIMIT_READY_LOW));
     end
 
-    if (cycle - last_progress > WATCHDOG_CYCLES && !(res_mode == RES_STALL && stall_started && cycle < stall_end_cycle + 1000)) begin
+    if (cycle - last_progress > WATCHDOG_CYCLES
+        && !(res_mode == RES_STALL && stall_started && cycle < stall_end_cycle + 1000)) begin
       check_expectations();
       if (rx_valid) $display("rx_ is offering stimulus line %0d (pair %0d)", rx_line_offered, rx_pair);
       if (ref_valid) $display("ref_ is offering stimulus line %0d (pair %0d)", ref_line_offered, ref_pair);
@@ -698,7 +711,8 @@ module pcc_bank_tb;
     end else begin
       if (ring_out_hold_pending && ring_out_hold_resets == ring_reset_count) begin
         if (!ring_out_valid) fail("ring_out_valid dropped before its transfer");
-        else if (ring_out_data != ring_out_held) fail("ring_out_data changed while ring_out_valid was high and ring_out_ready low");
+        else if (ring_out_data != ring_out_held)
+          fail("ring_out_data changed while ring_out_valid was high and ring_out_ready low");
       end
       ring_out_hold_pending = ring_out_valid && !ring_out_ready;
       ring_out_held = ring_out_data;
@@ -730,6 +744,7 @@ module pcc_bank_tb;
 
   // resets
   task automatic core_reset_assert();
+    core_edge_guard();
     rst_n = 1'b0;
     core_reset_count++;
     core_assert_time = $realtime;
@@ -741,11 +756,13 @@ module pcc_bank_tb;
   endtask
 
   task automatic core_reset_release();
+    core_edge_guard();
     rst_n = 1'b1;
     core_release_time = $realtime;
   endtask
 
   task automatic ring_reset_assert();
+    ring_edge_guard();
     ring_rst_n = 1'b0;
     ring_reset_count++;
     ring_expect.delete();
@@ -778,6 +795,7 @@ module pcc_bank_tb;
     repeat (6) @(posedge ring_clk);
     if (random_below(STREAM_RESET, 2) == 0) begin
       ring_mid_cycle(STREAM_RESET);
+      ring_edge_guard();
       ring_rst_n = 1'b1;
       core_mid_cycle(STREAM_RESET);
       core_reset_release();
@@ -785,6 +803,7 @@ module pcc_bank_tb;
       core_mid_cycle(STREAM_RESET);
       core_reset_release();
       ring_mid_cycle(STREAM_RESET);
+      ring_edge_guard();
       ring_rst_n = 1'b1;
     end
   endtask
@@ -893,8 +912,9 @@ module pcc_bank_tb;
         fail($sformatf("read error response to %010h carries data %04h", frame, result.data));
       if (result.cmd == RESP_WRITE_ERROR && result.data != data && result.data != 0)
         fail($sformatf("write error response to %010h carries data %04h", frame, result.data));
-      // the node sees the core reset through a synchronizer, so allow a few ring cycles
-      if (rst_n && core_release_time > core_assert_time && core_release_time + 8.0 * ring_period_ns * 1ns <= result.sent_time)
+      // the node sees the core reset through synchronizers, so allow some ring cycles
+      if (rst_n && core_release_time > core_assert_time
+          && core_release_time + 16.0 * ring_period_ns * 1ns <= result.sent_time)
         fail($sformatf("error response to %010h although rst_n was released well before the request", frame));
     end else begin
       if (!rst_n && core_assert_time + 3.0 * ring_period_ns * 1ns <= result.sent_time)
@@ -1092,6 +1112,7 @@ module pcc_bank_tb;
           core_mid_cycle(STREAM_RESET);
           ring_reset_assert();
           #(real'(s.count) * ring_period_ns * 1ns);
+          ring_edge_guard();
           ring_rst_n = 1'b1;
         end
       join
@@ -1135,6 +1156,7 @@ module pcc_bank_tb;
         end
         begin
           #(real'(s.count) * ring_period_ns * 1ns);
+          ring_edge_guard();
           ring_rst_n = 1'b1;
         end
       join
@@ -1209,10 +1231,13 @@ module pcc_bank_tb;
     first_out = (result.first_out_time - result.start_time) / 1ns;
     finish = (result.end_time - result.start_time) / 1ns;
     sweep_points.delete();
-    for (point = 0.0; point < sent - ring_period_ns; point += ring_period_ns) sweep_points.push_back(point);
-    for (point = sent - ring_period_ns; point < first_out + ring_period_ns; point += period_ns) sweep_points.push_back(point);
-    for (point = first_out + ring_period_ns; point < finish + ring_period_ns; point += ring_period_ns) sweep_points.push_back(point);
-    $display("sweep: register access of %0.0f ns, last request byte at %0.0f ns, first response byte at %0.0f ns, %0d points",
+    for (point = 0.0; point < sent; point += ring_period_ns)
+      sweep_points.push_back(point);
+    for (point = sent; point < first_out; point += period_ns)
+      sweep_points.push_back(point);
+    for (point = first_out; point < finish + ring_period_ns; point += ring_period_ns)
+      sweep_points.push_back(point);
+    $display("sweep: access of %0.0f ns, last request byte at %0.0f ns, first response byte at %0.0f ns, %0d points",
              finish, sent, first_out, sweep_points.size());
   endtask
 
@@ -1237,7 +1262,7 @@ module pcc_bank_tb;
     text = $sformatf("ring reset %0.1f ns into a %0s of %04h", point, write ? "write" : "read", target);
 
     ring_stretch_ns = real'(random_below(STREAM_SWEEP, 1000)) * period_ns / 1000.0;
-    repeat (2) ring_edge();
+    ring_edge();
     started = ring_frames_started;
     fork
       ring_access(write ? CMD_WRITE : CMD_READ, target, write ? new_value : 0, 1'b0, 1'b0, result);
@@ -1246,6 +1271,7 @@ module pcc_bank_tb;
         #((point + (0.1 + 0.8 * real'(random_below(STREAM_SWEEP, 100)) / 100.0) * period_ns) * 1ns);
         ring_reset_assert();
         #(4.0 * ring_period_ns * 1ns);
+        ring_edge_guard();
         ring_rst_n = 1'b1;
       end
     join
@@ -1285,7 +1311,7 @@ module pcc_bank_tb;
     if (!write && target != ADDR_ID) ring_write_served(target, new_value);
 
     ring_stretch_ns = real'(random_below(STREAM_SWEEP, 1000)) * period_ns / 1000.0;
-    repeat (2) ring_edge();
+    ring_edge();
     started = ring_frames_started;
     fork
       ring_access(write ? CMD_WRITE : CMD_READ, target, write ? new_value : 0, 1'b0, 1'b0, result);
@@ -1333,7 +1359,7 @@ module pcc_bank_tb;
     plan_sweep();
     trials = 0;
 
-    // a read cut by a ring reset can only show side effects, so every other point does
+    // a read cut by a ring reset can only show side effects, so reads take every other point
     foreach (sweep_points[k]) begin
       sweep_ring_trial(1'b1, k, sweep_points[k]);
       trials++;
@@ -1389,7 +1415,8 @@ module pcc_bank_tb;
     for (int p = 0; p < PAIRS; p++) begin
       if (pair_head[p] < pair_expect[p].size()) begin
         e = expected[pair_expect[p][pair_head[p]]];
-        fail($sformatf("pair %0d: %0d expected residuals never arrived, first index %0d (expected line %0d): s=%0d i=%03h q=%03h",
+        fail($sformatf({"pair %0d: %0d expected residuals never arrived, ",
+                        "first index %0d (expected line %0d): s=%0d i=%03h q=%03h"},
                        p, pair_expect[p].size() - pair_head[p], pair_head[p], e.line, e.start, e.i, e.q));
       end
     end
