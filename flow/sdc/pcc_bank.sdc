@@ -108,6 +108,16 @@ set test_controls [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -max [expr {0.2 * $clk_period}] $test_controls
 set_input_delay {*}$outside -min 0 $test_controls
 
+# In the flow the test controls are left free only so that repair sees the
+# shift paths. They change only in shift mode, whose clocks run at 40 ns (four
+# and a half core periods), and sign-off holds them constant in func, so the
+# flow gives their setup four core periods and keeps the hold check at the
+# launch edge.
+if {!$test_held} {
+  set_multicycle_path 4 -setup -from $test_controls
+  set_multicycle_path 3 -hold -from $test_controls
+}
+
 # register ring, east
 set ring_inputs [get_ports {ring_in_valid ring_in_data* ring_out_ready}]
 set ring_outputs [get_ports {ring_in_ready ring_out_valid ring_out_data*}]

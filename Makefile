@@ -1,0 +1,165 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.SUFFIXES:
+.DEFAULT_GOAL := help
+
+FLOW_HOME ?= /opt/orfs/flow
+BUILD := build
+
+# threads of each OpenROAD run
+# Two levels built side by side share the budget of 8, so each then gets NUM_CORES=4.
+NUM_CORES ?= 8
+
+# sources of each level
+common_rtl := rtl/pcc_pkg.sv $(sort $(wildcard rtl/common/*.sv))
+pcc_engine_rtl := $(common_rtl) $(sort $(wildcard rtl/engine/*.sv))
+pcc_bank_rtl := $(pcc_engine_rtl) $(sort $(wildcard rtl/bank/*.sv))
+pcc_engine_flow := flow/engine
+pcc_bank_flow := flow/bank
+pcc_engine_sdc := flow/sdc/pcc_engine.sdc
+pcc_bank_sdc := flow/sdc/pcc_bank.sdc
+
+# run-time copy of the kit with the derates, limits, tracks and clock rule
+kit := $(BUILD)/kit/ihp-sg13g2
+kit_files := $(sort $(wildcard flow/kit/*))
+
+results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$($(1)_flow)/config.mk \
+  WORK_HOME=$(CURDIR)/$(BUILD)/$(1) PLATFORM_DIR=$(CURDIR)/$(kit) NUM_CORES=$(NUM_CORES)
+
+# hook scripts named in a stage's settings file
+hooks = $(patsubst %,flow/scripts/%,$(shell sed -n 's|.*$$(hook_dir)/\([A-Za-z0-9_]*\.tcl\).*|\1|p' $(1)))
+
+# content stamps
+# A stage's .sum holds the hashes of its inputs and is rewritten only when one of them changes, so a stage is
+# redone when the content of an input changes and never for a date alone.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+$(kit)/inputs.sha256: $(kit_files) FORCE
+	flow/kit/restrict_kit.sh $(BUILD)/kit
+
+define level_rules
+$(1)_synth_inputs := $$($(1)_rtl) $$($(1)_sdc) $$($(1)_flow)/config.mk \
+  $$(call hooks,$$($(1)_flow)/config.mk) $(kit)/inputs.sha256
+$(1)_floorplan_inputs := $$($(1)_flow)/config.mk $$($(1)_flow)/floorplan.mk \
+  $$(call hooks,$$($(1)_flow)/floorplan.mk) $(kit)/inputs.sha256 $$($(1)_macro_views)
+$(1)_place_inputs := $$($(1)_flow)/config.mk $$($(1)_flow)/place.mk \
+  $$(call hooks,$$($(1)_flow)/place.mk) $(kit)/inputs.sha256 $$($(1)_macro_views)
+
+$(BUILD)/$(1)/synth.sum: $$($(1)_synth_inputs) FORCE
+	$$(call stamp,$$($(1)_synth_inputs))
+
+$(BUILD)/$(1)/synth.done: $(BUILD)/$(1)/synth.sum
+	$$(call orfs,$(1)) do-yosys-canonicalize do-yosys
+	touch $$@
+
+$(BUILD)/$(1)/floorplan.sum: $(BUILD)/$(1)/synth.done $$($(1)_floorplan_inputs) FORCE
+	$$(call stamp,$$(call results,$(1))/1_2_yosys.v $$(call results,$(1))/1_2_yosys.sdc $$($(1)_floorplan_inputs))
+
+$(BUILD)/$(1)/floorplan.done: $(BUILD)/$(1)/floorplan.sum
+	$$(call orfs,$(1)) do-1_synth do-floorplan
+	touch $$@
+
+$(BUILD)/$(1)/place.sum: $(BUILD)/$(1)/floorplan.done $$($(1)_place_inputs) FORCE
+	$$(call stamp,$$(call results,$(1))/2_floorplan.odb $$(call results,$(1))/2_floorplan.sdc $$($(1)_place_inputs))
+
+$(BUILD)/$(1)/place.done: $(BUILD)/$(1)/place.sum
+	$$(call orfs,$(1)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $$@
+
+$(BUILD)/$(1)/detail.sum: $(BUILD)/$(1)/place.done FORCE
+	$$(call stamp,$$(call results,$(1))/3_3_place_gp.odb $$($(1)_place_inputs))
+
+$(BUILD)/$(1)/detail.done: $(BUILD)/$(1)/detail.sum
+	$$(call orfs,$(1)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	touch $$@
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-detail $(1)-clean
+$(1)-synth: $(BUILD)/$(1)/synth.done
+$(1)-floorplan: $(BUILD)/$(1)/floorplan.done
+$(1)-place: $(BUILD)/$(1)/place.done
+$(1)-detail: $(BUILD)/$(1)/detail.done
+$(1)-clean:
+	rm -rf $(BUILD)/$(1)
+endef
+
+# views of the placed partition for the top, each timing view in a session of its own
+# The typical view serves sign-off's power and clock-slew checks at the top.
+engine_views := $(call results,pcc_engine)/pcc_engine.lef $(call results,pcc_engine)/pcc_engine_slow.lib \
+  $(call results,pcc_engine)/pcc_engine_fast.lib $(call results,pcc_engine)/pcc_engine_typ.lib
+pcc_bank_macro_views := $(engine_views)
+write_view = TIMING_VIEWS=1 VIEW_SOURCE=3_place $(call orfs,pcc_engine) run \
+  RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$(1) CORNERS=$(1)
+
+$(engine_views) &: $(BUILD)/pcc_engine/detail.done flow/scripts/write_views.tcl
+	$(call write_view,slow)
+	$(call write_view,fast)
+	$(call write_view,typ)
+
+$(foreach level,pcc_engine pcc_bank,$(eval $(call level_rules,$(level))))
+
+.PHONY: pcc_engine-abstract
+pcc_engine-abstract: $(engine_views)
+
+# checks and reports on a placed level
+# check_flow reads the project's SDC afresh on the database and fails on a constraint that matches nothing, an
+# unconstrained endpoint, an illegal macro or an unconnected supply. check_floorplan holds the database to the
+# floorplan and scan targets.
+define placed_rules
+.PHONY: $(1)-check $(1)-report $(1)-picture
+$(1)-check: $(BUILD)/$(1)/detail.done
+	CHECK_STAGE=$(2) $$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_flow.tcl RUN_LOG_NAME_STEM=check_flow
+	CHECK_LEVEL=$(1) CHECK_ODB=$$(call results,$(1))/$(2).odb \
+	  openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl | tee $(BUILD)/$(1)/check_floorplan.log
+
+$(1)-report: $(BUILD)/$(1)/detail.done
+	CHECK_STAGE=$(2) $$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_placed.tcl \
+	  RUN_LOG_NAME_STEM=report_placed CORNERS=slow
+
+$(1)-picture: $(BUILD)/$(1)/detail.done
+	CHECK_STAGE=$(2) DEF_FILE=$(CURDIR)/$(BUILD)/$(1)/$(2).def \
+	  $$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_def.tcl RUN_LOG_NAME_STEM=write_def
+	klayout -zz -r flow/scripts/layout_picture.py -rd def_file=$(CURDIR)/$(BUILD)/$(1)/$(2).def \
+	  -rd lefs="$$(shell $$(call orfs,$(1)) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //')" \
+	  -rd layer_properties=$(CURDIR)/$(kit)/sg13g2.lyp -rd layer_map=$(CURDIR)/$(kit)/sg13g2.map \
+	  -rd picture=runs/$(1)_place.png
+endef
+
+$(eval $(call placed_rules,pcc_engine,3_place))
+$(eval $(call placed_rules,pcc_bank,3_place))
+
+# a turned macro and a moved pin must fail the floorplan check
+.PHONY: check-floorplan-test
+check-floorplan-test: $(BUILD)/pcc_engine/detail.done
+	! CHECK_LEVEL=pcc_engine CHECK_ODB=$(call results,pcc_engine)/3_place.odb \
+	  CHECK_EDIT=tests/cases/check_floorplan_turned_macro.tcl \
+	  openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
+
+# a constraint on a port that does not exist must fail the flow check
+.PHONY: check-flow-test
+check-flow-test: $(BUILD)/pcc_engine/detail.done
+	! CHECK_STAGE=3_place $(call orfs,pcc_engine) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_flow.tcl \
+	  RUN_LOG_NAME_STEM=check_flow_test SDC_FILE=$(CURDIR)/tests/cases/check_flow_unmatched.sdc
+
+# continuous integration: the partition through placement, with its checks
+# The keep-outs are judged on legal placement, so the run goes on from global to detailed placement.
+.PHONY: ci-flow
+ci-flow: pcc_engine-check check-floorplan-test check-flow-test
+
+.PHONY: help
+help:
+	@echo "LEVEL is pcc_engine or pcc_bank; outputs go to build/LEVEL"
+	@echo "LEVEL-synth LEVEL-floorplan  synthesis; floorplan, scan flops, macros, pins and power grid"
+	@echo "LEVEL-place LEVEL-detail     global placement with scan stitching; repair and detailed placement"
+	@echo "LEVEL-check                  flow check and floorplan check on the placed database"
+	@echo "LEVEL-clean                  removes build/LEVEL"
+	@echo "LEVEL-report LEVEL-picture   slow-corner timing and area; runs/LEVEL_place.png"
+	@echo "pcc_engine-abstract          LEF and slow, fast and typical Liberty of the placed partition"
+	@echo "ci-flow                      pcc_engine through placement with its checks, and the checks' own tests"

@@ -1,0 +1,9 @@
+# global placement
+export PLACE_DENSITY = 0.64
+
+# the top's own scan chains, 16 and 17, stitched by location once the cells have their places
+export POST_GLOBAL_PLACE_TCL = $(hook_dir)/scan_stitch.tcl
+export SCAN_CHAINS = 16 17
+
+# repair
+export POST_RESIZE_TCL = $(hook_dir)/connect_supplies.tcl
