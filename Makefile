@@ -163,3 +163,8 @@ help:
 	@echo "LEVEL-report LEVEL-picture   slow-corner timing and area; runs/LEVEL_place.png"
 	@echo "pcc_engine-abstract          LEF and slow, fast and typical Liberty of the placed partition"
 	@echo "ci-flow                      pcc_engine through placement with its checks, and the checks' own tests"
+
+# the test command of every landing
+.PHONY: ci
+ci:
+	NUM_CORES=$(NUM_CORES) bash scripts/ci.sh

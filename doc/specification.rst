@@ -258,14 +258,39 @@ Port budgets count from the mean clock arrival at the registers. Ports are drive
 Physical design
 ---------------
 
-The outline is about 5,150 x 1,000 um (5.2:1). Its long sides face the demodulator array (north) and the delay-line controller
-(south). From west to east: the hub region of the top (about 805 um), then the four partitions in R0 with plain gaps of 15 um, over a
-plain channel 30 um high along the south edge that carries the clock trunk, the ring, reset, scan and test wires and their buffers.
+The plan put the outline at about 5,150 x 1,000 um, with partitions of about 1,070 x 970 um, for 16,000 cells (about 320,000 um2)
+in a partition and 10,000 (about 215,000 um2) in the hub. The first synthesis of the full RTL gave about 34,000 cells in a partition
+and 42,000 at the top, and after placement 540,800 um2 and 956,200 um2 of standard cells. Flip-flops cause most of it: an IHP
+flip-flop takes 49 um2 (63.5 um2 with scan), and the per-pair state of 48 pairs, the engines' input queues and the link registers
+hold about 3,600 flip-flops in each partition and 9,200 at the top. The outline was therefore revised from the first placement.
 
-A partition is about 1,070 x 970 um. Its SRAMs take 343,200 um2 (396,100 um2 with 10 um halos). At about 20 um2 a placed cell,
-16,000 cells at 52% need 615,000 um2 of placeable area and the partition leaves 641,800 um2 (49.9% before hold buffers). The top's
-SRAMs take 351,800 um2. 10,000 cells at 54% need about 370,000 um2, and the hub leaves about 399,000 um2. Utilization is standard-cell
-area over the core less macros, their halos and the plain channels.
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - plan
+     - revised
+   * - partition
+     - 1,070 x 970 um
+     - 1,070.40 x 1,384.32 um, 49.7% placed
+   * - hub width
+     - about 805 um
+     - about 1,563 um, 53.0% placed
+   * - outline
+     - 5,150 x 1,000 um (5.2:1)
+     - 5,905.92 x 1,414.14 um (4.2:1)
+   * - gap between partitions
+     - 15 um
+     - 14.88 um (whole sites)
+   * - south channel
+     - 30 um
+     - 26.46 um (whole rows)
+
+The partition keeps its width, so the 1,085.28 um step of the row and every link pin height stay as planned, and grows only in
+height. Its SRAMs take 343,200 um2 (about 390,500 um2 with 10 um halos and cut rows). From west to east: the hub region of the top,
+then the four partitions in R0, over a plain channel along the south edge that carries the clock trunk, the ring, reset, scan and
+test wires and their buffers. Utilization is standard-cell area over the core less macros, their halos and the plain channels. The
+targets are 52% in the partition and 54% at the top.
 
 Signals use Metal1 to Metal5 at both levels. The partition grid is Metal5 and TopMetal1 with supply pins on TopMetal1; the top grid
 adds TopMetal2 across the outline. Clock nets above the last buffer level use Metal4 and Metal5 only, at double width and spacing,

@@ -28,7 +28,7 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 name = "pcc_engine"
 lef = "build/pcc_engine/results/ihp-sg13g2/pcc_engine/base/pcc_engine.lef"
 gds = "build/pcc_engine/results/ihp-sg13g2/pcc_engine/base/6_final.gds"
-lib = { slow = "build/pcc_engine/results/ihp-sg13g2/pcc_engine/base/pcc_engine_slow.lib", fast = "build/pcc_engine/results/ihp-sg13g2/pcc_engine/base/pcc_engine_fast.lib" }
+lib = { slow = "build/pcc_engine/results/ihp-sg13g2/pcc_engine/base/pcc_engine_slow.lib", fast = "build/pcc_engine/results/ihp-sg13g2/pcc_engine/base/pcc_engine_fast.lib", typical = "build/pcc_engine/results/ihp-sg13g2/pcc_engine/base/pcc_engine_typ.lib" }
 
 [[crossing]]
 scheme = "reset"
