@@ -1,0 +1,73 @@
+Runs
+====
+
+Each row is a flow run that decided something. Timing is at slow_1p08V_125C with the project's SDC, 9% late cell derate and 0.26 ns
+of setup uncertainty. Before the clock tree is built, clocks are ideal and wires are placement estimates, so placed figures are only a
+guide to routed ones. SRAM timing uses the kit's Liberty views. Area is standard-cell area over the core less macros, halos and plain
+channels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - cells, area
+   * - p1
+     - 4fd58ec
+     - pcc_engine
+     - global placement refused (GPL-0301)
+     - n/a
+     - n/a
+     - not run
+     - not run
+     - not run
+     - over 100% of the planned 1,070 x 970 um
+   * - p2
+     - fd7901e
+     - pcc_engine
+     - detailed placement
+     - -0.10
+     - -3.86
+     - not run
+     - not run
+     - not run
+     - 39,780 cells, 540,813 um2, 49.7%
+   * - p2
+     - fd7901e
+     - pcc_bank
+     - detailed placement
+     - -5.37
+     - -743
+     - not run
+     - not run
+     - not run
+     - 51,296 cells, 956,243 um2, 53.0%
+   * - p3
+     - f191b98
+     - pcc_engine
+     - detailed placement
+     - +0.89
+     - 0.00
+     - not run
+     - not run
+     - not run
+     - 39,767 cells, 540,706 um2, 49.7%
+   * - p3
+     - f191b98
+     - pcc_bank
+     - detailed placement
+     - +0.12
+     - 0.00
+     - not run
+     - not run
+     - not run
+     - 51,249 cells, 955,586 um2, 53.0%
+
+Records: :doc:`p1_area`, :doc:`p3_test_controls`.
