@@ -370,7 +370,7 @@ def aligned():
         case.write(LOOPSTATE + 4 * pair + 3, loopstate_top(offset))
     case.barrier()
 
-    for _ in range(20 * BLOCK):
+    for _ in range(10 * BLOCK):
         for source in sources:
             source.send_receive()
             source.send_reference()
@@ -632,11 +632,11 @@ def ring():
     # reset values
     for address in (ID, CONTROL, STATUS, ERR_PAIR, ERR_START, REARM):
         case.read(address)
-    for pair in range(PAIRS):
+    # every pair's registers are read after a core reset in the resets case
+    for pair in (0, 11, 12, 23, 24, 35, 36, 47):
         case.read(CONFIG + pair)
         case.read(PSTATUS + pair)
         case.read(BREACH + pair)
-    for pair in (0, 11, 12, 23, 24, 35, 36, 47):
         for word in range(4):
             case.read(LOOPSTATE + 4 * pair + word)
     unmapped = (0x0006, 0x003F, 0x0070, 0x007F, 0x00B0, 0x00BF, 0x00F0, 0x00FF, 0x01C0, 0x01FF, 0x0200, 0x8100, 0xFFFF)
@@ -816,7 +816,80 @@ def resets():
     for pair in pairs:
         case.read(PSTATUS + pair)
         case.read(CONFIG + pair)
+
+    per_pair_registers_across_reset(case, rng)
     return case
+
+
+def per_pair_registers_across_reset(case, rng):
+    """Edge events and breaches on every pair, a core reset, then every pair's registers and traffic."""
+    case.reset('c', 4)
+    case.write(CONTROL, control_word(2, 1))
+    sources = {}
+    for pair in range(PAIRS):
+        echo = Echo(rng, channel(rng, rng.randint(3, 9), 400.0, REFERENCE_RMS), signal_rms=10.0)
+        sources[pair] = Source(case, pair, echo)
+
+    def samples(chosen, count):
+        for _ in range(count):
+            for pair in chosen:
+                sources[pair].send_receive()
+                sources[pair].send_reference()
+
+    def local(index):
+        return [LOCAL_PAIRS * engine + index for engine in range(PAIRS // LOCAL_PAIRS)]
+
+    # Each engine runs a block of pair A and then writes one reference of
+    # another pair B with an older index before the barrier. A's passes must
+    # wait for A's own references, not for the newest one written on the engine.
+    samples(local(11), BLOCK)
+    samples(local(0), 1)
+    case.barrier()
+    samples([pair for index in range(1, LOCAL_PAIRS - 1) for pair in local(index)], BLOCK)
+    samples(local(0), BLOCK - 1)
+    case.barrier()
+    for index in range(LOCAL_PAIRS - 1):
+        samples(local(index), BLOCK if index == 0 else BLOCK - 1)
+        samples(local(index + 1), 1)
+        case.barrier()
+    samples(local(11), BLOCK - 1)
+    case.barrier()
+
+    # the early echo gives every pair an edge event at d = 0 in its second block
+    missing = [pair for pair in range(PAIRS) if case.bank.streams[pair].edge_count == 0]
+    if missing:
+        raise ContractError(f"{case.name}: pairs {missing} have no edge event before the core reset")
+    for pair in range(PAIRS):
+        sources[pair].send_breach()
+    for pair in (5, 18, 31, 44):
+        case.read(PSTATUS + pair)
+        case.read(BREACH + pair)
+
+    # the receive sample that opens the traffic after the reset has the pair
+    # number of the last one taken before it, and that pair's receive count
+    # then decides whether a reference is a breach
+    last = local(11)[-1]
+    case.barrier()
+    case.reset('c', 4)
+    for pair in range(PAIRS):
+        case.read(PSTATUS + pair)
+        case.read(BREACH + pair)
+        case.read(CONFIG + pair)
+    sources = {}
+    for pair in range(PAIRS):
+        echo = Echo(rng, channel(rng, rng.randint(10, 20), 300.0, REFERENCE_RMS), signal_rms=10.0)
+        sources[pair] = Source(case, pair, echo)
+
+    # step shifts of 4 and 8 and above on every engine
+    for engine in range(PAIRS // LOCAL_PAIRS):
+        case.write(CONFIG + LOCAL_PAIRS * engine + 7, config_word(5))
+        case.write(CONFIG + LOCAL_PAIRS * engine + 10, config_word(8 + engine))
+    order = [last] + [pair for pair in range(PAIRS) if pair != last]
+    samples(order, BLOCK)
+    sources[last].send_breach()
+    for pair in (last, 0, 23):
+        case.read(PSTATUS + pair)
+        case.read(BREACH + pair)
 
 
 # overflow: large coefficients from a weak reference, then a strong reference

@@ -551,9 +551,9 @@ module pcc_bank_tb;
     e = expected[pair_expect[pair][pair_head[pair]]];
     if (e.start != start || e.i != i || e.q != q) begin
       mismatches++;
-      fail($sformatf({"MISMATCH pair %0d index %0d (expected line %0d): ",
-                      "got s=%0d i=%03h q=%03h, expected s=%0d i=%03h q=%03h"},
-                     pair, pair_head[pair], e.line, start, i, q, e.start, e.i, e.q));
+      // a concatenated format string prints as a number in Verilator
+      fail({$sformatf("MISMATCH pair %0d index %0d (expected line %0d): ", pair, pair_head[pair], e.line),
+            $sformatf("got s=%0d i=%03h q=%03h, expected s=%0d i=%03h q=%03h", start, i, q, e.start, e.i, e.q)});
       if (mismatches >= 20) fatal("too many mismatches");
     end else begin
       res_matched++;
@@ -1415,9 +1415,9 @@ module pcc_bank_tb;
     for (int p = 0; p < PAIRS; p++) begin
       if (pair_head[p] < pair_expect[p].size()) begin
         e = expected[pair_expect[p][pair_head[p]]];
-        fail($sformatf({"pair %0d: %0d expected residuals never arrived, ",
-                        "first index %0d (expected line %0d): s=%0d i=%03h q=%03h"},
-                       p, pair_expect[p].size() - pair_head[p], pair_head[p], e.line, e.start, e.i, e.q));
+        fail({$sformatf("pair %0d: %0d expected residuals never arrived, ", p, pair_expect[p].size() - pair_head[p]),
+              $sformatf("first index %0d (expected line %0d): s=%0d i=%03h q=%03h", pair_head[p], e.line, e.start, e.i,
+                        e.q)});
       end
     end
   endfunction
