@@ -262,7 +262,9 @@ Registers are 16 bits wide and live in the core domain. Every register is cleare
      - 0x0000
      - word ``w`` (0: bits 15:0, 3: bits 63:48) of the pair's loop state in the loop-state SRAM
 
-A ``CONFIG`` or ``CONTROL`` change applies to blocks dispatched after the write's response. ``REARM`` clears the out-of-step flag and
+``CONFIG`` and ``BREACH`` are held in spare words of the loop-state SRAM, so their accesses take several core cycles and wait
+while the SRAM is being cleared after reset. A ``CONFIG`` or ``CONTROL`` change applies to blocks dispatched after the write's
+response. ``REARM`` clears the out-of-step flag and
 sets the pair's reference count to its receive count. Blocks that become complete after the response then run normally.
 
 Loop-state word
@@ -300,8 +302,9 @@ Requests that meet
      - requests
      - outcome
    * - loop-state SRAM
-     - write-back from the collection, header read of the scheduler, ring read or write
-     - one access a cycle, in that priority. A ring write is a read followed by a write of the merged word. A ring write to a pair with
+     - write-back from the collection, header read of the scheduler (configuration, then loop state), breach count update, ring read
+       or write
+     - one access a cycle, in that priority. While a breach count is being updated ``ref_ready`` is low and ring writes wait. A ring write is a read followed by a write of the merged word. A ring write to a pair with
        a block outstanding is overwritten by the block's write-back if the write-back comes later, so the value seen afterwards is either
        one. Write a pair's loop state only while its streams are paused and its residuals are all out.
    * - coefficient SRAM, ports A and B

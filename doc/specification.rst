@@ -55,11 +55,13 @@ Memories
      - receive staging, 1,024 words of ``{i[11:0], q[11:0]}`` in 256 pieces of four samples
    * - ``u_loopstate``
      - RM_IHPSG13_1P_64x64_c2_bm_bist
-     - loop state of the 48 pairs, word ``p``
+     - loop state of pair ``p`` in word ``p``; ``CONFIG[p]`` (5 bits) and ``BREACH[p]`` (16 bits above it) in word ``48 + p mod 16``
+       at bit ``21 * (p / 16)``
 
 Every SRAM sits behind a wrapper with its BIST inputs inactive and ``A_DLY`` and ``B_DLY`` at 1. The macros have no conflict handling,
 so each two-port wrapper holds an assertion against a same-word access with a write on both ports in one cycle. After ``rst_n`` the
-engines clear the coefficient and window SRAMs and the top clears the loop-state SRAM.
+engines clear the coefficient and window SRAMs and the top clears the loop-state SRAM, writing the reset value of ``CONFIG`` into
+words 48 to 63.
 
 Signal processing
 -----------------

@@ -46,8 +46,8 @@ engine_job=$!
   > "$logs/signoff_pcc_bank.log" 2>&1; echo $? > "$logs/signoff_pcc_bank.status") &
 bank_job=$!
 
-step flow make ci-flow NUM_CORES="$((cores - 6 > 2 ? cores - 6 : 2))"
-step views make pcc_engine-abstract pcc_bank-synth NUM_CORES="$((cores - 6 > 2 ? cores - 6 : 2))"
+step flow make ci-flow NUM_CORES="$cores"
+step views make pcc_engine-abstract pcc_bank-synth NUM_CORES="$cores"
 
 wait $engine_job $bank_job
 for level in pcc_engine pcc_bank; do

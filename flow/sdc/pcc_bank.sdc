@@ -116,6 +116,10 @@ set_input_delay {*}$outside -min 0 $test_controls
 if {!$test_held} {
   set_multicycle_path 4 -setup -from $test_controls
   set_multicycle_path 3 -hold -from $test_controls
+
+  # the ring node's clock-gate test enables are on ring_clk, where the
+  # crossing bound below would otherwise hold them to one core period
+  set_max_delay [expr {4 * $clk_period}] -ignore_clock_latency -from $test_controls -to [get_clocks ring_clk]
 }
 
 # register ring, east

@@ -119,10 +119,12 @@ module pcc_bank (
   logic start_error;
   logic breach;
   logic [5:0] breach_pair;
-  logic [47:0][15:0] receive_count;
-  logic [47:0][6:0] switch_block;
-  logic [47:0] recorded_flag;
-  logic [47:0][15:0] reference_count;
+  logic [5:0] scan_pair;
+  logic scan_free;
+  logic [11:0] scan_blocks;
+  logic [6:0] scan_switch;
+  logic scan_recorded;
+  logic [15:0] scan_reference;
   logic [47:0] out_of_step;
 
   pcc_stream_counter u_stream_counter (
@@ -158,10 +160,12 @@ module pcc_bank (
     .start_error(start_error),
     .breach(breach),
     .breach_pair(breach_pair),
-    .receive_count(receive_count),
-    .switch_block(switch_block),
-    .recorded_flag(recorded_flag),
-    .reference_count(reference_count),
+    .scan_pair(scan_pair),
+    .scan_free(scan_free),
+    .scan_blocks(scan_blocks),
+    .scan_switch(scan_switch),
+    .scan_recorded(scan_recorded),
+    .scan_reference(scan_reference),
     .out_of_step(out_of_step)
   );
 
@@ -251,11 +255,12 @@ module pcc_bank (
   assign rx_ready_next = status_ready
                       && free_count >= 4'd1 + {3'd0, rx_take} + {3'd0, rx_busy} + {3'd0, rx_ready};
 
-  // A reference is taken at most every other cycle, which leaves room in the
-  // breach counter pipeline for ring writes.
+  // A reference is taken at most every other cycle, and none while a breach
+  // count is updated in the loop-state SRAM.
   logic [2:0] reference_queue_count;
+  logic breach_busy;
 
-  assign ref_ready_next = status_ready && !rearm_request && !ref_ready
+  assign ref_ready_next = status_ready && !rearm_request && !ref_ready && !breach && !breach_busy
                        && reference_queue_count + {2'd0, ref_take} + {2'd0, ref_busy} < 3'd4;
 
   // loop-state store
@@ -266,12 +271,16 @@ module pcc_bank (
   logic [3:0][63:0] saved_state;
   logic [3:0] saved_taken;
   logic state_request;
+  logic state_config;
   logic [5:0] state_pair;
   logic state_grant;
   logic state_valid;
   logic [63:0] state_data;
+  logic config_valid;
+  logic [4:0] config_value;
   logic loop_request;
   logic loop_write;
+  logic [1:0] loop_field;
   logic [5:0] loop_pair;
   logic [1:0] loop_word;
   logic [15:0] loop_data;
@@ -298,17 +307,24 @@ module pcc_bank (
     .saved_state(saved_state),
     .saved_taken(saved_taken),
     .state_request(state_request),
+    .state_config(state_config),
     .state_pair(state_pair),
     .state_grant(state_grant),
     .state_valid(state_valid),
     .state_data(state_data),
+    .config_valid(config_valid),
+    .config_value(config_value),
     .ring_request(loop_request),
     .ring_write(loop_write),
+    .ring_field(loop_field),
     .ring_pair(loop_pair),
     .ring_word(loop_word),
     .ring_data(loop_data),
     .ring_done(loop_done),
     .ring_read_data(loop_read_data),
+    .breach_valid(breach),
+    .breach_pair(breach_pair),
+    .breach_busy(breach_busy),
     .edge_valid(edge_valid),
     .edge_pair(edge_pair),
     .offset(offset),
@@ -336,7 +352,6 @@ module pcc_bank (
   logic [15:0] access_data;
   logic access_done;
   logic [15:0] access_read_data;
-  logic [47:0][4:0] config_bank;
   logic [2:0] threshold;
   logic [2:0] limit;
   logic ring_request;
@@ -361,8 +376,6 @@ module pcc_bank (
     .rx_pair_error(rx_pair_error),
     .ref_pair_error(ref_pair_error),
     .start_error(start_error),
-    .breach(breach),
-    .breach_pair(breach_pair),
     .edge_valid(edge_valid),
     .edge_pair(edge_pair),
     .out_of_step(out_of_step),
@@ -371,12 +384,12 @@ module pcc_bank (
     .rearm_done(rearm_done),
     .loop_request(loop_request),
     .loop_write(loop_write),
+    .loop_field(loop_field),
     .loop_pair(loop_pair),
     .loop_word(loop_word),
     .loop_data(loop_data),
     .loop_done(loop_done),
     .loop_read_data(loop_read_data),
-    .config_bank(config_bank),
     .threshold(threshold),
     .limit(limit)
   );
@@ -436,7 +449,9 @@ module pcc_bank (
   logic residual_ready;
   logic residual_left;
   logic [1:0] residual_left_engine;
-  logic [47:0][15:0] residual_count;
+  logic [5:0] check_pair;
+  logic check_free;
+  logic [15:0] check_count;
 
   pcc_collection u_collection (
     .clk(clk),
@@ -459,7 +474,9 @@ module pcc_bank (
     .residual_ready(residual_ready),
     .residual_left(residual_left),
     .residual_left_engine(residual_left_engine),
-    .residual_count(residual_count)
+    .check_pair(check_pair),
+    .check_free(check_free),
+    .check_residual(check_count)
   );
 
   pcc_port_out #(.WIDTH(31)) u_res_port (
@@ -508,14 +525,17 @@ module pcc_bank (
     .reference_i(reference_i),
     .reference_q(reference_q),
     .queue_count(reference_queue_count),
-    .receive_count(receive_count),
-    .reference_count(reference_count),
-    .switch_block(switch_block),
-    .recorded_flag(recorded_flag),
-    .residual_count(residual_count),
+    .scan_pair(scan_pair),
+    .scan_free(scan_free),
+    .scan_blocks(scan_blocks),
+    .scan_switch(scan_switch),
+    .scan_recorded(scan_recorded),
+    .scan_reference(scan_reference),
+    .check_pair(check_pair),
+    .check_free(check_free),
+    .check_count(check_count),
     .offset(offset),
     .runs(runs),
-    .config_bank(config_bank),
     .threshold(threshold),
     .limit(limit),
     .reference_credit(reference_credit),
@@ -535,10 +555,13 @@ module pcc_bank (
     .header_payload(header_payload),
     .header_sent(header_sent),
     .state_request(state_request),
+    .state_config(state_config),
     .state_pair(state_pair),
     .state_grant(state_grant),
     .state_valid(state_valid),
-    .state_data(state_data)
+    .state_data(state_data),
+    .config_valid(config_valid),
+    .config_value(config_value)
   );
 
   pcc_distribution u_distribution (

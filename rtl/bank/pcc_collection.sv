@@ -24,7 +24,9 @@ module pcc_collection (
   output logic                 residual_left,
   output logic [1:0]           residual_left_engine,
 
-  output logic [47:0][15:0]    residual_count
+  input  logic [5:0]           check_pair,
+  output logic                 check_free,
+  output logic [15:0]          check_residual
 );
 
   function automatic logic [5:0] first_pair(input logic [1:0] engine);
@@ -89,13 +91,22 @@ module pcc_collection (
   assign credit_reference = payload[4:0];
 
   // residual count: read, then write one cycle later
+  // The scheduler's window check reads through the same port in every cycle
+  // without a residual.
+  logic [47:0][15:0] residual_count;
+  logic [5:0] read_pair;
+  logic [15:0] residual_read;
   logic count_valid;
   logic [5:0] count_pair;
   logic [15:0] count_value;
   logic [15:0] count_load;
   logic count_clk;
 
-  assign count_load = (count_valid && count_pair == pair) ? count_value + 1'b1 : residual_count[pair];
+  assign read_pair = is_residual ? pair : check_pair;
+  assign residual_read = residual_count[read_pair];
+  assign count_load = (count_valid && count_pair == pair) ? count_value + 1'b1 : residual_read;
+  assign check_free = !is_residual;
+  assign check_residual = residual_read;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

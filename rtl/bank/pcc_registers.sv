@@ -14,8 +14,6 @@ module pcc_registers (
   input  logic                 rx_pair_error,
   input  logic                 ref_pair_error,
   input  logic                 start_error,
-  input  logic                 breach,
-  input  logic [5:0]           breach_pair,
   input  logic                 edge_valid,
   input  logic [5:0]           edge_pair,
   input  logic [47:0]          out_of_step,
@@ -26,13 +24,13 @@ module pcc_registers (
 
   output logic                 loop_request,
   output logic                 loop_write,
+  output logic [1:0]           loop_field,
   output logic [5:0]           loop_pair,
   output logic [1:0]           loop_word,
   output logic [15:0]          loop_data,
   input  logic                 loop_done,
   input  logic [15:0]          loop_read_data,
 
-  output logic [47:0][4:0]     config_bank,
   output logic [2:0]           threshold,
   output logic [2:0]           limit
 );
@@ -72,16 +70,15 @@ module pcc_registers (
   logic wait_rearm;
   logic wait_loop;
   logic wait_pstatus;
-  logic wait_breach;
   logic pstatus_accept;
-  logic breach_accept;
+  logic pstatus_done;
+  logic taken;
   logic finish;
   logic write_now;
 
   assign wait_rearm = access_write && is_rearm && access_data < 16'd48;
-  assign wait_loop = is_loop;
-  assign wait_pstatus = access_write && is_pstatus;
-  assign wait_breach = access_write && is_breach;
+  assign wait_loop = is_loop || is_config || is_breach;
+  assign wait_pstatus = is_pstatus;
 
   always_comb begin
     if (wait_rearm) begin
@@ -89,9 +86,7 @@ module pcc_registers (
     end else if (wait_loop) begin
       finish = loop_done;
     end else if (wait_pstatus) begin
-      finish = pstatus_accept;
-    end else if (wait_breach) begin
-      finish = breach_accept;
+      finish = access_write ? pstatus_accept : pstatus_done;
     end else begin
       finish = first;
     end
@@ -111,6 +106,17 @@ module pcc_registers (
     end
   end
 
+  // a counter read is taken once and answered two cycles later
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      taken <= 1'b0;
+    end else if (access_start) begin
+      taken <= 1'b0;
+    end else if (pstatus_accept) begin
+      taken <= 1'b1;
+    end
+  end
+
   assign access_done = working && finish;
   assign write_now = first && access_write;
 
@@ -118,7 +124,9 @@ module pcc_registers (
   assign rearm_pair = access_data[5:0];
   assign loop_request = working && wait_loop;
   assign loop_write = access_write;
-  assign loop_pair = access_address[7:2];
+  // CONFIG and BREACH are kept in the loop-state SRAM as well
+  assign loop_field = is_config ? 2'd1 : (is_breach ? 2'd2 : 2'd0);
+  assign loop_pair = is_loop ? access_address[7:2] : pair;
   assign loop_word = access_address[1:0];
   assign loop_data = access_data;
 
@@ -164,19 +172,8 @@ module pcc_registers (
     end
   end
 
-  // per-pair registers
-  pcc_pair_bank #(.WIDTH(5), .RESET_VALUE(5'h12)) u_config_bank (
-    .clk(clk),
-    .rst_n(rst_n),
-    .test_enable(test_enable),
-    .write_enable(write_now && is_config),
-    .write_pair(pair),
-    .write_data(access_data[4:0]),
-    .value(config_bank)
-  );
-
-  logic [47:0][8:0] edge_count;
-  logic [47:0][15:0] breach_count;
+  // edge counts
+  logic [8:0] edge_read;
 
   pcc_pair_counter #(.WIDTH(9), .STICKY(1'b1)) u_edge_counter (
     .clk(clk),
@@ -184,33 +181,17 @@ module pcc_registers (
     .test_enable(test_enable),
     .event_valid(edge_valid),
     .event_pair(edge_pair),
-    .clear_request(working && wait_pstatus),
-    .clear_pair(pair),
-    .clear_accept(pstatus_accept),
-    .value(edge_count)
-  );
-
-  pcc_pair_counter #(.WIDTH(16)) u_breach_counter (
-    .clk(clk),
-    .rst_n(rst_n),
-    .test_enable(test_enable),
-    .event_valid(breach),
-    .event_pair(breach_pair),
-    .clear_request(working && wait_breach),
-    .clear_pair(pair),
-    .clear_accept(breach_accept),
-    .value(breach_count)
+    .access_request(working && wait_pstatus && !taken),
+    .access_clear(access_write),
+    .access_pair(pair),
+    .access_accept(pstatus_accept),
+    .read_done(pstatus_done),
+    .read_data(edge_read)
   );
 
   // read data
-  logic [4:0] config_read;
-  logic [8:0] edge_read;
-  logic [15:0] breach_read;
   logic flag_read;
 
-  assign config_read = pair_valid ? config_bank[pair] : 5'd0;
-  assign edge_read = pair_valid ? edge_count[pair] : 9'd0;
-  assign breach_read = pair_valid ? breach_count[pair] : 16'd0;
   assign flag_read = pair_valid ? out_of_step[pair] : 1'b0;
 
   always_comb begin
@@ -226,13 +207,9 @@ module pcc_registers (
         access_read_data = error_pair;
       end else if (is_error_start) begin
         access_read_data = error_start;
-      end else if (is_config) begin
-        access_read_data = {11'd0, config_read};
       end else if (is_pstatus) begin
         access_read_data = {edge_read[8:1], 6'd0, edge_read[0], flag_read};
-      end else if (is_breach) begin
-        access_read_data = breach_read;
-      end else if (is_loop) begin
+      end else if (wait_loop) begin
         access_read_data = loop_read_data;
       end
     end

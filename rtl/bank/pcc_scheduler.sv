@@ -10,14 +10,17 @@ module pcc_scheduler (
   input  logic [7:0]           reference_q,
   output logic [2:0]           queue_count,
 
-  input  logic [47:0][15:0]    receive_count,
-  input  logic [47:0][15:0]    reference_count,
-  input  logic [47:0][6:0]     switch_block,
-  input  logic [47:0]          recorded_flag,
-  input  logic [47:0][15:0]    residual_count,
+  output logic [5:0]           scan_pair,
+  input  logic                 scan_free,
+  input  logic [11:0]          scan_blocks,
+  input  logic [6:0]           scan_switch,
+  input  logic                 scan_recorded,
+  input  logic [15:0]          scan_reference,
+  output logic [5:0]           check_pair,
+  input  logic                 check_free,
+  input  logic [15:0]          check_count,
   input  logic [47:0][3:0]     offset,
   input  logic [47:0][1:0]     runs,
-  input  logic [47:0][4:0]     config_bank,
   input  logic [2:0]           threshold,
   input  logic [2:0]           limit,
 
@@ -40,10 +43,13 @@ module pcc_scheduler (
   input  logic                 header_sent,
 
   output logic                 state_request,
+  output logic                 state_config,
   output logic [5:0]           state_pair,
   input  logic                 state_grant,
   input  logic                 state_valid,
-  input  logic [63:0]          state_data
+  input  logic [63:0]          state_data,
+  input  logic                 config_valid,
+  input  logic [4:0]           config_value
 );
 
   function automatic logic [1:0] engine_of(input logic [5:0] pair);
@@ -139,24 +145,27 @@ module pcc_scheduler (
   assign head_engine = engine_of(head_pair);
 
   // The counts of the head's pair are registered first and may be one cycle
-  // old, which only delays an acceptance.
+  // old, which only delays an acceptance. The residual count is read through
+  // the collection's port, so a cycle in which a residual arrives is skipped.
+  assign check_pair = head_pair;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       check_valid <= 1'b0;
     end else begin
-      check_valid <= queue_count != 3'd0 && !reference_accept;
+      check_valid <= queue_count != 3'd0 && !reference_accept && check_free;
     end
   end
 
   pcc_clock_gate u_check_gate (
     .clk(clk),
-    .enable(queue_count != 3'd0),
+    .enable(queue_count != 3'd0 && check_free),
     .test_enable(test_enable),
     .gated_clk(check_clk)
   );
 
   always_ff @(posedge check_clk) begin
-    check_residual <= residual_count[head_pair];
+    check_residual <= check_count;
     check_offset <= offset[head_pair];
   end
 
@@ -172,7 +181,9 @@ module pcc_scheduler (
   assign reference_message_i = queue_head[15:8];
   assign reference_message_q = queue_head[7:0];
 
-  // candidate: the waiting pair every other cycle, round robin otherwise
+  // candidate: the waiting pair every other turn, round robin otherwise
+  // The candidate's counts are read through the reference lane of the stream
+  // counter, so the candidate holds in a cycle in which that lane loads.
   logic alternate;
   logic [1:0] scan_engine;
   logic [3:0] scan_local;
@@ -193,7 +204,7 @@ module pcc_scheduler (
       s1_pair <= 6'd0;
       s1_engine <= 2'd0;
       s1_local <= 4'd0;
-    end else begin
+    end else if (scan_free) begin
       alternate <= !alternate;
       s1_valid <= 1'b1;
       if (use_waiting) begin
@@ -215,7 +226,10 @@ module pcc_scheduler (
   end
 
   // stage 2: the candidate's state
-  logic [47:0][11:0] dispatched;
+  // Only the low seven bits of each pair's dispatched block count are kept.
+  // At most 64 complete blocks of a pair wait in the staging, so the full count
+  // is the receive block count less the difference of the low bits.
+  logic [47:0][6:0] dispatched;
   logic dispatch;
   logic s2_valid;
   logic [5:0] s2_pair;
@@ -225,11 +239,10 @@ module pcc_scheduler (
   logic [15:0] s2_reference;
   logic [6:0] s2_switch;
   logic s2_recorded;
-  logic [11:0] s2_dispatched;
+  logic [6:0] s2_mark;
   logic [1:0] s2_runs;
   logic [3:0] s2_offset;
-  logic [4:0] s2_config;
-  logic [11:0] dispatched_load;
+  logic [6:0] dispatched_load;
   logic [2:0] s2_waiting;
   logic [2:0] waiting_load;
   logic s2_clk;
@@ -251,25 +264,21 @@ module pcc_scheduler (
   logic [3:0] s3_local;
   logic [11:0] s3_dispatched;
 
-  logic [47:0][11:0] receive_blocks;
+  assign scan_pair = s1_pair;
 
-  for (genvar p = 0; p < pcc_pkg::PAIRS; p++) begin : g_blocks
-    assign receive_blocks[p] = receive_count[p][15:4];
-  end
-
-  assign dispatched_load = (dispatch && s3_pair == s1_pair) ? s3_dispatched + 1'b1 : dispatched[s1_pair];
+  assign dispatched_load = (dispatch && s3_pair == s1_pair) ? s3_dispatched[6:0] + 1'b1 : dispatched[s1_pair];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s2_valid <= 1'b0;
     end else begin
-      s2_valid <= s1_valid && s1_pair < 6'd48;
+      s2_valid <= s1_valid && s1_pair < 6'd48 && scan_free;
     end
   end
 
   pcc_clock_gate u_s2_gate (
     .clk(clk),
-    .enable(s1_valid),
+    .enable(s1_valid && scan_free),
     .test_enable(test_enable),
     .gated_clk(s2_clk)
   );
@@ -278,52 +287,51 @@ module pcc_scheduler (
     s2_pair <= s1_pair;
     s2_engine <= s1_engine;
     s2_local <= s1_local;
-    s2_blocks <= receive_blocks[s1_pair];
-    s2_reference <= reference_count[s1_pair];
-    s2_switch <= switch_block[s1_pair];
-    s2_recorded <= recorded_flag[s1_pair];
-    s2_dispatched <= dispatched_load;
+    s2_blocks <= scan_blocks;
+    s2_reference <= scan_reference;
+    s2_switch <= scan_switch;
+    s2_recorded <= scan_recorded;
+    s2_mark <= dispatched_load;
     s2_waiting <= waiting_load;
     s2_runs <= runs[s1_pair];
     s2_offset <= offset[s1_pair];
-    s2_config <= config_bank[s1_pair];
   end
 
   // stage 3: the dispatch rules
-  logic [11:0] complete_blocks;
+  logic [11:0] s2_dispatched;
   logic complete;
   logic [1:0] outstanding;
   logic busy;
   logic [3:0] back;
   logic [4:0] back_threshold;
-  logic [15:0] needed;
+  logic [15:0] reference_lead;
   logic [15:0] reference_margin;
   logic references_ok;
   logic [6:0] blocks_after;
   logic [6:0] blocks_since_switch;
   logic bypass;
 
-  assign complete_blocks = s2_blocks;
-  assign complete = complete_blocks != s2_dispatched;
-  assign outstanding = s2_dispatched[1:0] - s2_runs;
+  assign blocks_after = s2_blocks[6:0] - s2_mark;
+  assign s2_dispatched = s2_blocks - {5'd0, blocks_after};
+  assign complete = blocks_after != 7'd0;
+  assign outstanding = s2_mark[1:0] - s2_runs;
   assign busy = outstanding != 2'd0;
   assign back = (s2_offset > {3'd0, busy}) ? s2_offset - {3'd0, busy} : 4'd0;
   assign back_threshold = 5'd16 - {1'b0, back};
-  assign needed = {s2_dispatched, 4'd0} + {11'd0, back_threshold};
-  assign reference_margin = s2_reference - {13'd0, s2_waiting} - needed;
+  assign reference_lead = s2_reference - {s2_blocks, 4'd0};
+  assign reference_margin = reference_lead + {5'd0, blocks_after, 4'd0} - {13'd0, s2_waiting}
+                          - {11'd0, back_threshold};
   assign references_ok = $signed(reference_margin) >= 0;
 
   // Blocks completed from the recorded switch on carry the recorded flag,
   // older ones its other value. At most 64 blocks wait, so seven bits of the
   // block indices are enough.
-  assign blocks_after = complete_blocks[6:0] - s2_dispatched[6:0];
-  assign blocks_since_switch = complete_blocks[6:0] - s2_switch;
+  assign blocks_since_switch = s2_blocks[6:0] - s2_switch;
   assign bypass = (blocks_after <= blocks_since_switch) ? s2_recorded : !s2_recorded;
 
   logic s3_eligible;
   logic s3_continue;
   logic s3_bypass;
-  logic [4:0] s3_config;
   logic s3_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -349,7 +357,6 @@ module pcc_scheduler (
     s3_eligible <= complete && outstanding != 2'd2 && (bypass || references_ok);
     s3_continue <= busy;
     s3_bypass <= bypass;
-    s3_config <= s2_config;
   end
 
   // last header sent to each engine
@@ -357,12 +364,14 @@ module pcc_scheduler (
   logic [3:0][3:0] last_local;
   logic follows_last;
 
-  localparam logic [1:0] JOB_IDLE = 2'd0;
-  localparam logic [1:0] JOB_FETCH = 2'd1;
-  localparam logic [1:0] JOB_WAIT = 2'd2;
-  localparam logic [1:0] JOB_READY = 2'd3;
+  localparam logic [2:0] JOB_IDLE = 3'd0;
+  localparam logic [2:0] JOB_CONFIG = 3'd1;
+  localparam logic [2:0] JOB_CONFIG_WAIT = 3'd2;
+  localparam logic [2:0] JOB_FETCH = 3'd3;
+  localparam logic [2:0] JOB_WAIT = 3'd4;
+  localparam logic [2:0] JOB_READY = 3'd5;
 
-  logic [1:0] job;
+  logic [2:0] job;
 
   assign follows_last = last_valid[s3_engine] && last_local[s3_engine] == s3_local;
   assign dispatch = s3_valid && s3_eligible && header_credit[s3_engine] && job == JOB_IDLE
@@ -380,18 +389,27 @@ module pcc_scheduler (
     end
   end
 
-  pcc_pair_bank #(.WIDTH(12)) u_dispatched_bank (
+  pcc_pair_bank #(.WIDTH(7)) u_dispatched_bank (
     .clk(clk),
     .rst_n(rst_n),
     .test_enable(test_enable),
     .write_enable(dispatch),
     .write_pair(s3_pair),
-    .write_data(s3_dispatched + 1'b1),
+    .write_data(s3_dispatched[6:0] + 1'b1),
     .value(dispatched)
   );
 
   // header job
-  logic [32:0] header_fields;
+  // Every header reads its pair's CONFIG from the loop-state SRAM after the
+  // dispatch, and a header that is not continued then reads the loop state.
+  logic [3:0] header_local;
+  logic [11:0] header_block;
+  logic header_bypass;
+  logic header_continue;
+  logic [2:0] header_threshold;
+  logic [2:0] header_limit;
+  logic [4:0] header_config;
+  logic config_clk;
   logic [63:0] header_state;
   logic header_clk;
   logic state_clk;
@@ -403,7 +421,17 @@ module pcc_scheduler (
       case (job)
         JOB_IDLE: begin
           if (dispatch) begin
-            job <= s3_continue ? JOB_READY : JOB_FETCH;
+            job <= JOB_CONFIG;
+          end
+        end
+        JOB_CONFIG: begin
+          if (state_grant) begin
+            job <= JOB_CONFIG_WAIT;
+          end
+        end
+        JOB_CONFIG_WAIT: begin
+          if (config_valid) begin
+            job <= header_continue ? JOB_READY : JOB_FETCH;
           end
         end
         JOB_FETCH: begin
@@ -416,10 +444,13 @@ module pcc_scheduler (
             job <= JOB_READY;
           end
         end
-        default: begin
+        JOB_READY: begin
           if (header_sent) begin
             job <= JOB_IDLE;
           end
+        end
+        default: begin
+          job <= JOB_IDLE;
         end
       endcase
     end
@@ -435,8 +466,23 @@ module pcc_scheduler (
   always_ff @(posedge header_clk) begin
     header_engine <= s3_engine;
     header_pair <= s3_pair;
-    header_fields <= {s3_local, s3_dispatched, 4'd0, s3_config[3:0], s3_config[4], s3_bypass, s3_continue,
-                      threshold, limit};
+    header_local <= s3_local;
+    header_block <= s3_dispatched;
+    header_bypass <= s3_bypass;
+    header_continue <= s3_continue;
+    header_threshold <= threshold;
+    header_limit <= limit;
+  end
+
+  pcc_clock_gate u_config_gate (
+    .clk(clk),
+    .enable(job == JOB_CONFIG_WAIT && config_valid),
+    .test_enable(test_enable),
+    .gated_clk(config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
+    header_config <= config_value;
   end
 
   // a continued header carries no state
@@ -451,9 +497,11 @@ module pcc_scheduler (
     header_state <= dispatch ? 64'd0 : state_data;
   end
 
-  assign state_request = job == JOB_FETCH;
+  assign state_request = job == JOB_FETCH || job == JOB_CONFIG;
+  assign state_config = job == JOB_CONFIG;
   assign state_pair = header_pair;
   assign header_valid = job == JOB_READY;
-  assign header_payload = {header_fields, header_state};
+  assign header_payload = {header_local, header_block, 4'd0, header_config[3:0], header_config[4], header_bypass,
+                           header_continue, header_threshold, header_limit, header_state};
 
 endmodule

@@ -39,10 +39,13 @@ module pcc_stream_counter (
   output logic                breach,
   output logic [5:0]          breach_pair,
 
-  output logic [47:0][15:0]   receive_count,
-  output logic [47:0][6:0]    switch_block,
-  output logic [47:0]         recorded_flag,
-  output logic [47:0][15:0]   reference_count,
+  input  logic [5:0]          scan_pair,
+  output logic                scan_free,
+  output logic [11:0]         scan_blocks,
+  output logic [6:0]          scan_switch,
+  output logic                scan_recorded,
+  output logic [15:0]         scan_reference,
+
   output logic [47:0]         out_of_step
 );
 
@@ -87,6 +90,10 @@ module pcc_stream_counter (
   logic [16:0] ref_state_load;
   logic [47:0][23:0] rx_state;
   logic [47:0][16:0] ref_state;
+  logic ref_read;
+  logic [5:0] shared_pair;
+  logic [23:0] shared_rx_state;
+  logic [16:0] shared_ref_state;
 
   assign rx_write = rx_valid_x && rx_pair_x < 6'd48;
   assign rx_count_next = rx_count_x + 1'b1;
@@ -129,23 +136,31 @@ module pcc_stream_counter (
   end
 
   // pair state read with bypass of this cycle's writes
+  // The state read for a pair over 47 is never used, so it is left free.
   assign load_rearm = rearm_request && !ref_take && !ref_rearm_x;
   assign ref_load_pair = ref_take ? ref_pair : rearm_pair;
 
+  // The reference lane lends its read of both banks to the scheduler's scan
+  // in every cycle in which it loads nothing.
+  assign ref_read = ref_take || load_rearm;
+  assign shared_pair = ref_read ? ref_load_pair : scan_pair;
+  assign shared_rx_state = rx_state[shared_pair];
+  assign shared_ref_state = ref_state[shared_pair];
+
   always_comb begin
-    rx_state_load = (rx_pair < 6'd48) ? rx_state[rx_pair] : 24'd0;
+    rx_state_load = rx_state[rx_pair];
     if (rx_write && rx_pair_x == rx_pair) begin
       rx_state_load = {rx_count_next, rx_switch_new, rx_recorded_new};
     end
-    rx_flag_load = (rx_pair < 6'd48) ? out_of_step[rx_pair] : 1'b0;
+    rx_flag_load = out_of_step[rx_pair];
     if (ref_write && ref_pair_x == rx_pair) begin
       rx_flag_load = ref_flag_new;
     end
-    ref_receive_load = (ref_load_pair < 6'd48) ? receive_count[ref_load_pair] : 16'd0;
+    ref_receive_load = shared_rx_state[23:8];
     if (rx_write && rx_pair_x == ref_load_pair) begin
       ref_receive_load = rx_count_next;
     end
-    ref_state_load = (ref_load_pair < 6'd48) ? ref_state[ref_load_pair] : 17'd0;
+    ref_state_load = shared_ref_state;
     if (ref_write && ref_pair_x == ref_load_pair) begin
       ref_state_load = {ref_count_new, ref_flag_new};
     end
@@ -219,12 +234,15 @@ module pcc_stream_counter (
   );
 
   for (genvar p = 0; p < pcc_pkg::PAIRS; p++) begin : g_split
-    assign receive_count[p] = rx_state[p][23:8];
-    assign switch_block[p] = rx_state[p][7:1];
-    assign recorded_flag[p] = rx_state[p][0];
-    assign reference_count[p] = ref_state[p][16:1];
     assign out_of_step[p] = ref_state[p][0];
   end
+
+  // scan read
+  assign scan_free = !ref_read;
+  assign scan_blocks = shared_rx_state[23:12];
+  assign scan_switch = shared_rx_state[7:1];
+  assign scan_recorded = shared_rx_state[0];
+  assign scan_reference = shared_ref_state[16:1];
 
   // outputs
   assign rx_busy = rx_valid_x;
