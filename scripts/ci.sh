@@ -40,10 +40,10 @@ step cases cases_current
 
 # benches and mutants of both levels, beside the partition's flow
 (signoff run signoff/pcc_engine.toml --only lock,design,bench,mutants -j 3 --out build/signoff/ci_pcc_engine \
-  > "$logs/signoff_pcc_engine.log" 2>&1; echo $? > "$logs/signoff_pcc_engine.status") &
+  > "$logs/signoff_pcc_engine.run.log" 2>&1; echo $? > "$logs/signoff_pcc_engine.status") &
 engine_job=$!
 (signoff run signoff/pcc_bank.toml --only lock,design,bench,mutants -j 3 --out build/signoff/ci_pcc_bank \
-  > "$logs/signoff_pcc_bank.log" 2>&1; echo $? > "$logs/signoff_pcc_bank.status") &
+  > "$logs/signoff_pcc_bank.run.log" 2>&1; echo $? > "$logs/signoff_pcc_bank.status") &
 bank_job=$!
 
 step flow make ci-flow NUM_CORES="$cores"
@@ -51,7 +51,7 @@ step views make pcc_engine-abstract pcc_bank-synth NUM_CORES="$cores"
 
 wait $engine_job $bank_job
 for level in pcc_engine pcc_bank; do
-  step "signoff_$level" bash -c "cat $logs/signoff_$level.log; test \"\$(cat $logs/signoff_$level.status)\" = 0"
+  step "signoff_$level" bash -c "cat $logs/signoff_$level.run.log; test \"\$(cat $logs/signoff_$level.status)\" = 0"
 done
 
 step early_pcc_engine signoff run signoff/pcc_engine.toml -j "$cores" \

@@ -20,6 +20,10 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# the top's loop-state SRAM, which the bench around the partition needs
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]

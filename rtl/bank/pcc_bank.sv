@@ -104,6 +104,7 @@ module pcc_bank (
   logic rearm_done;
   logic rx_busy;
   logic ref_busy;
+  logic ref_window;
   logic sample_valid;
   logic [5:0] sample_pair;
   logic [1:0] sample_slot;
@@ -127,6 +128,15 @@ module pcc_bank (
   logic [15:0] scan_reference;
   logic [47:0] out_of_step;
 
+  // a take is possible only in the cycle after ref_ready
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      ref_window <= 1'b0;
+    end else begin
+      ref_window <= ref_ready;
+    end
+  end
+
   pcc_stream_counter u_stream_counter (
     .clk(clk),
     .rst_n(core_rst_n),
@@ -137,6 +147,7 @@ module pcc_bank (
     .rx_i(rx_i_in),
     .rx_q(rx_q_in),
     .ref_take(ref_take),
+    .ref_window(ref_window),
     .ref_pair(ref_pair_in),
     .ref_i(ref_i_in),
     .ref_q(ref_q_in),

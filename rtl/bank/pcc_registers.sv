@@ -117,10 +117,21 @@ module pcc_registers (
     end
   end
 
+  // The rearm request is registered at the start of the access, because it
+  // selects the stream counter's shared read of every pair state.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rearm_request <= 1'b0;
+    end else if (access_start) begin
+      rearm_request <= wait_rearm;
+    end else if (rearm_done) begin
+      rearm_request <= 1'b0;
+    end
+  end
+
   assign access_done = working && finish;
   assign write_now = first && access_write;
 
-  assign rearm_request = working && wait_rearm;
   assign rearm_pair = access_data[5:0];
   assign loop_request = working && wait_loop;
   assign loop_write = access_write;

@@ -10,6 +10,7 @@ module pcc_stream_counter (
   input  logic [11:0]         rx_q,
 
   input  logic                ref_take,
+  input  logic                ref_window,
   input  logic [5:0]          ref_pair,
   input  logic [7:0]          ref_i,
   input  logic [7:0]          ref_q,
@@ -137,12 +138,14 @@ module pcc_stream_counter (
 
   // pair state read with bypass of this cycle's writes
   // The state read for a pair over 47 is never used, so it is left free.
-  assign load_rearm = rearm_request && !ref_take && !ref_rearm_x;
-  assign ref_load_pair = ref_take ? ref_pair : rearm_pair;
+  assign load_rearm = rearm_request && !ref_window && !ref_rearm_x;
+  assign ref_load_pair = ref_window ? ref_pair : rearm_pair;
 
   // The reference lane lends its read of both banks to the scheduler's scan
-  // in every cycle in which it loads nothing.
-  assign ref_read = ref_take || load_rearm;
+  // in every cycle in which it can take nothing and loads no rearm. The read
+  // follows the registered ready rather than the take, which keeps the
+  // port's valid flop out of the read select.
+  assign ref_read = ref_window || load_rearm;
   assign shared_pair = ref_read ? ref_load_pair : scan_pair;
   assign shared_rx_state = rx_state[shared_pair];
   assign shared_ref_state = ref_state[shared_pair];
