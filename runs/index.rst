@@ -69,5 +69,25 @@ channels.
      - not run
      - not run
      - 51,249 cells, 955,586 um2, 53.0%
+   * - p4
+     - a7fbaf3
+     - pcc_bank
+     - detailed placement
+     - -0.96
+     - -6.97
+     - not run
+     - not run
+     - not run
+     - 40,652 cells, 791,494 um2, 43.9%
+   * - p5
+     - ce517ee
+     - pcc_bank
+     - detailed placement
+     - +0.67
+     - 0.00
+     - not run
+     - not run
+     - not run
+     - 40,464 cells, 789,251 um2, 43.8%
 
-Records: :doc:`p1_area`, :doc:`p3_test_controls`.
+Records: :doc:`p1_area`, :doc:`p3_test_controls`, :doc:`p4_top_area`.

@@ -12,20 +12,21 @@ placement exist for both levels. Clock trees, routing, GDS and the first whole s
 
 ## Targets and results
 
-Figures come from commit f191b98 (placement run p3 in [runs/index.rst](runs/index.rst)) and from the bench on the same RTL.
+Figures come from placement runs p3 (`pcc_engine`, commit f191b98) and p5 (`pcc_bank`) in [runs/index.rst](runs/index.rst), and
+from the bench and sign-off's checks on the RTL of p5.
 Placement timing is with ideal clocks and estimated wires, so it is a guide and not a sign-off figure.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns) at slow_1p08V_125C, 5% OCV, 4% aging | setup WNS +0.89 ns (`pcc_engine`), +0.12 ns (`pcc_bank`), placed | p3 |
+| core clock | 115 MHz (8.695 ns) at slow_1p08V_125C, 5% OCV, 4% aging | setup WNS +0.89 ns (`pcc_engine`), +0.67 ns (`pcc_bank`), placed | p3, p5 |
 | throughput | 260 core cycles a block or less | 257 (`FIGURE block_cycles`) | bench `+case=workload` |
-| size | about 74,000 placed cells | 39,767 a partition, 51,249 at the top, 210,300 in all | p3 |
-| synthesized cells (sign-off `size`) | 1.5 x 32,000 partition, 1.5 x 20,000 top | 34,140 partition (LANES = 2), 21,687 with LANES = 1; 41,819 top (38,486 without buffers, over its bound) | p2 synthesis |
+| size | about 74,000 placed cells | 39,767 a partition, 40,464 at the top, 199,532 in all | p3, p5 |
+| synthesized cells (sign-off `size`) | 1.5 x 32,000 partition, 1.5 x 20,000 top | 34,140 partition (LANES = 2; 21,687 with LANES = 1); 29,731 top, buffers and ties aside (38,486 at first synthesis) | p2, p5 synthesis |
 | SRAMs | 15 | 15 | p3 |
-| utilization | 52% partition, 54% top | 49.7%, 53.0% | p3 |
+| utilization | 52% partition, 54% top | 49.7%, 43.8% | p3, p5 |
 | outline | about 5:1 | 5,905.92 x 1,414.14 um (4.2:1) | p3 |
 | plain channels | 30 um or narrower | 26.46 um channel, 14.88 um gaps | p3 |
-| scan | 4 chains a partition, 2 at the top | 4 x 899 flops a partition; 4,553 and 4,695 at the top | p3 |
+| scan | 4 chains a partition, 2 at the top | 4 x 899 flops a partition; 3,916 and 4,058 at the top | p3, p5 |
 | hold, slew, skew, insertion delay, IR drop, DRC, LVS | see the specification | not measured yet | none |
 
 ## Layout of the repository
@@ -63,4 +64,4 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator 5.046, Icarus Verilog,
 - Clock trees (the south-channel trunk), hold repair, routing, antennas, GDS and the hand-off views are not built yet.
 - No whole sign-off run has been made. The own checks for clock slew, skew and insertion delay, current density, the trunk report,
   flat timing, the scan shift simulation and the four-state simulation are not written yet.
-- The mutant check passes at the top with survivors still to be answered by better tests.
+- The mutant check passes at the top (30 of 30, 18 of 20). At the partition it is open in `signoff/pending`.
