@@ -57,6 +57,15 @@ Expected lines, one residual each, in the order in which the model produces them
 Residuals of one pair must arrive in the order of their lines. Residuals of different pairs may interleave freely. Every expected line
 must be met by the end of the run, and no residual may arrive without one.
 
+Checks in every run
+-------------------
+
+Besides comparing residuals and register reads, the testbench follows each pair's receive count, reference count and newest
+reference index at the ports, and fails when residual ``n`` of a pair in step leaves before a reference with index ``n - 15`` or
+later has been taken, since a pass starts only once the window holds ``x(n-d)`` and ``d`` is at most 15. The check is off for a pair
+after a breach, or after a reference taken while its re-arm is under way, until the next core reset. It also holds the ready-low limit,
+the handshake rules of ``res_`` and ``ring_out_`` and the ring's byte rule, and has a watchdog.
+
 Runs
 ----
 

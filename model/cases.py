@@ -542,11 +542,17 @@ def breach():
     blocks((0, 12, 30), 6)
     case.barrier()
 
+    # a block of pair 1 leaves its state held in engine 0 before pair 0 passes through
+    blocks((1,), 1)
+    case.barrier()
+
     # 64 references of pair 0 ahead of its receive samples
     for _ in range(64):
         sources[0].send_breach()
     blocks((0, 12), 3)
     case.barrier()
+    for word in range(4):
+        case.read(LOOPSTATE + word)
     case.read(BREACH + 0)
     case.read(PSTATUS + 0)
     case.read(PSTATUS + 12)
@@ -884,8 +890,26 @@ def per_pair_registers_across_reset(case, rng):
     for engine in range(PAIRS // LOCAL_PAIRS):
         case.write(CONFIG + LOCAL_PAIRS * engine + 7, config_word(5))
         case.write(CONFIG + LOCAL_PAIRS * engine + 10, config_word(8 + engine))
-    order = [last] + [pair for pair in range(PAIRS) if pair != last]
+    order = [last] + [pair for pair in range(PAIRS) if pair != last and pair % LOCAL_PAIRS != 8]
     samples(order, BLOCK)
+    case.barrier()
+
+    # Local pair 8 of each engine completes a block with no reference since
+    # the reset and is then re-armed, so its passes must wait for the first
+    # reference, which comes a few register reads later. Discarded references
+    # of pair 53 keep the lines in order where a barrier would wait for ever.
+    waiting = local(8)
+    for _ in range(BLOCK):
+        for pair in waiting:
+            sources[pair].send_receive()
+    case.breach(0x35, 5, 6)
+    for pair in waiting:
+        sources[pair].rearm()
+    for _ in range(4):
+        case.read(ID, beside_traffic=True)
+    case.register_lines = False
+    case.breach(0x35, 5, 6)
+    samples(waiting, BLOCK)
     sources[last].send_breach()
     for pair in (last, 0, 23):
         case.read(PSTATUS + pair)

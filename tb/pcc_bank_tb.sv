@@ -9,6 +9,7 @@ module pcc_bank_tb;
   localparam int ADDR_ID = 'h0000;
   localparam int ADDR_CONTROL = 'h0001;
   localparam int ADDR_STATUS = 'h0002;
+  localparam int ADDR_REARM = 'h0005;
   localparam int ADDR_CONFIG = 'h0040;
   localparam int ADDR_LOOPSTATE = 'h0100;
 
@@ -281,6 +282,13 @@ module pcc_bank_tb;
   int rx_taken_epoch[PAIR_CODES];
   int res_seen_epoch[PAIR_CODES];
   int current_epoch = 0;
+
+  // reference counts as the bank keeps them, from the ports and REARM
+  int port_receives[PAIR_CODES];
+  int port_references[PAIR_CODES];
+  int newest_reference[PAIR_CODES];
+  bit in_step[PAIR_CODES];
+  bit rearm_pending[PAIR_CODES];
   longint rx_taken_total = 0;
   longint ref_taken_total = 0;
   longint rx_abandoned = 0;
@@ -531,6 +539,10 @@ module pcc_bank_tb;
       fail($sformatf("residual with pair number %0d", pair));
       return;
     end
+    // a pass waits until the window holds x(n-d), and d is at most 15
+    if (in_step[pair] && newest_reference[pair] < res_seen_epoch[pair] - 15)
+      fail($sformatf("pair %0d: residual %0d left when the newest reference taken was %0d", pair, res_seen_epoch[pair],
+                     newest_reference[pair]));
     res_seen_epoch[pair]++;
     if (start != 0) begin
       engine = pair / PAIRS_PER_ENGINE;
@@ -561,6 +573,25 @@ module pcc_bank_tb;
     pair_head[pair]++;
   endfunction
 
+  function automatic void clear_reference_counts(int pair);
+    port_receives[pair] = 0;
+    port_references[pair] = 0;
+    newest_reference[pair] = -1;
+    in_step[pair] = 1'b1;
+    rearm_pending[pair] = 1'b0;
+  endfunction
+
+  // a breach leaves the pair out of step, and its blocks may pass through;
+  // the count is not known while a re-arm is under way
+  function automatic void reference_taken(int pair);
+    if (rearm_pending[pair] || port_references[pair] >= port_receives[pair]) begin
+      in_step[pair] = 1'b0;
+      return;
+    end
+    newest_reference[pair] = port_references[pair];
+    port_references[pair]++;
+  endfunction
+
   // a core reset loses every residual that has not left yet
   function automatic void drop_expectations();
     for (int p = 0; p < PAIRS; p++) begin
@@ -570,6 +601,7 @@ module pcc_bank_tb;
       end
       rx_taken_epoch[p] = 0;
       res_seen_epoch[p] = 0;
+      clear_reference_counts(p);
     end
     current_epoch++;
   endfunction
@@ -621,6 +653,10 @@ module pcc_bank_tb;
       res_reset_between = 1'b0;
 
       if (res_valid && res_ready) residual_arrived(int'(res_pair), int'(res_start), int'(res_i), int'(res_q));
+
+      // a receive and a reference of one pair in one cycle count in that order
+      if (rx_valid && rx_ready && rx_pair < PAIRS) port_receives[rx_pair]++;
+      if (ref_valid && ref_ready && ref_pair < PAIRS) reference_taken(int'(ref_pair));
 
       if (rx_valid && rx_ready) last_progress = cycle;
       if (ref_valid && ref_ready) last_progress = cycle;
@@ -1064,9 +1100,19 @@ module pcc_bank_tb;
   task automatic ring_line(stim_t s);
     ring_result_t result;
     bit follow;
+    bit rearm;
     if (random_below(STREAM_RING, 4) == 0) ring_foreign();
     follow = random_below(STREAM_RING, 8) == 0;
+    rearm = s.kind == "W" && s.addr == ADDR_REARM && s.data < PAIRS;
+    if (rearm) rearm_pending[s.data] = 1'b1;
     ring_access(s.kind == "W" ? CMD_WRITE : CMD_READ, s.addr, s.data, 1'b0, follow, result);
+
+    // a re-arm takes the receive count as the reference count; a write cut off
+    // by a ring reset is taken as done, which only loosens the window check
+    if (rearm) begin
+      rearm_pending[s.data] = 1'b0;
+      if (!result.core_reset) port_references[s.data] = port_receives[s.data];
+    end
     if (!result.answered) return;
     if (result.core_reset) begin
       // an access cut by a core reset is done in full or not at all
@@ -1474,6 +1520,7 @@ module pcc_bank_tb;
     foreach (rx_resolved[p]) rx_resolved[p] = 0;
     foreach (rx_taken_epoch[p]) rx_taken_epoch[p] = 0;
     foreach (res_seen_epoch[p]) res_seen_epoch[p] = 0;
+    foreach (in_step[p]) clear_reference_counts(p);
     for (int e = 0; e < ENGINES; e++) begin
       block_first[e] = 0;
       block_last[e] = 0;
