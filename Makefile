@@ -135,6 +135,54 @@ endef
 $(eval $(call placed_rules,pcc_engine,3_place))
 $(eval $(call placed_rules,pcc_bank,3_place))
 
+# clock tree and global route of the partition
+# Each stage reads its own settings file, which includes the ones before it.
+orfs_stage = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$($(1)_flow)/$(2).mk \
+  WORK_HOME=$(CURDIR)/$(BUILD)/$(1) PLATFORM_DIR=$(CURDIR)/$(kit) NUM_CORES=$(NUM_CORES)
+
+define routed_rules
+$(1)_cts_inputs := $$($(1)_flow)/config.mk $$($(1)_flow)/cts.mk $$(call hooks,$$($(1)_flow)/cts.mk) \
+  $$($(1)_sdc) $(kit)/inputs.sha256
+$(1)_groute_inputs := $$($(1)_cts_inputs) $$($(1)_flow)/route.mk $$(call hooks,$$($(1)_flow)/route.mk)
+
+$(BUILD)/$(1)/cts.sum: $(BUILD)/$(1)/detail.done FORCE
+	$$(call stamp,$$(call results,$(1))/3_place.odb $$(call results,$(1))/3_place.sdc $$($(1)_cts_inputs))
+
+$(BUILD)/$(1)/cts.done: $(BUILD)/$(1)/cts.sum
+	$$(call orfs_stage,$(1),cts) do-cts
+	touch $$@
+
+$(BUILD)/$(1)/groute.sum: $(BUILD)/$(1)/cts.done FORCE
+	$$(call stamp,$$(call results,$(1))/4_cts.odb $$(call results,$(1))/4_cts.sdc $$($(1)_groute_inputs))
+
+$(BUILD)/$(1)/groute.done: $(BUILD)/$(1)/groute.sum
+	$$(call orfs_stage,$(1),route) do-5_1_grt
+	touch $$@
+
+# timing, clock and area figures of a stage, one session for each corner
+$(BUILD)/$(1)/tree_report.done: $(BUILD)/$(1)/cts.done flow/scripts/report_tree.tcl
+	for corner in slow fast typ; do \
+	  CHECK_STAGE=4_cts $$(call orfs_stage,$(1),cts) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_tree.tcl \
+	    RUN_LOG_NAME_STEM=report_tree_$$$$corner CORNERS=$$$$corner; \
+	done
+	touch $$@
+
+.PHONY: $(1)-cts $(1)-groute $(1)-tree-report $(1)-cts-picture
+$(1)-cts: $(BUILD)/$(1)/cts.done
+$(1)-groute: $(BUILD)/$(1)/groute.done
+$(1)-tree-report: $(BUILD)/$(1)/tree_report.done
+
+$(1)-cts-picture: $(BUILD)/$(1)/cts.done
+	CHECK_STAGE=4_cts DEF_FILE=$(CURDIR)/$(BUILD)/$(1)/4_cts.def \
+	  $$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_def.tcl RUN_LOG_NAME_STEM=write_def_cts
+	klayout -zz -r flow/scripts/layout_picture.py -rd def_file=$(CURDIR)/$(BUILD)/$(1)/4_cts.def \
+	  -rd lefs="$$(shell $$(call orfs,$(1)) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //')" \
+	  -rd layer_properties=$(CURDIR)/$(kit)/sg13g2.lyp -rd layer_map=$(CURDIR)/$(kit)/sg13g2.map \
+	  -rd picture=runs/$(1)_cts.png
+endef
+
+$(eval $(call routed_rules,pcc_engine))
+
 # a turned macro and a moved pin must fail the floorplan check
 .PHONY: check-floorplan-test
 check-floorplan-test: $(BUILD)/pcc_engine/detail.done
@@ -162,6 +210,10 @@ help:
 	@echo "LEVEL-clean                  removes build/LEVEL"
 	@echo "LEVEL-report LEVEL-picture   slow-corner timing and area; runs/LEVEL_place.png"
 	@echo "pcc_engine-abstract          LEF and slow, fast and typical Liberty of the placed partition"
+	@echo "pcc_engine-cts               clock tree, then setup and hold repair at slow and fast"
+	@echo "pcc_engine-tree-report       slack, skew, clock arrivals and slew of the tree, one session a corner"
+	@echo "pcc_engine-cts-picture       runs/pcc_engine_cts.png"
+	@echo "pcc_engine-groute            global route with the clock trunk rule"
 	@echo "ci-flow                      pcc_engine through placement with its checks, and the checks' own tests"
 
 # the test command of every landing

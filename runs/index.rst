@@ -89,5 +89,15 @@ channels.
      - not run
      - not run
      - 40,464 cells, 789,251 um2, 43.8%
+   * - p6
+     - 339ba5a
+     - pcc_engine
+     - global route refused (GRT-0116); timing after the tree
+     - +0.94
+     - 0.00
+     - +0.06 slow, +0.05 fast
+     - 2,001
+     - not run
+     - 42,477 cells, 620,188 um2, 57.0%
 
-Records: :doc:`p1_area`, :doc:`p3_test_controls`, :doc:`p4_top_area`.
+Records: :doc:`p1_area`, :doc:`p3_test_controls`, :doc:`p4_top_area`, :doc:`p6_engine_cts`.

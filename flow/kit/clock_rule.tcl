@@ -21,7 +21,8 @@ proc clock_trunk_nets {} {
         }
         continue
       }
-      set cell [get_lib_cells -quiet */[$master getName]]
+      # with several corners loaded each master has one cell in each library
+      set cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
       if {$cell eq "" || !([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
         set leaf 1
       }
