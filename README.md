@@ -8,7 +8,8 @@ hardened partitions `pcc_engine` and 15 SRAMs.
 ![pcc_bank after detailed placement](runs/pcc_bank_place.png)
 
 The design is **not signed off**. The RTL, the reference model, the testbench, the constraints and the flow through detailed
-placement exist for both levels. Clock trees, routing, GDS and the first whole sign-off run are the next work.
+placement exist for both levels, and the partition's clock tree is built as a trial. Routing, GDS and the first whole sign-off run
+are the next work.
 
 ## Targets and results
 
@@ -27,7 +28,8 @@ Placement timing is with ideal clocks and estimated wires, so it is a guide and 
 | outline | about 5:1 | 5,905.92 x 1,414.14 um (4.2:1) | p3 |
 | plain channels | 30 um or narrower | 26.46 um channel, 14.88 um gaps | p3 |
 | scan | 4 chains a partition, 2 at the top | 4 x 899 flops a partition; 3,916 and 4,058 at the top | p3, p5 |
-| hold, slew, skew, insertion delay, IR drop, DRC, LVS | see the specification | not measured yet | none |
+| partition clock tree | skew 0.6 ns, insertion 5.1 ns or less, 150 ps clock-pin slew at typical | spread 0.84 ns (slow), insertion 3.01 ns, flop slew 0.108 ns (SRAMs 0.154 ns); setup +0.94 ns, hold +0.06 ns after repair, placement parasitics | p6 |
+| hold, slew, skew at the top, IR drop, routing, DRC, LVS | see the specification | not measured yet | none |
 
 ## Layout of the repository
 
@@ -51,7 +53,8 @@ the flow and floorplan checks (and their tests on bad inputs), writes the partit
 `signoff run --early` on both levels.
 
 Other targets: `make LEVEL-synth`, `LEVEL-floorplan`, `LEVEL-place`, `LEVEL-detail`, `LEVEL-check`, `LEVEL-report`, `LEVEL-picture`
-for `pcc_engine` and `pcc_bank`, and `make pcc_engine-abstract`. Each stage is redone when the content of its inputs changes. Outputs
+for `pcc_engine` and `pcc_bank`, `make pcc_engine-abstract`, and the trial stages `pcc_engine-cts`, `pcc_engine-tree-report` and
+`pcc_engine-groute`. Each stage is redone when the content of its inputs changes. Outputs
 go to `build/`.
 
 Tools the project needs, as installed on the build machine: the `signoff` command (1.6d, the project's sign-off), OpenROAD and
@@ -61,7 +64,9 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator 5.046, Icarus Verilog,
 ## Open items
 
 - The synthesized top is 38,486 cells (buffers and ties aside) against a bound of 30,000 for sign-off's size check; its per-pair state needs to shrink.
-- Clock trees (the south-channel trunk), hold repair, routing, antennas, GDS and the hand-off views are not built yet.
+- The partition's global route overflows over its SRAM stack, because each MAC lane's logic is placed on both sides of it (run p6).
+  Its gated clock branches are not balanced (0.84 ns of spread against 0.6). The top's clock trunk, routing, antennas, GDS and the
+  hand-off views are not built yet.
 - No whole sign-off run has been made. The own checks for clock slew, skew and insertion delay, current density, the trunk report,
   flat timing, the scan shift simulation and the four-state simulation are not written yet.
 - The mutant check passes at both levels (top 30 of 30 and 18 of 20, partition 26 of 30 and 18 of 20). The survivors left cannot
