@@ -119,5 +119,6 @@ Next steps, in order:
 - Repair at global route (SKIP_INCREMENTAL_REPAIR is 1 in this stage) once the overflow is gone, and repair antennas after it.
 
 Not run: detailed routing, repair at global route, antenna repair (the stage stopped before it), timing at global route, extraction
-and sign-off. In the trunk-rule hook, ``get_lib_cells`` stands in for the first match, because with two corners loaded
-``clock_trunk_nets`` gets two library cells for each master and stops with STA-2201.
+and sign-off. With two corners loaded ``clock_trunk_nets`` got two library cells for each master and stopped with STA-2201, which p6
+worked round in its hook. The rule now takes the first cell itself (0512be6). A rerun from that commit applied it without the error
+(``clock trunk rule on 574 nets``) and was stopped during global route's extra iterations, so its overflow was not read.
