@@ -90,15 +90,23 @@ $(1)-clean:
 	rm -rf $(BUILD)/$(1)
 endef
 
-# views of the placed partition for the top, each timing view in a session of its own
-# The typical view serves sign-off's power and clock-slew checks at the top.
+# views of the partition for the top, each timing view in a session of its own
+# The typical view serves sign-off's power and clock-slew checks at the top. They come from the routed
+# partition, or from the placed one with ENGINE_VIEW_SOURCE=3_place, which is enough for the top's synthesis.
+ENGINE_VIEW_SOURCE ?= 3_place
+engine_view_stage := $(if $(filter 3_place,$(ENGINE_VIEW_SOURCE)),detail,final)
 engine_views := $(call results,pcc_engine)/pcc_engine.lef $(call results,pcc_engine)/pcc_engine_slow.lib \
   $(call results,pcc_engine)/pcc_engine_fast.lib $(call results,pcc_engine)/pcc_engine_typ.lib
 pcc_bank_macro_views := $(engine_views)
-write_view = TIMING_VIEWS=1 VIEW_SOURCE=3_place $(call orfs,pcc_engine) run \
+write_view = TIMING_VIEWS=1 VIEW_SOURCE=$(ENGINE_VIEW_SOURCE) $(call orfs,pcc_engine) run \
   RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$(1) CORNERS=$(1)
 
-$(engine_views) &: $(BUILD)/pcc_engine/detail.done flow/scripts/write_views.tcl
+$(BUILD)/pcc_engine/views.sum: $(BUILD)/pcc_engine/$(engine_view_stage).done FORCE
+	@mkdir -p $(@D)
+	@echo $(ENGINE_VIEW_SOURCE) > $@.source
+	$(call stamp,$(call results,pcc_engine)/$(ENGINE_VIEW_SOURCE).odb flow/scripts/write_views.tcl $@.source)
+
+$(engine_views) &: $(BUILD)/pcc_engine/views.sum
 	$(call write_view,slow)
 	$(call write_view,fast)
 	$(call write_view,typ)
@@ -142,14 +150,15 @@ orfs_stage = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR
 
 define routed_rules
 $(1)_cts_inputs := $$($(1)_flow)/config.mk $$($(1)_flow)/cts.mk $$(call hooks,$$($(1)_flow)/cts.mk) \
-  $$($(1)_sdc) $(kit)/inputs.sha256
+  $$($(1)_sdc) $(kit)/inputs.sha256 flow/scripts/tree_stage.tcl
 $(1)_groute_inputs := $$($(1)_cts_inputs) $$($(1)_flow)/route.mk $$(call hooks,$$($(1)_flow)/route.mk)
 
 $(BUILD)/$(1)/cts.sum: $(BUILD)/$(1)/detail.done FORCE
 	$$(call stamp,$$(call results,$(1))/3_place.odb $$(call results,$(1))/3_place.sdc $$($(1)_cts_inputs))
 
 $(BUILD)/$(1)/cts.done: $(BUILD)/$(1)/cts.sum
-	$$(call orfs_stage,$(1),cts) do-cts
+	$$(call orfs_stage,$(1),cts) do-4_1_cts
+	$$(call orfs_stage,$(1),cts) run RUN_SCRIPT=$(CURDIR)/flow/scripts/tree_stage.tcl RUN_LOG_NAME_STEM=4_2_tree_repair
 	touch $$@
 
 $(BUILD)/$(1)/groute.sum: $(BUILD)/$(1)/cts.done FORCE
@@ -157,6 +166,22 @@ $(BUILD)/$(1)/groute.sum: $(BUILD)/$(1)/cts.done FORCE
 
 $(BUILD)/$(1)/groute.done: $(BUILD)/$(1)/groute.sum
 	$$(call orfs_stage,$(1),route) do-5_1_grt
+	touch $$@
+
+# detailed route with antenna repair, fill cells
+$(BUILD)/$(1)/route.sum: $(BUILD)/$(1)/groute.done FORCE
+	$$(call stamp,$$(call results,$(1))/5_1_grt.odb $$(call results,$(1))/5_1_grt.sdc $$($(1)_groute_inputs))
+
+$(BUILD)/$(1)/route.done: $(BUILD)/$(1)/route.sum
+	$$(call orfs_stage,$(1),route) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $$@
+
+# metal fill, final database, netlist, parasitics and GDS
+$(BUILD)/$(1)/final.sum: $(BUILD)/$(1)/route.done FORCE
+	$$(call stamp,$$(call results,$(1))/5_route.odb $$(call results,$(1))/5_route.sdc $$($(1)_groute_inputs))
+
+$(BUILD)/$(1)/final.done: $(BUILD)/$(1)/final.sum
+	$$(call orfs_stage,$(1),route) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	touch $$@
 
 # timing, clock and area figures of a stage, one session for each corner
@@ -167,9 +192,11 @@ $(BUILD)/$(1)/tree_report.done: $(BUILD)/$(1)/cts.done flow/scripts/report_tree.
 	done
 	touch $$@
 
-.PHONY: $(1)-cts $(1)-groute $(1)-tree-report $(1)-cts-picture
+.PHONY: $(1)-cts $(1)-groute $(1)-route $(1)-final $(1)-tree-report $(1)-cts-picture
 $(1)-cts: $(BUILD)/$(1)/cts.done
 $(1)-groute: $(BUILD)/$(1)/groute.done
+$(1)-route: $(BUILD)/$(1)/route.done
+$(1)-final: $(BUILD)/$(1)/final.done
 $(1)-tree-report: $(BUILD)/$(1)/tree_report.done
 
 $(1)-cts-picture: $(BUILD)/$(1)/cts.done
@@ -182,6 +209,7 @@ $(1)-cts-picture: $(BUILD)/$(1)/cts.done
 endef
 
 $(eval $(call routed_rules,pcc_engine))
+$(if $(wildcard flow/bank/cts.mk),$(eval $(call routed_rules,pcc_bank)))
 
 # a turned macro and a moved pin must fail the floorplan check
 .PHONY: check-floorplan-test
@@ -209,7 +237,7 @@ help:
 	@echo "LEVEL-check                  flow check and floorplan check on the placed database"
 	@echo "LEVEL-clean                  removes build/LEVEL"
 	@echo "LEVEL-report LEVEL-picture   slow-corner timing and area; runs/LEVEL_place.png"
-	@echo "pcc_engine-abstract          LEF and slow, fast and typical Liberty of the placed partition"
+	@echo "pcc_engine-abstract          LEF and slow, fast and typical Liberty of the routed partition (ENGINE_VIEW_SOURCE=3_place: placed)"
 	@echo "pcc_engine-cts               clock tree, then setup and hold repair at slow and fast"
 	@echo "pcc_engine-tree-report       slack, skew, clock arrivals and slew of the tree, one session a corner"
 	@echo "pcc_engine-cts-picture       runs/pcc_engine_cts.png"

@@ -36,6 +36,8 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 # ABC's area script maps for delay on this kit, and its buffers are removed again before placement.
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 2000
+# kept whole, under the names the front end gives them, so that placement can hold them in the MAC band
+export SYNTH_KEEP_MODULES = pcc_engine_coef$$pcc_engine.u_coef_unit pcc_engine_accumulator$$pcc_engine.u_accumulator
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1

@@ -1,7 +1,9 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))cts.mk
 
 # global route
-# Repair at global route is left out of this stage, so that the overflow and slack are those of the tree's own repair.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Timing is repaired again on global-route parasitics at both corners, then antennas.
 export PRE_GLOBAL_ROUTE_TCL = $(hook_dir)/route_layers.tcl
+export PORT_DIODE_TCL = $(hook_dir)/port_diodes.tcl
+export STACK_CROSSING_TCL = $(hook_dir)/stack_crossings.tcl
 export POST_GLOBAL_ROUTE_TCL = $(hook_dir)/route_report.tcl
+export SKIP_REPORT_METRICS = 1

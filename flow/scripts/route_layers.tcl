@@ -7,3 +7,13 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 # clock trunks
 source $::env(PLATFORM_DIR)/clock_rule.tcl
 clock_trunk_rule
+
+# partition input diodes
+if {[info exists ::env(PORT_DIODE_TCL)]} {
+  source $::env(PORT_DIODE_TCL)
+}
+
+# nets across the partition's memory stack
+if {[info exists ::env(STACK_CROSSING_TCL)]} {
+  source $::env(STACK_CROSSING_TCL)
+}

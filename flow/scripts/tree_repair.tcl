@@ -33,7 +33,36 @@ foreach inst [$block getInsts] {
   }
 }
 puts "clock buffers moved to their loads: $moved"
+
+# clock gates beside their branch
+# A gate drives one buffer, the root of its branch, which the tree builder puts amid the branch's loads. A
+# gate left more than 30 um away drives that wire itself, and sg13g2_slgcp_1 then gives its buffer nearly
+# 0.5 ns of slew at the slow corner. Such a gate is moved beside its buffer.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst getFirstOutput] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] != 1} {
+    continue
+  }
+  lassign [[lindex $loads 0] getLocation] x y
+  lassign [$inst getLocation] gate_x gate_y
+  if {abs($gate_x - $x) + abs($gate_y - $y) > 30 * $dbu} {
+    $inst setLocation $x $y
+    incr moved
+  }
+}
+puts "clock gates moved to their branch: $moved"
 detailed_placement
+estimate_parasitics -placement
 
 # constraints with the built tree
 # SDC_FILE is unset in this stage, so the path comes as TREE_SDC_FILE.
@@ -45,9 +74,10 @@ estimate_parasitics -placement
 
 # SRAM clocks ahead of their read registers
 # The tree builder hangs the SRAMs on the clock gates' tree, behind the registers that take their read data.
-# Each SRAM's clock pins move to the nearest net of the ungated tree (named after clk or clk_regs) whose driver
-# switches 0.1 to 0.6 ns before the earliest of those registers, and that has room for two more loads under the
-# fanout limit of 8.
+# Each SRAM's two clock pins get a buffer of their own beside them, driven from the nearest net of the ungated
+# tree (named after clk or clk_regs) whose driver switches 0.25 to 0.5 ns before the earliest of those
+# registers and that has room for one more load under the fanout limit of 8. The buffer keeps the pins' slew
+# near that of a flop, and puts the SRAM within 0.35 ns of its read registers, inside the skew target.
 set taps {}
 foreach inst [$block getInsts] {
   if {![regexp {^clkbuf_(leaf_|[0-9]+_|_f_)*(clk|clk_regs)$} [$inst getName]]} {
@@ -60,6 +90,7 @@ foreach inst [$block getInsts] {
     lappend taps [list [$output getNet] $arrival $x $y]
   }
 }
+set sram_taps {}
 foreach sram [get_cells -hierarchical -filter "ref_name=~RM_IHPSG13_*"] {
   set sram_inst [$block findInst [get_full_name $sram]]
   set readers [get_fanout -from [get_pins -of_objects $sram -filter "direction==output"] -endpoints_only -only_cells \
@@ -75,7 +106,7 @@ foreach sram [get_cells -hierarchical -filter "ref_name=~RM_IHPSG13_*"] {
   set best ""
   foreach tap $taps {
     lassign $tap net arrival x y
-    if {$arrival > $target - 0.1 || $arrival < $target - 0.6 || [llength [$net getITerms]] > 7} {
+    if {$arrival > $target - 0.25 || $arrival < $target - 0.5 || [llength [$net getITerms]] > 8} {
       continue
     }
     set distance [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
@@ -88,13 +119,41 @@ foreach sram [get_cells -hierarchical -filter "ref_name=~RM_IHPSG13_*"] {
     puts "[get_full_name $sram]: no clock tap for a target of $target"
     continue
   }
+  lappend sram_taps [list $sram_inst $best $target]
+}
+
+# The timer reads no arrival once a buffer is in, so the taps are all chosen before the first goes in.
+foreach sram_tap $sram_taps {
+  lassign $sram_tap sram_inst best target
+  set sram_name [$sram_inst getName]
+  set buffer_name "[string map {/ _ . _} $sram_name]_clkbuf"
+  set buffer_net [odb::dbNet_create $block ${buffer_name}_net]
+  $buffer_net setSigType CLOCK
+  set pin_x 0
   foreach pin_name {A_CLK B_CLK} {
     set iterm [$sram_inst findITerm $pin_name]
     $iterm disconnect
-    $iterm connect $best
+    $iterm connect $buffer_net
+    lassign [$iterm getAvgXY] found x y
+    incr pin_x $x
+    set pin_y $y
   }
-  puts "[get_full_name $sram]: clock from [$best getName], read registers from $target"
+  set pin_x [expr {$pin_x / 2}]
+  if {$pin_y > ([[$sram_inst getBBox] yMin] + [[$sram_inst getBBox] yMax]) / 2} {
+    set buffer_y [expr {$pin_y + 15 * $dbu}]
+  } else {
+    set buffer_y [expr {$pin_y - 15 * $dbu}]
+  }
+  # insert_buffer stops here with EST-0104, so the buffer goes in by the database
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $buffer_name]
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm X] connect $buffer_net
+  $buffer setLocation $pin_x $buffer_y
+  $buffer setPlacementStatus PLACED
+  puts "$sram_name: clock from [$best getName] by $buffer_name, read registers from $target"
 }
+global_connect
+detailed_placement
 estimate_parasitics -placement
 
 # slew and fanout of data nets, then setup and hold at slow and fast
