@@ -134,6 +134,7 @@ output register. All interfaces except the ring are on ``clk``.
 A transfer takes place on a rising edge of its clock at which valid and ready are both 1. A source must hold valid and the data until
 the transfer. The bank never withdraws ``res_valid`` or ``ring_out_valid`` and never changes their data before the transfer.
 ``rx_ready``, ``ref_ready`` and ``ring_in_ready`` may change in any cycle. No transfer is lost or repeated when a ready changes.
+From reset until their first transfer, ``res_valid``, ``ring_out_valid`` and the data and flags of both interfaces are 0.
 
 Receive samples
 ---------------

@@ -198,9 +198,10 @@ class Case:
         self.count('B')
         self.bank.breach(pair, i, q)
 
-    def write(self, address, data):
+    def write(self, address, data, beside_traffic=False):
+        """Write; beside_traffic marks a register that no sample in flight depends on."""
         self.lines.append(f"W {address:04x} {data & 0xFFFF:04x}")
-        self.register_lines = True
+        self.register_lines |= not beside_traffic
         self.count('W')
         self.cycles += RING_ACCESS_CYCLES
         self.bank.write(address, data)
@@ -709,9 +710,14 @@ def ring():
     case.write(CONFIG + 7, config_word(0, adapt=False))
     case.write(CONTROL, control_word(1, 3))
     case.barrier()
-    for _ in range(6):
+    # accesses to idle pairs beside the traffic, which wait behind its loop-state accesses
+    for block in range(6):
         for pair in sources:
             sources[pair].send_block(lag=pair % 3)
+        idle_pair = (0, 16, 32, 47, 15, 31)[block]
+        case.write(CONFIG + idle_pair, config_word(block + 1), beside_traffic=True)
+        case.read(CONFIG + idle_pair, beside_traffic=True)
+        case.read(LOOPSTATE + 4 * idle_pair + 3, beside_traffic=True)
     case.barrier()
     for pair in sources:
         case.read(PSTATUS + pair)
@@ -935,15 +941,24 @@ def overflow():
                     reference=reference_for(pair))
         sources[pair] = Source(case, pair, echo)
         case.write(CONFIG + pair, config_word(0))
+
+    # An echo tap of 18 - 18j needs coefficients beyond the 16-bit range, so tap 16 of pair 1 saturates at
+    # both limits. A real reference of +-110 keeps the receive samples unclipped.
+    limited_rng = random.Random(1013)
+    signs = [limited_rng.choice((-110, 110)) for _ in range(12 * BLOCK)]
+    limited = Source(case, 1, Echo(limited_rng, [(16, 18 - 18j)], signal_rms=2.0, noise_rms=1.0,
+                                   reference=lambda m: (signs[m], 0)))
+    case.write(CONFIG + 1, config_word(0))
     case.barrier()
 
-    def run(blocks):
+    def run(blocks, extra=()):
         for _ in range(blocks * BLOCK):
-            for source in sources.values():
+            for source in list(sources.values()) + list(extra):
                 source.send_receive()
                 source.send_reference()
 
-    run(60)
+    run(12, [limited])
+    run(48)
     case.barrier()
 
     # hold the coefficients: a step shift of 15 rounds every update to zero

@@ -32,22 +32,22 @@ cases_current() {
   cp -r model build/ci/cases/
   (cd build/ci/cases && mkdir -p tests/cases && python3 model/cases.py > cases.log)
   diff -r -q tests/cases build/ci/cases/tests/cases \
-    -x 'check_*'
+    -x 'check_*' -x 'checks_*' -x 'four_state_*' -x 'scan_shift_*'
 }
 
 step model python3 model/test_model.py
 step cases cases_current
 
 # benches and mutants of both levels, beside the partition's flow
-(signoff run signoff/pcc_engine.toml --only lock,design,bench,mutants -j 3 --out build/signoff/ci_pcc_engine \
+(signoff run signoff/pcc_engine.toml --only lock,design,bench,coverage,mutants -j 3 --out build/signoff/ci_pcc_engine \
   > "$logs/signoff_pcc_engine.run.log" 2>&1; echo $? > "$logs/signoff_pcc_engine.status") &
 engine_job=$!
-(signoff run signoff/pcc_bank.toml --only lock,design,bench,mutants -j 3 --out build/signoff/ci_pcc_bank \
+(signoff run signoff/pcc_bank.toml --only lock,design,bench,coverage,mutants -j 3 --out build/signoff/ci_pcc_bank \
   > "$logs/signoff_pcc_bank.run.log" 2>&1; echo $? > "$logs/signoff_pcc_bank.status") &
 bank_job=$!
 
 step flow make ci-flow NUM_CORES="$cores"
-step views make pcc_engine-abstract pcc_bank-synth NUM_CORES="$cores"
+step views make pcc_engine-abstract pcc_bank-synth ENGINE_VIEW_SOURCE=3_place NUM_CORES="$cores"
 
 wait $engine_job $bank_job
 for level in pcc_engine pcc_bank; do

@@ -621,6 +621,7 @@ module pcc_bank_tb;
   // port monitors
   logic [30:0] res_held = '0;
   bit res_hold_pending = 1'b0;
+  bit core_reset_edge = 1'b0;
 
   always @(posedge clk) begin : core_monitor
     cycle <= cycle + 1;
@@ -632,9 +633,15 @@ module pcc_bank_tb;
     end
 
     if (!rst_n) begin
-      if (rx_ready) fail("rx_ready high while rst_n is low");
-      if (ref_ready) fail("ref_ready high while rst_n is low");
-      if (res_valid) fail("res_valid high while rst_n is low");
+      // A synchronized reset that powers up low has no falling edge, so the
+      // flops behind it take their reset at the first clock edge. Outputs are
+      // judged from the next edge on.
+      if (core_reset_edge) begin
+        if (rx_ready) fail("rx_ready high while rst_n is low");
+        if (ref_ready) fail("ref_ready high while rst_n is low");
+        if (res_valid) fail("res_valid high while rst_n is low");
+      end
+      core_reset_edge = 1'b1;
       res_hold_pending = 1'b0;
     end else begin
       if (!ready_seen && (rx_ready || ref_ready || res_valid)) begin
@@ -738,11 +745,16 @@ module pcc_bank_tb;
     ring_answered_id = id;
   endfunction
 
+  bit ring_reset_edge = 1'b0;
+
   always @(posedge ring_clk) begin : ring_monitor
     if (ring_in_valid && ring_in_ready) ring_in_transfers++;
     if (!ring_rst_n) begin
-      if (ring_in_ready) fail("ring_in_ready high while ring_rst_n is low");
-      if (ring_out_valid) fail("ring_out_valid high while ring_rst_n is low");
+      if (ring_reset_edge) begin
+        if (ring_in_ready) fail("ring_in_ready high while ring_rst_n is low");
+        if (ring_out_valid) fail("ring_out_valid high while ring_rst_n is low");
+      end
+      ring_reset_edge = 1'b1;
       ring_out_hold_pending = 1'b0;
     end else begin
       if (ring_out_hold_pending && ring_out_hold_resets == ring_reset_count) begin

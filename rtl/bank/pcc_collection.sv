@@ -187,7 +187,7 @@ module pcc_collection (
     assign saved_state[e] = entry_state;
 
     always_ff @(posedge clk) begin
-      if (checking) begin
+      if (rst_n && checking) begin
         assert (!(arrive && saved_valid[e] && !saved_taken[e]))
           else $error("pcc_collection: saved loop state of engine %0d overwritten", e);
       end

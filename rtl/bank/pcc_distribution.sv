@@ -306,7 +306,7 @@ module pcc_distribution (
   end
 
   always_ff @(posedge clk) begin
-    if (checking) begin
+    if (rst_n && checking) begin
       for (int e = 0; e < pcc_pkg::ENGINES; e++) begin
         assert (headers[e] <= 3'(pcc_pkg::HEADER_SLOTS) && receives[e] <= 6'(pcc_pkg::RX_SLOTS)
                 && references[e] <= 5'(pcc_pkg::REF_SLOTS))

@@ -71,7 +71,7 @@ module pcc_fifo #(
   end
 
   always_ff @(posedge clk) begin
-    if (checking) begin
+    if (rst_n && checking) begin
       assert (!(push && !pop && count == ($clog2(DEPTH+1))'(DEPTH)))
         else $error("pcc_fifo: push into a full queue");
       assert (!(pop && count == '0))

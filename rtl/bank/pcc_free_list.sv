@@ -100,7 +100,7 @@ module pcc_free_list (
   end
 
   always_ff @(posedge clk) begin
-    if (checking) begin
+    if (rst_n && checking) begin
       assert (!(release_valid && released_group[release_piece[3:0]]))
         else $error("pcc_free_list: piece released twice");
       assert (!(take && count == 4'd0))

@@ -329,7 +329,7 @@ module pcc_loopstate_store (
   end
 
   always_ff @(posedge clk) begin
-    if (cleared) begin
+    if (rst_n && cleared) begin
       assert (!(breach_valid && breach_held && !breach_start))
         else $error("pcc_loopstate_store: breach lost");
     end

@@ -74,8 +74,13 @@ module pcc_port_out #(
     .gated_clk(port_clk)
   );
 
-  always_ff @(posedge port_clk) begin
-    port_data <= hold_data;
+  // reset, so that the port's framing bits are known before the first transfer
+  always_ff @(posedge port_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_data <= '0;
+    end else begin
+      port_data <= hold_data;
+    end
   end
 
 endmodule

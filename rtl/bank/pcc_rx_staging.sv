@@ -219,7 +219,7 @@ module pcc_rx_staging (
   end
 
   always_ff @(posedge clk) begin
-    if (checking) begin
+    if (rst_n && checking) begin
       assert (!(read_valid && ((address_valid && address_pair == read_pair && address_slot == 2'd3)
                              || (access_valid && access_pair == read_pair && access_slot == 2'd3)
                              || (data_valid && data_pair == read_pair && data_slot == 2'd3))))

@@ -134,7 +134,7 @@ module pcc_scheduler (
   end
 
   always_ff @(posedge clk) begin
-    if (checking) begin
+    if (rst_n && checking) begin
       assert (!(reference_valid && !reference_accept && queue_count == 3'd4))
         else $error("pcc_scheduler: reference queue overwritten");
     end

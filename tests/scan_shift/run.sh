@@ -1,0 +1,81 @@
+#!/bin/bash
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+if [ $# -lt 2 ]; then
+  echo "usage: $0 ENGINE BANK [clean|no_lockup|broken_link], each level as a database (.odb) or a netlist (.v)"
+  exit 2
+fi
+engine=$1
+bank=$2
+mode=${3:-clean}
+out=$root/build/sim/scan_shift/$mode
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+
+case $mode in
+  clean) edit= ;;
+  no_lockup) edit=$root/tests/cases/scan_shift_no_lockup.tcl ;;
+  broken_link) edit=$root/tests/cases/scan_shift_broken_link.tcl ;;
+  *) echo "unknown mode $mode"; exit 2 ;;
+esac
+rm -rf "$out"
+mkdir -p "$out"
+
+# netlists, written from the databases
+# The bad-input modes edit the top database before it is written out, and must fail.
+netlist() {
+  local source=$1 target=$2 change=$3
+  case $source in
+    *.odb)
+      ( export SCAN_DB=$source SCAN_NETLIST=$target
+        [ -n "$change" ] && export SCAN_EDIT=$change
+        openroad -exit -no_init -threads 1 "$root/tests/scan_shift/write_netlist.tcl" ) > "$target.log" 2>&1 \
+        || { tail -5 "$target.log"; return 1; }
+      grep -h "removed\|moved" "$target.log" || true ;;
+    *.v)
+      [ -z "$change" ] || { echo "mode $mode edits a database, not a netlist"; return 1; }
+      cp "$source" "$target" ;;
+    *)
+      echo "$source is neither a database nor a netlist"
+      return 1 ;;
+  esac
+}
+[ -f "$engine" ] || { echo "$engine not found"; exit 2; }
+[ -f "$bank" ] || { echo "$bank not found"; exit 2; }
+netlist "$engine" "$out/pcc_engine.v" "" || exit 2
+netlist "$bank" "$out/pcc_bank.v" "$edit" || exit 2
+
+# chain lengths from the netlists
+python3 "$root/tests/scan_shift/chains.py" "$out/pcc_bank.v" "$out/pcc_engine.v" "$out/lengths.txt" \
+  | tee "$out/chains.log"
+status=${PIPESTATUS[0]}
+[ "$status" = 0 ] || exit "$status"
+
+# kit cells apart from those modelled in cells.v
+own=$(sed -n 's/^module \([a-z0-9_]*\) .*/\1/p' "$root/tests/scan_shift/cells.v" | tr '\n' ' ')
+awk -v own=" $own" 'BEGIN { keep = 1 } /^module / { keep = index(own, " " $2 " ") == 0 } keep { print }
+  /^endmodule/ { keep = 1 }' \
+  "$cells/sg13g2_stdcell.v" > "$out/kit_cells.v"
+
+build_start=$(date +%s)
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -DFUNCTIONAL --timescale 1ns/1ps \
+  -Mdir "$out/obj" --top-module pcc_bank_scan_shift_tb -o scan_shift_tb \
+  "$root/tests/scan_shift/pcc_bank_scan_shift_tb.sv" "$out/pcc_bank.v" "$out/pcc_engine.v" \
+  "$root/tests/scan_shift/cells.v" -v "$out/kit_cells.v" -v "$cells/sg13g2_udp.v" \
+  "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \
+  "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
+  "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" > "$out/build.log" 2>&1 \
+  || { grep -m 20 "%Error" "$out/build.log"; exit 2; }
+echo "build $(( $(date +%s) - build_start )) s"
+
+# exit status 1 is a failed check, 2 a run that could not be made
+timeout 1200 "$out/obj/scan_shift_tb" "+lengths=$out/lengths.txt" > "$out/sim.log" 2>&1
+grep -E "^(shifting|chain|SCAN)" "$out/sim.log"
+if grep -q "^SCAN PASS" "$out/sim.log"; then
+  exit 0
+elif grep -q "^SCAN FAIL" "$out/sim.log"; then
+  exit 1
+fi
+echo "the simulation ended without a verdict ($out/sim.log)"
+exit 2
