@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .SUFFIXES:
-.DEFAULT_GOAL := help
+.DEFAULT_GOAL := handoff
 
 FLOW_HOME ?= /opt/orfs/flow
 BUILD := build
@@ -24,8 +24,10 @@ kit := $(BUILD)/kit/ihp-sg13g2
 kit_files := $(sort $(wildcard flow/kit/*))
 
 results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
+eco_results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/eco
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$($(1)_flow)/config.mk \
-  WORK_HOME=$(CURDIR)/$(BUILD)/$(1) PLATFORM_DIR=$(CURDIR)/$(kit) NUM_CORES=$(NUM_CORES)
+  WORK_HOME=$(CURDIR)/$(BUILD)/$(1) PLATFORM_DIR=$(CURDIR)/$(kit) NUM_CORES=$(NUM_CORES) \
+  ENGINE_VIEW_VARIANT=$(engine_view_variant)
 
 # hook scripts named in a stage's settings file
 hooks = $(patsubst %,flow/scripts/%,$(shell sed -n 's|.*$$(hook_dir)/\([A-Za-z0-9_]*\.tcl\).*|\1|p' $(1)))
@@ -94,17 +96,24 @@ endef
 # The typical view serves sign-off's power and clock-slew checks at the top. They come from the routed
 # partition, or from the placed one with ENGINE_VIEW_SOURCE=3_place, which is enough for the top's synthesis.
 ENGINE_VIEW_SOURCE ?= 3_place
-engine_view_stage := $(if $(filter 3_place,$(ENGINE_VIEW_SOURCE)),detail,final)
-engine_views := $(call results,pcc_engine)/pcc_engine.lef $(call results,pcc_engine)/pcc_engine_slow.lib \
-  $(call results,pcc_engine)/pcc_engine_fast.lib $(call results,pcc_engine)/pcc_engine_typ.lib
+
+# the routed variant that is signed off and handed on: base, or eco after the ECO stage
+FINAL_VARIANT ?= base
+final_results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(FINAL_VARIANT)
+final_done = $(BUILD)/$(1)/$(if $(filter eco,$(FINAL_VARIANT)),eco,final).done
+engine_view_stage := $(if $(filter 3_place,$(ENGINE_VIEW_SOURCE)),detail,$(if $(filter eco,$(FINAL_VARIANT)),eco,final))
+engine_view_variant := $(if $(filter 3_place,$(ENGINE_VIEW_SOURCE)),base,$(FINAL_VARIANT))
+engine_view_dir := $(BUILD)/pcc_engine/results/ihp-sg13g2/pcc_engine/$(engine_view_variant)
+engine_views := $(engine_view_dir)/pcc_engine.lef $(engine_view_dir)/pcc_engine_slow.lib \
+  $(engine_view_dir)/pcc_engine_fast.lib $(engine_view_dir)/pcc_engine_typ.lib
 pcc_bank_macro_views := $(engine_views)
-write_view = TIMING_VIEWS=1 VIEW_SOURCE=$(ENGINE_VIEW_SOURCE) $(call orfs,pcc_engine) run \
-  RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$(1) CORNERS=$(1)
+write_view = TIMING_VIEWS=1 VIEW_SOURCE=$(ENGINE_VIEW_SOURCE) $(call orfs,pcc_engine) FLOW_VARIANT=$(engine_view_variant) \
+  run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$(1) CORNERS=$(1)
 
 $(BUILD)/pcc_engine/views.sum: $(BUILD)/pcc_engine/$(engine_view_stage).done FORCE
 	@mkdir -p $(@D)
 	@echo $(ENGINE_VIEW_SOURCE) > $@.source
-	$(call stamp,$(call results,pcc_engine)/$(ENGINE_VIEW_SOURCE).odb flow/scripts/write_views.tcl $@.source)
+	$(call stamp,$(engine_view_dir)/$(ENGINE_VIEW_SOURCE).odb flow/scripts/write_views.tcl $@.source)
 
 $(engine_views) &: $(BUILD)/pcc_engine/views.sum
 	$(call write_view,slow)
@@ -146,7 +155,8 @@ $(eval $(call placed_rules,pcc_bank,3_place))
 # clock tree and global route of the partition
 # Each stage reads its own settings file, which includes the ones before it.
 orfs_stage = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$($(1)_flow)/$(2).mk \
-  WORK_HOME=$(CURDIR)/$(BUILD)/$(1) PLATFORM_DIR=$(CURDIR)/$(kit) NUM_CORES=$(NUM_CORES)
+  WORK_HOME=$(CURDIR)/$(BUILD)/$(1) PLATFORM_DIR=$(CURDIR)/$(kit) NUM_CORES=$(NUM_CORES) \
+  ENGINE_VIEW_VARIANT=$(engine_view_variant)
 
 define routed_rules
 $(1)_cts_inputs := $$($(1)_flow)/config.mk $$($(1)_flow)/cts.mk $$(call hooks,$$($(1)_flow)/cts.mk) \
@@ -184,6 +194,25 @@ $(BUILD)/$(1)/final.done: $(BUILD)/$(1)/final.sum
 	$$(call orfs_stage,$(1),route) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	touch $$@
 
+# ECO on the routed database, judged with sign-off's own parasitics of it
+# Sign-off extracts the base variant first. The ECO writes the eco variant, whose 6_final.* are the
+# deliverables and what sign-off judges.
+$(BUILD)/$(1)/eco_parasitics.done: $(BUILD)/$(1)/final.done
+	signoff run signoff/$(1).toml -D variant=base --only parasitics -j $(NUM_CORES) --out $(BUILD)/$(1)/eco_parasitics
+	touch $$@
+
+$(BUILD)/$(1)/eco.sum: $(BUILD)/$(1)/eco_parasitics.done FORCE
+	$$(call stamp,$$(call results,$(1))/6_final.odb flow/scripts/eco.tcl $$($(1)_groute_inputs) \
+	  $$(wildcard $(BUILD)/$(1)/eco_parasitics/parasitics/*.spef))
+
+$(BUILD)/$(1)/eco.done: $(BUILD)/$(1)/eco.sum
+	mkdir -p $$(call eco_results,$(1))
+	ECO_SOURCE_DIR=$(CURDIR)/$$(call results,$(1)) ECO_PARASITICS_DIR=$(CURDIR)/$(BUILD)/$(1)/eco_parasitics/parasitics \
+	  $$(call orfs_stage,$(1),route) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	cp $$(call eco_results,$(1))/6_1_fill.sdc $$(call eco_results,$(1))/5_route.sdc
+	$$(call orfs_stage,$(1),route) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+	touch $$@
+
 # timing, clock and area figures of a stage, one session for each corner
 $(BUILD)/$(1)/tree_report.done: $(BUILD)/$(1)/cts.done flow/scripts/report_tree.tcl
 	for corner in slow fast typ; do \
@@ -192,12 +221,19 @@ $(BUILD)/$(1)/tree_report.done: $(BUILD)/$(1)/cts.done flow/scripts/report_tree.
 	done
 	touch $$@
 
-.PHONY: $(1)-cts $(1)-groute $(1)-route $(1)-final $(1)-tree-report $(1)-cts-picture
+.PHONY: $(1)-cts $(1)-groute $(1)-route $(1)-final $(1)-eco $(1)-tree-report $(1)-cts-picture $(1)-final-picture
 $(1)-cts: $(BUILD)/$(1)/cts.done
 $(1)-groute: $(BUILD)/$(1)/groute.done
 $(1)-route: $(BUILD)/$(1)/route.done
 $(1)-final: $(BUILD)/$(1)/final.done
+$(1)-eco: $(BUILD)/$(1)/eco.done
 $(1)-tree-report: $(BUILD)/$(1)/tree_report.done
+
+$(1)-final-picture: $$(call final_done,$(1))
+	klayout -zz -r flow/scripts/layout_picture.py -rd def_file=$(CURDIR)/$$(call final_results,$(1))/6_final.def \
+	  -rd lefs="$$(shell $$(call orfs,$(1)) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //')" \
+	  -rd layer_properties=$(CURDIR)/$(kit)/sg13g2.lyp -rd layer_map=$(CURDIR)/$(kit)/sg13g2.map \
+	  -rd picture=runs/$(1)_final.png
 
 $(1)-cts-picture: $(BUILD)/$(1)/cts.done
 	CHECK_STAGE=4_cts DEF_FILE=$(CURDIR)/$(BUILD)/$(1)/4_cts.def \
@@ -210,6 +246,41 @@ endef
 
 $(eval $(call routed_rules,pcc_engine))
 $(if $(wildcard flow/bank/cts.mk),$(eval $(call routed_rules,pcc_bank)))
+
+# hand-off views of both levels
+# The top's LEF and Liberty are written like the partition's, from its routed database, one corner a session.
+bank_views := $(call final_results,pcc_bank)/pcc_bank.lef $(call final_results,pcc_bank)/pcc_bank_slow.lib \
+  $(call final_results,pcc_bank)/pcc_bank_fast.lib $(call final_results,pcc_bank)/pcc_bank_typ.lib
+write_bank_view = TIMING_VIEWS=1 VIEW_SOURCE=6_final $(call orfs,pcc_bank) FLOW_VARIANT=$(FINAL_VARIANT) run \
+  RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$(1) CORNERS=$(1)
+
+$(BUILD)/pcc_bank/views.sum: $(call final_done,pcc_bank) FORCE
+	$(call stamp,$(call final_results,pcc_bank)/6_final.odb flow/scripts/write_views.tcl)
+
+$(bank_views) &: $(BUILD)/pcc_bank/views.sum
+	$(call write_bank_view,slow)
+	$(call write_bank_view,fast)
+	$(call write_bank_view,typ)
+
+handoff_files = $(addprefix $(call final_results,$(1))/,6_final.gds 6_final.v 6_final.spef 6_final.sdc $(1).lef \
+  $(1)_slow.lib $(1)_fast.lib $(1)_typ.lib)
+
+.PHONY: handoff
+handoff: $(call final_done,pcc_engine) $(engine_views) $(call final_done,pcc_bank) $(bank_views)
+	test "$(ENGINE_VIEW_SOURCE)" = 6_final
+	for level in pcc_engine pcc_bank; do mkdir -p $(BUILD)/handoff/$$level; done
+	cp $(call handoff_files,pcc_engine) $(BUILD)/handoff/pcc_engine/
+	cp $(call handoff_files,pcc_bank) $(BUILD)/handoff/pcc_bank/
+	cp $(kit_files) $(BUILD)/handoff/
+	cp build/checks/trunk_report_pcc_bank.txt build/checks/trunk_report_pcc_engine.txt $(BUILD)/handoff/ 2>/dev/null || \
+	  echo "trunk reports not written yet: run make signoff"
+
+# sign-off of both levels, then the project's own checks
+# Each step runs even when one before it fails, and the target fails at the end if any did. RECORD=1 renews
+# runs/signoff.csv.
+.PHONY: signoff
+signoff: handoff
+	NUM_CORES=$(NUM_CORES) RECORD=$(RECORD) FINAL_VARIANT=$(FINAL_VARIANT) bash scripts/signoff.sh
 
 # a turned macro and a moved pin must fail the floorplan check
 .PHONY: check-floorplan-test
@@ -228,6 +299,10 @@ check-flow-test: $(BUILD)/pcc_engine/detail.done
 # The keep-outs are judged on legal placement, so the run goes on from global to detailed placement.
 .PHONY: ci-flow
 ci-flow: pcc_engine-check check-floorplan-test check-flow-test
+
+# the project's own checks and simulations
+include tests/checks.mk
+include tests/sim.mk
 
 .PHONY: help
 help:

@@ -294,6 +294,14 @@ then the four partitions in R0, over a plain channel along the south edge that c
 test wires and their buffers. Utilization is standard-cell area over the core less macros, their halos and the plain channels. The
 targets are 52% in the partition and 54% at the top.
 
+Inside the partition the three SRAMs stand against the west edge. ``u_coef_odd`` (R0) and ``u_coef_even`` (MX) face each other across
+the MAC and update band, and ``u_window`` (R0) sits back to back with ``u_coef_even`` with its pins toward the link and control band
+along the south edge. The memories leave no vertical routing track over their width, so every connection between the two bands runs
+through the logic column of about 356 um east of them. During global placement the lanes, the coefficient unit, the accumulator,
+delay tracking and the ties of the coefficient memories are fenced into the MAC band, so that no lane is split across the stack. The
+fence is removed before repair and legalisation. A net still left with pins on both sides of the stack gets a buffer in the east
+column before global routing, which then routes each half through the column.
+
 Signals use Metal1 to Metal5 at both levels. The partition grid is Metal5 and TopMetal1 with supply pins on TopMetal1; the top grid
 adds TopMetal2 across the outline. Clock nets above the last buffer level use Metal4 and Metal5 only, at double width and spacing,
 and Metal5 only over SRAMs. The clock root enters at the middle of the south edge and feeds the four partition pins by a

@@ -2,10 +2,14 @@ include = "signoff/pcc_bank.limits.toml"
 design = "designs/pcc_bank.json"
 patience = 4
 
+# routed variant judged: base, or eco after the ECO stage (-D variant=eco)
+[vars]
+variant = "base"
+
 [files]
 synth = "build/pcc_bank/results/ihp-sg13g2/pcc_bank/base/1_2_yosys.v"
-odb = "build/pcc_bank/results/ihp-sg13g2/pcc_bank/base/6_final.odb"
-gds = "build/pcc_bank/results/ihp-sg13g2/pcc_bank/base/6_final.gds"
+odb = "build/pcc_bank/results/ihp-sg13g2/pcc_bank/$variant/6_final.odb"
+gds = "build/pcc_bank/results/ihp-sg13g2/pcc_bank/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -26,15 +30,49 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
 [[macro]]
 name = "pcc_engine"
-lef = "build/pcc_engine/results/ihp-sg13g2/pcc_engine/base/pcc_engine.lef"
-gds = "build/pcc_engine/results/ihp-sg13g2/pcc_engine/base/6_final.gds"
-lib = { slow = "build/pcc_engine/results/ihp-sg13g2/pcc_engine/base/pcc_engine_slow.lib", fast = "build/pcc_engine/results/ihp-sg13g2/pcc_engine/base/pcc_engine_fast.lib", typical = "build/pcc_engine/results/ihp-sg13g2/pcc_engine/base/pcc_engine_typ.lib" }
+lef = "build/pcc_engine/results/ihp-sg13g2/pcc_engine/$variant/pcc_engine.lef"
+gds = "build/pcc_engine/results/ihp-sg13g2/pcc_engine/$variant/6_final.gds"
+lib = { slow = "build/pcc_engine/results/ihp-sg13g2/pcc_engine/$variant/pcc_engine_slow.lib", fast = "build/pcc_engine/results/ihp-sg13g2/pcc_engine/$variant/pcc_engine_fast.lib", typical = "build/pcc_engine/results/ihp-sg13g2/pcc_engine/$variant/pcc_engine_typ.lib" }
+
+# each partition synchronizes the raw core reset itself, and its own sign-off checks that synchronizer
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_engine0.rst_n", "u_engine1.rst_n", "u_engine2.rst_n", "u_engine3.rst_n"]
+modes = ["func"]
+reason = "the partitions' reset pins lead to their own reset synchronizers, proved at the partition's level"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "both raw resets are asynchronous and reach only their reset synchronizers"
+
+# register-ring handshake between ring_clk and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request", "u_ring_access.acknowledge", "u_ring_access.alive"]
+reason = "four-phase request and acknowledge, and the core domain's alive flag, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.address_high", "u_ring_node.address_low", "u_ring_node.data_high", "u_ring_node.data_low", "u_ring_node.held_write"]
+to = ["u_ring_access.access_address", "u_ring_access.access_data", "u_ring_access.access_write"]
+reason = "address, data and command are loaded a ring cycle before the request rises and held until the acknowledge, and the core domain takes them by an enable from the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_access.response_data"]
+to = ["u_ring_node.response"]
+reason = "the response is held in the core domain from before the acknowledge rises until the next request, and the ring domain takes it by an enable from the synchronized acknowledge"
+
+# the last flop of chain 17 is in the ring domain, behind a lockup latch
+[[crossing]]
+scheme = "other"
+from = ["u_ring_node.response[3]"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "scan_out[17] carries the end of chain 17, which is read only in shift mode; in functional mode nothing outside reads it as data"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -75,3 +113,14 @@ output_pct = [0, 20]
 [[timing.port]]
 name = "test_mode"
 input_pct = [0, 20]
+
+# coverage
+[[coverage.exclude]]
+module = "pcc_reset_sync"
+text = ["assign rst_n = test_mode ? raw_rst_n : stage2;"]
+reason = "test_mode is 1 only in scan test. The functional bench holds it at 0, and the scan shift simulation of the netlists runs with it at 1."
+
+[[coverage.exclude]]
+module = "pcc_scheduler"
+text = ["default: begin"]
+reason = "job codes 6 and 7 are never assigned, and the default arm only returns such a code to idle, so no input reaches it"

@@ -1,10 +1,14 @@
 include = "signoff/pcc_engine.limits.toml"
 design = "designs/pcc_engine.json"
 
+# routed variant judged: base, or eco after the ECO stage (-D variant=eco)
+[vars]
+variant = "base"
+
 [files]
 synth = "build/pcc_engine/results/ihp-sg13g2/pcc_engine/base/1_2_yosys.v"
-odb = "build/pcc_engine/results/ihp-sg13g2/pcc_engine/base/6_final.odb"
-gds = "build/pcc_engine/results/ihp-sg13g2/pcc_engine/base/6_final.gds"
+odb = "build/pcc_engine/results/ihp-sg13g2/pcc_engine/$variant/6_final.odb"
+gds = "build/pcc_engine/results/ihp-sg13g2/pcc_engine/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -52,3 +56,9 @@ driver = "sg13g2_buf_4"
 load_ff = 20
 input_pct = [0, 60]
 output_pct = [0, 60]
+
+# coverage
+[[coverage.exclude]]
+module = "pcc_reset_sync"
+text = ["assign rst_n = test_mode ? raw_rst_n : stage2;"]
+reason = "test_mode is 1 only in scan test. The functional bench holds it at 0, and the scan shift simulation of the netlists runs with it at 1."

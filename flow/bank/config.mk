@@ -6,7 +6,8 @@ project_dir := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 level_dir := $(project_dir)/flow/bank
 hook_dir := $(project_dir)/flow/scripts
 sram_dir := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-engine_dir := $(abspath $(WORK_HOME)/../pcc_engine/results/ihp-sg13g2/pcc_engine/base)
+ENGINE_VIEW_VARIANT ?= base
+engine_dir := $(abspath $(WORK_HOME)/../pcc_engine/results/ihp-sg13g2/pcc_engine/$(ENGINE_VIEW_VARIANT))
 
 # sources and constraints
 # The partitions are read for their ports only and enter as hard macros.

@@ -7,3 +7,11 @@ export PORT_DIODE_TCL = $(hook_dir)/port_diodes.tcl
 export STACK_CROSSING_TCL = $(hook_dir)/stack_crossings.tcl
 export POST_GLOBAL_ROUTE_TCL = $(hook_dir)/route_report.tcl
 export SKIP_REPORT_METRICS = 1
+
+# repair margins at global route
+# On the extracted layout of p7 the lanes' sample nets were up to 0.56 ns slower than the global-route
+# estimate, and long nets reached 1.5 ns of slew where the estimate showed none over 1 ns.
+export SETUP_SLACK_MARGIN = 0.4
+export HOLD_SLACK_MARGIN = 0.1
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 20

@@ -152,6 +152,91 @@ foreach sram_tap $sram_taps {
   $buffer setPlacementStatus PLACED
   puts "$sram_name: clock from [$best getName] by $buffer_name, read registers from $target"
 }
+# clock buffers over the fanout limit
+# The tree builder leaves a few root buffers of gated branches with 16 loads, against the kit's limit of 8. Each
+# such buffer gets a twin of the same size from the same input, which takes the half of the loads east of
+# their median.
+set split 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set output_net [[$inst getFirstOutput] getNet]
+  set loads {}
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend loads [list $iterm [lindex [[$iterm getInst] getLocation] 0]]
+    }
+  }
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  set loads [lsort -integer -index 1 $loads]
+  set twin_name "[$inst getName]_twin"
+  set twin [odb::dbInst_create $block [$inst getMaster] $twin_name]
+  set twin_net [odb::dbNet_create $block "${twin_name}_net"]
+  $twin_net setSigType CLOCK
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      [$twin findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  [$twin getFirstOutput] connect $twin_net
+  set sum_x 0
+  set sum_y 0
+  set half [lrange $loads [expr {[llength $loads] / 2}] end]
+  foreach load $half {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $twin_net
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $twin setLocation [expr {$sum_x / [llength $half]}] [expr {$sum_y / [llength $half]}]
+  $twin setPlacementStatus PLACED
+  incr split
+}
+puts "clock buffers split: $split"
+
+# buffers on scan ports
+# The chains are stitched after the ports were buffered, so some scan ports meet a flop or a mux directly.
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {![string match scan_* [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 1
+    }
+  }
+  if {$buffered || [llength [$net getITerms]] == 0} {
+    continue
+  }
+  set name "[string map {[ _ ] _} [$bterm getName]]_port_buffer"
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set inner [odb::dbNet_create $block "${name}_net"]
+  set port_xy [$bterm getFirstPinLocation]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm X] connect $net
+  }
+  $buffer setLocation [lindex $port_xy 1] [lindex $port_xy 2]
+  $buffer setPlacementStatus PLACED
+  incr port_buffers
+}
+puts "scan port buffers: $port_buffers"
 global_connect
 detailed_placement
 estimate_parasitics -placement

@@ -1,0 +1,211 @@
+# outputs, kit and technology
+checks_dir := $(BUILD)/checks
+checks_kit := $(BUILD)/kit/ihp-sg13g2/inputs.sha256
+checks_kit_lib := $(BUILD)/kit/ihp-sg13g2/lib
+checks_sram_lib := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+checks_tech_lef := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+
+# final layouts and netlists of both levels, and the parasitics and supply currents that sign-off writes
+checks_top_results := $(BUILD)/pcc_bank/results/ihp-sg13g2/pcc_bank/$(FINAL_VARIANT)
+checks_partition_results := $(BUILD)/pcc_engine/results/ihp-sg13g2/pcc_engine/$(FINAL_VARIANT)
+checks_top_odb := $(checks_top_results)/6_final.odb
+checks_top_netlist := $(checks_top_results)/6_final.v
+checks_partition_odb := $(checks_partition_results)/6_final.odb
+checks_partition_netlist := $(checks_partition_results)/6_final.v
+checks_partition_lib := $(checks_partition_results)/pcc_engine_slow.lib
+checks_top_signoff := $(BUILD)/signoff/pcc_bank
+checks_partition_signoff := $(BUILD)/signoff/pcc_engine
+checks_top_sdc := flow/sdc/pcc_bank.sdc
+checks_partition_sdc := flow/sdc/pcc_engine.sdc
+checks_partitions := u_engine0 u_engine1 u_engine2 u_engine3
+
+# the specification's limits
+checks_clock_slew_ns := 0.5
+checks_clock_skew_ns := 0.6
+checks_clock_latency_ns := 5.1
+checks_channel_um := 30
+checks_current_share := 0.85
+checks_utilization_partition := 52
+checks_utilization_top := 54
+
+# Timing sessions read both levels flat (checks_scope = flat) or the partition alone (checks_scope = partition).
+checks_scope := flat
+
+# Liberty of each corner: standard cells from the run-time kit, memories from the PDK
+checks_srams := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+checks_corner_slow := slow_1p08V_125C
+checks_corner_fast := fast_1p32V_m40C
+checks_corner_typ := typ_1p20V_25C
+checks_sram_corner_slow := slow_1p08V_125C
+checks_sram_corner_fast := fast_1p32V_m55C
+checks_sram_corner_typ := typ_1p20V_25C
+checks_libs = $(checks_kit_lib)/sg13g2_stdcell_$(checks_corner_$(1)).lib \
+  $(foreach sram,$(checks_srams),$(checks_sram_lib)/$(sram)_$(checks_sram_corner_$(1)).lib)
+
+# one timing session in OpenSTA: $(1) mode, $(2) corner
+checks_timeout := 7200
+checks_sta := timeout $(checks_timeout) sta -no_init -no_splash -threads 1 -exit
+ifeq ($(checks_scope),flat)
+checks_level_sdc := $(checks_top_sdc)
+checks_session_inputs = $(checks_top_netlist) $(checks_partition_netlist) \
+  $(checks_top_signoff)/parasitics/$(checks_corner_$(1)).spef $(checks_partition_signoff)/parasitics/$(checks_corner_$(1)).spef
+checks_session = SIGNOFF_MODE=$(1) CHECK_CORNER=$(checks_corner_$(2)) CHECK_LIBS="$(call checks_libs,$(2))" \
+  CHECK_TOP=pcc_bank CHECK_NETLISTS="$(checks_top_netlist) $(checks_partition_netlist)" \
+  CHECK_SPEF=$(checks_top_signoff)/parasitics/$(checks_corner_$(2)).spef \
+  CHECK_PARTITION_SPEF=$(checks_partition_signoff)/parasitics/$(checks_corner_$(2)).spef \
+  CHECK_PARTITIONS="$(checks_partitions)" CHECK_SDC=$(checks_top_sdc)
+else ifeq ($(checks_scope),partition)
+checks_level_sdc := $(checks_partition_sdc)
+checks_session_inputs = $(checks_partition_netlist) $(checks_partition_signoff)/parasitics/$(checks_corner_$(1)).spef
+checks_session = SIGNOFF_MODE=$(1) CHECK_CORNER=$(checks_corner_$(2)) CHECK_LIBS="$(call checks_libs,$(2))" \
+  CHECK_TOP=pcc_engine CHECK_NETLISTS="$(checks_partition_netlist)" \
+  CHECK_SPEF=$(checks_partition_signoff)/parasitics/$(checks_corner_$(2)).spef \
+  CHECK_PARTITION_SPEF= CHECK_PARTITIONS= CHECK_SDC=$(checks_partition_sdc)
+else
+$(error checks_scope is flat or partition, not $(checks_scope))
+endif
+
+# A run writes its log and prints the table at its end, or the log's last lines when it fails.
+# $(1) command, $(2) log, $(3) first line of the table
+define checks_run
+	@mkdir -p $(dir $(2))
+	@echo "$(notdir $(2:.log=)): $(2)"
+	@$(1) > $(2) 2>&1 || { tail -n 25 $(2); exit 1; }
+	@sed -n '/^$(3)/,$$p' $(2)
+endef
+
+# A test passes only when the check fails on its bad input, for the reason planted there. The real inputs must
+# exist, so that a missing file cannot pass it.
+# $(1) inputs, $(2) command, $(3) log, $(4) expected line
+define checks_expect_failure
+	@mkdir -p $(dir $(3))
+	@for input in $(1); do test -s $$input || { echo "$@: input $$input is missing"; exit 1; }; done
+	@if $(2) > $(3) 2>&1; then tail -n 25 $(3); echo "$@: FAIL, the check passed its bad input"; exit 1; fi
+	@grep -q '$(4)' $(3) || { tail -n 25 $(3); echo "$@: FAIL, the check failed for another reason"; exit 1; }
+	@grep -m 3 '$(4)' $(3)
+	@echo "$@: pass, the check failed on its bad input ($(3))"
+endef
+
+# flat timing: setup and hold in each mode at the slow and fast corners
+define checks_flat_timing
+.PHONY: flat-timing-$(1)-$(2)
+flat-timing-$(1)-$(2): $$(checks_kit)
+	$$(call checks_run,$$(call checks_session,$(1),$(2)) $$(checks_sta) scripts/checks/flat_timing.tcl,$$(checks_dir)/flat_timing_$(1)_$(2).log,flat timing )
+flat-timing: flat-timing-$(1)-$(2)
+endef
+
+# clock slew at every pin of the clock network, in each mode at every corner
+define checks_clock_slew
+.PHONY: clock-slew-$(1)-$(2)
+clock-slew-$(1)-$(2): $$(checks_kit)
+	$$(call checks_run,$$(call checks_session,$(1),$(2)) CHECK_SLEW_LIMIT=$$(checks_clock_slew_ns) $$(checks_sta) \
+	  scripts/checks/clock_slew.tcl,$$(checks_dir)/clock_slew_$(1)_$(2).log,clock slew )
+clock-slew: clock-slew-$(1)-$(2)
+endef
+
+# clock arrival spread and insertion delay over every register and memory clock pin
+define checks_clock_skew
+.PHONY: clock-skew-$(1)-$(2)
+clock-skew-$(1)-$(2): $$(checks_kit)
+	$$(call checks_run,$$(call checks_session,$(1),$(2)) CHECK_SKEW_LIMIT=$$(checks_clock_skew_ns) \
+	  CHECK_LATENCY_LIMIT=$$(checks_clock_latency_ns) $$(checks_sta) scripts/checks/clock_skew.tcl,$$(checks_dir)/clock_skew_$(1)_$(2).log,clock arrival )
+clock-skew: clock-skew-$(1)-$(2)
+endef
+
+.PHONY: flat-timing clock-slew clock-skew
+$(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call checks_flat_timing,$(mode),$(corner)))))
+$(foreach mode,func shift,$(foreach corner,slow fast typ,$(eval $(call checks_clock_slew,$(mode),$(corner)))))
+$(foreach corner,slow fast,$(eval $(call checks_clock_skew,func,$(corner))))
+
+# a setup margin that leaves every path at least 11 ns short
+.PHONY: flat-timing-test
+flat-timing-test: $(checks_kit)
+	$(call checks_expect_failure,$(call checks_session_inputs,slow),$(call checks_session,func,slow) \
+	  CHECK_SDC=tests/cases/checks_flat_timing_margin.sdc CHECK_LEVEL_SDC=$(checks_level_sdc) $(checks_sta) \
+	  scripts/checks/flat_timing.tcl,$(checks_dir)/flat_timing_test.log,^setup *-[1-9][0-9]\.[0-9]* .*FAIL)
+
+# a clock port driven with a slow edge
+.PHONY: clock-slew-test
+clock-slew-test: $(checks_kit)
+	$(call checks_expect_failure,$(call checks_session_inputs,slow),$(call checks_session,func,slow) \
+	  CHECK_SDC=tests/cases/checks_clock_slew_edge.sdc CHECK_LEVEL_SDC=$(checks_level_sdc) \
+	  CHECK_SLEW_LIMIT=$(checks_clock_slew_ns) $(checks_sta) scripts/checks/clock_slew.tcl,$(checks_dir)/clock_slew_test.log,^over .*(port))
+
+# a clock tree three times slower
+.PHONY: clock-skew-test
+clock-skew-test: $(checks_kit)
+	$(call checks_expect_failure,$(call checks_session_inputs,slow),$(call checks_session,func,slow) \
+	  CHECK_SDC=tests/cases/checks_clock_skew_derate.sdc CHECK_LEVEL_SDC=$(checks_level_sdc) \
+	  CHECK_SKEW_LIMIT=$(checks_clock_skew_ns) CHECK_LATENCY_LIMIT=$(checks_clock_latency_ns) $(checks_sta) \
+	  scripts/checks/clock_skew.tcl,$(checks_dir)/clock_skew_test.log,^core_clk .*FAIL.*arrival)
+
+# layouts read in OpenROAD, or in its Python for the figures of area and current
+checks_openroad := timeout $(checks_timeout) openroad -exit -no_init -no_splash -threads 1
+checks_python := timeout $(checks_timeout) openroad -python -exit -no_splash -threads 1
+
+# utilization and plain channels of each final layout
+# The floorplan check in CI reads only placed layouts: it stops at the first routed wire.
+define checks_utilization
+.PHONY: utilization-$(1)
+utilization-$(1):
+	$$(call checks_run,CHECK_ODB=$(2) CHECK_UTILIZATION_TARGET=$(3) CHECK_CHANNEL_LIMIT=$$(checks_channel_um) \
+	  $$(checks_python) scripts/checks/utilization.py,$$(checks_dir)/utilization_$(1).log,utilization )
+utilization: utilization-$(1)
+endef
+
+# supply current density of each level against the technology's limits, from sign-off's current files
+checks_supplies := VDD VSS
+define checks_current_density
+.PHONY: current-density-$(1)
+current-density-$(1):
+	$$(call checks_run,CHECK_ODB=$(2) CHECK_TECH_LEF=$$(checks_tech_lef) CHECK_CURRENT_FACTOR=$$(checks_current_share) \
+	  CHECK_CURRENT_FILES="$$(foreach net,$$(checks_supplies),$(3)/ir/$$(net).current.csv)" $$(checks_python) \
+	  scripts/checks/current_density.py,$$(checks_dir)/current_density_$(1).log,supply current density )
+current-density: current-density-$(1)
+endef
+
+# clock trunk nets of each level: the report for the hand-off and its verdict
+# Wires on other layers are allowed as access to a pin of the net, within checks_pin_access_um of it.
+checks_pin_access_um := 1.0
+define checks_trunk_report
+.PHONY: trunk-report-$(1)
+trunk-report-$(1): $$(checks_kit)
+	$$(call checks_run,CHECK_ODB=$(2) CHECK_LIBS="$(3)" CHECK_SDC=$(4) CHECK_PIN_ACCESS=$$(checks_pin_access_um) \
+	  CHECK_REPORT=$$(checks_dir)/trunk_report_$(1).txt $$(checks_openroad) scripts/checks/trunk_report.tcl,$$(checks_dir)/trunk_report_$(1).log,clock trunk )
+trunk-report: trunk-report-$(1)
+endef
+
+.PHONY: utilization current-density trunk-report
+$(eval $(call checks_utilization,pcc_engine,$(checks_partition_odb),$(checks_utilization_partition)))
+$(eval $(call checks_utilization,pcc_bank,$(checks_top_odb),$(checks_utilization_top)))
+$(eval $(call checks_current_density,pcc_engine,$(checks_partition_odb),$(checks_partition_signoff)))
+$(eval $(call checks_current_density,pcc_bank,$(checks_top_odb),$(checks_top_signoff)))
+$(eval $(call checks_trunk_report,pcc_engine,$(checks_partition_odb),$(call checks_libs,slow),$(checks_partition_sdc)))
+$(eval $(call checks_trunk_report,pcc_bank,$(checks_top_odb),$(call checks_libs,slow) $(checks_partition_lib),$(checks_top_sdc)))
+
+# rows taken out across the middle of the partition's core
+.PHONY: utilization-test
+utilization-test:
+	$(call checks_expect_failure,$(checks_partition_odb),CHECK_ODB=$(checks_partition_odb) \
+	  CHECK_UTILIZATION_TARGET=$(checks_utilization_partition) \
+	  CHECK_CHANNEL_LIMIT=$(checks_channel_um) CHECK_EDIT=tests/cases/checks_utilization_rows_removed.py $(checks_python) \
+	  scripts/checks/utilization.py,$(checks_dir)/utilization_test.log,^plain channels .*FAIL)
+
+# 50 mA in a supply wire of the partition
+.PHONY: current-density-test
+current-density-test:
+	$(call checks_expect_failure,$(checks_partition_odb),CHECK_ODB=$(checks_partition_odb) CHECK_TECH_LEF=$(checks_tech_lef) \
+	  CHECK_CURRENT_FACTOR=$(checks_current_share) CHECK_CURRENT_FILES=tests/cases/checks_current_over.VDD.current.csv \
+	  $(checks_python) scripts/checks/current_density.py,$(checks_dir)/current_density_test.log,^over )
+
+# the partition's trunk nets without their non-default rule
+.PHONY: trunk-report-test
+trunk-report-test: $(checks_kit)
+	$(call checks_expect_failure,$(checks_partition_odb),CHECK_ODB=$(checks_partition_odb) CHECK_LIBS="$(call checks_libs,slow)" \
+	  CHECK_SDC=$(checks_partition_sdc) CHECK_PIN_ACCESS=$(checks_pin_access_um) CHECK_EDIT=tests/cases/checks_trunk_no_rule.tcl \
+	  CHECK_REPORT=$(checks_dir)/trunk_report_test.txt $(checks_openroad) scripts/checks/trunk_report.tcl,$(checks_dir)/trunk_report_test.log,no non-default rule)
+
+# every check, and every check's own test
+.PHONY: checks checks-test
+checks: flat-timing clock-slew clock-skew utilization current-density trunk-report
+checks-test: flat-timing-test clock-slew-test clock-skew-test utilization-test current-density-test trunk-report-test
