@@ -152,6 +152,9 @@ endef
 $(eval $(call placed_rules,pcc_engine,3_place))
 $(eval $(call placed_rules,pcc_bank,3_place))
 
+# The top's clock trunk is held with dont_touch, which global_connect skips.
+pcc_bank_final_hook := flow/scripts/connect_held.tcl
+
 # clock tree and global route of the partition
 # Each stage reads its own settings file, which includes the ones before it.
 orfs_stage = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$($(1)_flow)/$(2).mk \
@@ -188,10 +191,12 @@ $(BUILD)/$(1)/route.done: $(BUILD)/$(1)/route.sum
 
 # metal fill, final database, netlist, parasitics and GDS
 $(BUILD)/$(1)/final.sum: $(BUILD)/$(1)/route.done FORCE
-	$$(call stamp,$$(call results,$(1))/5_route.odb $$(call results,$(1))/5_route.sdc $$($(1)_groute_inputs))
+	$$(call stamp,$$(call results,$(1))/5_route.odb $$(call results,$(1))/5_route.sdc $$($(1)_groute_inputs) \
+	  $$($(1)_final_hook))
 
 $(BUILD)/$(1)/final.done: $(BUILD)/$(1)/final.sum
-	$$(call orfs_stage,$(1),route) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$$(call orfs_stage,$(1),route) $$(if $$($(1)_final_hook),PRE_FINAL_REPORT_TCL=$(CURDIR)/$$($(1)_final_hook)) \
+	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	touch $$@
 
 # ECO on the routed database, judged with sign-off's own parasitics of it

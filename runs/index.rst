@@ -99,5 +99,48 @@ channels.
      - 2,001
      - not run
      - 42,477 cells, 620,188 um2, 57.0%
+   * - p7
+     - 4820ff5
+     - pcc_engine
+     - GDS and a whole sign-off run (25 checks passed)
+     - -0.55
+     - -6.50
+     - -0.08 fast
+     - 0
+     - 0
+     - 42,941 cells, 619,820 um2, 56.9%
+   * - p8
+     - a38b5c5
+     - pcc_engine
+     - ECO on p7, not used (partial clock parasitics)
+     - n/a
+     - n/a
+     - -0.26 slow
+     - n/a
+     - 0
+     - n/a
+   * - p9
+     - a38b5c5
+     - pcc_engine
+     - GDS and whole sign-off runs (25 checks passed), recorded
+     - -0.33
+     - -1.68
+     - -0.009 fast
+     - 0
+     - 0
+     - 43,216 cells, 625,025 um2, 57.4%
+   * - p10
+     - a38b5c5 and the top's tree scripts of the next commit
+     - pcc_bank
+     - global route refused: the tie cells of u_engine3's east link pins stood in the channel and their nets ran up the
+       0.96 um between the partition and the die edge; the row now ends two gaps short of the core edge
+     - +0.31
+     - 0.00
+     - +0.05
+     - 7,876
+     - not run
+     - not read
 
-Records: :doc:`p1_area`, :doc:`p3_test_controls`, :doc:`p4_top_area`, :doc:`p6_engine_cts`.
+Records: :doc:`p1_area`, :doc:`p3_test_controls`, :doc:`p4_top_area`, :doc:`p6_engine_cts`, :doc:`p7_engine_route`
+(p7 and p8), :doc:`p9_engine_signoff`. Setup and hold of p7 to p9 are sign-off's, on extracted parasitics. Utilization of the
+partition is standard-cell area over 1,088,707 um2 of free area.

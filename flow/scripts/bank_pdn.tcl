@@ -7,15 +7,47 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# offset of the partitions' TopMetal1 straps
+# The top's TopMetal1 straps stand in line with those of the partitions, so the offset is taken from the
+# centre of the first supply pin shape of u_engine0 on TopMetal1, counted from the core origin.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set engine0 [$block findInst u_engine0]
+set first_strap ""
+foreach mterm [[$engine0 getMaster] getMTerms] {
+  if {[$mterm getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+      if {[[$box getTechLayer] getName] eq "TopMetal1" && ($first_strap eq "" || $centre < $first_strap)} {
+        set first_strap $centre
+      }
+    }
+  }
+}
+if {$first_strap eq ""} {
+  error "u_engine0 has no supply pin on TopMetal1"
+}
+set strap_pitch 67.83
+set strap_x [expr {([lindex [$engine0 getLocation] 0] + $first_strap - [[$block getCoreArea] xMin]) / double($dbu)}]
+set strap_offset [expr {fmod($strap_x, $strap_pitch)}]
+puts [format "TopMetal1 straps: first of u_engine0 at %.2f um from the core origin, offset %.3f um" $strap_x $strap_offset]
+
 # core grid
-# TopMetal1 straps feed the rails in the hub and the channel, at the partitions' pitch of 67.83 um and at an
-# offset that puts them in line with the partitions' own straps (the first strap of u_engine0 lies
-# 1,593.72 um east of the core origin, 23 pitches plus 33.63 um). TopMetal2 straps run across the
-# whole outline and carry the top's supply pins. The first pair lies in the south channel, whose short
-# TopMetal1 straps would be cut off from the rest by the partitions.
+# TopMetal1 straps feed the rails in the hub and the channel, at the partitions' pitch of 67.83 um. TopMetal2
+# straps run across the whole outline and carry the top's supply pins. The first pair lies in the south
+# channel, whose short TopMetal1 straps would be cut off from the rest by the partitions.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 29.915 -pitch 67.83 -offset 33.63
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 29.915 -pitch $strap_pitch -offset $strap_offset
+
+# the column east of u_engine3 falls between two straps of that pitch, so it gets a pair of its own beyond
+# the partition's halo
+set engine3_east [expr {([[[$block findInst u_engine3] getBBox] xMax] - [[$block getCoreArea] xMin]) / double($dbu)}]
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.0 -spacing 1.72 -pitch 7.44 -offset [expr {$engine3_east + 12.0}] \
+  -number_of_straps 2
 add_pdn_stripe -grid core -layer TopMetal2 -width 5.0 -spacing 4.0 -pitch 90.72 -offset 4.0
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}

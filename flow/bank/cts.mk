@@ -1,0 +1,24 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# clock tree
+# The trunk from clk to the four partition pins and the hub branch are placed by their own script. The tree
+# builder then builds only the hub's tree below its tap, the trees behind the hub's clock gates and the ring
+# clock's tree. Leaves of six sinks keep a clock gate to six flops or one buffer under the kit's fanout limit
+# of 8.
+export CTS_CLUSTER_SIZE = 6
+export CTS_CLUSTER_DIAMETER = 50
+export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = $(hook_dir)/bank_trunk.tcl
+
+# insertion delay of the partition's own tree at the slow corner
+# Left empty, the hub is balanced to max_clock_tree_path of the partition's slow view, which is the routed
+# partition's. A figure given here stands in for views of the placed partition, which have no tree.
+export ENGINE_INSERTION_DELAY ?=
+
+# repair after the tree
+# The port budgets count from the built tree, so timing is repaired in a session of its own, after the SDC is
+# read again. The same session balances the hub against the partitions.
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 0.05
+export TREE_SDC_FILE = $(project_dir)/flow/sdc/pcc_bank.sdc
+export TREE_REPAIR_TCL = $(hook_dir)/bank_tree_repair.tcl
