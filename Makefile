@@ -95,7 +95,7 @@ endef
 # views of the partition for the top, each timing view in a session of its own
 # The typical view serves sign-off's power and clock-slew checks at the top. They come from the routed
 # partition, or from the placed one with ENGINE_VIEW_SOURCE=3_place, which is enough for the top's synthesis.
-ENGINE_VIEW_SOURCE ?= 3_place
+ENGINE_VIEW_SOURCE ?= 6_final
 
 # the routed variant that is signed off and handed on: base, or eco after the ECO stage
 FINAL_VARIANT ?= base
@@ -317,7 +317,7 @@ help:
 	@echo "LEVEL-check                  flow check and floorplan check on the placed database"
 	@echo "LEVEL-clean                  removes build/LEVEL"
 	@echo "LEVEL-report LEVEL-picture   slow-corner timing and area; runs/LEVEL_place.png"
-	@echo "pcc_engine-abstract          LEF and slow, fast and typical Liberty of the routed partition (ENGINE_VIEW_SOURCE=3_place: placed)"
+	@echo "pcc_engine-abstract          LEF and slow, fast and typical Liberty of the routed partition (placed with ENGINE_VIEW_SOURCE=3_place)"
 	@echo "pcc_engine-cts               clock tree, then setup and hold repair at slow and fast"
 	@echo "pcc_engine-tree-report       slack, skew, clock arrivals and slew of the tree, one session a corner"
 	@echo "pcc_engine-cts-picture       runs/pcc_engine_cts.png"

@@ -22,7 +22,7 @@ The block is a rectangle of 5,905.92 x 1,414.14 um. Its long sides face the demo
      - beside the receive staging, between ``u_rxbuf0`` and ``u_rxbuf1``
    * - north
      - ``res_``
-     - over the hub region (the western 1,563 um)
+     - over the hub region (the western 1,533 um)
    * - south
      - ``ref_``
      - under the hub region

@@ -277,7 +277,7 @@ hold about 3,600 flip-flops in each partition and 9,200 at the top. The outline 
      - 1,070.40 x 1,384.32 um, 49.7% placed
    * - hub width
      - about 805 um
-     - about 1,563 um, 53.0% placed
+     - 1,533.12 um
    * - outline
      - 5,150 x 1,000 um (5.2:1)
      - 5,905.92 x 1,414.14 um (4.2:1)
@@ -290,7 +290,7 @@ hold about 3,600 flip-flops in each partition and 9,200 at the top. The outline 
 
 The partition keeps its width, so the 1,085.28 um step of the row and every link pin height stay as planned, and grows only in
 height. Its SRAMs take 343,200 um2 (about 390,500 um2 with 10 um halos and cut rows). From west to east: the hub region of the top,
-then the four partitions in R0, over a plain channel along the south edge that carries the clock trunk, the ring, reset, scan and
+then the four partitions in R0 and a column of two gaps (29.76 um) for the tie cells of ``u_engine3``'s unused east link inputs, over a plain channel along the south edge that carries the clock trunk, the ring, reset, scan and
 test wires and their buffers. Utilization is standard-cell area over the core less macros, their halos and the plain channels. The
 targets are 52% in the partition and 54% at the top.
 

@@ -5,31 +5,33 @@ complex FIR estimate of the hub's own echo from each receive sample, adapts the 
 echo delay. It is built in IHP SG13G2 for a 115 MHz core clock and a fifteen-year life, as a top level `pcc_bank` with four identical
 hardened partitions `pcc_engine` and 15 SRAMs.
 
-![pcc_bank after detailed placement](runs/pcc_bank_place.png)
+![pcc_engine routed (run p9)](runs/pcc_engine_final.png)
 
-The design is **not signed off**. The RTL, the reference model, the testbench, the constraints and the flow through detailed
-placement exist for both levels, and the partition's clock tree is built as a trial. Routing, GDS and the first whole sign-off run
-are the next work.
+The design is **not signed off**. The partition `pcc_engine` is routed to GDS and has had whole sign-off runs: 25 checks pass, DRC
+and LVS among them, and three fail with small misses (run p9). The top `pcc_bank` is placed and has its clock trunk, but has not
+reached detailed routing, so no whole sign-off run of the top exists yet. The RTL is not frozen.
 
 ## Targets and results
 
-Figures come from placement runs p3 (`pcc_engine`, commit f191b98) and p5 (`pcc_bank`) in [runs/index.rst](runs/index.rst), and
-from the bench and sign-off's checks on the RTL of p5.
-Placement timing is with ideal clocks and estimated wires, so it is a guide and not a sign-off figure.
+Figures of the partition come from run p9 (commit a38b5c5) and its sign-off (`signoff run signoff/pcc_engine.toml`), figures of the
+top from runs p5 and p10, all listed in [runs/index.rst](runs/index.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns) at slow_1p08V_125C, 5% OCV, 4% aging | setup WNS +0.89 ns (`pcc_engine`), +0.67 ns (`pcc_bank`), placed | p3, p5 |
+| core clock | 115 MHz (8.695 ns) at slow_1p08V_125C, 5% OCV, 4% aging | partition setup WNS -0.332 ns (17 endpoints), sign-off, extracted; top +0.31 ns after its tree, placement parasitics | p9, p10 |
+| hold | fast and slow corners, 50 ps uncertainty | partition -0.009 ns (one endpoint, `scan_in[2]`); top +0.05 ns after its tree | p9, p10 |
 | throughput | 260 core cycles a block or less | 257 (`FIGURE block_cycles`) | bench `+case=workload` |
-| size | about 74,000 placed cells | 39,767 a partition, 40,464 at the top, 199,532 in all | p3, p5 |
-| synthesized cells (sign-off `size`) | 1.5 x 32,000 partition, 1.5 x 20,000 top | 34,140 partition (LANES = 2; 21,687 with LANES = 1); 29,731 top, buffers and ties aside (38,486 at first synthesis) | p2, p5 synthesis |
-| SRAMs | 15 | 15 | p3 |
-| utilization | 52% partition, 54% top | 49.7%, 43.8% | p3, p5 |
-| outline | about 5:1 | 5,905.92 x 1,414.14 um (4.2:1) | p3 |
-| plain channels | 30 um or narrower | 26.46 um channel, 14.88 um gaps | p3 |
-| scan | 4 chains a partition, 2 at the top | 4 x 899 flops a partition; 3,916 and 4,058 at the top | p3, p5 |
-| partition clock tree | skew 0.6 ns, insertion 5.1 ns or less, 150 ps clock-pin slew at typical | spread 0.84 ns (slow), insertion 3.01 ns, flop slew 0.108 ns (SRAMs 0.154 ns); setup +0.94 ns, hold +0.06 ns after repair, placement parasitics | p6 |
-| hold, slew, skew at the top, IR drop, routing, DRC, LVS | see the specification | not measured yet | none |
+| size | about 74,000 placed cells | 43,216 in a routed partition; the top placed at about 40,000 | p9, p5 |
+| synthesized cells (sign-off `size`) | 1.5 x 32,000 partition, 1.5 x 20,000 top | 34,578 partition; 29,731 top, buffers and ties aside | p9, p5 |
+| SRAMs | 15 | 15 | p9 |
+| utilization | 52% partition, 54% top | 57.4% routed partition (50.1% placed); 43.8% top placed | p9, p5 |
+| outline | about 5:1 | 5,905.92 x 1,414.14 um (4.2:1) | p5 |
+| clock skew, insertion | 0.6 ns, 5.1 ns | partition 0.81 ns spread (sign-off's clock_skew), 2.36 ns mean arrival; flat figure of both levels not measured | p9 |
+| clock slew | 0.5 ns everywhere, 150 ps at flop clock pins at typical | one flop at 168.5 ps at typical, the rest within | p9 |
+| static IR drop | 1.2% partition, 0.8% top | partition 0.093% (fed at its TopMetal1 pins) | p9 |
+| power | not a target | partition 56.1 mW on the workload | p9 |
+| DRC, LVS, antennas, routing | clean | partition clean; top not routed | p9 |
+| coverage, mutants | 90% lines and branches; 85% and 70% | partition 100% and 100%, 26 of 30 and 18 of 20; top 99.29% and 98.44% | p9, CI |
 
 ## Layout of the repository
 
@@ -48,14 +50,21 @@ Placement timing is with ideal clocks and estimated wires, so it is a guide and 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model's self-checks, checks that the committed cases equal what the
-model writes, runs `signoff run --only lock,design,bench,mutants` on both levels, takes `pcc_engine` through detailed placement with
-the flow and floorplan checks (and their tests on bad inputs), writes the partition's views and the top's netlist, and runs
-`signoff run --early` on both levels.
+model writes, runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, takes `pcc_engine` through detailed
+placement with the flow and floorplan checks (and their tests on bad inputs), writes the partition's placed views and the top's
+netlist, and runs `signoff run --early` on both levels.
 
-Other targets: `make LEVEL-synth`, `LEVEL-floorplan`, `LEVEL-place`, `LEVEL-detail`, `LEVEL-check`, `LEVEL-report`, `LEVEL-picture`
-for `pcc_engine` and `pcc_bank`, `make pcc_engine-abstract`, and the trial stages `pcc_engine-cts`, `pcc_engine-tree-report` and
-`pcc_engine-groute`. Each stage is redone when the content of its inputs changes. Outputs
-go to `build/`.
+`make` (the target `handoff`) builds both levels to GDS with their LEF, Liberty, netlist, SPEF and
+SDC in `build/handoff/`. `make signoff` then runs sign-off on the partition and the top, and the project's
+own checks: `make checks` (flat timing across the hierarchy, clock slew at every tree pin, flat skew and insertion delay,
+utilization and plain channels, supply current density against 0.85 of the technology limits, and the clock trunk report),
+`make scan-shift` (all 18 chains of the netlists, 0011 and random patterns) and `make four-state` (Icarus, no control output unknown
+after reset). Each check has a `-test` target that must see it fail on a bad input.
+
+Stages of each level: `make LEVEL-synth`, `LEVEL-floorplan`, `LEVEL-place`, `LEVEL-detail`, `LEVEL-cts`, `LEVEL-groute`,
+`LEVEL-route`, `LEVEL-final` (GDS), with `LEVEL-check`, `LEVEL-report`, `LEVEL-picture` and `LEVEL-final-picture`, for `pcc_engine` and
+`pcc_bank`, and `make pcc_engine-abstract`. `LEVEL-eco` is an ECO stage on the routed database (variant `eco`); it is not used, see
+run p8. Each stage is redone when the content of its inputs changes. Outputs go to `build/`.
 
 Tools the project needs, as installed on the build machine: the `signoff` command (1.6d, the project's sign-off), OpenROAD and
 OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator 5.046, Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in
@@ -63,11 +72,17 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator 5.046, Icarus Verilog,
 
 ## Open items
 
-- The synthesized top is 38,486 cells (buffers and ties aside) against a bound of 30,000 for sign-off's size check; its per-pair state needs to shrink.
-- The partition's global route overflows over its SRAM stack, because each MAC lane's logic is placed on both sides of it (run p6).
-  Its gated clock branches are not balanced (0.84 ns of spread against 0.6). The top's clock trunk, routing, antennas, GDS and the
-  hand-off views are not built yet.
-- No whole sign-off run has been made. The own checks for clock slew, skew and insertion delay, current density, the trunk report,
-  flat timing, the scan shift simulation and the four-state simulation are not written yet.
-- The mutant check passes at both levels (top 30 of 30 and 18 of 20, partition 26 of 30 and 18 of 20). The survivors left cannot
-  change port behaviour in functional mode, or need a case too long for the bench (sample indices past 4,096 after a re-arm).
+- The partition misses setup by 0.332 ns at slow (17 endpoints), and 61 long nets exceed 1 ns of slew. Both are the samples from the
+  window unit's registers in the south band into the lanes in the MAC band, about 1 mm through the east column (run p9). The fix is to
+  place those registers at the column or give the crossing a register stage. One flop clock pin is at 168.5 ps at typical, and
+  `scan_in[2]` misses hold by 9 ps. All three stand in `signoff/pending`.
+- The partition's skew is 0.81 ns against 0.6, and its utilization after the tree and repair is 57.4% against 52%.
+- The top has not been routed. Its first global route (p10) overflowed beside `u_engine3`; the floorplan now leaves a column for the
+  tie cells of that partition's east link pins. The top's whole sign-off run, the flat timing, skew, slew, current-density and trunk
+  checks on the routed top, and the scan shift simulation on the final netlists have not been run.
+- The ECO stage (`flow/scripts/eco.tcl`) left clock nets with partial parasitics on its one trial and is not used.
+- The RTL is not frozen. `rtl/engine/pcc_engine.sv` declares the receive and reference queue counts one bit wider than the
+  queues' count ports, so each top bit is undriven (no behaviour changes, but it is a lint fault to mend before the freeze).
+- Mutant survivors (run p9): partition 11 (an inverted clock at one gate), 13 and 107 (SRAM wrapper write enables on the read
+  ports' logic), 14 and 103 (the reset bypass, scan only) and 28 (a sample index bit past 4,096 after a re-arm, which needs a case too
+  long for the bench); top 103 and the never-reset `state_pending` flop.
