@@ -252,6 +252,14 @@ endef
 $(eval $(call routed_rules,pcc_engine))
 $(if $(wildcard flow/bank/cts.mk),$(eval $(call routed_rules,pcc_bank)))
 
+# arrivals at the top's trunk, hub and partition pins, one session a corner, after the tree and at global route
+.PHONY: pcc_bank-trunk-report
+pcc_bank-trunk-report: $(BUILD)/pcc_bank/groute.done
+	for stage in 4_cts 5_1_grt; do for corner in slow fast typ; do \
+	  CHECK_STAGE=$$stage $(call orfs_stage,pcc_bank,route) run RUN_SCRIPT=$(CURDIR)/flow/scripts/bank_trunk_report.tcl \
+	    RUN_LOG_NAME_STEM=trunk_report_$${stage}_$$corner CORNERS=$$corner; \
+	done; done
+
 # hand-off views of both levels
 # The top's LEF and Liberty are written like the partition's, from its routed database, one corner a session.
 bank_views := $(call final_results,pcc_bank)/pcc_bank.lef $(call final_results,pcc_bank)/pcc_bank_slow.lib \

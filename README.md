@@ -80,6 +80,13 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator 5.046, Icarus Verilog,
 - The top has not been routed. Its first global route (p10) overflowed beside `u_engine3`; the floorplan now leaves a column for the
   tie cells of that partition's east link pins. The top's whole sign-off run, the flat timing, skew, slew, current-density and trunk
   checks on the routed top, and the scan shift simulation on the final netlists have not been run.
+- Seen on the top's trial route (p10 and a trial in a separate build with the same floorplan, global route without overflow): the
+  ring port nets run about 5.8 mm from the east edge to the ring node in the hub and keep 1.3 to 4.8 ns of slew after repair; the four
+  partition clock-pin nets have 22 to 29 um of Metal2 from the channel row up to the pins, against the trunk rule; the hub's SRAM clocks
+  run 0.64 to 0.87 ns ahead of their read registers; the flat arrival spread at global route was 1.09 ns at slow. The top's
+  configuration reads no typical view of the partition, which the top's typical-corner checks need.
+- `scripts/check_floorplan.tcl` cannot read a routed database, and after the tree its scan trace stops at hold buffers
+  (`sg13g2_dlygate*`); it is used on the placed partition only.
 - The ECO stage (`flow/scripts/eco.tcl`) left clock nets with partial parasitics on its one trial and is not used.
 - The RTL is not frozen. `rtl/engine/pcc_engine.sv` declares the receive and reference queue counts one bit wider than the
   queues' count ports, so each top bit is undriven (no behaviour changes, but it is a lint fault to mend before the freeze).
