@@ -140,6 +140,16 @@ channels.
      - 7,876
      - not run
      - not read
+   * - p11
+     - 18c6b25
+     - pcc_bank
+     - global route, detailed route started; timing at global route
+     - +0.26
+     - 0.00
+     - +0.06
+     - 0
+     - not run
+     - not read
 
 Records: :doc:`p1_area`, :doc:`p3_test_controls`, :doc:`p4_top_area`, :doc:`p6_engine_cts`, :doc:`p7_engine_route`
 (p7 and p8), :doc:`p9_engine_signoff`. Setup and hold of p7 to p9 are sign-off's, on extracted parasitics. Utilization of the

@@ -8,18 +8,19 @@ hardened partitions `pcc_engine` and 15 SRAMs.
 ![pcc_engine routed (run p9)](runs/pcc_engine_final.png)
 
 The design is **not signed off**. The partition `pcc_engine` is routed to GDS and has had whole sign-off runs: 25 checks pass, DRC
-and LVS among them, and three fail with small misses (run p9). The top `pcc_bank` is placed and has its clock trunk, but has not
-reached detailed routing, so no whole sign-off run of the top exists yet. The RTL is not frozen.
+and LVS among them, and three fail with small misses (run p9). The top `pcc_bank` has its clock trunk and routes globally without
+overflow (run p11), but its detailed routing had not finished when these figures were taken, so no whole sign-off run of the top
+exists yet. The RTL is not frozen.
 
 ## Targets and results
 
 Figures of the partition come from run p9 (commit a38b5c5) and its sign-off (`signoff run signoff/pcc_engine.toml`), figures of the
-top from runs p5 and p10, all listed in [runs/index.rst](runs/index.rst).
+top from runs p5, p10 and p11, all listed in [runs/index.rst](runs/index.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns) at slow_1p08V_125C, 5% OCV, 4% aging | partition setup WNS -0.332 ns (17 endpoints), sign-off, extracted; top +0.31 ns after its tree, placement parasitics | p9, p10 |
-| hold | fast and slow corners, 50 ps uncertainty | partition -0.009 ns (one endpoint, `scan_in[2]`); top +0.05 ns after its tree | p9, p10 |
+| core clock | 115 MHz (8.695 ns) at slow_1p08V_125C, 5% OCV, 4% aging | partition setup WNS -0.332 ns (17 endpoints), sign-off, extracted; top +0.26 ns at global route | p9, p11 |
+| hold | fast and slow corners, 50 ps uncertainty | partition -0.009 ns (one endpoint, `scan_in[2]`); top +0.06 ns at global route | p9, p11 |
 | throughput | 260 core cycles a block or less | 257 (`FIGURE block_cycles`) | bench `+case=workload` |
 | size | about 74,000 placed cells | 43,216 in a routed partition; the top placed at about 40,000 | p9, p5 |
 | synthesized cells (sign-off `size`) | 1.5 x 32,000 partition, 1.5 x 20,000 top | 34,578 partition; 29,731 top, buffers and ties aside | p9, p5 |
@@ -77,8 +78,9 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator 5.046, Icarus Verilog,
   place those registers at the column or give the crossing a register stage. One flop clock pin is at 168.5 ps at typical, and
   `scan_in[2]` misses hold by 9 ps. All three stand in `signoff/pending`.
 - The partition's skew is 0.81 ns against 0.6, and its utilization after the tree and repair is 57.4% against 52%.
-- The top has not been routed. Its first global route (p10) overflowed beside `u_engine3`; the floorplan now leaves a column for the
-  tie cells of that partition's east link pins. The top's whole sign-off run, the flat timing, skew, slew, current-density and trunk
+- The top is not yet detail-routed. Its first global route (p10) overflowed beside `u_engine3`; with a column left for the tie cells
+  of that partition's east link pins, the second (p11) has no overflow, +0.26 ns setup and +0.06 ns hold on global-route parasitics,
+  and no antenna violation after repair. The top's whole sign-off run, the flat timing, skew, slew, current-density and trunk
   checks on the routed top, and the scan shift simulation on the final netlists have not been run.
 - Seen on the top's trial route (p10 and a trial in a separate build with the same floorplan, global route without overflow): the
   ring port nets run about 5.8 mm from the east edge to the ring node in the hub and keep 1.3 to 4.8 ns of slew after repair; the four
