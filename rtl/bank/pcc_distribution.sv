@@ -290,9 +290,16 @@ module pcc_distribution (
     .gated_clk(link_clk)
   );
 
+  // A header's start is block-aligned, and the other messages pad these bits with zeros, so the four low
+  // start bits are zero in every message and have no register.
+  localparam int START_LSB = $bits(pcc_pkg::loop_state_t) + 13;
+  logic [pcc_pkg::DIST_W-5:0] link_word;
+
   always_ff @(posedge link_clk) begin
-    link_data <= message;
+    link_word <= {message[pcc_pkg::DIST_W-1:START_LSB+4], message[START_LSB-1:0]};
   end
+
+  assign link_data = {link_word[pcc_pkg::DIST_W-5:START_LSB], 4'd0, link_word[START_LSB-1:0]};
 
   // credits never exceed the engine's queue depths, the slot is never overwritten
   logic checking;

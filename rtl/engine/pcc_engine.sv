@@ -102,9 +102,9 @@ module pcc_engine
   logic header_pop;
   logic receive_pop;
   logic reference_pop;
-  logic [1:0] header_count;
-  logic [5:0] receive_count;
-  logic [4:0] reference_count;
+  logic [$clog2(HEADER_SLOTS+1)-1:0] header_count;
+  logic [$clog2(RX_SLOTS+1)-1:0] receive_count;
+  logic [$clog2(REF_SLOTS+1)-1:0] reference_count;
   header_t header_head;
   logic [2*RX_W-1:0] receive_head;
   logic [REFERENCE_W-1:0] reference_head;
