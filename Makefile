@@ -152,8 +152,10 @@ endef
 $(eval $(call placed_rules,pcc_engine,3_place))
 $(eval $(call placed_rules,pcc_bank,3_place))
 
-# The top's clock trunk is held with dont_touch, which global_connect skips.
+# The top's clock trunk is held with dont_touch, which global_connect skips. The top's GDS takes the routed
+# partition's.
 pcc_bank_final_hook := flow/scripts/connect_held.tcl
+pcc_bank_final_inputs = $(engine_view_dir)/6_final.gds
 
 # clock tree and global route of the partition
 # Each stage reads its own settings file, which includes the ones before it.
@@ -192,7 +194,7 @@ $(BUILD)/$(1)/route.done: $(BUILD)/$(1)/route.sum
 # metal fill, final database, netlist, parasitics and GDS
 $(BUILD)/$(1)/final.sum: $(BUILD)/$(1)/route.done FORCE
 	$$(call stamp,$$(call results,$(1))/5_route.odb $$(call results,$(1))/5_route.sdc $$($(1)_groute_inputs) \
-	  $$($(1)_final_hook))
+	  $$($(1)_final_hook) $$($(1)_final_inputs))
 
 $(BUILD)/$(1)/final.done: $(BUILD)/$(1)/final.sum
 	$$(call orfs_stage,$(1),route) $$(if $$($(1)_final_hook),PRE_FINAL_REPORT_TCL=$(CURDIR)/$$($(1)_final_hook)) \

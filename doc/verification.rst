@@ -92,14 +92,16 @@ Runs
      - a 64-sample reference burst before its receive samples (R7): breach count, pass-through, re-arm; pair numbers over 47; block
        start inside a block
    * - ``+case=ring``
-     - register reads and writes of every register class, reset values of the pairs at the engine edges, loop-state access
+     - register reads and writes of every register class, reset values of the pairs at the engine edges, loop-state access;
+       writes and reads of idle pairs' configuration and loop state while other pairs' blocks run
    * - ``+case=resets``
      - each reset alone in mid-traffic, both together, at the minimum length from a random start state, an access in the first cycle
        after each reset ends, and a reset in each cycle of a ring transfer (R8); edge events and breaches on all 48 pairs
        followed by a core reset and reads of every pair's registers; a window lookup chain on every local pair; step shifts of 5 and 8
        to 11 on two pairs of every engine
    * - ``+case=overflow``
-     - large coefficients with a weak reference that then returns strong: the estimate keeps its sign and the residual saturates
+     - large coefficients with a weak reference that then returns strong: the estimate keeps its sign and the residual saturates;
+       an echo tap of 18 - 18j on one pair, beyond the 16-bit coefficient range, so that its coefficient saturates at both limits
 
 Figures
 -------

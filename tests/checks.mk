@@ -8,13 +8,15 @@ checks_tech_lef := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tec
 # final layouts and netlists of both levels, and the parasitics and supply currents that sign-off writes
 checks_top_results := $(BUILD)/pcc_bank/results/ihp-sg13g2/pcc_bank/$(FINAL_VARIANT)
 checks_partition_results := $(BUILD)/pcc_engine/results/ihp-sg13g2/pcc_engine/$(FINAL_VARIANT)
-checks_top_odb := $(checks_top_results)/6_final.odb
-checks_top_netlist := $(checks_top_results)/6_final.v
-checks_partition_odb := $(checks_partition_results)/6_final.odb
-checks_partition_netlist := $(checks_partition_results)/6_final.v
-checks_partition_lib := $(checks_partition_results)/pcc_engine_slow.lib
+# The timing sessions read sign-off's own netlists, which keep the antenna diodes that its parasitics name and
+# the flow's netlists leave out.
 checks_top_signoff := $(BUILD)/signoff/pcc_bank
 checks_partition_signoff := $(BUILD)/signoff/pcc_engine
+checks_top_odb := $(checks_top_results)/6_final.odb
+checks_top_netlist := $(checks_top_signoff)/layout/final.v
+checks_partition_odb := $(checks_partition_results)/6_final.odb
+checks_partition_netlist := $(checks_partition_signoff)/layout/final.v
+checks_partition_lib := $(checks_partition_results)/pcc_engine_slow.lib
 checks_top_sdc := flow/sdc/pcc_bank.sdc
 checks_partition_sdc := flow/sdc/pcc_engine.sdc
 checks_partitions := u_engine0 u_engine1 u_engine2 u_engine3

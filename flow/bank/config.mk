@@ -20,11 +20,11 @@ export SYNTH_BLACKBOXES = pcc_engine
 export SDC_FILE = $(project_dir)/flow/sdc/pcc_bank.sdc
 
 # memories and partitions
-# The partition's LEF comes from its placed database, and its slow and fast Liberty views were each written
-# in a session of their own.
+# The partition's LEF and GDS come from its routed database, and each of its Liberty views is written in a
+# session of its own.
 memories := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 export ADDITIONAL_LEFS = $(foreach m,$(memories),$(sram_dir)/lef/$(m).lef) $(engine_dir)/pcc_engine.lef
-export ADDITIONAL_GDS = $(foreach m,$(memories),$(sram_dir)/gds/$(m).gds)
+export ADDITIONAL_GDS = $(foreach m,$(memories),$(sram_dir)/gds/$(m).gds) $(engine_dir)/6_final.gds
 # The coefficient memory's view is read as well: its wrapper is among the sources, and the reader rejects a
 # module that names an unknown cell even where nothing instantiates it.
 export ADDITIONAL_TYP_LIBS = $(foreach m,$(memories) RM_IHPSG13_2P_256x32_c2_bm_bist,$(sram_dir)/lib/$(m)_typ_1p20V_25C.lib)

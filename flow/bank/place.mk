@@ -5,5 +5,6 @@ export PLACE_DENSITY = 0.64
 export POST_GLOBAL_PLACE_TCL = $(hook_dir)/scan_stitch.tcl
 export SCAN_CHAINS = 16 17
 
-# repair
-export POST_RESIZE_TCL = $(hook_dir)/connect_supplies.tcl
+# repair, with nets along the channel split every 800 um
+export POST_RESIZE_TCL = $(hook_dir)/bank_long_wires.tcl
+export MAX_WIRE_LENGTH = 800

@@ -8,8 +8,10 @@ export PORT_DIODE_TCL = $(hook_dir)/partition_diodes.tcl
 export POST_GLOBAL_ROUTE_TCL = $(hook_dir)/bank_route_report.tcl
 export SKIP_REPORT_METRICS = 1
 
-# repair margins at global route, as in the partition
+# repair margins at global route
+# With the partition's 30% of slew margin, 17 hub nets of the receive staging ended 1 to 8% over the 1 ns limit
+# on the extracted layout (run p12), so the top keeps 40%.
 export SETUP_SLACK_MARGIN = 0.4
 export HOLD_SLACK_MARGIN = 0.1
-export SLEW_MARGIN = 30
+export SLEW_MARGIN = 40
 export CAP_MARGIN = 20

@@ -156,7 +156,7 @@ proc pad_branch {root_name lag_command} {
     }
     set name ${root_name}_pad$pads
     set pad [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-    set pad_net [odb::dbNet_create $block $name]
+    set pad_net [odb::dbNet_create $block ${name}_net]
     $pad_net setSigType CLOCK
     lassign [$root getLocation] x y
     $pad setLocation $x $y

@@ -83,7 +83,7 @@ proc trunk_buffer {name x y input_net} {
   set inst [odb::dbInst_create $block $::buffer_master $name]
   $inst setLocation [expr {round($x)}] [expr {round($y)}]
   $inst setPlacementStatus PLACED
-  set output_net [odb::dbNet_create $block $name]
+  set output_net [odb::dbNet_create $block ${name}_net]
   $output_net setSigType CLOCK
   [$inst findITerm A] connect $input_net
   [$inst findITerm X] connect $output_net

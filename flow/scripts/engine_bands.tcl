@@ -6,9 +6,9 @@ set halo $::env(MAC_BAND_HALO)
 # The lanes multiply coefficients from the two memories above and below the band with samples from the window
 # unit under u_window. Left to itself, global placement splits each lane's multipliers across the memory stack,
 # and their nets then cross it where the memories leave no vertical track. The lanes, the coefficient unit, the
-# accumulator, delay tracking and the ties of the coefficient memories' unused pins are held in the band for
-# global placement, so that only registered samples and residuals travel, through the east column. The fence
-# is removed again before repair and legalisation.
+# accumulator, delay tracking, the window unit's lane sample registers and the ties of the coefficient memories'
+# unused pins are held in the band for global placement, so that only register-to-register stretches travel,
+# through the east column. The fence is removed again before repair and legalisation.
 set core [$block getCoreArea]
 set coef_even ""
 set coef_odd ""
