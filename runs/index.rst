@@ -150,7 +150,39 @@ channels.
      - 0
      - not run
      - not read
+   * - p12
+     - 7263138, trunk nets renamed on the database
+     - pcc_bank
+     - GDS and a whole sign-off run (25 checks passed), recorded
+     - +0.017
+     - 0.00
+     - +0.023
+     - 0
+     - 0
+     - 44,568 cells, 929,851 um2, 52.0%
+   * - p13
+     - af8128d
+     - pcc_engine
+     - GDS and a whole sign-off run (OPEN on two pending rows), recorded
+     - -0.025
+     - -0.03
+     - +0.036
+     - 0
+     - 0
+     - 43,099 cells, 622,479 um2, 57.4%
+   * - p14
+     - af8128d
+     - pcc_bank
+     - GDS and a whole sign-off run (28 checks passed, electrical failed), recorded
+     - +0.036
+     - 0.00
+     - +0.062
+     - 0
+     - 0
+     - 44,573 cells, 931,379 um2, 52.1%
 
 Records: :doc:`p1_area`, :doc:`p3_test_controls`, :doc:`p4_top_area`, :doc:`p6_engine_cts`, :doc:`p7_engine_route`
-(p7 and p8), :doc:`p9_engine_signoff`. Setup and hold of p7 to p9 are sign-off's, on extracted parasitics. Utilization of the
-partition is standard-cell area over 1,088,707 um2 of free area.
+(p7 and p8), :doc:`p9_engine_signoff`, :doc:`p12_first_full_pass` (p12 to p14). Setup and hold of p7 to p9 and p12 to p14
+are sign-off's, on extracted parasitics, with the partition timed by its views at the top. Utilization is standard-cell area
+over the free area: 1,088,707 um2 of the partition up to p9, and from p12 on the utilization check's 1,084,655 um2 in the
+partition and 1,788,958 um2 at the top.

@@ -114,6 +114,11 @@ clock-skew-$(1)-$(2): $$(checks_kit)
 clock-skew: clock-skew-$(1)-$(2)
 endef
 
+# slow-corner setup of every memory's read paths
+.PHONY: sram-paths
+sram-paths: $(checks_kit)
+	$(call checks_run,$(call checks_session,func,slow) $(checks_sta) scripts/checks/sram_paths.tcl,$(checks_dir)/sram_paths.log,memory read paths )
+
 .PHONY: flat-timing clock-slew clock-skew
 $(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call checks_flat_timing,$(mode),$(corner)))))
 $(foreach mode,func shift,$(foreach corner,slow fast typ,$(eval $(call checks_clock_slew,$(mode),$(corner)))))
@@ -125,6 +130,13 @@ flat-timing-test: $(checks_kit)
 	$(call checks_expect_failure,$(call checks_session_inputs,slow),$(call checks_session,func,slow) \
 	  CHECK_SDC=tests/cases/checks_flat_timing_margin.sdc CHECK_LEVEL_SDC=$(checks_level_sdc) $(checks_sta) \
 	  scripts/checks/flat_timing.tcl,$(checks_dir)/flat_timing_test.log,^setup *-[1-9][0-9]\.[0-9]* .*FAIL)
+
+# the same margin fails every memory's read paths
+.PHONY: sram-paths-test
+sram-paths-test: $(checks_kit)
+	$(call checks_expect_failure,$(call checks_session_inputs,slow),$(call checks_session,func,slow) \
+	  CHECK_SDC=tests/cases/checks_flat_timing_margin.sdc CHECK_LEVEL_SDC=$(checks_level_sdc) $(checks_sta) \
+	  scripts/checks/sram_paths.tcl,$(checks_dir)/sram_paths_test.log,^[^ ]*u_macro *-[0-9.]* .*FAIL)
 
 # a clock port driven with a slow edge
 .PHONY: clock-slew-test
@@ -209,5 +221,5 @@ trunk-report-test: $(checks_kit)
 
 # every check, and every check's own test
 .PHONY: checks checks-test
-checks: flat-timing clock-slew clock-skew utilization current-density trunk-report
-checks-test: flat-timing-test clock-slew-test clock-skew-test utilization-test current-density-test trunk-report-test
+checks: flat-timing sram-paths clock-slew clock-skew utilization current-density trunk-report
+checks-test: flat-timing-test sram-paths-test clock-slew-test clock-skew-test utilization-test current-density-test trunk-report-test

@@ -5,34 +5,41 @@ complex FIR estimate of the hub's own echo from each receive sample, adapts the 
 echo delay. It is built in IHP SG13G2 for a 115 MHz core clock and a fifteen-year life, as a top level `pcc_bank` with four identical
 hardened partitions `pcc_engine` and 15 SRAMs.
 
-![pcc_engine routed (run p9)](runs/pcc_engine_final.png)
+![pcc_bank routed (run p14)](runs/pcc_bank_final.png)
 
-The design is **not signed off**. The partition `pcc_engine` is routed to GDS and has had whole sign-off runs: 25 checks pass, DRC
-and LVS among them, and three fail with small misses (run p9). The top `pcc_bank` has its clock trunk and routes globally without
-overflow (run p11), but its detailed routing had not finished when these figures were taken, so no whole sign-off run of the top
-exists yet. The RTL is not frozen.
+The design is **not signed off**. Both levels are routed to GDS from `make`, and each has had a whole sign-off run, recorded in
+`runs/signoff.csv`. The partition `pcc_engine` (run p13) gives SIGNOFF OPEN: 26 checks pass, DRC and LVS among them, and two stand
+open on small misses (setup -0.025 ns on one endpoint, 7 pins up to 1.251 ns of slew). The top `pcc_bank` (run p14) gives
+SIGNOFF FAIL on one check: 28 checks pass, DRC, LVS, IR, slack, rtl and crossings among them; electrical fails on
+two SRAM output loads and three nets 17 ps or less over the slew limit, which now stand in `signoff/pending`, and levels stays open on
+the partition. The RTL is frozen at commit ed65e58; later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures of the partition come from run p9 (commit a38b5c5) and its sign-off (`signoff run signoff/pcc_engine.toml`), figures of the
-top from runs p5, p10 and p11, all listed in [runs/index.rst](runs/index.rst).
+Figures of the partition come from run p13 and figures of the top from run p14, both built from commit af8128d, with their
+sign-off runs (`signoff run signoff/LEVEL.toml`) and the project's own checks (`make checks`, `make scan-shift`, `make four-state`).
+All runs are listed in [runs/index.rst](runs/index.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns) at slow_1p08V_125C, 5% OCV, 4% aging | partition setup WNS -0.332 ns (17 endpoints), sign-off, extracted; top +0.26 ns at global route | p9, p11 |
-| hold | fast and slow corners, 50 ps uncertainty | partition -0.009 ns (one endpoint, `scan_in[2]`); top +0.06 ns at global route | p9, p11 |
+| core clock | 115 MHz (8.695 ns) at slow_1p08V_125C, 5% OCV, 4% aging | partition setup WNS -0.025 ns (one endpoint); top +0.036 ns with the partition's views; flat -0.025 ns (the partition's endpoint in each copy) | p13, p14 |
+| hold | fast and slow corners, 50 ps uncertainty | partition +0.036 ns; top +0.062 ns; flat +0.044 ns | p13, p14 |
 | throughput | 260 core cycles a block or less | 257 (`FIGURE block_cycles`) | bench `+case=workload` |
-| size | about 74,000 placed cells | 43,216 in a routed partition; the top placed at about 40,000 | p9, p5 |
-| synthesized cells (sign-off `size`) | 1.5 x 32,000 partition, 1.5 x 20,000 top | 34,578 partition; 29,731 top, buffers and ties aside | p9, p5 |
-| SRAMs | 15 | 15 | p9 |
-| utilization | 52% partition, 54% top | 57.4% routed partition (50.1% placed); 43.8% top placed | p9, p5 |
-| outline | about 5:1 | 5,905.92 x 1,414.14 um (4.2:1) | p5 |
-| clock skew, insertion | 0.6 ns, 5.1 ns | partition 0.81 ns spread (sign-off's clock_skew), 2.36 ns mean arrival; flat figure of both levels not measured | p9 |
-| clock slew | 0.5 ns everywhere, 150 ps at flop clock pins at typical | one flop at 168.5 ps at typical, the rest within | p9 |
-| static IR drop | 1.2% partition, 0.8% top | partition 0.093% (fed at its TopMetal1 pins) | p9 |
-| power | not a target | partition 56.1 mW on the workload | p9 |
-| DRC, LVS, antennas, routing | clean | partition clean; top not routed | p9 |
-| coverage, mutants | 90% lines and branches; 85% and 70% | partition 100% and 100%, 26 of 30 and 18 of 20; top 99.29% and 98.44% | p9, CI |
+| size | about 74,000 placed cells | 43,099 in each partition, 44,573 at the top | p13, p14 |
+| synthesized cells (sign-off `size`) | 1.5 x 32,000 partition, 1.5 x 20,000 top | 34,650 partition, 32,236 top | p13, p14 |
+| SRAMs | 15 | 15 | p14 |
+| utilization | 52% partition, 54% top | 57.4% partition, 52.1% top; plain channels within 30 um | p13, p14 |
+| outline | about 5:1 | 5,905.92 x 1,414.14 um (4.2:1) | p14 |
+| SRAM read paths | setup met at slow with the aging derate | worst +0.720 ns (the window memories), every one of the 15 met | p14 |
+| clock skew, insertion | 0.6 ns, 5.1 ns | flat over every register and SRAM clock pin: spread 1.115 ns at slow (SRAM clocks early by design), 0.505 ns at fast; latest arrival 3.483 ns | p14 |
+| clock slew | 0.5 ns at every tree pin, 150 ps at flop clock pins at typical | flat: no pin over 0.5 ns at any corner or mode; sign-off's typical flop check passes at both levels | p13, p14 |
+| static IR drop | 1.2% partition, 0.8% top | partition 0.084%, top 0.065% (fed at the pins) | p13, p14 |
+| supply current density | 0.85 of the technology limits | no segment or via over, both levels | p13, p14 |
+| clock trunk rule | Metal4 and Metal5, double width and spacing | 313 of 519 partition trunk nets and 938 of 1,292 top trunk nets have Metal2 or Metal3 wire beyond 1 um of pin access | p13, p14 |
+| power | not a target | partition 55.2 mW, top 247.1 mW on the workload | p13, p14 |
+| DRC, LVS, antennas, routing | clean | partition clean; top clean, with the partitions as black boxes (checked at their own level) | p13, p14 |
+| scan | 18 chains, 0011 and random shift | all chains pass on the final netlists | p13, p14 |
+| coverage, mutants | 90% lines and branches; 85% and 70% | pass at both levels (CI and the sign-off runs) | p13, p14 |
 
 ## Layout of the repository
 
@@ -57,7 +64,7 @@ netlist, and runs `signoff run --early` on both levels.
 
 `make` (the target `handoff`) builds both levels to GDS with their LEF, Liberty, netlist, SPEF and
 SDC in `build/handoff/`. `make signoff` then runs sign-off on the partition and the top, and the project's
-own checks: `make checks` (flat timing across the hierarchy, clock slew at every tree pin, flat skew and insertion delay,
+own checks: `make checks` (flat timing across the hierarchy, slow-corner setup of every SRAM's read paths, clock slew at every tree pin, flat skew and insertion delay,
 utilization and plain channels, supply current density against 0.85 of the technology limits, and the clock trunk report),
 `make scan-shift` (all 18 chains of the netlists, 0011 and random patterns) and `make four-state` (Icarus, no control output unknown
 after reset). Each check has a `-test` target that must see it fail on a bad input.
@@ -73,25 +80,27 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator 5.046, Icarus Verilog,
 
 ## Open items
 
-- The partition misses setup by 0.332 ns at slow (17 endpoints), and 61 long nets exceed 1 ns of slew. Both are the samples from the
-  window unit's registers in the south band into the lanes in the MAC band, about 1 mm through the east column (run p9). The fix is to
-  place those registers at the column or give the crossing a register stage. One flop clock pin is at 168.5 ps at typical, and
-  `scan_in[2]` misses hold by 9 ps. All three stand in `signoff/pending`.
-- The partition's skew is 0.81 ns against 0.6, and its utilization after the tree and repair is 57.4% against 52%.
-- The top is not yet detail-routed. Its first global route (p10) overflowed beside `u_engine3`; with a column left for the tie cells
-  of that partition's east link pins, the second (p11) has no overflow, +0.26 ns setup and +0.06 ns hold on global-route parasitics,
-  and no antenna violation after repair. The top's whole sign-off run, the flat timing, skew, slew, current-density and trunk
-  checks on the routed top, and the scan shift simulation on the final netlists have not been run.
-- Seen on the top's trial route (p10 and a trial in a separate build with the same floorplan, global route without overflow): the
-  ring port nets run about 5.8 mm from the east edge to the ring node in the hub and keep 1.3 to 4.8 ns of slew after repair; the four
-  partition clock-pin nets have 22 to 29 um of Metal2 from the channel row up to the pins, against the trunk rule; the hub's SRAM clocks
-  run 0.64 to 0.87 ns ahead of their read registers; the flat arrival spread at global route was 1.09 ns at slow. The top's
-  configuration reads no typical view of the partition, which the top's typical-corner checks need.
+The misses with a figure stand in `signoff/pending`.
+
+- Partition setup misses by 0.025 ns at slow on one endpoint, the error word from `u_loop_state` to a multiplier input of lane 1,
+  and 7 nets into the stack-crossing buffers keep up to 1.251 ns of slew (run p13). The lanes' sample registers, which caused the
+  0.332 ns miss of p9, now stand in the MAC band.
+- At the top, two read-data nets of `u_loopstate` load the macro's outputs with 84 to 89 fF against its 64 fF, because the read
+  registers are not placed at the macro's pins, and three hub nets are up to 17 ps over the 1 ns slew limit (run p14).
+- Flat clock arrivals spread 1.115 ns at slow against 0.6 ns. The earliest pins are the SRAM clocks, held ahead of their read
+  registers, and the latest are registers inside `u_engine0`. The partition alone spread 0.81 ns in run p9 (sign-off's figure),
+  so both its tree and the top's hub balance need work.
+- The partition's utilization is 57.4% against 52% after the tree, hold buffers and repair (50% placed).
+- The trunk report finds Metal2 and Metal3 wire beyond 1 um of pin access on most clock nets above the last buffer level, at
+  both levels: the router is not held to Metal4 and Metal5 on those nets.
+- The top's ring port registers stand with the ring node in the hub, 4.4 mm from the ring pins. The nets between are now buffered
+  along the channel (ring slew passes in p14), but the plan wants the ports registered at their pins. A trial that fenced them at
+  the pins stopped global placement's timing repair (RSZ-2008 on the ring reset net) and was dropped.
 - `scripts/check_floorplan.tcl` cannot read a routed database, and after the tree its scan trace stops at hold buffers
   (`sg13g2_dlygate*`); it is used on the placed partition only.
 - The ECO stage (`flow/scripts/eco.tcl`) left clock nets with partial parasitics on its one trial and is not used.
-- The RTL is not frozen. `rtl/engine/pcc_engine.sv` declares the receive and reference queue counts one bit wider than the
-  queues' count ports, so each top bit is undriven (no behaviour changes, but it is a lint fault to mend before the freeze).
-- Mutant survivors (run p9): partition 11 (an inverted clock at one gate), 13 and 107 (SRAM wrapper write enables on the read
-  ports' logic), 14 and 103 (the reset bypass, scan only) and 28 (a sample index bit past 4,096 after a re-arm, which needs a case too
-  long for the bench); top 103 and the never-reset `state_pending` flop.
+- The top's flow settings read no typical view of the partition; sign-off's configuration of the top names it.
+- Mutant survivors: partition 11 (an inverted clock at one gate), 13 and 107 (SRAM wrapper write enables on the read ports'
+  logic), 14 and 103 (the reset bypass, scan only) and 28 (a sample index bit past 4,096 after a re-arm, which needs a case too
+  long for the bench), the same in runs p9 and p13; top 103 (`u_distribution.hold` stuck at 1) and 108 (the never-reset
+  `state_pending` flop), in runs p12 and p14.
