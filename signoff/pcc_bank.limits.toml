@@ -70,3 +70,7 @@ top_supply_layer = "TopMetal2"
 [[goal]]
 figure = "bench_block_cycles"
 max = 260
+
+[[goal]]
+figure = "die_area_um2"
+max = 8800000

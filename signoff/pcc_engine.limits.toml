@@ -24,3 +24,7 @@ uncertainty_ns = [0.05, 0.26]
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
+
+[[goal]]
+figure = "die_area_um2"
+max = 1600000
