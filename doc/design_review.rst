@@ -154,3 +154,67 @@ Second review
      - Read data and response status are loaded a core cycle before the acknowledge, are not cleared by ``rst_n`` and hold until the next
        request.
      - ``+case=resets`` (core reset in every cycle of a read).
+
+Floorplan review at RTL freeze
+------------------------------
+
+The revised outline of about 5:1 (partitions of 1,240.32 x 1,288.98 um, bank of 6,660.00 x 1,319.64 um), the band sizing, the grid
+and the clock balancing step were read against the requirements, the plan and the scripts by a reviewer who had no part in them. The
+reviewer worked the cases on the databases of run e1, the first placement of the revised partition. Outlines, aspect ratio, grid
+alignment of partitions, rows and link pins, the strap pitch, the channel height and the pin sides were found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - F1
+     - The MAC band became two boxes (the strip and the corner east of ``u_coef_odd``). The release step clamped every added band
+       buffer into the first box that the database returns, the corner, so 688 of 907 buffers stood more than 200 um from their
+       loads and setup was 1.69 ns short after the tree.
+     - serious
+     - Each buffer goes to the nearest point of the box nearest to its loads. The band's density is also set (68%) rather than
+       equal to the rest of the partition, since an even 43% let the lanes spread.
+     - Run e2: setup after the tree and at sign-off, against e1.
+   * - F2
+     - 931,400 um2 of top cells over the hub's free area is 54.3%, over the 54% target, and the outline goal leaves only 11,198 um2
+       of area to widen the hub.
+     - serious
+     - The top's tree builder takes sg13g2_buf_8 and buf_4 in place of buf_16 everywhere (125,000 um2 of clock buffers in p14), as
+       in the partition. The hub is not widened.
+     - Utilization check on the top of run e2.
+   * - F3
+     - The balancing step padded each SRAM's clock to 0.1 ns ahead of the latest register of the whole partition. u_coef_odd then
+       switched at 3.006 ns, after every one of its read registers (2.924 to 2.946 ns), against the plan's rule.
+     - serious
+     - Each SRAM's target is its own earliest read register less 0.1 ns, taken after the registers are balanced. An SRAM already
+       later keeps its place.
+     - SRAM read path check (``make sram-paths``) and the tree report of run e2.
+   * - F4
+     - The balancing target was 3.016 ns, but the latest register ended at 3.170 ns behind a delay cell, so the step does not hold
+       every register to 0.08 ns. Lags of 0.075 to 0.13 ns fall to sg13g2_buf_1 and overshoot.
+     - minor
+     - None in this release. The flat spread, not the step's own tolerance, is the target, and it is measured on the final layout.
+     - Flat clock skew check on the final databases.
+   * - F5
+     - The utilization check counts open rows, so the partition's free area is 1,197,534 um2, not 1,203,500, and 622,479 um2 of
+       cells is 51.98%, 239 um2 under the target.
+     - minor
+     - The specification quotes the check's figure. The clock buffer change recovers about 14,000 um2.
+     - Utilization check on the partition of run e2.
+   * - F6
+     - The 64 loop-state read registers, 16.8 um wide, fixed in line with pins 11.24 um apart, overlap each other, and the 512x32
+       outputs stand as close as 0.85 um.
+     - minor
+     - The registers of one SRAM alternate between two rows, on the site grid.
+     - Capacitance at the SRAM outputs in the top's sign-off (electrical).
+   * - F7
+     - The specification put the clock root at the middle of the south edge (it is at 4,126 um of 6,660, between ``u_engine1`` and
+       ``u_engine2``), and the trunk at the plan's 1,630 um (it is about 1,880 um, the hub branch about 1,440 um longer).
+     - minor
+     - Wording corrected in the specification.
+     - None needed.

@@ -261,51 +261,85 @@ Physical design
 ---------------
 
 The plan put the outline at about 5,150 x 1,000 um, with partitions of about 1,070 x 970 um, for 16,000 cells (about 320,000 um2)
-in a partition and 10,000 (about 215,000 um2) in the hub. The first synthesis of the full RTL gave about 34,000 cells in a partition
-and 42,000 at the top, and after placement 540,800 um2 and 956,200 um2 of standard cells. Flip-flops cause most of it: an IHP
-flip-flop takes 49 um2 (63.5 um2 with scan), and the per-pair state of 48 pairs, the engines' input queues and the link registers
-hold about 3,600 flip-flops in each partition and 9,200 at the top. The outline was therefore revised from the first placement.
+in a partition and 10,000 (about 215,000 um2) in the hub. Flip-flops make the design far larger: an IHP flip-flop takes 49 um2
+(63.5 um2 with scan), and the per-pair state of 48 pairs, the engines' input queues and the link registers hold about 3,600
+flip-flops in each partition and 8,000 at the top. The outline was revised twice, from the first placement and at RTL freeze, where
+the frozen design placed 622,500 um2 of standard cells in a partition and 931,400 um2 at the top (runs p13 and p14).
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - plan
-     - revised
+     - first placement
+     - RTL freeze
    * - partition
      - 1,070 x 970 um
-     - 1,070.40 x 1,384.32 um, 49.7% placed
-   * - hub width
+     - 1,070.40 x 1,384.32 um
+     - 1,240.32 x 1,288.98 um (1,598,748 um2)
+   * - hub core width
      - about 805 um
-     - 1,533.12 um
+     - 1,562.88 um
+     - 1,607.52 um
    * - outline
      - 5,150 x 1,000 um (5.2:1)
      - 5,905.92 x 1,414.14 um (4.2:1)
+     - 6,660.00 x 1,319.64 um (5.05:1, 8,788,802 um2)
    * - gap between partitions
      - 15 um
-     - 14.88 um (whole sites)
+     - 14.88 um
+     - 14.88 um (31 sites)
    * - south channel
      - 30 um
-     - 26.46 um (whole rows)
+     - 26.46 um
+     - 26.46 um (7 rows)
 
-The partition keeps its width, so the 1,085.28 um step of the row and every link pin height stay as planned, and grows only in
-height. Its SRAMs take 343,200 um2 (about 390,500 um2 with 10 um halos and cut rows). From west to east: the hub region of the top,
-then the four partitions in R0 and a column of two gaps (29.76 um) for the tie cells of ``u_engine3``'s unused east link inputs, over a plain channel along the south edge that carries the clock trunk, the ring, reset, scan and
-test wires and their buffers. Utilization is standard-cell area over the core less macros, their halos and the plain channels. The
-targets are 52% in the partition and 54% at the top.
+The outline goals are 1,600,000 um2 for a partition and 8,800,000 um2 for the bank, and the bank's aspect ratio is held between 4.75
+and 5.25. The partition's size follows from its cell area. At 52% the 622,500 um2 of the frozen design need 1,197,000 um2 beside the
+SRAMs, which take 343,200 um2 (about 383,500 um2 with 10 um halos). A core of 1,238.40 x 1,281.42 um leaves 1,197,500 um2 of open rows, and
+the outline of 1,240.32 x 1,288.98 um keeps one site and one row around it. The frozen design's 622,500 um2 would fill 51.98% of it,
+so the partition's clock tree was made smaller (sg13g2_buf_8 between levels and buf_4 at the leaves, in place of buf_16 throughout),
+which recovers about 14,000 um2. The partition is made wider and lower than the first
+placement's so that four of them, the hub and the channel give about 5:1. The height of 1,288.98 um is a whole number of rows and of
+Metal3 tracks, and the row step of 1,255.20 um (outline plus gap) is a whole number of sites, so every partition stands on the top's
+site grid and every link pin on a track.
+
+From west to east the bank holds the hub region of the top, the four partitions in R0, and a column of two gaps (29.76 um) for the tie
+cells of ``u_engine3``'s unused east link inputs, over a plain channel along the south edge that carries the clock trunk, the ring,
+reset, scan and test wires and their buffers. Utilization is standard-cell area over the core less macros, their halos and the plain
+channels. The targets are 52% in the partition and 54% at the top.
 
 Inside the partition the three SRAMs stand against the west edge. ``u_coef_odd`` (R0) and ``u_coef_even`` (MX) face each other across
 the MAC and update band, and ``u_window`` (R0) sits back to back with ``u_coef_even`` with its pins toward the link and control band
 along the south edge. The memories leave no vertical routing track over their width, so every connection between the two bands runs
-through the logic column of about 356 um east of them. During global placement the lanes, the coefficient unit, the accumulator,
-delay tracking and the ties of the coefficient memories are fenced into the MAC band, so that no lane is split across the stack. The
-fence is removed before repair and legalisation. A net still left with pins on both sides of the stack gets a buffer in the east
-column before global routing, which then routes each half through the column.
+through the logic column of about 525 um east of them. During global placement the lanes, the coefficient unit, the accumulator,
+delay tracking, the window unit's lane sample registers and the ties of the coefficient memories are fenced into the MAC band, so that
+no lane is split across the stack. The fence is removed before repair and legalisation. A net still left with pins on both sides of the
+stack gets a buffer in the east column before global routing, which then routes each half through the column.
 
-Signals use Metal1 to Metal5 at both levels. The partition grid is Metal5 and TopMetal1 with supply pins on TopMetal1; the top grid
-adds TopMetal2 across the outline. Clock nets above the last buffer level use Metal4 and Metal5 only, at double width and spacing,
-and Metal5 only over SRAMs. The clock root enters at the middle of the south edge and feeds the four partition pins by a
-one-dimensional H-tree in the channel. The hub branch is buffered so that branch plus tree is equal for the hub and the partitions.
+The bands are sized from the cell area of the logic that each holds. The MAC band's
+modules take about 60% of the cell area at floorplan. In run e1 the band was sized for an even density of about 43%, the lanes spread
+over it, their added buffers were moved into the corner (finding F1 of the design review), and setup failed by 1.69 ns after the tree.
+Which of the two causes weighed more was not measured. The band is now sized for 68%, close to the 71% of run p13: the strip between
+the coefficient SRAMs (about 308 um high) and the corner east of ``u_coef_odd``. The link and control band under ``u_window`` (about
+425 um) and the east column beside ``u_coef_even`` and ``u_window`` hold the rest at about 30%.
+
+In the hub, ``u_loopstate`` (MX) stands at the south edge above a
+band for the reference port, ``u_rxbuf1`` (MX) and ``u_rxbuf0`` (R0) face the receive staging between them, and a band for the
+residual port runs along the north edge. The SRAM read registers are held at their macro's pins during global placement, so that
+each read-data net stays short.
+
+Signals use Metal1 to Metal5 at both levels. The partition grid is Metal5 and TopMetal1 with supply pins on TopMetal1, whose
+pitch of 62.76 um divides the row step of 1,255.20 um 20 times. The top grid takes that pitch and offset from the partition's placed
+supply pins, and adds TopMetal2 across the outline. Clock nets above the last buffer level use Metal4 and Metal5 only, at double width and spacing,
+and Metal5 only over SRAMs. The clock root enters on the south edge at the middle of the row of partitions, between ``u_engine1``
+and ``u_engine2``, and feeds the four partition pins by a one-dimensional H-tree in the channel, about 1,880 um from the root to each
+partition pin. The hub branch is about 1,440 um longer. It is buffered so that branch plus tree is equal for the hub and the partitions.
+The tree builder balances gated against free branches only coarsely, so after the tree is built each level pads its early branches
+with delay cells, at a clock gate's input for a whole gated branch and ahead of a leaf buffer of its own for a leaf's registers. In
+the partition every register clock pin is brought to within 0.08 ns of the latest one at the slow corner, and then each SRAM's clock
+pins to 0.1 ns ahead of the earliest register that takes its read data, so that no SRAM is clocked after its read registers. At the top the hub is brought to the latest partition register, which is the partition's pin arrival plus the
+insertion delay of its slow timing view. Only early branches are padded, so the insertion delay stays as built.
 Targets, flat over every register and SRAM clock pin: skew 0.6 ns, insertion delay 5.1 ns or less, clock slew 0.5 ns at every pin at
 every corner and 150 ps at register clock pins at the typical corner.
 

@@ -8,6 +8,12 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 export CTS_CLUSTER_SIZE = 6
 export CTS_CLUSTER_DIAMETER = 50
 export CTS_BUF_DISTANCE = 100
+
+# buffers of the tree builder
+# Left to choose, it used sg13g2_buf_16 throughout, 125,000 um2 of the hub (run p14). The partition's choice
+# serves here too.
+export CTS_BUFFERS = -root_buf sg13g2_buf_16 -tree_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4 \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8} -balance_levels
 export PRE_CTS_TCL = $(hook_dir)/bank_trunk.tcl
 
 # insertion delay of the partition's own tree at the slow corner
@@ -22,3 +28,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 0.05
 export TREE_SDC_FILE = $(project_dir)/flow/sdc/pcc_bank.sdc
 export TREE_REPAIR_TCL = $(hook_dir)/bank_tree_repair.tcl
+
+# hub arrivals balanced after the tree, as in the partition
+export TREE_BALANCE_TCL = $(hook_dir)/tree_balance.tcl
+export BALANCE_TOLERANCE = 0.08
+export BALANCE_SRAM_LEAD = 0.1

@@ -1,13 +1,13 @@
 # outline
-# The plan's hub of about 805 um cannot hold the first synthesis: the top's standard cells take about
-# 955,000 um2 after placement, against the plan's 370,000 um2. With the partitions' revised height of
-# 1,384.32 um, the hub grows in width until the cells fill about 53% of its free area beside its three
-# memories: 1,562.88 um of core width leaves about 1,800,000 um2. The partitions stand on a channel of 26.46 um
-# (seven rows above the die edge), the core ends one row above them, and the four partitions with their three
-# gaps of 14.88 um take the 4,326.24 um east of the hub and its gap. 5,905.92 um is 12,304 sites of 0.48 um and
-# 1,414.14 um is 3,367 Metal3 tracks of 0.42 um; the core holds 373 rows.
-export DIE_AREA = 0 0 5905.92 1414.14
-export CORE_AREA = 0.96 3.78 5904.96 1413.72
+# The partitions of 1,240.32 x 1,288.98 um stand in a row over a south channel of 26.46 um (seven rows above the
+# die edge), and the core ends one row above them, so the bank is 1,319.64 um high (3,142 tracks of 0.42 um,
+# 348 rows). Its width follows from the outline goal of 8,800,000 um2 and the aspect ratio of about 5:1: 6,660.00
+# um (13,875 sites of 0.48 um) gives 8,788,802 um2 and 5.05:1. The four partitions with their three gaps of
+# 14.88 um take 5,005.92 um, the column east of u_engine3 two gaps and the gap west of u_engine0 one, which
+# leaves the hub 1,607.52 um of core width. With its three memories and their keep-outs that is about
+# 1,714,000 um2 of free area.
+export DIE_AREA = 0 0 6660.00 1319.64
+export CORE_AREA = 0.96 3.78 6659.04 1319.22
 
 export FASTROUTE_TCL = $(hook_dir)/fastroute.tcl
 

@@ -1,8 +1,13 @@
 # global placement
 export PLACE_DENSITY = 0.64
 
+# SRAM read registers held at the macros' pins during global placement
+export PRE_GLOBAL_PLACE_TCL = $(hook_dir)/read_registers.tcl
+export READ_REGISTER_HALO = 10
+
 # the top's own scan chains, 16 and 17, stitched by location once the cells have their places
-export POST_GLOBAL_PLACE_TCL = $(hook_dir)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(hook_dir)/read_registers_release.tcl
+export SCAN_STITCH_TCL = $(hook_dir)/scan_stitch.tcl
 export SCAN_CHAINS = 16 17
 
 # repair, with nets along the channel split every 800 um

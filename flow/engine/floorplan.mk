@@ -1,13 +1,11 @@
 # outline
-# The plan's partition of about 1,070 x 970 um cannot hold the first synthesis: its standard cells take about
-# 540,000 um2 after placement, against the plan's 320,000 um2 and the 640,000 um2 free beside the memories.
-# The partition keeps its width, and with it the 1,085.28 um step of the top's row, and grows in height until
-# the cells fill about 50% of the free area (1,068.48 um x 1,379.70 um of core less 390,500 um2 of memories and
-# keep-outs), which leaves a little room under the 52% target. 1,070.40 um is 2,230 sites of 0.48 um and
-# 1,384.32 um is 3,296 Metal3 tracks of 0.42 um. The core holds 365 rows of 3.78 um on the row grid, so the
-# rails stay inside the outline.
-export DIE_AREA = 0 0 1070.40 1384.32
-export CORE_AREA = 0.96 3.78 1069.44 1383.48
+# The frozen design places about 622,000 um2 of standard cells (run p13). At the 52% target that needs about
+# 1,197,000 um2 beside the memories and their keep-outs, which the outline goal of 1,600,000 um2 just holds. The
+# bank's outline of about 5:1 wants partitions wider and lower than the memories' stack, so the partition is
+# 1,240.32 um wide (2,584 sites of 0.48 um) and 1,288.98 um high (3,069 tracks of 0.42 um, 341 rows of 3.78 um).
+# The core keeps one site and one row inside the outline, so its 339 rows end on the rails.
+export DIE_AREA = 0 0 1240.32 1288.98
+export CORE_AREA = 0.96 3.78 1239.36 1285.20
 
 export FASTROUTE_TCL = $(hook_dir)/fastroute.tcl
 
@@ -17,6 +15,7 @@ export POST_FLOORPLAN_TCL = $(hook_dir)/scan_replace.tcl
 # memories, pins and keep-outs
 export MACRO_PLACE_HALO = 10 10
 export MACRO_PLACEMENT_TCL = $(hook_dir)/engine_macros.tcl
+export MAC_BAND_DENSITY = 0.68
 export POST_MACRO_PLACE_TCL = $(hook_dir)/engine_pins.tcl
 export TAPCELL_TCL = $(hook_dir)/cut_rows.tcl
 

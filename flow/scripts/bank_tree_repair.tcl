@@ -379,6 +379,14 @@ detailed_placement
 global_connect
 read_tree_constraints
 
+# hub branches balanced to the latest partition register
+source $::env(TREE_BALANCE_TCL)
+set partition_late [expr {[lindex [arrival_range $::partition_pins] 1] + $::insertion}]
+balance_tree [[$block findBTerm clk] getNet] $partition_late
+detailed_placement
+global_connect
+read_tree_constraints
+
 # slew and fanout of data nets, then setup and hold at slow and fast
 repair_design_helper
 repair_timing_helper

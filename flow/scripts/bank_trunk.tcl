@@ -203,5 +203,5 @@ foreach net [sta::find_all_clk_nets] {
 }
 set ::env(CTS_ARGS) [list -clk_nets [join $tree_nets] -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -distance_between_buffers $::env(CTS_BUF_DISTANCE)]
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) {*}$::env(CTS_BUFFERS)]
 puts "tree builder: [llength $tree_nets] clock nets"

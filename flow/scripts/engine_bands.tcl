@@ -8,7 +8,8 @@ set halo $::env(MAC_BAND_HALO)
 # and their nets then cross it where the memories leave no vertical track. The lanes, the coefficient unit, the
 # accumulator, delay tracking, the window unit's lane sample registers and the ties of the coefficient memories'
 # unused pins are held in the band for global placement, so that only register-to-register stretches travel,
-# through the east column. The fence is removed again before repair and legalisation.
+# through the east column. The band takes in the corner east of u_coef_odd, which no other logic needs. The
+# fence is removed again before repair and legalisation.
 set core [$block getCoreArea]
 set coef_even ""
 set coef_odd ""
@@ -29,6 +30,8 @@ set band_ury [expr {[[$coef_odd getBBox] yMin] - $halo * $dbu}]
 set region [odb::dbRegion_create $block mac_band]
 $region setRegionType EXCLUSIVE
 odb::dbBox_create $region [$core xMin] $band_lly [$core xMax] $band_ury
+set corner_llx [expr {[[$coef_odd getBBox] xMax] + $halo * $dbu}]
+odb::dbBox_create $region $corner_llx $band_ury [$core xMax] [$core yMax]
 set group [odb::dbGroup_create $region mac_band]
 
 set members 0
@@ -47,6 +50,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set band_area [expr {([$core xMax] - [$core xMin]) * double($band_ury - $band_lly) / $dbu / $dbu}]
+set band_area [expr {(([$core xMax] - [$core xMin]) * double($band_ury - $band_lly) \
+  + ([$core xMax] - $corner_llx) * double([$core yMax] - $band_ury)) / $dbu / $dbu}]
 puts [format "mac band: %d cells, %.0f um2 in %.0f um2 (%.1f%%)" $members $area $band_area \
   [expr {100.0 * $area / $band_area}]]

@@ -3,9 +3,8 @@ set block [ord::get_db_block]
 # band members that placement added
 # Buffers that timing-driven placement keeps belong to no group, so the fence pushed those of the lanes out of
 # the band, and their nets crossed the memory stack. Each is moved to the middle of the cells that it connects,
-# inside the band.
+# or to the nearest point of the band's box nearest to it.
 foreach region [$block getRegions] {
-  set box [lindex [$region getBoundaries] 0]
   set moved 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} {
@@ -42,9 +41,19 @@ foreach region [$block getRegions] {
     if {!$count} {
       continue
     }
-    set x [expr {min(max($sum_x / $count, [$box xMin]), [$box xMax] - [[$inst getMaster] getWidth])}]
-    set y [expr {min(max($sum_y / $count, [$box yMin]), [$box yMax] - [[$inst getMaster] getHeight])}]
-    $inst setLocation $x $y
+    set centre_x [expr {$sum_x / $count}]
+    set centre_y [expr {$sum_y / $count}]
+    set best ""
+    foreach box [$region getBoundaries] {
+      set x [expr {min(max($centre_x, [$box xMin]), [$box xMax] - [[$inst getMaster] getWidth])}]
+      set y [expr {min(max($centre_y, [$box yMin]), [$box yMax] - [[$inst getMaster] getHeight])}]
+      set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+      if {$best eq "" || $distance < $best} {
+        set best $distance
+        set place [list $x $y]
+      }
+    }
+    $inst setLocation {*}$place
     incr moved
   }
   puts "[$region getName]: $moved added cells moved into the band"

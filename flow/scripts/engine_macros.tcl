@@ -33,16 +33,55 @@ set window [macro_instance {*u_window[./]u_macro}]
 set coef_height [expr {[[$coef_odd getMaster] getHeight] / double($dbu)}]
 set window_height [expr {[[$window getMaster] getHeight] / double($dbu)}]
 
+# cell area of the MAC and update band
+# The band holds the modules of MAC_BAND_MODULES at MAC_BAND_DENSITY, the link and control band and the east
+# column the rest. Sized for an even density of about 43% across the partition, the band let global placement
+# spread each lane's multipliers over it, with nets up to 0.13 pF inside one multiplier and setup 1.69 ns short
+# after the tree (run e1). The band of run p13, at 71%, had met setup by 0.84 ns at that stage.
+set band_cells 0.0
+set all_cells 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+  set all_cells [expr {$all_cells + $area}]
+  foreach pattern $::env(MAC_BAND_MODULES) {
+    if {[string match $pattern [$inst getName]]} {
+      set band_cells [expr {$band_cells + $area}]
+      break
+    }
+  }
+}
+set band_share [expr {$band_cells / $all_cells}]
+
+# free area beside the memories and their keep-outs
+# u_coef_odd stands at the top of the core, so its keep-out above lies outside it. The west keep-outs lie
+# outside the core too.
+set core_urx [expr {[$core xMax] / double($dbu)}]
+set core_width [expr {$core_urx - $core_llx}]
+set coef_width [expr {[[$coef_odd getMaster] getWidth] / double($dbu)}]
+set window_width [expr {[[$window getMaster] getWidth] / double($dbu)}]
+set memory_area [expr {($coef_width + $halo) * ($coef_height + $halo) + ($coef_width + $halo) * ($coef_height + 2 * $halo) \
+  + ($window_width + $halo) * ($window_height + 2 * $halo)}]
+set free_area [expr {$core_width * ($core_ury - $core_lly) - $memory_area}]
+
 # bands
-# The MAC and update band lies between the two coefficient memories, whose pins face into it. The link and
-# control band runs along the south edge under u_window, whose pins face down. u_coef_even and u_window sit
-# back to back, so their keep-outs meet and leave no sliver of rows. The two bands share the rest of the
-# height equally.
+# The MAC and update band lies between the two coefficient memories, whose pins face into it, and takes in the
+# corner east of u_coef_odd. The link and control band runs along the south edge under u_window, whose pins face
+# down, and shares the east column beside u_coef_even and u_window. u_coef_even and u_window sit back to back,
+# so their keep-outs meet and leave no sliver of rows.
 set odd_y [snap_down [expr {$core_ury - $coef_height}] $core_lly $row_height]
-set free_height [expr {$odd_y - $core_lly - $coef_height - 2 * $halo - $window_height}]
-set mac_band [expr {$free_height / 2.0}]
-set even_y [snap_down [expr {$odd_y - $mac_band - $coef_height}] $core_lly $row_height]
+set corner_area [expr {($core_width - $coef_width - $halo) * ($core_ury - $odd_y + $halo)}]
+set mac_band [expr {($band_cells / $::env(MAC_BAND_DENSITY) - $corner_area) / $core_width}]
+set even_y [snap_down [expr {$odd_y - 2 * $halo - $mac_band - $coef_height}] $core_lly $row_height]
 set window_y [snap_down [expr {$even_y - 2 * $halo - $window_height}] $core_lly $row_height]
+if {$window_y - $halo - $core_lly < 40 * $row_height} {
+  error [format "link and control band of %.2f um is too low" [expr {$window_y - $halo - $core_lly}]]
+}
+puts [format "band cells %.0f of %.0f um2 (%.1f%%), free area %.0f um2" $band_cells $all_cells \
+  [expr {100.0 * $band_share}] $free_area]
 
 # memories against the west edge
 # Their keep-out on the west side lies outside the core, and the east side leaves a column for logic.
@@ -58,4 +97,4 @@ foreach inst [list $coef_odd $coef_even $window] {
     [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
 }
 puts [format "bands: mac %.2f um, link and control %.2f um" \
-  [expr {$odd_y - $even_y - $coef_height}] [expr {$window_y - $core_lly}]]
+  [expr {$odd_y - $even_y - $coef_height - 2 * $halo}] [expr {$window_y - $halo - $core_lly}]]

@@ -8,13 +8,13 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
-# The TopMetal1 straps are the partition's supply pins. Their pitch of 67.83 um divides the 1,085.28 um step of
-# the partitions in the top's row (outline plus the 14.88 um gap) 16 times, so the partitions and the top's own
+# The TopMetal1 straps are the partition's supply pins. Their pitch of 62.76 um divides the 1,255.20 um step of
+# the partitions in the top's row (outline plus the 14.88 um gap) 20 times, so the partitions and the top's own
 # TopMetal1 straps form one regular grid under the top's TopMetal2. The Metal1 rails join TopMetal1 by via stacks. Metal5 runs parallel
 # to the rails and cannot join them, so pdngen rejects Metal5 straps between rails and TopMetal1 (PDN-0179).
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 29.915 -pitch 67.83 -offset 15.0
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 27.38 -pitch 62.76 -offset 15.0
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # memory grid

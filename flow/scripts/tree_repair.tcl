@@ -241,6 +241,14 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
+# clock arrivals balanced to the latest register
+source $::env(TREE_BALANCE_TCL)
+set clock_root [[$block findBTerm clk] getNet]
+balance_tree $clock_root [latest_register_arrival $clock_root]
+detailed_placement
+global_connect
+estimate_parasitics -placement
+
 # slew and fanout of data nets, then setup and hold at slow and fast
 repair_design_helper
 repair_timing_helper

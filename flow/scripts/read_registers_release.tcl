@@ -1,0 +1,7 @@
+# read registers free again for legalisation and repair
+foreach inst $::read_registers {
+  $inst setPlacementStatus PLACED
+}
+puts "read registers: [llength $::read_registers] released"
+
+source $::env(SCAN_STITCH_TCL)

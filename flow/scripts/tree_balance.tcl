@@ -1,0 +1,298 @@
+# balance_tree brings every register clock pin to within BALANCE_TOLERANCE of a target arrival at the slow
+# corner, and then every SRAM clock pin to BALANCE_SRAM_LEAD ahead of the earliest register that takes its read
+# data, by delay cells in front of the early branches. The tree builder balances gated against free branches coarsely, and left the partition's
+# register clock pins spread over 0.51 to 0.93 ns at the slow corner (run p13 and trials on its placement).
+# Only the early side is padded, so the latest arrival, and with it the insertion delay, stays as built.
+
+# delay cells and their delay at the slow corner into one clock input, longest first
+set ::pad_cells {
+  {sg13g2_dlygate4sd3_1 0.65}
+  {sg13g2_dlygate4sd2_1 0.38}
+  {sg13g2_dlygate4sd1_1 0.29}
+  {sg13g2_buf_1 0.15}
+}
+set ::pad_count 0
+
+proc clock_role {inst} {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] && ![string match RM_IHPSG13_* $master]} {
+    return partition
+  }
+  if {[string match sg13g2_slgcp_* $master]} {
+    return gate
+  }
+  if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] || \
+      [string match sg13g2_dlygate* $master]} {
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      return load
+    }
+    return repeater
+  }
+  return sink
+}
+
+proc iterm_pin {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc pin_arrival {iterm} {
+  set arrival [get_property [iterm_pin $iterm] arrival_max_rise]
+  if {$arrival eq "" || $arrival eq "INF"} {
+    return ""
+  }
+  return $arrival
+}
+
+# clock pins of registers and SRAMs on a net itself
+proc direct_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [clock_role [$iterm getInst]] eq "sink"} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+# clock pins below a net through repeaters; empty when a further clock gate lies below
+proc branch_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    switch [clock_role $inst] {
+      sink {
+        lappend sinks $iterm
+      }
+      repeater {
+        set below [branch_sinks [[$inst getFirstOutput] getNet]]
+        if {$below eq "gate"} {
+          return gate
+        }
+        lappend sinks {*}$below
+      }
+      gate {
+        return gate
+      }
+    }
+  }
+  return $sinks
+}
+
+# nets of one clock, from its root net down through repeaters and gates
+proc clock_nets_below {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[clock_role $inst] in {repeater gate}} {
+      set output [$inst getFirstOutput]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend nets {*}[clock_nets_below [$output getNet]]
+      }
+    }
+  }
+  return $nets
+}
+
+proc latest_arrival {iterms} {
+  set late ""
+  foreach iterm $iterms {
+    set arrival [pin_arrival $iterm]
+    if {$arrival ne "" && ($late eq "" || $arrival > $late)} {
+      set late $arrival
+    }
+  }
+  return $late
+}
+
+proc is_sram_pin {iterm} {
+  return [string match RM_IHPSG13_* [[[$iterm getInst] getMaster] getName]]
+}
+
+proc new_pad {cell x y input_net} {
+  set block [ord::get_db_block]
+  set name clkbal_$::pad_count
+  incr ::pad_count
+  set pad [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  $pad setLocation $x $y
+  $pad setPlacementStatus PLACED
+  [$pad findITerm A] connect $input_net
+  [$pad findITerm X] connect $net
+  [$pad findITerm VDD] connect [$block findNet VDD]
+  [$pad findITerm VSS] connect [$block findNet VSS]
+  return $net
+}
+
+# delay cells for a lag, the longest that does not overshoot first
+proc pad_chain {lag x y input_net} {
+  set net $input_net
+  set cells {}
+  while {$lag > 0.075} {
+    foreach entry $::pad_cells {
+      lassign $entry cell delay
+      if {$delay <= $lag + 0.02} {
+        break
+      }
+    }
+    set net [new_pad $cell $x $y $net]
+    lappend cells $cell
+    set lag [expr {$lag - $delay}]
+  }
+  return [list $net $cells]
+}
+
+# pads in front of an input pin
+proc pad_input {iterm lag} {
+  lassign [[$iterm getInst] getLocation] x y
+  set net [$iterm getNet]
+  $iterm disconnect
+  lassign [pad_chain $lag $x $y $net] pad_net cells
+  $iterm connect $pad_net
+  return $cells
+}
+
+# the direct sinks of a net moved behind pads and a buffer of their own
+proc pad_sinks {sinks lag buffer_delay} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {$sum_x / [llength $sinks]}]
+  set y [expr {$sum_y / [llength $sinks]}]
+  set net [[lindex $sinks 0] getNet]
+  lassign [pad_chain [expr {$lag - $buffer_delay}] $x $y $net] pad_net cells
+  set leaf_net [new_pad sg13g2_buf_4 $x $y $pad_net]
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $leaf_net
+  }
+  return [concat $cells sg13g2_buf_4]
+}
+
+proc balance_tree {root_net target} {
+  set block [ord::get_db_block]
+  set tolerance $::env(BALANCE_TOLERANCE)
+  set first $::pad_count
+
+  # gated branches whole, at the gate's clock input
+  set padded 0
+  set gates {}
+  foreach net [clock_nets_below $root_net] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [clock_role [$iterm getInst]] eq "gate"} {
+        lappend gates [$iterm getInst]
+      }
+    }
+  }
+  foreach inst $gates {
+    set output_net [[$inst findITerm GCLK] getNet]
+    if {$output_net eq "NULL"} {
+      continue
+    }
+    set sinks [branch_sinks $output_net]
+    if {$sinks eq "gate" || ![llength $sinks]} {
+      continue
+    }
+    set late [latest_arrival $sinks]
+    if {$late ne "" && $target - $late > $tolerance} {
+      pad_input [$inst findITerm CLK] [expr {$target - $late}]
+      incr padded
+    }
+  }
+  estimate_parasitics -placement
+  puts "clock balance: $padded gated branches padded"
+
+  # leaf nets, the direct register sinks of each behind a buffer of their own
+  # A leaf buffer of sg13g2_buf_4 adds about 0.12 ns at the slow corner, so only lags above that are taken.
+  for {set round 1} {$round <= 2} {incr round} {
+    set moves {}
+    foreach net [clock_nets_below $root_net] {
+      set registers {}
+      foreach iterm [direct_sinks $net] {
+        if {![is_sram_pin $iterm]} {
+          lappend registers $iterm
+        }
+      }
+      if {![llength $registers]} {
+        continue
+      }
+      set late [latest_arrival $registers]
+      if {$late ne "" && $target - $late > max($tolerance, 0.12)} {
+        lappend moves [list $registers [expr {$target - $late}]]
+      }
+    }
+    foreach move $moves {
+      lassign $move group lag
+      pad_sinks $group $lag 0.12
+    }
+    estimate_parasitics -placement
+    puts "clock balance: round $round, [llength $moves] leaf groups padded"
+  }
+
+  # SRAM clocks ahead of their read registers
+  # Each SRAM's target is the earliest register that takes its read data, less the lead, as the registers now
+  # stand. An SRAM already later than that keeps its place.
+  set moves {}
+  foreach net [clock_nets_below $root_net] {
+    set srams {}
+    foreach iterm [direct_sinks $net] {
+      if {[is_sram_pin $iterm]} {
+        lappend srams $iterm
+      }
+    }
+    if {![llength $srams]} {
+      continue
+    }
+    set sram_target ""
+    foreach iterm $srams {
+      set sram [get_cells [[$iterm getInst] getName]]
+      set readers [get_fanout -from [get_pins -of_objects $sram -filter "direction==output"] -endpoints_only \
+        -only_cells -flat]
+      foreach pin [get_pins -quiet -of_objects $readers -filter "is_register_clock==1"] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival ne "" && $arrival ne "INF" && ($sram_target eq "" || $arrival < $sram_target)} {
+          set sram_target $arrival
+        }
+      }
+    }
+    if {$sram_target eq ""} {
+      continue
+    }
+    set sram_target [expr {$sram_target - $::env(BALANCE_SRAM_LEAD)}]
+    set late [latest_arrival $srams]
+    if {$late ne "" && $sram_target - $late > max($tolerance, 0.12)} {
+      lappend moves [list $srams [expr {$sram_target - $late}]]
+    }
+  }
+  foreach move $moves {
+    lassign $move group lag
+    pad_sinks $group $lag 0.12
+  }
+  estimate_parasitics -placement
+  puts "clock balance: [llength $moves] SRAM clock groups padded"
+  puts "clock balance: [expr {$::pad_count - $first}] cells for a target of [format %.3f $target] ns"
+}
+
+# latest register clock pin of a clock, SRAMs aside
+proc latest_register_arrival {root_net} {
+  set registers {}
+  foreach net [clock_nets_below $root_net] {
+    foreach iterm [direct_sinks $net] {
+      if {![is_sram_pin $iterm]} {
+        lappend registers $iterm
+      }
+    }
+  }
+  return [latest_arrival $registers]
+}
