@@ -264,10 +264,15 @@ pcc_bank-trunk-report: $(BUILD)/pcc_bank/groute.done
 
 # hand-off views of both levels
 # The top's LEF and Liberty are written like the partition's, from its routed database, one corner a session.
+# The top's settings read no typical view of the partition, so the typical session is given it here. Without
+# it that view loses every arc through the partitions.
 bank_views := $(call final_results,pcc_bank)/pcc_bank.lef $(call final_results,pcc_bank)/pcc_bank_slow.lib \
   $(call final_results,pcc_bank)/pcc_bank_fast.lib $(call final_results,pcc_bank)/pcc_bank_typ.lib
+bank_typical_libs = $(shell $(call orfs,pcc_bank) print-TYP_LIB_FILES | sed 's/^[A-Z_]*: //') \
+  $(abspath $(engine_view_dir)/pcc_engine_typ.lib)
 write_bank_view = TIMING_VIEWS=1 VIEW_SOURCE=6_final $(call orfs,pcc_bank) FLOW_VARIANT=$(FINAL_VARIANT) run \
-  RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$(1) CORNERS=$(1)
+  RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$(1) CORNERS=$(1) \
+  $(if $(filter typ,$(1)),TYP_LIB_FILES="$(bank_typical_libs)")
 
 $(BUILD)/pcc_bank/views.sum: $(call final_done,pcc_bank) FORCE
 	$(call stamp,$(call final_results,pcc_bank)/6_final.odb flow/scripts/write_views.tcl)
@@ -277,24 +282,130 @@ $(bank_views) &: $(BUILD)/pcc_bank/views.sum
 	$(call write_bank_view,fast)
 	$(call write_bank_view,typ)
 
-handoff_files = $(addprefix $(call final_results,$(1))/,6_final.gds 6_final.v 6_final.spef 6_final.sdc $(1).lef \
-  $(1)_slow.lib $(1)_fast.lib $(1)_typ.lib)
-
-.PHONY: handoff
-handoff: $(call final_done,pcc_engine) $(engine_views) $(call final_done,pcc_bank) $(bank_views)
+# both levels routed, with the views that sign-off reads
+.PHONY: levels
+levels: $(call final_done,pcc_engine) $(engine_views) $(call final_done,pcc_bank) $(bank_views)
 	test "$(ENGINE_VIEW_SOURCE)" = 6_final
-	for level in pcc_engine pcc_bank; do mkdir -p $(BUILD)/handoff/$$level; done
-	cp $(call handoff_files,pcc_engine) $(BUILD)/handoff/pcc_engine/
-	cp $(call handoff_files,pcc_bank) $(BUILD)/handoff/pcc_bank/
-	cp $(kit_files) $(BUILD)/handoff/
-	cp build/checks/trunk_report_pcc_bank.txt build/checks/trunk_report_pcc_engine.txt $(BUILD)/handoff/ 2>/dev/null || \
-	  echo "trunk reports not written yet: run make signoff"
+
+# views for chip integration
+# They come from the databases and the extraction that sign-off judged, so handoff-views runs after sign-off,
+# at the end of scripts/signoff.sh. It fails unless the last sign-off run of each level read the database and
+# GDS handed on, and the top's run the partition's views, by the hashes in its report.
+handoff_dir := $(BUILD)/handoff
+handoff_signoff := $(BUILD)/signoff
+handoff_corners := slow typ fast
+handoff_modes := func shift
+handoff_openroad = openroad -exit -no_init -no_splash -threads $(NUM_CORES)
+
+handoff_judged = $(call final_results,$(1))/6_final.odb $(call final_results,$(1))/6_final.gds \
+  $(if $(filter pcc_bank,$(1)),$(engine_views) $(engine_view_dir)/6_final.gds)
+handoff_sources = $(1).gds=$(call final_results,$(1))/6_final.gds $(1).lef=$(call final_results,$(1))/$(1).lef \
+  $(foreach corner,$(handoff_corners),$(1)_$(corner).lib=$(call final_results,$(1))/$(1)_$(corner).lib \
+    $(1)_$(corner).spef=$(handoff_signoff)/$(1)/parasitics/$(checks_corner_$(corner)).spef) \
+  $(1)_trunk_report.txt=$(checks_dir)/trunk_report_$(1).txt
+handoff_copies = $(addprefix $(handoff_dir)/$(1)/,$(foreach pair,$(call handoff_sources,$(1)), \
+  $(firstword $(subst =, ,$(pair)))))
+handoff_views = $(call handoff_copies,$(1)) \
+  $(addprefix $(handoff_dir)/$(1)/,$(1).v $(1)_power.v $(foreach mode,$(handoff_modes),$(1)_$(mode).sdc))
+handoff_libs = $(call checks_libs,$(2)) $(if $(filter pcc_bank,$(1)),$(engine_view_dir)/pcc_engine_$(2).lib)
+
+handoff_check = for view in $(1); do \
+  test -s $$view || { echo "handoff: $$view is missing or empty"; exit 1; }; \
+  done
+
+define handoff_level
+	rm -rf $(handoff_dir)/$(1)
+	mkdir -p $(handoff_dir)/$(1)
+
+	test -s $(handoff_signoff)/$(1)/report.json || { echo "handoff: no sign-off report of $(1) in $(handoff_signoff)"; exit 1; }
+	for file in $(call handoff_judged,$(1)); do \
+	  test -s $$file || { echo "handoff: $$file is missing or empty"; exit 1; }; \
+	  grep -qF "\"build/$${file#$(BUILD)/}\": \"$$(sha256sum < $$file | cut -d' ' -f1)\"" $(handoff_signoff)/$(1)/report.json || \
+	    { echo "handoff: the last sign-off run of $(1) did not read this $$file"; exit 1; }; \
+	done
+
+	for pair in $(call handoff_sources,$(1)); do \
+	  source=$${pair#*=}; \
+	  if [ -s $$source ]; then \
+	    cp $$source $(handoff_dir)/$(1)/$${pair%%=*}; \
+	  else \
+	    echo "handoff: $$source is missing or empty"; \
+	  fi; \
+	done
+	$(call handoff_check,$(call handoff_copies,$(1)))
+
+	HANDOFF_ODB=$(call final_results,$(1))/6_final.odb HANDOFF_NETLIST=$(handoff_dir)/$(1)/$(1).v \
+	  HANDOFF_POWER_NETLIST=$(handoff_dir)/$(1)/$(1)_power.v $(handoff_openroad) flow/scripts/write_netlists.tcl
+
+	for mode in $(handoff_modes); do \
+	  HANDOFF_ODB=$(call final_results,$(1))/6_final.odb HANDOFF_SDC=$($(1)_sdc) HANDOFF_MODE=$$mode \
+	    HANDOFF_MODE_SDC=$(handoff_dir)/$(1)/$(1)_$$mode.sdc HANDOFF_CORNERS="$(handoff_corners)" \
+	    $(foreach corner,$(handoff_corners),HANDOFF_LIBS_$(corner)="$(call handoff_libs,$(1),$(corner))" \
+	      HANDOFF_SPEF_$(corner)=$(handoff_dir)/$(1)/$(1)_$(corner).spef) \
+	    $(handoff_openroad) flow/scripts/write_mode_sdc.tcl; \
+	done
+	$(call handoff_check,$(call handoff_views,$(1)))
+endef
+
+# make alone signs both levels off and collects the views, since the views are those that sign-off judged
+.PHONY: handoff handoff-views
+handoff: signoff
+
+handoff-views:
+	grep -qx 6_final $(BUILD)/pcc_engine/views.sum.source || \
+	  { echo "handoff: the partition's LEF and Liberty were not written from its routed database"; exit 1; }
+	$(call handoff_level,pcc_engine)
+	$(call handoff_level,pcc_bank)
+	rm -rf $(handoff_dir)/kit
+	mkdir -p $(handoff_dir)/kit
+	cp $(kit_files) $(handoff_dir)/kit/
+	$(call handoff_check,$(call handoff_views,pcc_engine) $(call handoff_views,pcc_bank) \
+	  $(addprefix $(handoff_dir)/kit/,$(notdir $(kit_files))))
+	@echo "handoff: every view of both levels is in $(handoff_dir)"
+
+# the hand-off on copies of the partition's sign-off outputs, each with one fault: an empty extraction, a missing
+# one, an extraction with a net that the database lacks, and a report of another database
+handoff_test_dir := $(BUILD)/handoff_test
+handoff_test_inputs = $(handoff_signoff)/pcc_engine/report.json $(call handoff_judged,pcc_engine) \
+  $(foreach corner,$(handoff_corners),$(handoff_signoff)/pcc_engine/parasitics/$(checks_corner_$(corner)).spef)
+handoff_test_run = $(MAKE) --no-print-directory handoff-views handoff_signoff=$(handoff_test_dir)/$(1)/signoff \
+  handoff_dir=$(handoff_test_dir)/$(1)/handoff
+handoff_expect_failure = $(call checks_expect_failure,$(handoff_test_inputs), \
+  $(call handoff_test_run,$(1)),$(handoff_test_dir)/$(1).log,$(2))
+
+.PHONY: handoff-test
+handoff-test:
+	rm -rf $(handoff_test_dir)
+	for fault in empty missing renamed other; do \
+	  mkdir -p $(handoff_test_dir)/$$fault/signoff/pcc_engine/parasitics; \
+	  ln -s $(abspath $(handoff_signoff)/pcc_engine/report.json) $(handoff_test_dir)/$$fault/signoff/pcc_engine/; \
+	  ln -s $(abspath $(handoff_signoff)/pcc_engine/parasitics)/*.spef $(handoff_test_dir)/$$fault/signoff/pcc_engine/parasitics/; \
+	done
+
+	rm $(handoff_test_dir)/empty/signoff/pcc_engine/parasitics/$(checks_corner_typ).spef
+	touch $(handoff_test_dir)/empty/signoff/pcc_engine/parasitics/$(checks_corner_typ).spef
+	$(call handoff_expect_failure,empty,^handoff: .*/pcc_engine_typ.spef is missing or empty)
+
+	rm $(handoff_test_dir)/missing/signoff/pcc_engine/parasitics/$(checks_corner_fast).spef
+	$(call handoff_expect_failure,missing,^handoff: .*/pcc_engine_fast.spef is missing or empty)
+
+	rm $(handoff_test_dir)/renamed/signoff/pcc_engine/parasitics/$(checks_corner_slow).spef
+	sed '0,/^\*1 /s/^\*1 .*/*1 no_such_net/' $(handoff_signoff)/pcc_engine/parasitics/$(checks_corner_slow).spef \
+	  > $(handoff_test_dir)/renamed/signoff/pcc_engine/parasitics/$(checks_corner_slow).spef
+	$(call handoff_expect_failure,renamed,does not match .*6_final.odb)
+
+	rm $(handoff_test_dir)/other/signoff/pcc_engine/report.json
+	sed 's|\("build/pcc_engine/[^"]*/6_final.odb": "\)[0-9a-f]*"|\10000000000000000"|' \
+	  $(handoff_signoff)/pcc_engine/report.json > $(handoff_test_dir)/other/signoff/pcc_engine/report.json
+	$(call handoff_expect_failure,other,^handoff: the last sign-off run of pcc_engine did not read this .*6_final.odb)
+
+checks-test: handoff-test
 
 # sign-off of both levels, then the project's own checks
 # Each step runs even when one before it fails, and the target fails at the end if any did. RECORD=1 renews
 # runs/signoff.csv.
 .PHONY: signoff
-signoff: handoff
+signoff: levels
 	NUM_CORES=$(NUM_CORES) RECORD=$(RECORD) FINAL_VARIANT=$(FINAL_VARIANT) bash scripts/signoff.sh
 
 # a turned macro and a moved pin must fail the floorplan check
@@ -303,6 +414,20 @@ check-floorplan-test: $(BUILD)/pcc_engine/detail.done
 	! CHECK_LEVEL=pcc_engine CHECK_ODB=$(call results,pcc_engine)/3_place.odb \
 	  CHECK_EDIT=tests/cases/check_floorplan_turned_macro.tcl \
 	  openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
+
+# a die over the area goal and a top outside the planned aspect ratio must fail the floorplan check
+.PHONY: check-floorplan-area-test check-floorplan-aspect-test
+check-floorplan-area-test: $(BUILD)/pcc_engine/detail.done
+	! CHECK_LEVEL=pcc_engine CHECK_ODB=$(call results,pcc_engine)/3_place.odb \
+	  CHECK_EDIT=tests/cases/check_floorplan_die_area.tcl \
+	  openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl > $(BUILD)/pcc_engine/check_floorplan_area_test.log
+	grep '^MISS  die area' $(BUILD)/pcc_engine/check_floorplan_area_test.log
+
+check-floorplan-aspect-test: $(BUILD)/pcc_bank/detail.done
+	! CHECK_LEVEL=pcc_bank CHECK_ODB=$(call results,pcc_bank)/3_place.odb \
+	  CHECK_EDIT=tests/cases/check_floorplan_aspect_ratio.tcl \
+	  openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl > $(BUILD)/pcc_bank/check_floorplan_aspect_test.log
+	grep '^MISS  aspect ratio' $(BUILD)/pcc_bank/check_floorplan_aspect_test.log
 
 # a constraint on a port that does not exist must fail the flow check
 .PHONY: check-flow-test
@@ -333,6 +458,10 @@ help:
 	@echo "pcc_engine-cts-picture       runs/pcc_engine_cts.png"
 	@echo "pcc_engine-groute            global route with the clock trunk rule"
 	@echo "ci-flow                      pcc_engine through placement with its checks, and the checks' own tests"
+	@echo "levels                       both levels routed, with the partition's and the top's LEF and Liberty"
+	@echo "signoff                      levels, sign-off of both, the project's checks, then handoff-views"
+	@echo "handoff-views                build/handoff/LEVEL from the databases and extraction that sign-off judged"
+	@echo "handoff-test                 the collection on copies with a missing, empty or foreign view must fail"
 
 # the test command of every landing
 .PHONY: ci

@@ -136,6 +136,58 @@ set row_site [[lindex [$block getRows] 0] getSite]
 set row_height [um [$row_site getHeight]]
 set site_width [um [$row_site getWidth]]
 
+# outline against the die area goal of the locked limits
+set limits_file signoff/$level.limits.toml
+set area_goal ""
+if {![file readable $limits_file]} {
+  miss "no limits file $limits_file"
+} else {
+  set limits [open $limits_file]
+  set lines [split [read $limits] \n]
+  close $limits
+  lappend lines {[end]}
+  set table ""
+  set figure ""
+  set maximum ""
+  foreach line $lines {
+    if {[regexp {^\s*\[} $line]} {
+      if {$table eq {[[goal]]} && $figure eq "die_area_um2"} {
+        set area_goal [string map {_ ""} $maximum]
+      }
+      set table [string trim $line]
+      set figure ""
+      set maximum ""
+      continue
+    }
+    regexp {^\s*figure\s*=\s*"([^"]*)"} $line -> figure
+    regexp {^\s*max\s*=\s*([^#\s]+)} $line -> maximum
+  }
+  if {![string is double -strict $area_goal]} {
+    miss "no die_area_um2 goal with a max in $limits_file"
+    set area_goal ""
+  }
+}
+set die_width [expr {$die_urx - $die_llx}]
+set die_height [expr {$die_ury - $die_lly}]
+set die_area [expr {$die_width * $die_height}]
+if {$area_goal ne ""} {
+  set text [format "die area %.0f um2 (%.2f x %.2f um), goal %.0f um2" $die_area $die_width $die_height $area_goal]
+  if {$die_area > $area_goal} {
+    miss $text
+  } else {
+    note $text
+  }
+}
+if {$level eq "pcc_bank"} {
+  set aspect [expr {$die_width / $die_height}]
+  set text [format "aspect ratio %.2f:1, the plan has 4.75 to 5.25" $aspect]
+  if {$aspect < 4.75 || $aspect > 5.25} {
+    miss $text
+  } else {
+    note $text
+  }
+}
+
 # macros: presence, orientation, status, grid and keep-outs
 set macros {}
 foreach {pattern orient} $macro_plan {
@@ -190,14 +242,18 @@ foreach {name box} $macro_boxes {
     lappend sram_keepouts [grow $box $halo]
   }
 }
+# Antenna diodes and tap cells of the routed database are kept out of the cell area like fill and decaps,
+# so a placed and a routed database are judged alike. They are still held to the keep-outs.
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master isFiller] || [string match sg13g2_decap* [$master getName]]} {
+  if {[$master isBlock] || [$master isFiller] || [regexp {^sg13g2_(fill|decap)} [$master getName]]} {
     continue
   }
   set box [box_um [$inst getBBox]]
-  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
-  incr cell_count
+  if {[$master getType] ni {CORE_ANTENNACELL CORE_WELLTAP} && ![string match sg13g2_antenna* [$master getName]]} {
+    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    incr cell_count
+  }
   foreach {name macro_box} $macro_boxes {
     if {[overlaps [grow $macro_box $halo] $box]} {
       incr intruders
@@ -409,21 +465,36 @@ if {$max_level > $top_signal_level} {
 } else {
   note "signals routed on Metal1 to [[$tech findRoutingLayer $max_level] getName]"
 }
+# dbWire has no shape list in Tcl, so the wire is decoded path by path
+set decoder [odb::dbWireDecoder]
+set routed_nets 0
+set high_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
     continue
   }
-  foreach shape [[$net getWire] getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_signal_level} {
-      miss "net [$net getName] has a wire on [[$shape getTechLayer] getName]"
+  incr routed_nets
+  $decoder begin [$net getWire]
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_signal_level} {
+      incr high_nets
+      if {$high_nets <= 5} {
+        miss "net [$net getName] has a wire on [$layer getName]"
+      }
       break
     }
   }
 }
+if {$high_nets > 5} {
+  miss "[expr {$high_nets - 5}] more nets have wires above Metal5"
+} elseif {$high_nets == 0 && $routed_nets > 0} {
+  note "$routed_nets routed signal nets, none above Metal5"
+}
 
 # scan chains: from each scan_in port through scan flops (SCD to Q) to a scan_out port
-# The search from a net passes through buffers, which repair may have put on a chain, and through lockup
-# latches. It returns the next scan flop or the scan_out port that the net reaches.
+# The search from a net passes through buffers and hold buffers, which repair may have put on a chain, and
+# through lockup latches. It returns the next scan flop or the scan_out port that the net reaches.
 proc scan_next {net depth} {
   foreach bterm [$net getBTerms] {
     if {[string match scan_out* [$bterm getName]]} {
@@ -445,8 +516,13 @@ proc scan_next {net depth} {
   foreach iterm [$net getITerms] {
     set master [[[$iterm getInst] getMaster] getName]
     set pin [[$iterm getMTerm] getName]
-    if {([string match sg13g2_buf* $master] && $pin eq "A") || ([string match sg13g2_dll* $master] && $pin eq "D")} {
-      set output [[$iterm getInst] findITerm [expr {[string match sg13g2_buf* $master] ? "X" : "Q"}]]
+    set output ""
+    if {[regexp {^sg13g2_(buf|dlygate)} $master] && $pin eq "A"} {
+      set output [[$iterm getInst] findITerm X]
+    } elseif {[string match sg13g2_dll* $master] && $pin eq "D"} {
+      set output [[$iterm getInst] findITerm Q]
+    }
+    if {$output ne ""} {
       if {[$output getNet] ne "NULL"} {
         set found [scan_next [$output getNet] [expr {$depth + 1}]]
         if {$found ne ""} {

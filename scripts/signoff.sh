@@ -36,6 +36,9 @@ top_final=build/pcc_bank/results/ihp-sg13g2/pcc_bank/$variant/6_final.odb
 step scan_shift make scan-shift ENGINE_ODB="$engine_final" BANK_ODB="$top_final"
 step four_state make four-state
 
+# hand-off views, from the databases and the extraction just judged
+step handoff make handoff-views FINAL_VARIANT="$variant" NUM_CORES="$cores"
+
 if [ "${#failed[@]}" -ne 0 ]; then
   echo "failed: ${failed[*]}"
   exit 1
