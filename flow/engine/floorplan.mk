@@ -15,7 +15,9 @@ export POST_FLOORPLAN_TCL = $(hook_dir)/scan_replace.tcl
 # memories, pins and keep-outs
 export MACRO_PLACE_HALO = 10 10
 export MACRO_PLACEMENT_TCL = $(hook_dir)/engine_macros.tcl
-export MAC_BAND_DENSITY = 0.68
+# At 68% (run e2) global routing did not converge: after 30 rounds it began to drop clock nets' rules, and
+# placement's estimate had 16.7% of tiles overflowed against 13.4% in run p13.
+export MAC_BAND_DENSITY = 0.55
 export POST_MACRO_PLACE_TCL = $(hook_dir)/engine_pins.tcl
 export TAPCELL_TCL = $(hook_dir)/cut_rows.tcl
 

@@ -37,7 +37,8 @@ set window_height [expr {[[$window getMaster] getHeight] / double($dbu)}]
 # The band holds the modules of MAC_BAND_MODULES at MAC_BAND_DENSITY, the link and control band and the east
 # column the rest. Sized for an even density of about 43% across the partition, the band let global placement
 # spread each lane's multipliers over it, with nets up to 0.13 pF inside one multiplier and setup 1.69 ns short
-# after the tree (run e1). The band of run p13, at 71%, had met setup by 0.84 ns at that stage.
+# after the tree (run e1), with the release step's fault too. The band of run p13, at 71%, had met setup by 0.84 ns
+# at that stage.
 set band_cells 0.0
 set all_cells 0.0
 foreach inst [$block getInsts] {

@@ -1,7 +1,7 @@
-# read registers free again for legalisation and repair
-foreach inst $::read_registers {
+# read and ring registers free again for legalisation and repair
+foreach inst $::held_registers {
   $inst setPlacementStatus PLACED
 }
-puts "read registers: [llength $::read_registers] released"
+puts "held registers: [llength $::held_registers] released"
 
 source $::env(SCAN_STITCH_TCL)
