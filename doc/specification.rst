@@ -280,7 +280,7 @@ the frozen design placed 622,500 um2 of standard cells in a partition and 931,40
    * - hub core width
      - about 805 um
      - 1,562.88 um
-     - 1,577.76 um
+     - 1,607.52 um
    * - outline
      - 5,150 x 1,000 um (5.2:1)
      - 5,905.92 x 1,414.14 um (4.2:1)
@@ -304,9 +304,8 @@ placement's so that four of them, the hub and the channel give about 5:1. The he
 Metal3 tracks, and the row step of 1,255.20 um (outline plus gap) is a whole number of sites, so every partition stands on the top's
 site grid and every link pin on a track.
 
-From west to east the bank holds the hub region of the top, the four partitions in R0, and a column of four gaps (59.52 um) for the tie
-cells of ``u_engine3``'s unused east link inputs and for the ring node's registers on ``ring_clk``, which stand beside the ring pins
-so that the long wires to the hub are the crossing's held signals, bounded to one core period. All of it stands over a plain channel along the south edge that carries the clock trunk, the ring,
+From west to east the bank holds the hub region of the top, the four partitions in R0, and a column of two gaps (29.76 um) for the tie
+cells of ``u_engine3``'s unused east link inputs, over a plain channel along the south edge that carries the clock trunk, the ring,
 reset, scan and test wires and their buffers. Utilization is standard-cell area over the core less macros, their halos and the plain
 channels. The targets are 52% in the partition and 54% at the top.
 

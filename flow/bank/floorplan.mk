@@ -3,9 +3,9 @@
 # die edge), and the core ends one row above them, so the bank is 1,319.64 um high (3,142 tracks of 0.42 um,
 # 348 rows). Its width follows from the outline goal of 8,800,000 um2 and the aspect ratio of about 5:1: 6,660.00
 # um (13,875 sites of 0.48 um) gives 8,788,802 um2 and 5.05:1. The four partitions with their three gaps of
-# 14.88 um take 5,005.92 um, the column east of u_engine3 four gaps (59.52 um) and the gap west of u_engine0
-# one, which leaves the hub 1,577.76 um of core width. With its three memories and their keep-outs that is about
-# 1,675,000 um2 of free area.
+# 14.88 um take 5,005.92 um, the column east of u_engine3 two gaps and the gap west of u_engine0 one, which
+# leaves the hub 1,607.52 um of core width. With its three memories and their keep-outs that is about
+# 1,714,000 um2 of free area.
 export DIE_AREA = 0 0 6660.00 1319.64
 export CORE_AREA = 0.96 3.78 6659.04 1319.22
 

@@ -39,11 +39,10 @@ proc width_of {inst} {
 
 # partitions in a row over the south channel
 # The channel stays at 30 um or less. The gap between partitions is the whole number of sites nearest to
-# 15 um without exceeding it (31 sites, 14.88 um). The row ends four gaps short of the east edge of the core.
-# u_engine3's east link pins need their tie cells beside them (with the row flush to the edge those nets
-# overflowed global route along it, 7,876), and the ring node's registers stand there by the ring pins. A column
-# of two gaps was barely wider than a flop, and legalisation failed there on the ring registers and the ring
-# clock's buffers (DPL-0036, run e3). The hub ends one gap west of u_engine0.
+# 15 um without exceeding it (31 sites, 14.88 um). The row ends two gaps short of the east edge of the core,
+# because u_engine3's east link pins need their tie cells beside them: with the row flush to the edge those
+# nets overflowed global route along it (7,876). Two gaps leave rows and a supply strap pair outside the
+# partition's 10 um halo. The hub ends one gap west of u_engine0.
 set engines {}
 for {set e 0} {$e < 4} {incr e} {
   lappend engines [macro_instance u_engine$e]
@@ -54,7 +53,7 @@ set die_lly [expr {[[$block getDieArea] yMin] / double($dbu)}]
 set engine_y [snap_down [expr {$die_lly + $channel_limit}] $core_lly $row_height]
 set gap [expr {floor(15.0 / $site_width) * $site_width}]
 set row_width [expr {4 * $engine_width + 3 * $gap}]
-set engine_x [snap_down [expr {$core_urx - $row_width - 4 * $gap}] $core_llx $site_width]
+set engine_x [snap_down [expr {$core_urx - $row_width - 2 * $gap}] $core_llx $site_width]
 set hub_east [expr {$engine_x - $gap}]
 foreach inst $engines {
   place_macro -macro_name [$inst getName] -location [list $engine_x $engine_y] -orientation R0 -exact

@@ -12,7 +12,7 @@ set halo [expr {round($::env(READ_REGISTER_HALO) * $dbu)}]
 # loop-state memory from their pins, and the output nets loaded the macro with 89 fF against its 64 fF limit
 # (run p14). The registers are released again after global placement. Pins stand closer than a flop is wide, so
 # the registers of one SRAM alternate between two rows.
-set ::held_registers {}
+set ::read_registers {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock] || ![string match RM_IHPSG13_* [$master getName]]} {
@@ -47,45 +47,8 @@ foreach inst [$block getInsts] {
       $flop setLocation $x $y
       incr row
       $flop setPlacementStatus FIRM
-      lappend ::held_registers $flop
+      lappend ::read_registers $flop
     }
   }
 }
-puts "read registers: [llength $::held_registers] fixed at their SRAM pins"
-
-# ring-domain registers at the ring pins
-# The ring node's registers on ring_clk, its port registers and synchronizers among them, are fixed in the column
-# east of u_engine3, one a row upward from the channel, for global placement. Left to the placer they stood in
-# the hub, 4.4 mm from the ring pins (run p14). The long wires are then the crossing's held signals, which the
-# constraints bound to one core period, and not the ports'.
-set ring_net [[$block findBTerm ring_clk] getNet]
-set ring_flops {}
-foreach iterm [$ring_net getITerms] {
-  if {[$iterm getIoType] ne "INPUT"} {
-    continue
-  }
-  set inst [$iterm getInst]
-  if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
-    foreach gated [[[$inst findITerm GCLK] getNet] getITerms] {
-      if {[$gated getIoType] eq "INPUT"} {
-        lappend ring_flops [$gated getInst]
-      }
-    }
-  } else {
-    lappend ring_flops $inst
-  }
-}
-set engine3 [[$block findInst u_engine3] getBBox]
-set column_x [expr {[$engine3 xMax] + $halo}]
-set y [expr {$core_lly + int(ceil(([$engine3 yMin] - $core_lly) / double($row_height))) * $row_height}]
-foreach flop [lsort -unique $ring_flops] {
-  set x [expr {$core_llx + int(ceil(($column_x - $core_llx) / double($site_width))) * $site_width}]
-  if {$x + [[$flop getMaster] getWidth] > [[$block getCoreArea] xMax] || $y + $row_height > [$engine3 yMax]} {
-    error "ring register [$flop getName] does not fit in the column east of u_engine3"
-  }
-  $flop setLocation $x $y
-  $flop setPlacementStatus FIRM
-  lappend ::held_registers $flop
-  set y [expr {$y + $row_height}]
-}
-puts "ring registers: [llength [lsort -unique $ring_flops]] fixed east of u_engine3"
+puts "read registers: [llength $::read_registers] fixed at their SRAM pins"

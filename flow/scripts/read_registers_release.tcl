@@ -1,7 +1,7 @@
-# read and ring registers free again for legalisation and repair
-foreach inst $::held_registers {
+# read registers free again for legalisation and repair
+foreach inst $::read_registers {
   $inst setPlacementStatus PLACED
 }
-puts "held registers: [llength $::held_registers] released"
+puts "read registers: [llength $::read_registers] released"
 
 source $::env(SCAN_STITCH_TCL)
