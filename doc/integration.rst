@@ -8,7 +8,7 @@ release run has written the hand-off views yet, so every figure here can still m
 Outline and pins
 ----------------
 
-The block is a rectangle of 5,905.92 x 1,414.14 um. Its long sides face the demodulator array (north) and the delay-line controller
+The block is a rectangle of 6,660.00 x 1,319.64 um (5.05:1). Its long sides face the demodulator array (north) and the delay-line controller
 (south). Pins are on Metal2 (north and south edges) and Metal3 (east and west edges), on the routing tracks.
 
 .. list-table::
@@ -22,7 +22,7 @@ The block is a rectangle of 5,905.92 x 1,414.14 um. Its long sides face the demo
      - beside the receive staging, between ``u_rxbuf0`` and ``u_rxbuf1``
    * - north
      - ``res_``
-     - over the hub region (the western 1,533 um)
+     - over the hub region (the western 1,608 um)
    * - south
      - ``ref_``
      - under the hub region

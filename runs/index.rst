@@ -180,9 +180,59 @@ channels.
      - 0
      - 0
      - 44,573 cells, 931,379 um2, 52.1%
+   * - e1
+     - ffb7a85 (before its F1 fix)
+     - pcc_engine
+     - tree on the revised outline, MAC band at 43%; stopped in global route
+     - -1.69 (after the tree)
+     - -8.94
+     - +0.05
+     - not read
+     - not run
+     - 616,500 um2 at the tree
+   * - e2
+     - ffb7a85
+     - pcc_engine
+     - MAC band at 68%; global route did not converge, stopped
+     - -0.10 (after the tree)
+     - -0.12
+     - +0.05
+     - not removed after 60 rounds
+     - not run
+     - not read
+   * - e3
+     - 41a145c
+     - pcc_engine
+     - GDS and a whole sign-off run (FAIL on clocks, OPEN on slack and electrical), recorded
+     - -0.075
+     - -0.12
+     - -0.056
+     - 0
+     - 0
+     - 44,460 cells, 626,264 um2, 52.3%
+   * - e4
+     - scratch checkout of 41a145c
+     - pcc_engine
+     - e3 from global route with the trunk routed first; GDS, no sign-off run
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0 (router)
+     - as e3
+   * - p15
+     - fe0f143
+     - pcc_bank
+     - GDS on e3's partition and a whole sign-off run (FAIL on levels, OPEN on electrical), recorded
+     - +0.084
+     - 0.00
+     - +0.054
+     - 0
+     - 0
+     - 47,933 cells, 957,091 um2, 55.0%
 
 Records: :doc:`p1_area`, :doc:`p3_test_controls`, :doc:`p4_top_area`, :doc:`p6_engine_cts`, :doc:`p7_engine_route`
-(p7 and p8), :doc:`p9_engine_signoff`, :doc:`p12_first_full_pass` (p12 to p14). Setup and hold of p7 to p9 and p12 to p14
+(p7 and p8), :doc:`p9_engine_signoff`, :doc:`p12_first_full_pass` (p12 to p14), :doc:`e1_outline` (e1 to e4 and p15). Setup and hold of p7 to p9, p12 to p15 and e3
 are sign-off's, on extracted parasitics, with the partition timed by its views at the top. Utilization is standard-cell area
 over the free area: 1,088,707 um2 of the partition up to p9, and from p12 on the utilization check's 1,084,655 um2 in the
-partition and 1,788,958 um2 at the top.
+partition and 1,788,958 um2 at the top, and on the revised outline (e3, p15) 1,197,178 um2 and 1,740,090 um2.

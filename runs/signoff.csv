@@ -1,29 +1,29 @@
 name,figure,value
 pcc_bank,bench_block_cycles,257
-pcc_bank,cell_area_um2,931379
-pcc_bank,core_area_um2,8.32429e+06
-pcc_bank,die_area_um2,8.3518e+06
-pcc_bank,excepted_endpoints,11532
+pcc_bank,cell_area_um2,957091
+pcc_bank,core_area_um2,8.7583e+06
+pcc_bank,die_area_um2,8.7888e+06
+pcc_bank,excepted_endpoints,11534
 pcc_bank,exceptions,12
-pcc_bank,hold_slack_ns,0.062015
+pcc_bank,hold_slack_ns,0.054186
 pcc_bank,max_delays_ns,28.695
 pcc_bank,period_ns,8.695
-pcc_bank,power_mw,247.063
-pcc_bank,setup_slack_ns,0.035684
+pcc_bank,power_mw,242.729
+pcc_bank,setup_slack_ns,0.083513
 pcc_bank,synth_cells,32236
-pcc_bank,timed_endpoints,45156
-pcc_bank,wire_length_um,2.53965e+06
+pcc_bank,timed_endpoints,45157
+pcc_bank,wire_length_um,2.6688e+06
 pcc_engine,bench_block_cycles,257
-pcc_engine,cell_area_um2,622479
-pcc_engine,core_area_um2,1.47418e+06
-pcc_engine,die_area_um2,1.48178e+06
+pcc_engine,cell_area_um2,626264
+pcc_engine,core_area_um2,1.58691e+06
+pcc_engine,die_area_um2,1.59875e+06
 pcc_engine,excepted_endpoints,274
 pcc_engine,exceptions,6
-pcc_engine,hold_slack_ns,0.036252
+pcc_engine,hold_slack_ns,-0.056066
 pcc_engine,max_delays_ns,4.3
 pcc_engine,period_ns,8.695
-pcc_engine,power_mw,55.2472
-pcc_engine,setup_slack_ns,-0.025025
+pcc_engine,power_mw,54.1966
+pcc_engine,setup_slack_ns,-0.074526
 pcc_engine,synth_cells,34650
 pcc_engine,timed_endpoints,15575
-pcc_engine,wire_length_um,1.85214e+06
+pcc_engine,wire_length_um,2.10359e+06

@@ -5,41 +5,37 @@ complex FIR estimate of the hub's own echo from each receive sample, adapts the 
 echo delay. It is built in IHP SG13G2 for a 115 MHz core clock and a fifteen-year life, as a top level `pcc_bank` with four identical
 hardened partitions `pcc_engine` and 15 SRAMs.
 
-![pcc_bank routed (run p14)](runs/pcc_bank_final.png)
+![pcc_bank routed (run p15)](runs/pcc_bank_final.png)
 
-The design is **not signed off**. Both levels are routed to GDS from `make`, and each has had a whole sign-off run, recorded in
-`runs/signoff.csv`. The partition `pcc_engine` (run p13) gives SIGNOFF OPEN: 26 checks pass, DRC and LVS among them, and two stand
-open on small misses (setup -0.025 ns on one endpoint, 7 pins up to 1.251 ns of slew). The top `pcc_bank` (run p14) gives
-SIGNOFF FAIL on one check: 28 checks pass, DRC, LVS, IR, slack, rtl and crossings among them; electrical fails on
-two SRAM output loads and three nets 17 ps or less over the slew limit, which now stand in `signoff/pending`, and levels stays open on
-the partition. The RTL is frozen at commit ed65e58; later RTL changes need a reason from a report, a review or a failing test.
+The design is **not signed off**. Both levels are routed to GDS from `make` on the outline of 5.05:1 that the die-area goals allow,
+and each has had a whole sign-off run, recorded in `runs/signoff.csv`. The partition `pcc_engine` (run e3) gives SIGNOFF FAIL: 26 checks pass, DRC, LVS, IR, rtl, mutants and the die-area goal among them; slack (setup -0.075 ns, hold -0.056 ns) and electrical (51 slew pins) stand open, and clocks failed on 4 register clock pins at 208 ps at typical, which was listed as pending only after the run started. The top `pcc_bank` (run p15) gives SIGNOFF FAIL: 28 checks pass, DRC, LVS, slack (+0.084 ns setup, +0.054 ns hold), clocks, IR and the die-area goal among them; electrical stands open on 5 slew pins, and levels fails because the partition's own run did. The RTL is frozen at commit ed65e58; later RTL
+changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures of the partition come from run p13 and figures of the top from run p14, both built from commit af8128d, with their
-sign-off runs (`signoff run signoff/LEVEL.toml`) and the project's own checks (`make checks`, `make scan-shift`, `make four-state`).
-All runs are listed in [runs/index.rst](runs/index.rst).
+Figures of the partition come from run e3 (commit 41a145c) and figures of the top from run p15 (commit fe0f143, on e3's routed
+partition), with their sign-off runs (`signoff run signoff/LEVEL.toml --record`) and the project's own checks (`make checks`,
+`make scan-shift`, `make four-state`). All runs are listed in [runs/index.rst](runs/index.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns) at slow_1p08V_125C, 5% OCV, 4% aging | partition setup WNS -0.025 ns (one endpoint); top +0.036 ns with the partition's views; flat -0.025 ns (the partition's endpoint in each copy) | p13, p14 |
-| hold | fast and slow corners, 50 ps uncertainty | partition +0.036 ns; top +0.062 ns; flat +0.044 ns | p13, p14 |
+| outline | about 5:1; at most 1,600,000 um2 partition, 8,800,000 um2 bank | bank 6,660.00 x 1,319.64 um (5.05:1, 8,788,802 um2); partition 1,240.32 x 1,288.98 um (1,598,748 um2); sign-off's goals pass | e3, p15 |
+| core clock | 115 MHz (8.695 ns) at slow_1p08V_125C, 5% OCV, 4% aging | partition setup -0.075 ns (3 endpoints); top +0.084 ns with the partition's views; flat -0.044 ns (TNS -0.183) | e3, p15 |
+| hold | fast and slow corners, 50 ps uncertainty | partition -0.056 ns at fast (7 endpoints); top +0.054 ns; flat -0.045 ns at fast | e3, p15 |
 | throughput | 260 core cycles a block or less | 257 (`FIGURE block_cycles`) | bench `+case=workload` |
-| size | about 74,000 placed cells | 43,099 in each partition, 44,573 at the top | p13, p14 |
-| synthesized cells (sign-off `size`) | 1.5 x 32,000 partition, 1.5 x 20,000 top | 34,650 partition, 32,236 top | p13, p14 |
-| SRAMs | 15 | 15 | p14 |
-| utilization | 52% partition, 54% top | 57.4% partition, 52.1% top; plain channels within 30 um | p13, p14 |
-| outline | about 5:1 | 5,905.92 x 1,414.14 um (4.2:1) | p14 |
-| SRAM read paths | setup met at slow with the aging derate | worst +0.720 ns (the window memories), every one of the 15 met | p14 |
-| clock skew, insertion | 0.6 ns, 5.1 ns | flat over every register and SRAM clock pin: spread 1.115 ns at slow (SRAM clocks early by design), 0.505 ns at fast; latest arrival 3.483 ns | p14 |
-| clock slew | 0.5 ns at every tree pin, 150 ps at flop clock pins at typical | flat: no pin over 0.5 ns at any corner or mode; sign-off's typical flop check passes at both levels | p13, p14 |
-| static IR drop | 1.2% partition, 0.8% top | partition 0.084%, top 0.065% (fed at the pins) | p13, p14 |
-| supply current density | 0.85 of the technology limits | no segment or via over, both levels | p13, p14 |
-| clock trunk rule | Metal4 and Metal5, double width and spacing | 313 of 519 partition trunk nets and 938 of 1,292 top trunk nets have Metal2 or Metal3 wire beyond 1 um of pin access | p13, p14 |
-| power | not a target | partition 55.2 mW, top 247.1 mW on the workload | p13, p14 |
-| DRC, LVS, antennas, routing | clean | partition clean; top clean, with the partitions as black boxes (checked at their own level) | p13, p14 |
-| scan | 18 chains, 0011 and random shift | all chains pass on the final netlists | p13, p14 |
-| coverage, mutants | 90% lines and branches; 85% and 70% | pass at both levels (CI and the sign-off runs) | p13, p14 |
+| size | about 74,000 placed cells | 44,460 in each partition, 47,933 at the top | e3, p15 |
+| SRAMs | 15 | 15 | p15 |
+| utilization | 52% partition, 54% top | 52.3% partition, 55.0% top; plain channels within 30 um | e3, p15 |
+| SRAM read paths | setup met at slow with the aging derate | worst +0.505 ns (`u_rxbuf1`), every one of the 15 met | p15 |
+| clock skew, insertion | 0.6 ns, 5.1 ns | flat over every register and SRAM clock pin: spread 0.831 ns at slow (was 1.115 in p14), 0.434 ns at fast; latest arrival 4.425 ns | p15 |
+| clock slew | 0.5 ns at every tree pin, 150 ps at flop clock pins at typical | flat: 4 pins at 0.545 ns at slow (one delay buffer of the partition's tree, in each copy), none at fast or typical; sign-off's typical flop check: 4 partition pins at 208 ps, top passes | e3, p15 |
+| static IR drop | 1.2% partition, 0.8% top | partition 0.095%, top 0.05% (fed at the pins) | e3, p15 |
+| supply current density | 0.85 of the technology limits | partition: no segment or via over; top: no segment or via over | e3, p15 |
+| clock trunk rule | Metal4 and Metal5, double width and spacing | 640 of 905 partition trunk nets and 1,979 of 2,665 top trunk nets have Metal2 or Metal3 wire beyond 1 um of pin access (239 of 893 in the trial e4) | e3, p15 |
+| DRC, LVS, antennas, routing | clean | partition clean; top clean, with the partitions as black boxes (checked at their own level) | e3, p15 |
+| scan | 18 chains, 0011 and random shift | all chains pass on the final netlists | p15 |
+| coverage, mutants | 90% lines and branches; 85% and 70% | pass at both levels | e3, p15 |
+| power | not a target | partition 54.2 mW, top 242.7 mW on the workload | e3, p15 |
 
 ## Layout of the repository
 
@@ -62,8 +58,10 @@ model writes, runs `signoff run --only lock,design,bench,coverage,mutants` on bo
 placement with the flow and floorplan checks (and their tests on bad inputs), writes the partition's placed views and the top's
 netlist, and runs `signoff run --early` on both levels.
 
-`make` (the target `handoff`) builds both levels to GDS with their LEF, Liberty, netlist, SPEF and
-SDC in `build/handoff/`. `make signoff` then runs sign-off on the partition and the top, and the project's
+`make` (the target `handoff`) runs `make signoff`, which builds both levels to GDS with their LEF and Liberty (`make levels`),
+and then collects the hand-off views (GDS, LEF, Liberty at three corners, netlists with and without supply pins, sign-off's SPEF at
+three corners, SDC of each mode and the trunk report) in `build/handoff/`, from the databases and extraction that sign-off judged.
+`make signoff` runs sign-off on the partition and the top, and the project's
 own checks: `make checks` (flat timing across the hierarchy, slow-corner setup of every SRAM's read paths, clock slew at every tree pin, flat skew and insertion delay,
 utilization and plain channels, supply current density against 0.85 of the technology limits, and the clock trunk report),
 `make scan-shift` (all 18 chains of the netlists, 0011 and random patterns) and `make four-state` (Icarus, no control output unknown
@@ -80,27 +78,23 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator 5.046, Icarus Verilog,
 
 ## Open items
 
-The misses with a figure stand in `signoff/pending`.
+The misses with a figure stand in `signoff/pending`. Runs e1 to e4 and p15 are recorded in `runs/e1_outline.rst`.
 
-- Partition setup misses by 0.025 ns at slow on one endpoint, the error word from `u_loop_state` to a multiplier input of lane 1,
-  and 7 nets into the stack-crossing buffers keep up to 1.251 ns of slew (run p13). The lanes' sample registers, which caused the
-  0.332 ns miss of p9, now stand in the MAC band.
-- At the top, two read-data nets of `u_loopstate` load the macro's outputs with 84 to 89 fF against its 64 fF, because the read
-  registers are not placed at the macro's pins, and three hub nets are up to 17 ps over the 1 ns slew limit (run p14).
-- Flat clock arrivals spread 1.115 ns at slow against 0.6 ns. The earliest pins are the SRAM clocks, held ahead of their read
-  registers, and the latest are registers inside `u_engine0`. The partition alone spread 0.81 ns in run p9 (sign-off's figure),
-  so both its tree and the top's hub balance need work.
-- The partition's utilization is 57.4% against 52% after the tree, hold buffers and repair (50% placed).
-- The trunk report finds Metal2 and Metal3 wire beyond 1 um of pin access on most clock nets above the last buffer level, at
-  both levels: the router is not held to Metal4 and Metal5 on those nets.
-- The top's ring port registers stand with the ring node in the hub, 4.4 mm from the ring pins. The nets between are now buffered
-  along the channel (ring slew passes in p14), but the plan wants the ports registered at their pins. A trial that fenced them at
-  the pins stopped global placement's timing repair (RSZ-2008 on the ring reset net) and was dropped.
-- `scripts/check_floorplan.tcl` cannot read a routed database, and after the tree its scan trace stops at hold buffers
-  (`sg13g2_dlygate*`); it is used on the placed partition only.
-- The ECO stage (`flow/scripts/eco.tcl`) left clock nets with partial parasitics on its one trial and is not used.
-- The top's flow settings read no typical view of the partition; sign-off's configuration of the top names it.
+- Partition timing on the revised outline (run e3): setup -0.075 ns on 3 endpoints from `dist_in_valid` to the input stage's clock
+  gate, hold -0.056 ns at fast on 7 endpoints, and 51 pins up to 1.289 ns of slew in the lanes. The ECO stage on the routed database
+  (`make pcc_engine-eco`) is the next step and was not run.
+- Partition utilization 52.3% against 52% and top 55.0% against 54%. The tree builder now uses buf_8 and buf_4, but at the top each
+  of the roughly 300 gated clock nets still gets a buf_16 root (1,826 of them, 82,800 um2), and the balancing step's delay cells add
+  about 30,000 um2 at the top and 7,000 um2 in the partition.
+- Flat clock spread 0.831 ns at slow against 0.6 ns (p15). The balancing step brought the partition alone to 0.308 ns after the tree
+  (run e2). The ring clock's arrivals spread 0.617 ns at slow. One delay buffer of the partition's tree has 0.545 ns of slew at slow,
+  and 4 partition register clock pins have 208 ps at typical (one leaf buffer driving flops 600 um apart).
+- Trunk rule: the detailed router does not hold trunk nets to Metal4 and Metal5. Routing them first and holding them FIXED (trial e4)
+  cut the partition's violations from 640 to 239 of about 900 nets, since the main route still rewired some; it is not in the flow.
+- Ring port registers stay in the hub, 4.4 mm from the ring pins. Held in the column east of `u_engine3` they failed legalisation
+  in a column of two gaps and overflowed the south channel with the crossing's held signals in a column of four (run p15's record).
+  An earlier fence trial stopped with RSZ-2008.
+- Top electrical: 5 hub pins up to 1.113 ns of slew near `u_rxbuf1` (p15). The SRAM read-data loads now pass.
 - Mutant survivors: partition 11 (an inverted clock at one gate), 13 and 107 (SRAM wrapper write enables on the read ports'
   logic), 14 and 103 (the reset bypass, scan only) and 28 (a sample index bit past 4,096 after a re-arm, which needs a case too
-  long for the bench), the same in runs p9 and p13; top 103 (`u_distribution.hold` stuck at 1) and 108 (the never-reset
-  `state_pending` flop), in runs p12 and p14.
+  long for the bench); top 103 (`u_distribution.hold` stuck at 1) and 108 (the never-reset `state_pending` flop).
