@@ -2,8 +2,8 @@ Integration notes
 =================
 
 These notes are for the chip team that places ``pcc_bank``. Ports and registers are in the interface manual, timing budgets in the
-constraints section, and the sizes below are those of the latest placement in the runs table. The block is not signed off, and no
-release run has written the hand-off views yet, so every figure here can still move.
+constraints section, and the sizes below are those of the latest placement in the runs table. The block is not signed off. The hand-off
+views of runs e3 and p15 have been collected, but no release was made, so every figure here can still move.
 
 Outline and pins
 ----------------

@@ -225,4 +225,16 @@ them, 82,827 um2), because the hub's tree is built net by net from a list; its c
 The hub's balancing step added 1,732 cells, most of them delay cells (about 30,000 um2). Together with the repair buffers that
 is 957,091 um2 of cells, 55.0% of the open rows.
 
+The trunk report of p15 (``make trunk-report``), its summary lines at both levels, lengths in um:
+
+.. code-block:: text
+
+   pcc_engine   Metal4 36910.7   Metal5 57041.0   other  6202.7   access  804.8   905 trunk nets, 640 with a violation: FAIL
+   pcc_bank     Metal4 59976.5   Metal5 85447.0   other 18793.8   access 2213.9   2665 trunk nets, 1979 with a violation: FAIL
+   violation  u_ring_node.address_low_clk: 1.88 um on Metal2 at (976.7, 133.88)
+   violation  u_ring_node.data_high_clk: 2.12 um on Metal3 at (946.46, 145.64)
+
+``make handoff-views`` then collected all 13 views of each level from e3 and p15 and the extraction that their sign-off runs judged
+(the hash check passed at both levels). No release was made from them.
+
 Not run on e3: an ECO on the routed database.
