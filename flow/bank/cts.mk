@@ -10,9 +10,10 @@ export CTS_CLUSTER_DIAMETER = 50
 export CTS_BUF_DISTANCE = 100
 
 # buffers of the tree builder
-# Left to choose, it used sg13g2_buf_16 throughout, 125,000 um2 of the hub (run p14). The partition's choice
-# serves here too.
-export CTS_BUFFERS = -root_buf sg13g2_buf_16 -tree_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4 \
+# Left to choose, it used sg13g2_buf_16 throughout, 125,000 um2 of the hub (run p14). Each net behind a hub
+# clock gate is a tree of its own with its own root buffer, 1,826 of them (run p15), which drive a few leaf
+# buffers nearby: sg13g2_buf_8 serves them at 24 um2 against 45 for sg13g2_buf_16.
+export CTS_BUFFERS = -root_buf sg13g2_buf_8 -tree_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4 \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8} -balance_levels
 export PRE_CTS_TCL = $(hook_dir)/bank_trunk.tcl
 
@@ -33,3 +34,6 @@ export TREE_REPAIR_TCL = $(hook_dir)/bank_tree_repair.tcl
 export TREE_BALANCE_TCL = $(hook_dir)/tree_balance.tcl
 export BALANCE_TOLERANCE = 0.08
 export BALANCE_SRAM_LEAD = 0.1
+
+# scan chains restitched in the order of the tree, ahead of hold repair
+export SCAN_REORDER_TCL = $(hook_dir)/scan_reorder.tcl

@@ -92,6 +92,10 @@ puts "clock buffers split for fanout: $twins"
 detailed_placement
 global_connect
 
+# scan chains in clock-tree order
+source $::env(SCAN_REORDER_TCL)
+reorder_scan_chains [[$block findBTerm clk] getNet]
+
 # constraints with the built tree
 # SDC_FILE is unset in this stage, so the path comes as TREE_SDC_FILE.
 # Clock nets above the last buffer level are estimated on Metal4 and Metal5, where they will be routed.

@@ -199,6 +199,92 @@ foreach inst [$block getInsts] {
 }
 puts "clock buffers split: $split"
 
+# leaf buffers with spread loads
+# Placement spreads a few gated groups, such as the sequencer's write registers, over the partition, and
+# the tree builder's one leaf buffer then drives flops up to 800 um apart: 208 ps of slew at their clock
+# pins at the typical corner against 150 (run e3). A leaf whose loads span more than 400 um, half the
+# perimeter of their box, gets a twin on the same input. The loads are cut at the widest gap along the
+# longer side of the box, and each buffer goes to the middle of its own group. A leaf whose input net is at
+# the fanout limit keeps its loads.
+set leaves_split 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set output_net [[$inst getFirstOutput] getNet]
+  set loads {}
+  set leaf 1
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[regexp {buf|lgcp|dlygate} [[$load getMaster] getName]]} {
+      set leaf 0
+      break
+    }
+    lassign [$load getLocation] x y
+    lappend loads [list $iterm $x $y]
+  }
+  if {!$leaf || [llength $loads] < 2} {
+    continue
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= 400 * $dbu} {
+    continue
+  }
+  set input_net [[$inst findITerm A] getNet]
+  if {[llength [$input_net getITerms]] > 8} {
+    puts "[$inst getName]: loads span [expr {($width + $height) / $dbu}] um, input net at the fanout limit"
+    continue
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set loads [lsort -integer -index $axis $loads]
+  set cut 1
+  set widest 0
+  for {set i 1} {$i < [llength $loads]} {incr i} {
+    set gap [expr {[lindex $loads $i $axis] - [lindex $loads [expr {$i - 1}] $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $i
+    }
+  }
+  set twin_name "[$inst getName]_near"
+  set twin [odb::dbInst_create $block [$inst getMaster] $twin_name]
+  set twin_net [odb::dbNet_create $block "${twin_name}_net"]
+  $twin_net setSigType CLOCK
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      [$twin findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  [$twin getFirstOutput] connect $twin_net
+  foreach {group buffer} [list [lrange $loads 0 [expr {$cut - 1}]] $inst [lrange $loads $cut end] $twin] {
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      lassign $load iterm x y
+      if {$buffer eq $twin} {
+        $iterm disconnect
+        $iterm connect $twin_net
+      }
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+  }
+  incr leaves_split
+}
+puts "leaf buffers split: $leaves_split"
+
+# scan chains in clock-tree order
+source $::env(SCAN_REORDER_TCL)
+reorder_scan_chains [[$block findBTerm clk] getNet]
+
 # buffers on scan ports
 # The chains are stitched after the ports were buffered, so some scan ports meet a flop or a mux directly.
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]

@@ -1,0 +1,236 @@
+# scan chains in clock-tree order
+# The chains are stitched by location before the tree exists, so about one link in five joins flops on
+# different branches of the tree, and hold repair then put some 700 delay cells on scan data inputs at each
+# partition (run e3). Once the tree is built, each chain keeps its flops and its ports, and its flops are
+# put in the order in which a walk of the tree from the clock port meets them. Neighbours in a chain then
+# share their leaf buffer, or at least most of their clock path.
+
+proc scan_output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc scan_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc scan_is_buffer {inst} {
+  regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]
+}
+
+# flops of the clock tree below a net, in the order of a walk that takes the nearest branch first
+proc scan_tree_order {net x y} {
+  set order {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  while {[llength $loads]} {
+    set best 0
+    set best_distance ""
+    for {set i 0} {$i < [llength $loads]} {incr i} {
+      lassign [[lindex $loads $i] getLocation] load_x load_y
+      set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best $i
+        set best_distance $distance
+      }
+    }
+    set inst [lindex $loads $best]
+    set loads [lreplace $loads $best $best]
+    lassign [$inst getLocation] x y
+    if {[$inst findITerm SCD] ne "NULL"} {
+      lappend order $inst
+    } elseif {[regexp {^sg13g2_(buf|inv|dlygate|lgcp|slgcp)} [[$inst getMaster] getName]]} {
+      set output [scan_output_net $inst]
+      if {$output ne "NULL"} {
+        lappend order {*}[scan_tree_order $output $x $y]
+      }
+    }
+  }
+  return $order
+}
+
+proc reorder_scan_chains {clock_net} {
+  set block [ord::get_db_block]
+  set chain_numbers {}
+  foreach bterm [$block getBTerms] {
+    if {[regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> number]} {
+      lappend chain_numbers $number
+    }
+  }
+  set rank [dict create]
+  lassign [[lindex [$clock_net getBTerms] 0] getFirstPinLocation] found x y
+  foreach inst [scan_tree_order $clock_net $x $y] {
+    if {![dict exists $rank $inst]} {
+      dict set rank $inst [dict size $rank]
+    }
+  }
+
+  set links_before 0
+  set links_after 0
+  foreach number $chain_numbers {
+    # the chain as stitched, traced from its scan_in port through buffers
+    set head [[$block findBTerm scan_in\[$number\]] getNet]
+    set flops {}
+    set net $head
+    set head_net ""
+    while 1 {
+      set next ""
+      set pending [list $net]
+      while {[llength $pending]} {
+        set pending [lassign $pending current]
+        foreach iterm [$current getITerms] {
+          if {![$iterm isInputSignal]} {
+            continue
+          }
+          set inst [$iterm getInst]
+          if {[[$iterm getMTerm] getName] eq "SCD"} {
+            if {$next ne ""} {
+              error "scan chain $number: two scan inputs follow [$net getName]"
+            }
+            set next $inst
+            if {$head_net eq ""} {
+              set head_net [$iterm getNet]
+            }
+          } elseif {[scan_is_buffer $inst]} {
+            lappend pending [scan_output_net $inst]
+          }
+        }
+      }
+      if {$next eq ""} {
+        break
+      }
+      lappend flops $next
+      set net [scan_output_net $next]
+    }
+    set tail_flop [lindex $flops end]
+    if {[llength $flops] < 2} {
+      continue
+    }
+
+    # flops of other clocks behind a lockup latch keep their place, and a chain with a flop off the tree
+    # keeps its order
+    set ranked 1
+    foreach inst $flops {
+      if {![dict exists $rank $inst]} {
+        set ranked 0
+      }
+    }
+    if {!$ranked} {
+      puts "scan chain $number: not reordered, a flop is off the tree of [$clock_net getName]"
+      continue
+    }
+    for {set i 1} {$i < [llength $flops]} {incr i} {
+      if {[[[lindex $flops $i] findITerm CLK] getNet] ne [[[lindex $flops [expr {$i - 1}]] findITerm CLK] getNet]} {
+        incr links_before
+      }
+    }
+
+    # the load on the last flop's output that leads on to scan_out or to a lockup latch
+    set tail_net [scan_output_net $tail_flop]
+    set tail_load ""
+    set scan_out [$block findBTerm scan_out\[$number\]]
+    if {[$scan_out getNet] eq $tail_net} {
+      set tail_load $scan_out
+    }
+    foreach iterm [$tail_net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match sg13g2_dllrq* [[$inst getMaster] getName]]} {
+        set tail_load $iterm
+      } elseif {[scan_is_buffer $inst]} {
+        set pending [list [scan_output_net $inst]]
+        while {[llength $pending]} {
+          set pending [lassign $pending current]
+          if {[$scan_out getNet] eq $current} {
+            set tail_load $iterm
+          }
+          foreach load [$current getITerms] {
+            if {![$load isInputSignal]} {
+              continue
+            }
+            if {[string match sg13g2_dllrq* [[[$load getInst] getMaster] getName]]} {
+              set tail_load $iterm
+            } elseif {[scan_is_buffer [$load getInst]]} {
+              lappend pending [scan_output_net [$load getInst]]
+            }
+          }
+        }
+      }
+    }
+    if {$tail_load eq ""} {
+      error "scan chain $number: no path from [$tail_flop getName] to scan_out\[$number\] or a lockup latch"
+    }
+
+    # new order, with no synchronizer's first stage at the end
+    set order [lsort -command [list apply {{rank a b} {expr {[dict get $rank $a] - [dict get $rank $b]}}} $rank] $flops]
+    if {[string match *stage1* [[lindex $order end] getName]]} {
+      set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
+    }
+
+    # restitch: scan data inputs first, then the scan_out load moves to the new last flop
+    set old_scan_nets [lmap inst $flops {[[$inst findITerm SCD] getNet] getName}]
+    set previous $head_net
+    foreach inst $order {
+      set scan_input [$inst findITerm SCD]
+      $scan_input disconnect
+      $scan_input connect $previous
+      set previous [scan_output_net $inst]
+    }
+    if {[lindex $order end] ne $tail_flop} {
+      if {$tail_load eq $scan_out} {
+        $scan_out connect $previous
+      } else {
+        $tail_load disconnect
+        $tail_load connect $previous
+      }
+    }
+
+    # buffers that drove only scan data inputs are left without loads
+    foreach name [lsort -unique $old_scan_nets] {
+      set net [$block findNet $name]
+      while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set loads 0
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal]} {
+            incr loads
+          }
+        }
+        if {$loads} {
+          break
+        }
+        set driver [scan_net_driver $net]
+        if {$driver eq "NULL" || ![scan_is_buffer [$driver getInst]]} {
+          break
+        }
+        set buffer [$driver getInst]
+        set input_net [[$buffer findITerm A] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        set net $input_net
+      }
+    }
+
+    for {set i 1} {$i < [llength $order]} {incr i} {
+      if {[[[lindex $order $i] findITerm CLK] getNet] ne [[[lindex $order [expr {$i - 1}]] findITerm CLK] getNet]} {
+        incr links_after
+      }
+    }
+    puts "scan chain $number: [llength $order] flops in tree order"
+  }
+  puts "scan links between leaf nets: $links_before before, $links_after after"
+}
