@@ -97,8 +97,9 @@ endef
 # partition, or from the placed one with ENGINE_VIEW_SOURCE=3_place, which is enough for the top's synthesis.
 ENGINE_VIEW_SOURCE ?= 6_final
 
-# the routed variant that is signed off and handed on: base, or eco after the ECO stage
-FINAL_VARIANT ?= base
+# the routed variant that is signed off and handed on: eco, after the ECO stage on the routed base variant
+# with sign-off's parasitics, or base
+FINAL_VARIANT ?= eco
 final_results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(FINAL_VARIANT)
 final_done = $(BUILD)/$(1)/$(if $(filter eco,$(FINAL_VARIANT)),eco,final).done
 engine_view_stage := $(if $(filter 3_place,$(ENGINE_VIEW_SOURCE)),detail,$(if $(filter eco,$(FINAL_VARIANT)),eco,final))
@@ -205,7 +206,7 @@ $(BUILD)/$(1)/final.done: $(BUILD)/$(1)/final.sum
 # Sign-off extracts the base variant first. The ECO writes the eco variant, whose 6_final.* are the
 # deliverables and what sign-off judges.
 $(BUILD)/$(1)/eco_parasitics.done: $(BUILD)/$(1)/final.done
-	signoff run signoff/$(1).toml -D variant=base --only parasitics -j $(NUM_CORES) --out $(BUILD)/$(1)/eco_parasitics
+	signoff run signoff/$(1).toml -D variant=base $$(if $$(filter pcc_bank,$(1)),-D engine_variant=$(engine_view_variant)) --only parasitics -j $(NUM_CORES) --out $(BUILD)/$(1)/eco_parasitics
 	touch $$@
 
 $(BUILD)/$(1)/eco.sum: $(BUILD)/$(1)/eco_parasitics.done FORCE

@@ -27,7 +27,7 @@ step() {
 # the partition passes at its own level before the top is judged
 variant=${FINAL_VARIANT:-base}
 step signoff_pcc_engine signoff run signoff/pcc_engine.toml -D variant="$variant" -j "$cores" "${record[@]}"
-step signoff_pcc_bank signoff run signoff/pcc_bank.toml -D variant="$variant" -j "$cores" "${record[@]}"
+step signoff_pcc_bank signoff run signoff/pcc_bank.toml -D variant="$variant" -D engine_variant="$variant" -j "$cores" "${record[@]}"
 
 # own checks, after sign-off has written its parasitics and supply currents
 step checks make -k checks FINAL_VARIANT="$variant"

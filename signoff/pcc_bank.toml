@@ -2,9 +2,11 @@ include = "signoff/pcc_bank.limits.toml"
 design = "designs/pcc_bank.json"
 patience = 4
 
-# routed variant judged: base, or eco after the ECO stage (-D variant=eco)
+# routed variant judged: base, or eco after the ECO stage (-D variant=eco), and the partition's variant whose
+# views the top was built on (-D engine_variant=eco)
 [vars]
 variant = "base"
+engine_variant = "base"
 
 [files]
 synth = "build/pcc_bank/results/ihp-sg13g2/pcc_bank/base/1_2_yosys.v"
@@ -30,9 +32,9 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
 [[macro]]
 name = "pcc_engine"
-lef = "build/pcc_engine/results/ihp-sg13g2/pcc_engine/$variant/pcc_engine.lef"
-gds = "build/pcc_engine/results/ihp-sg13g2/pcc_engine/$variant/6_final.gds"
-lib = { slow = "build/pcc_engine/results/ihp-sg13g2/pcc_engine/$variant/pcc_engine_slow.lib", fast = "build/pcc_engine/results/ihp-sg13g2/pcc_engine/$variant/pcc_engine_fast.lib", typical = "build/pcc_engine/results/ihp-sg13g2/pcc_engine/$variant/pcc_engine_typ.lib" }
+lef = "build/pcc_engine/results/ihp-sg13g2/pcc_engine/$engine_variant/pcc_engine.lef"
+gds = "build/pcc_engine/results/ihp-sg13g2/pcc_engine/$engine_variant/6_final.gds"
+lib = { slow = "build/pcc_engine/results/ihp-sg13g2/pcc_engine/$engine_variant/pcc_engine_slow.lib", fast = "build/pcc_engine/results/ihp-sg13g2/pcc_engine/$engine_variant/pcc_engine_fast.lib", typical = "build/pcc_engine/results/ihp-sg13g2/pcc_engine/$engine_variant/pcc_engine_typ.lib" }
 
 # each partition synchronizes the raw core reset itself, and its own sign-off checks that synchronizer
 [[crossing]]
@@ -69,10 +71,10 @@ reason = "the response is held in the core domain from before the acknowledge ri
 # the last flop of chain 17 is in the ring domain, behind a lockup latch; which one depends on placement
 [[crossing]]
 scheme = "other"
-from = ["*"]
+from = ["u_ring_node.*"]
 to = ["scan_out"]
 modes = ["func"]
-reason = "scan_out[17] carries the end of chain 17, which is read only in shift mode; in functional mode nothing outside reads it as data"
+reason = "scan_out[17] carries the end of chain 17, which is read only in shift mode; in functional mode nothing outside reads it as data. The ring-clock registers close chain 17 behind its lockup latch in placement order, and in this layout a ring node register ends it. Should the ring reset synchronizer's last stage end it instead, the check finds that crossing unlisted"
 
 [[allow]]
 what = "latch"

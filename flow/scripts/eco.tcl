@@ -5,12 +5,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # timing as sign-off reads it
-# The tree is built, so the port budgets count from it, and every corner gets sign-off's own parasitics.
-set ::clock_tree_built 1
-read_sdc $::env(TREE_SDC_FILE)
-source $::env(PLATFORM_DIR)/derate.tcl
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
+# The tree is built, so the port budgets count from it, and every corner gets sign-off's own parasitics. The
+# parasitics go in ahead of the SDC, whose port budgets take the mean register clock arrival when it is read.
 foreach name $::env(CORNERS) {
   set spef [glob -nocomplain $::env(ECO_PARASITICS_DIR)/${name}_*.spef]
   if {[llength $spef] != 1} {
@@ -18,6 +14,11 @@ foreach name $::env(CORNERS) {
   }
   read_spef -corner $name [lindex $spef 0]
 }
+set ::clock_tree_built 1
+read_sdc $::env(TREE_SDC_FILE)
+source $::env(PLATFORM_DIR)/derate.tcl
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 report_worst_slack -max
 report_worst_slack -min
@@ -26,6 +27,25 @@ report_worst_slack -min
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# legalisation of new and resized cells only
+# Unchanged cells are held LOCKED around it. Left free, legalisation shifted clock buffers beside the new
+# cells, and their nets, rerouted from old guides, came out in two pieces (83 opens at sign-off's LVS).
+proc legalize_changed {before} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
 }
 
 # routing layers, capacity and clock rule as at global route, without its insertions
@@ -37,14 +57,20 @@ remove_fillers
 global_route -start_incremental
 
 global_connect
-detailed_placement
+legalize_changed $before
 
 # slew, capacitance and fanout of data nets, then setup and hold
+# The parasitics are sign-off's, so the margins are small. The route stage's 0.4 ns and 0.1 ns stand in for
+# the wires that global route could not yet see, and here gave 351 hold buffers where sign-off saw 7 misses.
+set ::env(SETUP_SLACK_MARGIN) 0.03
+set ::env(HOLD_SLACK_MARGIN) 0.03
+set ::env(SLEW_MARGIN) 10
+set ::env(CAP_MARGIN) 10
 repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold
 global_connect
-detailed_placement
+legalize_changed $before
 check_placement -verbose
 
 # wires of the nets whose cells moved, changed or came new
@@ -67,6 +93,18 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: nets to route again: $touched"
+
+# clock nets under the trunk rule are routed afresh from their guides
+# Left with their wires, the router rewired 83 of them in the ECO's rounds and left each in two pieces
+# (sign-off's LVS on the e3 ECO), where the first route from guides had joined them all.
+set trunk_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr trunk_nets
+  }
+}
+puts "eco: trunk nets to route again: $trunk_nets"
 global_route -end_incremental
 
 report_worst_slack -max

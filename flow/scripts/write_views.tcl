@@ -5,14 +5,15 @@ read_db $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).odb
 # the project's constraints without port drivers
 # With TIMING_VIEWS set the SDC leaves out set_driving_cell, which write_timing_model would count into every
 # arc from the clock port.
-# On the routed partition the clocks are propagated through its tree and the wires are extracted.
+# On the routed partition the clocks are propagated through its tree and the wires are extracted. The wires go
+# in first, since the port budgets take the mean register clock arrival when the SDC is read.
 set spef $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).spef
 if {[file exists $spef]} {
+  read_spef $spef
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)
   source $::env(PLATFORM_DIR)/derate.tcl
   set_propagated_clock [all_clocks]
-  read_spef $spef
 } else {
   read_sdc $::env(SDC_FILE)
   source $::env(PLATFORM_DIR)/setRC.tcl
