@@ -1,87 +1,268 @@
 Integration notes
 =================
 
-These notes are for the chip team that places ``pcc_bank``. Ports and registers are in the interface manual, timing budgets in the
-constraints section, and the sizes below are those of the latest placement in the runs table. The block is not signed off. The hand-off
-views of runs e3 and p15 have been collected, but no release was made, so every figure here can still move.
+These notes are for the chip team that places ``pcc_bank``. Ports and registers are in the interface manual (Interface of the
+paired-carrier canceller bank), the limits in the specification (Humite-PCC specification). The figures come from runs e3 (the
+partition) and p15 (the top, on e3's partition), as the runs table lists them, unless a figure names another source. The block is not
+signed off. The hand-off views of runs e3 and p15 have been collected, but no release was made, so every figure here can still move.
 
 Outline and pins
 ----------------
 
-The block is a rectangle of 6,660.00 x 1,319.64 um (5.05:1). Its long sides face the demodulator array (north) and the delay-line controller
-(south). Pins are on Metal2 (north and south edges) and Metal3 (east and west edges), on the routing tracks.
+The block is a rectangle of 6,660.00 x 1,319.64 um (5.05:1), with its origin at the lower left corner. Its long sides face the
+demodulator array (north) and the delay-line controller (south). Every signal pin is a 0.2 x 1.0 um rectangle at the edge, on Metal2
+on the north and south edges and on Metal3 on the east and west edges, centred on a routing track. The LEF obstructs Metal1 to
+TopMetal2 over the whole outline, so nothing of the chip can be routed over the block. Its obstruction reaches 0.21 um above the
+outline (to y = 1,319.85 um), an effect of ``write_abstract_lef -bloat_occupied_layers``.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
+     - layer
      - pins
-     - place
+     - place (um, along the edge from the lower left corner)
    * - west
-     - ``rx_``
-     - beside the receive staging, between ``u_rxbuf0`` and ``u_rxbuf1``
+     - Metal3
+     - ``rx_i``, ``rx_pair``, ``rx_q``, ``rx_ready``, ``rx_start``, ``rx_valid``
+     - y = 735.42 to 762.30, beside the receive staging between ``u_rxbuf1`` and ``u_rxbuf0``
    * - north
-     - ``res_``
-     - over the hub region (the western 1,608 um)
+     - Metal2
+     - ``res_i``, ``res_pair``, ``res_q``, ``res_ready``, ``res_start``, ``res_valid``
+     - x = 773.28 to 834.72
    * - south
-     - ``ref_``
-     - under the hub region
+     - Metal2
+     - ``ref_i``, ``ref_pair``, ``ref_q``, ``ref_ready``, ``ref_valid``
+     - x = 781.92 to 826.08
    * - south
-     - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``
-     - ``clk`` at the middle of the row of partitions, between ``u_engine1`` and ``u_engine2``, the others beside it
+     - Metal2
+     - ``ring_clk``, ``ring_rst_n``, then ``scan_in[16]``, ``scan_in[17]``, ``scan_out[16]``, ``scan_out[17]``
+     - x = 1,556.64 and 1,561.44, then 1,566.24 to 1,580.64, at the hub's east edge
    * - south
-     - ``scan_in[4e+3:4e]``, ``scan_out[4e+3:4e]``
-     - under partition ``e``
+     - Metal2
+     - ``scan_in[4e+3:4e]`` and ``scan_out[4e+3:4e]`` of engine ``e``
+     - x = 2,205.12 to 2,219.52 and 2,253.12 to 2,267.52, plus 1,255.20 for each engine, beside the engine's clock pin
    * - south
-     - ``ring_clk``, ``ring_rst_n``, ``scan_in[17:16]``, ``scan_out[17:16]``
-     - under the hub region
+     - Metal2
+     - ``rst_n``, ``test_mode``, ``scan_en``, ``clk``
+     - x = 4,112.16, 4,116.96, 4,121.76 and 4,126.56, between ``u_engine1`` and ``u_engine2``
    * - east
-     - ``ring_in_``, ``ring_out_``
-     - at the south channel
+     - Metal3
+     - ``ring_in_data``, ``ring_in_ready``, ``ring_in_valid``, ``ring_out_data``, ``ring_out_ready``, ``ring_out_valid``
+     - y = 2.10 to 18.06, at the south channel
 
-The south channel (26.46 um high under the partitions) and the gaps between partitions (14.88 um) are plain: they hold only the clock
-trunk, ring, reset, scan and test wires and their buffers. The partitions use Metal1 to Metal5, so nothing of the chip can be routed
-over them.
+The south channel (26.46 um high under the partitions) and the gaps between partitions (14.88 um) are plain and hold only the clock
+trunk, ring, reset, scan and test wires and their buffers.
 
 Power
 -----
 
-The block's supply pins are TopMetal2 straps across the whole outline (5.0 um wide, 90.72 um pitch), for ``VDD`` and ``VSS``. The
-chip grid should join them along their length. The static IR drop allowed inside the block is 0.8% at the top and 1.2% in each
-partition, so the chip may drop no more than what is left of the 2% per rail up to these pins.
+The block's supply pins are TopMetal2 straps across the whole width (x = 0.96 to 6,659.04 um), 5.0 um wide at a pitch of 90.72 um, 15
+for ``VSS`` starting at y = 5.28 um and 15 for ``VDD`` starting at y = 14.28 um. The chip grid should join them along their length.
+Inside, the grid is Metal1 rails, TopMetal1 straps of 4.0 um at a pitch of 62.76 um (the partitions' supply pins and the top's straps
+in line with them), and Metal5 straps of 1.8 um at 12.0 um over the SRAMs.
 
-Clocks and resets
------------------
+The static IR drop allowed inside the block is 0.8% at the top and 1.2% in each partition, so the chip may drop no more than what is
+left of the 2% per rail up to these pins. Sign-off found 0.053% at the top, fed at the TopMetal2 pins, and 0.095% in the partition,
+fed at its TopMetal1 pins.
 
-``clk`` (115 MHz) and ``ring_clk`` (25 MHz) are asynchronous, and the only crossing is inside the register-ring node. Each level
-synchronizes ``rst_n`` and ``ring_rst_n`` itself, so both may be driven asynchronously. Their minimum lengths are four cycles of their
-own clocks. After ``rst_n`` the block clears its SRAMs and holds its ports until ``STATUS`` bit 0 is set. Insertion delay from the
-``clk`` pin is planned at 5.1 ns or less, with 0.6 ns of skew over every register and SRAM clock pin.
+Clocks
+------
+
+``clk`` (115 MHz) and ``ring_clk`` (25 MHz) are asynchronous, and the only crossing is inside the register-ring node. ``clk`` enters
+at x = 4,126.56 um on the south edge and ``ring_clk`` at x = 1,556.64 um. Both pins are driven in the constraints by ``sg13g2_buf_4``.
+The table gives the late arrivals at every register and SRAM clock pin of the bank, measured from the block's clock pin with the
+partitions' trees inside, with the derates of the constraints. The slow and fast figures are those of run p15's clock arrival check
+(``make clock-skew``). The typical ones were read from the same sign-off netlists and extraction with the same script, in a session
+outside ``make``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, corner
+     - first arrival (ns)
+     - mean (ns)
+     - last arrival (ns)
+     - skew (ns)
+   * - ``clk``, slow_1p08V_125C
+     - 3.594
+     - 3.907
+     - 4.425
+     - 0.831
+   * - ``clk``, typ_1p20V_25C
+     - 2.276
+     - 2.507
+     - 2.852
+     - 0.575
+   * - ``clk``, fast_1p32V_m40C
+     - 1.568
+     - 1.723
+     - 2.002
+     - 0.434
+   * - ``ring_clk``, slow_1p08V_125C
+     - 0.604
+     - 1.170
+     - 1.221
+     - 0.617
+   * - ``ring_clk``, typ_1p20V_25C
+     - 0.382
+     - 0.740
+     - 0.775
+     - 0.394
+   * - ``ring_clk``, fast_1p32V_m40C
+     - 0.255
+     - 0.495
+     - 0.517
+     - 0.263
+
+The specification asks for an insertion delay of 5.1 ns or less and 0.6 ns of skew. The insertion delay is met at every corner. The
+skew of ``clk`` at the slow corner is not, and it is an open item. The structure of the tree is given in the specification, section
+"Clock tree".
+
+Port budgets
+------------
+
+A budget is the share of the period outside the block, for inputs and outputs alike. It counts from the mean clock arrival at the
+block's registers, and the minimum delay is 0 at every port. Every input is driven by ``sg13g2_buf_4`` and every output loaded with 20
+fF. ``shift`` keeps the functional budgets of the data ports, with both clocks at 40 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - ``func``
+     - ``shift``
+   * - ``rx_valid``, ``rx_start``, ``rx_pair``, ``rx_i``, ``rx_q``, ``rx_ready``
+     - ``clk``
+     - 3.9 ns of 8.695 ns
+     - 3.9 ns of 40 ns
+   * - ``ref_valid``, ``ref_pair``, ``ref_i``, ``ref_q``, ``ref_ready``
+     - ``clk``
+     - 4.3 ns
+     - 4.3 ns
+   * - ``res_valid``, ``res_start``, ``res_pair``, ``res_i``, ``res_q``, ``res_ready``
+     - ``clk``
+     - 3.5 ns
+     - 3.5 ns
+   * - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - 16 ns of 40 ns
+     - 16 ns of 40 ns
+   * - ``scan_in``, ``scan_out``
+     - ``clk``
+     - 1.739 ns (20%)
+     - 8.0 ns (20%)
+   * - ``scan_en``, ``test_mode``
+     - constant
+     - held at 0
+     - held at 1
+   * - ``rst_n``
+     - none
+     - at most 8.695 ns to every reset synchronizer, no hold check
+     - the same
+   * - ``ring_rst_n``
+     - none
+     - at most 20 ns to the ring reset synchronizer, no hold check
+     - the same
+
+``scan_out[17]`` is driven by a ring-domain flop at the end of chain 17, so it also falls under the bound of one core period between
+the two clocks, counted without clock latency. In ``shift`` that leaves 0.695 ns from that flop's clock pin to the port after the
+tester's 8.0 ns, which holds with +0.084 ns at the slow corner (p15).
+
+Resets
+------
+
+Each level synchronizes ``rst_n`` and ``ring_rst_n`` itself (asynchronous assert, synchronous release through two flops), so both may
+be driven asynchronously. The testbench's resets case applies each at its minimum length, alone and together, and passed in p15's
+sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - what it clears
+     - what it leaves
+   * - ``rst_n``
+     - 4 core cycles (35 ns)
+     - The control state of the core domain (valid bits, counts, queue pointers and the registers of the interface manual) at once.
+       After the release the engines clear their coefficient and window SRAMs (256 core cycles) and the top clears the loop-state
+       SRAM. Every port but the ring holds ready and valid low until ``STATUS`` bit 0 is set.
+     - The ring domain, which runs on and answers register requests with an error response while ``rst_n`` is low. The read data and
+       response status of the register handshake. Data registers behind a valid bit.
+   * - ``ring_rst_n``
+     - 4 ring cycles (160 ns)
+     - The ring domain, that is the framing, the ring port registers and the ring side of the register handshake. ``ring_in_ready`` and
+       ``ring_out_valid`` are low while it is asserted.
+     - The core domain and all traffic on the other ports. The held address, data and command of the register handshake, so a
+       request cut short is done in full or not at all.
 
 Test
 ----
 
-The 18 scan chains run from ``scan_in`` to ``scan_out``: chain ``4e+c`` is chain ``c`` of engine ``e`` and chains 16 and 17 are the
-top's, with the ring-domain flip-flops at the end of chain 17 behind a lockup latch. Shift with ``scan_en`` and ``test_mode`` at 1
-and both clocks at 40 ns. ``test_mode`` opens every clock gate and passes the raw reset pins through the reset synchronizers, so a
-chip-level reset must be held inactive while shifting.
+The 18 scan chains run from ``scan_in`` to ``scan_out``. Shift with ``scan_en`` and ``test_mode`` at 1 and both clocks at 40 ns.
+``test_mode`` opens every clock gate and passes the raw reset pins through the reset synchronizers, so a chip-level reset must be held
+inactive while shifting. ``make scan-shift`` shifted 0011 and random patterns through all 18 chains of the netlists of e3 and p15
+(12,176 cycles of 40 ns, the ring clock 10 ns after the core clock) with no wrong bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - ports
+     - flops in each
+     - contents
+   * - 0 to 15
+     - ``scan_in[4e+c]``, ``scan_out[4e+c]``
+     - 900
+     - chain ``c`` of engine ``e``
+   * - 16
+     - ``scan_in[16]``, ``scan_out[16]``
+     - 3,915
+     - top, core domain
+   * - 17
+     - ``scan_in[17]``, ``scan_out[17]``
+     - 4,056
+     - top, core domain, then the ring-domain flops behind the lockup latch ``scan_lockup_0``
 
 SRAMs
 -----
 
-The 15 SRAMs are the kit's, with their BIST ports tied inactive. There is no memory test access from the block's ports.
+The 15 SRAMs are the kit's, with their BIST ports tied inactive. There is no memory test access from the block's ports. Their timing
+comes from the kit's Liberty views, whose fast view is at -55 C (``fast_1p32V_m55C``) against -40 C for the standard cells
+(``fast_1p32V_m40C``). The flow, sign-off and the project's checks pair the two at the fast corner, so every SRAM figure at the fast
+corner is for -55 C. The slow (125 C) and typical (25 C) views match the standard cells'.
+
+Estimates
+---------
+
+These figures rest on typical-only data or on abstract views, and are estimates:
+
+- Parasitics. The kit's extraction rules are nominal only. Sign-off's slow and fast extraction are the nominal one with its
+  capacitance scaled by 1.12 and 0.88, so every slow and fast figure of timing, slew and clock arrival rests on it.
+- Power (54.2 mW a partition, 242.7 mW for the bank), static IR drop and supply current density are at the typical corner only, with
+  the workload's activity from a simulation without cell delays, so glitch power is left out. The IR drop is static, with ideal
+  supplies at each level's own pins, and the top counts each partition with the power of the partition's own run.
+- The 150 ps limit on register clock pins is checked at the typical corner only.
+- The top's sign-off times each partition by its Liberty timing view (setup +0.084 ns, hold +0.054 ns). The flat timing check below
+  gives -0.044 ns and -0.045 ns.
+- DRC and LVS of the top treat the partitions and the SRAMs as black boxes, and those of the partition its SRAMs. Antenna rules at
+  the top were not checked at the partitions' inputs, because the partition's LEF has no gate area.
+- SRAM timing at the fast corner is at -55 C (section "SRAMs").
+- The clock arrivals at the typical corner come from a session outside ``make`` (section "Clocks").
 
 Hand-off views
 --------------
 
-``make handoff`` collects the views of each level in ``build/handoff/pcc_engine`` and ``build/handoff/pcc_bank``. They are taken
-from the routed database and the GDS that sign-off checked and from sign-off's own extraction of that database, so they are
-collected after sign-off. ``make signoff`` builds both levels, runs sign-off and the project's checks, and then runs
-``make handoff-views``, which collects without building anything. The collection stops and names the view when a view or its source
-is missing or empty. It also stops when the last sign-off run of a level did not read the database and GDS handed on, and for the
-top the partition's LEF, Liberty and GDS, as the file hashes in sign-off's report show. ``make handoff-test`` runs the collection on
-copies of the partition's sign-off outputs, with an empty extraction, a missing one, one with a net that the database lacks and a
-report of another database, and passes only when each of the four fails.
+``make handoff`` collects the views of each level in ``build/handoff/pcc_engine`` and ``build/handoff/pcc_bank``. They are taken from
+the routed database and the GDS that sign-off checked and from sign-off's own extraction of that database, so they are collected after
+sign-off. ``make signoff`` builds both levels, runs sign-off and the project's checks, and then runs ``make handoff-views``, which
+collects without building anything. The collection stops and names the view when a view or its source is missing or empty. It also
+stops when the last sign-off run of a level did not read the database and GDS handed on, and for the top the partition's LEF, Liberty
+and GDS, as the file hashes in sign-off's report show. ``make handoff-test`` runs the collection on copies of the partition's sign-off
+outputs, with an empty extraction, a missing one, one with a net that the database lacks and a report of another database, and passes
+only when each of the four fails.
 
 In the table, ``LEVEL`` is ``pcc_engine`` or ``pcc_bank``.
 
@@ -132,33 +313,30 @@ netlist instantiates the four partitions as cells of type ``pcc_engine``. Net an
 three parasitic files are identical except for their capacitance unit (1.12 pF, 1.0 pF and 0.88 pF), which scales every capacitance
 for the slow, typical and fast corner.
 
-The constraints of a mode (``flow/scripts/write_mode_sdc.tcl``) are the level's constraint file read with ``SIGNOFF_MODE`` set to
-the mode, as sign-off reads it, in a session that holds the routed database, the Liberty of all three corners and the handed-on
+The constraints of a mode (``flow/scripts/write_mode_sdc.tcl``) are the level's constraint file read with ``SIGNOFF_MODE`` set to the
+mode, as sign-off reads it, in a session that holds the routed database, the Liberty of all three corners and the handed-on
 parasitics. The session fails on any name in the parasitics that the database lacks. The constraints need neither the mode variable
-nor the sign-off helper that the constraint file sources. Clocks are propagated. Port delays count from the clock pin of the
-register that lies nearest the mean clock arrival at all three corners (``-reference_pin``). Sign-off picks that register at each
-corner alone, so its own constraints differ from these in that pin and nowhere else. Times are in ns and capacitances in pF, the
-units of the kit's Liberty.
+nor the SDC procedures of the sign-off command that the constraint file sources. Clocks are propagated. Port delays count from the clock pin of the register
+that lies nearest the mean clock arrival at all three corners (``-reference_pin``). Sign-off picks that register at each corner alone,
+so its own constraints differ from these in that pin and nowhere else. Times are in ns and capacitances in pF, the units of the kit's
+Liberty.
 
 The timing models are written without port drivers and with zero clock source latency. The partition's three are the ones that the
 top's sign-off read. The flow's settings of the top read no typical view of the partition, so the session that writes the top's
 typical model is given it explicitly.
 
-The collection was run on copies of the databases and sign-off outputs of runs p13 and p14. Both netlists of each level equal byte
-for byte the ones that sign-off wrote of the same database. The partition's netlist, slow parasitics and ``func`` constraints, read
-in OpenSTA without the sign-off helper, give sign-off's slow setup and hold slack of run p13 (-0.025 ns and +0.197 ns).
+``make handoff-views`` collected all 13 views of each level from runs e3 and p15, and the hash check passed at both levels. The
+comparisons of the collected views were made on copies of runs p13 and p14 and were not repeated on e3 and p15. There both netlists of
+each level equalled byte for byte the ones that sign-off wrote of the same database, and the partition's netlist, slow parasitics and
+``func`` constraints, read in OpenSTA without the sign-off command's SDC procedures, gave sign-off's slow setup and hold slack of run p13 (-0.025 ns and
++0.197 ns).
 
 Timing of the top on the partition's views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off times the top with each partition as its Liberty view, so its slack leaves out the paths inside the partitions. The flat
 timing check (``make flat-timing``) reads sign-off's netlists and extraction of both levels, with the partition's parasitics under
-each of ``u_engine0`` to ``u_engine3``, and times the whole bank in each mode at the slow and fast corners.
-
-.. note::
-
-   The figures of this comparison come from the release run. Until that run, the table holds those of run p14 (sign-off of the top
-   and the flat timing check on the same databases).
+each of ``u_engine0`` to ``u_engine3``, and times the whole bank in each mode at the slow and fast corners. Figures of run p15:
 
 .. list-table::
    :header-rows: 1
@@ -169,35 +347,37 @@ each of ``u_engine0`` to ``u_engine3``, and times the whole bank in each mode at
      - hold on the views (ns)
      - hold flat (ns)
    * - ``func``, slow
-     - +0.406
-     - -0.025
-     - +0.186
-     - +0.186
+     - +0.225
+     - -0.044
+     - +0.066
+     - +0.153
    * - ``func``, fast
-     - +3.454
-     - +3.383
-     - +0.062
-     - +0.044
+     - +3.390
+     - +3.388
+     - +0.054
+     - -0.045
    * - ``shift``, slow
-     - +0.036
-     - +0.036
-     - +0.186
-     - +0.186
+     - +0.084
+     - +0.084
+     - +0.066
+     - +0.153
    * - ``shift``, fast
-     - +0.431
-     - +0.431
-     - +0.062
-     - +0.044
+     - +0.436
+     - +0.436
+     - +0.054
+     - -0.045
 
-The flat setup miss at slow in ``func`` is the partition's own endpoint (``g_lane[1].u_lane/ei_xq[15]`` in each copy), the same as
-in the partition's sign-off. Its hold at fast is 18 ps below what the views give.
+The flat setup miss at slow in ``func`` is inside the partitions, worst at ``g_lane[1].u_lane/qi[12]`` in each copy (TNS -0.183 ns).
+The flat hold miss at fast is inside the partitions too, worst at the scan data input of ``u_dist_stop.take_payload[19]`` and at
+``u_sequencer.r1_m[5]`` in each copy (TNS -0.712 ns). The partition's own sign-off (e3) misses setup by 0.075 ns at ``dist_in_valid``
+and hold by 0.056 ns at fast.
 
 Kit restriction
 ---------------
 
-The flow runs on a copy of the installed IHP SG13G2 platform, which ``flow/kit/restrict_kit.sh`` writes to
-``build/kit/ihp-sg13g2``. The copy adds the aging derate, the transition and fanout limits and the clock trunk rule, and puts the
-routing tracks on the cells' grid.
+The flow runs on a copy of the installed IHP SG13G2 platform, which ``flow/kit/restrict_kit.sh`` writes to ``build/kit/ihp-sg13g2``.
+The copy adds the aging derate, the transition and fanout limits and the clock trunk rule, and puts the routing tracks on the cells'
+grid. The figures are the specification's.
 
 .. list-table::
    :header-rows: 1
@@ -219,31 +399,38 @@ routing tracks on the cells' grid.
        lower and upper edges.
      - the routing hook ``flow/scripts/route_layers.tcl``, before global routing
 
-A trunk net is a clock net whose every load is a buffer, an inverter or the clock pin of a partition. A net that reaches a register,
-a latch, a clock gate, an SRAM or a port is a leaf net and keeps the default rule.
+A trunk net is a clock net whose every load is a buffer, an inverter or the clock pin of a partition. A net that reaches a register, a
+latch, a clock gate, an SRAM or a port is a leaf net and keeps the default rule.
 
 Every directory of the platform (``cdl``, ``drc``, ``gds``, ``lef``, ``lib``, ``lvs``, ``verilog``) is a symbolic link to the
 installed one, so the views and the DRC and LVS decks are used as issued. The platform's other files are copied unchanged.
 
 The Makefile runs the script before any stage (``make build/kit/ihp-sg13g2/inputs.sha256``), and it can be run by hand with
-``FLOW_HOME=/opt/orfs/flow flow/kit/restrict_kit.sh build/kit``. It hashes the installed platform, the three files and itself, and
-does nothing when the hash equals the one stored in the copy. Otherwise it builds a new copy beside the old one and checks that the
-DRC deck, the LVS deck, the technology LEF and the slow Liberty resolve in it and that its track file is the restricted one. Only
-then does the new copy replace the old one.
+``FLOW_HOME=/opt/orfs/flow flow/kit/restrict_kit.sh build/kit``, whose argument is the folder that receives ``ihp-sg13g2``. It hashes
+the installed platform, the three files and itself, and does nothing when the hash equals the one stored in the copy. Otherwise it
+builds a new copy beside the old one and checks that the DRC deck, the LVS deck, the technology LEF and the slow Liberty resolve in it
+and that its track file is the restricted one. Only then does the new copy replace the old one.
 
 Clock trunk report
 ------------------
 
-The trunk report lists every trunk net of a level's routed database (``scripts/checks/trunk_report.tcl``) with its driver, its
-number of loads, its wire length on Metal4, on Metal5, on other layers and at pins, its narrowest wire on Metal4 and Metal5 and its
-rule's name and spacing. A wire on another layer counts as pin access when it lies within 1 um of a pin of the net. A net fails when
-it is not routed, has no non-default rule or one with less than twice the default width or spacing, has a wire narrower than twice
-the default width or on another layer beyond pin access, or has Metal4 over an SRAM.
+The trunk report lists every trunk net of a level's routed database (``scripts/checks/trunk_report.tcl``) with its driver, its number
+of loads, its wire length on Metal4, on Metal5, on other layers and at pins, its narrowest wire on Metal4 and Metal5 and its rule's
+name and spacing. A wire on another layer counts as pin access when it lies within 1 um of a pin of the net. A net fails when it is
+not routed, has no non-default rule or one with less than twice the default width or spacing, has a wire narrower than twice the
+default width or on another layer beyond pin access, or has Metal4 over an SRAM.
 
-``make trunk-report`` reruns it on both levels after their final stage (``make trunk-report-pcc_engine`` and ``make
-trunk-report-pcc_bank`` for one level). Each run writes the report to ``build/checks/trunk_report_LEVEL.txt`` and a summary to
-``build/checks/trunk_report_LEVEL.log``, with the length on each layer, the first 20 violations and the count of failing nets, and
-fails when a net fails. ``make trunk-report-test`` removes the rule from the partition's trunk nets and must see the report fail.
-The summary and the first lines of the report from the release run are kept in ``runs/``.
+``make trunk-report`` reruns it on the routed databases of both levels in ``build/`` (``make trunk-report-pcc_engine`` and ``make
+trunk-report-pcc_bank`` for one level). It needs the kit copy, which the target makes first, and builds nothing else. Each run writes
+the report to ``build/checks/trunk_report_LEVEL.txt`` and a summary to ``build/checks/trunk_report_LEVEL.log``, with the length on
+each layer, the first 20 violations and the count of failing nets, and fails when a net fails. ``make trunk-report-test`` removes the
+rule from the partition's trunk nets and must see the report fail. The target ``pcc_bank-trunk-report`` is another report, of clock
+arrivals at the top's trunk during the flow.
 
-In runs p13 and p14, 313 of the partition's 519 trunk nets and 938 of the top's 1,292 had Metal2 or Metal3 wire beyond pin access.
+The report fails at both levels. The detailed router does not hold trunk nets to Metal4 and Metal5, and 640 of the partition's 905
+trunk nets (e3) and 1,979 of the top's 2,665 (p15) have Metal2 or Metal3 wire beyond pin access. Their summary lines, lengths in um:
+
+.. code-block:: text
+
+   pcc_engine   Metal4 36910.7   Metal5 57041.0   other  6202.7   access  804.8   905 trunk nets, 640 with a violation: FAIL
+   pcc_bank     Metal4 59976.5   Metal5 85447.0   other 18793.8   access 2213.9   2665 trunk nets, 1979 with a violation: FAIL

@@ -260,11 +260,48 @@ Port budgets count from the mean clock arrival at the registers. Ports are drive
 Physical design
 ---------------
 
-The plan put the outline at about 5,150 x 1,000 um, with partitions of about 1,070 x 970 um, for 16,000 cells (about 320,000 um2)
-in a partition and 10,000 (about 215,000 um2) in the hub. Flip-flops make the design far larger: an IHP flip-flop takes 49 um2
-(63.5 um2 with scan), and the per-pair state of 48 pairs, the engines' input queues and the link registers hold about 3,600
-flip-flops in each partition and 8,000 at the top. The outline was revised twice, from the first placement and at RTL freeze, where
-the frozen design placed 622,500 um2 of standard cells in a partition and 931,400 um2 at the top (runs p13 and p14).
+Size
+~~~~
+
+The plan estimated the placed cells of each level at about 20 um2 a cell (first column below). The frozen RTL is more than twice that
+size, so the planned size is corrected to the cells placed at RTL freeze in runs p13 and p14 (third column). The main cause is the
+flip-flops. A scan flip-flop (``sg13g2_sdfrbpq_1``) takes 63.5 um2, more than three times the plan's figure for a cell, and the
+per-pair state of 48 pairs, the engines' input queues and the link registers hold 3,600 of them in each partition (228,600 um2, 37% of
+its cell area) and 7,971 at the top. Their clock trees, the hold buffers of the SRAM inputs and the repair buffers of the longer nets
+add the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - plan
+     - synthesized
+     - placed, RTL freeze (p13, p14)
+     - placed, final outline (e3, p15)
+   * - partition, each
+     - 16,000 cells
+     - 34,650 cells
+     - 43,099 cells, 622,479 um2
+     - 44,460 cells, 626,264 um2
+   * - top
+     - 10,000 cells
+     - 32,236 cells
+     - 44,573 cells, 931,379 um2
+     - 47,933 cells, 957,091 um2
+   * - bank
+     - 74,000 cells
+     - 170,836 cells
+     - 216,969 cells
+     - 225,773 cells
+
+Placed cells are every standard cell of the routed database except fill and decap cells, as the utilization check counts them.
+
+Outline
+~~~~~~~
+
+The plan put the outline at about 5,150 x 1,000 um, with partitions of about 1,070 x 970 um. It was revised twice, from the first
+placement and at RTL freeze, where the outline goals became 1,600,000 um2 for a partition and 8,800,000 um2 for the bank, with the
+bank's aspect ratio held between 4.75 and 5.25.
 
 .. list-table::
    :header-rows: 1
@@ -272,7 +309,7 @@ the frozen design placed 622,500 um2 of standard cells in a partition and 931,40
    * - item
      - plan
      - first placement
-     - RTL freeze
+     - final (e3, p15)
    * - partition
      - 1,070 x 970 um
      - 1,070.40 x 1,384.32 um
@@ -294,55 +331,167 @@ the frozen design placed 622,500 um2 of standard cells in a partition and 931,40
      - 26.46 um
      - 26.46 um (7 rows)
 
-The outline goals are 1,600,000 um2 for a partition and 8,800,000 um2 for the bank, and the bank's aspect ratio is held between 4.75
-and 5.25. The partition's size follows from its cell area. At 52% the 622,500 um2 of the frozen design need 1,197,000 um2 beside the
-SRAMs, which take 343,200 um2 (about 383,500 um2 with 10 um halos). A core of 1,238.40 x 1,281.42 um leaves 1,197,500 um2 of open rows, and
-the outline of 1,240.32 x 1,288.98 um keeps one site and one row around it. The frozen design's 622,500 um2 would fill 51.98% of it,
-so the partition's clock tree was made smaller (sg13g2_buf_8 between levels and buf_4 at the leaves, in place of buf_16 throughout),
-which recovers about 14,000 um2. The partition is made wider and lower than the first
-placement's so that four of them, the hub and the channel give about 5:1. The height of 1,288.98 um is a whole number of rows and of
-Metal3 tracks, and the row step of 1,255.20 um (outline plus gap) is a whole number of sites, so every partition stands on the top's
-site grid and every link pin on a track.
+The partition's area follows from its cell area. At 52% the 622,479 um2 of the frozen design need 1,197,000 um2 of open rows. A core
+of 1,238.40 x 1,281.42 um (1,586,911 um2) leaves 1,197,178 um2 of open rows, as the utilization check measures them, once the SRAMs
+(343,200 um2), their 10 um halos and the rows cut beside them (389,733 um2 in all) are taken out. The outline keeps 0.96 um and one
+row on each side of the core, which gives 1,240.32 x 1,288.98 um (1,598,748 um2), inside the goal of 1,600,000 um2. The frozen design
+would fill 52.0% of the open rows, so the partition's clock tree was made smaller (``sg13g2_buf_8`` between levels and
+``sg13g2_buf_4`` at the leaves, in place of ``sg13g2_buf_16`` throughout), which recovered about 14,000 um2 on p13's placement. Run e3
+placed 626,264 um2 in it, 52.3%.
 
-From west to east the bank holds the hub region of the top, the four partitions in R0, and a column of two gaps (29.76 um) for the tie
-cells of ``u_engine3``'s unused east link inputs, over a plain channel along the south edge that carries the clock trunk, the ring,
-reset, scan and test wires and their buffers. Utilization is standard-cell area over the core less macros, their halos and the plain
-channels. The targets are 52% in the partition and 54% at the top.
+The partition's shape follows from the bank's. For partitions of w x h um the bank is about 4w + 1,700 um wide (three gaps of 14.88
+um, a hub of about 1,600 um, which the top's 931,379 um2 need at 54%, the gap west of ``u_engine0``, the column of two gaps east of
+``u_engine3`` and the core margins) and h + 30.66 um high (the south channel of 26.46 um below and one row and a margin above). With w
+x h at most 1,600,000 um2, about 5:1 needs h near 1,290 um, so the partition is 1,240.32 x 1,288.98 um (0.96:1). Its height is a whole
+number of rows and of Metal3 tracks, and the row step of 1,255.20 um (partition plus gap) is a whole number of sites, so every
+partition stands on the top's site grid and every link pin on a track. The bank is then 1,319.64 um high. The goal of 8,800,000 um2
+allows a width of at most 6,668 um, and 6,660.00 um (13,875 sites) gives 8,788,802 um2 and 6,660.00 / 1,319.64 = 5.05:1. That leaves
+the hub a core width of 1,607.52 um, and the top 1,740,090 um2 of open rows in the hub and the channel. The 931,379 um2 of run p14
+would fill 53.5% of them, and run p15 placed 957,091 um2, 55.0%.
+
+From west to east the bank holds the hub region of the top, the four partitions in R0, and the column east of ``u_engine3``, which
+holds the tie cells of its unused east link inputs. Under the partitions a plain channel along the south edge carries the clock trunk,
+the ring, reset, scan and test wires and their buffers. Utilization is standard-cell area over the core less macros, their halos and
+the plain channels. The targets are 52% in the partition and 54% at the top.
+
+Partition floorplan
+~~~~~~~~~~~~~~~~~~~
 
 Inside the partition the three SRAMs stand against the west edge. ``u_coef_odd`` (R0) and ``u_coef_even`` (MX) face each other across
 the MAC and update band, and ``u_window`` (R0) sits back to back with ``u_coef_even`` with its pins toward the link and control band
 along the south edge. The memories leave no vertical routing track over their width, so every connection between the two bands runs
-through the logic column of about 525 um east of them. During global placement the lanes, the coefficient unit, the accumulator,
-delay tracking, the window unit's lane sample registers and the ties of the coefficient memories are fenced into the MAC band, so that
-no lane is split across the stack. The fence is removed before repair and legalisation. A net still left with pins on both sides of the
+through the logic column of about 525 um east of them. During global placement the lanes, the coefficient unit, the accumulator, delay
+tracking, the window unit's lane sample registers and the ties of the coefficient memories are fenced into the MAC band, so that no
+lane is split across the stack. The fence is removed before repair and legalisation. A net still left with pins on both sides of the
 stack gets a buffer in the east column before global routing, which then routes each half through the column.
 
-The bands are sized from the cell area of the logic that each holds. The MAC band's
-modules take about 60% of the cell area at floorplan. In run e1 the band was sized for an even density of about 43%, the lanes spread
-over it, their added buffers were moved into the corner (finding F1 of the design review), and setup failed by 1.69 ns after the tree.
-Which of the two causes weighed more was not measured. The band is now sized for 68%, close to the 71% of run p13: the strip between
-the coefficient SRAMs (about 308 um high) and the corner east of ``u_coef_odd``. The link and control band under ``u_window`` (about
-425 um) and the east column beside ``u_coef_even`` and ``u_window`` hold the rest at about 30%.
+The bands are sized from the cell area of the logic that each holds. The MAC band's modules take about 60% of the cell area at
+floorplan. In run e1 the band was sized for an even density of about 43%, the lanes spread over it, their added buffers were moved
+into the corner (finding F1 of the design review), and setup failed by 1.69 ns after the tree. Which of the two causes weighed more
+was not measured. At 68% (run e2) global routing did not converge, so the band is sized for 55% (run e3): the strip between the
+coefficient SRAMs and the corner east of ``u_coef_odd``. The link and control band under ``u_window`` and the east column beside
+``u_coef_even`` and ``u_window`` hold the rest.
 
-In the hub, ``u_loopstate`` (MX) stands at the south edge above a
-band for the reference port, ``u_rxbuf1`` (MX) and ``u_rxbuf0`` (R0) face the receive staging between them, and a band for the
-residual port runs along the north edge. The SRAM read registers are held at their macro's pins during global placement, so that
-each read-data net stays short.
+Hub floorplan
+~~~~~~~~~~~~~
 
-Signals use Metal1 to Metal5 at both levels. The partition grid is Metal5 and TopMetal1 with supply pins on TopMetal1, whose
-pitch of 62.76 um divides the row step of 1,255.20 um 20 times. The top grid takes that pitch and offset from the partition's placed
-supply pins, and adds TopMetal2 across the outline. Clock nets above the last buffer level use Metal4 and Metal5 only, at double width and spacing,
-and Metal5 only over SRAMs. The clock root enters on the south edge at the middle of the row of partitions, between ``u_engine1``
-and ``u_engine2``, and feeds the four partition pins by a one-dimensional H-tree in the channel, about 1,880 um from the root to each
-partition pin. The hub branch is about 1,440 um longer. It is buffered so that branch plus tree is equal for the hub and the partitions.
-The tree builder balances gated against free branches only coarsely, so after the tree is built each level pads its early branches
-with delay cells, at a clock gate's input for a whole gated branch and ahead of a leaf buffer of its own for a leaf's registers. In
-the partition every register clock pin is brought to within 0.08 ns of the latest one at the slow corner, and then each SRAM's clock
-pins to 0.1 ns ahead of the earliest register that takes its read data, so that no SRAM is clocked after its read registers. At the top the hub is brought to the latest partition register, which is the partition's pin arrival plus the
-insertion delay of its slow timing view. Only early branches are padded, so the insertion delay stays as built.
-Targets, flat over every register and SRAM clock pin: skew 0.6 ns, insertion delay 5.1 ns or less, clock slew 0.5 ns at every pin at
-every corner and 150 ps at register clock pins at the typical corner.
+In the hub, ``u_loopstate`` (MX) stands at the south edge above a band for the reference port, ``u_rxbuf1`` (MX) and ``u_rxbuf0`` (R0)
+face the receive staging between them, and a band for the residual port runs along the north edge. The SRAM read registers are held at
+their macro's pins during global placement, so that each read-data net stays short.
+
+Power grid
+~~~~~~~~~~
+
+Signals use Metal1 to Metal5 at both levels. The partition's grid is Metal1 rails, TopMetal1 straps of 4.0 um at a pitch of 62.76 um,
+which are its supply pins, and Metal5 straps over the SRAMs (1.8 um at 12.0 um) joined to the SRAMs' Metal4 supply pins. The pitch of
+62.76 um divides the row step of 1,255.20 um 20 times. The top grid takes that pitch and offset from the partition's placed supply
+pins for its own TopMetal1 straps in the hub and the channel, adds Metal5 over its SRAMs, and runs TopMetal2 straps of 5.0 um at 90.72
+um across the whole outline, joined to the partitions' TopMetal1 pins.
 
 The static IR drop of 2% per rail is shared as 1.2% in the partition and 0.8% at the top. Supply current density is held to 0.85 of
 the technology's DC limits. Those limits are rated for eleven years at 105 C. The junction temperature assumed over the fifteen-year
 life is 105 C, and with a current exponent of 2 the allowed density scales by (11/15)^(1/2) = 0.86, rounded down to 0.85.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters on the south edge at the middle of the row of partitions, between ``u_engine1`` and ``u_engine2`` (x = 4,126.56 um).
+The trunk is a one-dimensional H-tree of ``sg13g2_buf_16`` in the channel. A root buffer at the pin feeds, through two repeaters each
+way, node buffers midway between ``u_engine0`` and ``u_engine1`` and between ``u_engine2`` and ``u_engine3``, and each node feeds two
+partition clock pins through two more. Every partition pin is therefore six buffers and about 1,883 um from ``clk``. The hub branch
+starts beside the root, runs west along the channel and north to the middle of the hub's sinks, about 3,930 um, through two
+``sg13g2_buf_2`` pads, its own root and seven repeaters. It is buffered for speed, so that branch plus tree is equal for the hub and
+the partitions. Inside each level the tree builder builds a tree for each gated clock net, with ``sg13g2_buf_16`` roots,
+``sg13g2_buf_8`` between levels and ``sg13g2_buf_4`` at leaves of up to six sinks, so that a clock gate drives at most six flops or a
+buffer.
+
+The tree builder balances gated against free branches only coarsely, so after the tree is built each level pads its early branches
+with delay cells, at a clock gate's input for a whole gated branch and ahead of a leaf buffer of its own for a leaf's registers. In
+the partition every register clock pin is brought to within 0.08 ns of the latest one at the slow corner, and then each SRAM's clock
+pins to 0.1 ns ahead of the earliest register that takes its read data, so that no SRAM is clocked after its read registers. At the
+top the hub is brought to the latest partition register, which is the partition's pin arrival plus the insertion delay of its slow
+timing view. Only early branches are padded, so the insertion delay stays as built. Trunk nets (every clock net above the last buffer
+level) get the clock rule of the kit restriction (Integration notes, "Kit restriction"), but the detailed router does not hold them to
+Metal4 and Metal5. The trunk report finds Metal2 or Metal3 wire beyond pin access on 640 of the partition's 905 trunk nets (e3) and on
+1,979 of the top's 2,665 (p15).
+
+The trees as built, counted on the routed databases of runs e3 and p15:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells on the clock network
+     - partition (e3)
+     - top, ``clk`` (p15)
+     - top, ``ring_clk`` (p15)
+   * - channel trunk and hub branch
+     - none
+     - 23 ``buf_16``, 2 ``buf_2``
+     - none
+   * - tree buffers, ``buf_16``, ``buf_8``, ``buf_4``
+     - 582, 575, 76
+     - 1,783, 746, 211, and 3 others
+     - 47, 10, 3
+   * - clock gates (``sg13g2_slgcp_1``)
+     - 82
+     - 491
+     - 13
+   * - padding of the balancing step (``buf_1``, ``buf_4``, delay cells)
+     - 174, 211, 54
+     - 563, 678, 491
+     - none
+   * - area of all of these
+     - 48,700 um2 (7.8% of the cell area)
+     - 139,000 um2 (14.5%)
+     - 2,800 um2
+   * - cells from the clock pin to a register
+     - 11 to 22
+     - 6 to a partition pin, 23 to 27 to a hub register
+     - 3 to 8
+   * - cells from the clock pin to an SRAM clock pin
+     - 15 to 20
+     - 21 to 23
+     -
+   * - register and SRAM clock pins
+     - 3,606
+     - 22,185 with the partitions' (74 more held by a constant)
+     - 142
+
+Clock arrivals are the late arrivals at every register and SRAM clock pin, from the block's clock pin, with the constraints' derates.
+The bank's figures at the slow and fast corners are those of run p15's clock arrival check (``make clock-skew``). That check does not
+run at the typical corner, and it times the partition only inside the bank, so the typical figures and the partition's own were read
+from the same sign-off netlists and extraction with the same script in sessions outside ``make``. The arrivals at the partition pins
+were read in such sessions too, at the input of each partition's first clock buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - partition alone (e3): first, mean, last arrival; spread (ns)
+     - bank, ``clk`` (p15): first, mean, last; spread (ns)
+     - ``clk`` at the partition pins (ns)
+     - bank, ``ring_clk`` (p15): first, mean, last; spread (ns)
+   * - slow_1p08V_125C
+     - 2.898, 3.145, 3.606; 0.708
+     - 3.594, 3.907, 4.425; 0.831
+     - 1.00 to 1.02
+     - 0.604, 1.170, 1.221; 0.617
+   * - typ_1p20V_25C
+     - 1.807, 2.004, 2.353; 0.546
+     - 2.276, 2.507, 2.852; 0.575
+     - 0.66 to 0.67
+     - 0.382, 0.740, 0.775; 0.394
+   * - fast_1p32V_m40C
+     - 1.217, 1.360, 1.633; 0.416
+     - 1.568, 1.723, 2.002; 0.434
+     - 0.47 to 0.48
+     - 0.255, 0.495, 0.517; 0.263
+
+The targets, flat over every register and SRAM clock pin, are skew 0.6 ns, insertion delay 5.1 ns or less from the block's clock pin,
+clock slew 0.5 ns at every pin at every corner and 150 ps at register clock pins at the typical corner. The insertion delay is met at
+every corner. The spread is not met at the slow corner, in the partition alone or in the bank. In the partition the earliest pin is
+port B of ``u_coef_odd``, led on purpose, and the latest is a register of the sequencer (``u_sequencer.address_word[0]``). In the bank
+at the slow corner the latest pin is port B of ``u_rxbuf1``. The balancing step had brought the partition to 0.308 ns after the tree
+on placement parasitics (run e2). Clock slew at slow exceeds 0.5 ns on 12 tree pins of p15's check, three in each partition and up to
+0.545 ns (``delaybuf_57_core_clk/A``), and none at the typical or fast corner. Sign-off's typical check of register clock pins passes
+at the top (90.9 ps) and finds 4 partition pins at 207.9 ps (e3).
