@@ -60,12 +60,14 @@ global_connect
 legalize_changed $before
 
 # slew, capacitance and fanout of data nets, then setup and hold
-# The parasitics are sign-off's, so the margins are small. The route stage's 0.4 ns and 0.1 ns stand in for
-# the wires that global route could not yet see, and here gave 351 hold buffers where sign-off saw 7 misses.
-set ::env(SETUP_SLACK_MARGIN) 0.03
+# The parasitics are sign-off's, so the margins cover only what the ECO's own routing changes. The route
+# stage's 0.4 ns and 0.1 ns stand in for wires that global route could not yet see, and here gave 351 hold
+# buffers where sign-off saw 7 misses. With 0.03 ns of setup margin and 10% of slew margin, rerouting and
+# the antenna diodes left 3 setup misses up to -0.044 ns and 9 slew misses on the e3 ECO.
+set ::env(SETUP_SLACK_MARGIN) 0.1
 set ::env(HOLD_SLACK_MARGIN) 0.03
-set ::env(SLEW_MARGIN) 10
-set ::env(CAP_MARGIN) 10
+set ::env(SLEW_MARGIN) 20
+set ::env(CAP_MARGIN) 20
 repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold
