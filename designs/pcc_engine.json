@@ -41,7 +41,9 @@
       "+case=breach",
       "+case=ring",
       "+case=resets",
-      "+case=overflow"
+      "+case=overflow",
+      "+case=index",
+      "+case=rearm +test_mode=pulse"
     ]
   },
   "spec": "doc/specification.rst",

@@ -23,7 +23,8 @@ Stimulus lines, in the order in which the model applies them:
      - receive sample: pair ``pp``, start flag ``s``, 12-bit ``i`` and ``q``
    * - ``F pp ii qq``
      - reference sample: pair ``pp``, 8-bit ``i`` and ``q``. The testbench offers it only after the pair's matching receive sample has
-       been taken (the stream contract), counting receive lines of that pair before it in the file.
+       been taken (the stream contract), counting receive lines of that pair before it in the file. A line of a pair whose receive
+       lines are all matched already is a breach that is offered in order, which the ``counters`` case uses for a stream of breaches.
    * - ``B pp ii qq``
      - reference sample sent as a breach: offered once every earlier stimulus line has been taken, and no later receive or reference
        line is offered before it has been taken
@@ -63,11 +64,19 @@ Checks in every run
 Besides comparing residuals and register reads, the testbench follows each pair's receive count, reference count and newest
 reference index at the ports, and fails when residual ``n`` of a pair in step leaves before a reference with index ``n - 15`` or
 later has been taken, since a pass starts only once the window holds ``x(n-d)`` and ``d`` is at most 15. The check is off for a pair
-after a breach, or after a reference taken while its re-arm is under way, until the next core reset. It also holds the ready-low limit,
-the handshake rules of ``res_`` and ``ring_out_`` and the ring's byte rule, and has a watchdog.
+after a breach. A re-arm answered done turns it back on for the blocks that complete after it, unless a reference of the pair was taken
+while the re-arm was under way, in which case it stays off until the next core reset. It also holds the ready-low limit, the handshake
+rules of ``res_`` and ``ring_out_`` and the ring's byte rule, and has a watchdog. A run stops after 400,000 core cycles, or after eight
+cycles a stimulus line if that is longer.
+
+With ``+test_mode=pulse`` the testbench raises ``test_mode`` for 1 ns at each ``I`` line, after the barrier, with ``rst_n`` and
+``ring_rst_n`` high and both clocks low. The reset synchronizers then pass a high reset pin and no clock edge reaches a register, so the
+specification expects no change, and the run goes on against the model as if the pulse had not been there.
 
 Runs
 ----
+
+Sign-off's bench check runs the twelve runs below on the RTL, and repeats them on the netlists and for every mutant.
 
 .. list-table::
    :header-rows: 1
@@ -102,6 +111,82 @@ Runs
    * - ``+case=overflow``
      - large coefficients with a weak reference that then returns strong: the estimate keeps its sign and the residual saturates;
        an echo tap of 18 - 18j on one pair, beyond the 16-bit coefficient range, so that its coefficient saturates at both limits
+   * - ``+case=index``
+     - pair 0 (``d`` = 15) alone past sample 4,096, then re-armed twice five samples into a block, with its next reference held
+       back behind 400 receive samples of pair 63, so that engine 0 must hold the passes of the block that the top sends at once
+       while bit 12 of the sample index is set
+   * - ``+case=rearm +test_mode=pulse``
+     - eight re-arms of pair 5, each five samples into a block: four while the reference port is idle, so that ``ref_ready`` rises in
+       cycles that take nothing, and four while references of pair 17 are being taken; nine ``test_mode`` pulses at the ``I`` lines
+
+The ``index`` run takes 69,546 core cycles (5.9 s in sign-off's bench check of ``pcc_engine``), because pair 0 needs 16 cycles a
+sample on its engine to reach sample 4,096.
+
+Counter saturation
+------------------
+
+The ``counters`` case drives ``BREACH``, ``ERR_PAIR`` and ``ERR_START`` 33 events past 0xFFFF, then 48 more, and each must read
+0xFFFF and hold. A write then clears each, and three more events must read 3. A breach keeps ``ref_ready`` low while its count is
+updated in the loop-state SRAM, so the 65,664 breaches of pair 11 take 444,803 core cycles, about 100 s of simulation in
+``make sim-counters``. The receive samples that count the other two errors run beside them. That is too long for sign-off's bench
+list, whose runs are repeated on the netlists and for every mutant, so the case runs as a target of the project instead.
+
+``make sim-counters`` builds the same testbench on the RTL with Verilator and the kit's SRAM and cell models, runs ``+case=counters``
+and fails unless the log holds a single ``BENCH PASS``, every expected residual matched and at least as many ring accesses as the case
+has register lines. CI runs it on every landing. ``make sim-counters-test`` runs it on a copy of the RTL in which ``ERR_PAIR`` wraps
+past 0xFFFF instead of saturating, and passes only when the run fails at its first read of ``ERR_PAIR``.
+
+Mutant survivors
+----------------
+
+The sign-off's mutants check, on the ten runs before ``+case=index`` and ``+case=rearm +test_mode=pulse`` were added, left the
+survivors below. Each is now killed by the run named, shown by applying the change by hand to a copy of the RTL, or cannot be reached
+by a test at the ports for the reason given. With all twelve runs, the mutants check of ``pcc_engine`` catches 27 of 30 mutants over
+all modules and 19 of 20 in control logic, 28 by ``+case=index`` and 103 by ``+case=rearm +test_mode=pulse``. The check of
+``pcc_bank`` has not been run again with the twelve runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, mutant
+     - change
+     - killed by, or reason
+   * - ``pcc_engine`` 11
+     - send-queue entry 3 of the westward link stop clocked by the inverted clock
+     - Not reachable. The entry then loads at the falling edge inside the cycle of its push instead of at the next rising edge. Its
+       enable and data come only from flops on the rising edge, so it holds the same value at every rising edge, and a zero-delay
+       simulation cannot tell the two apart.
+   * - ``pcc_engine`` 13
+     - read enable of port A of ``u_coef_even`` held at 1
+     - Not reachable. Port A writes only while the SRAMs are cleared after reset, and its read data are loaded only in the cycle
+       after a port-A read, so the changed read data during the clear are never loaded.
+   * - ``pcc_engine`` 107
+     - read enable of port B of ``u_window`` held at 1
+     - Not reachable, for the same reason on port B: its read data change after reference and clear writes, and the window unit loads
+       them only in the cycle after a port-B read.
+   * - ``pcc_engine`` 14
+     - engine reset synchronizer in test mode passes 1 instead of ``rst_n``
+     - Not reachable. The change acts only while ``test_mode`` is 1 and ``rst_n`` is low. The synchronizer's own flops take ``rst_n``
+       directly, so when ``test_mode`` falls the engine is reset through them anyway. Keeping ``test_mode`` at 1 past the release
+       needs clock edges in test mode, after which every clock gate has been open and the specification defines no register contents.
+   * - ``pcc_engine`` 103
+     - engine reset synchronizer in test mode passes the inverse of ``rst_n``
+     - ``+case=rearm +test_mode=pulse``: the first pulse resets the engines, which then return their whole queue depths as credits
+       again, and the distribution's assertion on credits above the queue depths fails.
+   * - ``pcc_engine`` 28
+     - bit 12 of the sample index of the pass candidate held at 0
+     - ``+case=index``: after the first re-arm past sample 4,096, residual 4,112 of pair 0 leaves while the newest reference taken is
+       4,095.
+   * - ``pcc_bank`` 103
+     - bit 1 of engine 3's piece hold in the distribution set whenever the hold is not counting down
+     - Not reachable. It adds at most two idle cycles before engine 3's next receive sample is read, in cycles in which engine 3 was
+       not served. The reader serves an engine far faster than its one sample in 16 cycles, so no residual, order, ready-low time or
+       ``block_cycles`` figure changes.
+   * - ``pcc_bank`` 108
+     - ``state_pending`` of ``u_engine2`` without its reset
+     - Not reachable in functional mode. The flop loads ``residual_valid``, which is 0 in reset, and the engine's reset synchronizer
+       holds the engine in reset for two clock edges after ``rst_n`` rises, so the flop is 0 before any message can be pushed. Only
+       a reset shorter than a clock cycle in test mode could show it.
 
 Figures
 -------

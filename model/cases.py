@@ -198,6 +198,14 @@ class Case:
         self.count('B')
         self.bank.breach(pair, i, q)
 
+    def breach_reference(self, pair, i, q):
+        """Reference line of a pair with no receive sample left to match it, offered in order on the reference port."""
+        self.traffic()
+        self.lines.append(f"F {pair:02x} {i & 0xFF:02x} {q & 0xFF:02x}")
+        self.count('F')
+        if self.bank.reference(pair, i, q) != 'breach':
+            raise ContractError(f"{self.name}: reference line of pair {pair} sent as a breach was taken")
+
     def write(self, address, data, beside_traffic=False):
         """Write; beside_traffic marks a register that no sample in flight depends on."""
         self.lines.append(f"W {address:04x} {data & 0xFFFF:04x}")
@@ -979,7 +987,168 @@ def overflow():
     return case
 
 
-GENERATORS = (workload, aligned, ahead, single, moves, breach, ring, resets, overflow)
+# counters: BREACH, ERR_PAIR and ERR_START driven past 0xFFFF
+
+def counters():
+    rng = random.Random(1010)
+    case = Case("counters", "BREACH, ERR_PAIR and ERR_START past 0xFFFF")
+    case.write(CONTROL, control_word(2, 0))
+    tracked = Source(case, 0, Echo(rng, channel(rng, 30, 300.0, REFERENCE_RMS), signal_rms=10.0))
+    case.write(CONFIG + tracked.pair, config_word(1))
+    case.write(LOOPSTATE + 4 * tracked.pair + 3, loopstate_top(15))
+    case.barrier()
+    tracked.send_block()
+    tracked.send_block()
+    case.barrier()
+
+    # Pair 11 never gets a receive sample, so each of its references is a
+    # breach. The other pairs but pair 0 pass through after a breach, so that
+    # they need no references. Pairs 9 and 10 stay idle and pair 0 takes
+    # four samples a round, which loads the four engines evenly.
+    breached = 11
+    passing = [pair for pair in range(1, PAIRS) if pair >= LOCAL_PAIRS or pair < 9]
+    sources = {pair: Source(case, pair, Echo(rng, [], signal_rms=300.0)) for pair in passing}
+    for pair in passing:
+        sources[pair].send_breach()
+    case.barrier()
+
+    # Each sample of a round is followed by a sample of pair 63 and a breach
+    # of pair 11. The breaches, about six cycles each, set the pace. Start
+    # flags disagree with the count on every sample, or on the first few.
+    def rounds(count, wrong=None):
+        left = [wrong]
+
+        def send(source):
+            flag = None
+            if left[0] is None or left[0] > 0:
+                flag = int(source.received % BLOCK != 0)
+                if left[0] is not None:
+                    left[0] -= 1
+            source.send_receive(flag)
+            case.receive(0x3F, rng.randint(-2048, 2047), rng.randint(-2048, 2047), start=rng.randint(0, 1))
+            case.breach_reference(breached, rng.randint(-128, 127), rng.randint(-128, 127))
+
+        for _ in range(count):
+            for pair in passing:
+                send(sources[pair])
+                if pair == 4:
+                    for _ in range(4):
+                        send(tracked)
+                        if tracked.received - tracked.referenced > 1:
+                            tracked.send_reference()
+        tracked.catch_up()
+
+    def check():
+        case.barrier()
+        for address in (ERR_START, ERR_PAIR, BREACH + breached, PSTATUS + breached):
+            case.read(address)
+
+    rounds(1366)
+    check()
+    rounds(1)
+    check()
+    for address in (ERR_START, ERR_PAIR, BREACH + breached):
+        case.write(address, 0)
+    check()
+    rounds(1, wrong=3)
+    check()
+    return case
+
+
+# index: re-arms of a pair past sample 4,096
+
+def index():
+    rng = random.Random(1012)
+    case = Case("index", "re-arms of pair 0 past sample 4,096, with the next block waiting for its references")
+    tracked = Source(case, 0, Echo(rng, channel(rng, 30, 300.0, REFERENCE_RMS), signal_rms=10.0))
+    case.write(CONFIG + tracked.pair, config_word(1))
+    case.write(LOOPSTATE + 4 * tracked.pair + 3, loopstate_top(15))
+    case.barrier()
+    while tracked.received < 4096:
+        tracked.send_block()
+    case.barrier()
+
+    # Pair 0 is re-armed five samples into a block. With d at 15 the top sends
+    # the block as soon as it is complete, and engine 0 must hold its passes
+    # until the first reference after the re-arm is written. That reference
+    # waits behind 400 receive samples of pair 63 and one reference of pair 62.
+    first = tracked.received
+    for _ in range(2):
+        tracked.send_breach()
+        for _ in range(BLOCK + 5):
+            tracked.send_receive()
+        case.barrier()
+        tracked.rearm()
+        case.read(PSTATUS + tracked.pair)
+        for _ in range(BLOCK - 5):
+            tracked.send_receive()
+        for _ in range(400):
+            case.receive(0x3F, rng.randint(-2048, 2047), rng.randint(-2048, 2047), start=0)
+        case.receive(0x3E, 0x100, 0x200, start=1)
+        case.reference(0x3E, 0x10, 0x20)
+        tracked.catch_up()
+        case.barrier()
+    if not 4096 <= first < tracked.received < 8192:
+        raise ContractError(f"{case.name}: pair 0 runs samples {first} to {tracked.received}, "
+                            "outside the range with bit 12 set")
+    case.read(ERR_PAIR)
+    case.read(PSTATUS + tracked.pair)
+    return case
+
+
+# rearm: re-arms with the reference port idle or taking another pair's samples
+
+def rearm():
+    rng = random.Random(1011)
+    case = Case("rearm", "re-arms while the reference port is idle or busy, idle periods for test_mode pulses")
+    rearmed = Source(case, 5, Echo(rng, channel(rng, 17, 300.0, REFERENCE_RMS), signal_rms=10.0))
+    other = Source(case, 17, Echo(rng, channel(rng, 16, 300.0, REFERENCE_RMS), signal_rms=10.0))
+    for source in (rearmed, other):
+        case.write(CONFIG + source.pair, config_word(1))
+    case.barrier()
+    for _ in range(3):
+        rearmed.send_block()
+        other.send_block()
+    case.idle(0x40)
+
+    # Each trial leaves pair 5 out of step with five samples of a block
+    # taken, then re-arms it. Even trials write REARM while the reference port
+    # is idle, so ref_ready rises in cycles that take nothing. Odd trials write
+    # it while references of pair 17 are being taken.
+    for trial in range(8):
+        rearmed.send_breach()
+        for _ in range(BLOCK + 5):
+            rearmed.send_receive()
+        case.barrier()
+        if trial % 2 == 0:
+            rearmed.rearm()
+        else:
+            for _ in range(3 * BLOCK):
+                other.send_receive()
+            case.write(REARM, rearmed.pair, beside_traffic=True)
+            rearmed.referenced = rearmed.received
+            other.catch_up()
+            case.barrier()
+        case.read(PSTATUS + rearmed.pair)
+        for _ in range(BLOCK - 5):
+            rearmed.send_receive()
+            rearmed.send_reference()
+        rearmed.send_block(lag=1)
+        other.send_block()
+        case.idle(0x40)
+        case.read(BREACH + rearmed.pair)
+    for _ in range(2):
+        rearmed.send_block()
+        other.send_block()
+    case.barrier()
+    for pair in (rearmed.pair, other.pair):
+        case.read(PSTATUS + pair)
+        for word in range(4):
+            case.read(LOOPSTATE + 4 * pair + word)
+    return case
+
+
+GENERATORS = (workload, aligned, ahead, single, moves, breach, ring, resets, overflow, index, rearm, counters)
 
 
 class UnroundedPair(Pair):

@@ -49,6 +49,9 @@ bank_job=$!
 step flow make ci-flow NUM_CORES="$cores"
 step views make pcc_engine-abstract pcc_bank-synth ENGINE_VIEW_SOURCE=3_place NUM_CORES="$cores"
 
+# the bench's counter saturation case, too long for sign-off's bench list
+step counters make sim-counters
+
 wait $engine_job $bank_job
 for level in pcc_engine pcc_bank; do
   step "signoff_$level" bash -c "cat $logs/signoff_$level.run.log; test \"\$(cat $logs/signoff_$level.status)\" = 0"

@@ -61,4 +61,4 @@ output_pct = [0, 60]
 [[coverage.exclude]]
 module = "pcc_reset_sync"
 text = ["assign rst_n = test_mode ? raw_rst_n : stage2;"]
-reason = "test_mode is 1 only in scan test. The functional bench holds it at 0, and the scan shift simulation of the netlists runs with it at 1."
+reason = "test_mode is 1 only in scan test. The functional bench raises it only for 1 ns at a time in the rearm run, with rst_n high and both clocks low, so both arms pass the same high level. The scan shift simulation of the netlists runs with it at 1."

@@ -164,6 +164,8 @@ module pcc_bank_tb;
   bit print_figure = 1'b0;
   bit sweep = 1'b0;
   bit phase_steps = 1'b0;
+  bit test_pulses = 1'b0;
+  int test_pulse_count = 0;
   longint max_cycles = 400000;
   localparam int WATCHDOG_CYCLES = 30000;
 
@@ -289,6 +291,8 @@ module pcc_bank_tb;
   int newest_reference[PAIR_CODES];
   bit in_step[PAIR_CODES];
   bit rearm_pending[PAIR_CODES];
+  bit taken_in_rearm[PAIR_CODES];
+  int check_from[PAIR_CODES];
   longint rx_taken_total = 0;
   longint ref_taken_total = 0;
   longint rx_abandoned = 0;
@@ -360,6 +364,7 @@ module pcc_bank_tb;
     $display("ring accesses %0d (error responses %0d), foreign frames %0d sent %0d returned",
              ring_accesses, ring_error_responses, foreign_sent, foreign_returned);
     $display("core resets %0d, ring resets %0d", core_reset_count, ring_reset_count);
+    if (test_pulses) $display("test_mode pulses %0d", test_pulse_count);
     $display("longest rx_ready low while offered: %0d cycles", rx_low_longest);
     $display("longest ref_ready low while offered: %0d cycles", ref_low_longest);
     $display("core cycles %0d", cycle);
@@ -405,6 +410,10 @@ module pcc_bank_tb;
     void'($value$plusargs("gaps=%d", gap_percent));
     if ($value$plusargs("sweep=%d", value)) sweep = value != 0;
     void'($value$plusargs("max_cycles=%d", max_cycles));
+    if ($value$plusargs("test_mode=%s", text)) begin
+      if (text == "pulse") test_pulses = 1'b1;
+      else fatal($sformatf("unknown +test_mode=%s", text));
+    end
     print_figure = (case_name == "workload" && res_mode == RES_ONE);
     if (res_mode == RES_ONE) text = "held at 1";
     else if (res_mode == RES_STALL) text = "low for 20000 cycles, then random";
@@ -527,6 +536,8 @@ module pcc_bank_tb;
     foreach (pair_head[p]) pair_head[p] = 0;
     $display("case %s: %0d stimulus lines, %0d expected residuals, %0d core resets", case_name, stim.size(),
              expected.size(), core_reset_lines);
+    // long cases get eight cycles a stimulus line
+    if (!$test$plusargs("max_cycles=") && 8 * longint'(stim.size()) > max_cycles) max_cycles = 8 * longint'(stim.size());
   endtask
 
   // residual checks
@@ -540,7 +551,7 @@ module pcc_bank_tb;
       return;
     end
     // a pass waits until the window holds x(n-d), and d is at most 15
-    if (in_step[pair] && newest_reference[pair] < res_seen_epoch[pair] - 15)
+    if (in_step[pair] && res_seen_epoch[pair] >= check_from[pair] && newest_reference[pair] < res_seen_epoch[pair] - 15)
       fail($sformatf("pair %0d: residual %0d left when the newest reference taken was %0d", pair, res_seen_epoch[pair],
                      newest_reference[pair]));
     res_seen_epoch[pair]++;
@@ -579,6 +590,8 @@ module pcc_bank_tb;
     newest_reference[pair] = -1;
     in_step[pair] = 1'b1;
     rearm_pending[pair] = 1'b0;
+    taken_in_rearm[pair] = 1'b0;
+    check_from[pair] = 0;
   endfunction
 
   // a breach leaves the pair out of step, and its blocks may pass through;
@@ -586,6 +599,7 @@ module pcc_bank_tb;
   function automatic void reference_taken(int pair);
     if (rearm_pending[pair] || port_references[pair] >= port_receives[pair]) begin
       in_step[pair] = 1'b0;
+      if (rearm_pending[pair]) taken_in_rearm[pair] = 1'b1;
       return;
     end
     newest_reference[pair] = port_references[pair];
@@ -1124,6 +1138,14 @@ module pcc_bank_tb;
     if (rearm) begin
       rearm_pending[s.data] = 1'b0;
       if (!result.core_reset) port_references[s.data] = port_receives[s.data];
+      // Blocks that complete after a clean re-arm run normally, so their
+      // passes again wait for x(n-d). Those of a pair out of step that
+      // completed before it pass through and are not checked.
+      if (result.answered && result.cmd == RESP_WRITE && !result.core_reset && !taken_in_rearm[s.data]) begin
+        if (!in_step[s.data]) check_from[s.data] = port_receives[s.data] / 16 * 16;
+        in_step[s.data] = 1'b1;
+      end
+      taken_in_rearm[s.data] = 1'b0;
     end
     if (!result.answered) return;
     if (result.core_reset) begin
@@ -1523,6 +1545,21 @@ module pcc_bank_tb;
       fail($sformatf("block_cycles %0.1f over the specified %0.0f", value, LIMIT_BLOCK_CYCLES));
   endtask
 
+  // With rst_n high, test_mode at 1 must reset nothing. It is raised for 1 ns
+  // while both clocks are low, so that no register may take a new value, and
+  // the run then goes on against the model as if nothing had happened.
+  task automatic test_mode_pulse();
+    forever begin
+      @(negedge clk);
+      #(0.5ns);
+      if (!ring_clk && ring_next_rise - $realtime > 3.0 * 1ns && rst_n && ring_rst_n) break;
+    end
+    test_mode = 1'b1;
+    #(1ns);
+    test_mode = 1'b0;
+    test_pulse_count++;
+  endtask
+
   // sequencer
   initial begin : sequencer
     int position;
@@ -1572,6 +1609,7 @@ module pcc_bank_tb;
           "S": barrier();
           "I": begin
             barrier();
+            if (test_pulses) test_mode_pulse();
             repeat (s.count) begin
               @(posedge clk);
               last_progress = cycle;
