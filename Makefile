@@ -405,9 +405,17 @@ checks-test: handoff-test
 # sign-off of both levels, then the project's own checks
 # Each step runs even when one before it fails, and the target fails at the end if any did. RECORD=1 renews
 # runs/signoff.csv.
+# The partition's own sign-off starts as soon as the partition and its views are built, so that with make -j2
+# it runs while the top is built.
 .PHONY: signoff
-signoff: levels
+signoff: levels $(BUILD)/signoff_logs/signoff_pcc_engine.status
 	NUM_CORES=$(NUM_CORES) RECORD=$(RECORD) FINAL_VARIANT=$(FINAL_VARIANT) bash scripts/signoff.sh
+
+$(BUILD)/signoff_logs/signoff_pcc_engine.status: $(call final_done,pcc_engine) $(engine_views) FORCE
+	mkdir -p $(@D)
+	rm -f $@
+	signoff run signoff/pcc_engine.toml -D variant=$(FINAL_VARIANT) -j $(NUM_CORES) $(if $(filter 1,$(RECORD)),--record) \
+	  > $(@D)/signoff_pcc_engine.run.log 2>&1; echo $$? > $@
 
 # a turned macro and a moved pin must fail the floorplan check
 .PHONY: check-floorplan-test

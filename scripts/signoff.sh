@@ -26,7 +26,12 @@ step() {
 
 # the partition passes at its own level before the top is judged
 variant=${FINAL_VARIANT:-base}
-step signoff_pcc_engine signoff run signoff/pcc_engine.toml -D variant="$variant" -j "$cores" "${record[@]}"
+# make runs the partition's sign-off ahead of this script (status file), so that it can overlap the top's build
+if [ -f "$logs/signoff_pcc_engine.status" ]; then
+  step signoff_pcc_engine bash -c "cat $logs/signoff_pcc_engine.run.log; test \"\$(cat $logs/signoff_pcc_engine.status)\" = 0"
+else
+  step signoff_pcc_engine signoff run signoff/pcc_engine.toml -D variant="$variant" -j "$cores" "${record[@]}"
+fi
 step signoff_pcc_bank signoff run signoff/pcc_bank.toml -D variant="$variant" -D engine_variant="$variant" -j "$cores" "${record[@]}"
 
 # own checks, after sign-off has written its parasitics and supply currents

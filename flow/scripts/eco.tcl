@@ -68,6 +68,11 @@ set ::env(SETUP_SLACK_MARGIN) 0.1
 set ::env(HOLD_SLACK_MARGIN) 0.03
 set ::env(SLEW_MARGIN) 20
 set ::env(CAP_MARGIN) 20
+
+# cells may change footprint here
+# The kit's setting keeps each resized cell to its footprint, so a fanout buffer of sg13g2_buf_1 that the
+# repair put on 12 loads could not be made larger and left 1.145 ns of slew (release trial on 6a7d6d5).
+set ::env(MATCH_CELL_FOOTPRINT) 0
 repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold

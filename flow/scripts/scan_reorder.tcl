@@ -1,7 +1,7 @@
 # scan chains in clock-tree order
-# The chains are stitched by location before the tree exists, so about one link in five joins flops on
-# different branches of the tree, and hold repair then put some 700 delay cells on scan data inputs at each
-# partition (run e3). Once the tree is built, each chain keeps its flops and its ports, and its flops are
+# The chains are stitched by location before the tree exists, so four links in five join flops on
+# different leaf nets of the tree, and hold repair then put over 600 delay cells on scan data inputs in
+# each partition (run e3). Once the tree is built, each chain keeps its flops and its ports, and its flops are
 # put in the order in which a walk of the tree from the clock port meets them. Neighbours in a chain then
 # share their leaf buffer, or at least most of their clock path.
 
@@ -138,41 +138,30 @@ proc reorder_scan_chains {clock_net} {
       }
     }
 
-    # the load on the last flop's output that leads on to scan_out or to a lockup latch
-    set tail_net [scan_output_net $tail_flop]
-    set tail_load ""
+    # the chain's end: the scan_out port, or the D input of the lockup latch ahead of another clock's flops
+    # The buffers between the last flop and that end may also drive functional loads, so only the end
+    # itself moves to the new last flop.
     set scan_out [$block findBTerm scan_out\[$number\]]
-    if {[$scan_out getNet] eq $tail_net} {
-      set tail_load $scan_out
-    }
-    foreach iterm [$tail_net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
+    set chain_end ""
+    set pending [list [scan_output_net $tail_flop]]
+    while {[llength $pending]} {
+      set pending [lassign $pending current]
+      if {[$scan_out getNet] eq $current} {
+        set chain_end $scan_out
       }
-      set inst [$iterm getInst]
-      if {[string match sg13g2_dllrq* [[$inst getMaster] getName]]} {
-        set tail_load $iterm
-      } elseif {[scan_is_buffer $inst]} {
-        set pending [list [scan_output_net $inst]]
-        while {[llength $pending]} {
-          set pending [lassign $pending current]
-          if {[$scan_out getNet] eq $current} {
-            set tail_load $iterm
-          }
-          foreach load [$current getITerms] {
-            if {![$load isInputSignal]} {
-              continue
-            }
-            if {[string match sg13g2_dllrq* [[[$load getInst] getMaster] getName]]} {
-              set tail_load $iterm
-            } elseif {[scan_is_buffer [$load getInst]]} {
-              lappend pending [scan_output_net [$load getInst]]
-            }
-          }
+      foreach load [$current getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set inst [$load getInst]
+        if {[string match sg13g2_dllrq* [[$inst getMaster] getName]] && [[$load getMTerm] getName] eq "D"} {
+          set chain_end $load
+        } elseif {[scan_is_buffer $inst]} {
+          lappend pending [scan_output_net $inst]
         }
       }
     }
-    if {$tail_load eq ""} {
+    if {$chain_end eq ""} {
       error "scan chain $number: no path from [$tail_flop getName] to scan_out\[$number\] or a lockup latch"
     }
 
@@ -182,8 +171,9 @@ proc reorder_scan_chains {clock_net} {
       set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
     }
 
-    # restitch: scan data inputs first, then the scan_out load moves to the new last flop
+    # restitch: scan data inputs first, then the chain's end moves to the new last flop
     set old_scan_nets [lmap inst $flops {[[$inst findITerm SCD] getNet] getName}]
+    lappend old_scan_nets [[$chain_end getNet] getName]
     set previous $head_net
     foreach inst $order {
       set scan_input [$inst findITerm SCD]
@@ -191,16 +181,21 @@ proc reorder_scan_chains {clock_net} {
       $scan_input connect $previous
       set previous [scan_output_net $inst]
     }
-    if {[lindex $order end] ne $tail_flop} {
-      if {$tail_load eq $scan_out} {
-        $scan_out connect $previous
-      } else {
-        $tail_load disconnect
-        $tail_load connect $previous
+    if {$chain_end eq $scan_out} {
+      # a net keeps the port's name after the port leaves it, and the netlist would then name the port
+      set old_net [$scan_out getNet]
+      $scan_out disconnect
+      $scan_out connect $previous
+      if {[$old_net getName] eq [$scan_out getName]} {
+        $old_net rename "scan_out_${number}_functional"
+        lset old_scan_nets end [$old_net getName]
       }
+    } else {
+      $chain_end disconnect
+      $chain_end connect $previous
     }
 
-    # buffers that drove only scan data inputs are left without loads
+    # buffers that drove only the chain are left without loads
     foreach name [lsort -unique $old_scan_nets] {
       set net [$block findNet $name]
       while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
