@@ -102,3 +102,31 @@ c5 the top's tree on p15's placement. Areas are standard-cell area after the tre
 Setup after the tree stage stayed met in every trial (placement parasitics). c3 and c5 were taken into the flow
 (``flow/scripts/scan_reorder.tcl``, the leaf split in ``flow/scripts/tree_repair.tcl``, ``-root_buf sg13g2_buf_8`` at both levels).
 The leaf split is judged only after routing, in the release run below.
+
+Release trial on 6a7d6d5
+------------------------
+
+The first clean-checkout build with the ECO and the smaller tree (``make RECORD=1`` from an empty build folder, commit 6a7d6d5) was
+stopped once the partition's sign-off, run beside it, had read its ECO database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - pass at every corner and mode (the pending row then failed, as nothing failed under it)
+   * - clocks
+     - pass: no register clock pin over 150 ps at typical, with the 8 spread leaves split
+   * - electrical
+     - 27 pins up to 1.148 ns of slew at slow: a ``sg13g2_buf_1`` fanout buffer that the ECO had put on 12 loads (clock-gate
+       enables and 4 antenna diodes), which the kit's footprint rule kept from growing
+   * - equiv, rtl
+     - fail: 1 output (``coll_out_data[25]``) and 98 registers differ from the synthesized netlist and the RTL
+   * - routing, LVS, antenna, parasitics, bench, coverage
+     - pass
+
+The equivalence failure came from the scan reorder. Moving ``scan_out[0]`` to the chain's new last flop left the old net, which
+still drove ``coll_out_data[25]`` through a buffer, with the name ``scan_out[0]``, and the netlist then read that net as the port.
+The port now moves alone and the old net is renamed. On the same placement the tree stage then passed sign-off's equivalence check
+(``--only equiv`` on the tree-stage database). The ECO now sizes cells across footprints.
