@@ -25,7 +25,7 @@ kit_files := $(sort $(wildcard flow/kit/*))
 
 results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
 eco_results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/eco
-orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$($(1)_flow)/config.mk \
+orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$($(1)_flow)/config.mk \
   WORK_HOME=$(CURDIR)/$(BUILD)/$(1) PLATFORM_DIR=$(CURDIR)/$(kit) NUM_CORES=$(NUM_CORES) \
   ENGINE_VIEW_VARIANT=$(engine_view_variant)
 
@@ -160,7 +160,7 @@ pcc_bank_final_inputs = $(engine_view_dir)/6_final.gds
 
 # clock tree and global route of the partition
 # Each stage reads its own settings file, which includes the ones before it.
-orfs_stage = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$($(1)_flow)/$(2).mk \
+orfs_stage = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$($(1)_flow)/$(2).mk \
   WORK_HOME=$(CURDIR)/$(BUILD)/$(1) PLATFORM_DIR=$(CURDIR)/$(kit) NUM_CORES=$(NUM_CORES) \
   ENGINE_VIEW_VARIANT=$(engine_view_variant)
 
