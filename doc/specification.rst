@@ -401,9 +401,12 @@ way, node buffers midway between ``u_engine0`` and ``u_engine1`` and between ``u
 partition clock pins through two more. Every partition pin is therefore six buffers and about 1,883 um from ``clk``. The hub branch
 starts beside the root, runs west along the channel and north to the middle of the hub's sinks, about 3,930 um, through two
 ``sg13g2_buf_2`` pads, its own root and seven repeaters. It is buffered for speed, so that branch plus tree is equal for the hub and
-the partitions. Inside each level the tree builder builds a tree for each gated clock net, with ``sg13g2_buf_16`` roots,
-``sg13g2_buf_8`` between levels and ``sg13g2_buf_4`` at leaves of up to six sinks, so that a clock gate drives at most six flops or a
-buffer.
+the partitions. Inside each level the tree builder builds a tree for each gated clock net, with ``sg13g2_buf_8`` roots (in e3
+and p15 ``sg13g2_buf_16``), ``sg13g2_buf_8`` between levels and ``sg13g2_buf_4`` at leaves of up to six sinks, so that a clock gate
+drives at most six flops or a buffer. A leaf buffer whose loads span more than 400 um (half the perimeter of their box) gets a twin
+on the same input, and each drives the loads on its side of the widest gap. The scan chains, stitched by location during placement,
+then take the order of a walk of the tree from the clock port, each keeping its flops and ports, so that neighbours in a chain share
+most of their clock path and need few hold buffers (Runs, e5 and e6, c1 to c5).
 
 The tree builder balances gated against free branches only coarsely, so after the tree is built each level pads its early branches
 with delay cells, at a clock gate's input for a whole gated branch and ahead of a leaf buffer of its own for a leaf's registers. In

@@ -230,9 +230,39 @@ channels.
      - 0
      - 0
      - 47,933 cells, 957,091 um2, 55.0%
+   * - e5
+     - 0190772 (ECO stage, first form)
+     - pcc_engine
+     - ECO on e3's routed database with sign-off's parasitics; sign-off's routing, parasitics, LVS and timing checks read
+     - -0.078
+     - not read
+     - -0.068 (partial parasitics)
+     - 0
+     - 83 open clock nets, 176 minimum-area errors
+     - e3 with 44 buffers and 19 diodes more
+   * - e6
+     - scratch, eco.tcl of 0190772 with trunk nets routed afresh
+     - pcc_engine
+     - ECO on e3's routed database; sign-off's routing, parasitics, LVS, DRC, antenna and timing checks read
+     - -0.044
+     - -0.08
+     - pass
+     - 0
+     - 0
+     - e3 with 44 buffers and 2 diodes more
+   * - c1 to c5
+     - scratch checkouts between 0190772 and 468eb1e
+     - both
+     - tree stage only, on e3's and p15's placements (buf_8 roots, spread leaves split, scan chains in tree order)
+     - +0.01 (partition, placement parasitics)
+     - 0.00
+     - +0.05
+     - not run
+     - not run
+     - partition 594,470 um2 at the tree (e3 612,616), top 885,552 um2 (p15 930,666)
 
 Records: :doc:`p1_area`, :doc:`p3_test_controls`, :doc:`p4_top_area`, :doc:`p6_engine_cts`, :doc:`p7_engine_route`
-(p7 and p8), :doc:`p9_engine_signoff`, :doc:`p12_first_full_pass` (p12 to p14), :doc:`e1_outline` (e1 to e4 and p15). Setup and hold of p7 to p9, p12 to p15 and e3
+(p7 and p8), :doc:`p9_engine_signoff`, :doc:`p12_first_full_pass` (p12 to p14), :doc:`e1_outline` (e1 to e4 and p15), :doc:`e5_eco` (e5, e6, c1 to c5 and the release trial). Setup and hold of p7 to p9, p12 to p15 and e3
 are sign-off's, on extracted parasitics, with the partition timed by its views at the top. Utilization is standard-cell area
 over the free area: 1,088,707 um2 of the partition up to p9, and from p12 on the utilization check's 1,084,655 um2 in the
 partition and 1,788,958 um2 at the top, and on the revised outline (e3, p15) 1,197,178 um2 and 1,740,090 um2.
