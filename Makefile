@@ -414,8 +414,8 @@ signoff: levels $(BUILD)/signoff_logs/signoff_pcc_engine.status
 $(BUILD)/signoff_logs/signoff_pcc_engine.status: $(call final_done,pcc_engine) $(engine_views) FORCE
 	mkdir -p $(@D)
 	rm -f $@
-	signoff run signoff/pcc_engine.toml -D variant=$(FINAL_VARIANT) -j $(NUM_CORES) $(if $(filter 1,$(RECORD)),--record) \
-	  > $(@D)/signoff_pcc_engine.run.log 2>&1; echo $$? > $@
+	if signoff run signoff/pcc_engine.toml -D variant=$(FINAL_VARIANT) -j $(NUM_CORES) $(if $(filter 1,$(RECORD)),--record) \
+	  > $(@D)/signoff_pcc_engine.run.log 2>&1; then echo 0 > $@; else echo $$? > $@; fi
 
 # a turned macro and a moved pin must fail the floorplan check
 .PHONY: check-floorplan-test
