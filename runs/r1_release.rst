@@ -1,0 +1,49 @@
+Release 1.0
+===========
+
+Release 1.0 is one build of the repository from a clean checkout with an empty build folder, on this machine at 8 threads:
+
+.. code-block:: sh
+
+   git clone MAIN rel && cd rel && ln -s /var/cache/humite-rel build
+   make -j2 RECORD=1 NUM_CORES=8
+
+``make`` builds both levels to GDS with the ECO stage, signs off the partition (beside the top's build) and then the top, runs the
+project's own checks, the scan shift and four-state simulations, and collects the hand-off views. The build started at commit b7749fa.
+It stopped after the top's global route, because the recipe that runs the partition's sign-off took that sign-off's FAIL for its own
+failure (the Makefile runs bash with ``-e``). The recipe was fixed in commit 4a61d6d, the checkout was brought to that commit, which
+changes only that recipe, and the same command resumed the build in the same folder. Every stage before the top's detailed route was
+kept by its content stamp, and the partition's sign-off ran again and gave the same verdict.
+
+Partition ``pcc_engine``
+------------------------
+
+``SIGNOFF FAIL pcc_engine (not signed off): 26 passed; failed: slack, clocks, electrical``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - setup +0.123 ns at slow; hold -0.012 ns at fast on 15 of 7,473 endpoints (``dist_in_data[26]`` to
+       ``u_dist_stop.take_payload[26]``), 0.071 ns in all
+   * - clocks
+     - port skew 0.526 ns at slow against 0.5: 19 of 362 port registers, latest ``u_dist_stop.take_payload[16]`` at 3.514 ns
+       against a mean of 2.988 ns; the typical register clock slew passes (the split leaves)
+   * - electrical
+     - 35 pins over 1.0 ns of data slew at slow, worst ``u_dist_stop.out_data[6]/D`` and ``ANTENNA_89/A`` at 1.385 ns
+   * - equiv, rtl, bench, coverage, gatesim, mutants (90% and 95%)
+     - pass
+   * - DRC, LVS, antenna, routing, parasitics, grid, IR (0.135% VSS, 0.065% VDD), power (51.7 mW), goals
+     - pass
+
+The ECO of this build put in 37 slew buffers, resized 46 cells, resized 4 for setup and put in 264 hold buffers: the routed base
+database read -0.04 ns of setup and -0.18 ns of hold with sign-off's parasitics (``u_window_unit.reference_sample[11]``), where the
+trial on 6a7d6d5 had read +0.01 and +0.06 ns. The three misses all lie in ``u_dist_stop``, the distribution link's input stage: its
+port registers are clocked late against the mean, their input ports then need hold delay at fast, and a long net of its output
+registers, with an antenna diode on it, has 1.385 ns of slew. The ECO's own session read +0.10 ns of setup and +0.03 ns of hold
+before it rerouted; the ECO's reroute and the diodes that antenna repair adds after it moved these paths. A second ECO round on the
+new parasitics, and a fixed place for ``u_dist_stop`` beside its pins, are the next steps; neither was run.
+
+Cell area 605,082 um2 (e3: 626,264), 43,881 placed cells, setup slack +0.123 ns, wire 2,213,567 um.
