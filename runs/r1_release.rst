@@ -47,3 +47,6 @@ before it rerouted; the ECO's reroute and the diodes that antenna repair adds af
 new parasitics, and a fixed place for ``u_dist_stop`` beside its pins, are the next steps; neither was run.
 
 Cell area 605,082 um2 (e3: 626,264), 43,881 placed cells, setup slack +0.123 ns, wire 2,213,567 um.
+
+The routed partition of this build is pictured in ``runs/pcc_engine_final.png`` (written by the command of
+``make pcc_engine-final-picture`` from the build's DEF of the ECO variant).

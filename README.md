@@ -7,35 +7,40 @@ hardened partitions `pcc_engine` and 15 SRAMs.
 
 ![pcc_bank routed (run p15)](runs/pcc_bank_final.png)
 
-The design is **not signed off**. Both levels are routed to GDS from `make` on the outline of 5.05:1 that the die-area goals allow,
-and each has had a whole sign-off run, recorded in `runs/signoff.csv`. The partition `pcc_engine` (run e3) gives SIGNOFF FAIL: 26 checks pass, DRC, LVS, IR, rtl, mutants and the die-area goal among them; slack (setup -0.075 ns, hold -0.056 ns) and electrical (51 slew pins) stand open, and clocks failed on 4 register clock pins at 208 ps at typical, which was listed as pending only after the run started. The top `pcc_bank` (run p15) gives SIGNOFF FAIL: 28 checks pass, DRC, LVS, slack (+0.084 ns setup, +0.054 ns hold), clocks, IR and the die-area goal among them; electrical stands open on 5 slew pins, and levels fails because the partition's own run did. The RTL is frozen at commit ed65e58; later RTL
-changes need a reason from a report, a review or a failing test.
+The design is **not signed off**. Release 1.0 is being built as one run of `make -j2 RECORD=1 NUM_CORES=8` from a clean checkout
+with an empty build folder (commit b7749fa, resumed at 4a61d6d after a fault in the Makefile's sign-off status recipe; record in
+[runs/r1_release.rst](runs/r1_release.rst)). Its partition is complete: `pcc_engine` gives SIGNOFF FAIL, 26 checks pass (DRC, LVS,
+equivalence, IR, gatesim, mutants and the die-area goal among them), and slack (hold -0.012 ns at fast on 15 endpoints), clocks
+(port skew 0.526 ns on 19 port registers) and electrical (35 slew pins up to 1.385 ns) fail, all in the distribution link's input
+stage. The top of that build had not reached its sign-off when this README was written, so the top's figures below are still those
+of run p15 (commit fe0f143, on the partition of run e3), whose sign-off gave SIGNOFF FAIL on levels and electrical. The RTL is frozen
+at commit ed65e58; later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures of the partition come from run e3 (commit 41a145c) and figures of the top from run p15 (commit fe0f143, on e3's routed
-partition), with their sign-off runs (`signoff run signoff/LEVEL.toml --record`) and the project's own checks (`make checks`,
-`make scan-shift`, `make four-state`). All runs are listed in [runs/index.rst](runs/index.rst).
+Partition figures come from the release 1.0 build (commit b7749fa) and its sign-off. Top and flat figures come from run p15 (commit
+fe0f143) on e3's partition, with its sign-off run and the project's own checks (`make checks`, `make scan-shift`, `make four-state`).
+All runs are listed in [runs/index.rst](runs/index.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| outline | about 5:1; at most 1,600,000 um2 partition, 8,800,000 um2 bank | bank 6,660.00 x 1,319.64 um (5.05:1, 8,788,802 um2); partition 1,240.32 x 1,288.98 um (1,598,748 um2); sign-off's goals pass | e3, p15 |
-| core clock | 115 MHz (8.695 ns) at slow_1p08V_125C, 5% OCV, 4% aging | partition setup -0.075 ns (3 endpoints); top +0.084 ns with the partition's views; flat -0.044 ns (TNS -0.183) | e3, p15 |
-| hold | fast and slow corners, 50 ps uncertainty | partition -0.056 ns at fast (7 endpoints); top +0.054 ns; flat -0.045 ns at fast | e3, p15 |
+| outline | about 5:1; at most 1,600,000 um2 partition, 8,800,000 um2 bank | bank 6,660.00 x 1,319.64 um (5.05:1, 8,788,802 um2); partition 1,240.32 x 1,288.98 um (1,598,748 um2); sign-off's goals pass | release 1.0, p15 |
+| core clock | 115 MHz (8.695 ns) at slow_1p08V_125C, 5% OCV, 4% aging | partition setup +0.123 ns; top +0.084 ns with e3's views; flat -0.044 ns (TNS -0.183) | release 1.0, p15 |
+| hold | fast and slow corners, 50 ps uncertainty | partition -0.012 ns at fast (15 endpoints); top +0.054 ns; flat -0.045 ns at fast | release 1.0, p15 |
 | throughput | 260 core cycles a block or less | 257 (`FIGURE block_cycles`) | bench `+case=workload` |
-| size | about 74,000 placed cells | 44,460 in each partition, 47,933 at the top | e3, p15 |
+| size | about 74,000 placed cells | 43,881 in each partition, 47,933 at the top | release 1.0, p15 |
 | SRAMs | 15 | 15 | p15 |
-| utilization | 52% partition, 54% top | 52.3% partition, 55.0% top; plain channels within 30 um | e3, p15 |
+| utilization | 52% partition, 54% top | partition 605,082 um2 of cells over 1,197,178 um2 of open rows, 50.5% (not yet measured by the utilization check); top 55.0% | release 1.0, p15 |
 | SRAM read paths | setup met at slow with the aging derate | worst +0.505 ns (`u_rxbuf1`), every one of the 15 met | p15 |
-| clock skew, insertion | 0.6 ns, 5.1 ns | flat over every register and SRAM clock pin: spread 0.831 ns at slow (was 1.115 in p14), 0.434 ns at fast; latest arrival 4.425 ns | p15 |
-| clock slew | 0.5 ns at every tree pin, 150 ps at flop clock pins at typical | flat: 4 pins at 0.545 ns at slow (one delay buffer of the partition's tree, in each copy), none at fast or typical; sign-off's typical flop check: 4 partition pins at 208 ps, top passes | e3, p15 |
-| static IR drop | 1.2% partition, 0.8% top | partition 0.095%, top 0.05% (fed at the pins) | e3, p15 |
-| supply current density | 0.85 of the technology limits | partition: no segment or via over; top: no segment or via over | e3, p15 |
-| clock trunk rule | Metal4 and Metal5, double width and spacing | 640 of 905 partition trunk nets and 1,979 of 2,665 top trunk nets have Metal2 or Metal3 wire beyond 1 um of pin access (239 of 893 in the trial e4) | e3, p15 |
-| DRC, LVS, antennas, routing | clean | partition clean; top clean, with the partitions as black boxes (checked at their own level) | e3, p15 |
+| clock skew, insertion | 0.6 ns, 5.1 ns | flat over every register and SRAM clock pin: spread 0.831 ns at slow, 0.434 ns at fast; latest arrival 4.425 ns; partition port skew 0.526 ns against sign-off's 0.5 | p15, release 1.0 |
+| clock slew | 0.5 ns at every tree pin, 150 ps at flop clock pins at typical | sign-off's typical flop check passes in the partition (release 1.0) and at the top (p15); flat: 4 pins at 0.545 ns at slow (p15) | release 1.0, p15 |
+| static IR drop | 1.2% partition, 0.8% top | partition 0.135%, top 0.05% (fed at the pins) | release 1.0, p15 |
+| supply current density | 0.85 of the technology limits | no segment or via over at either level | e3, p15 |
+| clock trunk rule | Metal4 and Metal5, double width and spacing | 640 of 905 partition trunk nets and 1,979 of 2,665 top trunk nets have Metal2 or Metal3 wire beyond 1 um of pin access | e3, p15 |
+| DRC, LVS, antennas, routing | clean | partition clean; top clean, with the partitions as black boxes | release 1.0, p15 |
 | scan | 18 chains, 0011 and random shift | all chains pass on the final netlists | p15 |
-| coverage, mutants | 90% lines and branches; 85% and 70% | pass at both levels | e3, p15 |
-| power | not a target | partition 54.2 mW, top 242.7 mW on the workload | e3, p15 |
+| coverage, mutants | 90% lines and branches; 85% and 70% | pass at both levels; partition 90% and 95% | release 1.0, p15 |
+| power | not a target | partition 51.7 mW, top 242.7 mW on the workload | release 1.0, p15 |
 
 ## Layout of the repository
 
@@ -56,7 +61,8 @@ partition), with their sign-off runs (`signoff run signoff/LEVEL.toml --record`)
 The test command is `make ci`, which `.ci/run` calls. It runs the model's self-checks, checks that the committed cases equal what the
 model writes, runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, takes `pcc_engine` through detailed
 placement with the flow and floorplan checks (and their tests on bad inputs), writes the partition's placed views and the top's
-netlist, and runs `signoff run --early` on both levels.
+netlist, runs the counter-saturation simulation (`make sim-counters`, about 445,000 cycles in Verilator), and runs
+`signoff run --early` on both levels.
 
 `make` (the target `handoff`) runs `make signoff`, which builds both levels to GDS with their LEF and Liberty (`make levels`),
 and then collects the hand-off views (GDS, LEF, Liberty at three corners, netlists with and without supply pins, sign-off's SPEF at
@@ -69,8 +75,11 @@ after reset). Each check has a `-test` target that must see it fail on a bad inp
 
 Stages of each level: `make LEVEL-synth`, `LEVEL-floorplan`, `LEVEL-place`, `LEVEL-detail`, `LEVEL-cts`, `LEVEL-groute`,
 `LEVEL-route`, `LEVEL-final` (GDS), with `LEVEL-check`, `LEVEL-report`, `LEVEL-picture` and `LEVEL-final-picture`, for `pcc_engine` and
-`pcc_bank`, and `make pcc_engine-abstract`. `LEVEL-eco` is an ECO stage on the routed database (variant `eco`); it is not used, see
-run p8. Each stage is redone when the content of its inputs changes. Outputs go to `build/`.
+`pcc_bank`, and `make pcc_engine-abstract`. `LEVEL-eco` is the ECO stage on the routed database (variant `eco`, the default
+`FINAL_VARIANT`): slew, setup and hold repair with sign-off's own parasitics, with unchanged cells held in place and the trunk-rule
+clock nets routed afresh, and it is what sign-off judges and the hand-off carries. Each stage is redone when the content of its
+inputs changes. Outputs go to `build/`. `make -j2` runs the partition's sign-off while the top is built; the flow's own make
+always runs at `-j1`.
 
 Tools the project needs, as installed on the build machine: the `signoff` command (1.6d, the project's sign-off), OpenROAD and
 OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator 5.046, Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in
@@ -78,23 +87,21 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator 5.046, Icarus Verilog,
 
 ## Open items
 
-The misses with a figure stand in `signoff/pending`. Runs e1 to e4 and p15 are recorded in `runs/e1_outline.rst`.
+The misses with a figure stand in `signoff/pending`. Runs are recorded in `runs/` (e1 to e4 and p15 in `runs/e1_outline.rst`, the
+ECO and tree trials in `runs/e5_eco.rst`, release 1.0 in `runs/r1_release.rst`).
 
-- Partition timing on the revised outline (run e3): setup -0.075 ns on 3 endpoints from `dist_in_valid` to the input stage's clock
-  gate, hold -0.056 ns at fast on 7 endpoints, and 51 pins up to 1.289 ns of slew in the lanes. The ECO stage on the routed database
-  (`make pcc_engine-eco`) is the next step and was not run.
-- Partition utilization 52.3% against 52% and top 55.0% against 54%. The tree builder now uses buf_8 and buf_4, but at the top each
-  of the roughly 300 gated clock nets still gets a buf_16 root (1,826 of them, 82,800 um2), and the balancing step's delay cells add
-  about 30,000 um2 at the top and 7,000 um2 in the partition.
-- Flat clock spread 0.831 ns at slow against 0.6 ns (p15). The balancing step brought the partition alone to 0.308 ns after the tree
-  (run e2). The ring clock's arrivals spread 0.617 ns at slow. One delay buffer of the partition's tree has 0.545 ns of slew at slow,
-  and 4 partition register clock pins have 208 ps at typical (one leaf buffer driving flops 600 um apart).
-- Trunk rule: the detailed router does not hold trunk nets to Metal4 and Metal5. Routing them first and holding them FIXED (trial e4)
-  cut the partition's violations from 640 to 239 of about 900 nets, since the main route still rewired some; it is not in the flow.
-- Ring port registers stay in the hub, 4.4 mm from the ring pins. Held in the column east of `u_engine3` they failed legalisation
-  in a column of two gaps and overflowed the south channel with the crossing's held signals in a column of four (run p15's record).
-  An earlier fence trial stopped with RSZ-2008.
-- Top electrical: 5 hub pins up to 1.113 ns of slew near `u_rxbuf1` (p15). The SRAM read-data loads now pass.
-- Mutant survivors: partition 11 (an inverted clock at one gate), 13 and 107 (SRAM wrapper write enables on the read ports'
-  logic), 14 and 103 (the reset bypass, scan only) and 28 (a sample index bit past 4,096 after a re-arm, which needs a case too
-  long for the bench); top 103 (`u_distribution.hold` stuck at 1) and 108 (the never-reset `state_pending` flop).
+- Release 1.0's top: the build had not reached the top's sign-off when these records were written. The release is not marked made.
+- Partition (release 1.0): hold -0.012 ns at fast on 15 endpoints, port skew 0.526 ns on 19 port registers and 35 slew pins up to
+  1.385 ns, all in `u_dist_stop`. The ECO runs one round; its reroute and the antenna diodes added after it moved paths it had met.
+  A second round on fresh parasitics was not run.
+- Top utilization 55.0% against 54% (p15). The tree now gives each gated net a buf_8 root in place of buf_16 and restitches the scan
+  chains in tree order, which took the top's tree stage from 930,666 to 885,552 um2 on p15's placement (trial c5); not yet measured
+  on a routed top.
+- Flat clock spread 0.831 ns at slow against 0.6 ns (p15): partition registers from 3.61 to 4.34 ns and hub registers and SRAMs up
+  to 4.42 ns. The ring clock spreads 0.617 ns at slow. One delay buffer of the partition's tree has 0.545 ns of slew at slow.
+- Trunk rule: the detailed router does not hold trunk nets to Metal4 and Metal5 (640 of 905 partition trunk nets, e3). Routing them
+  first and holding them FIXED (trial e4) cut that to 239; it is not in the flow.
+- Ring port registers stay in the hub, 4.4 mm from the ring pins (fence: RSZ-2008; column of two gaps: legalisation failed; column
+  of four: the south channel overflowed).
+- Mutant survivors: partition 11, 13, 14 and 107, top 103 and 108, each stated in the verification plan as out of reach of a test at
+  the ports. The bench's twelve runs take about 45 s in all, over the 40 s that sign-off advises for gatesim and mutants.
