@@ -30,7 +30,7 @@ All runs are listed in [runs/index.rst](runs/index.rst).
 | throughput | 260 core cycles a block or less | 257 (`FIGURE block_cycles`) | bench `+case=workload` |
 | size | about 74,000 placed cells | 43,881 in each partition, 47,933 at the top | release 1.0, p15 |
 | SRAMs | 15 | 15 | p15 |
-| utilization | 52% partition, 54% top | partition 605,082 um2 of cells over 1,197,178 um2 of open rows, 50.5% (not yet measured by the utilization check); top 55.0% | release 1.0, p15 |
+| utilization | 52% partition, 54% top | partition 50.5% (605,082 um2 over 1,197,178 um2 of open rows; the utilization check, run by hand on the release database), plain channels within 30 um; top 55.0% | release 1.0, p15 |
 | SRAM read paths | setup met at slow with the aging derate | worst +0.505 ns (`u_rxbuf1`), every one of the 15 met | p15 |
 | clock skew, insertion | 0.6 ns, 5.1 ns | flat over every register and SRAM clock pin: spread 0.831 ns at slow, 0.434 ns at fast; latest arrival 4.425 ns; partition port skew 0.526 ns against sign-off's 0.5 | p15, release 1.0 |
 | clock slew | 0.5 ns at every tree pin, 150 ps at flop clock pins at typical | sign-off's typical flop check passes in the partition (release 1.0) and at the top (p15); flat: 4 pins at 0.545 ns at slow (p15) | release 1.0, p15 |
