@@ -260,9 +260,19 @@ channels.
      - not run
      - not run
      - partition 594,470 um2 at the tree (e3 612,616), top 885,552 um2 (p15 930,666)
+   * - r1 (release 1.0)
+     - b7749fa, resumed at 4a61d6d
+     - pcc_engine
+     - clean-checkout build to GDS with the ECO stage and a whole sign-off run (FAIL on slack, clocks and electrical), recorded
+     - +0.123
+     - 0.00
+     - -0.012
+     - 0
+     - 0
+     - 43,881 cells, 605,082 um2, 50.5%
 
 Records: :doc:`p1_area`, :doc:`p3_test_controls`, :doc:`p4_top_area`, :doc:`p6_engine_cts`, :doc:`p7_engine_route`
-(p7 and p8), :doc:`p9_engine_signoff`, :doc:`p12_first_full_pass` (p12 to p14), :doc:`e1_outline` (e1 to e4 and p15), :doc:`e5_eco` (e5, e6, c1 to c5 and the release trial). Setup and hold of p7 to p9, p12 to p15 and e3
+(p7 and p8), :doc:`p9_engine_signoff`, :doc:`p12_first_full_pass` (p12 to p14), :doc:`e1_outline` (e1 to e4 and p15), :doc:`e5_eco` (e5, e6, c1 to c5 and the release trial), :doc:`r1_release` (release 1.0). Setup and hold of p7 to p9, p12 to p15 and e3
 are sign-off's, on extracted parasitics, with the partition timed by its views at the top. Utilization is standard-cell area
 over the free area: 1,088,707 um2 of the partition up to p9, and from p12 on the utilization check's 1,084,655 um2 in the
 partition and 1,788,958 um2 at the top, and on the revised outline (e3, p15) 1,197,178 um2 and 1,740,090 um2.
