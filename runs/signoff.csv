@@ -14,16 +14,16 @@ pcc_bank,synth_cells,32236
 pcc_bank,timed_endpoints,45157
 pcc_bank,wire_length_um,2.6688e+06
 pcc_engine,bench_block_cycles,257
-pcc_engine,cell_area_um2,626264
+pcc_engine,cell_area_um2,605082
 pcc_engine,core_area_um2,1.58691e+06
 pcc_engine,die_area_um2,1.59875e+06
 pcc_engine,excepted_endpoints,274
 pcc_engine,exceptions,6
-pcc_engine,hold_slack_ns,-0.056066
+pcc_engine,hold_slack_ns,-0.012231
 pcc_engine,max_delays_ns,4.3
 pcc_engine,period_ns,8.695
-pcc_engine,power_mw,54.1966
-pcc_engine,setup_slack_ns,-0.074526
+pcc_engine,power_mw,51.7338
+pcc_engine,setup_slack_ns,0.123098
 pcc_engine,synth_cells,34650
 pcc_engine,timed_endpoints,15575
-pcc_engine,wire_length_um,2.10359e+06
+pcc_engine,wire_length_um,2.21357e+06
