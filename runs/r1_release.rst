@@ -50,3 +50,34 @@ Cell area 605,082 um2 (e3: 626,264), 43,881 placed cells, setup slack +0.123 ns,
 
 The routed partition of this build is pictured in ``runs/pcc_engine_final.png`` (written by the command of
 ``make pcc_engine-final-picture`` from the build's DEF of the ECO variant).
+
+Top ``pcc_bank``
+----------------
+
+``SIGNOFF FAIL pcc_bank (not signed off): 27 passed; failed: slack, electrical, levels``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - func: setup +0.271 ns at slow (``u_rxbuf1`` read data), hold +0.036 ns at fast; shift: output setup -0.109 ns at
+       ``scan_out[17]``, which ``u_ring_node.response[4]`` drives with no buffer over 161 fF
+   * - electrical
+     - ``u_loopstate`` pins over the SRAM's slew limit of 0.595 ns at slow: ``A_DIN[8]`` 0.752 ns and ``A_CLK`` 0.623 ns; port
+       buffers: ``scan_out[17]`` meets a flop with no buffer
+   * - levels
+     - fails, since the partition's report says FAIL
+   * - clocks, crossings (with the narrowed scan_out entry), equiv, rtl, bench, coverage, gatesim, mutants
+     - pass
+   * - DRC, LVS, antenna, routing, parasitics, grid, IR (0.05%), macros, goals
+     - pass
+
+Cell area 892,342 um2 (p15: 957,091), 46,368 placed cells, 51.3% of the top's 1,740,090 um2 of open rows by that area, power
+232.3 mW. In this build the end of chain 17 moved to ``u_ring_node.response[4]``, already unbuffered after placement (in p15 a
+repair buffer stood there by chance). The partition's tree stage buffers its scan ports after stitching; the top's has no such step,
+and adding it is the fix. The ``u_loopstate`` pins were not traced further.
+
+The project's own checks, the scan shift and four-state simulations and the hand-off collection were still running when this record
+was written; their results are not recorded here.

@@ -1,18 +1,18 @@
 name,figure,value
 pcc_bank,bench_block_cycles,257
-pcc_bank,cell_area_um2,957091
+pcc_bank,cell_area_um2,892342
 pcc_bank,core_area_um2,8.7583e+06
 pcc_bank,die_area_um2,8.7888e+06
-pcc_bank,excepted_endpoints,11534
+pcc_bank,excepted_endpoints,11536
 pcc_bank,exceptions,12
-pcc_bank,hold_slack_ns,0.054186
+pcc_bank,hold_slack_ns,0.0355
 pcc_bank,max_delays_ns,28.695
 pcc_bank,period_ns,8.695
-pcc_bank,power_mw,242.729
-pcc_bank,setup_slack_ns,0.083513
+pcc_bank,power_mw,232.288
+pcc_bank,setup_slack_ns,-0.10922
 pcc_bank,synth_cells,32236
-pcc_bank,timed_endpoints,45157
-pcc_bank,wire_length_um,2.6688e+06
+pcc_bank,timed_endpoints,45158
+pcc_bank,wire_length_um,2.85318e+06
 pcc_engine,bench_block_cycles,257
 pcc_engine,cell_area_um2,605082
 pcc_engine,core_area_um2,1.58691e+06

@@ -7,40 +7,48 @@ hardened partitions `pcc_engine` and 15 SRAMs.
 
 ![pcc_bank routed (run p15)](runs/pcc_bank_final.png)
 
-The design is **not signed off**. Release 1.0 is being built as one run of `make -j2 RECORD=1 NUM_CORES=8` from a clean checkout
-with an empty build folder (commit b7749fa, resumed at 4a61d6d after a fault in the Makefile's sign-off status recipe; record in
-[runs/r1_release.rst](runs/r1_release.rst)). Its partition is complete: `pcc_engine` gives SIGNOFF FAIL, 26 checks pass (DRC, LVS,
-equivalence, IR, gatesim, mutants and the die-area goal among them), and slack (hold -0.012 ns at fast on 15 endpoints), clocks
-(port skew 0.526 ns on 19 port registers) and electrical (35 slew pins up to 1.385 ns) fail, all in the distribution link's input
-stage. The top of that build had not reached its sign-off when this README was written, so the top's figures below are still those
-of run p15 (commit fe0f143, on the partition of run e3), whose sign-off gave SIGNOFF FAIL on levels and electrical. The RTL is frozen
-at commit ed65e58; later RTL changes need a reason from a report, a review or a failing test.
+The design is **not signed off**. Release 1.0 was built as one run of `make -j2 RECORD=1 NUM_CORES=8` from a clean checkout with
+an empty build folder (commit b7749fa, resumed at 4a61d6d after a fault in the Makefile's sign-off status recipe; record in
+[runs/r1_release.rst](runs/r1_release.rst)). Both levels were built to GDS with the ECO stage and signed off:
+
+- `pcc_engine`: SIGNOFF FAIL, 26 checks pass (DRC, LVS, equivalence, IR, gatesim, mutants, goals among them); slack (hold -0.012 ns
+  at fast on 15 endpoints), clocks (port skew 0.526 ns on 19 port registers) and electrical (35 slew pins up to 1.385 ns) fail, all in
+  the distribution link's input stage.
+- `pcc_bank`: SIGNOFF FAIL, 27 checks pass (DRC, LVS, clocks, crossings, equivalence, IR, goals among them); slack (shift-mode output
+  setup -0.109 ns at the unbuffered `scan_out[17]`), electrical (2 `u_loopstate` pins over the SRAM's slew limit, and that port) and
+  levels (the partition's FAIL) fail. In func mode setup is +0.271 ns and hold +0.036 ns.
+
+The project's own checks of that build (flat timing, skew, utilization, trunk report, scan shift, four-state) and its hand-off
+collection had not finished when this README was written, so the flat and trunk figures below are still those of run p15 (commit
+fe0f143, on e3's partition). The RTL is frozen at commit ed65e58; later RTL changes need a reason from a report, a review or a failing
+test.
 
 ## Targets and results
 
-Partition figures come from the release 1.0 build (commit b7749fa) and its sign-off. Top and flat figures come from run p15 (commit
-fe0f143) on e3's partition, with its sign-off run and the project's own checks (`make checks`, `make scan-shift`, `make four-state`).
+Sign-off figures of both levels come from the release 1.0 build (commit b7749fa) and its sign-off. Flat, SRAM-path, trunk and scan
+figures come from run p15 (commit fe0f143) on e3's partition, with the project's own checks (`make checks`, `make scan-shift`,
+`make four-state`).
 All runs are listed in [runs/index.rst](runs/index.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | outline | about 5:1; at most 1,600,000 um2 partition, 8,800,000 um2 bank | bank 6,660.00 x 1,319.64 um (5.05:1, 8,788,802 um2); partition 1,240.32 x 1,288.98 um (1,598,748 um2); sign-off's goals pass | release 1.0, p15 |
-| core clock | 115 MHz (8.695 ns) at slow_1p08V_125C, 5% OCV, 4% aging | partition setup +0.123 ns; top +0.084 ns with e3's views; flat -0.044 ns (TNS -0.183) | release 1.0, p15 |
-| hold | fast and slow corners, 50 ps uncertainty | partition -0.012 ns at fast (15 endpoints); top +0.054 ns; flat -0.045 ns at fast | release 1.0, p15 |
+| core clock | 115 MHz (8.695 ns) at slow_1p08V_125C, 5% OCV, 4% aging | partition setup +0.123 ns; top +0.271 ns in func, -0.109 ns at `scan_out[17]` in shift; flat -0.044 ns (p15) | release 1.0, p15 |
+| hold | fast and slow corners, 50 ps uncertainty | partition -0.012 ns at fast (15 endpoints); top +0.036 ns; flat -0.045 ns at fast (p15) | release 1.0, p15 |
 | throughput | 260 core cycles a block or less | 257 (`FIGURE block_cycles`) | bench `+case=workload` |
-| size | about 74,000 placed cells | 43,881 in each partition, 47,933 at the top | release 1.0, p15 |
+| size | about 74,000 placed cells | 43,881 in each partition, 46,368 at the top | release 1.0 |
 | SRAMs | 15 | 15 | p15 |
-| utilization | 52% partition, 54% top | partition 50.5% (605,082 um2 over 1,197,178 um2 of open rows; the utilization check, run by hand on the release database), plain channels within 30 um; top 55.0% | release 1.0, p15 |
+| utilization | 52% partition, 54% top | partition 50.5% (605,082 um2 over 1,197,178 um2 of open rows; the utilization check, run by hand on the release database), plain channels within 30 um; top 892,342 um2 of cells over 1,740,090 um2, 51.3% (not yet read by the utilization check) | release 1.0 |
 | SRAM read paths | setup met at slow with the aging derate | worst +0.505 ns (`u_rxbuf1`), every one of the 15 met | p15 |
 | clock skew, insertion | 0.6 ns, 5.1 ns | flat over every register and SRAM clock pin: spread 0.831 ns at slow, 0.434 ns at fast; latest arrival 4.425 ns; partition port skew 0.526 ns against sign-off's 0.5 | p15, release 1.0 |
-| clock slew | 0.5 ns at every tree pin, 150 ps at flop clock pins at typical | sign-off's typical flop check passes in the partition (release 1.0) and at the top (p15); flat: 4 pins at 0.545 ns at slow (p15) | release 1.0, p15 |
-| static IR drop | 1.2% partition, 0.8% top | partition 0.135%, top 0.05% (fed at the pins) | release 1.0, p15 |
+| clock slew | 0.5 ns at every tree pin, 150 ps at flop clock pins at typical | sign-off's typical flop check passes at both levels (release 1.0); flat: 4 pins at 0.545 ns at slow (p15) | release 1.0, p15 |
+| static IR drop | 1.2% partition, 0.8% top | partition 0.135%, top 0.05% (fed at the pins) | release 1.0 |
 | supply current density | 0.85 of the technology limits | no segment or via over at either level | e3, p15 |
 | clock trunk rule | Metal4 and Metal5, double width and spacing | 640 of 905 partition trunk nets and 1,979 of 2,665 top trunk nets have Metal2 or Metal3 wire beyond 1 um of pin access | e3, p15 |
-| DRC, LVS, antennas, routing | clean | partition clean; top clean, with the partitions as black boxes | release 1.0, p15 |
+| DRC, LVS, antennas, routing | clean | partition clean; top clean, with the partitions as black boxes | release 1.0 |
 | scan | 18 chains, 0011 and random shift | all chains pass on the final netlists | p15 |
-| coverage, mutants | 90% lines and branches; 85% and 70% | pass at both levels; partition 90% and 95% | release 1.0, p15 |
-| power | not a target | partition 51.7 mW, top 242.7 mW on the workload | release 1.0, p15 |
+| coverage, mutants | 90% lines and branches; 85% and 70% | pass at both levels; partition 90% and 95% | release 1.0 |
+| power | not a target | partition 51.7 mW, top 232.3 mW on the workload | release 1.0 |
 
 ## Layout of the repository
 
@@ -90,13 +98,13 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator 5.046, Icarus Verilog,
 The misses with a figure stand in `signoff/pending`. Runs are recorded in `runs/` (e1 to e4 and p15 in `runs/e1_outline.rst`, the
 ECO and tree trials in `runs/e5_eco.rst`, release 1.0 in `runs/r1_release.rst`).
 
-- Release 1.0's top: the build had not reached the top's sign-off when these records were written. The release is not marked made.
+- Release 1.0's own checks, scan shift, four-state and hand-off collection had not finished when these records were written.
+- Top (release 1.0): `scan_out[17]` is driven by a ring flop with no buffer (shift output setup -0.109 ns and the port-buffer
+  check); the top's tree stage needs the scan-port buffer step that the partition's has. `u_loopstate`'s `A_DIN[8]` and `A_CLK` are
+  over the SRAM's slew limit (0.752 and 0.623 ns against 0.595).
 - Partition (release 1.0): hold -0.012 ns at fast on 15 endpoints, port skew 0.526 ns on 19 port registers and 35 slew pins up to
   1.385 ns, all in `u_dist_stop`. The ECO runs one round; its reroute and the antenna diodes added after it moved paths it had met.
   A second round on fresh parasitics was not run.
-- Top utilization 55.0% against 54% (p15). The tree now gives each gated net a buf_8 root in place of buf_16 and restitches the scan
-  chains in tree order, which took the top's tree stage from 930,666 to 885,552 um2 on p15's placement (trial c5); not yet measured
-  on a routed top.
 - Flat clock spread 0.831 ns at slow against 0.6 ns (p15): partition registers from 3.61 to 4.34 ns and hub registers and SRAMs up
   to 4.42 ns. The ring clock spreads 0.617 ns at slow. One delay buffer of the partition's tree has 0.545 ns of slew at slow.
 - Trunk rule: the detailed router does not hold trunk nets to Metal4 and Metal5 (640 of 905 partition trunk nets, e3). Routing them
