@@ -18,33 +18,35 @@ an empty build folder (commit b7749fa, resumed at 4a61d6d after a fault in the M
   setup -0.109 ns at the unbuffered `scan_out[17]`), electrical (2 `u_loopstate` pins over the SRAM's slew limit, and that port) and
   levels (the partition's FAIL) fail. In func mode setup is +0.271 ns and hold +0.036 ns.
 
-The project's own checks of that build (flat timing, skew, utilization, trunk report, scan shift, four-state) and its hand-off
-collection had not finished when this README was written, so the flat and trunk figures below are still those of run p15 (commit
-fe0f143, on e3's partition). The RTL is frozen at commit ed65e58; later RTL changes need a reason from a report, a review or a failing
+The project's own checks of that build ran after its sign-off: utilization passes at both levels (50.5% and 51.3%), SRAM read paths
+and current density pass, and flat timing (hold -0.009 ns at fast, TNS -0.230; the shift output above), flat skew (1.204 ns at slow,
+latest `u_rxbuf1` port B), clock slew (7 tree pins up to 0.725 ns at slow, the input of each partition's second tree level) and the
+trunk report (666 of 845 and 1,988 of 2,517 trunk nets) fail. Scan shift, four-state and the hand-off collection were still running
+when this README was written.
+The RTL is frozen at commit ed65e58; later RTL changes need a reason from a report, a review or a failing
 test.
 
 ## Targets and results
 
-Sign-off figures of both levels come from the release 1.0 build (commit b7749fa) and its sign-off. Flat, SRAM-path, trunk and scan
-figures come from run p15 (commit fe0f143) on e3's partition, with the project's own checks (`make checks`, `make scan-shift`,
-`make four-state`).
+All figures come from the release 1.0 build (commit b7749fa, resumed at 4a61d6d): its sign-off and the project's own checks
+(`make checks`), except the scan row, which is still run p15's (commit fe0f143).
 All runs are listed in [runs/index.rst](runs/index.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | outline | about 5:1; at most 1,600,000 um2 partition, 8,800,000 um2 bank | bank 6,660.00 x 1,319.64 um (5.05:1, 8,788,802 um2); partition 1,240.32 x 1,288.98 um (1,598,748 um2); sign-off's goals pass | release 1.0, p15 |
-| core clock | 115 MHz (8.695 ns) at slow_1p08V_125C, 5% OCV, 4% aging | partition setup +0.123 ns; top +0.271 ns in func, -0.109 ns at `scan_out[17]` in shift; flat -0.044 ns (p15) | release 1.0, p15 |
-| hold | fast and slow corners, 50 ps uncertainty | partition -0.012 ns at fast (15 endpoints); top +0.036 ns; flat -0.045 ns at fast (p15) | release 1.0, p15 |
+| core clock | 115 MHz (8.695 ns) at slow_1p08V_125C, 5% OCV, 4% aging | partition setup +0.123 ns; top +0.271 ns in func, -0.109 ns at `scan_out[17]` in shift; flat +0.123 ns in func | release 1.0 |
+| hold | fast and slow corners, 50 ps uncertainty | partition -0.012 ns at fast (15 endpoints); top +0.036 ns; flat -0.009 ns at fast (TNS -0.230) | release 1.0 |
 | throughput | 260 core cycles a block or less | 257 (`FIGURE block_cycles`) | bench `+case=workload` |
 | size | about 74,000 placed cells | 43,881 in each partition, 46,368 at the top | release 1.0 |
-| SRAMs | 15 | 15 | p15 |
-| utilization | 52% partition, 54% top | partition 50.5% (605,082 um2 over 1,197,178 um2 of open rows; the utilization check, run by hand on the release database), plain channels within 30 um; top 892,342 um2 of cells over 1,740,090 um2, 51.3% (not yet read by the utilization check) | release 1.0 |
-| SRAM read paths | setup met at slow with the aging derate | worst +0.505 ns (`u_rxbuf1`), every one of the 15 met | p15 |
-| clock skew, insertion | 0.6 ns, 5.1 ns | flat over every register and SRAM clock pin: spread 0.831 ns at slow, 0.434 ns at fast; latest arrival 4.425 ns; partition port skew 0.526 ns against sign-off's 0.5 | p15, release 1.0 |
-| clock slew | 0.5 ns at every tree pin, 150 ps at flop clock pins at typical | sign-off's typical flop check passes at both levels (release 1.0); flat: 4 pins at 0.545 ns at slow (p15) | release 1.0, p15 |
+| SRAMs | 15 | 15 | release 1.0 |
+| utilization | 52% partition, 54% top | partition 50.5% (605,082 um2 over 1,197,178 um2 of open rows), top 51.3% (892,342 over 1,740,090 um2); plain channels within 30 um | release 1.0 |
+| SRAM read paths | setup met at slow with the aging derate | worst +0.271 ns (`u_rxbuf1`), every one of the 15 met | release 1.0 |
+| clock skew, insertion | 0.6 ns, 5.1 ns | flat over every register and SRAM clock pin: spread 1.204 ns at slow (3.640 to 4.844 ns; p15 0.831); ring clock 0.337 ns; partition port skew 0.526 ns against sign-off's 0.5 | release 1.0 |
+| clock slew | 0.5 ns at every tree pin, 150 ps at flop clock pins at typical | sign-off's typical flop check passes at both levels (release 1.0); flat: 7 tree pins up to 0.725 ns at slow (`clkbuf_2_0_0_clk/A` in each partition) | release 1.0 |
 | static IR drop | 1.2% partition, 0.8% top | partition 0.135%, top 0.05% (fed at the pins) | release 1.0 |
-| supply current density | 0.85 of the technology limits | no segment or via over at either level | e3, p15 |
-| clock trunk rule | Metal4 and Metal5, double width and spacing | 640 of 905 partition trunk nets and 1,979 of 2,665 top trunk nets have Metal2 or Metal3 wire beyond 1 um of pin access | e3, p15 |
+| supply current density | 0.85 of the technology limits | no segment or via over at either level | release 1.0 |
+| clock trunk rule | Metal4 and Metal5, double width and spacing | 666 of 845 partition trunk nets and 1,988 of 2,517 top trunk nets have Metal2 or Metal3 wire beyond 1 um of pin access | release 1.0 |
 | DRC, LVS, antennas, routing | clean | partition clean; top clean, with the partitions as black boxes | release 1.0 |
 | scan | 18 chains, 0011 and random shift | all chains pass on the final netlists | p15 |
 | coverage, mutants | 90% lines and branches; 85% and 70% | pass at both levels; partition 90% and 95% | release 1.0 |
@@ -98,16 +100,17 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator 5.046, Icarus Verilog,
 The misses with a figure stand in `signoff/pending`. Runs are recorded in `runs/` (e1 to e4 and p15 in `runs/e1_outline.rst`, the
 ECO and tree trials in `runs/e5_eco.rst`, release 1.0 in `runs/r1_release.rst`).
 
-- Release 1.0's own checks, scan shift, four-state and hand-off collection had not finished when these records were written.
+- Release 1.0's scan shift, four-state and hand-off collection had not finished when these records were written.
 - Top (release 1.0): `scan_out[17]` is driven by a ring flop with no buffer (shift output setup -0.109 ns and the port-buffer
   check); the top's tree stage needs the scan-port buffer step that the partition's has. `u_loopstate`'s `A_DIN[8]` and `A_CLK` are
   over the SRAM's slew limit (0.752 and 0.623 ns against 0.595).
 - Partition (release 1.0): hold -0.012 ns at fast on 15 endpoints, port skew 0.526 ns on 19 port registers and 35 slew pins up to
   1.385 ns, all in `u_dist_stop`. The ECO runs one round; its reroute and the antenna diodes added after it moved paths it had met.
   A second round on fresh parasitics was not run.
-- Flat clock spread 0.831 ns at slow against 0.6 ns (p15): partition registers from 3.61 to 4.34 ns and hub registers and SRAMs up
-  to 4.42 ns. The ring clock spreads 0.617 ns at slow. One delay buffer of the partition's tree has 0.545 ns of slew at slow.
-- Trunk rule: the detailed router does not hold trunk nets to Metal4 and Metal5 (640 of 905 partition trunk nets, e3). Routing them
+- Flat clock spread 1.204 ns at slow against 0.6 ns (release 1.0; 0.831 in p15), latest the top's `u_rxbuf1` clock at 4.844 ns.
+  Each partition's second tree level sees 0.725 ns of slew at slow at its input (cause not traced; `-root_buf sg13g2_buf_8`,
+  meant for the gated nets' roots, applies to the main tree's root too and is the first suspect). The ring clock now spreads 0.337 ns.
+- Trunk rule: the detailed router does not hold trunk nets to Metal4 and Metal5 (666 of 845 partition trunk nets in release 1.0). Routing them
   first and holding them FIXED (trial e4) cut that to 239; it is not in the flow.
 - Ring port registers stay in the hub, 4.4 mm from the ring pins (fence: RSZ-2008; column of two gaps: legalisation failed; column
   of four: the south channel overflowed).
