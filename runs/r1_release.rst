@@ -79,5 +79,32 @@ Cell area 892,342 um2 (p15: 957,091), 46,368 placed cells, 51.3% of the top's 1,
 repair buffer stood there by chance). The partition's tree stage buffers its scan ports after stitching; the top's has no such step,
 and adding it is the fix. The ``u_loopstate`` pins were not traced further.
 
-The project's own checks, the scan shift and four-state simulations and the hand-off collection were still running when this record
-was written; their results are not recorded here.
+Own checks
+----------
+
+``make checks`` of the build (logs in the build's ``checks/``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - utilization and plain channels
+     - pass: partition 50.5% (605,082 um2 over 1,197,178 um2), top 51.3% (892,342 um2 over 1,740,090 um2)
+   * - SRAM read paths
+     - pass, all 15; worst ``u_rxbuf1`` +0.271 ns
+   * - current density
+     - pass at both levels
+   * - flat timing
+     - func: setup +0.123 ns, hold +0.159 ns at slow, hold -0.009 ns at fast (TNS -0.230); shift: setup -0.109 ns at
+       ``scan_out[17]``; fail
+   * - flat skew and insertion
+     - ``core_clk`` 3.640 to 4.844 ns at slow, spread 1.204 ns (latest ``u_rxbuf1`` port B, earliest a sequencer register of
+       ``u_engine3``); ``ring_clk`` 0.337 ns; fail
+   * - clock slew
+     - 7 of 48,819 clock pins over 0.5 ns at slow, worst ``u_engineN/clkbuf_2_0_0_clk/A`` 0.725 ns; fail
+   * - trunk report
+     - 666 of 845 partition and 1,988 of 2,517 top trunk nets with Metal2 or Metal3 wire beyond pin access; fail
+
+The flat skew grew from p15's 0.831 ns, and the partition's tree has a new slew miss at its second level; neither was traced in this
+session. The scan shift and four-state simulations and the hand-off collection were still running when this record was written.
