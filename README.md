@@ -5,7 +5,7 @@ complex FIR estimate of the hub's own echo from each receive sample, adapts the 
 echo delay. It is built in IHP SG13G2 for a 115 MHz core clock and a fifteen-year life, as a top level `pcc_bank` with four identical
 hardened partitions `pcc_engine` and 15 SRAMs.
 
-![pcc_bank routed (run p15)](runs/pcc_bank_final.png)
+![pcc_bank routed (release 1.0)](runs/pcc_bank_final.png)
 
 The design is **not signed off**. Release 1.0 was built as one run of `make -j2 RECORD=1 NUM_CORES=8` from a clean checkout with
 an empty build folder (commit b7749fa, resumed at 4a61d6d after a fault in the Makefile's sign-off status recipe; record in
