@@ -107,4 +107,11 @@ Own checks
      - 666 of 845 partition and 1,988 of 2,517 top trunk nets with Metal2 or Metal3 wire beyond pin access; fail
 
 The flat skew grew from p15's 0.831 ns, and the partition's tree has a new slew miss at its second level; neither was traced in this
-session. The scan shift and four-state simulations and the hand-off collection were still running when this record was written.
+session. The first lines and the summary of the trunk report at both levels are in ``runs/r1_trunk_report.txt``.
+
+Simulations and hand-off
+------------------------
+
+``make scan-shift`` passed on the build's final netlists (all 18 chains, 262 s), ``make four-state`` passed, and ``make
+handoff-views`` collected the views of both levels from the judged databases with its hash check (pass). ``make`` then ended with
+``failed: signoff_pcc_engine signoff_pcc_bank checks`` (exit 2), as neither level passes.

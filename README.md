@@ -21,15 +21,15 @@ an empty build folder (commit b7749fa, resumed at 4a61d6d after a fault in the M
 The project's own checks of that build ran after its sign-off: utilization passes at both levels (50.5% and 51.3%), SRAM read paths
 and current density pass, and flat timing (hold -0.009 ns at fast, TNS -0.230; the shift output above), flat skew (1.204 ns at slow,
 latest `u_rxbuf1` port B), clock slew (7 tree pins up to 0.725 ns at slow, the input of each partition's second tree level) and the
-trunk report (666 of 845 and 1,988 of 2,517 trunk nets) fail. Scan shift, four-state and the hand-off collection were still running
-when this README was written.
+trunk report (666 of 845 and 1,988 of 2,517 trunk nets) fail. Scan shift (all 18 chains), four-state and the hand-off collection
+with its hash check pass. `make` ended with exit 2, as neither level passes.
 The RTL is frozen at commit ed65e58; later RTL changes need a reason from a report, a review or a failing
 test.
 
 ## Targets and results
 
 All figures come from the release 1.0 build (commit b7749fa, resumed at 4a61d6d): its sign-off and the project's own checks
-(`make checks`), except the scan row, which is still run p15's (commit fe0f143).
+(`make checks`, `make scan-shift`, `make four-state`).
 All runs are listed in [runs/index.rst](runs/index.rst).
 
 | target | specification | measured | run |
@@ -48,7 +48,7 @@ All runs are listed in [runs/index.rst](runs/index.rst).
 | supply current density | 0.85 of the technology limits | no segment or via over at either level | release 1.0 |
 | clock trunk rule | Metal4 and Metal5, double width and spacing | 666 of 845 partition trunk nets and 1,988 of 2,517 top trunk nets have Metal2 or Metal3 wire beyond 1 um of pin access | release 1.0 |
 | DRC, LVS, antennas, routing | clean | partition clean; top clean, with the partitions as black boxes | release 1.0 |
-| scan | 18 chains, 0011 and random shift | all chains pass on the final netlists | p15 |
+| scan | 18 chains, 0011 and random shift | all chains pass on the final netlists | release 1.0 |
 | coverage, mutants | 90% lines and branches; 85% and 70% | pass at both levels; partition 90% and 95% | release 1.0 |
 | power | not a target | partition 51.7 mW, top 232.3 mW on the workload | release 1.0 |
 
@@ -100,7 +100,6 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator 5.046, Icarus Verilog,
 The misses with a figure stand in `signoff/pending`. Runs are recorded in `runs/` (e1 to e4 and p15 in `runs/e1_outline.rst`, the
 ECO and tree trials in `runs/e5_eco.rst`, release 1.0 in `runs/r1_release.rst`).
 
-- Release 1.0's scan shift, four-state and hand-off collection had not finished when these records were written.
 - Top (release 1.0): `scan_out[17]` is driven by a ring flop with no buffer (shift output setup -0.109 ns and the port-buffer
   check); the top's tree stage needs the scan-port buffer step that the partition's has. `u_loopstate`'s `A_DIN[8]` and `A_CLK` are
   over the SRAM's slew limit (0.752 and 0.623 ns against 0.595).
