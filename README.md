@@ -9,7 +9,8 @@ hardened partitions `pcc_engine` and 15 SRAMs.
 
 The design is **not signed off**. Release 1.0 was built as one run of `make -j2 RECORD=1 NUM_CORES=8` from a clean checkout with
 an empty build folder (commit b7749fa, resumed at 4a61d6d after a fault in the Makefile's sign-off status recipe; record in
-[runs/r1_release.rst](runs/r1_release.rst)). Both levels were built to GDS with the ECO stage and signed off:
+[runs/r1_release.rst](runs/r1_release.rst)). It is released with the misses listed here; `signoff run --release` was not run,
+since neither level passes. Both levels were built to GDS with the ECO stage and signed off:
 
 - `pcc_engine`: SIGNOFF FAIL, 26 checks pass (DRC, LVS, equivalence, IR, gatesim, mutants, goals among them); slack (hold -0.012 ns
   at fast on 15 endpoints), clocks (port skew 0.526 ns on 19 port registers) and electrical (35 slew pins up to 1.385 ns) fail, all in
