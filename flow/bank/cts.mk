@@ -37,3 +37,6 @@ export BALANCE_SRAM_LEAD = 0.1
 
 # scan chains restitched in the order of the tree, ahead of hold repair
 export SCAN_REORDER_TCL = $(hook_dir)/scan_reorder.tcl
+
+# the tree builder's buffers placed along the tree before the repairs
+export TREE_PLACE_TCL = $(hook_dir)/tree_place.tcl

@@ -31,3 +31,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 0.05
 export TREE_SDC_FILE = $(project_dir)/flow/sdc/pcc_engine.sdc
 export TREE_REPAIR_TCL = $(hook_dir)/tree_repair.tcl
+
+# the tree builder's buffers placed along the tree before the repairs
+export TREE_PLACE_TCL = $(hook_dir)/tree_place.tcl

@@ -30,26 +30,9 @@ proc is_buffer {inst} {
   return [expr {$cell ne "" && [get_property $cell is_buffer]}]
 }
 
-# clock buffers beside their loads
-# The tree builder drops some buffers on a memory, and legalisation then moves them to its far side. A
-# buffer more than 100 um from the middle of its loads is moved there first.
-set moved 0
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]]} {
-    continue
-  }
-  set centre [load_centre [[$inst getFirstOutput] getNet]]
-  if {![llength $centre]} {
-    continue
-  }
-  lassign $centre x y
-  lassign [$inst getLocation] buffer_x buffer_y
-  if {abs($buffer_x - $x) + abs($buffer_y - $y) > 100 * $dbu} {
-    $inst setLocation $x $y
-    incr moved
-  }
-}
-puts "clock buffers moved to their loads: $moved"
+# clock buffers along the tree, from the leaves up, loads on memories and partitions aside
+source $::env(TREE_PLACE_TCL)
+puts "clock buffers moved along the tree: [place_clock_buffers $block 1]"
 
 # clock buffers over the fanout limit
 # The tree builder lets the first buffer of a small gated tree drive all its leaf buffers (16 on one net).
@@ -95,6 +78,7 @@ global_connect
 # scan chains in clock-tree order
 source $::env(SCAN_REORDER_TCL)
 reorder_scan_chains [[$block findBTerm clk] getNet]
+puts "scan port buffers: [buffer_scan_ports $block]"
 
 # constraints with the built tree
 # SDC_FILE is unset in this stage, so the path comes as TREE_SDC_FILE.

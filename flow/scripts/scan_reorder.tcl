@@ -229,3 +229,49 @@ proc reorder_scan_chains {clock_net} {
   }
   puts "scan links between leaf nets: $links_before before, $links_after after"
 }
+
+# buffers on scan ports
+# The chains are restitched after the ports were buffered, so a scan port can meet a flop or a mux directly,
+# and an output port can share the last flop's net with its functional loads: at the top, scan_out[17] took
+# 161 fF of wire from a ring-node flop and missed its shift-mode budget by 0.109 ns (release 1.0). A port
+# counts as buffered when its net joins it to one buffer and nothing else. Returns the number of buffers added.
+proc buffer_scan_ports {block} {
+  set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+  set port_buffers 0
+  foreach bterm [$block getBTerms] {
+    if {![string match scan_* [$bterm getName]]} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {![llength $iterms]} {
+      continue
+    }
+    if {[llength $iterms] == 1 && [llength [$net getBTerms]] == 1 && \
+        [scan_is_buffer [[lindex $iterms 0] getInst]]} {
+      continue
+    }
+    set name "[string map {[ _ ] _} [$bterm getName]]_port_buffer"
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set inner [odb::dbNet_create $block "${name}_net"]
+    set port_xy [$bterm getFirstPinLocation]
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $inner
+    } else {
+      [$buffer findITerm A] connect $inner
+      [$buffer findITerm X] connect $net
+    }
+    $buffer setLocation [lindex $port_xy 1] [lindex $port_xy 2]
+    $buffer setPlacementStatus PLACED
+    incr port_buffers
+  }
+  return $port_buffers
+}

@@ -160,13 +160,15 @@ proc pad_input {iterm lag} {
 }
 
 # the direct sinks of a net moved behind pads and a buffer of their own
+# The pads stand at the middle of the clock pins themselves: an SRAM's origin lies up to 400 um from its clock
+# pins, and a pad buffer put there gave u_loopstate's A_CLK 0.623 ns of slew at the slow corner (release 1.0).
 proc pad_sinks {sinks lag buffer_delay} {
   set sum_x 0
   set sum_y 0
   foreach iterm $sinks {
-    lassign [[$iterm getInst] getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
+    set box [$iterm getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
   }
   set x [expr {$sum_x / [llength $sinks]}]
   set y [expr {$sum_y / [llength $sinks]}]

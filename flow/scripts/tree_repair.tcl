@@ -1,38 +1,9 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# clock buffers beside their loads
-# The tree builder drops some buffers on the SRAM stack, and legalisation then moves them to its far side, up
-# to 700 um from their sinks. A buffer more than 100 um from the middle of its loads is moved there first.
-set moved 0
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]]} {
-    continue
-  }
-  set net [[$inst getFirstOutput] getNet]
-  set sum_x 0
-  set sum_y 0
-  set count 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "INPUT"} {
-      lassign [[$iterm getInst] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-      incr count
-    }
-  }
-  if {!$count} {
-    continue
-  }
-  set x [expr {$sum_x / $count}]
-  set y [expr {$sum_y / $count}]
-  lassign [$inst getLocation] buffer_x buffer_y
-  if {abs($buffer_x - $x) + abs($buffer_y - $y) > 100 * $dbu} {
-    $inst setLocation $x $y
-    incr moved
-  }
-}
-puts "clock buffers moved to their loads: $moved"
+# clock buffers along the tree, from the leaves up
+source $::env(TREE_PLACE_TCL)
+puts "clock buffers moved along the tree: [place_clock_buffers $block 0]"
 
 # clock gates beside their branch
 # A gate drives one buffer, the root of its branch, which the tree builder puts amid the branch's loads. A
@@ -286,43 +257,7 @@ source $::env(SCAN_REORDER_TCL)
 reorder_scan_chains [[$block findBTerm clk] getNet]
 
 # buffers on scan ports
-# The chains are stitched after the ports were buffered, so some scan ports meet a flop or a mux directly.
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-  if {![string match scan_* [$bterm getName]]} {
-    continue
-  }
-  set net [$bterm getNet]
-  set buffered 0
-  foreach iterm [$net getITerms] {
-    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-      set buffered 1
-    }
-  }
-  if {$buffered || [llength [$net getITerms]] == 0} {
-    continue
-  }
-  set name "[string map {[ _ ] _} [$bterm getName]]_port_buffer"
-  set buffer [odb::dbInst_create $block $buffer_master $name]
-  set inner [odb::dbNet_create $block "${name}_net"]
-  set port_xy [$bterm getFirstPinLocation]
-  foreach iterm [$net getITerms] {
-    $iterm disconnect
-    $iterm connect $inner
-  }
-  if {[$bterm getIoType] eq "INPUT"} {
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $inner
-  } else {
-    [$buffer findITerm A] connect $inner
-    [$buffer findITerm X] connect $net
-  }
-  $buffer setLocation [lindex $port_xy 1] [lindex $port_xy 2]
-  $buffer setPlacementStatus PLACED
-  incr port_buffers
-}
-puts "scan port buffers: $port_buffers"
+puts "scan port buffers: [buffer_scan_ports $block]"
 global_connect
 detailed_placement
 estimate_parasitics -placement
