@@ -113,14 +113,16 @@ Each keeps a bounded maximum delay, counted without clock latency, in every mode
      - 20 ns
      - the release reaches the ring synchronizer, and in test mode every ring flop, within half a ring cycle
    * - ``ring_clk`` to ``core_clk`` and ``core_clk`` to ``ring_clk``
-     - 8.695 ns
+     - one core cycle: 8.695 ns in ``func``, 40 ns in ``shift``
      - held data settles before the synchronized handshake can take it
 
 Between the clocks run only the two-flop synchronizers of the request, the acknowledge and the core-reset status, and the held address,
 data, command and read data. These are loaded at least one cycle of their own clock before the handshake changes and are taken by an
 enable at least two cycles of the other clock later, so one core cycle is a safe bound on every such path. The clocks are kept apart
-in ``shift`` as well. The one scan crossing, at the end of top chain 17, passes a lockup latch, which gives it half a shift period
-of hold margin.
+in ``shift`` as well, where both run at 40 ns and one core cycle is 40 ns. The one scan crossing, at the end of top chain 17, passes a
+lockup latch, which gives it half a shift period of hold margin. The bound also covers the path from chain 17's last flop, which is
+in the ring domain, to ``scan_out[17]``, whose output delay is the tester's 20% of the shift period. Left at the functional 8.695 ns
+in ``shift``, the bound gave that port 0.695 ns from its flop's clock pin, and release 1.0 missed it by 0.109 ns.
 
 The constraints name only ports and clocks, so they read the same on a flat netlist, with the partitions flattened or as macros.
 There are no other exceptions, no disabled arcs and no clock groups.

@@ -7,13 +7,16 @@ set dbu [$block getDbUnitsPerMicron]
 # timing as sign-off reads it
 # The tree is built, so the port budgets count from it, and every corner gets sign-off's own parasitics. The
 # parasitics go in ahead of the SDC, whose port budgets take the mean register clock arrival when it is read.
-foreach name $::env(CORNERS) {
-  set spef [glob -nocomplain $::env(ECO_PARASITICS_DIR)/${name}_*.spef]
-  if {[llength $spef] != 1} {
-    error "eco: no parasitics of corner $name in $::env(ECO_PARASITICS_DIR)"
+proc read_signoff_parasitics {} {
+  foreach name $::env(CORNERS) {
+    set spef [glob -nocomplain $::env(ECO_PARASITICS_DIR)/${name}_*.spef]
+    if {[llength $spef] != 1} {
+      error "eco: no parasitics of corner $name in $::env(ECO_PARASITICS_DIR)"
+    }
+    read_spef -corner $name [lindex $spef 0]
   }
-  read_spef -corner $name [lindex $spef 0]
 }
+read_signoff_parasitics
 set ::clock_tree_built 1
 read_sdc $::env(TREE_SDC_FILE)
 source $::env(PLATFORM_DIR)/derate.tcl
@@ -63,8 +66,11 @@ legalize_changed $before
 # The parasitics are sign-off's, so the margins cover only what the ECO's own routing changes. The route
 # stage's 0.4 ns and 0.1 ns stand in for wires that global route could not yet see, and here gave 351 hold
 # buffers where sign-off saw 7 misses. With 0.03 ns of setup margin and 10% of slew margin, rerouting and
-# the antenna diodes left 3 setup misses up to -0.044 ns and 9 slew misses on the e3 ECO.
-set ::env(SETUP_SLACK_MARGIN) 0.1
+# the antenna diodes left 3 setup misses up to -0.044 ns and 9 slew misses on the e3 ECO. With 0.1 ns, the
+# ECO read +0.105 ns after its repair on the rebuilt tree and sign-off -0.245 ns on the same path, where the
+# trunk nets routed afresh clocked the capture register 0.11 ns earlier and a repeater that the repair had
+# modelled with no wire drove 96 fF (trial t4 on b8792fa): 0.3 ns covers both.
+set ::env(SETUP_SLACK_MARGIN) 0.3
 set ::env(HOLD_SLACK_MARGIN) 0.03
 set ::env(SLEW_MARGIN) 20
 set ::env(CAP_MARGIN) 20
@@ -73,7 +79,24 @@ set ::env(CAP_MARGIN) 20
 # The kit's setting keeps each resized cell to its footprint, so a fanout buffer of sg13g2_buf_1 that the
 # repair put on 12 loads could not be made larger and left 1.145 ns of slew (release trial on 6a7d6d5).
 set ::env(MATCH_CELL_FOOTPRINT) 0
+
+# no sg13g2_buf_1 among the ECO's new buffers
+# The first repair pass models its new nets with no wire and so takes the smallest buffer: a repeater of
+# sg13g2_buf_1 halfway along a 705 um net of the lane logic drove 101 fF at sign-off, 0.62 ns a stage, and
+# left setup at -0.174 ns where the ECO had read +0.283 (trial t6). Hold buffers are delay cells and unchanged.
+set_dont_use sg13g2_buf_1
 repair_design_helper
+
+# the repair's own nets on estimated wires
+# With sign-off's parasitics read, repair_design models the nets that it makes with no wire (EST-0027): its
+# fanout buffers of sg13g2_buf_1 drove loads up to 530 um away and left 1.385 ns of slew at sign-off
+# (release 1.0, fanout12044 and two more). A second pass on placement estimates repairs those nets. Sign-off's
+# parasitics are then read again, so that they stand for every net that they hold, and the estimates for the
+# nets that the ECO made. repair_design itself stops on that mix (EST-0104, trial t5), so it runs before;
+# repair_timing takes it.
+estimate_parasitics -placement
+repair_design_helper
+read_signoff_parasitics
 repair_timing_helper -setup
 repair_timing_helper -hold
 global_connect

@@ -234,9 +234,14 @@ proc reorder_scan_chains {clock_net} {
 # The chains are restitched after the ports were buffered, so a scan port can meet a flop or a mux directly,
 # and an output port can share the last flop's net with its functional loads: at the top, scan_out[17] took
 # 161 fF of wire from a ring-node flop and missed its shift-mode budget by 0.109 ns (release 1.0). A port
-# counts as buffered when its net joins it to one buffer and nothing else. Returns the number of buffers added.
+# counts as buffered when its net joins it to one buffer and nothing else. An input's buffer stands at the
+# port. An output's buffer stands beside the cell that drives it, as sg13g2_buf_8, and drives the wire to the
+# port itself: put at the port, it left the ring-node flop driving 112 fF to it, and scan_out[17] missed its
+# shift-mode bound by 0.308 ns against 0.109 unbuffered (trial t2 on b8792fa, sign-off's parasitics of the
+# routed top before the ECO; the bound itself is now the shift period). Returns the number of buffers added.
 proc buffer_scan_ports {block} {
-  set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+  set input_master [[ord::get_db] findMaster sg13g2_buf_4]
+  set output_master [[ord::get_db] findMaster sg13g2_buf_8]
   set port_buffers 0
   foreach bterm [$block getBTerms] {
     if {![string match scan_* [$bterm getName]]} {
@@ -255,9 +260,19 @@ proc buffer_scan_ports {block} {
       continue
     }
     set name "[string map {[ _ ] _} [$bterm getName]]_port_buffer"
-    set buffer [odb::dbInst_create $block $buffer_master $name]
+    if {[$bterm getIoType] eq "INPUT"} {
+      set buffer [odb::dbInst_create $block $input_master $name]
+      lassign [$bterm getFirstPinLocation] found x y
+    } else {
+      set buffer [odb::dbInst_create $block $output_master $name]
+      set driver [scan_net_driver $net]
+      if {$driver ne "NULL"} {
+        lassign [[$driver getInst] getLocation] x y
+      } else {
+        lassign [$bterm getFirstPinLocation] found x y
+      }
+    }
     set inner [odb::dbNet_create $block "${name}_net"]
-    set port_xy [$bterm getFirstPinLocation]
     foreach iterm $iterms {
       $iterm disconnect
       $iterm connect $inner
@@ -269,7 +284,7 @@ proc buffer_scan_ports {block} {
       [$buffer findITerm A] connect $inner
       [$buffer findITerm X] connect $net
     }
-    $buffer setLocation [lindex $port_xy 1] [lindex $port_xy 2]
+    $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     incr port_buffers
   }

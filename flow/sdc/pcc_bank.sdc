@@ -157,9 +157,13 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # takes at least two cycles after they settle, so hold between the clocks is
 # not real. Each path is still bounded to one core cycle, counted without clock
 # latency, so that held data settles before the handshake can take it. In shift
-# the clocks stay apart too. The one scan crossing, at the end of chain 17,
-# passes a lockup latch, which gives it half a shift period of hold margin.
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# the clocks stay apart too, and the core cycle is the shift clock's 40 ns. The
+# one scan crossing, at the end of chain 17, passes a lockup latch, which gives
+# it half a shift period of hold margin. The bound also covers chain 17's last,
+# ring-domain flop to scan_out[17], whose output delay is the tester's 20% of
+# the shift period: with the bound left at the functional 8.695 ns in shift,
+# that port had 0.695 ns from its flop's clock pin (release 1.0: -0.109 ns).
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
