@@ -403,7 +403,10 @@ starts beside the root, runs west along the channel and north to the middle of t
 ``sg13g2_buf_2`` pads, its own root and seven repeaters. It is buffered for speed, so that branch plus tree is equal for the hub and
 the partitions. Inside each level the tree builder builds a tree for each gated clock net, with ``sg13g2_buf_8`` roots (in e3
 and p15 ``sg13g2_buf_16``), ``sg13g2_buf_8`` between levels and ``sg13g2_buf_4`` at leaves of up to six sinks, so that a clock gate
-drives at most six flops or a buffer. A leaf buffer whose loads span more than 400 um (half the perimeter of their box) gets a twin
+drives at most six flops or a buffer. The tree stage then places the builder's buffers along the tree, from the leaves up: a buffer
+with two loads or more goes to the middle of its loads, and a chain of single-load repeaters stands at even steps on the line from
+its driver to the chain's end. Moved one at a time in the order of the netlist, as up to release 1.0, a buffer could be left 540 um
+from its only load, and the tree ran out from the root and back (Runs, t1 to t7). A leaf buffer whose loads span more than 400 um (half the perimeter of their box) gets a twin
 on the same input, and each drives the loads on its side of the widest gap. The scan chains, stitched by location during placement,
 then take the order of a walk of the tree from the clock port, each keeping its flops and ports, so that neighbours in a chain share
 most of their clock path and need few hold buffers (Runs, e5 and e6, c1 to c5).

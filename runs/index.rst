@@ -270,9 +270,79 @@ channels.
      - 0
      - 0
      - 43,881 cells, 605,082 um2, 50.5%
+   * - t1
+     - scratch, b8792fa's tree stage
+     - pcc_engine
+     - tree stage and global route on release 1.0's placement (buffers placed along the tree)
+     - +0.02 (placement parasitics)
+     - 0.00
+     - +0.05
+     - 0
+     - not run
+     - 247 pad cells (release 1.0: 379), register arrivals at global route 0.427 ns apart (0.686)
+   * - t2
+     - scratch, b8792fa's tree stage
+     - pcc_bank
+     - tree stage to the ECO on release 1.0's placement and partition views; sign-off's slack, electrical and clocks
+     - -0.308 (shift, ``scan_out[17]``)
+     - -0.31
+     - +0.029
+     - 0
+     - not run
+     - clocks pass; ``A_DIN[1]`` 1.069 ns behind an ECO ``buf_1``
+   * - t3
+     - b8792fa
+     - pcc_engine
+     - tree stage to the ECO (release 1.0's ECO) on release 1.0's placement, whole sign-off run
+     - -0.234
+     - -0.52
+     - +0.043
+     - 0
+     - 0
+     - 43,432 cells, 597,743 um2; clocks pass; 18 slew pins
+   * - t4
+     - scratch (ECO second repair pass)
+     - pcc_engine
+     - ECO on t3's routed base
+     - -0.245
+     - -0.55
+     - +0.042
+     - 0
+     - not run
+     - electrical and clocks pass
+   * - t5
+     - scratch (one repair pass on estimates and parasitics)
+     - pcc_engine
+     - ECO stopped, EST-0104
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - n/a
+   * - t6
+     - scratch (t4 with 0.3 ns setup margin)
+     - pcc_engine
+     - ECO on t3's routed base
+     - -0.174
+     - -0.34
+     - +0.048
+     - 0
+     - not run
+     - electrical and clocks pass
+   * - t7
+     - 262bb17's ECO
+     - pcc_engine
+     - ECO on t3's routed base
+     - +0.153
+     - 0.00
+     - +0.038
+     - 0
+     - not run
+     - slack, electrical and clocks pass
 
 Records: :doc:`p1_area`, :doc:`p3_test_controls`, :doc:`p4_top_area`, :doc:`p6_engine_cts`, :doc:`p7_engine_route`
-(p7 and p8), :doc:`p9_engine_signoff`, :doc:`p12_first_full_pass` (p12 to p14), :doc:`e1_outline` (e1 to e4 and p15), :doc:`e5_eco` (e5, e6, c1 to c5 and the release trial), :doc:`r1_release` (release 1.0). Setup and hold of p7 to p9, p12 to p15 and e3
+(p7 and p8), :doc:`p9_engine_signoff`, :doc:`p12_first_full_pass` (p12 to p14), :doc:`e1_outline` (e1 to e4 and p15), :doc:`e5_eco` (e5, e6, c1 to c5 and the release trial), :doc:`r1_release` (release 1.0), :doc:`t1_tree_eco` (t1 to t7). Setup and hold of p7 to p9, p12 to p15 and e3
 are sign-off's, on extracted parasitics, with the partition timed by its views at the top. Utilization is standard-cell area
 over the free area: 1,088,707 um2 of the partition up to p9, and from p12 on the utilization check's 1,084,655 um2 in the
 partition and 1,788,958 um2 at the top, and on the revised outline (e3, p15) 1,197,178 um2 and 1,740,090 um2.
