@@ -2,8 +2,8 @@ include = "signoff/pcc_bank.limits.toml"
 design = "designs/pcc_bank.json"
 patience = 4
 
-# routed variant judged: base, or eco after the ECO stage (-D variant=eco), and the partition's variant whose
-# views the top was built on (-D engine_variant=eco)
+# routed variant judged: base, eco after the first ECO round or eco2 after the second (-D variant=eco2), and the
+# partition's variant whose views the top was built on (-D engine_variant=eco2)
 [vars]
 variant = "base"
 engine_variant = "base"

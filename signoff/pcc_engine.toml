@@ -1,7 +1,7 @@
 include = "signoff/pcc_engine.limits.toml"
 design = "designs/pcc_engine.json"
 
-# routed variant judged: base, or eco after the ECO stage (-D variant=eco)
+# routed variant judged: base, eco after the first ECO round or eco2 after the second (-D variant=eco2)
 [vars]
 variant = "base"
 
