@@ -5,6 +5,8 @@ These notes are for the chip team that places ``pcc_bank``. Ports and registers 
 paired-carrier canceller bank), the limits in the specification (Humite-PCC specification). The figures come from runs e3 (the
 partition) and p15 (the top, on e3's partition), as the runs table lists them, unless a figure names another source. The block is not
 signed off. The hand-off views of runs e3 and p15 have been collected, but no release was made, so every figure here can still move.
+Releases 1.0 and 1.1 were built since (runs table, r1 and r2); where this document gives a release 1.1 figure it says so, and the
+README's table of targets gives release 1.1's figures throughout.
 
 Outline and pins
 ----------------
@@ -115,8 +117,40 @@ outside ``make``.
      - 0.517
      - 0.263
 
-The specification asks for an insertion delay of 5.1 ns or less and 0.6 ns of skew. The insertion delay is met at every corner. The
-skew of ``clk`` at the slow corner is not, and it is an open item. The structure of the tree is given in the specification, section
+Release 1.1's clock arrival check (``make checks``, slow and fast only), with the tree placed along its levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, corner
+     - first arrival (ns)
+     - mean (ns)
+     - last arrival (ns)
+     - skew (ns)
+   * - ``clk``, slow_1p08V_125C
+     - 3.405
+     - 3.736
+     - 4.134
+     - 0.729
+   * - ``clk``, fast_1p32V_m40C
+     - 1.469
+     - 1.610
+     - 1.916
+     - 0.447
+   * - ``ring_clk``, slow_1p08V_125C
+     - 0.584
+     - 1.087
+     - 1.162
+     - 0.578
+   * - ``ring_clk``, fast_1p32V_m40C
+     - 0.237
+     - 0.446
+     - 0.475
+     - 0.237
+
+Both ends of ``clk``'s spread in release 1.1 are SRAM clock pins (earliest ``u_engine3/u_window`` port B, latest
+``u_engine1/u_coef_even`` port B). The specification asks for an insertion delay of 5.1 ns or less and 0.6 ns of skew. The insertion
+delay is met at every corner. The skew of ``clk`` at the slow corner is not, and it is an open item. The structure of the tree is given in the specification, section
 "Clock tree".
 
 Port budgets

@@ -340,9 +340,49 @@ channels.
      - 0
      - not run
      - slack, electrical and clocks pass
+   * - r2 (release 1.1)
+     - 262bb17
+     - pcc_engine
+     - clean-checkout build to GDS with one ECO round and a whole sign-off run (FAIL on slack), recorded
+     - +0.195
+     - 0.00
+     - -0.003
+     - 0
+     - 0
+     - 43,424 cells, 598,166 um2, 50.0%
+   * - r2 (release 1.1)
+     - 262bb17
+     - pcc_bank
+     - as above, top (FAIL on levels only)
+     - +0.392
+     - 0.00
+     - +0.049
+     - 0
+     - 0
+     - 46,148 cells, 889,831 um2, 51.1%
+   * - t8
+     - 262bb17's ECO, second round
+     - pcc_engine
+     - second ECO round on r2's partition, whole sign-off run: SIGNOFF PASS
+     - +0.310
+     - 0.00
+     - +0.045
+     - 0
+     - 0
+     - 598,290 um2
+   * - t9
+     - 262bb17's ECO, second round
+     - pcc_bank
+     - second ECO round on r2's top with t8's partition views, whole sign-off run: SIGNOFF PASS
+     - +0.392
+     - 0.00
+     - +0.049
+     - 0
+     - 0
+     - 46,149 cells, 889,840 um2
 
 Records: :doc:`p1_area`, :doc:`p3_test_controls`, :doc:`p4_top_area`, :doc:`p6_engine_cts`, :doc:`p7_engine_route`
-(p7 and p8), :doc:`p9_engine_signoff`, :doc:`p12_first_full_pass` (p12 to p14), :doc:`e1_outline` (e1 to e4 and p15), :doc:`e5_eco` (e5, e6, c1 to c5 and the release trial), :doc:`r1_release` (release 1.0), :doc:`t1_tree_eco` (t1 to t7). Setup and hold of p7 to p9, p12 to p15 and e3
+(p7 and p8), :doc:`p9_engine_signoff`, :doc:`p12_first_full_pass` (p12 to p14), :doc:`e1_outline` (e1 to e4 and p15), :doc:`e5_eco` (e5, e6, c1 to c5 and the release trial), :doc:`r1_release` (release 1.0), :doc:`t1_tree_eco` (t1 to t9), :doc:`r2_release` (release 1.1). Setup and hold of p7 to p9, p12 to p15 and e3
 are sign-off's, on extracted parasitics, with the partition timed by its views at the top. Utilization is standard-cell area
 over the free area: 1,088,707 um2 of the partition up to p9, and from p12 on the utilization check's 1,084,655 um2 in the
 partition and 1,788,958 um2 at the top, and on the revised outline (e3, p15) 1,197,178 um2 and 1,740,090 um2.

@@ -1,7 +1,7 @@
-t1 to t7: the tree placed along its levels, the ECO's second repair pass and the shift-mode crossing bound
-===========================================================================================================
+t1 to t9: the tree placed along its levels, the ECO's repair passes and rounds, and the shift-mode crossing bound
+=================================================================================================================
 
-Trials t1 to t7 follow release 1.0's misses to their causes. Each ran in a scratch checkout on release 1.0's own placements
+Trials t1 to t7 follow release 1.0's misses to their causes, and t8 and t9 release 1.1's. Each ran in a scratch checkout on release 1.0's own placements
 (commit 4a61d6d's databases), with the scripts of commit b8792fa or of the change named, at 3 to 8 threads, and was judged by
 ``signoff run`` on the routed result (``--only slack,electrical,clocks`` unless stated) or by the project's own timing session
 (OpenSTA with sign-off's Liberty, parasitics and derates, called "own timing" below). Their databases were not kept.
@@ -75,6 +75,23 @@ Trials
    * - t7
      - t6 with no ``sg13g2_buf_1`` among the ECO's buffers (commit 262bb17)
      - slack, electrical and clocks pass: setup +0.153 ns, hold +0.038 ns at fast
+   * - t8
+     - partition: a second ECO round (262bb17's ``eco.tcl``) on release 1.1's ECO database, with sign-off's parasitics of it
+       (:doc:`r2_release`)
+     - the round read setup +0.20 ns and hold -0.00 ns, put in 4 hold buffers and resized 2 cells, and rerouted 31 nets and the 726
+       trunk nets; a whole sign-off run on the result: ``SIGNOFF PASS pcc_engine: 29 passed`` (setup +0.310 ns, hold +0.045 ns,
+       598,290 um2, 50.9 mW)
+   * - t9
+     - top: a second ECO round on release 1.1's top ECO database, with the partition's views from t8
+     - the round read setup +0.39 ns and hold +0.05 ns, put in 1 buffer for slew and rerouted 1 net and the 2,563 trunk nets; a whole
+       sign-off run with the partition's t8 database and views: ``SIGNOFF PASS pcc_bank: 30 passed`` (levels among them; setup
+       +0.392 ns, hold +0.049 ns, 889,840 um2, 229.0 mW)
+
+t8 and t9 ran by hand in one scratch folder on copies of release 1.1's databases: the ECO round with the flow's ``eco.tcl``, the
+partition's three timing views with ``write_views.tcl``, one session a corner, and then ``signoff run`` on each level, the partition
+first, with ``--record`` into the scratch checkout. The project's own checks (flat timing, flat skew, clock slew, trunk report, scan
+shift, four-state) were not run on t8 and t9. The Makefile's ``LEVEL-eco2`` stage, written after t8, runs the same steps; no build
+through it has been run.
 
 Fixes
 -----
@@ -87,6 +104,8 @@ Fixes
   port's buffer (``sg13g2_buf_8``) stands beside the cell that drives the port (t2).
 - ``eco.tcl`` (commit 262bb17): the second repair pass (t4), 0.3 ns of setup margin (t6) and no ``sg13g2_buf_1`` among the ECO's
   buffers (t6).
+- ``Makefile``: a second ECO round (``LEVEL-eco2``, variant ``eco2``, now the default ``FINAL_VARIANT``) on the first round's
+  result with sign-off's parasitics of it (t8).
 - ``pcc_bank.sdc``: the crossing bound is one core cycle of the mode, 40 ns in shift, as its reason in the constraints document
   says. Left at 8.695 ns, it bounded ``scan_out[17]``'s shift path to 0.695 ns.
 

@@ -5,53 +5,55 @@ complex FIR estimate of the hub's own echo from each receive sample, adapts the 
 echo delay. It is built in IHP SG13G2 for a 115 MHz core clock and a fifteen-year life, as a top level `pcc_bank` with four identical
 hardened partitions `pcc_engine` and 15 SRAMs.
 
-![pcc_bank routed (release 1.0)](runs/pcc_bank_final.png)
+![pcc_bank routed (release 1.1)](runs/pcc_bank_final.png)
 
-The design is **not signed off**. Release 1.0 was built as one run of `make -j2 RECORD=1 NUM_CORES=8` from a clean checkout with
-an empty build folder (commit b7749fa, resumed at 4a61d6d after a fault in the Makefile's sign-off status recipe; record in
-[runs/r1_release.rst](runs/r1_release.rst)). It is released with the misses listed here; `signoff run --release` was not run,
-since neither level passes. Both levels were built to GDS with the ECO stage and signed off:
+The design is **not signed off**. Release 1.1 was built as one uninterrupted run of `make -j2 RECORD=1 NUM_CORES=8` from a clean
+checkout of commit 262bb17 with an empty build folder (record in [runs/r2_release.rst](runs/r2_release.rst)). Both levels were built to
+GDS with one ECO round and signed off:
 
-- `pcc_engine`: SIGNOFF FAIL, 26 checks pass (DRC, LVS, equivalence, IR, gatesim, mutants, goals among them); slack (hold -0.012 ns
-  at fast on 15 endpoints), clocks (port skew 0.526 ns on 19 port registers) and electrical (35 slew pins up to 1.385 ns) fail, all in
-  the distribution link's input stage.
-- `pcc_bank`: SIGNOFF FAIL, 27 checks pass (DRC, LVS, clocks, crossings, equivalence, IR, goals among them); slack (shift-mode output
-  setup -0.109 ns at the unbuffered `scan_out[17]`), electrical (2 `u_loopstate` pins over the SRAM's slew limit, and that port) and
-  levels (the partition's FAIL) fail. In func mode setup is +0.271 ns and hold +0.036 ns.
+- `pcc_engine`: SIGNOFF FAIL, 28 checks pass (DRC, LVS, clocks, electrical, equivalence, IR, gatesim, mutants, goals among them);
+  slack fails on one endpoint: hold -0.003 ns at fast from `u_coef_unit/even_b_enable` to `u_coef_even`'s `B_MEN` (setup +0.195 ns).
+- `pcc_bank`: SIGNOFF FAIL, 29 checks pass (slack: setup +0.392 ns, hold +0.049 ns; electrical, clocks, crossings, DRC, LVS among
+  them); levels fails because the partition's report says FAIL.
 
-The project's own checks of that build ran after its sign-off: utilization passes at both levels (50.5% and 51.3%), SRAM read paths
-and current density pass, and flat timing (hold -0.009 ns at fast, TNS -0.230; the shift output above), flat skew (1.204 ns at slow,
-latest `u_rxbuf1` port B), clock slew (7 tree pins up to 0.725 ns at slow, the input of each partition's second tree level) and the
-trunk report (666 of 845 and 1,988 of 2,517 trunk nets) fail. Scan shift (all 18 chains), four-state and the hand-off collection
-with its hash check pass. `make` ended with exit 2, as neither level passes.
-The RTL is frozen at commit ed65e58; later RTL changes need a reason from a report, a review or a failing
-test.
+After the release, a second ECO round on copies of the release's databases, with sign-off's parasitics of each, gave
+`SIGNOFF PASS pcc_engine: 29 passed` (trial t8: 4 hold buffers and 2 resized cells) and then, with the partition's new views,
+`SIGNOFF PASS pcc_bank: 30 passed` (trial t9: 1 buffer), each in one whole sign-off run. These trials ran the flow's scripts by hand
+in a scratch folder, and the project's own checks were not run on them, so they are not a release. The Makefile now runs that
+second round by default (`FINAL_VARIANT=eco2`); release 1.1 was built before it, and no full build with it has been run.
+
+The project's own checks of release 1.1 ran after its sign-off: SRAM read paths, utilization with plain channels and current density
+pass; flat timing fails on the same hold endpoint (-0.003 ns at fast, in each partition); flat skew is 0.729 ns at slow against 0.6
+(release 1.0: 1.204), earliest `u_engine3/u_window` port B and latest `u_engine1/u_coef_even` port B; clock slew finds 8 tree pins
+over 0.5 ns at slow, worst 0.867 ns at the input of `u_coef_even`'s SRAM clock buffer in `u_engine3`; the trunk report fails (544 of
+717 partition trunk nets and 2,015 of 2,550 top trunk nets). Scan shift (all 18 chains), four-state and the hand-off collection with
+its hash check pass. `make` ended with exit 2, as neither level passes.
+The RTL is frozen at commit ed65e58; later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-All figures come from the release 1.0 build (commit b7749fa, resumed at 4a61d6d): its sign-off and the project's own checks
-(`make checks`, `make scan-shift`, `make four-state`).
-All runs are listed in [runs/index.rst](runs/index.rst).
+Figures come from the release 1.1 build (commit 262bb17): its sign-off and the project's own checks (`make checks`,
+`make scan-shift`, `make four-state`). All runs are listed in [runs/index.rst](runs/index.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| outline | about 5:1; at most 1,600,000 um2 partition, 8,800,000 um2 bank | bank 6,660.00 x 1,319.64 um (5.05:1, 8,788,802 um2); partition 1,240.32 x 1,288.98 um (1,598,748 um2); sign-off's goals pass | release 1.0, p15 |
-| core clock | 115 MHz (8.695 ns) at slow_1p08V_125C, 5% OCV, 4% aging | partition setup +0.123 ns; top +0.271 ns in func, -0.109 ns at `scan_out[17]` in shift; flat +0.123 ns in func | release 1.0 |
-| hold | fast and slow corners, 50 ps uncertainty | partition -0.012 ns at fast (15 endpoints); top +0.036 ns; flat -0.009 ns at fast (TNS -0.230) | release 1.0 |
+| outline | about 5:1; at most 1,600,000 um2 partition, 8,800,000 um2 bank | bank 6,660.00 x 1,319.64 um (5.05:1, 8,788,802 um2); partition 1,240.32 x 1,288.98 um (1,598,748 um2); sign-off's goals pass | release 1.1 |
+| core clock | 115 MHz (8.695 ns) at slow_1p08V_125C, 5% OCV, 4% aging | partition setup +0.195 ns; top +0.392 ns in func, +1.904 ns in shift; flat +0.195 ns | release 1.1 |
+| hold | fast and slow corners, 50 ps uncertainty | partition -0.003 ns at fast (1 endpoint, an SRAM enable), +0.045 ns after a second ECO round (t8); top +0.049 ns; flat -0.003 ns (TNS -0.013) | release 1.1, t8 |
 | throughput | 260 core cycles a block or less | 257 (`FIGURE block_cycles`) | bench `+case=workload` |
-| size | about 74,000 placed cells | 43,881 in each partition, 46,368 at the top | release 1.0 |
-| SRAMs | 15 | 15 | release 1.0 |
-| utilization | 52% partition, 54% top | partition 50.5% (605,082 um2 over 1,197,178 um2 of open rows), top 51.3% (892,342 over 1,740,090 um2); plain channels within 30 um | release 1.0 |
-| SRAM read paths | setup met at slow with the aging derate | worst +0.271 ns (`u_rxbuf1`), every one of the 15 met | release 1.0 |
-| clock skew, insertion | 0.6 ns, 5.1 ns | flat over every register and SRAM clock pin: spread 1.204 ns at slow (3.640 to 4.844 ns; p15 0.831); ring clock 0.337 ns; partition port skew 0.526 ns against sign-off's 0.5 | release 1.0 |
-| clock slew | 0.5 ns at every tree pin, 150 ps at flop clock pins at typical | sign-off's typical flop check passes at both levels (release 1.0); flat: 7 tree pins up to 0.725 ns at slow (`clkbuf_2_0_0_clk/A` in each partition) | release 1.0 |
-| static IR drop | 1.2% partition, 0.8% top | partition 0.135%, top 0.05% (fed at the pins) | release 1.0 |
-| supply current density | 0.85 of the technology limits | no segment or via over at either level | release 1.0 |
-| clock trunk rule | Metal4 and Metal5, double width and spacing | 666 of 845 partition trunk nets and 1,988 of 2,517 top trunk nets have Metal2 or Metal3 wire beyond 1 um of pin access | release 1.0 |
-| DRC, LVS, antennas, routing | clean | partition clean; top clean, with the partitions as black boxes | release 1.0 |
-| scan | 18 chains, 0011 and random shift | all chains pass on the final netlists | release 1.0 |
-| coverage, mutants | 90% lines and branches; 85% and 70% | pass at both levels; partition 90% and 95% | release 1.0 |
-| power | not a target | partition 51.7 mW, top 232.3 mW on the workload | release 1.0 |
+| size | about 74,000 placed cells | 43,424 in each partition, 46,148 at the top | release 1.1 |
+| SRAMs | 15 | 15 | release 1.1 |
+| utilization | 52% partition, 54% top | partition 50.0% (598,166 um2 over 1,197,178 um2 of open rows), top 51.1% (889,831 over 1,740,090 um2); plain channels within 30 um | release 1.1 |
+| SRAM read paths | setup met at slow with the aging derate | every one of the 15 met, worst +0.829 ns (`u_engine3/u_window`) | release 1.1 |
+| clock skew, insertion | 0.6 ns, 5.1 ns | flat over every register and SRAM clock pin: spread 0.729 ns at slow (3.405 to 4.134 ns; release 1.0 1.204); ring clock 0.578 ns; partition port skew 0.190 ns and skew 0.343 ns at sign-off | release 1.1 |
+| clock slew | 0.5 ns at every tree pin, 150 ps at flop clock pins at typical | sign-off's typical flop check passes at both levels (85 and 108 ps); flat: 8 tree pins over 0.5 ns at slow, worst 0.867 ns at an SRAM clock buffer's input | release 1.1 |
+| static IR drop | 1.2% partition, 0.8% top | partition 0.062%, top 0.050% (fed at the pins) | release 1.1 |
+| supply current density | 0.85 of the technology limits | no segment or via over at either level | release 1.1 |
+| clock trunk rule | Metal4 and Metal5, double width and spacing | 544 of 717 partition trunk nets and 2,015 of 2,550 top trunk nets have Metal2 or Metal3 wire beyond 1 um of pin access | release 1.1 |
+| DRC, LVS, antennas, routing | clean | partition clean; top clean, with the partitions as black boxes | release 1.1 |
+| scan | 18 chains, 0011 and random shift | all chains pass on the final netlists | release 1.1 |
+| coverage, mutants | 90% lines and branches; 85% and 70% | pass at both levels; partition 90% and 95% | release 1.1 |
+| power | not a target | partition 50.9 mW, top 229.0 mW on the workload | release 1.1 |
 
 ## Layout of the repository
 
@@ -86,11 +88,11 @@ after reset). Each check has a `-test` target that must see it fail on a bad inp
 
 Stages of each level: `make LEVEL-synth`, `LEVEL-floorplan`, `LEVEL-place`, `LEVEL-detail`, `LEVEL-cts`, `LEVEL-groute`,
 `LEVEL-route`, `LEVEL-final` (GDS), with `LEVEL-check`, `LEVEL-report`, `LEVEL-picture` and `LEVEL-final-picture`, for `pcc_engine` and
-`pcc_bank`, and `make pcc_engine-abstract`. `LEVEL-eco` is the ECO stage on the routed database (variant `eco`, the default
-`FINAL_VARIANT`): slew, setup and hold repair with sign-off's own parasitics, with unchanged cells held in place and the trunk-rule
-clock nets routed afresh, and it is what sign-off judges and the hand-off carries. Each stage is redone when the content of its
-inputs changes. Outputs go to `build/`. `make -j2` runs the partition's sign-off while the top is built; the flow's own make
-always runs at `-j1`.
+`pcc_bank`, and `make pcc_engine-abstract`. `LEVEL-eco` and `LEVEL-eco2` are the two ECO rounds on the routed database (variants
+`eco` and `eco2`; `eco2` is the default `FINAL_VARIANT`): slew, setup and hold repair with sign-off's own parasitics of the round's
+source, with unchanged cells held in place and the trunk-rule clock nets routed afresh. The last round is what sign-off judges and
+the hand-off carries. Each stage is redone when the content of its inputs changes. Outputs go to `build/`. `make -j2` runs the
+partition's sign-off while the top is built; the flow's own make always runs at `-j1`.
 
 Tools the project needs, as installed on the build machine: the `signoff` command (1.6d, the project's sign-off), OpenROAD and
 OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator 5.046, Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in
@@ -98,21 +100,24 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator 5.046, Icarus Verilog,
 
 ## Open items
 
-The misses with a figure stand in `signoff/pending`. Runs are recorded in `runs/` (e1 to e4 and p15 in `runs/e1_outline.rst`, the
-ECO and tree trials in `runs/e5_eco.rst`, release 1.0 in `runs/r1_release.rst`).
+The misses of the present flow stand in `signoff/pending`. Runs are recorded in `runs/` (e1 to e4 and p15 in `runs/e1_outline.rst`,
+e5, e6 and c1 to c5 in `runs/e5_eco.rst`, release 1.0 in `runs/r1_release.rst`, trials t1 to t9 in `runs/t1_tree_eco.rst`, release
+1.1 in `runs/r2_release.rst`).
 
-- Top (release 1.0): `scan_out[17]` is driven by a ring flop with no buffer (shift output setup -0.109 ns and the port-buffer
-  check); the top's tree stage needs the scan-port buffer step that the partition's has. `u_loopstate`'s `A_DIN[8]` and `A_CLK` are
-  over the SRAM's slew limit (0.752 and 0.623 ns against 0.595).
-- Partition (release 1.0): hold -0.012 ns at fast on 15 endpoints, port skew 0.526 ns on 19 port registers and 35 slew pins up to
-  1.385 ns, all in `u_dist_stop`. The ECO runs one round; its reroute and the antenna diodes added after it moved paths it had met.
-  A second round on fresh parasitics was not run.
-- Flat clock spread 1.204 ns at slow against 0.6 ns (release 1.0; 0.831 in p15), latest the top's `u_rxbuf1` clock at 4.844 ns.
-  Each partition's second tree level sees 0.725 ns of slew at slow at its input (cause not traced; `-root_buf sg13g2_buf_8`,
-  meant for the gated nets' roots, applies to the main tree's root too and is the first suspect). The ring clock now spreads 0.337 ns.
-- Trunk rule: the detailed router does not hold trunk nets to Metal4 and Metal5 (666 of 845 partition trunk nets in release 1.0). Routing them
-  first and holding them FIXED (trial e4) cut that to 239; it is not in the flow.
+- No build of the present flow has been run from a clean checkout: release 1.1 ran one ECO round, and its partition missed hold by
+  0.003 ns on one endpoint; the second round that the Makefile now runs passed every partition check on that database (t8).
+  A second round on the top as well, with the partition's views from t8, gave SIGNOFF PASS at the top (t9). Both trials ran by hand
+  on copies of release 1.1's databases, and the project's own checks were not run on them.
+- Flat skew 0.729 ns at slow against 0.6 ns (release 1.1). Both ends are SRAM clock pins; the SRAM clock buffer of `u_coef_even`
+  is fed over a long wire (0.867 ns of slew at its input in `u_engine3`, 0.488 ns through the buffer at fast), which also makes the
+  clock-slew check fail. The tree stage picks each SRAM's tap by arrival and distance; a repeater or a nearer tap is the next step.
+- Clock slew: besides those SRAM buffers, four split leaves (`clkbuf_2_1_0_u_sequencer.address_clk_near`) read 0.553 ns at slow.
+- Trunk rule: the detailed router does not hold trunk nets to Metal4 and Metal5 (544 of 717 partition trunk nets in release 1.1).
+  Routing them first and holding them FIXED (trial e4) cut that to 239; it is not in the flow.
 - Ring port registers stay in the hub, 4.4 mm from the ring pins (fence: RSZ-2008; column of two gaps: legalisation failed; column
   of four: the south channel overflowed).
+- The ECO routes every trunk-rule clock net afresh, which moves clock arrivals by about 0.1 ns between the ECO's own timing and
+  sign-off's; its setup margin of 0.3 ns covered that in release 1.1. `u_loopstate`'s write-data drivers stand about 500 um from its `A_DIN` pins,
+  and only the ECO's repair holds those nets under the SRAM's slew limit.
 - Mutant survivors: partition 11, 13, 14 and 107, top 103 and 108, each stated in the verification plan as out of reach of a test at
   the ports. The bench's twelve runs take about 45 s in all, over the 40 s that sign-off advises for gatesim and mutants.
