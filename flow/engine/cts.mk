@@ -16,11 +16,12 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 export PRE_CTS_TCL = $(hook_dir)/tree_slew.tcl
 
 # arrivals balanced after the tree
-# Registers within 0.08 ns of the latest one at the slow corner, and SRAM clocks 0.1 ns ahead of them, so that
-# the SRAMs' read paths keep some margin inside the skew target.
+# Registers within 0.08 ns of the latest one at the slow corner, and SRAM clocks no later than the earliest
+# register that takes their read data. A lead of 0.1 ns put u_window's clock pins 0.11 ns ahead of every register
+# of the partition after routing, and outside the skew target (release 1.1).
 export TREE_BALANCE_TCL = $(hook_dir)/tree_balance.tcl
 export BALANCE_TOLERANCE = 0.08
-export BALANCE_SRAM_LEAD = 0.1
+export BALANCE_SRAM_LEAD = 0.0
 
 # scan chains restitched in the order of the tree, ahead of hold repair
 export SCAN_REORDER_TCL = $(hook_dir)/scan_reorder.tcl

@@ -43,6 +43,45 @@ source $::env(PLATFORM_DIR)/derate.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# sg13g2_buf_8 repeaters at even steps on the line from a net's nearest cell to an input that stands more than
+# 250 um away, so that no clock wire is longer than that
+proc repeat_clock_input {block iterm net} {
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [[$iterm getInst] getLocation] to_x to_y
+  set distance ""
+  foreach other [$net getITerms] {
+    if {[$other getInst] eq [$iterm getInst]} {
+      continue
+    }
+    lassign [[$other getInst] getLocation] x y
+    set d [expr {abs($x - $to_x) + abs($y - $to_y)}]
+    if {$distance eq "" || $d < $distance} {
+      set distance $d
+      set from_x $x
+      set from_y $y
+    }
+  }
+  set steps [expr {$distance eq "" ? 1 : int(ceil($distance / (250.0 * $dbu)))}]
+  set name [[$iterm getInst] getName]
+  set input_net $net
+  for {set k 1} {$k < $steps} {incr k} {
+    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] ${name}_repeater$k]
+    set repeater_net [odb::dbNet_create $block ${name}_repeater${k}_net]
+    $repeater_net setSigType CLOCK
+    [$repeater findITerm A] connect $input_net
+    [$repeater findITerm X] connect $repeater_net
+    $repeater setLocation [expr {$from_x + ($to_x - $from_x) * $k / $steps}] \
+      [expr {$from_y + ($to_y - $from_y) * $k / $steps}]
+    $repeater setPlacementStatus PLACED
+    set input_net $repeater_net
+  }
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $input_net
+  return [expr {$distance eq "" ? 0 : $distance / $dbu}]
+}
+
 # SRAM clocks ahead of their read registers
 # The tree builder hangs the SRAMs on the clock gates' tree, behind the registers that take their read data.
 # Each SRAM's two clock pins get a buffer of their own beside them, driven from the nearest net of the ungated
@@ -57,8 +96,7 @@ foreach inst [$block getInsts] {
   set output [$inst getFirstOutput]
   set arrival [get_property [get_pins [$inst getName]/[[$output getMTerm] getName]] arrival_max_rise]
   if {$arrival ne ""} {
-    lassign [$inst getLocation] x y
-    lappend taps [list [$output getNet] $arrival $x $y]
+    lappend taps [list [$output getNet] $arrival]
   }
 }
 set sram_taps {}
@@ -73,39 +111,11 @@ foreach sram [get_cells -hierarchical -filter "ref_name=~RM_IHPSG13_*"] {
       set target $arrival
     }
   }
-  lassign [$sram_inst getLocation] sram_x sram_y
-  set best ""
-  foreach tap $taps {
-    lassign $tap net arrival x y
-    if {$arrival > $target - 0.25 || $arrival < $target - 0.5 || [llength [$net getITerms]] > 8} {
-      continue
-    }
-    set distance [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    puts "[get_full_name $sram]: no clock tap for a target of $target"
-    continue
-  }
-  lappend sram_taps [list $sram_inst $best $target]
-}
 
-# The timer reads no arrival once a buffer is in, so the taps are all chosen before the first goes in.
-foreach sram_tap $sram_taps {
-  lassign $sram_tap sram_inst best target
-  set sram_name [$sram_inst getName]
-  set buffer_name "[string map {/ _ . _} $sram_name]_clkbuf"
-  set buffer_net [odb::dbNet_create $block ${buffer_name}_net]
-  $buffer_net setSigType CLOCK
+  # buffer spot 15 um outside the clock pins' edge
   set pin_x 0
   foreach pin_name {A_CLK B_CLK} {
-    set iterm [$sram_inst findITerm $pin_name]
-    $iterm disconnect
-    $iterm connect $buffer_net
-    lassign [$iterm getAvgXY] found x y
+    lassign [[$sram_inst findITerm $pin_name] getAvgXY] found x y
     incr pin_x $x
     set pin_y $y
   }
@@ -115,14 +125,59 @@ foreach sram_tap $sram_taps {
   } else {
     set buffer_y [expr {$pin_y - 15 * $dbu}]
   }
-  # insert_buffer stops here with EST-0104, so the buffer goes in by the database
+
+  # nearest tap, counted from the spot to the nearest cell on the tap's net
+  # The SRAM's origin lies at the far edge from the pins of a mirrored macro: counted from there, u_coef_even
+  # took a tap 480 um from its buffer, and the wire gave 0.867 ns of slew at the slow corner (release 1.1).
+  set best ""
+  foreach tap $taps {
+    lassign $tap net arrival
+    if {$arrival > $target - 0.25 || $arrival < $target - 0.5 || [llength [$net getITerms]] > 8} {
+      continue
+    }
+    set distance ""
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      set d [expr {abs($x - $pin_x) + abs($y - $buffer_y)}]
+      if {$distance eq "" || $d < $distance} {
+        set distance $d
+      }
+    }
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    puts "[get_full_name $sram]: no clock tap for a target of $target"
+    continue
+  }
+  lappend sram_taps [list $sram_inst $best $target $pin_x $buffer_y]
+}
+
+# The timer reads no arrival once a buffer is in, so the taps are all chosen before the first goes in.
+foreach sram_tap $sram_taps {
+  lassign $sram_tap sram_inst best target pin_x buffer_y
+  set sram_name [$sram_inst getName]
+  set buffer_name "[string map {/ _ . _} $sram_name]_clkbuf"
+  set buffer_net [odb::dbNet_create $block ${buffer_name}_net]
+  $buffer_net setSigType CLOCK
+  foreach pin_name {A_CLK B_CLK} {
+    set iterm [$sram_inst findITerm $pin_name]
+    $iterm disconnect
+    $iterm connect $buffer_net
+  }
+
+  # insert_buffer stops here with EST-0104, so the buffers go in by the database
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $buffer_name]
-  [$buffer findITerm A] connect $best
   [$buffer findITerm X] connect $buffer_net
   $buffer setLocation $pin_x $buffer_y
   $buffer setPlacementStatus PLACED
-  puts "$sram_name: clock from [$best getName] by $buffer_name, read registers from $target"
+  set length [repeat_clock_input $block [$buffer findITerm A] $best]
+  puts [format "%s: clock from %s by %s over %d um, read registers from %s" $sram_name [$best getName] $buffer_name \
+    $length $target]
 }
+
 # clock buffers over the fanout limit
 # The tree builder leaves a few root buffers of gated branches with 16 loads, against the kit's limit of 8. Each
 # such buffer gets a twin of the same size from the same input, which takes the half of the loads east of
@@ -176,7 +231,8 @@ puts "clock buffers split: $split"
 # pins at the typical corner against 150 (run e3). A leaf whose loads span more than 400 um, half the
 # perimeter of their box, gets a twin on the same input. The loads are cut at the widest gap along the
 # longer side of the box, and each buffer goes to the middle of its own group. A leaf whose input net is at
-# the fanout limit keeps its loads.
+# the fanout limit keeps its loads. The twin's input wire can then run 500 um (0.553 ns of slew at the slow
+# corner, release 1.1), so it gets repeaters like an SRAM's buffer.
 set leaves_split 0
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]]} {
@@ -248,6 +304,7 @@ foreach inst [$block getInsts] {
     $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
     $buffer setPlacementStatus PLACED
   }
+  repeat_clock_input $block [$twin findITerm A] $input_net
   incr leaves_split
 }
 puts "leaf buffers split: $leaves_split"
