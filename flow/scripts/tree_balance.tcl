@@ -159,10 +159,39 @@ proc pad_input {iterm lag} {
   return $cells
 }
 
-# the direct sinks of a net moved behind pads and a buffer of their own
-# The pads stand at the middle of the clock pins themselves: an SRAM's origin lies up to 400 um from its clock
-# pins, and a pad buffer put there gave u_loopstate's A_CLK 0.623 ns of slew at the slow corner (release 1.0).
-proc pad_sinks {sinks lag buffer_delay} {
+# clock pins cut into groups of at most 400 um, half the perimeter of their box, at the widest gap along the
+# longer side
+proc sink_groups {sinks} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set points {}
+  foreach iterm $sinks {
+    set box [$iterm getBBox]
+    lappend points [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] < 2 || $width + $height <= 400 * $dbu} {
+    return [list $sinks]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set points [lsort -integer -index $axis $points]
+  set cut 1
+  set widest 0
+  for {set i 1} {$i < [llength $points]} {incr i} {
+    set gap [expr {[lindex $points $i $axis] - [lindex $points [expr {$i - 1}] $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $i
+    }
+  }
+  set first [lmap point [lrange $points 0 [expr {$cut - 1}]] {lindex $point 0}]
+  set second [lmap point [lrange $points $cut end] {lindex $point 0}]
+  return [concat [sink_groups $first] [sink_groups $second]]
+}
+
+proc sinks_middle {sinks} {
   set sum_x 0
   set sum_y 0
   foreach iterm $sinks {
@@ -170,16 +199,28 @@ proc pad_sinks {sinks lag buffer_delay} {
     incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
     incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
   }
-  set x [expr {$sum_x / [llength $sinks]}]
-  set y [expr {$sum_y / [llength $sinks]}]
+  return [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
+}
+
+# the direct sinks of a net moved behind pads and a buffer of their own
+# The pads stand at the middle of the clock pins themselves: an SRAM's origin lies up to 400 um from its clock
+# pins, and a pad buffer put there gave u_loopstate's A_CLK 0.623 ns of slew at the slow corner (release 1.0).
+# Sinks spread wider than 400 um get a buffer for each group after the pads: one buffer for five hub registers
+# over 567 um gave 158 ps of slew at a register clock pin at the typical corner (release 1.2).
+proc pad_sinks {sinks lag buffer_delay} {
+  lassign [sinks_middle $sinks] x y
   set net [[lindex $sinks 0] getNet]
   lassign [pad_chain [expr {$lag - $buffer_delay}] $x $y $net] pad_net cells
-  set leaf_net [new_pad sg13g2_buf_4 $x $y $pad_net]
-  foreach iterm $sinks {
-    $iterm disconnect
-    $iterm connect $leaf_net
+  foreach group [sink_groups $sinks] {
+    lassign [sinks_middle $group] group_x group_y
+    set leaf_net [new_pad sg13g2_buf_4 $group_x $group_y $pad_net]
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+    lappend cells sg13g2_buf_4
   }
-  return [concat $cells sg13g2_buf_4]
+  return $cells
 }
 
 proc balance_tree {root_net target} {
