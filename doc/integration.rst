@@ -2,11 +2,9 @@ Integration notes
 =================
 
 These notes are for the chip team that places ``pcc_bank``. Ports and registers are in the interface manual (Interface of the
-paired-carrier canceller bank), the limits in the specification (Humite-PCC specification). The figures come from runs e3 (the
-partition) and p15 (the top, on e3's partition), as the runs table lists them, unless a figure names another source. The block is not
-signed off. The hand-off views of runs e3 and p15 have been collected, but no release was made, so every figure here can still move.
-Releases 1.0 and 1.1 were built since (runs table, r1 and r2); where this document gives a release 1.1 figure it says so, and the
-README's table of targets gives release 1.1's figures throughout.
+paired-carrier canceller bank), the limits in the specification (Humite-PCC specification). The figures come from release 1.3 (runs
+table, r4), one clean build of commit 9f5c361, unless a figure names another run. Both levels pass the sign-off command there, but the
+block is not signed off, because the clock trunk report fails (section "Clock trunk report").
 
 Outline and pins
 ----------------
@@ -65,7 +63,7 @@ Inside, the grid is Metal1 rails, TopMetal1 straps of 4.0 um at a pitch of 62.76
 in line with them), and Metal5 straps of 1.8 um at 12.0 um over the SRAMs.
 
 The static IR drop allowed inside the block is 0.8% at the top and 1.2% in each partition, so the chip may drop no more than what is
-left of the 2% per rail up to these pins. Sign-off found 0.053% at the top, fed at the TopMetal2 pins, and 0.095% in the partition,
+left of the 2% per rail up to these pins. Sign-off found 0.050% at the top, fed at the TopMetal2 pins, and 0.063% in the partition,
 fed at its TopMetal1 pins.
 
 Clocks
@@ -74,9 +72,8 @@ Clocks
 ``clk`` (115 MHz) and ``ring_clk`` (25 MHz) are asynchronous, and the only crossing is inside the register-ring node. ``clk`` enters
 at x = 4,126.56 um on the south edge and ``ring_clk`` at x = 1,556.64 um. Both pins are driven in the constraints by ``sg13g2_buf_4``.
 The table gives the late arrivals at every register and SRAM clock pin of the bank, measured from the block's clock pin with the
-partitions' trees inside, with the derates of the constraints. The slow and fast figures are those of run p15's clock arrival check
-(``make clock-skew``). The typical ones were read from the same sign-off netlists and extraction with the same script, in a session
-outside ``make``.
+partitions' trees inside, with the derates of the constraints, as the clock arrival check (``make clock-skew``) reads them at the slow
+and fast corners. The typical corner was not read.
 
 .. list-table::
    :header-rows: 1
@@ -87,71 +84,30 @@ outside ``make``.
      - last arrival (ns)
      - skew (ns)
    * - ``clk``, slow_1p08V_125C
-     - 3.594
-     - 3.907
-     - 4.425
-     - 0.831
-   * - ``clk``, typ_1p20V_25C
-     - 2.276
-     - 2.507
-     - 2.852
-     - 0.575
+     - 3.703
+     - 3.911
+     - 4.214
+     - 0.511
    * - ``clk``, fast_1p32V_m40C
-     - 1.568
-     - 1.723
-     - 2.002
-     - 0.434
+     - 1.576
+     - 1.679
+     - 1.816
+     - 0.240
    * - ``ring_clk``, slow_1p08V_125C
-     - 0.604
-     - 1.170
-     - 1.221
-     - 0.617
-   * - ``ring_clk``, typ_1p20V_25C
-     - 0.382
-     - 0.740
-     - 0.775
-     - 0.394
+     - 0.580
+     - 1.084
+     - 1.150
+     - 0.569
    * - ``ring_clk``, fast_1p32V_m40C
-     - 0.255
-     - 0.495
-     - 0.517
-     - 0.263
-
-Release 1.1's clock arrival check (``make checks``, slow and fast only), with the tree placed along its levels:
-
-.. list-table::
-   :header-rows: 1
-
-   * - clock, corner
-     - first arrival (ns)
-     - mean (ns)
-     - last arrival (ns)
-     - skew (ns)
-   * - ``clk``, slow_1p08V_125C
-     - 3.405
-     - 3.736
-     - 4.134
-     - 0.729
-   * - ``clk``, fast_1p32V_m40C
-     - 1.469
-     - 1.610
-     - 1.916
-     - 0.447
-   * - ``ring_clk``, slow_1p08V_125C
-     - 0.584
-     - 1.087
-     - 1.162
-     - 0.578
-   * - ``ring_clk``, fast_1p32V_m40C
-     - 0.237
+     - 0.238
      - 0.446
-     - 0.475
-     - 0.237
+     - 0.472
+     - 0.234
 
-Both ends of ``clk``'s spread in release 1.1 are SRAM clock pins (earliest ``u_engine3/u_window`` port B, latest
-``u_engine1/u_coef_even`` port B). The specification asks for an insertion delay of 5.1 ns or less and 0.6 ns of skew. The insertion
-delay is met at every corner. The skew of ``clk`` at the slow corner is not, and it is an open item. The structure of the tree is given in the specification, section
-"Clock tree".
+The earliest pin of ``clk`` at the slow corner is port A of ``u_loopstate`` and the latest a hub register of the scheduler. The
+specification asks for an insertion delay of 5.1 ns or less and 0.6 ns of skew, and both are met at both corners. No clock tree pin
+exceeds 0.5 ns of slew in either mode at any corner (worst 0.298 ns at slow). The structure of the tree is given in the
+specification, section "Clock tree".
 
 Port budgets
 ------------
@@ -200,16 +156,16 @@ fF. ``shift`` keeps the functional budgets of the data ports, with both clocks a
      - at most 20 ns to the ring reset synchronizer, no hold check
      - the same
 
-``scan_out[17]`` is driven by a ring-domain flop at the end of chain 17, so it also falls under the bound of one core period between
-the two clocks, counted without clock latency. In ``shift`` that leaves 0.695 ns from that flop's clock pin to the port after the
-tester's 8.0 ns, which holds with +0.084 ns at the slow corner (p15).
+``scan_out[17]`` is driven by a ring-domain flop at the end of chain 17, so it also falls under the bound between the two clocks, one
+core period of the mode counted without clock latency (40 ns in ``shift``). After the tester's 8.0 ns it holds with +31.136 ns at the
+slow corner.
 
 Resets
 ------
 
 Each level synchronizes ``rst_n`` and ``ring_rst_n`` itself (asynchronous assert, synchronous release through two flops), so both may
-be driven asynchronously. The testbench's resets case applies each at its minimum length, alone and together, and passed in p15's
-sign-off run.
+be driven asynchronously. The testbench's resets case applies each at its minimum length, alone and together, and passed in the
+sign-off runs of both levels.
 
 .. list-table::
    :header-rows: 1
@@ -237,8 +193,8 @@ Test
 
 The 18 scan chains run from ``scan_in`` to ``scan_out``. Shift with ``scan_en`` and ``test_mode`` at 1 and both clocks at 40 ns.
 ``test_mode`` opens every clock gate and passes the raw reset pins through the reset synchronizers, so a chip-level reset must be held
-inactive while shifting. ``make scan-shift`` shifted 0011 and random patterns through all 18 chains of the netlists of e3 and p15
-(12,176 cycles of 40 ns, the ring clock 10 ns after the core clock) with no wrong bit.
+inactive while shifting. ``make scan-shift`` shifted 0011 and random patterns through all 18 chains of the final netlists (40 ns
+cycles, the ring clock 10 ns after the core clock) with no wrong bit.
 
 .. list-table::
    :header-rows: 1
@@ -275,16 +231,15 @@ These figures rest on typical-only data or on abstract views, and are estimates:
 
 - Parasitics. The kit's extraction rules are nominal only. Sign-off's slow and fast extraction are the nominal one with its
   capacitance scaled by 1.12 and 0.88, so every slow and fast figure of timing, slew and clock arrival rests on it.
-- Power (54.2 mW a partition, 242.7 mW for the bank), static IR drop and supply current density are at the typical corner only, with
+- Power (51.3 mW a partition, 230.3 mW for the bank), static IR drop and supply current density are at the typical corner only, with
   the workload's activity from a simulation without cell delays, so glitch power is left out. The IR drop is static, with ideal
   supplies at each level's own pins, and the top counts each partition with the power of the partition's own run.
 - The 150 ps limit on register clock pins is checked at the typical corner only.
-- The top's sign-off times each partition by its Liberty timing view (setup +0.084 ns, hold +0.054 ns). The flat timing check below
-  gives -0.044 ns and -0.045 ns.
+- The top's sign-off times each partition by its Liberty timing view (setup +0.366 ns, hold +0.032 ns). The flat timing check below
+  gives +0.283 ns and +0.025 ns.
 - DRC and LVS of the top treat the partitions and the SRAMs as black boxes, and those of the partition its SRAMs. Antenna rules at
   the top were not checked at the partitions' inputs, because the partition's LEF has no gate area.
 - SRAM timing at the fast corner is at -55 C (section "SRAMs").
-- The clock arrivals at the typical corner come from a session outside ``make`` (section "Clocks").
 
 Hand-off views
 --------------
@@ -359,8 +314,8 @@ The timing models are written without port drivers and with zero clock source la
 top's sign-off read. The flow's settings of the top read no typical view of the partition, so the session that writes the top's
 typical model is given it explicitly.
 
-``make handoff-views`` collected all 13 views of each level from runs e3 and p15, and the hash check passed at both levels. The
-comparisons of the collected views were made on copies of runs p13 and p14 and were not repeated on e3 and p15. There both netlists of
+``make handoff-views`` collected all 13 views of each level in release 1.3, and the hash check passed at both levels. The
+comparisons of the collected views were made on copies of runs p13 and p14 and were not repeated on later runs. There both netlists of
 each level equalled byte for byte the ones that sign-off wrote of the same database, and the partition's netlist, slow parasitics and
 ``func`` constraints, read in OpenSTA without the sign-off command's SDC procedures, gave sign-off's slow setup and hold slack of run p13 (-0.025 ns and
 +0.197 ns).
@@ -370,7 +325,7 @@ Timing of the top on the partition's views
 
 Sign-off times the top with each partition as its Liberty view, so its slack leaves out the paths inside the partitions. The flat
 timing check (``make flat-timing``) reads sign-off's netlists and extraction of both levels, with the partition's parasitics under
-each of ``u_engine0`` to ``u_engine3``, and times the whole bank in each mode at the slow and fast corners. Figures of run p15:
+each of ``u_engine0`` to ``u_engine3``, and times the whole bank in each mode at the slow and fast corners.
 
 .. list-table::
    :header-rows: 1
@@ -381,30 +336,28 @@ each of ``u_engine0`` to ``u_engine3``, and times the whole bank in each mode at
      - hold on the views (ns)
      - hold flat (ns)
    * - ``func``, slow
-     - +0.225
-     - -0.044
-     - +0.066
-     - +0.153
+     - +0.366
+     - +0.283
+     - +0.189
+     - +0.189
    * - ``func``, fast
-     - +3.390
-     - +3.388
-     - +0.054
-     - -0.045
+     - +3.398
+     - +3.405
+     - +0.032
+     - +0.025
    * - ``shift``, slow
-     - +0.084
-     - +0.084
-     - +0.066
-     - +0.153
+     - +1.521
+     - +1.521
+     - +0.189
+     - +0.189
    * - ``shift``, fast
-     - +0.436
-     - +0.436
-     - +0.054
-     - -0.045
+     - +5.960
+     - +5.960
+     - +0.032
+     - +0.025
 
-The flat setup miss at slow in ``func`` is inside the partitions, worst at ``g_lane[1].u_lane/qi[12]`` in each copy (TNS -0.183 ns).
-The flat hold miss at fast is inside the partitions too, worst at the scan data input of ``u_dist_stop.take_payload[19]`` and at
-``u_sequencer.r1_m[5]`` in each copy (TNS -0.712 ns). The partition's own sign-off (e3) misses setup by 0.075 ns at ``dist_in_valid``
-and hold by 0.056 ns at fast.
+The flat setup figure at slow in ``func`` is the partition's own (+0.283 ns in its sign-off). The flat hold figure at fast lies at the
+top, at ``u_collection/link_data[44]``, 7 ps below the figure on the views.
 
 Kit restriction
 ---------------
@@ -461,10 +414,10 @@ each layer, the first 20 violations and the count of failing nets, and fails whe
 rule from the partition's trunk nets and must see the report fail. The target ``pcc_bank-trunk-report`` is another report, of clock
 arrivals at the top's trunk during the flow.
 
-The report fails at both levels. The detailed router does not hold trunk nets to Metal4 and Metal5, and 640 of the partition's 905
-trunk nets (e3) and 1,979 of the top's 2,665 (p15) have Metal2 or Metal3 wire beyond pin access. Their summary lines, lengths in um:
+The report fails at both levels. The detailed router does not hold trunk nets to Metal4 and Metal5, and 666 of the partition's 876
+trunk nets and 1,773 of the top's 2,190 have Metal2 or Metal3 wire beyond pin access. Their summary lines:
 
 .. code-block:: text
 
-   pcc_engine   Metal4 36910.7   Metal5 57041.0   other  6202.7   access  804.8   905 trunk nets, 640 with a violation: FAIL
-   pcc_bank     Metal4 59976.5   Metal5 85447.0   other 18793.8   access 2213.9   2665 trunk nets, 1979 with a violation: FAIL
+   876 trunk nets, 666 with a violation. Wire on Metal4 30993.6 um, on Metal5 46573.5 um, on other layers 6740.5 um, at pins 919.0 um.
+   2190 trunk nets, 1773 with a violation. Wire on Metal4 55632.9 um, on Metal5 76084.2 um, on other layers 18517.2 um, at pins 2052.0 um.

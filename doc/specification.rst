@@ -212,8 +212,9 @@ so engines may leave reset a cycle apart. The links then start from credits.
      - what it does alone
    * - ``rst_n``
      - 4 core cycles (35 ns)
-     - Clears the core domain. Every port but the ring holds ready and valid low until the SRAMs are cleared (about 400 cycles) and
-       ``STATUS`` bit 0 is set. The ring node keeps working. A register request while ``rst_n`` is low gets an error response.
+     - Clears the core domain. Every port but the ring holds ready and valid low until the SRAMs are cleared (256 core cycles in
+       the partitions, 64 at the top), every engine's first credits have reached the top and ``STATUS`` bit 0 is set. The ring
+       node keeps working. A register request while ``rst_n`` is low gets an error response.
    * - ``ring_rst_n``
      - 4 ring cycles (160 ns)
      - Clears the ring domain. ``ring_in_ready`` and ``ring_out_valid`` are low while it is asserted. Traffic on the other ports runs on.
@@ -406,20 +407,26 @@ and p15 ``sg13g2_buf_16``), ``sg13g2_buf_8`` between levels and ``sg13g2_buf_4``
 drives at most six flops or a buffer. The tree stage then places the builder's buffers along the tree, from the leaves up: a buffer
 with two loads or more goes to the middle of its loads, and a chain of single-load repeaters stands at even steps on the line from
 its driver to the chain's end. Moved one at a time in the order of the netlist, as up to release 1.0, a buffer could be left 540 um
-from its only load, and the tree ran out from the root and back (Runs, t1 to t7). A leaf buffer whose loads span more than 400 um (half the perimeter of their box) gets a twin
-on the same input, and each drives the loads on its side of the widest gap. The scan chains, stitched by location during placement,
+from its only load, and the tree ran out from the root and back (Runs, t1 to t7). A leaf buffer whose loads span more than 400 um
+(half the perimeter of their box) gets a twin on the same input, and each drives the loads on its side of the widest gap. Each SRAM's
+two clock pins get an ``sg13g2_buf_8`` of their own, 15 um outside the pins' edge, fed from the nearest net of the ungated tree that
+switches 0.25 to 0.5 ns ahead of the SRAM's earliest read register. Any such clock input, and a twin's input, that stands more than
+250 um from the nearest cell of its net gets ``sg13g2_buf_8`` repeaters at even steps, since a longer wire breaks the 0.5 ns slew
+limit once routed while placement estimates still read it under 0.35 ns (Runs, t10). The scan chains, stitched by location during placement,
 then take the order of a walk of the tree from the clock port, each keeping its flops and ports, so that neighbours in a chain share
 most of their clock path and need few hold buffers (Runs, e5 and e6, c1 to c5).
 
 The tree builder balances gated against free branches only coarsely, so after the tree is built each level pads its early branches
-with delay cells, at a clock gate's input for a whole gated branch and ahead of a leaf buffer of its own for a leaf's registers. In
+with delay cells, at a clock gate's input for a whole gated branch and ahead of a leaf buffer of its own for a leaf's registers
+(one for each part of at most 400 um, when the registers spread wider). In
 the partition every register clock pin is brought to within 0.08 ns of the latest one at the slow corner, and then each SRAM's clock
-pins to 0.1 ns ahead of the earliest register that takes its read data, so that no SRAM is clocked after its read registers. At the
+pins up to the earliest register that takes its read data, so that no SRAM is clocked after its read registers and none stands ahead
+of the registers' band. At the
 top the hub is brought to the latest partition register, which is the partition's pin arrival plus the insertion delay of its slow
 timing view. Only early branches are padded, so the insertion delay stays as built. Trunk nets (every clock net above the last buffer
 level) get the clock rule of the kit restriction (Integration notes, "Kit restriction"), but the detailed router does not hold them to
-Metal4 and Metal5. The trunk report finds Metal2 or Metal3 wire beyond pin access on 640 of the partition's 905 trunk nets (e3) and on
-1,979 of the top's 2,665 (p15).
+Metal4 and Metal5. The trunk report finds Metal2 or Metal3 wire beyond pin access on 666 of the partition's 876 trunk nets and on
+1,773 of the top's 2,190 (release 1.3).
 
 The trees as built, counted on the routed databases of runs e3 and p15:
 
@@ -464,40 +471,30 @@ The trees as built, counted on the routed databases of runs e3 and p15:
      - 142
 
 Clock arrivals are the late arrivals at every register and SRAM clock pin, from the block's clock pin, with the constraints' derates.
-The bank's figures at the slow and fast corners are those of run p15's clock arrival check (``make clock-skew``). That check does not
-run at the typical corner, and it times the partition only inside the bank, so the typical figures and the partition's own were read
-from the same sign-off netlists and extraction with the same script in sessions outside ``make``. The arrivals at the partition pins
-were read in such sessions too, at the input of each partition's first clock buffer.
+The bank's figures are those of release 1.3's clock arrival check (``make clock-skew``), which runs at the slow and fast corners. The
+partition's are its own sign-off's, mean arrival and skew, at all three corners.
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - partition alone (e3): first, mean, last arrival; spread (ns)
-     - bank, ``clk`` (p15): first, mean, last; spread (ns)
-     - ``clk`` at the partition pins (ns)
-     - bank, ``ring_clk`` (p15): first, mean, last; spread (ns)
+     - partition alone: mean arrival; skew (ns)
+     - bank, ``clk``: first, mean, last; spread (ns)
+     - bank, ``ring_clk``: first, mean, last; spread (ns)
    * - slow_1p08V_125C
-     - 2.898, 3.145, 3.606; 0.708
-     - 3.594, 3.907, 4.425; 0.831
-     - 1.00 to 1.02
-     - 0.604, 1.170, 1.221; 0.617
+     - 2.675; 0.354
+     - 3.703, 3.911, 4.214; 0.511
+     - 0.580, 1.084, 1.150; 0.569
    * - typ_1p20V_25C
-     - 1.807, 2.004, 2.353; 0.546
-     - 2.276, 2.507, 2.852; 0.575
-     - 0.66 to 0.67
-     - 0.382, 0.740, 0.775; 0.394
+     - 1.661
+     - not read
+     - not read
    * - fast_1p32V_m40C
-     - 1.217, 1.360, 1.633; 0.416
-     - 1.568, 1.723, 2.002; 0.434
-     - 0.47 to 0.48
-     - 0.255, 0.495, 0.517; 0.263
+     - 1.100
+     - 1.576, 1.679, 1.816; 0.240
+     - 0.238, 0.446, 0.472; 0.234
 
 The targets, flat over every register and SRAM clock pin, are skew 0.6 ns, insertion delay 5.1 ns or less from the block's clock pin,
-clock slew 0.5 ns at every pin at every corner and 150 ps at register clock pins at the typical corner. The insertion delay is met at
-every corner. The spread is not met at the slow corner, in the partition alone or in the bank. In the partition the earliest pin is
-port B of ``u_coef_odd``, led on purpose, and the latest is a register of the sequencer (``u_sequencer.address_word[0]``). In the bank
-at the slow corner the latest pin is port B of ``u_rxbuf1``. The balancing step had brought the partition to 0.308 ns after the tree
-on placement parasitics (run e2). Clock slew at slow exceeds 0.5 ns on 12 tree pins of p15's check, three in each partition and up to
-0.545 ns (``delaybuf_57_core_clk/A``), and none at the typical or fast corner. Sign-off's typical check of register clock pins passes
-at the top (90.9 ps) and finds 4 partition pins at 207.9 ps (e3).
+clock slew 0.5 ns at every pin at every corner and 150 ps at register clock pins at the typical corner. Release 1.3 meets all four:
+no tree pin exceeds 0.5 ns of slew in either mode at any corner (worst 0.298 ns at slow, at a split leaf's twin), and sign-off's
+typical check of register clock pins passes at both levels.

@@ -380,9 +380,71 @@ channels.
      - 0
      - 0
      - 46,149 cells, 889,840 um2
+   * - t10
+     - 9f5c361's tree stage
+     - pcc_engine
+     - SRAM clock taps from the pins' edge, repeaters over 250 um, no SRAM lead; on r2's placement, routed base variant with
+       sign-off's parasitics, partition alone: clock slew 0.306 ns (0.784 before), arrival spread 0.380 ns (0.626 before)
+     - 0.00 (tree stage)
+     - 0.00 (tree stage)
+     - +0.04 (tree stage)
+     - not read
+     - not run
+     - 409 pad cells (247 before)
+   * - r3 (release 1.2)
+     - 0648e59
+     - pcc_engine
+     - clean-checkout build to GDS with two ECO rounds and a whole sign-off run: SIGNOFF PASS, recorded
+     - +0.310
+     - 0.00
+     - +0.045
+     - 0
+     - 0
+     - 43,432 cells, 598,289 um2, 50.0%
+   * - r3 (release 1.2)
+     - 0648e59
+     - pcc_bank
+     - as above, top: FAIL on clocks (register clock slew at typical, 3 pins up to 158 ps)
+     - +0.318
+     - 0.00
+     - +0.034
+     - 0
+     - 0
+     - 46,091 cells, 889,109 um2, 51.1%
+   * - r4 (release 1.3)
+     - 9f5c361
+     - pcc_engine
+     - clean-checkout build to GDS with two ECO rounds and a whole sign-off run: SIGNOFF PASS, recorded
+     - +0.283
+     - 0.00
+     - +0.077
+     - 0
+     - 0
+     - 43,582 cells, 600,136 um2, 50.1%
+   * - r4 (release 1.3)
+     - 9f5c361
+     - pcc_bank
+     - as above, top: SIGNOFF PASS; own checks pass but the trunk report
+     - +0.366
+     - 0.00
+     - +0.032
+     - 0
+     - 0
+     - 45,732 cells, 884,498 um2, 50.8%
+   * - t11
+     - 615c144's tree balance
+     - pcc_bank
+     - tree stage on r3's placement, padded groups wider than 400 um split, then routed without ECO: sign-off's clocks pass
+       (register clock slew 108.76 ps at typical)
+     - +0.19 (tree stage)
+     - 0.00 (tree stage)
+     - +0.05 (tree stage)
+     - not read
+     - not run
+     - 1,578 pad cells (1,576 before)
 
 Records: :doc:`p1_area`, :doc:`p3_test_controls`, :doc:`p4_top_area`, :doc:`p6_engine_cts`, :doc:`p7_engine_route`
-(p7 and p8), :doc:`p9_engine_signoff`, :doc:`p12_first_full_pass` (p12 to p14), :doc:`e1_outline` (e1 to e4 and p15), :doc:`e5_eco` (e5, e6, c1 to c5 and the release trial), :doc:`r1_release` (release 1.0), :doc:`t1_tree_eco` (t1 to t9), :doc:`r2_release` (release 1.1). Setup and hold of p7 to p9, p12 to p15 and e3
+(p7 and p8), :doc:`p9_engine_signoff`, :doc:`p12_first_full_pass` (p12 to p14), :doc:`e1_outline` (e1 to e4 and p15), :doc:`e5_eco` (e5, e6, c1 to c5 and the release trial), :doc:`r1_release` (release 1.0), :doc:`t1_tree_eco` (t1 to t9), :doc:`r2_release` (release 1.1), :doc:`t10_sram_clock` (t10 and t11), :doc:`r3_release` (release 1.2), :doc:`r4_release` (release 1.3). Setup and hold of p7 to p9, p12 to p15 and e3
 are sign-off's, on extracted parasitics, with the partition timed by its views at the top. Utilization is standard-cell area
 over the free area: 1,088,707 um2 of the partition up to p9, and from p12 on the utilization check's 1,084,655 um2 in the
 partition and 1,788,958 um2 at the top, and on the revised outline (e3, p15) 1,197,178 um2 and 1,740,090 um2.

@@ -5,55 +5,51 @@ complex FIR estimate of the hub's own echo from each receive sample, adapts the 
 echo delay. It is built in IHP SG13G2 for a 115 MHz core clock and a fifteen-year life, as a top level `pcc_bank` with four identical
 hardened partitions `pcc_engine` and 15 SRAMs.
 
-![pcc_bank routed (release 1.1)](runs/pcc_bank_final.png)
+![pcc_bank routed (release 1.3)](runs/pcc_bank_final.png)
 
-The design is **not signed off**. Release 1.1 was built as one uninterrupted run of `make -j2 RECORD=1 NUM_CORES=8` from a clean
-checkout of commit 262bb17 with an empty build folder (record in [runs/r2_release.rst](runs/r2_release.rst)). Both levels were built to
-GDS with one ECO round and signed off:
+The design is **not signed off**: both levels pass the sign-off command, but the clock trunk report, one of the project's own
+checks, fails. Release 1.3 was built as one uninterrupted run of `make -j2 RECORD=1 NUM_CORES=8` from a clean checkout of commit
+9f5c361 with an empty build folder (record in [runs/r4_release.rst](runs/r4_release.rst)). Both levels were built to GDS with two ECO
+rounds and signed off:
 
-- `pcc_engine`: SIGNOFF FAIL, 28 checks pass (DRC, LVS, clocks, electrical, equivalence, IR, gatesim, mutants, goals among them);
-  slack fails on one endpoint: hold -0.003 ns at fast from `u_coef_unit/even_b_enable` to `u_coef_even`'s `B_MEN` (setup +0.195 ns).
-- `pcc_bank`: SIGNOFF FAIL, 29 checks pass (slack: setup +0.392 ns, hold +0.049 ns; electrical, clocks, crossings, DRC, LVS among
-  them); levels fails because the partition's report says FAIL.
+- `pcc_engine`: `SIGNOFF PASS pcc_engine: 29 passed` (setup +0.283 ns, hold +0.077 ns).
+- `pcc_bank`: `SIGNOFF PASS pcc_bank: 30 passed` (setup +0.366 ns, hold +0.032 ns; levels among them).
 
-After the release, a second ECO round on copies of the release's databases, with sign-off's parasitics of each, gave
-`SIGNOFF PASS pcc_engine: 29 passed` (trial t8: 4 hold buffers and 2 resized cells) and then, with the partition's new views,
-`SIGNOFF PASS pcc_bank: 30 passed` (trial t9: 1 buffer), each in one whole sign-off run. These trials ran the flow's scripts by hand
-in a scratch folder, and the project's own checks were not run on them, so they are not a release. The Makefile now runs that
-second round by default (`FINAL_VARIANT=eco2`); release 1.1 was built before it, and no full build with it has been run.
+The project's own checks of the same build: flat timing in both modes at slow and fast, SRAM read paths, flat clock skew and
+insertion (0.511 ns and 4.214 ns at slow), clock slew at every tree pin in both modes at every corner, utilization with plain
+channels, and current density pass; the trunk report fails (666 of 876 partition trunk nets and 1,773 of 2,190 top trunk nets).
+Scan shift (all 18 chains), four-state and the hand-off collection pass. `make` ended with an error, as the checks failed.
 
-The project's own checks of release 1.1 ran after its sign-off: SRAM read paths, utilization with plain channels and current density
-pass; flat timing fails on the same hold endpoint (-0.003 ns at fast, in each partition); flat skew is 0.729 ns at slow against 0.6
-(release 1.0: 1.204), earliest `u_engine3/u_window` port B and latest `u_engine1/u_coef_even` port B; clock slew finds 8 tree pins
-over 0.5 ns at slow, worst 0.867 ns at the input of `u_coef_even`'s SRAM clock buffer in `u_engine3`; the trunk report fails (544 of
-717 partition trunk nets and 2,015 of 2,550 top trunk nets). Scan shift (all 18 chains), four-state and the hand-off collection with
-its hash check pass. `make` ended with exit 2, as neither level passes.
+Release 1.2 (commit 0648e59, [runs/r3_release.rst](runs/r3_release.rst)), built beside it, passed at the partition and failed the
+top's clocks check on three hub registers (158 ps of clock slew at typical against 150) behind one spread balancing pad. The fix,
+commit 615c144, came after release 1.3 and is covered only by trial t11 (the top's tree stage and routing on release 1.2's placement,
+with sign-off's clocks check passing); no clean build has run with it.
 The RTL is frozen at commit ed65e58; later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures come from the release 1.1 build (commit 262bb17): its sign-off and the project's own checks (`make checks`,
+Figures come from the release 1.3 build (commit 9f5c361): its sign-off and the project's own checks (`make checks`,
 `make scan-shift`, `make four-state`). All runs are listed in [runs/index.rst](runs/index.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| outline | about 5:1; at most 1,600,000 um2 partition, 8,800,000 um2 bank | bank 6,660.00 x 1,319.64 um (5.05:1, 8,788,802 um2); partition 1,240.32 x 1,288.98 um (1,598,748 um2); sign-off's goals pass | release 1.1 |
-| core clock | 115 MHz (8.695 ns) at slow_1p08V_125C, 5% OCV, 4% aging | partition setup +0.195 ns; top +0.392 ns in func, +1.904 ns in shift; flat +0.195 ns | release 1.1 |
-| hold | fast and slow corners, 50 ps uncertainty | partition -0.003 ns at fast (1 endpoint, an SRAM enable), +0.045 ns after a second ECO round (t8); top +0.049 ns; flat -0.003 ns (TNS -0.013) | release 1.1, t8 |
+| outline | about 5:1; at most 1,600,000 um2 partition, 8,800,000 um2 bank | bank 6,660.00 x 1,319.64 um (5.05:1, 8,788,802 um2); partition 1,240.32 x 1,288.98 um (1,598,748 um2); sign-off's goals pass | release 1.3 |
+| core clock | 115 MHz (8.695 ns) at slow_1p08V_125C, 5% OCV, 4% aging | partition setup +0.283 ns; top +0.366 ns in func; flat +0.283 ns in func, +1.521 ns in shift | release 1.3 |
+| hold | fast and slow corners, 50 ps uncertainty | partition +0.077 ns; top +0.032 ns; flat +0.025 ns at fast | release 1.3 |
 | throughput | 260 core cycles a block or less | 257 (`FIGURE block_cycles`) | bench `+case=workload` |
-| size | about 74,000 placed cells | 43,424 in each partition, 46,148 at the top | release 1.1 |
-| SRAMs | 15 | 15 | release 1.1 |
-| utilization | 52% partition, 54% top | partition 50.0% (598,166 um2 over 1,197,178 um2 of open rows), top 51.1% (889,831 over 1,740,090 um2); plain channels within 30 um | release 1.1 |
-| SRAM read paths | setup met at slow with the aging derate | every one of the 15 met, worst +0.829 ns (`u_engine3/u_window`) | release 1.1 |
-| clock skew, insertion | 0.6 ns, 5.1 ns | flat over every register and SRAM clock pin: spread 0.729 ns at slow (3.405 to 4.134 ns; release 1.0 1.204); ring clock 0.578 ns; partition port skew 0.190 ns and skew 0.343 ns at sign-off | release 1.1 |
-| clock slew | 0.5 ns at every tree pin, 150 ps at flop clock pins at typical | sign-off's typical flop check passes at both levels (85 and 108 ps); flat: 8 tree pins over 0.5 ns at slow, worst 0.867 ns at an SRAM clock buffer's input | release 1.1 |
-| static IR drop | 1.2% partition, 0.8% top | partition 0.062%, top 0.050% (fed at the pins) | release 1.1 |
-| supply current density | 0.85 of the technology limits | no segment or via over at either level | release 1.1 |
-| clock trunk rule | Metal4 and Metal5, double width and spacing | 544 of 717 partition trunk nets and 2,015 of 2,550 top trunk nets have Metal2 or Metal3 wire beyond 1 um of pin access | release 1.1 |
-| DRC, LVS, antennas, routing | clean | partition clean; top clean, with the partitions as black boxes | release 1.1 |
-| scan | 18 chains, 0011 and random shift | all chains pass on the final netlists | release 1.1 |
-| coverage, mutants | 90% lines and branches; 85% and 70% | pass at both levels; partition 90% and 95% | release 1.1 |
-| power | not a target | partition 50.9 mW, top 229.0 mW on the workload | release 1.1 |
+| size | about 74,000 placed cells | 43,582 in each partition, 45,732 at the top | release 1.3 |
+| SRAMs | 15 | 15 | release 1.3 |
+| utilization | 52% partition, 54% top | partition 50.1% (600,136 um2 over 1,197,178 um2 of open rows), top 50.8% (884,498 over 1,740,090 um2); plain channels within 30 um | release 1.3 |
+| SRAM read paths | setup met at slow with the aging derate | every one of the 15 met, worst +0.688 ns (`u_window` of each partition) | release 1.3 |
+| clock skew, insertion | 0.6 ns, 5.1 ns | flat over every register and SRAM clock pin: spread 0.511 ns at slow (3.703 to 4.214 ns), 0.240 ns at fast; ring clock 0.569 ns; partition port skew 0.113 ns and skew 0.354 ns at sign-off | release 1.3 |
+| clock slew | 0.5 ns at every tree pin, 150 ps at flop clock pins at typical | flat: no tree pin over 0.5 ns in either mode at any corner, worst 0.298 ns at slow; sign-off's typical flop check passes at both levels | release 1.3 |
+| static IR drop | 1.2% partition, 0.8% top | partition 0.063%, top 0.050% (fed at the pins) | release 1.3 |
+| supply current density | 0.85 of the technology limits | no segment or via over at either level | release 1.3 |
+| clock trunk rule | Metal4 and Metal5, double width and spacing | 666 of 876 partition trunk nets and 1,773 of 2,190 top trunk nets have Metal2 or Metal3 wire beyond 1 um of pin access | release 1.3 |
+| DRC, LVS, antennas, routing | clean | partition clean; top clean, with the partitions as black boxes | release 1.3 |
+| scan | 18 chains, 0011 and random shift | all chains pass on the final netlists | release 1.3 |
+| coverage, mutants | 90% lines and branches; 85% and 70% | pass at both levels | release 1.3 |
+| power | not a target | partition 51.3 mW, top 230.3 mW on the workload | release 1.3 |
 
 ## Layout of the repository
 
@@ -102,22 +98,17 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator 5.046, Icarus Verilog,
 
 The misses of the present flow stand in `signoff/pending`. Runs are recorded in `runs/` (e1 to e4 and p15 in `runs/e1_outline.rst`,
 e5, e6 and c1 to c5 in `runs/e5_eco.rst`, release 1.0 in `runs/r1_release.rst`, trials t1 to t9 in `runs/t1_tree_eco.rst`, release
-1.1 in `runs/r2_release.rst`).
+1.1 in `runs/r2_release.rst`, trials t10 and t11 in `runs/t10_sram_clock.rst`, release 1.2 in `runs/r3_release.rst`, release 1.3 in
+`runs/r4_release.rst`).
 
-- No build of the present flow has been run from a clean checkout: release 1.1 ran one ECO round, and its partition missed hold by
-  0.003 ns on one endpoint; the second round that the Makefile now runs passed every partition check on that database (t8).
-  A second round on the top as well, with the partition's views from t8, gave SIGNOFF PASS at the top (t9). Both trials ran by hand
-  on copies of release 1.1's databases, and the project's own checks were not run on them.
-- Flat skew 0.729 ns at slow against 0.6 ns (release 1.1). Both ends are SRAM clock pins; the SRAM clock buffer of `u_coef_even`
-  is fed over a long wire (0.867 ns of slew at its input in `u_engine3`, 0.488 ns through the buffer at fast), which also makes the
-  clock-slew check fail. The tree stage picks each SRAM's tap by arrival and distance; a repeater or a nearer tap is the next step.
-- Clock slew: besides those SRAM buffers, four split leaves (`clkbuf_2_1_0_u_sequencer.address_clk_near`) read 0.553 ns at slow.
-- Trunk rule: the detailed router does not hold trunk nets to Metal4 and Metal5 (544 of 717 partition trunk nets in release 1.1).
+- Trunk rule: the detailed router does not hold trunk nets to Metal4 and Metal5 (666 of 876 partition trunk nets in release 1.3).
   Routing them first and holding them FIXED (trial e4) cut that to 239; it is not in the flow.
 - Ring port registers stay in the hub, 4.4 mm from the ring pins (fence: RSZ-2008; column of two gaps: legalisation failed; column
   of four: the south channel overflowed).
+- Commit 615c144 (a leaf buffer for each part of a padded clock group wider than 400 um) has no clean build behind it.
 - The ECO routes every trunk-rule clock net afresh, which moves clock arrivals by about 0.1 ns between the ECO's own timing and
-  sign-off's; its setup margin of 0.3 ns covered that in release 1.1. `u_loopstate`'s write-data drivers stand about 500 um from its `A_DIN` pins,
-  and only the ECO's repair holds those nets under the SRAM's slew limit.
+  sign-off's. `u_loopstate`'s write-data drivers stand about 500 um from its `A_DIN` pins, and only the ECO's repair holds those
+  nets under the SRAM's slew limit.
+- `signoff run --release` has not been run, since the trunk report fails.
 - Mutant survivors: partition 11, 13, 14 and 107, top 103 and 108, each stated in the verification plan as out of reach of a test at
   the ports. The bench's twelve runs take about 45 s in all, over the 40 s that sign-off advises for gatesim and mutants.
