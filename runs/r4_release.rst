@@ -72,5 +72,10 @@ Scan shift (``make scan-shift``): all 18 chains of the final netlists pass the 0
 report's first lines and summary are in ``runs/r4_trunk_report.txt``, and the routed levels are pictured in
 ``runs/pcc_engine_final.png`` and ``runs/pcc_bank_final.png`` (``make LEVEL-final-picture`` in the build's checkout, after the build).
 
+After the build, the floorplan check (``scripts/check_floorplan.tcl``) was run by hand on the final databases of both levels, and then
+added to ``make checks`` as ``make floorplan-final``: ``check_floorplan pcc_engine: 0 misses`` and ``check_floorplan pcc_bank: 0
+misses`` (outline, macros, keep-outs, utilization, pin sides, routing layers up to Metal5, and all 18 scan chains traced through
+their hold buffers).
+
 Not run as part of this build: ``signoff run --release``, and the typical corner of the clock arrival check. Commit 615c144 (a leaf
 buffer for each part of a padded group wider than 400 um) came after this build and is not in it (trial t11).

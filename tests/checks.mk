@@ -190,6 +190,16 @@ trunk-report: trunk-report-$(1)
 endef
 
 .PHONY: utilization current-density trunk-report
+# floorplan and scan targets held on each final layout, as CI holds the placed partition
+define checks_floorplan_final
+.PHONY: floorplan-final-$(1)
+floorplan-final-$(1):
+	$$(call checks_run,CHECK_LEVEL=$(1) CHECK_ODB=$(2) $$(checks_openroad) scripts/check_floorplan.tcl,$$(checks_dir)/floorplan_final_$(1).log,ok    die area )
+floorplan-final: floorplan-final-$(1)
+endef
+
+$(eval $(call checks_floorplan_final,pcc_engine,$(checks_partition_odb)))
+$(eval $(call checks_floorplan_final,pcc_bank,$(checks_top_odb)))
 $(eval $(call checks_utilization,pcc_engine,$(checks_partition_odb),$(checks_utilization_partition)))
 $(eval $(call checks_utilization,pcc_bank,$(checks_top_odb),$(checks_utilization_top)))
 $(eval $(call checks_current_density,pcc_engine,$(checks_partition_odb),$(checks_partition_signoff)))
@@ -221,5 +231,5 @@ trunk-report-test: $(checks_kit)
 
 # every check, and every check's own test
 .PHONY: checks checks-test
-checks: flat-timing sram-paths clock-slew clock-skew utilization current-density trunk-report
+checks: flat-timing sram-paths clock-slew clock-skew utilization current-density trunk-report floorplan-final
 checks-test: flat-timing-test sram-paths-test clock-slew-test clock-skew-test utilization-test current-density-test trunk-report-test

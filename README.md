@@ -78,7 +78,8 @@ and then collects the hand-off views (GDS, LEF, Liberty at three corners, netlis
 three corners, SDC of each mode and the trunk report) in `build/handoff/`, from the databases and extraction that sign-off judged.
 `make signoff` runs sign-off on the partition and the top, and the project's
 own checks: `make checks` (flat timing across the hierarchy, slow-corner setup of every SRAM's read paths, clock slew at every tree pin, flat skew and insertion delay,
-utilization and plain channels, supply current density against 0.85 of the technology limits, and the clock trunk report),
+utilization and plain channels, supply current density against 0.85 of the technology limits, the clock trunk report, and the
+floorplan check on each final layout),
 `make scan-shift` (all 18 chains of the netlists, 0011 and random patterns) and `make four-state` (Icarus, no control output unknown
 after reset). Each check has a `-test` target that must see it fail on a bad input.
 
@@ -110,5 +111,7 @@ e5, e6 and c1 to c5 in `runs/e5_eco.rst`, release 1.0 in `runs/r1_release.rst`, 
   sign-off's. `u_loopstate`'s write-data drivers stand about 500 um from its `A_DIN` pins, and only the ECO's repair holds those
   nets under the SRAM's slew limit.
 - `signoff run --release` has not been run, since the trunk report fails.
+- The floorplan check on the final layouts (`make floorplan-final`, part of `make checks`) was added after release 1.3 and run by
+  hand on its databases (0 misses at both levels, scan chains traced through the hold buffers); no build has run it through `make`.
 - Mutant survivors: partition 11, 13, 14 and 107, top 103 and 108, each stated in the verification plan as out of reach of a test at
   the ports. The bench's twelve runs take about 45 s in all, over the 40 s that sign-off advises for gatesim and mutants.
