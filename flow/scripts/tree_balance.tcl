@@ -205,20 +205,23 @@ proc sinks_middle {sinks} {
 # the direct sinks of a net moved behind pads and a buffer of their own
 # The pads stand at the middle of the clock pins themselves: an SRAM's origin lies up to 400 um from its clock
 # pins, and a pad buffer put there gave u_loopstate's A_CLK 0.623 ns of slew at the slow corner (release 1.0).
-# Sinks spread wider than 400 um get a buffer for each group after the pads: one buffer for five hub registers
-# over 567 um gave 158 ps of slew at a register clock pin at the typical corner (release 1.2).
+# Sinks spread wider than 400 um get a buffer for each group: one buffer for five hub registers over 567 um gave
+# 158 ps of slew at a register clock pin at the typical corner (release 1.2). Each group also gets its own pads,
+# at its own middle, so that the net's buffer drives the wire to the groups: shared pads at the middle of two
+# registers 617 um apart left one sg13g2_dlygate4sd2_1 driving both groups' buffers, 0.527 ns of slew at the slow
+# corner (release 1.4, clkbal_796).
 proc pad_sinks {sinks lag buffer_delay} {
-  lassign [sinks_middle $sinks] x y
   set net [[lindex $sinks 0] getNet]
-  lassign [pad_chain [expr {$lag - $buffer_delay}] $x $y $net] pad_net cells
+  set cells {}
   foreach group [sink_groups $sinks] {
     lassign [sinks_middle $group] group_x group_y
+    lassign [pad_chain [expr {$lag - $buffer_delay}] $group_x $group_y $net] pad_net chain
     set leaf_net [new_pad sg13g2_buf_4 $group_x $group_y $pad_net]
     foreach iterm $group {
       $iterm disconnect
       $iterm connect $leaf_net
     }
-    lappend cells sg13g2_buf_4
+    lappend cells {*}$chain sg13g2_buf_4
   }
   return $cells
 }
