@@ -73,7 +73,7 @@ Clocks
 at x = 4,126.56 um on the south edge and ``ring_clk`` at x = 1,556.64 um. Both pins are driven in the constraints by ``sg13g2_buf_4``.
 The table gives the late arrivals at every register and SRAM clock pin of the bank, measured from the block's clock pin with the
 partitions' trees inside, with the derates of the constraints, as the clock arrival check (``make clock-skew``) reads them at the slow
-and fast corners. The typical corner was not read.
+and fast corners, in release 1.5 (runs table, r6). The typical corner was not read.
 
 .. list-table::
    :header-rows: 1
@@ -84,25 +84,25 @@ and fast corners. The typical corner was not read.
      - last arrival (ns)
      - skew (ns)
    * - ``clk``, slow_1p08V_125C
-     - 3.703
-     - 3.911
-     - 4.214
-     - 0.511
+     - 3.697
+     - 3.910
+     - 4.210
+     - 0.513
    * - ``clk``, fast_1p32V_m40C
      - 1.576
-     - 1.679
-     - 1.816
-     - 0.240
+     - 1.678
+     - 1.813
+     - 0.237
    * - ``ring_clk``, slow_1p08V_125C
-     - 0.580
-     - 1.084
-     - 1.150
-     - 0.569
+     - 0.578
+     - 1.083
+     - 1.139
+     - 0.562
    * - ``ring_clk``, fast_1p32V_m40C
      - 0.238
      - 0.446
-     - 0.472
-     - 0.234
+     - 0.470
+     - 0.232
 
 The earliest pin of ``clk`` at the slow corner is port A of ``u_loopstate`` and the latest a hub register of the scheduler. The
 specification asks for an insertion delay of 5.1 ns or less and 0.6 ns of skew, and both are met at both corners. No clock tree pin
@@ -414,10 +414,11 @@ each layer, the first 20 violations and the count of failing nets, and fails whe
 rule from the partition's trunk nets and must see the report fail. The target ``pcc_bank-trunk-report`` is another report, of clock
 arrivals at the top's trunk during the flow.
 
-The report fails at both levels. The detailed router does not hold trunk nets to Metal4 and Metal5, and 666 of the partition's 876
-trunk nets and 1,773 of the top's 2,190 have Metal2 or Metal3 wire beyond pin access. Their summary lines:
+The report fails at both levels. The detailed router does not hold trunk nets to Metal4 and Metal5, and in release 1.5 (runs
+table, r6) 666 of the partition's 876 trunk nets and 1,782 of the top's 2,192 have Metal2 or Metal3 wire beyond pin access. Their
+summary lines:
 
 .. code-block:: text
 
    876 trunk nets, 666 with a violation. Wire on Metal4 30993.6 um, on Metal5 46573.5 um, on other layers 6740.5 um, at pins 919.0 um.
-   2190 trunk nets, 1773 with a violation. Wire on Metal4 55632.9 um, on Metal5 76084.2 um, on other layers 18517.2 um, at pins 2052.0 um.
+   2192 trunk nets, 1782 with a violation. Wire on Metal4 55491.0 um, on Metal5 76196.2 um, on other layers 18556.0 um, at pins 2083.3 um.

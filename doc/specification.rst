@@ -426,7 +426,7 @@ top the hub is brought to the latest partition register, which is the partition'
 timing view. Only early branches are padded, so the insertion delay stays as built. Trunk nets (every clock net above the last buffer
 level) get the clock rule of the kit restriction (Integration notes, "Kit restriction"), but the detailed router does not hold them to
 Metal4 and Metal5. The trunk report finds Metal2 or Metal3 wire beyond pin access on 666 of the partition's 876 trunk nets and on
-1,773 of the top's 2,190 (release 1.3).
+1,782 of the top's 2,192 (release 1.5).
 
 The trees as built, counted on the routed databases of runs e3 and p15:
 
@@ -471,7 +471,7 @@ The trees as built, counted on the routed databases of runs e3 and p15:
      - 142
 
 Clock arrivals are the late arrivals at every register and SRAM clock pin, from the block's clock pin, with the constraints' derates.
-The bank's figures are those of release 1.3's clock arrival check (``make clock-skew``), which runs at the slow and fast corners. The
+The bank's figures are those of release 1.5's clock arrival check (``make clock-skew``), which runs at the slow and fast corners. The
 partition's are its own sign-off's, mean arrival and skew, at all three corners.
 
 .. list-table::
@@ -483,18 +483,18 @@ partition's are its own sign-off's, mean arrival and skew, at all three corners.
      - bank, ``ring_clk``: first, mean, last; spread (ns)
    * - slow_1p08V_125C
      - 2.675; 0.354
-     - 3.703, 3.911, 4.214; 0.511
-     - 0.580, 1.084, 1.150; 0.569
+     - 3.697, 3.910, 4.210; 0.513
+     - 0.578, 1.083, 1.139; 0.562
    * - typ_1p20V_25C
      - 1.661
      - not read
      - not read
    * - fast_1p32V_m40C
      - 1.100
-     - 1.576, 1.679, 1.816; 0.240
-     - 0.238, 0.446, 0.472; 0.234
+     - 1.576, 1.678, 1.813; 0.237
+     - 0.238, 0.446, 0.470; 0.232
 
 The targets, flat over every register and SRAM clock pin, are skew 0.6 ns, insertion delay 5.1 ns or less from the block's clock pin,
-clock slew 0.5 ns at every pin at every corner and 150 ps at register clock pins at the typical corner. Release 1.3 meets all four:
+clock slew 0.5 ns at every pin at every corner and 150 ps at register clock pins at the typical corner. Release 1.5 meets all four:
 no tree pin exceeds 0.5 ns of slew in either mode at any corner (worst 0.298 ns at slow, at a split leaf's twin), and sign-off's
 typical check of register clock pins passes at both levels.

@@ -442,9 +442,52 @@ channels.
      - not read
      - not run
      - 1,578 pad cells (1,576 before)
+   * - t12
+     - b854c6c, trunk_route.tcl
+     - pcc_engine
+     - trunk nets routed last on Metal4 and Metal5 alone, on the routed base variant of release 1.4: detailed route not
+       converging (3,577 violations after iteration 0, 2,421 after iteration 2), stopped
+     - not read
+     - not read
+     - not read
+     - not read
+     - 2,421 (stopped)
+     - 886 trunk nets rerouted
+   * - r5 (release 1.4)
+     - b854c6c
+     - pcc_engine
+     - clean build to GDS, two ECO rounds: SIGNOFF PASS, figures as r4
+     - +0.283
+     - 0.00
+     - +0.077
+     - 0
+     - 0
+     - 43,582 cells, 600,136 um2, 50.1%
+   * - r5 (release 1.4)
+     - b854c6c
+     - pcc_bank
+     - as above, top: SIGNOFF PASS; own checks fail on clock slew (3 pins, 0.527 ns), flat spread (0.680 ns) and the trunk report
+     - +0.399
+     - 0.00
+     - +0.043
+     - 0
+     - 0
+     - 45,749 cells, 884,654 um2, 50.8%
+   * - t13
+     - b854c6c, trunk_first.py
+     - pcc_engine
+     - trunk routed first on Metal4 and Metal5, then held without guides while the rest was routed, on r5's routed base variant:
+       trunk report 0 of 876; sign-off routing, LVS and parasitics pass, antenna (no repair), DRC (no fill cells), setup and
+       slew (base variant, before the ECO) fail
+     - -0.361
+     - not read
+     - +0.059
+     - 0
+     - 520 (router's markers on trunk nets)
+     - 599,310 um2
 
 Records: :doc:`p1_area`, :doc:`p3_test_controls`, :doc:`p4_top_area`, :doc:`p6_engine_cts`, :doc:`p7_engine_route`
-(p7 and p8), :doc:`p9_engine_signoff`, :doc:`p12_first_full_pass` (p12 to p14), :doc:`e1_outline` (e1 to e4 and p15), :doc:`e5_eco` (e5, e6, c1 to c5 and the release trial), :doc:`r1_release` (release 1.0), :doc:`t1_tree_eco` (t1 to t9), :doc:`r2_release` (release 1.1), :doc:`t10_sram_clock` (t10 and t11), :doc:`r3_release` (release 1.2), :doc:`r4_release` (release 1.3). Setup and hold of p7 to p9, p12 to p15 and e3
+(p7 and p8), :doc:`p9_engine_signoff`, :doc:`p12_first_full_pass` (p12 to p14), :doc:`e1_outline` (e1 to e4 and p15), :doc:`e5_eco` (e5, e6, c1 to c5 and the release trial), :doc:`r1_release` (release 1.0), :doc:`t1_tree_eco` (t1 to t9), :doc:`r2_release` (release 1.1), :doc:`t10_sram_clock` (t10 and t11), :doc:`r3_release` (release 1.2), :doc:`r4_release` (release 1.3), :doc:`t12_trunk_last` (t12), :doc:`r5_release` (release 1.4), :doc:`t13_trunk_first` (t13), :doc:`r6_release` (release 1.5). Setup and hold of p7 to p9, p12 to p15 and e3
 are sign-off's, on extracted parasitics, with the partition timed by its views at the top. Utilization is standard-cell area
 over the free area: 1,088,707 um2 of the partition up to p9, and from p12 on the utilization check's 1,084,655 um2 in the
 partition and 1,788,958 um2 at the top, and on the revised outline (e3, p15) 1,197,178 um2 and 1,740,090 um2.

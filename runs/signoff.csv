@@ -1,18 +1,18 @@
 name,figure,value
 pcc_bank,bench_block_cycles,257
-pcc_bank,cell_area_um2,884498
+pcc_bank,cell_area_um2,884618
 pcc_bank,core_area_um2,8.7583e+06
 pcc_bank,die_area_um2,8.7888e+06
 pcc_bank,excepted_endpoints,11542
 pcc_bank,exceptions,12
-pcc_bank,hold_slack_ns,0.03179
+pcc_bank,hold_slack_ns,0.034495
 pcc_bank,max_delays_ns,68.695
 pcc_bank,period_ns,8.695
-pcc_bank,power_mw,230.324
-pcc_bank,setup_slack_ns,0.366287
+pcc_bank,power_mw,230.304
+pcc_bank,setup_slack_ns,0.384052
 pcc_bank,synth_cells,32236
 pcc_bank,timed_endpoints,45161
-pcc_bank,wire_length_um,2.8248e+06
+pcc_bank,wire_length_um,2.8237e+06
 pcc_engine,bench_block_cycles,257
 pcc_engine,cell_area_um2,600136
 pcc_engine,core_area_um2,1.58691e+06

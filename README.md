@@ -5,51 +5,54 @@ complex FIR estimate of the hub's own echo from each receive sample, adapts the 
 echo delay. It is built in IHP SG13G2 for a 115 MHz core clock and a fifteen-year life, as a top level `pcc_bank` with four identical
 hardened partitions `pcc_engine` and 15 SRAMs.
 
-![pcc_bank routed (release 1.3)](runs/pcc_bank_final.png)
+![pcc_bank routed (release 1.5)](runs/pcc_bank_final.png)
 
 The design is **not signed off**: both levels pass the sign-off command, but the clock trunk report, one of the project's own
-checks, fails. Release 1.3 was built as one uninterrupted run of `make -j2 RECORD=1 NUM_CORES=8` from a clean checkout of commit
-9f5c361 with an empty build folder (record in [runs/r4_release.rst](runs/r4_release.rst)). Both levels were built to GDS with two ECO
-rounds and signed off:
+checks, fails. Release 1.5 is the build of commit b6ee88c by `make -j2 RECORD=1 NUM_CORES=8`, from the tree stage on at both levels,
+on a copy of release 1.4's build folder, whose synthesis, floorplan and placement came from a clean checkout of b854c6c with an
+empty build folder and have the same inputs (record in [runs/r6_release.rst](runs/r6_release.rst)). Both levels were built to GDS
+with two ECO rounds and signed off:
 
 - `pcc_engine`: `SIGNOFF PASS pcc_engine: 29 passed` (setup +0.283 ns, hold +0.077 ns).
-- `pcc_bank`: `SIGNOFF PASS pcc_bank: 30 passed` (setup +0.366 ns, hold +0.032 ns; levels among them).
+- `pcc_bank`: `SIGNOFF PASS pcc_bank: 30 passed` (setup +0.384 ns, hold +0.035 ns; levels among them).
 
 The project's own checks of the same build: flat timing in both modes at slow and fast, SRAM read paths, flat clock skew and
-insertion (0.511 ns and 4.214 ns at slow), clock slew at every tree pin in both modes at every corner, utilization with plain
-channels, and current density pass; the trunk report fails (666 of 876 partition trunk nets and 1,773 of 2,190 top trunk nets).
-Scan shift (all 18 chains), four-state and the hand-off collection pass. `make` ended with an error, as the checks failed.
+insertion (0.513 ns and 4.210 ns at slow), clock slew at every tree pin in both modes at every corner, utilization with plain
+channels, current density and the floorplan check on the final layouts pass; the trunk report fails (666 of 876 partition trunk
+nets and 1,782 of 2,192 top trunk nets). Scan shift (all 18 chains), four-state and the hand-off collection pass. `make` ended with
+an error, as the checks failed.
 
-Release 1.2 (commit 0648e59, [runs/r3_release.rst](runs/r3_release.rst)), built beside it, passed at the partition and failed the
-top's clocks check on three hub registers (158 ps of clock slew at typical against 150) behind one spread balancing pad. The fix,
-commit 615c144, came after release 1.3 and is covered only by trial t11 (the top's tree stage and routing on release 1.2's placement,
-with sign-off's clocks check passing); no clean build has run with it.
+Release 1.4 (commit b854c6c, one clean build, [runs/r5_release.rst](runs/r5_release.rst)) passed sign-off at both levels but failed
+the flat clock slew (3 pins at 0.527 ns) and flat skew (0.680 ns) checks, behind one delay cell that commit 615c144 had left
+driving two parts of a split clock group; commit b6ee88c gives each part its own pads. Trial t13
+([runs/t13_trunk_first.rst](runs/t13_trunk_first.rst)) routed the partition's clock trunk first on Metal4 and Metal5 and held it
+while the rest was routed: its trunk report passed (0 of 876), but the method is not in the flow yet.
 The RTL is frozen at commit ed65e58; later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures come from the release 1.3 build (commit 9f5c361): its sign-off and the project's own checks (`make checks`,
+Figures come from the release 1.5 build (commit b6ee88c): its sign-off and the project's own checks (`make checks`,
 `make scan-shift`, `make four-state`). All runs are listed in [runs/index.rst](runs/index.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| outline | about 5:1; at most 1,600,000 um2 partition, 8,800,000 um2 bank | bank 6,660.00 x 1,319.64 um (5.05:1, 8,788,802 um2); partition 1,240.32 x 1,288.98 um (1,598,748 um2); sign-off's goals pass | release 1.3 |
-| core clock | 115 MHz (8.695 ns) at slow_1p08V_125C, 5% OCV, 4% aging | partition setup +0.283 ns; top +0.366 ns in func; flat +0.283 ns in func, +1.521 ns in shift | release 1.3 |
-| hold | fast and slow corners, 50 ps uncertainty | partition +0.077 ns; top +0.032 ns; flat +0.025 ns at fast | release 1.3 |
+| outline | about 5:1; at most 1,600,000 um2 partition, 8,800,000 um2 bank | bank 6,660.00 x 1,319.64 um (5.05:1, 8,788,802 um2); partition 1,240.32 x 1,288.98 um (1,598,748 um2); sign-off's goals pass | release 1.5 |
+| core clock | 115 MHz (8.695 ns) at slow_1p08V_125C, 5% OCV, 4% aging | partition setup +0.283 ns; top +0.384 ns in func; flat +0.283 ns in func, +1.501 ns in shift | release 1.5 |
+| hold | fast and slow corners, 50 ps uncertainty | partition +0.077 ns; top +0.035 ns; flat +0.026 ns at fast | release 1.5 |
 | throughput | 260 core cycles a block or less | 257 (`FIGURE block_cycles`) | bench `+case=workload` |
-| size | about 74,000 placed cells | 43,582 in each partition, 45,732 at the top | release 1.3 |
-| SRAMs | 15 | 15 | release 1.3 |
-| utilization | 52% partition, 54% top | partition 50.1% (600,136 um2 over 1,197,178 um2 of open rows), top 50.8% (884,498 over 1,740,090 um2); plain channels within 30 um | release 1.3 |
-| SRAM read paths | setup met at slow with the aging derate | every one of the 15 met, worst +0.688 ns (`u_window` of each partition) | release 1.3 |
-| clock skew, insertion | 0.6 ns, 5.1 ns | flat over every register and SRAM clock pin: spread 0.511 ns at slow (3.703 to 4.214 ns), 0.240 ns at fast; ring clock 0.569 ns; partition port skew 0.113 ns and skew 0.354 ns at sign-off | release 1.3 |
-| clock slew | 0.5 ns at every tree pin, 150 ps at flop clock pins at typical | flat: no tree pin over 0.5 ns in either mode at any corner, worst 0.298 ns at slow; sign-off's typical flop check passes at both levels | release 1.3 |
-| static IR drop | 1.2% partition, 0.8% top | partition 0.063%, top 0.050% (fed at the pins) | release 1.3 |
-| supply current density | 0.85 of the technology limits | no segment or via over at either level | release 1.3 |
-| clock trunk rule | Metal4 and Metal5, double width and spacing | 666 of 876 partition trunk nets and 1,773 of 2,190 top trunk nets have Metal2 or Metal3 wire beyond 1 um of pin access | release 1.3 |
-| DRC, LVS, antennas, routing | clean | partition clean; top clean, with the partitions as black boxes | release 1.3 |
-| scan | 18 chains, 0011 and random shift | all chains pass on the final netlists | release 1.3 |
-| coverage, mutants | 90% lines and branches; 85% and 70% | pass at both levels | release 1.3 |
-| power | not a target | partition 51.3 mW, top 230.3 mW on the workload | release 1.3 |
+| size | about 74,000 placed cells | 43,582 in each partition, 45,756 at the top | release 1.5 |
+| SRAMs | 15 | 15 | release 1.5 |
+| utilization | 52% partition, 54% top | partition 50.1% (600,136 um2 over 1,197,178 um2 of open rows), top 50.8% (884,618 over 1,740,090 um2); plain channels within 30 um | release 1.5 |
+| SRAM read paths | setup met at slow with the aging derate | every one of the 15 met, worst +0.688 ns (`u_window` of each partition) | release 1.5 |
+| clock skew, insertion | 0.6 ns, 5.1 ns | flat over every register and SRAM clock pin: spread 0.513 ns at slow (3.697 to 4.210 ns), 0.237 ns at fast; ring clock 0.562 ns; partition port skew 0.113 ns and skew 0.354 ns at sign-off | release 1.5 |
+| clock slew | 0.5 ns at every tree pin, 150 ps at flop clock pins at typical | flat: no tree pin over 0.5 ns in either mode at any corner, worst 0.298 ns at slow; sign-off's typical flop check passes at both levels | release 1.5 |
+| static IR drop | 1.2% partition, 0.8% top | partition 0.063%, top 0.050% (fed at the pins) | release 1.5 |
+| supply current density | 0.85 of the technology limits | no segment or via over at either level | release 1.5 |
+| clock trunk rule | Metal4 and Metal5, double width and spacing | 666 of 876 partition trunk nets and 1,782 of 2,192 top trunk nets have Metal2 or Metal3 wire beyond 1 um of pin access | release 1.5 |
+| DRC, LVS, antennas, routing | clean | partition clean; top clean, with the partitions as black boxes | release 1.5 |
+| scan | 18 chains, 0011 and random shift | all chains pass on the final netlists | release 1.5 |
+| coverage, mutants | 90% lines and branches; 85% and 70% | pass at both levels | release 1.5 |
+| power | not a target | partition 51.3 mW, top 230.3 mW on the workload | release 1.5 |
 
 ## Layout of the repository
 
@@ -100,18 +103,22 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator 5.046, Icarus Verilog,
 The misses of the present flow stand in `signoff/pending`. Runs are recorded in `runs/` (e1 to e4 and p15 in `runs/e1_outline.rst`,
 e5, e6 and c1 to c5 in `runs/e5_eco.rst`, release 1.0 in `runs/r1_release.rst`, trials t1 to t9 in `runs/t1_tree_eco.rst`, release
 1.1 in `runs/r2_release.rst`, trials t10 and t11 in `runs/t10_sram_clock.rst`, release 1.2 in `runs/r3_release.rst`, release 1.3 in
-`runs/r4_release.rst`).
+`runs/r4_release.rst`, trial t12 in `runs/t12_trunk_last.rst`, release 1.4 in `runs/r5_release.rst`, trial t13 in
+`runs/t13_trunk_first.rst`, release 1.5 in `runs/r6_release.rst`).
 
-- Trunk rule: the detailed router does not hold trunk nets to Metal4 and Metal5 (666 of 876 partition trunk nets in release 1.3).
-  Routing them first and holding them FIXED (trial e4) cut that to 239; it is not in the flow.
+- Trunk rule: the flow's detailed router does not hold trunk nets to Metal4 and Metal5 (666 of 876 partition trunk nets and 1,782
+  of 2,192 top trunk nets in release 1.5). Routing the trunk last on Metal4 and Metal5 alone did not converge (t12). Routing it
+  first and holding it by clearing its guides while the rest is routed (t13, `flow/scripts/trunk_first.py`, run by hand) gave a
+  clean trunk report on the partition, with sign-off's routing, LVS and parasitics passing; that trial left out antenna repair and,
+  by a script error since fixed, the fill cells, and started from the base variant ahead of the ECO rounds. The method is not in
+  the route stage or the ECO rounds, and was not tried at the top.
 - Ring port registers stay in the hub, 4.4 mm from the ring pins (fence: RSZ-2008; column of two gaps: legalisation failed; column
   of four: the south channel overflowed).
-- Commit 615c144 (a leaf buffer for each part of a padded clock group wider than 400 um) has no clean build behind it.
+- Release 1.5 was built from the tree stage on, on release 1.4's synthesis and placement; its commit has not been built from an
+  empty build folder.
 - The ECO routes every trunk-rule clock net afresh, which moves clock arrivals by about 0.1 ns between the ECO's own timing and
   sign-off's. `u_loopstate`'s write-data drivers stand about 500 um from its `A_DIN` pins, and only the ECO's repair holds those
   nets under the SRAM's slew limit.
 - `signoff run --release` has not been run, since the trunk report fails.
-- The floorplan check on the final layouts (`make floorplan-final`, part of `make checks`) was added after release 1.3 and run by
-  hand on its databases (0 misses at both levels, scan chains traced through the hold buffers); no build has run it through `make`.
 - Mutant survivors: partition 11, 13, 14 and 107, top 103 and 108, each stated in the verification plan as out of reach of a test at
   the ports. The bench's twelve runs take about 45 s in all, over the 40 s that sign-off advises for gatesim and mutants.
