@@ -485,6 +485,27 @@ channels.
      - 0
      - 520 (router's markers on trunk nets)
      - 599,310 um2
+   * - r6 (release 1.5)
+     - b6ee88c
+     - pcc_engine
+     - build from the tree stage on, on a copy of r5's build folder: SIGNOFF PASS, figures as r5
+     - +0.283
+     - 0.00
+     - +0.077
+     - 0
+     - 0
+     - 43,582 cells, 600,136 um2, 50.1%
+   * - r6 (release 1.5)
+     - b6ee88c
+     - pcc_bank
+     - as above, top: SIGNOFF PASS; every own check passes but the trunk report (666 of 876, 1,782 of 2,192); flat spread
+       0.513 ns at slow, 0.237 ns at fast
+     - +0.384
+     - 0.00
+     - +0.035
+     - 0
+     - 0
+     - 45,756 cells, 884,618 um2, 50.8%
 
 Records: :doc:`p1_area`, :doc:`p3_test_controls`, :doc:`p4_top_area`, :doc:`p6_engine_cts`, :doc:`p7_engine_route`
 (p7 and p8), :doc:`p9_engine_signoff`, :doc:`p12_first_full_pass` (p12 to p14), :doc:`e1_outline` (e1 to e4 and p15), :doc:`e5_eco` (e5, e6, c1 to c5 and the release trial), :doc:`r1_release` (release 1.0), :doc:`t1_tree_eco` (t1 to t9), :doc:`r2_release` (release 1.1), :doc:`t10_sram_clock` (t10 and t11), :doc:`r3_release` (release 1.2), :doc:`r4_release` (release 1.3), :doc:`t12_trunk_last` (t12), :doc:`r5_release` (release 1.4), :doc:`t13_trunk_first` (t13), :doc:`r6_release` (release 1.5). Setup and hold of p7 to p9, p12 to p15 and e3

@@ -103,6 +103,11 @@ global_connect
 legalize_changed $before
 check_placement -verbose
 
+# trunk nets with their wires, before any is taken off
+source [file dirname [info script]]/trunk_hold.tcl
+set held [trunk_held]
+puts "eco: [dict size $held] trunk nets with wires"
+
 # wires of the nets whose cells moved, changed or came new
 set touched 0
 foreach inst [$block getInsts] {
@@ -124,18 +129,12 @@ foreach inst [$block getInsts] {
 }
 puts "eco: nets to route again: $touched"
 
-# clock nets under the trunk rule are routed afresh from their guides
-# Left with their wires, the router rewired 83 of them in the ECO's rounds and left each in two pieces
-# (sign-off's LVS on the e3 ECO), where the first route from guides had joined them all.
-set trunk_nets 0
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr trunk_nets
-  }
-}
-puts "eco: trunk nets to route again: $trunk_nets"
+# the clock trunk held
+# The trunk was routed first and alone on Metal4 and Metal5 (route_trunk.tcl), and keeps its wires here: its
+# nets lose the guides that global route gives them, so that the detailed router leaves them as they are. A
+# trunk net whose wires were taken off above, or that gains a pin, is routed afresh with the other nets.
 global_route -end_incremental
+trunk_clear_guides $held eco
 
 report_worst_slack -max
 report_worst_slack -min
@@ -147,12 +146,14 @@ detailed_route {*}$route_args
 set rounds 0
 while {[check_antennas] && $rounds < 5} {
   repair_antennas
+  trunk_clear_guides $held eco
   detailed_route {*}$route_args
   incr rounds
 }
 if {[check_antennas]} {
   puts "eco: antenna violations left after $rounds rounds"
 }
+trunk_changed $held eco
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
