@@ -139,7 +139,8 @@ trunk_clear_guides $held eco
 report_worst_slack -max
 report_worst_slack -min
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter $trunk_route_iterations \
+  -verbose 1]
 detailed_route {*}$route_args
 
 # antennas of the rerouted nets
@@ -153,6 +154,7 @@ while {[check_antennas] && $rounds < 5} {
 if {[check_antennas]} {
   puts "eco: antenna violations left after $rounds rounds"
 }
+trunk_markers $::env(REPORTS_DIR)/eco_route_drc.rpt $held eco
 trunk_changed $held eco
 filler_placement $::env(FILL_CELLS)
 global_connect
