@@ -139,22 +139,21 @@ trunk_clear_guides $held eco
 report_worst_slack -max
 report_worst_slack -min
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter $trunk_route_iterations \
-  -verbose 1]
-detailed_route {*}$route_args
+set route_args [list -verbose 1]
+set report $::env(REPORTS_DIR)/eco_route_drc.rpt
+route_around_trunk $report $route_args 5 $held eco
 
 # antennas of the rerouted nets
 set rounds 0
 while {[check_antennas] && $rounds < 5} {
   repair_antennas
   trunk_clear_guides $held eco
-  detailed_route {*}$route_args
+  route_around_trunk $report $route_args 3 $held eco
   incr rounds
 }
 if {[check_antennas]} {
   puts "eco: antenna violations left after $rounds rounds"
 }
-trunk_markers $::env(REPORTS_DIR)/eco_route_drc.rpt $held eco
 trunk_changed $held eco
 filler_placement $::env(FILL_CELLS)
 global_connect

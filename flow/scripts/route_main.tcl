@@ -32,22 +32,18 @@ append_env_var additional_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var additional_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var additional_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var additional_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-set all_args [concat [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/maze.log] $additional_args -droute_end_iter $trunk_route_iterations \
-  -verbose 1 -drc_report_iter_step 5]
-log_cmd detailed_route {*}$all_args
+set route_args [concat [list -output_maze $::env(RESULTS_DIR)/maze.log] $additional_args -verbose 1 -drc_report_iter_step 5]
+set report $::env(REPORTS_DIR)/5_route_drc.rpt
+route_around_trunk $report $route_args 8 $held route_main
 
 # antennas in rounds, as the flow's detailed route repairs them
-# A trunk net that the repair gives a diode is routed afresh; the trunk report judges it.
 set rounds 0
 while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
   repair_antennas
   puts "route_main: antenna round [incr rounds]"
   trunk_clear_guides $held route_main
-  detailed_route {*}$all_args
+  route_around_trunk $report $route_args 3 $held route_main
 }
-puts "route_main: [detailed_route_num_drvs] violations after $rounds antenna rounds"
-trunk_markers $::env(REPORTS_DIR)/5_route_drc.rpt $held route_main
 
 trunk_changed $held route_main
 

@@ -33,7 +33,17 @@ if {[llength $trunk] == 0} {
 }
 
 set_routing_layers -signal Metal4-Metal5
-detailed_route -output_drc $::env(REPORTS_DIR)/5_2_trunk_drc.rpt -droute_end_iter 64 -verbose 1
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_trunk_drc.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+
+# antennas of the trunk, here on Metal4 and Metal5
+# Left to the main route, the diodes' trunk nets were routed afresh there on every layer (7 nets on the partition).
+set rounds 0
+while {[check_antennas] && $rounds < 5} {
+  repair_antennas
+  puts "route_trunk: antenna round [incr rounds]"
+  detailed_route {*}$route_args
+}
 set violations [detailed_route_num_drvs]
 
 set unrouted {}

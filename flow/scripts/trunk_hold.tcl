@@ -50,14 +50,13 @@ proc trunk_changed {held tag} {
 }
 
 # The detailed router's markers after a route around the held trunk
-# With the trunk's wires read back from the database, the router marks Metal Spacing between the via pads and
-# wires of one trunk net that its own wires cover, where the trunk's own session had marked none: 508 markers,
-# each naming one held trunk net alone, stood from the third iteration of the partition's main route on, and
-# each further iteration took 1.5 to 5 minutes on them. Sign-off's routing and layout checks, which merge each
-# net's shapes, did not flag them (trial t13). The route is held to trunk_route_iterations, and the markers
-# left are counted here by kind; any that names another net is listed and left to sign-off's checks.
-set trunk_route_iterations 8
-
+# With the trunk's wires read back from the database, the router marks Metal Spacing between the via pads of one
+# trunk net where the net's own wire covers them, as if it read the wire at the layer's default width; the trunk's
+# own session marks none. On the partition 508 such markers stood from the main route's third iteration on, at
+# 1.5 to 5 minutes an iteration, and an antenna round's route doubled them (trial t14, release 1.6's first try).
+# Sign-off's routing and layout checks, which read the real shapes, did not flag them (trial t13). So each route
+# around the trunk ends at a set iteration and counts the markers left by kind, and runs again, for a few
+# iterations, only while a marker names another net.
 proc trunk_markers {report held tag} {
   if {![file exists $report]} {
     error "$tag: no router report $report"
@@ -94,4 +93,13 @@ proc trunk_markers {report held tag} {
     puts "$tag:   $marker"
   }
   return [llength $other]
+}
+
+proc route_around_trunk {report route_args iterations held tag} {
+  detailed_route -output_drc $report -droute_end_iter $iterations {*}$route_args
+  set calls 1
+  while {[trunk_markers $report $held $tag] > 0 && $calls < 3} {
+    detailed_route -output_drc $report -droute_end_iter 3 {*}$route_args
+    incr calls
+  }
 }
