@@ -154,6 +154,12 @@ while {[check_antennas] && $rounds < 5} {
 if {[check_antennas]} {
   puts "eco: antenna violations left after $rounds rounds"
 }
+if {![design_is_routed -verbose]} {
+  route_around_trunk $report $route_args 5 $held eco
+  if {![design_is_routed -verbose]} {
+    error "eco: design has unrouted nets"
+  }
+}
 trunk_changed $held eco
 filler_placement $::env(FILL_CELLS)
 global_connect

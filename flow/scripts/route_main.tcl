@@ -35,6 +35,7 @@ append_env_var additional_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 set route_args [concat [list -output_maze $::env(RESULTS_DIR)/maze.log] $additional_args -verbose 1 -drc_report_iter_step 5]
 set report $::env(REPORTS_DIR)/5_route_drc.rpt
 route_around_trunk $report $route_args 8 $held route_main
+trunk_changed $held route_main
 
 # antennas in rounds, as the flow's detailed route repairs them
 set rounds 0
@@ -47,9 +48,15 @@ while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
 
 trunk_changed $held route_main
 
-check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
-if {![design_is_routed]} {
-  error "route_main: design has unrouted nets"
+# nets left open
+# Release 1.6's try on a06404b stopped here after one antenna round, with no other marker left, and did not name
+# the nets; they are listed, and one more route is given to them.
+if {![design_is_routed -verbose]} {
+  route_around_trunk $report $route_args 8 $held route_main
+  if {![design_is_routed -verbose]} {
+    error "route_main: design has unrouted nets"
+  }
 }
+check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
 report_design_area
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

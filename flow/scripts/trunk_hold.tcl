@@ -4,13 +4,25 @@
 # every net that it routes, and an antenna repair to the nets that it gives a diode; these procedures take them
 # off the trunk again, except on a trunk net that has gained a pin, which has to be routed afresh.
 
-# trunk nets with wires: name -> {pins wire-entries wire-length}
+# pins and a hash of the wire's encoding
+proc trunk_signature {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return [list [llength [$net getITerms]] none]
+  }
+  set hash 0
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    set hash [expr {($hash * 31 + [$wire getData $index] * 7 + [$wire getOpcode $index]) % 1000000007}]
+  }
+  return [list [llength [$net getITerms]] [$wire length] $hash]
+}
+
+# trunk nets with wires: name -> signature
 proc trunk_held {} {
   set held [dict create]
   foreach net [[ord::get_db_block] getNets] {
-    set wire [$net getWire]
-    if {[$net getNonDefaultRule] ne "NULL" && $wire ne "NULL"} {
-      dict set held [$net getName] [list [llength [$net getITerms]] [$wire count] [$wire getLength]]
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+      dict set held [$net getName] [trunk_signature $net]
     }
   }
   return $held
@@ -39,9 +51,7 @@ proc trunk_changed {held tag} {
   set block [ord::get_db_block]
   set changed {}
   dict for {name figures} $held {
-    set net [$block findNet $name]
-    set wire [$net getWire]
-    if {$wire eq "NULL" || [list [llength [$net getITerms]] [$wire count] [$wire getLength]] ne $figures} {
+    if {[trunk_signature [$block findNet $name]] ne $figures} {
       lappend changed $name
     }
   }
