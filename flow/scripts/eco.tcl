@@ -143,22 +143,9 @@ set route_args [list -verbose 1]
 set report $::env(REPORTS_DIR)/eco_route_drc.rpt
 route_around_trunk $report $route_args 5 $held eco
 
-# antennas of the rerouted nets
-set rounds 0
-while {[check_antennas] && $rounds < 5} {
-  repair_antennas
-  trunk_clear_guides $held eco
-  route_around_trunk $report $route_args 3 $held eco
-  incr rounds
-}
-if {[check_antennas]} {
-  puts "eco: antenna violations left after $rounds rounds"
-}
+# antennas follow in a session of their own (route_antenna.tcl), as in the route stage
 if {![design_is_routed -verbose]} {
-  route_around_trunk $report $route_args 5 $held eco
-  if {![design_is_routed -verbose]} {
-    error "eco: design has unrouted nets"
-  }
+  error "eco: design has unrouted nets"
 }
 trunk_changed $held eco
 filler_placement $::env(FILL_CELLS)

@@ -37,26 +37,11 @@ set report $::env(REPORTS_DIR)/5_route_drc.rpt
 route_around_trunk $report $route_args 8 $held route_main
 trunk_changed $held route_main
 
-# antennas in rounds, as the flow's detailed route repairs them
-set rounds 0
-while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-  repair_antennas
-  puts "route_main: antenna round [incr rounds]"
-  trunk_clear_guides $held route_main
-  route_around_trunk $report $route_args 3 $held route_main
-}
-
-trunk_changed $held route_main
-
-# nets left open
-# Release 1.6's try on a06404b stopped here after one antenna round, with no other marker left, and did not name
-# the nets; they are listed, and one more route is given to them.
+# Antennas are repaired in a session of their own (route_antenna.tcl). After global route in this session, an
+# antenna round here left 9 held trunk nets open (release 1.6's try on 6a822b6); in a session without global
+# route the same repair and two routes left none (t13 layout).
 if {![design_is_routed -verbose]} {
-  route_around_trunk $report $route_args 8 $held route_main
-  if {![design_is_routed -verbose]} {
-    error "route_main: design has unrouted nets"
-  }
+  error "route_main: design has unrouted nets"
 }
-check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
 report_design_area
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+orfs_write_db $::env(RESULTS_DIR)/5_2_main.odb
