@@ -373,6 +373,9 @@ was not measured. At 68% (run e2) global routing did not converge, so the band i
 coefficient SRAMs and the corner east of ``u_coef_odd``. The link and control band under ``u_window`` and the east column beside
 ``u_coef_even`` and ``u_window`` hold the rest.
 
+The link pins are on Metal3, on every second track of the link and control band. The clock, reset, scan and test pins are on Metal2
+along the south edge, with ``clk`` at its middle.
+
 Hub floorplan
 ~~~~~~~~~~~~~
 
@@ -399,9 +402,10 @@ Clock tree
 ``clk`` enters on the south edge at the middle of the row of partitions, between ``u_engine1`` and ``u_engine2`` (x = 4,126.56 um).
 The trunk is a one-dimensional H-tree of ``sg13g2_buf_16`` in the channel. A root buffer at the pin feeds, through two repeaters each
 way, node buffers midway between ``u_engine0`` and ``u_engine1`` and between ``u_engine2`` and ``u_engine3``, and each node feeds two
-partition clock pins through two more. Every partition pin is therefore six buffers and about 1,883 um from ``clk``. The hub branch
-starts beside the root, runs west along the channel and north to the middle of the hub's sinks, about 3,930 um, through two
-``sg13g2_buf_2`` pads, its own root and seven repeaters. It is buffered for speed, so that branch plus tree is equal for the hub and
+partition clock pins through two more. Every partition pin is therefore six buffers and about 1,883 um from ``clk``, and in release
+1.5 the balancing step put one delay cell ahead of the root (``clk_trunk_pad0``). The hub branch starts beside the root, runs west
+along the channel and north to the middle of the hub's sinks, about 3,930 um, through its own root and seven repeaters, and the
+balancing step pads the hub's register tree behind it (in release 1.5 two ``sg13g2_buf_2`` and a delay cell). It is buffered for speed, so that branch plus tree is equal for the hub and
 the partitions. Inside each level the tree builder builds a tree for each gated clock net, with ``sg13g2_buf_8`` roots (in e3
 and p15 ``sg13g2_buf_16``), ``sg13g2_buf_8`` between levels and ``sg13g2_buf_4`` at leaves of up to six sinks, so that a clock gate
 drives at most six flops or a buffer. The tree stage then places the builder's buffers along the tree, from the leaves up: a buffer
@@ -428,46 +432,53 @@ level) get the clock rule of the kit restriction (Integration notes, "Kit restri
 Metal4 and Metal5. The trunk report finds Metal2 or Metal3 wire beyond pin access on 666 of the partition's 876 trunk nets and on
 1,782 of the top's 2,192 (release 1.5).
 
-The trees as built, counted on the routed databases of runs e3 and p15:
+The trees as built, counted on the routed databases of release 1.5 by ``flow/scripts/report_clock_cells.tcl``, which traces each
+clock from its port through buffers, inverters, clock gates and delay cells to the register, SRAM and partition clock pins. Pads are
+the cells that the balancing step put in (``clkbal_*``, and ``*_pad*`` ahead of a trunk or register-tree root). Areas are Liberty
+areas, and the share is of the level's standard-cell area without fill cells.
 
 .. list-table::
    :header-rows: 1
 
    * - cells on the clock network
-     - partition (e3)
-     - top, ``clk`` (p15)
-     - top, ``ring_clk`` (p15)
+     - partition
+     - top, ``clk``
+     - top, ``ring_clk``
    * - channel trunk and hub branch
      - none
-     - 23 ``buf_16``, 2 ``buf_2``
+     - 23 ``buf_16``
      - none
-   * - tree buffers, ``buf_16``, ``buf_8``, ``buf_4``
-     - 582, 575, 76
-     - 1,783, 746, 211, and 3 others
-     - 47, 10, 3
+   * - tree buffers and inverters
+     - 1,167 ``buf_8``, 78 ``buf_4``, 237 inverters
+     - 2,553 ``buf_8``, 211 ``buf_4``, 457 inverters
+     - 56 ``buf_8``, 3 ``buf_4``, 5 inverters
    * - clock gates (``sg13g2_slgcp_1``)
      - 82
      - 491
      - 13
-   * - padding of the balancing step (``buf_1``, ``buf_4``, delay cells)
-     - 174, 211, 54
-     - 563, 678, 491
+   * - pads of the balancing step (``buf_1``, ``buf_2``, ``buf_4``, delay cells)
+     - 139, 0, 205, 65
+     - 361, 2, 352, 546
+     - none
+   * - antenna diodes on clock nets
+     - 17
+     - 24
      - none
    * - area of all of these
-     - 48,700 um2 (7.8% of the cell area)
-     - 139,000 um2 (14.5%)
-     - 2,800 um2
+     - 37,551 um2 (6.2% of the cell area)
+     - 98,593 um2 (11.1%)
+     - 1,793 um2 (0.2%)
    * - cells from the clock pin to a register
-     - 11 to 22
-     - 6 to a partition pin, 23 to 27 to a hub register
-     - 3 to 8
+     - 11 to 21
+     - 7 to a partition pin, 21 to 25 to a hub register
+     - 3 to 7
    * - cells from the clock pin to an SRAM clock pin
-     - 15 to 20
-     - 21 to 23
+     - 18 to 19
+     - 20 to 21
      -
    * - register and SRAM clock pins
-     - 3,606
-     - 22,185 with the partitions' (74 more held by a constant)
+     - 3,600 and 6
+     - 7,830 and 5 in the hub, and the four partitions' pins
      - 142
 
 Clock arrivals are the late arrivals at every register and SRAM clock pin, from the block's clock pin, with the constraints' derates.

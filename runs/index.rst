@@ -506,9 +506,31 @@ channels.
      - 0
      - 0
      - 45,756 cells, 884,618 um2, 50.8%
+   * - t14
+     - 8997bc9 to 1a91882
+     - pcc_engine
+     - trunk routed first and held in the route stage: trunk report of the main route's layout 0 of 875; later routes of the held
+       trunk left trunk nets open (9, then ``clk``), so no try reached the ECO rounds; the flow set back to b6ee88c's
+     - not read
+     - not read
+     - not read
+     - 0
+     - 508 (router's markers on trunk nets)
+     - not read
+   * - t14
+     - 8997bc9
+     - pcc_bank
+     - trunk session alone on release 1.5's global-route database: 20 shorts at the partitions' Metal2 ``clk`` pins, 0 with a Metal4
+       pin shape; main route stopped at iteration 8 (1,027 markers on trunk nets)
+     - not read
+     - not read
+     - not read
+     - 0
+     - 20 (trunk), 1,027 (main)
+     - not read
 
 Records: :doc:`p1_area`, :doc:`p3_test_controls`, :doc:`p4_top_area`, :doc:`p6_engine_cts`, :doc:`p7_engine_route`
-(p7 and p8), :doc:`p9_engine_signoff`, :doc:`p12_first_full_pass` (p12 to p14), :doc:`e1_outline` (e1 to e4 and p15), :doc:`e5_eco` (e5, e6, c1 to c5 and the release trial), :doc:`r1_release` (release 1.0), :doc:`t1_tree_eco` (t1 to t9), :doc:`r2_release` (release 1.1), :doc:`t10_sram_clock` (t10 and t11), :doc:`r3_release` (release 1.2), :doc:`r4_release` (release 1.3), :doc:`t12_trunk_last` (t12), :doc:`r5_release` (release 1.4), :doc:`t13_trunk_first` (t13), :doc:`r6_release` (release 1.5). Setup and hold of p7 to p9, p12 to p15 and e3
+(p7 and p8), :doc:`p9_engine_signoff`, :doc:`p12_first_full_pass` (p12 to p14), :doc:`e1_outline` (e1 to e4 and p15), :doc:`e5_eco` (e5, e6, c1 to c5 and the release trial), :doc:`r1_release` (release 1.0), :doc:`t1_tree_eco` (t1 to t9), :doc:`r2_release` (release 1.1), :doc:`t10_sram_clock` (t10 and t11), :doc:`r3_release` (release 1.2), :doc:`r4_release` (release 1.3), :doc:`t12_trunk_last` (t12), :doc:`r5_release` (release 1.4), :doc:`t13_trunk_first` (t13), :doc:`r6_release` (release 1.5), :doc:`t14_trunk_in_flow` (t14). Setup and hold of p7 to p9, p12 to p15 and e3
 are sign-off's, on extracted parasitics, with the partition timed by its views at the top. Utilization is standard-cell area
 over the free area: 1,088,707 um2 of the partition up to p9, and from p12 on the utilization check's 1,084,655 um2 in the
 partition and 1,788,958 um2 at the top, and on the revised outline (e3, p15) 1,197,178 um2 and 1,740,090 um2.

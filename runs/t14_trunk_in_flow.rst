@@ -5,7 +5,7 @@ Trial t13 (:doc:`t13_trunk_first`) routed the partition's clock trunk first and 
 flow's route stage (commit 8997bc9): ``flow/scripts/route_trunk.tcl`` routes the trunk-rule nets alone from global route's guides on
 Metal4 and Metal5, and ``flow/scripts/route_main.tcl``, in a session of its own, runs global route again, clears the trunk's guides
 and routes every other net with the flow's antenna rounds. It ran on a copy of release 1.5's build folder (:doc:`r6_release`), from
-each level's global-route database, at 7 threads a level side by side with release 1.6's first minutes. Both levels were stopped
+each level's global-route database, at 7 threads a level, beside the tries of a build below. Both levels were stopped
 in their main route, so no sign-off ran on t14.
 
 Trunk session
@@ -42,7 +42,8 @@ The 20 shorts at the top lie on the four nets into the partitions' ``clk`` pins,
 The partition's ``clk`` pin was a Metal2 shape, 0.2 by 1.0 um, at its south edge, and its abstract blocks Metal1 to TopMetal1 over
 the whole outline. With only Metal4 and Metal5 open, the router's one way down to the pin is a via stack at the pin, which lands in
 the blockage. The trial added a Metal4 box over the pin in the top's database and routed the trunk again: 0 violations. The
-partition's ``clk`` pin is placed on Metal4 from commit 8997bc9 on (``flow/scripts/engine_pins.tcl``).
+partition's ``clk`` pin was placed on Metal4 in commits 8997bc9 to 1a91882 (``flow/scripts/engine_pins.tcl``) and set back
+to Metal2 with the rest of the flow (below).
 
 Main session
 ------------
@@ -71,11 +72,73 @@ is inferred from the geometry and was not confirmed in the router's source. Sign
 the real shapes, found no spacing error on the t13 layout, which has the same markers.
 
 Each iteration on these markers took 1.5 to 5 minutes on the partition and 2.4 to 2.8 minutes at the top, against a default end at
-iteration 64. The other violations were gone after iteration 4 at both levels. Commit 8478f29 therefore ends each detailed-route call
-around the held trunk at iteration 8, in the route stage and in the ECO rounds, and counts the markers left by kind
-(``trunk_markers`` in ``flow/scripts/trunk_hold.tcl``); a marker that names any other net is listed in the stage's log.
+iteration 64. The other violations were gone after iteration 4 at both levels. Commit 8478f29 ended each detailed-route call around
+the held trunk at iteration 8, in the route stage and in the ECO rounds, and counted the markers left by kind (``trunk_markers`` in
+``flow/scripts/trunk_hold.tcl``).
+
+Tries of a build with the held trunk
+------------------------------------
+
+A build of each commit below was started with ``make -j2 RECORD=1 NUM_CORES=8``, the first from an empty build folder and each later
+one on the same folder from the stage that its change touched. None reached the ECO rounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - stopped in
+     - finding
+     - change in the next commit
+   * - 8997bc9
+     - partition main route
+     - the iteration times above
+     - 8478f29: each route around the held trunk ends at iteration 8; markers counted by kind
+   * - 8478f29
+     - partition main route, first antenna round
+     - the antenna round gave diodes to 7 trunk nets, which then had to be routed afresh on every layer, and its route doubled
+       the markers to 1,003, at about 2 minutes an iteration
+     - a06404b: the trunk session repairs the trunk's antennas on Metal4 and Metal5 (on release 1.5's partition it found the same 7
+       nets, put in 10 diodes and then 1, and ended clean); antenna-round routes end at iteration 3
+   * - a06404b
+     - partition route stage, ``design has unrouted nets`` after one antenna round (39 nets, 63 diodes)
+     - the held-trunk comparison read every trunk net as changed, since the Tcl binding returns ``dbWire getLength`` as a pointer,
+       and the open nets were not named
+     - 6a822b6: the comparison hashes the wire's encoding (0 changed on the t13 layout, 1 after one net's wire is removed); open
+       nets are listed
+   * - 6a822b6
+     - the same place
+     - 9 held trunk nets open (ODB-0232: ``u_coll_stop.out_clk``, ``clknet_leaf_47_clk_regs`` and seven more), with no router marker
+       on any net but a held trunk net's; on the t13 layout the same repair and two routes in a session without global route left
+       none open
+     - 1a91882: antenna rounds in a session of their own (``flow/scripts/route_antenna.tcl``)
+   * - 1a91882
+     - sign-off's extraction of the routed base variant ahead of the first ECO round
+     - the antenna session's route changed the wire of one held trunk net, ``clk``, and left it open: ``1 of 43335 loaded nets have
+       no or partial parasitics (unrouted or open?): clk``
+     - none; the flow was set back (below)
+
+On the try of 1a91882 the main route's layout (``5_2_main.odb``, ahead of the antenna session) gave a clean trunk report on the
+partition, run by hand with the flow's check (first lines in ``runs/t14_trunk_report.txt``):
+
+.. code-block:: text
+
+   875 trunk nets, 0 with a violation. Wire on Metal4 33611.2 um, on Metal5 49780.2 um, on other layers 0.0 um, at pins 747.5 um.
+
+Outcome
+-------
+
+The trunk routed first and held passes the trunk report on the partition's main route, but every later route of the held trunk's
+database, in the main route's session or in a session of its own, rewrote held trunk nets (every one of the 886 by their encoding)
+and left some of them open (9, then 1). Why the router rewrites nets that have no guides, and opens some, was not found. With the time
+left for a build of both levels, the route stage, the ECO and the partition's ``clk`` pin were set back to those of commit b6ee88c,
+which release 1.5 built and signed off. The scripts stay in the repository as trial scripts (``route_trunk.tcl``, ``route_main.tcl``,
+``route_antenna.tcl``, ``trunk_hold.tcl``), not called by the flow, and the route stage and ECO that call them are those of commit
+1a91882. A next try would keep a copy of the trunk's wires from its own
+session and put it back after each later route, once it is shown that no other net's wire then crosses it, and would need the
+partition's ``clk`` pin on Metal4 for the top.
 
 Not run
 -------
 
-Fill, final, the ECO rounds and sign-off on t14's layouts. Release 1.6 (:doc:`r7_release`) runs them from an empty build folder.
+Fill, final, the ECO rounds and sign-off on any layout with the held trunk except t13's, and every step at the top after the trunk
+session.

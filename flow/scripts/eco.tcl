@@ -103,11 +103,6 @@ global_connect
 legalize_changed $before
 check_placement -verbose
 
-# trunk nets with their wires, before any is taken off
-source [file dirname [info script]]/trunk_hold.tcl
-set held [trunk_held]
-puts "eco: [dict size $held] trunk nets with wires"
-
 # wires of the nets whose cells moved, changed or came new
 set touched 0
 foreach inst [$block getInsts] {
@@ -129,25 +124,35 @@ foreach inst [$block getInsts] {
 }
 puts "eco: nets to route again: $touched"
 
-# the clock trunk held
-# The trunk was routed first and alone on Metal4 and Metal5 (route_trunk.tcl), and keeps its wires here: its
-# nets lose the guides that global route gives them, so that the detailed router leaves them as they are. A
-# trunk net whose wires were taken off above, or that gains a pin, is routed afresh with the other nets.
+# clock nets under the trunk rule are routed afresh from their guides
+# Left with their wires, the router rewired 83 of them in the ECO's rounds and left each in two pieces
+# (sign-off's LVS on the e3 ECO), where the first route from guides had joined them all.
+set trunk_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr trunk_nets
+  }
+}
+puts "eco: trunk nets to route again: $trunk_nets"
 global_route -end_incremental
-trunk_clear_guides $held eco
 
 report_worst_slack -max
 report_worst_slack -min
 
-set route_args [list -verbose 1]
-set report $::env(REPORTS_DIR)/eco_route_drc.rpt
-route_around_trunk $report $route_args 5 $held eco
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
 
-# antennas follow in a session of their own (route_antenna.tcl), as in the route stage
-if {![design_is_routed -verbose]} {
-  error "eco: design has unrouted nets"
+# antennas of the rerouted nets
+set rounds 0
+while {[check_antennas] && $rounds < 5} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr rounds
 }
-trunk_changed $held eco
+if {[check_antennas]} {
+  puts "eco: antenna violations left after $rounds rounds"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

@@ -1,6 +1,7 @@
+# Trial t14, not called by the flow: the clock trunk routed first and held in the route stage and the ECO.
 # Antenna rounds on a routed database, around the held clock trunk
 # This session runs no global route. After global route in the same session, an antenna round left 9 held trunk
-# nets open (release 1.6's try on 6a822b6); on its own, the same repair and two routes left none (t13 layout).
+# nets open (trial t14, on 6a822b6); on its own, the same repair and two routes left none (t13 layout).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ANTENNA_SOURCE).odb $::env(ANTENNA_SDC)
 source [file dirname [info script]]/trunk_hold.tcl

@@ -1,3 +1,4 @@
+# Trial t14, not called by the flow: the clock trunk routed first and held in the route stage and the ECO.
 # Detailed route, second session: every net but the clock trunk, around the trunk's wires
 # route_trunk.tcl routed the trunk alone. Here global route runs again with the route stage's settings, the trunk
 # nets' guides are cleared so that the detailed router takes their wires as they are, and the other nets are
@@ -38,7 +39,7 @@ route_around_trunk $report $route_args 8 $held route_main
 trunk_changed $held route_main
 
 # Antennas are repaired in a session of their own (route_antenna.tcl). After global route in this session, an
-# antenna round here left 9 held trunk nets open (release 1.6's try on 6a822b6); in a session without global
+# antenna round here left 9 held trunk nets open (trial t14, on 6a822b6); in a session without global
 # route the same repair and two routes left none (t13 layout).
 if {![design_is_routed -verbose]} {
   error "route_main: design has unrouted nets"

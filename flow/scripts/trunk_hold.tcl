@@ -1,3 +1,4 @@
+# Trial t14, not called by the flow: the clock trunk routed first and held in the route stage and the ECO.
 # The clock trunk held in place while other nets are routed around it
 # The trunk nets are routed first, alone, on Metal4 and Metal5 (route_trunk.tcl). The detailed router routes
 # only nets with guides, so a trunk net without guides keeps its wires as they are. Global route gives guides to
@@ -63,7 +64,7 @@ proc trunk_changed {held tag} {
 # With the trunk's wires read back from the database, the router marks Metal Spacing between the via pads of one
 # trunk net where the net's own wire covers them, as if it read the wire at the layer's default width; the trunk's
 # own session marks none. On the partition 508 such markers stood from the main route's third iteration on, at
-# 1.5 to 5 minutes an iteration, and an antenna round's route doubled them (trial t14, release 1.6's first try).
+# 1.5 to 5 minutes an iteration, and an antenna round's route doubled them (trial t14).
 # Sign-off's routing and layout checks, which read the real shapes, did not flag them (trial t13). So each route
 # around the trunk ends at a set iteration and counts the markers left by kind, and runs again, for a few
 # iterations, only while a marker names another net.

@@ -26,8 +26,13 @@ Release 1.4 (commit b854c6c, one clean build, [runs/r5_release.rst](runs/r5_rele
 the flat clock slew (3 pins at 0.527 ns) and flat skew (0.680 ns) checks, behind one delay cell that commit 615c144 had left
 driving two parts of a split clock group; commit b6ee88c gives each part its own pads. Trial t13
 ([runs/t13_trunk_first.rst](runs/t13_trunk_first.rst)) routed the partition's clock trunk first on Metal4 and Metal5 and held it
-while the rest was routed: its trunk report passed (0 of 876), but the method is not in the flow yet.
-The RTL is frozen at commit ed65e58; later RTL changes need a reason from a report, a review or a failing test.
+while the rest was routed: its trunk report passed (0 of 876). Trial t14 ([runs/t14_trunk_in_flow.rst](runs/t14_trunk_in_flow.rst))
+put that method in the route stage and the ECO (commits 8997bc9 to 1a91882). The partition's main route then had a clean trunk
+report (0 of 875), but the antenna rounds that followed left held trunk nets open, so no build of it reached the ECO rounds or
+sign-off. The flow was set back to that of release 1.5 (b6ee88c), and the t14 scripts stay as trial scripts that the flow does
+not call.
+The flow at HEAD is release 1.5's, with the t14 trial scripts and the clock-network count
+(`flow/scripts/report_clock_cells.tcl`) added, so the figures below are release 1.5's. The RTL is frozen at commit ed65e58; later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
@@ -104,14 +109,18 @@ The misses of the present flow stand in `signoff/pending`. Runs are recorded in 
 e5, e6 and c1 to c5 in `runs/e5_eco.rst`, release 1.0 in `runs/r1_release.rst`, trials t1 to t9 in `runs/t1_tree_eco.rst`, release
 1.1 in `runs/r2_release.rst`, trials t10 and t11 in `runs/t10_sram_clock.rst`, release 1.2 in `runs/r3_release.rst`, release 1.3 in
 `runs/r4_release.rst`, trial t12 in `runs/t12_trunk_last.rst`, release 1.4 in `runs/r5_release.rst`, trial t13 in
-`runs/t13_trunk_first.rst`, release 1.5 in `runs/r6_release.rst`).
+`runs/t13_trunk_first.rst`, release 1.5 in `runs/r6_release.rst`, trial t14 in `runs/t14_trunk_in_flow.rst`).
 
 - Trunk rule: the flow's detailed router does not hold trunk nets to Metal4 and Metal5 (666 of 876 partition trunk nets and 1,782
   of 2,192 top trunk nets in release 1.5). Routing the trunk last on Metal4 and Metal5 alone did not converge (t12). Routing it
   first and holding it by clearing its guides while the rest is routed (t13, `flow/scripts/trunk_first.py`, run by hand) gave a
-  clean trunk report on the partition, with sign-off's routing, LVS and parasitics passing; that trial left out antenna repair and,
-  by a script error since fixed, the fill cells, and started from the base variant ahead of the ECO rounds. The method is not in
-  the route stage or the ECO rounds, and was not tried at the top.
+  clean trunk report on the partition, with sign-off's routing, LVS and parasitics passing. In the route stage (t14,
+  `flow/scripts/route_trunk.tcl`, `route_main.tcl`, `route_antenna.tcl`, `trunk_hold.tcl`) the main route's layout passed the
+  trunk report, but every later route of the held trunk rewrote its nets and left some open (9 in one try, `clk` in the next).
+  The router also marks Metal Spacing within one held trunk net (508 markers on the partition, as if it read the 0.4 um wires
+  at the default 0.2 um), which sign-off's checks did not flag on t13, and each iteration on them takes minutes. At the top, the
+  trunk alone on Metal4 and Metal5 cannot reach the partitions' Metal2 `clk` pins (20 shorts), and a Metal4 pin shape cleared
+  them. None of this is in the flow; the top has not been routed past its trunk session with it.
 - Ring port registers stay in the hub, 4.4 mm from the ring pins (fence: RSZ-2008; column of two gaps: legalisation failed; column
   of four: the south channel overflowed).
 - Release 1.5 was built from the tree stage on, on release 1.4's synthesis and placement; its commit has not been built from an
