@@ -509,8 +509,9 @@ channels.
    * - t14
      - 8997bc9 to 1a91882
      - pcc_engine
-     - trunk routed first and held in the route stage: trunk report of the main route's layout 0 of 875; later routes of the held
-       trunk left trunk nets open (9, then ``clk``), so no try reached the ECO rounds; the flow set back to b6ee88c's
+     - trunk routed first and held in the route stage: trunk report of the main route's layout 0 of 875; the routes around the
+       held trunk left trunk nets open (9, then ``clk``; sign-off's routing, LVS and extraction fail on ``clk`` alone, t15), so no try
+       reached the ECO rounds; the flow set back to b6ee88c's
      - not read
      - not read
      - not read

@@ -124,21 +124,51 @@ partition, run by hand with the flow's check (first lines in ``runs/t14_trunk_re
 
    875 trunk nets, 0 with a violation. Wire on Metal4 33611.2 um, on Metal5 49780.2 um, on other layers 0.0 um, at pins 747.5 um.
 
+Held trunk put back after the antenna round (t15)
+--------------------------------------------------
+
+On the main route's layout of the try of 1a91882, the antenna session was run once more by hand (variant ``t15``) with a detached
+copy of every held trunk wire taken at its start and put back on each trunk net that the round changed (``trunk_keep`` and
+``trunk_restore`` in ``flow/scripts/trunk_hold.tcl``, now called by ``route_antenna.tcl``). The round changed one net, ``clk``,
+which was put back, and the session ended with every net routed. Fill, the final stage and the trunk report (0 of 875) followed,
+then sign-off on the base variant for the layout checks alone
+(``signoff run signoff/pcc_engine.toml -D variant=t15 --only parasitics,routing,lvs,antenna,drc``):
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed
+   FAIL  parasitics   0 of 3 items passed
+         fail slow_1p08V_125C: 1 of 43335 loaded nets have no or partial parasitics (unrouted or open?): clk
+   FAIL  routing      4 of 6 items passed
+         fail opens: 1 of 43403 signal nets open: clk (port clk on Metal4 at 620.160 0.500 um does not reach clkbuf_0_clk/A)
+         fail rules/Min_Area/Metal4: 1 in .../routing/violations.txt: clk at 620.160 55.440 um
+   FAIL  lvs          10 of 11 items passed
+         fail opens: 1 opens: clk is in 2 pieces, the smallest with the port clk (620.16, 0.50)
+   FAIL  drc          3 of 4 items passed
+         fail rule/M4.d: 1 of 'Min. Metal4 area (um2) = 0.144' at (620.16, 55.44) in pcc_engine
+
+Every failure is on ``clk`` alone. Its wires in the three databases show where it broke. After the trunk session ``clk`` has a Metal4
+segment from (619.96, 0.84) to (620.36, 55.64), from the port up to a Via4 at y = 55.4 um. After the main route that segment is gone
+and the rest of the net is as before, so the copy that t15 put back was already open. The main route, which had no guides for
+``clk``, thus removed a piece of a held net and could not route it again. That is taken to be what left the 9 nets open in the try
+of 6a822b6 too: the router works on the held nets where it marks its same-net spacing, though it does not route them. It was not
+confirmed in the router's source.
+
 Outcome
 -------
 
-The trunk routed first and held passes the trunk report on the partition's main route, but every later route of the held trunk's
-database, in the main route's session or in a session of its own, rewrote held trunk nets (every one of the 886 by their encoding)
-and left some of them open (9, then 1). Why the router rewrites nets that have no guides, and opens some, was not found. With the time
+The trunk routed first and held passes the trunk report on the partition's main route, but each route around the held trunk, the
+main route included, rewrote held trunk nets (every one of the 886 by their encoding) and left some of them open (9 in one try,
+``clk`` in the next). Why the router works on nets that have no guides was not found. With the time
 left for a build of both levels, the route stage, the ECO and the partition's ``clk`` pin were set back to those of commit b6ee88c,
 which release 1.5 built and signed off. The scripts stay in the repository as trial scripts (``route_trunk.tcl``, ``route_main.tcl``,
 ``route_antenna.tcl``, ``trunk_hold.tcl``), not called by the flow, and the route stage and ECO that call them are those of commit
-1a91882. A next try would keep a copy of the trunk's wires from its own
-session and put it back after each later route, once it is shown that no other net's wire then crosses it, and would need the
-partition's ``clk`` pin on Metal4 for the top.
+1a91882. A next try would keep the trunk session's own wires (not those of the session before) and
+put them back after every later route, the main route's included, then show by sign-off's routing and layout checks that no other
+net's wire crosses them; it would need the partition's ``clk`` pin on Metal4 for the top.
 
 Not run
 -------
 
-Fill, final, the ECO rounds and sign-off on any layout with the held trunk except t13's, and every step at the top after the trunk
-session.
+The ECO rounds and the timing and electrical checks of sign-off on any layout with the held trunk, and every step at the top after
+the trunk session.

@@ -12,6 +12,7 @@ if {$::env(ANTENNA_FILL)} {
   remove_fillers
 }
 
+set copies [trunk_keep $held]
 set report $::env(REPORTS_DIR)/$::env(ANTENNA_SOURCE)_antenna_drc.rpt
 set rounds 0
 while {[check_antennas] && $rounds < 5} {
@@ -23,6 +24,7 @@ while {[check_antennas] && $rounds < 5} {
 if {[check_antennas -report_file $::env(REPORTS_DIR)/$::env(ANTENNA_SOURCE)_antennas.log]} {
   puts "route_antenna: antenna violations left after $rounds rounds"
 }
+trunk_restore $held $copies route_antenna
 trunk_changed $held route_antenna
 if {![design_is_routed -verbose]} {
   error "route_antenna: design has unrouted nets"

@@ -114,3 +114,36 @@ proc route_around_trunk {report route_args iterations held tag} {
     incr calls
   }
 }
+
+# detached copies of the held trunk's wires, to be put back after a route
+proc trunk_keep {held} {
+  set block [ord::get_db_block]
+  set keeper [odb::dbNet_create $block trunk_keeper]
+  set copies [dict create]
+  dict for {name figures} $held {
+    set copy [odb::dbWire_create $keeper]
+    $copy append [[$block findNet $name] getWire]
+    $copy detach
+    dict set copies $name $copy
+  }
+  odb::dbNet_destroy $keeper
+  return $copies
+}
+
+# the kept wire back on every changed trunk net that has its pins of before
+proc trunk_restore {held copies tag} {
+  set block [ord::get_db_block]
+  set restored 0
+  foreach name [trunk_changed $held $tag] {
+    set net [$block findNet $name]
+    if {[llength [$net getITerms]] != [lindex [dict get $held $name] 0]} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    [dict get $copies $name] attach $net
+    incr restored
+  }
+  puts "$tag: trunk wires put back: $restored"
+}

@@ -28,8 +28,8 @@ driving two parts of a split clock group; commit b6ee88c gives each part its own
 ([runs/t13_trunk_first.rst](runs/t13_trunk_first.rst)) routed the partition's clock trunk first on Metal4 and Metal5 and held it
 while the rest was routed: its trunk report passed (0 of 876). Trial t14 ([runs/t14_trunk_in_flow.rst](runs/t14_trunk_in_flow.rst))
 put that method in the route stage and the ECO (commits 8997bc9 to 1a91882). The partition's main route then had a clean trunk
-report (0 of 875), but the antenna rounds that followed left held trunk nets open, so no build of it reached the ECO rounds or
-sign-off. The flow was set back to that of release 1.5 (b6ee88c), and the t14 scripts stay as trial scripts that the flow does
+report (0 of 875), but the routes around the held trunk left some of its nets open (9 in one try, `clk` in the next), so no
+build of it reached the ECO rounds. The flow was set back to that of release 1.5 (b6ee88c), and the t14 scripts stay as trial scripts that the flow does
 not call.
 The flow at HEAD is release 1.5's, with the t14 trial scripts and the clock-network count
 (`flow/scripts/report_clock_cells.tcl`) added, so the figures below are release 1.5's. The RTL is frozen at commit ed65e58; later RTL changes need a reason from a report, a review or a failing test.
@@ -116,7 +116,9 @@ e5, e6 and c1 to c5 in `runs/e5_eco.rst`, release 1.0 in `runs/r1_release.rst`, 
   first and holding it by clearing its guides while the rest is routed (t13, `flow/scripts/trunk_first.py`, run by hand) gave a
   clean trunk report on the partition, with sign-off's routing, LVS and parasitics passing. In the route stage (t14,
   `flow/scripts/route_trunk.tcl`, `route_main.tcl`, `route_antenna.tcl`, `trunk_hold.tcl`) the main route's layout passed the
-  trunk report, but every later route of the held trunk rewrote its nets and left some open (9 in one try, `clk` in the next).
+  trunk report, but the routes around the held trunk rewrote its nets and left some open (9 in one try, and in the next `clk`, whose
+  Metal4 piece from the port the main route removed; putting the trunk's wires back after the antenna round did not help, since
+  the copy was the main route's).
   The router also marks Metal Spacing within one held trunk net (508 markers on the partition, as if it read the 0.4 um wires
   at the default 0.2 um), which sign-off's checks did not flag on t13, and each iteration on them takes minutes. At the top, the
   trunk alone on Metal4 and Metal5 cannot reach the partitions' Metal2 `clk` pins (20 shorts), and a Metal4 pin shape cleared
