@@ -165,6 +165,8 @@ orfs_stage = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CU
   WORK_HOME=$(CURDIR)/$(BUILD)/$(1) PLATFORM_DIR=$(CURDIR)/$(kit) NUM_CORES=$(NUM_CORES) \
   ENGINE_VIEW_VARIANT=$(engine_view_variant)
 
+route_scripts := flow/scripts/route_trunk.tcl flow/scripts/route_main.tcl flow/scripts/trunk_hold.tcl
+
 define routed_rules
 $(1)_cts_inputs := $$($(1)_flow)/config.mk $$($(1)_flow)/cts.mk $$(call hooks,$$($(1)_flow)/cts.mk) \
   $$($(1)_sdc) $(kit)/inputs.sha256 flow/scripts/tree_stage.tcl
@@ -185,12 +187,16 @@ $(BUILD)/$(1)/groute.done: $(BUILD)/$(1)/groute.sum
 	$$(call orfs_stage,$(1),route) do-5_1_grt
 	touch $$@
 
-# detailed route with antenna repair, fill cells
+# detailed route in two sessions, the clock trunk first and alone, then every other net around it with antenna
+# repair; fill cells
 $(BUILD)/$(1)/route.sum: $(BUILD)/$(1)/groute.done FORCE
-	$$(call stamp,$$(call results,$(1))/5_1_grt.odb $$(call results,$(1))/5_1_grt.sdc $$($(1)_groute_inputs))
+	$$(call stamp,$$(call results,$(1))/5_1_grt.odb $$(call results,$(1))/5_1_grt.sdc $$($(1)_groute_inputs) \
+	  $(route_scripts))
 
 $(BUILD)/$(1)/route.done: $(BUILD)/$(1)/route.sum
-	$$(call orfs_stage,$(1),route) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$$(call orfs_stage,$(1),route) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_trunk.tcl RUN_LOG_NAME_STEM=5_2_1_trunk
+	$$(call orfs_stage,$(1),route) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_main.tcl RUN_LOG_NAME_STEM=5_2_route
+	$$(call orfs_stage,$(1),route) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $$@
 
 # metal fill, final database, netlist, parasitics and GDS
@@ -211,7 +217,7 @@ $(BUILD)/$(1)/eco_parasitics.done: $(BUILD)/$(1)/final.done
 	touch $$@
 
 $(BUILD)/$(1)/eco.sum: $(BUILD)/$(1)/eco_parasitics.done FORCE
-	$$(call stamp,$$(call results,$(1))/6_final.odb flow/scripts/eco.tcl $$($(1)_groute_inputs) \
+	$$(call stamp,$$(call results,$(1))/6_final.odb flow/scripts/eco.tcl flow/scripts/trunk_hold.tcl $$($(1)_groute_inputs) \
 	  $$(wildcard $(BUILD)/$(1)/eco_parasitics/parasitics/*.spef))
 
 $(BUILD)/$(1)/eco.done: $(BUILD)/$(1)/eco.sum
@@ -231,7 +237,7 @@ $(BUILD)/$(1)/eco2_parasitics.done: $(BUILD)/$(1)/eco.done
 	touch $$@
 
 $(BUILD)/$(1)/eco2.sum: $(BUILD)/$(1)/eco2_parasitics.done FORCE
-	$$(call stamp,$$(call eco_results,$(1))/6_final.odb flow/scripts/eco.tcl $$($(1)_groute_inputs) \
+	$$(call stamp,$$(call eco_results,$(1))/6_final.odb flow/scripts/eco.tcl flow/scripts/trunk_hold.tcl $$($(1)_groute_inputs) \
 	  $$(wildcard $(BUILD)/$(1)/eco2_parasitics/parasitics/*.spef))
 
 $(BUILD)/$(1)/eco2.done: $(BUILD)/$(1)/eco2.sum

@@ -373,8 +373,10 @@ was not measured. At 68% (run e2) global routing did not converge, so the band i
 coefficient SRAMs and the corner east of ``u_coef_odd``. The link and control band under ``u_window`` and the east column beside
 ``u_coef_even`` and ``u_window`` hold the rest.
 
-The link pins are on Metal3, on every second track of the link and control band. The clock, reset, scan and test pins are on Metal2
-along the south edge, with ``clk`` at its middle.
+The link pins are on Metal3, on every second track of the link and control band. The reset, scan and test pins are on Metal2 along
+the south edge, and ``clk`` is on Metal4 at its middle: the top's trunk is routed on Metal4 and Metal5 alone, and the via stack down to
+a Metal2 pin at the partition's edge lands in the partition's routing blockage (trial t14: 20 shorts on the four nets into Metal2
+pins, none with the pin on Metal4).
 
 Hub floorplan
 ~~~~~~~~~~~~~
@@ -428,9 +430,12 @@ pins up to the earliest register that takes its read data, so that no SRAM is cl
 of the registers' band. At the
 top the hub is brought to the latest partition register, which is the partition's pin arrival plus the insertion delay of its slow
 timing view. Only early branches are padded, so the insertion delay stays as built. Trunk nets (every clock net above the last buffer
-level) get the clock rule of the kit restriction (Integration notes, "Kit restriction"), but the detailed router does not hold them to
-Metal4 and Metal5. The trunk report finds Metal2 or Metal3 wire beyond pin access on 666 of the partition's 876 trunk nets and on
-1,782 of the top's 2,192 (release 1.5).
+level) get the clock rule of the kit restriction (Integration notes, "Kit restriction"). The detailed router does not hold a net to
+a layer range of its own, so the route stage routes the trunk nets first, alone, from global route's guides with the signal layers
+narrowed to Metal4 and Metal5, and repairs their antennas there. Every later detailed route, in the route stage and in each ECO
+round, then holds the trunk's wires as special wiring, which the router takes as fixed, and puts them back as the nets' own wires
+afterwards (``flow/scripts/route_trunk.tcl``, ``route_main.tcl`` and ``trunk_hold.tcl``). Routed together with every other net, the
+trunk reached its pins on Metal2 and Metal3 on 666 of the partition's 876 trunk nets and 1,782 of the top's 2,192 (release 1.5).
 
 The trees as built, counted on the routed databases of release 1.5 by ``flow/scripts/report_clock_cells.tcl``, which traces each
 clock from its port through buffers, inverters, clock gates and delay cells to the register, SRAM and partition clock pins. Pads are

@@ -529,9 +529,31 @@ channels.
      - 0
      - 20 (trunk), 1,027 (main)
      - not read
+   * - t16
+     - the commit that adds this row
+     - pcc_engine
+     - route stage of the build of the commit: trunk session 0 violations; main route and 2 antenna rounds end at 0; every
+       trunk wire as held, no net open; trunk report of the routed layout 0 of 875 (before the ECO rounds)
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0
+     - not read
+   * - t16
+     - the same procedures, by hand
+     - pcc_bank
+     - main route around the held trunk on t14's top trunk session (partition ``clk`` pins on Metal2), routes capped at 10
+       iterations: 0 violations after the main route and one antenna round; trunk report 0 of 2,206
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0
+     - not read
 
 Records: :doc:`p1_area`, :doc:`p3_test_controls`, :doc:`p4_top_area`, :doc:`p6_engine_cts`, :doc:`p7_engine_route`
-(p7 and p8), :doc:`p9_engine_signoff`, :doc:`p12_first_full_pass` (p12 to p14), :doc:`e1_outline` (e1 to e4 and p15), :doc:`e5_eco` (e5, e6, c1 to c5 and the release trial), :doc:`r1_release` (release 1.0), :doc:`t1_tree_eco` (t1 to t9), :doc:`r2_release` (release 1.1), :doc:`t10_sram_clock` (t10 and t11), :doc:`r3_release` (release 1.2), :doc:`r4_release` (release 1.3), :doc:`t12_trunk_last` (t12), :doc:`r5_release` (release 1.4), :doc:`t13_trunk_first` (t13), :doc:`r6_release` (release 1.5), :doc:`t14_trunk_in_flow` (t14). Setup and hold of p7 to p9, p12 to p15 and e3
+(p7 and p8), :doc:`p9_engine_signoff`, :doc:`p12_first_full_pass` (p12 to p14), :doc:`e1_outline` (e1 to e4 and p15), :doc:`e5_eco` (e5, e6, c1 to c5 and the release trial), :doc:`r1_release` (release 1.0), :doc:`t1_tree_eco` (t1 to t9), :doc:`r2_release` (release 1.1), :doc:`t10_sram_clock` (t10 and t11), :doc:`r3_release` (release 1.2), :doc:`r4_release` (release 1.3), :doc:`t12_trunk_last` (t12), :doc:`r5_release` (release 1.4), :doc:`t13_trunk_first` (t13), :doc:`r6_release` (release 1.5), :doc:`t14_trunk_in_flow` (t14), :doc:`t16_trunk_special` (t16). Setup and hold of p7 to p9, p12 to p15 and e3
 are sign-off's, on extracted parasitics, with the partition timed by its views at the top. Utilization is standard-cell area
 over the free area: 1,088,707 um2 of the partition up to p9, and from p12 on the utilization check's 1,084,655 um2 in the
 partition and 1,788,958 um2 at the top, and on the revised outline (e3, p15) 1,197,178 um2 and 1,740,090 um2.

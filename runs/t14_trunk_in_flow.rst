@@ -167,6 +167,9 @@ which release 1.5 built and signed off. The scripts stay in the repository as tr
 put them back after every later route, the main route's included, then show by sign-off's routing and layout checks that no other
 net's wire crosses them; it would need the partition's ``clk`` pin on Metal4 for the top.
 
+Trial t16 (:doc:`t16_trunk_special`) replaced this hold: its commit removed ``route_antenna.tcl`` and the guide-clearing,
+marker-counting and wire-restoring procedures of ``trunk_hold.tcl`` named above, which remain in commits 1a91882 and 8c0a44f.
+
 Not run
 -------
 

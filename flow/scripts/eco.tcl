@@ -124,34 +124,28 @@ foreach inst [$block getInsts] {
 }
 puts "eco: nets to route again: $touched"
 
-# clock nets under the trunk rule are routed afresh from their guides
-# Left with their wires, the router rewired 83 of them in the ECO's rounds and left each in two pieces
-# (sign-off's LVS on the e3 ECO), where the first route from guides had joined them all.
-set trunk_nets 0
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr trunk_nets
-  }
-}
-puts "eco: trunk nets to route again: $trunk_nets"
 global_route -end_incremental
+
+# the clock trunk held
+# The trunk was routed first and alone on Metal4 and Metal5 in the route stage (route_trunk.tcl). Its nets that
+# keep their wires here are held as special wiring through the ECO's route (trunk_hold.tcl); one whose wires
+# were taken off above is routed again with the other nets. Routed afresh with every other net in the ECO, 666
+# of 876 trunk nets reached their pins on Metal2 and Metal3 (release 1.5); left with ordinary wires, the router
+# rewired 83 of them and left each in two pieces (sign-off's LVS on the e3 ECO).
+source [file dirname [info script]]/trunk_hold.tcl
+set held [trunk_held]
+set copies [trunk_to_special $held eco]
 
 report_worst_slack -max
 report_worst_slack -min
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_args
-
-# antennas of the rerouted nets
-set rounds 0
-while {[check_antennas] && $rounds < 5} {
-  repair_antennas
-  detailed_route {*}$route_args
-  incr rounds
-}
+route_around_trunk $held $copies $route_args eco
 if {[check_antennas]} {
-  puts "eco: antenna violations left after $rounds rounds"
+  puts "eco: antenna violations left"
+}
+if {![design_is_routed -verbose]} {
+  error "eco: design has unrouted nets"
 }
 filler_placement $::env(FILL_CELLS)
 global_connect

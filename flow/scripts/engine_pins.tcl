@@ -53,11 +53,13 @@ foreach west [concat $eastward $westward] {
 
 # clock, reset and test pins
 # clk takes the middle of the south edge, where the trunk in the channel below reaches it. The reset and test
-# controls lie west of it and the scan outputs east of it.
+# controls lie west of it and the scan outputs east of it. clk is on Metal4, the trunk's lower layer: the top's
+# trunk, routed on Metal4 and Metal5 alone, cannot reach a Metal2 pin at the partition's edge, since the via
+# down to it lands in the partition's blockage on Metal3 and Metal4 (4 nets, 20 shorts).
 set column_pitch 0.48
 set clock_x [track_near [expr {$die_urx / 2.0}] $column_pitch]
 set control_pitch [expr {10 * $column_pitch}]
-place_pin -pin_name clk -layer Metal2 -location [list $clock_x 0] -pin_size {0.2 1.0} -force_to_die_boundary
+place_pin -pin_name clk -layer Metal4 -location [list $clock_x 0] -pin_size {0.2 1.0} -force_to_die_boundary
 
 set x [expr {$clock_x - 2 * $control_pitch}]
 foreach name [concat rst_n test_mode scan_en [ports_matching {scan_in*}]] {

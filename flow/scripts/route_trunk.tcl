@@ -1,4 +1,3 @@
-# Trial t14, not called by the flow: the clock trunk routed first and held in the route stage and the ECO.
 # Detailed route, first session: the clock trunk alone, on Metal4 and Metal5
 # The trunk nets are the nets that global route gave the clock_trunk rule (clock_rule.tcl). Every other net
 # loses its guides, so that the detailed router, which routes only nets with guides, routes the trunk alone, on

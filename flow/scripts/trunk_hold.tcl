@@ -1,11 +1,15 @@
-# Trial t14, not called by the flow: the clock trunk routed first and held in the route stage and the ECO.
 # The clock trunk held in place while other nets are routed around it
-# The trunk nets are routed first, alone, on Metal4 and Metal5 (route_trunk.tcl). The detailed router routes
-# only nets with guides, so a trunk net without guides keeps its wires as they are. Global route gives guides to
-# every net that it routes, and an antenna repair to the nets that it gives a diode; these procedures take them
-# off the trunk again, except on a trunk net that has gained a pin, which has to be routed afresh.
+# The trunk nets (the nets that global route gives the clock_trunk rule) are routed first, alone, on Metal4 and
+# Metal5 (route_trunk.tcl). For every later detailed route, in the route stage and the ECO rounds, their wires
+# are written as special wiring and the nets marked special: the detailed router then reads them as fixed shapes
+# of their nets and neither reroutes nor rips them up. After the route the special wiring is taken off and each
+# net gets its own wire back, as it was.
+# Held as ordinary wires without guides, the router still worked on them: it marked same-net spacing between
+# their via pads, took minutes an iteration on those markers, and left held nets open (9 in one try, clk in the
+# next: trial t14). Held as special wiring, the partition routed at the usual pace (trial t16).
 
 # pins and a hash of the wire's encoding
+# The Tcl binding gives dbWire getLength as a pointer, so the encoding itself is hashed.
 proc trunk_signature {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
@@ -29,24 +33,6 @@ proc trunk_held {} {
   return $held
 }
 
-# guides cleared on every held trunk net that has its pins of before; returns the nets that gained a pin
-proc trunk_clear_guides {held tag} {
-  set block [ord::get_db_block]
-  set cleared 0
-  set gained {}
-  dict for {name figures} $held {
-    set net [$block findNet $name]
-    if {[llength [$net getITerms]] != [lindex $figures 0]} {
-      lappend gained $name
-    } elseif {[$net getWire] ne "NULL" && [llength [$net getGuides]] > 0} {
-      $net clearGuides
-      incr cleared
-    }
-  }
-  puts "$tag: guides cleared on $cleared trunk nets; [llength $gained] trunk nets gained a pin and are routed afresh [lrange $gained 0 9]"
-  return $gained
-}
-
 # trunk nets whose wires differ from the held ones
 proc trunk_changed {held tag} {
   set block [ord::get_db_block]
@@ -56,94 +42,139 @@ proc trunk_changed {held tag} {
       lappend changed $name
     }
   }
-  puts "$tag: trunk nets whose wires changed: [llength $changed] [lrange $changed 0 9]"
+  puts "$tag: trunk nets whose wires differ from the held ones: [llength $changed] [lrange $changed 0 9]"
   return $changed
 }
 
-# The detailed router's markers after a route around the held trunk
-# With the trunk's wires read back from the database, the router marks Metal Spacing between the via pads of one
-# trunk net where the net's own wire covers them, as if it read the wire at the layer's default width; the trunk's
-# own session marks none. On the partition 508 such markers stood from the main route's third iteration on, at
-# 1.5 to 5 minutes an iteration, and an antenna round's route doubled them (trial t14).
-# Sign-off's routing and layout checks, which read the real shapes, did not flag them (trial t13). So each route
-# around the trunk ends at a set iteration and counts the markers left by kind, and runs again, for a few
-# iterations, only while a marker names another net.
-proc trunk_markers {report held tag} {
-  if {![file exists $report]} {
-    error "$tag: no router report $report"
-  }
-  set stream [open $report]
-  set trunk_only 0
-  set other {}
-  set type ""
-  while {[gets $stream line] >= 0} {
-    if {[regexp {^violation type: (.*)$} $line -> type]} {
-      continue
-    }
-    if {[regexp {^\s*srcs: (.*)$} $line -> sources]} {
-      set nets {}
-      set others 0
-      foreach source [regexp -all -inline {\S+} $sources] {
-        if {[regexp {^net:(.*)$} $source -> name]} {
-          lappend nets $name
-        } else {
-          incr others
-        }
-      }
-      if {$others == 0 && [llength $nets] == 1 && ([dict exists $held [lindex $nets 0]]
-          || [dict exists $held [string map {\\ ""} [lindex $nets 0]]])} {
-        incr trunk_only
-      } else {
-        lappend other "$type: $sources"
-      }
-    }
-  }
-  close $stream
-  puts "$tag: router markers naming one held trunk net alone: $trunk_only; other markers: [llength $other]"
-  foreach marker [lrange $other 0 19] {
-    puts "$tag:   $marker"
-  }
-  return [llength $other]
-}
-
-proc route_around_trunk {report route_args iterations held tag} {
-  detailed_route -output_drc $report -droute_end_iter $iterations {*}$route_args
-  set calls 1
-  while {[trunk_markers $report $held $tag] > 0 && $calls < 3} {
-    detailed_route -output_drc $report -droute_end_iter 3 {*}$route_args
-    incr calls
-  }
-}
-
-# detached copies of the held trunk's wires, to be put back after a route
-proc trunk_keep {held} {
+# the held trunk as special wiring; returns detached copies of the wires
+# Each segment and via of the wire becomes a box of the net's special wiring, at its own size, so the trunk's
+# double width stands. Global route leaves special nets alone, so their guides are cleared here and again
+# before each route (trunk_route).
+proc trunk_to_special {held tag} {
   set block [ord::get_db_block]
   set keeper [odb::dbNet_create $block trunk_keeper]
   set copies [dict create]
+  set path_iterator [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  set segments 0
+  set vias 0
   dict for {name figures} $held {
+    set net [$block findNet $name]
+    set wire [$net getWire]
     set copy [odb::dbWire_create $keeper]
-    $copy append [[$block findNet $name] getWire]
+    $copy append $wire
     $copy detach
     dict set copies $name $copy
+    set swire [odb::dbSWire_create $net ROUTED]
+    $path_iterator begin $wire
+    while {[$path_iterator getNextPath $path]} {
+      while {[$path_iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set via_box [$via getBBox]
+          odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$via_box xMin]}] \
+            [expr {[$shape yMin] - [$via_box yMin]}] NONE
+          incr vias
+        } else {
+          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+          incr segments
+        }
+      }
+    }
+    odb::dbWire_destroy $wire
+    $net clearGuides
+    $net setSpecial
   }
   odb::dbNet_destroy $keeper
+  puts "$tag: [dict size $held] trunk nets held as special wiring ($segments segments, $vias vias)"
   return $copies
 }
 
-# the kept wire back on every changed trunk net that has its pins of before
-proc trunk_restore {held copies tag} {
+# the special wiring taken off, each trunk net's own wire put back; fails unless every one is as it was
+proc trunk_from_special {held copies tag} {
   set block [ord::get_db_block]
-  set restored 0
-  foreach name [trunk_changed $held $tag] {
+  dict for {name figures} $held {
     set net [$block findNet $name]
-    if {[llength [$net getITerms]] != [lindex [dict get $held $name] 0]} {
-      continue
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
     }
+    $net clearSpecial
     if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+      error "$tag: held trunk net $name was given a wire of its own"
     }
     [dict get $copies $name] attach $net
-    incr restored
   }
-  puts "$tag: trunk wires put back: $restored"
+  set changed [trunk_changed $held $tag]
+  if {[llength $changed]} {
+    error "$tag: trunk wires not put back as they were: [lrange $changed 0 9]"
+  }
+}
+
+# a command run with the held trunk's pins taken off their nets for the while
+# The router's pin access stops (a crash in writing the access points back) while a net with pins is special,
+# and so does antenna repair once the router has run in the session, since it has the router update the access
+# points of the cells that it touches. The route then takes the access points as found (-no_pin_access), and
+# cells that have none, such as new diodes, stop it, so pin access runs again before every route. dont_touch
+# bars taking a pin off a net, so the mark is lifted from the cells and nets concerned and put back.
+proc trunk_pins_off {held tag command} {
+  set block [ord::get_db_block]
+  set links {}
+  set marked {}
+  dict for {name figures} $held {
+    set net [$block findNet $name]
+    if {[$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend marked $net
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+        lappend marked $inst
+      }
+      lappend links $iterm $net
+      $iterm disconnect
+    }
+  }
+  set result [uplevel 1 $command]
+  foreach {iterm net} $links {
+    $iterm connect $net
+  }
+  foreach object $marked {
+    $object setDoNotTouch 1
+  }
+  puts "$tag: $command with [expr {[llength $links] / 2}] trunk pins off their nets"
+  return $result
+}
+
+# a detailed route around the held trunk, with antenna rounds
+# The trunk is held as special wiring for the whole of it. Pin access run with the trunk's own wires in place
+# left 508 markers of same-net spacing on the trunk that no later iteration cleared (trial t16); global route
+# with them in place did not. The trunk's antennas were repaired in its own session.
+proc trunk_route {held route_args tag} {
+  # The router reads a special net's guides too, and stops on them (DRT-0218); global route and antenna repair
+  # may give them.
+  set block [ord::get_db_block]
+  dict for {name figures} $held {
+    [$block findNet $name] clearGuides
+  }
+  trunk_pins_off $held $tag pin_access
+  detailed_route -no_pin_access {*}$route_args
+}
+
+proc route_around_trunk {held copies route_args tag} {
+  trunk_route $held $route_args $tag
+  set rounds 0
+  while {[check_antennas] && $rounds < 5} {
+    trunk_pins_off $held $tag repair_antennas
+    trunk_route $held $route_args $tag
+    incr rounds
+  }
+  puts "$tag: $rounds antenna rounds, [detailed_route_num_drvs] router violations left"
+  trunk_from_special $held $copies $tag
 }

@@ -1,0 +1,94 @@
+Trial t16: the held trunk as special wiring
+===========================================
+
+Trial t14 (:doc:`t14_trunk_in_flow`) routed the clock trunk first and held it as ordinary wires without guides while the other
+nets were routed; the router still worked on the held nets and left some open. t16 holds the trunk's wires as special wiring
+instead, which the detailed router reads as fixed shapes of their nets and neither reroutes nor rips up, and puts each net's own
+wire back after the route.
+
+Method
+------
+
+``flow/scripts/trunk_hold.tcl``:
+
+- ``trunk_to_special`` copies each trunk net's wire (a detached ``dbWire``), writes each of its segments and vias as a box of the
+  net's special wiring at its own size, so that the double width stands, removes the wire and marks the net special.
+- ``trunk_from_special`` removes the special wiring, clears the mark and attaches the kept wire; it fails unless every trunk net's
+  wire then hashes as it did before (``trunk_signature``).
+- ``trunk_pins_off`` runs a command with the trunk's pins taken off their nets for the while.
+- ``route_around_trunk`` runs pin access and the route, then the antenna rounds, each with pin access again.
+
+All runs below were by hand (``openroad`` through the flow's ``run`` target, one session each), on the partition's trunk-session
+database ``5_2_trunk.odb`` (886 trunk nets, every other net without wire), first of the t14 try of commit 1a91882 and then of the
+build of this commit, which is the same; 7 or 8 threads.
+
+Findings on the way
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what ran
+     - what the router did
+   * - 1
+     - trunk as special wiring ahead of global route, then the flow's detailed route
+     - violations after each iteration 12,273, 3,297, 3,154, 100, 12, 12, 0: the route converged at the usual pace, with none of
+       t14's markers on the trunk. It then crashed while writing the pins' access points back
+       (``odb::dbITerm::setAccessPoint`` in ``drt::io::Writer::updateDbAccessPoints``); the database was lost.
+   * - 2
+     - the same, route with ``-no_pin_access`` (access points as found in the database, from the trunk session), two iterations
+     - 12,273 and 3,297, as run 1; no crash; every trunk net's wire as held after it was put back
+   * - 3
+     - standalone ``pin_access`` with the trunk special
+     - the same crash, so it is pin access with special nets that have pins
+   * - 4
+     - global route and ``pin_access`` with the trunk's own wires in place, then the trunk as special wiring and the route with
+       ``-no_pin_access``
+     - 17,542, 2,775, 2,404, 550, then 508 at every iteration to the 9th, when it was stopped: 508 Metal Spacing markers that
+       each name one trunk net alone, as in t14
+   * - 5
+     - global route with the trunk's own wires in place, then the trunk as special wiring and the route with ``-no_pin_access``
+       (access points from the trunk session), three iterations
+     - 10,687, 3,038, 2,724, 31: converging, so the markers of run 4 come from pin access with the trunk's wires in place
+   * - 6
+     - run 2 to the end, then one antenna round: ``repair_antennas`` (41 nets) and the route with ``-no_pin_access``
+     - main route 0 violations; the antenna route aborted (a vector index out of range in ``drt::frPinAccess``), since the new
+       diodes have no access points
+   * - 7
+     - on run 6's main route: ``repair_antennas``, then ``pin_access`` with the trunk's 2,642 pins taken off their nets, the pins
+       back, the route with ``-no_pin_access``
+     - no crash; 577, 63, 36, 0 violations; 3 nets with antenna violations left for a further round
+   * - 8
+     - the flow's route stage with the procedures above on the build of this commit (antenna repair with the pins on)
+     - main route 12,273, 3,297, 3,154, 100, 12, 12, 0, as run 1; then ``repair_antennas`` crashed in the same writer, called
+       from global route's update of its routes (``grt::GlobalRouter::updateDirtyRoutes``), since the router had run in the
+       session. Antenna repair now runs with the trunk's pins off their nets too.
+   * - 9
+     - the route stage as committed, on the same database
+     - main route as run 8; antenna rounds of 41 nets (69 diodes) and 6 nets (8 diodes), each route ending at 0 violations; every
+       trunk net's wire as held; no net open
+   * - 10
+     - the top: the same procedures on the trunk session's database of an earlier try (t14, release 1.5's top with the
+       partitions' ``clk`` pins on Metal2), each route capped at 10 iterations
+     - 2,208 trunk nets held; main route 13,535, 2,784, 2,514, 54, 1, 1, 0; one antenna round (36 nets, 49 diodes), 463, 54, 35, 0;
+       every trunk net's wire as held; no net open
+
+In run 10 the trunk session had left 20 shorts at the partitions' Metal2 ``clk`` pins (:doc:`t14_trunk_in_flow`), and no route
+around the special wiring marked them, so the router appears not to check special wiring against obstructions. The trunk's own
+violations are thus those of its session (``route_trunk.tcl`` reports them), and sign-off's routing and layout checks judge the
+whole.
+
+Trunk report
+------------
+
+The flow's check (``scripts/checks/trunk_report.tcl``, pin access 1 um), run by hand on the layouts of runs 9 and 10:
+
+.. code-block:: text
+
+   875 trunk nets, 0 with a violation. Wire on Metal4 33611.2 um, on Metal5 49780.2 um, on other layers 0.0 um, at pins 747.5 um.
+   2206 trunk nets, 0 with a violation. Wire on Metal4 67111.0 um, on Metal5 89049.0 um, on other layers 0.0 um, at pins 1937.3 um.
+
+The first is the partition's routed layout (``5_route.odb``) of the build of this commit, ahead of its ECO rounds; the second the
+top's main route of run 10, on an outline whose partitions have the old pin layer, so it shows the method at the top and not the
+top of this commit.

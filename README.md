@@ -29,10 +29,15 @@ driving two parts of a split clock group; commit b6ee88c gives each part its own
 while the rest was routed: its trunk report passed (0 of 876). Trial t14 ([runs/t14_trunk_in_flow.rst](runs/t14_trunk_in_flow.rst))
 put that method in the route stage and the ECO (commits 8997bc9 to 1a91882). The partition's main route then had a clean trunk
 report (0 of 875), but the routes around the held trunk left some of its nets open (9 in one try, `clk` in the next), so no
-build of it reached the ECO rounds. The flow was set back to that of release 1.5 (b6ee88c), and the t14 scripts stay as trial scripts that the flow does
-not call.
-The flow at HEAD is release 1.5's, with the t14 trial scripts and the clock-network count
-(`flow/scripts/report_clock_cells.tcl`) added, so the figures below are release 1.5's. The RTL is frozen at commit ed65e58; later RTL changes need a reason from a report, a review or a failing test.
+build of it reached the ECO rounds; the flow was set back to that of release 1.5. Trial t16
+([runs/t16_trunk_special.rst](runs/t16_trunk_special.rst)) holds the trunk as special wiring during every route around it, which
+the router takes as fixed: the partition's route stage then ended with no router violation, no open net, every trunk wire as
+routed in the trunk session, and a clean trunk report (0 of 875); the same procedures on an earlier top gave 0 of 2,206.
+
+The flow at HEAD routes the trunk first and holds it that way in the route stage and in both ECO rounds, and places the
+partition's `clk` pin on Metal4 (`flow/scripts/route_trunk.tcl`, `route_main.tcl`, `trunk_hold.tcl`, `eco.tcl`,
+`engine_pins.tcl`). No build of HEAD has yet reached its ECO rounds or sign-off, so the figures below are release 1.5's. The RTL is
+frozen at commit ed65e58; later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
@@ -95,7 +100,7 @@ Stages of each level: `make LEVEL-synth`, `LEVEL-floorplan`, `LEVEL-place`, `LEV
 `LEVEL-route`, `LEVEL-final` (GDS), with `LEVEL-check`, `LEVEL-report`, `LEVEL-picture` and `LEVEL-final-picture`, for `pcc_engine` and
 `pcc_bank`, and `make pcc_engine-abstract`. `LEVEL-eco` and `LEVEL-eco2` are the two ECO rounds on the routed database (variants
 `eco` and `eco2`; `eco2` is the default `FINAL_VARIANT`): slew, setup and hold repair with sign-off's own parasitics of the round's
-source, with unchanged cells held in place and the trunk-rule clock nets routed afresh. The last round is what sign-off judges and
+source, with unchanged cells held in place and the clock trunk held as special wiring. The last round is what sign-off judges and
 the hand-off carries. Each stage is redone when the content of its inputs changes. Outputs go to `build/`. `make -j2` runs the
 partition's sign-off while the top is built; the flow's own make always runs at `-j1`.
 
@@ -109,26 +114,19 @@ The misses of the present flow stand in `signoff/pending`. Runs are recorded in 
 e5, e6 and c1 to c5 in `runs/e5_eco.rst`, release 1.0 in `runs/r1_release.rst`, trials t1 to t9 in `runs/t1_tree_eco.rst`, release
 1.1 in `runs/r2_release.rst`, trials t10 and t11 in `runs/t10_sram_clock.rst`, release 1.2 in `runs/r3_release.rst`, release 1.3 in
 `runs/r4_release.rst`, trial t12 in `runs/t12_trunk_last.rst`, release 1.4 in `runs/r5_release.rst`, trial t13 in
-`runs/t13_trunk_first.rst`, release 1.5 in `runs/r6_release.rst`, trial t14 in `runs/t14_trunk_in_flow.rst`).
+`runs/t13_trunk_first.rst`, release 1.5 in `runs/r6_release.rst`, trial t14 in `runs/t14_trunk_in_flow.rst`, trial t16 in `runs/t16_trunk_special.rst`).
 
-- Trunk rule: the flow's detailed router does not hold trunk nets to Metal4 and Metal5 (666 of 876 partition trunk nets and 1,782
-  of 2,192 top trunk nets in release 1.5). Routing the trunk last on Metal4 and Metal5 alone did not converge (t12). Routing it
-  first and holding it by clearing its guides while the rest is routed (t13, `flow/scripts/trunk_first.py`, run by hand) gave a
-  clean trunk report on the partition, with sign-off's routing, LVS and parasitics passing. In the route stage (t14,
-  `flow/scripts/route_trunk.tcl`, `route_main.tcl`, `route_antenna.tcl`, `trunk_hold.tcl`) the main route's layout passed the
-  trunk report, but the routes around the held trunk rewrote its nets and left some open (9 in one try, and in the next `clk`, whose
-  Metal4 piece from the port the main route removed; putting the trunk's wires back after the antenna round did not help, since
-  the copy was the main route's).
-  The router also marks Metal Spacing within one held trunk net (508 markers on the partition, as if it read the 0.4 um wires
-  at the default 0.2 um), which sign-off's checks did not flag on t13, and each iteration on them takes minutes. At the top, the
-  trunk alone on Metal4 and Metal5 cannot reach the partitions' Metal2 `clk` pins (20 shorts), and a Metal4 pin shape cleared
-  them. None of this is in the flow; the top has not been routed past its trunk session with it.
+- Trunk rule: release 1.5's flow routed the trunk with every other net, and the router did not hold it to Metal4 and Metal5 (666 of
+  876 partition trunk nets and 1,782 of 2,192 top trunk nets). Routing it last on Metal4 and Metal5 alone did not converge (t12);
+  routing it first and holding it without guides left held nets open (t13 by hand, t14 in the flow). HEAD's flow holds it as
+  special wiring (t16): the partition's route stage gave a clean trunk report, and so did the top's main route on an earlier
+  top. HEAD's ECO rounds and top have not been run, and the trunk report of a signed-off build is still open.
 - Ring port registers stay in the hub, 4.4 mm from the ring pins (fence: RSZ-2008; column of two gaps: legalisation failed; column
   of four: the south channel overflowed).
 - Release 1.5 was built from the tree stage on, on release 1.4's synthesis and placement; its commit has not been built from an
   empty build folder.
-- The ECO routes every trunk-rule clock net afresh, which moves clock arrivals by about 0.1 ns between the ECO's own timing and
-  sign-off's. `u_loopstate`'s write-data drivers stand about 500 um from its `A_DIN` pins, and only the ECO's repair holds those
+- In release 1.5 the ECO routed every trunk-rule clock net afresh, which moved clock arrivals by about 0.1 ns between the ECO's
+  own timing and sign-off's; HEAD's ECO keeps the trunk's wires. `u_loopstate`'s write-data drivers stand about 500 um from its `A_DIN` pins, and only the ECO's repair holds those
   nets under the SRAM's slew limit.
 - `signoff run --release` has not been run, since the trunk report fails.
 - Mutant survivors: partition 11, 13, 14 and 107, top 103 and 108, each stated in the verification plan as out of reach of a test at
