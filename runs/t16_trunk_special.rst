@@ -74,6 +74,25 @@ Findings on the way
      - 2,208 trunk nets held; main route 13,535, 2,784, 2,514, 54, 1, 1, 0; one antenna round (36 nets, 49 diodes), 463, 54, 35, 0;
        every trunk net's wire as held; no net open
 
+   * - 11
+     - sign-off of the partition built with run 9's route stage and both ECO rounds (commit 490d665), and sign-off's routing
+       check alone on its base and first-ECO variants
+     - ``SIGNOFF FAIL pcc_engine: 26 passed; failed: routing, drc, lvs``, with setup +0.075 ns and hold +0.057 ns; routing: 75
+       shorts and 183 spacing errors on Metal2 to Metal4 between trunk nets and other nets, already on the base variant; LVS 67
+       shorts; DRC M2.b 138, M3.b 3, M4.b 38. The trunk report of the second ECO round's layout was 0 of 875.
+
+Run 11's cause: the router adds rectangles to the trunk's wires at via stacks for minimum area (in the DEF, ``NEW Metal3 TAPER
+( 784800 364560 ) RECT ( -570 -100 0 100 )`` on ``clknet_leaf_44_clk_regs``), and the wire's path iterator, from which the special
+wiring was written, leaves them out. The main route did not see them and put other nets' wires into them (``_0307_``'s Metal3 at
+x = 784.22 to 784.42 um against the rectangle's 784.23 to 784.80 um). ``trunk_patches`` now reads them from the wire's encoding
+and writes them into the special wiring too: on the partition's trunk session database 6,368 rectangles beside 5,141 segments
+and 10,843 vias, 7 of them on ``clknet_leaf_44_clk_regs`` as in its DEF. Run 10's top layout was made without them and was not
+checked by sign-off.
+
+With the rectangles held, the partition's route stage was run again in the same build: main route 12,281, 3,245, 3,075, 71 and
+on to 0, two antenna rounds ending at 0, every trunk wire as held. On its routed base variant sign-off's routing check passed (6 of
+6 items) and so did LVS (11 of 11), and the trunk report read 875 trunk nets, 0 with a violation.
+
 In run 10 the trunk session had left 20 shorts at the partitions' Metal2 ``clk`` pins (:doc:`t14_trunk_in_flow`), and no route
 around the special wiring marked them, so the router appears not to check special wiring against obstructions. The trunk's own
 violations are thus those of its session (``route_trunk.tcl`` reports them), and sign-off's routing and layout checks judge the

@@ -59,6 +59,7 @@ proc trunk_to_special {held tag} {
   set path_shape [odb::new_dbWirePathShape]
   set segments 0
   set vias 0
+  set patches 0
   dict for {name figures} $held {
     set net [$block findNet $name]
     set wire [$net getWire]
@@ -86,13 +87,64 @@ proc trunk_to_special {held tag} {
         }
       }
     }
+    incr patches [trunk_patches $wire $swire $tag]
     odb::dbWire_destroy $wire
     $net clearGuides
     $net setSpecial
   }
   odb::dbNet_destroy $keeper
-  puts "$tag: [dict size $held] trunk nets held as special wiring ($segments segments, $vias vias)"
+  puts "$tag: [dict size $held] trunk nets held as special wiring ($segments segments, $vias vias, $patches patches)"
   return $copies
+}
+
+# the wire's rectangles (patches) as boxes of the special wiring
+# The wire's path iterator leaves out the rectangles that the router adds for minimum area at via stacks, and the
+# Tcl binding cannot read them from the decoder, so they are read from the wire's encoding: a rectangle is the
+# opcode 14, with its four offsets from the current point in its own and the next three data words. The router
+# writes each as a path of its own (the path's opcode 0 gives the layer's id) and a point (opcodes 4 and 5 give
+# x and y). Held without them, the main route put other nets' wires into them: 75 shorts and 183 spacing errors
+# at sign-off on the partition (trial t16).
+proc trunk_patches {wire swire tag} {
+  set tech [ord::get_db_tech]
+  set length [$wire length]
+  set layer ""
+  set x ""
+  set y ""
+  set count 0
+  for {set index 0} {$index < $length} {incr index} {
+    set opcode [expr {[$wire getOpcode $index] & 0x1F}]
+    set data [$wire getData $index]
+    switch -- $opcode {
+      0 {
+        set layer [odb::dbTechLayer_getTechLayer $tech $data]
+        set x ""
+        set y ""
+      }
+      4 { set x $data }
+      5 { set y $data }
+      14 {
+        if {$layer eq "" || $layer eq "NULL" || $x eq "" || $y eq "" || $index + 3 >= $length} {
+          error "$tag: a rectangle of [[$wire getNet] getName] at word $index follows no path and point"
+        }
+        set offsets [list $data]
+        for {set word 1} {$word <= 3} {incr word} {
+          if {([$wire getOpcode [expr {$index + $word}]] & 0x1F) != 11} {
+            error "$tag: a rectangle of [[$wire getNet] getName] at word $index lacks its offsets"
+          }
+          lappend offsets [$wire getData [expr {$index + $word}]]
+        }
+        lassign $offsets dx0 dy0 dx1 dy1
+        odb::dbSBox_create $swire $layer [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}] NONE
+        incr index 3
+        incr count
+      }
+      3 - 6 - 11 - 12 - 15 - 16 - 17 {}
+      default {
+        set layer ""
+      }
+    }
+  }
+  return $count
 }
 
 # the special wiring taken off, each trunk net's own wire put back; fails unless every one is as it was
