@@ -97,9 +97,12 @@ endef
 # partition, or from the placed one with ENGINE_VIEW_SOURCE=3_place, which is enough for the top's synthesis.
 ENGINE_VIEW_SOURCE ?= 6_final
 
-# the routed variant that is signed off and handed on: eco2, after the second ECO round; eco, after the
-# first round on the routed base variant; or base. Each round works with sign-off's parasitics of its source.
-FINAL_VARIANT ?= eco2
+# the routed variant that is signed off and handed on: eco, after the first ECO round on the routed base
+# variant; eco2, after a second round on the first's; or base. Each round works with sign-off's parasitics of
+# its source. With the clock trunk held, the partition's first round met setup and hold at sign-off (+0.018 ns,
+# +0.054 ns), and the second round's fanout repair put a sg13g2_buf_2 on 14 loads of u_coef_unit/lane_coef[62]
+# (208 fF, 0.66 ns of slew), which it had modelled on placement estimates: -0.349 ns at sign-off (trial t16).
+FINAL_VARIANT ?= eco
 eco_variants := eco eco2
 final_results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(FINAL_VARIANT)
 final_done = $(BUILD)/$(1)/$(if $(filter $(eco_variants),$(FINAL_VARIANT)),$(FINAL_VARIANT),final).done
