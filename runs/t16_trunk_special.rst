@@ -93,6 +93,24 @@ With the rectangles held, the partition's route stage was run again in the same 
 on to 0, two antenna rounds ending at 0, every trunk wire as held. On its routed base variant sign-off's routing check passed (6 of
 6 items) and so did LVS (11 of 11), and the trunk report read 875 trunk nets, 0 with a violation.
 
+Both ECO rounds followed in the same build (commit c103d81). Each held all 886 trunk nets, routed the nets that it touched
+(278, then 26) with one antenna round, and ended at 0 router violations with every trunk wire as held. Sign-off of the second
+round's layout (variant ``eco2``):
+
+.. code-block:: text
+
+   SIGNOFF FAIL pcc_engine (not signed off): 28 passed; failed: slack
+   fail setup/func/slow_1p08V_125C: -0.34914 ns (at least 0), u_coef_unit/lane_coef[62]$_SDFF_PP0_/Q to g_lane[1].u_lane/iq[23]$_DFF_P_/D; 2 of 7475 endpoints miss, by 0.5932 ns in all
+
+Routing, LVS, DRC, antenna and parasitics passed. On the path, the second round's fanout repair had put ``fanout12001``, a
+``sg13g2_buf_2``, on 14 loads of the coefficient's net (208 fF, 0.657 ns of slew, 0.649 ns of delay), followed by
+``g_lane[1].u_lane/place9999``, a ``sg13g2_buf_1`` on 68.6 fF (0.615 ns). The round read +0.02 ns with sign-off's parasitics of
+its source and +0.26 ns after its repair, in which the nets that it made are modelled on placement estimates; while reading
+sign-off's parasitics it warned that ``place9999`` was no longer on the net that the parasitics gave it (STA-1651). Sign-off of
+the first round's layout (variant ``eco``, parasitics and slack only) passed: setup +0.018 ns at slow, hold +0.054 ns at fast.
+So the flow's final variant became the first round's (commit eea2c55), and the second round stays as the target
+``LEVEL-eco2``.
+
 In run 10 the trunk session had left 20 shorts at the partitions' Metal2 ``clk`` pins (:doc:`t14_trunk_in_flow`), and no route
 around the special wiring marked them, so the router appears not to check special wiring against obstructions. The trunk's own
 violations are thus those of its session (``route_trunk.tcl`` reports them), and sign-off's routing and layout checks judge the

@@ -98,9 +98,9 @@ after reset). Each check has a `-test` target that must see it fail on a bad inp
 
 Stages of each level: `make LEVEL-synth`, `LEVEL-floorplan`, `LEVEL-place`, `LEVEL-detail`, `LEVEL-cts`, `LEVEL-groute`,
 `LEVEL-route`, `LEVEL-final` (GDS), with `LEVEL-check`, `LEVEL-report`, `LEVEL-picture` and `LEVEL-final-picture`, for `pcc_engine` and
-`pcc_bank`, and `make pcc_engine-abstract`. `LEVEL-eco` and `LEVEL-eco2` are the two ECO rounds on the routed database (variants
-`eco` and `eco2`; `eco2` is the default `FINAL_VARIANT`): slew, setup and hold repair with sign-off's own parasitics of the round's
-source, with unchanged cells held in place and the clock trunk held as special wiring. The last round is what sign-off judges and
+`pcc_bank`, and `make pcc_engine-abstract`. `LEVEL-eco` and `LEVEL-eco2` are two ECO rounds on the routed database (variants
+`eco` and `eco2`; `eco`, the first, is the default `FINAL_VARIANT`): slew, setup and hold repair with sign-off's own parasitics of the round's
+source, with unchanged cells held in place and the clock trunk held as special wiring. The final variant is what sign-off judges and
 the hand-off carries. Each stage is redone when the content of its inputs changes. Outputs go to `build/`. `make -j2` runs the
 partition's sign-off while the top is built; the flow's own make always runs at `-j1`.
 
