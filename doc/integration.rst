@@ -3,8 +3,9 @@ Integration notes
 
 These notes are for the chip team that places ``pcc_bank``. Ports and registers are in the interface manual (Interface of the
 paired-carrier canceller bank), the limits in the specification (Humite-PCC specification). The figures come from release 1.3 (runs
-table, r4), one clean build of commit 9f5c361, unless a figure names another run. Both levels pass the sign-off command there, but the
-block is not signed off, because the clock trunk report fails (section "Clock trunk report").
+table, r4), one clean build of commit 9f5c361, unless a figure names another run. Releases 1.3 to 1.6 pass the sign-off command at
+both levels, but the block is not signed off, because the clock trunk report fails (section "Clock trunk report"; release 1.6,
+runs table r7: 4 of the top's trunk nets).
 
 Outline and pins
 ----------------
@@ -414,9 +415,19 @@ each layer, the first 20 violations and the count of failing nets, and fails whe
 rule from the partition's trunk nets and must see the report fail. The target ``pcc_bank-trunk-report`` is another report, of clock
 arrivals at the top's trunk during the flow.
 
-The report fails at both levels. The detailed router does not hold trunk nets to Metal4 and Metal5, and in release 1.5 (runs
-table, r6) 666 of the partition's 876 trunk nets and 1,782 of the top's 2,192 have Metal2 or Metal3 wire beyond pin access. Their
-summary lines:
+In release 1.6 (runs table, r7) the report passes on the partition and fails at the top on 4 nets. The route stage routes the trunk
+first and alone on Metal4 and Metal5, and holds it as special wiring while the other nets are routed, there and in the ECO round.
+The 4 nets are those into the partitions' ``clk`` pins (``clk_trunkww_2_net``, ``clk_trunkwe_2_net``, ``clk_trunkew_2_net``,
+``clk_trunkee_2_net``): the pin is a Metal4 shape 0.2 um wide, off the trunk's track, and the router narrows the 0.4 um wire to
+0.2 um about 1.8 um ahead of it, 0.8 um beyond pin access. The summary lines:
+
+.. code-block:: text
+
+   875 trunk nets, 0 with a violation. Wire on Metal4 33611.2 um, on Metal5 49780.2 um, on other layers 0.0 um, at pins 747.5 um.
+   2436 trunk nets, 4 with a violation. Wire on Metal4 66005.5 um, on Metal5 90172.3 um, on other layers 0.0 um, at pins 2061.8 um.
+
+In release 1.5 (runs table, r6), with the trunk routed together with the other nets, 666 of the partition's 876 trunk nets and
+1,782 of the top's 2,192 had Metal2 or Metal3 wire beyond pin access:
 
 .. code-block:: text
 

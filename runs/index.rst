@@ -530,10 +530,12 @@ channels.
      - 20 (trunk), 1,027 (main)
      - not read
    * - t16
-     - the commit that adds this row
+     - 490d665 (then c103d81)
      - pcc_engine
      - route stage of the build of the commit: trunk session 0 violations; main route and 2 antenna rounds end at 0; every
-       trunk wire as held, no net open; trunk report of the routed layout 0 of 875 (before the ECO rounds)
+       trunk wire as held, no net open; trunk report of the routed layout 0 of 875. Sign-off of 490d665's two ECO rounds failed
+       routing, LVS and DRC (the held trunk lacked the router's rectangles); with them (c103d81) routing and LVS passed and the
+       second round missed setup by 0.349 ns (``eco2``), the first round met it (+0.018 ns)
      - not read
      - not read
      - not read
@@ -551,9 +553,31 @@ channels.
      - 0
      - 0
      - not read
+   * - r7 (release 1.6)
+     - eea2c55
+     - pcc_engine
+     - build from an empty folder, in five starts as the flow changed (t16): SIGNOFF PASS; trunk report 0 of 875; final variant
+       ``eco``
+     - +0.018
+     - 0.00
+     - +0.054
+     - 0
+     - 0
+     - 43,678 cells, 600,628 um2, 50.2%
+   * - r7 (release 1.6)
+     - eea2c55
+     - pcc_bank
+     - as above, top: SIGNOFF PASS; every own check passes but the trunk report (4 of 2,436: the nets into the partitions'
+       ``clk`` pins); flat spread 0.468 ns at slow, 0.180 ns at fast
+     - +0.491
+     - 0.00
+     - +0.039
+     - 0
+     - 0
+     - 46,001 cells, 887,109 um2, 51.0%
 
 Records: :doc:`p1_area`, :doc:`p3_test_controls`, :doc:`p4_top_area`, :doc:`p6_engine_cts`, :doc:`p7_engine_route`
-(p7 and p8), :doc:`p9_engine_signoff`, :doc:`p12_first_full_pass` (p12 to p14), :doc:`e1_outline` (e1 to e4 and p15), :doc:`e5_eco` (e5, e6, c1 to c5 and the release trial), :doc:`r1_release` (release 1.0), :doc:`t1_tree_eco` (t1 to t9), :doc:`r2_release` (release 1.1), :doc:`t10_sram_clock` (t10 and t11), :doc:`r3_release` (release 1.2), :doc:`r4_release` (release 1.3), :doc:`t12_trunk_last` (t12), :doc:`r5_release` (release 1.4), :doc:`t13_trunk_first` (t13), :doc:`r6_release` (release 1.5), :doc:`t14_trunk_in_flow` (t14), :doc:`t16_trunk_special` (t16). Setup and hold of p7 to p9, p12 to p15 and e3
+(p7 and p8), :doc:`p9_engine_signoff`, :doc:`p12_first_full_pass` (p12 to p14), :doc:`e1_outline` (e1 to e4 and p15), :doc:`e5_eco` (e5, e6, c1 to c5 and the release trial), :doc:`r1_release` (release 1.0), :doc:`t1_tree_eco` (t1 to t9), :doc:`r2_release` (release 1.1), :doc:`t10_sram_clock` (t10 and t11), :doc:`r3_release` (release 1.2), :doc:`r4_release` (release 1.3), :doc:`t12_trunk_last` (t12), :doc:`r5_release` (release 1.4), :doc:`t13_trunk_first` (t13), :doc:`r6_release` (release 1.5), :doc:`t14_trunk_in_flow` (t14), :doc:`t16_trunk_special` (t16), :doc:`r7_release` (release 1.6). Setup and hold of p7 to p9, p12 to p15 and e3
 are sign-off's, on extracted parasitics, with the partition timed by its views at the top. Utilization is standard-cell area
 over the free area: 1,088,707 um2 of the partition up to p9, and from p12 on the utilization check's 1,084,655 um2 in the
 partition and 1,788,958 um2 at the top, and on the revised outline (e3, p15) 1,197,178 um2 and 1,740,090 um2.

@@ -129,3 +129,14 @@ The flow's check (``scripts/checks/trunk_report.tcl``, pin access 1 um), run by 
 The first is the partition's routed layout (``5_route.odb``) of the build of this commit, ahead of its ECO rounds; the second the
 top's main route of run 10, on an outline whose partitions have the old pin layer, so it shows the method at the top and not the
 top of this commit.
+
+Outcome
+-------
+
+The held trunk went into the flow (commits 490d665, c103d81 and eea2c55) and release 1.6 (:doc:`r7_release`) was built with it:
+both levels pass sign-off, the partition's trunk report passes (0 of 875), and the top's fails on the 4 nets into the partitions'
+``clk`` pins, which the router reaches in 0.2 um wire from about 1.8 um away. The top routed at the usual pace with the trunk held
+(2,450 nets, main route and antenna round ending at 0 violations).
+
+Not run: the second ECO round's fanout repair was not mended; a partition ``clk`` pin of the rule's width was not built; run 10's
+top layout was not judged by sign-off.

@@ -5,64 +5,57 @@ complex FIR estimate of the hub's own echo from each receive sample, adapts the 
 echo delay. It is built in IHP SG13G2 for a 115 MHz core clock and a fifteen-year life, as a top level `pcc_bank` with four identical
 hardened partitions `pcc_engine` and 15 SRAMs.
 
-![pcc_bank routed (release 1.5)](runs/pcc_bank_final.png)
+![pcc_bank routed (release 1.6)](runs/pcc_bank_final.png)
 
 The design is **not signed off**: both levels pass the sign-off command, but the clock trunk report, one of the project's own
-checks, fails. Release 1.5 is the build of commit b6ee88c by `make -j2 RECORD=1 NUM_CORES=8`, from the tree stage on at both levels,
-on a copy of release 1.4's build folder, whose synthesis, floorplan and placement came from a clean checkout of b854c6c with an
-empty build folder and have the same inputs (record in [runs/r6_release.rst](runs/r6_release.rst)). Both levels were built to GDS
-with two ECO rounds and signed off:
+checks, fails at the top on 4 of its 2,436 trunk nets. Release 1.6 is the build of commit eea2c55 by
+`make -j2 RECORD=1 NUM_CORES=8` in a fresh checkout with an empty build folder; the build was started five times in that folder as
+the flow changed, and at the end every stage's inputs equal eea2c55's by the content stamps (record in
+[runs/r7_release.rst](runs/r7_release.rst)). Both levels were built to GDS with one ECO round and signed off:
 
-- `pcc_engine`: `SIGNOFF PASS pcc_engine: 29 passed` (setup +0.283 ns, hold +0.077 ns).
-- `pcc_bank`: `SIGNOFF PASS pcc_bank: 30 passed` (setup +0.384 ns, hold +0.035 ns; levels among them).
+- `pcc_engine`: `SIGNOFF PASS pcc_engine: 29 passed` (setup +0.018 ns, hold +0.054 ns).
+- `pcc_bank`: `SIGNOFF PASS pcc_bank: 30 passed` (setup +0.491 ns, hold +0.039 ns; levels among them).
 
 The project's own checks of the same build: flat timing in both modes at slow and fast, SRAM read paths, flat clock skew and
-insertion (0.513 ns and 4.210 ns at slow), clock slew at every tree pin in both modes at every corner, utilization with plain
-channels, current density and the floorplan check on the final layouts pass; the trunk report fails (666 of 876 partition trunk
-nets and 1,782 of 2,192 top trunk nets). Scan shift (all 18 chains), four-state and the hand-off collection pass. `make` ended with
-an error, as the checks failed.
+insertion (0.468 ns and 4.150 ns at slow), clock slew at every tree pin in both modes at every corner, utilization with plain
+channels, current density and the floorplan check on the final layouts pass. The trunk report passes on the partition (875 trunk
+nets, none with a violation) and fails at the top on the 4 nets into the partitions' `clk` pins, whose 0.2 um pin the router
+reaches in 0.2 um wire from about 1.8 um away. Scan shift (all 18 chains, 22,371 scan flops) and four-state pass; the hand-off collection passes. `make` ended with an error, as the trunk report failed.
 
-Release 1.4 (commit b854c6c, one clean build, [runs/r5_release.rst](runs/r5_release.rst)) passed sign-off at both levels but failed
-the flat clock slew (3 pins at 0.527 ns) and flat skew (0.680 ns) checks, behind one delay cell that commit 615c144 had left
-driving two parts of a split clock group; commit b6ee88c gives each part its own pads. Trial t13
-([runs/t13_trunk_first.rst](runs/t13_trunk_first.rst)) routed the partition's clock trunk first on Metal4 and Metal5 and held it
-while the rest was routed: its trunk report passed (0 of 876). Trial t14 ([runs/t14_trunk_in_flow.rst](runs/t14_trunk_in_flow.rst))
-put that method in the route stage and the ECO (commits 8997bc9 to 1a91882). The partition's main route then had a clean trunk
-report (0 of 875), but the routes around the held trunk left some of its nets open (9 in one try, `clk` in the next), so no
-build of it reached the ECO rounds; the flow was set back to that of release 1.5. Trial t16
-([runs/t16_trunk_special.rst](runs/t16_trunk_special.rst)) holds the trunk as special wiring during every route around it, which
-the router takes as fixed: the partition's route stage then ended with no router violation, no open net, every trunk wire as
-routed in the trunk session, and a clean trunk report (0 of 875); the same procedures on an earlier top gave 0 of 2,206.
-
-The flow at HEAD routes the trunk first and holds it that way in the route stage and in both ECO rounds, and places the
-partition's `clk` pin on Metal4 (`flow/scripts/route_trunk.tcl`, `route_main.tcl`, `trunk_hold.tcl`, `eco.tcl`,
-`engine_pins.tcl`). No build of HEAD has yet reached its ECO rounds or sign-off, so the figures below are release 1.5's. The RTL is
-frozen at commit ed65e58; later RTL changes need a reason from a report, a review or a failing test.
+The flow routes the clock trunk first and alone on Metal4 and Metal5, and holds it as special wiring, which the router takes as
+fixed, while every other net is routed around it, in the route stage and in the ECO round (trial t16,
+[runs/t16_trunk_special.rst](runs/t16_trunk_special.rst); `flow/scripts/route_trunk.tcl`, `route_main.tcl`, `trunk_hold.tcl`,
+`eco.tcl`). Release 1.5 (commit b6ee88c, [runs/r6_release.rst](runs/r6_release.rst)) routed the trunk with the other nets and its
+trunk report failed on 666 of 876 partition trunk nets and 1,782 of 2,192 top trunk nets. Trials t12 to t15 tried the trunk
+routed last, and routed first and held without guides ([runs/t13_trunk_first.rst](runs/t13_trunk_first.rst),
+[runs/t14_trunk_in_flow.rst](runs/t14_trunk_in_flow.rst)). The final variant is the first ECO round's: the second round's fanout
+repair missed setup by 0.349 ns on the partition (t16). The RTL is frozen at commit ed65e58; later RTL changes need a reason from a
+report, a review or a failing test.
 
 ## Targets and results
 
-Figures come from the release 1.5 build (commit b6ee88c): its sign-off and the project's own checks (`make checks`,
+Figures come from the release 1.6 build (commit eea2c55): its sign-off and the project's own checks (`make checks`,
 `make scan-shift`, `make four-state`). All runs are listed in [runs/index.rst](runs/index.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| outline | about 5:1; at most 1,600,000 um2 partition, 8,800,000 um2 bank | bank 6,660.00 x 1,319.64 um (5.05:1, 8,788,802 um2); partition 1,240.32 x 1,288.98 um (1,598,748 um2); sign-off's goals pass | release 1.5 |
-| core clock | 115 MHz (8.695 ns) at slow_1p08V_125C, 5% OCV, 4% aging | partition setup +0.283 ns; top +0.384 ns in func; flat +0.283 ns in func, +1.501 ns in shift | release 1.5 |
-| hold | fast and slow corners, 50 ps uncertainty | partition +0.077 ns; top +0.035 ns; flat +0.026 ns at fast | release 1.5 |
+| outline | about 5:1; at most 1,600,000 um2 partition, 8,800,000 um2 bank | bank 6,660.00 x 1,319.64 um (5.05:1, 8,788,802 um2); partition 1,240.32 x 1,288.98 um (1,598,748 um2); sign-off's goals pass | release 1.6 |
+| core clock | 115 MHz (8.695 ns) at slow_1p08V_125C, 5% OCV, 4% aging | partition setup +0.018 ns; top +0.491 ns in func; flat +0.018 ns in func, +1.397 ns in shift | release 1.6 |
+| hold | fast and slow corners, 50 ps uncertainty | partition +0.054 ns; top +0.039 ns; flat +0.028 ns at fast | release 1.6 |
 | throughput | 260 core cycles a block or less | 257 (`FIGURE block_cycles`) | bench `+case=workload` |
-| size | about 74,000 placed cells | 43,582 in each partition, 45,756 at the top | release 1.5 |
-| SRAMs | 15 | 15 | release 1.5 |
-| utilization | 52% partition, 54% top | partition 50.1% (600,136 um2 over 1,197,178 um2 of open rows), top 50.8% (884,618 over 1,740,090 um2); plain channels within 30 um | release 1.5 |
-| SRAM read paths | setup met at slow with the aging derate | every one of the 15 met, worst +0.688 ns (`u_window` of each partition) | release 1.5 |
-| clock skew, insertion | 0.6 ns, 5.1 ns | flat over every register and SRAM clock pin: spread 0.513 ns at slow (3.697 to 4.210 ns), 0.237 ns at fast; ring clock 0.562 ns; partition port skew 0.113 ns and skew 0.354 ns at sign-off | release 1.5 |
-| clock slew | 0.5 ns at every tree pin, 150 ps at flop clock pins at typical | flat: no tree pin over 0.5 ns in either mode at any corner, worst 0.298 ns at slow; sign-off's typical flop check passes at both levels | release 1.5 |
-| static IR drop | 1.2% partition, 0.8% top | partition 0.063%, top 0.050% (fed at the pins) | release 1.5 |
-| supply current density | 0.85 of the technology limits | no segment or via over at either level | release 1.5 |
-| clock trunk rule | Metal4 and Metal5, double width and spacing | 666 of 876 partition trunk nets and 1,782 of 2,192 top trunk nets have Metal2 or Metal3 wire beyond 1 um of pin access | release 1.5 |
-| DRC, LVS, antennas, routing | clean | partition clean; top clean, with the partitions as black boxes | release 1.5 |
-| scan | 18 chains, 0011 and random shift | all chains pass on the final netlists | release 1.5 |
-| coverage, mutants | 90% lines and branches; 85% and 70% | pass at both levels | release 1.5 |
-| power | not a target | partition 51.3 mW, top 230.3 mW on the workload | release 1.5 |
+| size | about 74,000 placed cells | 43,678 in each partition, 46,001 at the top | release 1.6 |
+| SRAMs | 15 | 15 | release 1.6 |
+| utilization | 52% partition, 54% top | partition 50.2% (600,628 um2 over 1,197,178 um2 of open rows), top 51.0% (887,109 over 1,740,090 um2); plain channels within 30 um | release 1.6 |
+| SRAM read paths | setup met at slow with the aging derate | every one of the 15 met, worst +0.698 ns (`u_window` of each partition) | release 1.6 |
+| clock skew, insertion | 0.6 ns, 5.1 ns | flat over every register and SRAM clock pin: spread 0.468 ns at slow (3.682 to 4.150 ns), 0.180 ns at fast; ring clock 0.563 ns; partition port skew 0.105 ns and skew 0.356 ns at sign-off | release 1.6 |
+| clock slew | 0.5 ns at every tree pin, 150 ps at flop clock pins at typical | flat: no tree pin over 0.5 ns in either mode at any corner, worst 0.281 ns at slow; sign-off's typical flop check passes at both levels | release 1.6 |
+| static IR drop | 1.2% partition, 0.8% top | partition 0.063%, top 0.050% (fed at the pins) | release 1.6 |
+| supply current density | 0.85 of the technology limits | no segment or via over at either level | release 1.6 |
+| clock trunk rule | Metal4 and Metal5, double width and spacing | partition: 0 of 875 trunk nets with a violation; top: 4 of 2,436 (the nets into the partitions' `clk` pins, 0.2 um wide beyond 1 um of pin access) | release 1.6 |
+| DRC, LVS, antennas, routing | clean | partition clean; top clean, with the partitions as black boxes | release 1.6 |
+| scan | 18 chains, 0011 and random shift | all chains pass on the final netlists | release 1.6 |
+| coverage, mutants | 90% lines and branches; 85% and 70% | pass at both levels | release 1.6 |
+| power | not a target | partition 51.2 mW, top 230.3 mW on the workload | release 1.6 |
 
 ## Layout of the repository
 
@@ -114,20 +107,19 @@ The misses of the present flow stand in `signoff/pending`. Runs are recorded in 
 e5, e6 and c1 to c5 in `runs/e5_eco.rst`, release 1.0 in `runs/r1_release.rst`, trials t1 to t9 in `runs/t1_tree_eco.rst`, release
 1.1 in `runs/r2_release.rst`, trials t10 and t11 in `runs/t10_sram_clock.rst`, release 1.2 in `runs/r3_release.rst`, release 1.3 in
 `runs/r4_release.rst`, trial t12 in `runs/t12_trunk_last.rst`, release 1.4 in `runs/r5_release.rst`, trial t13 in
-`runs/t13_trunk_first.rst`, release 1.5 in `runs/r6_release.rst`, trial t14 in `runs/t14_trunk_in_flow.rst`, trial t16 in `runs/t16_trunk_special.rst`).
+`runs/t13_trunk_first.rst`, release 1.5 in `runs/r6_release.rst`, trial t14 in `runs/t14_trunk_in_flow.rst`, trial t16 in `runs/t16_trunk_special.rst`, release 1.6 in `runs/r7_release.rst`).
 
-- Trunk rule: release 1.5's flow routed the trunk with every other net, and the router did not hold it to Metal4 and Metal5 (666 of
-  876 partition trunk nets and 1,782 of 2,192 top trunk nets). Routing it last on Metal4 and Metal5 alone did not converge (t12);
-  routing it first and holding it without guides left held nets open (t13 by hand, t14 in the flow). HEAD's flow holds it as
-  special wiring (t16): the partition's route stage gave a clean trunk report, and so did the top's main route on an earlier
-  top. HEAD's ECO rounds and top have not been run, and the trunk report of a signed-off build is still open.
+- Trunk rule at the top: the 4 nets into the partitions' `clk` pins fail the trunk report (release 1.6). The pin is a Metal4 shape
+  0.2 um wide, off the trunk's track, so the router narrows the 0.4 um wire about 1.8 um ahead of it. A pin of the rule's width on
+  the trunk's track is the fix in view; it changes the partition's pins and has not been built. The partition passes.
 - Ring port registers stay in the hub, 4.4 mm from the ring pins (fence: RSZ-2008; column of two gaps: legalisation failed; column
   of four: the south channel overflowed).
-- Release 1.5 was built from the tree stage on, on release 1.4's synthesis and placement; its commit has not been built from an
-  empty build folder.
-- In release 1.5 the ECO routed every trunk-rule clock net afresh, which moved clock arrivals by about 0.1 ns between the ECO's
-  own timing and sign-off's; HEAD's ECO keeps the trunk's wires. `u_loopstate`'s write-data drivers stand about 500 um from its `A_DIN` pins, and only the ECO's repair holds those
-  nets under the SRAM's slew limit.
+- The second ECO round (`LEVEL-eco2`) missed setup at sign-off by 0.349 ns on the partition (t16): its fanout repair put a
+  `sg13g2_buf_2` on 14 loads, which it had modelled on placement estimates. The flow signs off the first round; the second round's
+  repair is not mended.
+- Release 1.6's partition setup margin is +0.018 ns at sign-off (release 1.5: +0.283 ns after two rounds).
+- `u_loopstate`'s write-data drivers stand about 500 um from its `A_DIN` pins, and only the ECO's repair holds those nets under
+  the SRAM's slew limit.
 - `signoff run --release` has not been run, since the trunk report fails.
 - Mutant survivors: partition 11, 13, 14 and 107, top 103 and 108, each stated in the verification plan as out of reach of a test at
   the ports. The bench's twelve runs take about 45 s in all, over the 40 s that sign-off advises for gatesim and mutants.
