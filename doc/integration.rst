@@ -419,7 +419,8 @@ In release 1.6 (runs table, r7) the report passes on the partition and fails at 
 first and alone on Metal4 and Metal5, and holds it as special wiring while the other nets are routed, there and in the ECO round.
 The 4 nets are those into the partitions' ``clk`` pins (``clk_trunkww_2_net``, ``clk_trunkwe_2_net``, ``clk_trunkew_2_net``,
 ``clk_trunkee_2_net``): the pin is a Metal4 shape 0.2 um wide, off the trunk's track, and the router narrows the 0.4 um wire to
-0.2 um about 1.8 um ahead of it, 0.8 um beyond pin access. The summary lines:
+0.2 um about 1.8 um ahead of it, 0.8 um beyond pin access. A wider pin, or one on the trunk's track, left the same narrowing in
+trials by hand (runs table, t16). The summary lines:
 
 .. code-block:: text
 

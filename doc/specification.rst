@@ -435,9 +435,10 @@ a layer range of its own, so the route stage routes the trunk nets first, alone,
 narrowed to Metal4 and Metal5, and repairs their antennas there. Every later detailed route, in the route stage and in each ECO
 round, then holds the trunk's wires as special wiring, which the router takes as fixed, and puts them back as the nets' own wires
 afterwards (``flow/scripts/route_trunk.tcl``, ``route_main.tcl`` and ``trunk_hold.tcl``). In release 1.6 the trunk report finds no violation on
-the partition's 875 trunk nets and 4 on the top's 2,436: the nets into the partitions' ``clk`` pins, whose 0.2 um Metal4 pin lies off
-the trunk's track, so that the router narrows the wire about 1.8 um ahead of it. Routed together with every other net, the trunk
-had reached its pins on Metal2 and Metal3 on 666 of the partition's 876 trunk nets and 1,782 of the top's 2,192 (release 1.5).
+the partition's 875 trunk nets and 4 on the top's 2,436: the nets into the partitions' ``clk`` pins, where the router narrows the
+wire to the default width about 1.5 um ahead of the pin, whatever the pin's width and place (trials t17 to t19). Routed together
+with every other net, the trunk had reached its pins on Metal2 and Metal3 on 666 of the partition's 876 trunk nets and 1,782 of
+the top's 2,192 (release 1.5).
 
 The trees as built, counted on the routed databases of release 1.5 by ``flow/scripts/report_clock_cells.tcl``, which traces each
 clock from its port through buffers, inverters, clock gates and delay cells to the register, SRAM and partition clock pins. Pads are

@@ -76,8 +76,9 @@ The top's four failing nets are the nets into the partitions' ``clk`` pins (``cl
 ``clk_trunkew_2_net``, ``clk_trunkee_2_net``). Each ends at its pin, a Metal4 shape of 0.2 x 1.0 um, in 0.2 um wire: on
 ``clk_trunkww_2_net`` the 0.4 um wire ends at y = 24.98 um, 0.96 um east of the pin's centre line, and a 0.2 um wire runs from
 y = 24.68 um north and west into the pin (bottom edge y = 26.46 um), about 0.8 um of it beyond the 1 um of pin access. The pin is
-narrower than the rule's wire and lies off the trunk's track, so the router narrows the wire ahead of it. A pin of the rule's
-width on the trunk's track would take the wire at full width; that changes the partition's pins and was not built.
+narrower than the rule's wire and lies off the trunk's track, but neither is the cause: trials t17 to t19 after the build
+(:doc:`t16_trunk_special`) made the pin 0.4 um wide, put it on the trunk's track, and both, in the top's trunk session by hand, and
+the router narrowed the wire about 1.5 um ahead of the pin each time.
 
 Scan shift (``make scan-shift``): all 18 chains of the final netlists pass, 22,371 scan flops on the chains. Four-state
 (``make four-state``) passes. The hand-off collection passes (every view of both levels in ``build/handoff``). ``make`` ended with an error, as the

@@ -130,6 +130,41 @@ The first is the partition's routed layout (``5_route.odb``) of the build of thi
 top's main route of run 10, on an outline whose partitions have the old pin layer, so it shows the method at the top and not the
 top of this commit.
 
+The top's four nets into the partitions' ``clk`` pins (t17 to t19)
+-------------------------------------------------------------------
+
+After release 1.6, the top's trunk session was run again by hand on its global-route database (``5_1_grt.odb`` of the build,
+variants ``t17`` to ``t19``, 6 threads), each with the partition's ``clk`` pin changed in the top's database only, then the trunk
+report on the trunk session's layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - ``clk`` pin
+     - trunk session
+     - trunk report
+   * - release 1.6
+     - Metal4, 0.2 x 1.0 um, 0.96 um west of the trunk's track
+     - 0 violations
+     - 4 of 2,436
+   * - t17
+     - 0.4 x 1.0 um, same centre
+     - 0 violations
+     - 4 of 2,447: the 0.4 um wire ends at y = 25.40 um and a 0.2 um jog joins the pin
+   * - t18
+     - 0.2 x 1.0 um, on the trunk's track
+     - 0 violations
+     - 4 of 2,447
+   * - t19
+     - 0.4 x 1.0 um, on the trunk's track
+     - 0 violations
+     - 4 of 2,447: the 0.4 um wire ends at y = 24.98 um and runs on at 0.2 um straight into the pin (bottom edge y = 26.46 um)
+
+The router thus narrows the rule's wire to the default width about 1.5 um ahead of the pin whatever the pin's width and place,
+and neither change clears the 4 nets. A wire of the rule's width drawn from the trunk's end into each pin, as a scripted step
+after the trunk session, is the fix left to try; it was not written.
+
 Outcome
 -------
 
@@ -138,5 +173,5 @@ both levels pass sign-off, the partition's trunk report passes (0 of 875), and t
 ``clk`` pins, which the router reaches in 0.2 um wire from about 1.8 um away. The top routed at the usual pace with the trunk held
 (2,450 nets, main route and antenna round ending at 0 violations).
 
-Not run: the second ECO round's fanout repair was not mended; a partition ``clk`` pin of the rule's width was not built; run 10's
-top layout was not judged by sign-off.
+Not run: the second ECO round's fanout repair was not mended; the stubs of the rule's width into the partitions' ``clk`` pins were
+not written; run 10's top layout and t17 to t19 were not judged by sign-off.

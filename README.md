@@ -109,9 +109,10 @@ e5, e6 and c1 to c5 in `runs/e5_eco.rst`, release 1.0 in `runs/r1_release.rst`, 
 `runs/r4_release.rst`, trial t12 in `runs/t12_trunk_last.rst`, release 1.4 in `runs/r5_release.rst`, trial t13 in
 `runs/t13_trunk_first.rst`, release 1.5 in `runs/r6_release.rst`, trial t14 in `runs/t14_trunk_in_flow.rst`, trial t16 in `runs/t16_trunk_special.rst`, release 1.6 in `runs/r7_release.rst`).
 
-- Trunk rule at the top: the 4 nets into the partitions' `clk` pins fail the trunk report (release 1.6). The pin is a Metal4 shape
-  0.2 um wide, off the trunk's track, so the router narrows the 0.4 um wire about 1.8 um ahead of it. A pin of the rule's width on
-  the trunk's track is the fix in view; it changes the partition's pins and has not been built. The partition passes.
+- Trunk rule at the top: the 4 nets into the partitions' `clk` pins fail the trunk report (release 1.6). The router narrows the
+  0.4 um wire to 0.2 um about 1.5 um ahead of the pin; a 0.4 um pin, a pin on the trunk's track and both, tried by hand in the
+  top's trunk session (t17 to t19), left the same 4 nets. A stub of the rule's width drawn into each pin after the trunk session
+  is the fix left to try. The partition passes.
 - Ring port registers stay in the hub, 4.4 mm from the ring pins (fence: RSZ-2008; column of two gaps: legalisation failed; column
   of four: the south channel overflowed).
 - The second ECO round (`LEVEL-eco2`) missed setup at sign-off by 0.349 ns on the partition (t16): its fanout repair put a
