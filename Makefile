@@ -160,6 +160,9 @@ $(eval $(call placed_rules,pcc_bank,3_place))
 # The top's clock trunk is held with dont_touch, which global_connect skips. The top's GDS takes the routed
 # partition's.
 pcc_bank_final_hook := flow/scripts/connect_held.tcl
+
+# The top's trunk ends on the partitions' clk pins, ahead of which the router narrows it.
+pcc_bank_trunk_hook := flow/scripts/trunk_widen.tcl
 pcc_bank_final_inputs = $(engine_view_dir)/6_final.gds
 
 # clock tree and global route of the partition
@@ -194,10 +197,12 @@ $(BUILD)/$(1)/groute.done: $(BUILD)/$(1)/groute.sum
 # repair; fill cells
 $(BUILD)/$(1)/route.sum: $(BUILD)/$(1)/groute.done FORCE
 	$$(call stamp,$$(call results,$(1))/5_1_grt.odb $$(call results,$(1))/5_1_grt.sdc $$($(1)_groute_inputs) \
-	  $(route_scripts))
+	  $(route_scripts) $$($(1)_trunk_hook))
 
 $(BUILD)/$(1)/route.done: $(BUILD)/$(1)/route.sum
 	$$(call orfs_stage,$(1),route) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_trunk.tcl RUN_LOG_NAME_STEM=5_2_1_trunk
+	$$(if $$($(1)_trunk_hook),$$(call orfs_stage,$(1),route) run RUN_SCRIPT=$(CURDIR)/$$($(1)_trunk_hook) \
+	  RUN_LOG_NAME_STEM=5_2_1_widen)
 	$$(call orfs_stage,$(1),route) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_main.tcl RUN_LOG_NAME_STEM=5_2_route
 	$$(call orfs_stage,$(1),route) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $$@
