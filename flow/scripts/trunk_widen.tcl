@@ -3,14 +3,14 @@
 # layer's default width. At the top the last 1.7 um ahead of each partition's clk pin came out 0.2 um wide, which
 # is beyond the pin access that the trunk rule allows (release 1.6, 4 nets). Each default-width segment of a
 # trunk net that does not lie within the pin access of one of the net's pins is drawn again here at the rule's
-# width. One that runs into a pin is split, and its last part, within half the access distance, stays narrow.
+# width, up to 0.5 um from the pin's cell.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_trunk.odb 5_1_grt.sdc
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set access [expr {round(1.0 * $dbu)}]
-set keep [expr {$access / 2}]
+set keep [expr {round(0.5 * $dbu)}]
 
 # the wire's paths, read from its encoding
 # The router writes every segment, via and rectangle as a path of its own, which starts with the opcode 0 (the
@@ -174,56 +174,64 @@ proc within {box outer} {
   return [expr {$x0 >= $ox0 && $y0 >= $oy0 && $x1 <= $ox1 && $y1 <= $oy1}]
 }
 
-proc touches {box outer} {
-  lassign $box x0 y0 x1 y1
-  lassign $outer ox0 oy0 ox1 oy1
-  return [expr {$x0 <= $ox1 && $ox0 <= $x1 && $y0 <= $oy1 && $oy0 <= $y1}]
-}
-
 proc bloat {box amount} {
   lassign $box x0 y0 x1 y1
   return [list [expr {$x0 - $amount}] [expr {$y0 - $amount}] [expr {$x1 + $amount}] [expr {$y1 + $amount}]]
 }
 
-# a default-width segment at the rule's width, or split where it runs into a pin
-# The split point lies half a default width inside the pin's reach, so that the narrow part's box, end extension
-# included, stays within it. The point that lies on the pin side keeps its own extension.
+proc overlaps {box outer} {
+  lassign $box x0 y0 x1 y1
+  lassign $outer ox0 oy0 ox1 oy1
+  return [expr {$x0 < $ox1 && $ox0 < $x1 && $y0 < $oy1 && $oy0 < $y1}]
+}
+
+proc inside {x y box} {
+  lassign $box x0 y0 x1 y1
+  return [expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}]
+}
+
+# a default-width segment at the rule's width, or split where it runs into a pin's keep-out
+# Each pin has a keep-out: its cell's outline grown by keep, within the pin's access box. A wire of the rule's
+# width stays out of it, so that it keeps at least the rule's spacing from the cell (the partition's obstruction
+# runs to its edge). A segment that runs into the keep-out is split where its wide part's box meets it, and its
+# narrow part must then lie within the pin's access box.
 proc widen {path rule pins} {
-  global access keep
+  global keep
+  if {[$rule getSpacing] > $keep} {
+    error "trunk_widen: the keep-out is narrower than the rule's spacing on [[dict get $path layer] getName]"
+  }
   set width [[dict get $path layer] getWidth]
-  set box [segment_box $path $width]
+  set rule_half [expr {[$rule getWidth] / 2}]
   set wide [dict replace $path rule $rule]
   foreach pin $pins {
-    if {[within $box [bloat $pin $access]]} {
+    if {[within [segment_box $path $width] [lindex $pin 1]]} {
       return [list $path]
     }
   }
   foreach pin $pins {
-    if {![touches $box $pin]} {
+    lassign $pin box reach zone
+    if {![overlaps [segment_box $wide [$rule getWidth]] $zone]} {
       continue
     }
-    lassign [bloat $pin $keep] rx0 ry0 rx1 ry1
     lassign [dict get $path points] first last
+    if {[inside {*}[lrange $first 0 1] $zone]} {
+      lassign [list $last $first] first last
+    }
     lassign $first x0 y0
     lassign $last x1 y1
-    set half [expr {$width / 2}]
-    # the point inside the pin's reach goes last
-    if {![within [list $x1 $y1 $x1 $y1] [list $rx0 $ry0 $rx1 $ry1]]} {
-      lassign [list $last $first] first last
-      lassign $first x0 y0
-      lassign $last x1 y1
+    if {[inside $x0 $y0 $zone] || ![inside $x1 $y1 $zone]} {
+      error "trunk_widen: a segment from ($x0, $y0) to ($x1, $y1) passes a pin's keep-out without ending in it"
     }
+    lassign $zone zx0 zy0 zx1 zy1
     if {$x0 == $x1} {
-      set split_y [expr {$y0 < $y1 ? $ry0 + $half : $ry1 - $half}]
-      set split [list $x0 $split_y ""]
+      set split [list $x0 [expr {$y0 < $zy0 ? $zy0 - $rule_half : $zy1 + $rule_half}] ""]
     } else {
-      set split_x [expr {$x0 < $x1 ? $rx0 + $half : $rx1 - $half}]
-      set split [list $split_x $y0 ""]
+      set split [list [expr {$x0 < $zx0 ? $zx0 - $rule_half : $zx1 + $rule_half}] $y0 ""]
     }
     set outer [dict replace $wide points [list $first $split]]
     set inner [dict replace $path points [list $split $last]]
-    if {![within [segment_box $inner $width] [bloat $pin $keep]]} {
-      error "trunk_widen: the narrow end of a segment at ($x1, $y1) lies beyond the pin's reach"
+    if {![within [segment_box $inner $width] $reach]} {
+      error "trunk_widen: the narrow end of a segment at ($x1, $y1) lies beyond the pin's access box"
     }
     return [list $outer $inner]
   }
@@ -252,10 +260,17 @@ foreach net [$block getNets] {
   odb::dbWire_destroy $scratch
   incr checked
 
+  # each pin's box, access box and keep-out
   set pins {}
   foreach iterm [$net getITerms] {
     set box [$iterm getBBox]
-    lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set cell [[$iterm getInst] getBBox]
+    set cell [bloat [list [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]] $keep]
+    set reach [bloat $box $access]
+    set zone [list [expr {max([lindex $cell 0], [lindex $reach 0])}] [expr {max([lindex $cell 1], [lindex $reach 1])}] \
+      [expr {min([lindex $cell 2], [lindex $reach 2])}] [expr {min([lindex $cell 3], [lindex $reach 3])}]]
+    lappend pins [list $box $reach $zone]
   }
   set drawn {}
   set changed 0
