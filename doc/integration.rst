@@ -2,10 +2,10 @@ Integration notes
 =================
 
 These notes are for the chip team that places ``pcc_bank``. Ports and registers are in the interface manual (Interface of the
-paired-carrier canceller bank), the limits in the specification (Humite-PCC specification). The figures come from release 1.3 (runs
-table, r4), one clean build of commit 9f5c361, unless a figure names another run. Releases 1.3 to 1.6 pass the sign-off command at
-both levels, but the block is not signed off, because the clock trunk report fails (section "Clock trunk report"; release 1.6,
-runs table r7: 4 of the top's trunk nets).
+paired-carrier canceller bank), the limits in the specification (Humite-PCC specification). Release 1.7 (runs
+table, r8), one clean build of commit 900b20f, is signed off: both levels pass the sign-off command and every project check passes.
+The figures of the sections on clocks, timing on the partition's views, estimates and the trunk report come from release 1.7, and the
+others from release 1.3 (runs table, r4), one clean build of commit 9f5c361, unless a figure names another run.
 
 Outline and pins
 ----------------
@@ -74,7 +74,7 @@ Clocks
 at x = 4,126.56 um on the south edge and ``ring_clk`` at x = 1,556.64 um. Both pins are driven in the constraints by ``sg13g2_buf_4``.
 The table gives the late arrivals at every register and SRAM clock pin of the bank, measured from the block's clock pin with the
 partitions' trees inside, with the derates of the constraints, as the clock arrival check (``make clock-skew``) reads them at the slow
-and fast corners, in release 1.5 (runs table, r6). The typical corner was not read.
+and fast corners, in release 1.7. The typical corner was not read.
 
 .. list-table::
    :header-rows: 1
@@ -85,29 +85,29 @@ and fast corners, in release 1.5 (runs table, r6). The typical corner was not re
      - last arrival (ns)
      - skew (ns)
    * - ``clk``, slow_1p08V_125C
-     - 3.697
-     - 3.910
-     - 4.210
-     - 0.513
+     - 3.699
+     - 3.892
+     - 4.150
+     - 0.451
    * - ``clk``, fast_1p32V_m40C
-     - 1.576
-     - 1.678
-     - 1.813
-     - 0.237
+     - 1.581
+     - 1.672
+     - 1.761
+     - 0.180
    * - ``ring_clk``, slow_1p08V_125C
-     - 0.578
-     - 1.083
-     - 1.139
-     - 0.562
+     - 0.577
+     - 1.081
+     - 1.154
+     - 0.577
    * - ``ring_clk``, fast_1p32V_m40C
-     - 0.238
+     - 0.236
      - 0.446
-     - 0.470
-     - 0.232
+     - 0.473
+     - 0.237
 
-The earliest pin of ``clk`` at the slow corner is port A of ``u_loopstate`` and the latest a hub register of the scheduler. The
-specification asks for an insertion delay of 5.1 ns or less and 0.6 ns of skew, and both are met at both corners. No clock tree pin
-exceeds 0.5 ns of slew in either mode at any corner (worst 0.298 ns at slow). The structure of the tree is given in the
+The earliest pin of ``clk`` at the slow corner is port A of ``u_loopstate`` and the latest a register of ``u_engine1``'s receive
+queue. The specification asks for an insertion delay of 5.1 ns or less and 0.6 ns of skew, and both are met at both corners. No clock
+tree pin exceeds 0.5 ns of slew in either mode at any corner (worst 0.281 ns at slow). The structure of the tree is given in the
 specification, section "Clock tree".
 
 Port budgets
@@ -232,12 +232,12 @@ These figures rest on typical-only data or on abstract views, and are estimates:
 
 - Parasitics. The kit's extraction rules are nominal only. Sign-off's slow and fast extraction are the nominal one with its
   capacitance scaled by 1.12 and 0.88, so every slow and fast figure of timing, slew and clock arrival rests on it.
-- Power (51.3 mW a partition, 230.3 mW for the bank), static IR drop and supply current density are at the typical corner only, with
+- Power (51.2 mW a partition, 230.3 mW for the bank), static IR drop and supply current density are at the typical corner only, with
   the workload's activity from a simulation without cell delays, so glitch power is left out. The IR drop is static, with ideal
   supplies at each level's own pins, and the top counts each partition with the power of the partition's own run.
 - The 150 ps limit on register clock pins is checked at the typical corner only.
-- The top's sign-off times each partition by its Liberty timing view (setup +0.366 ns, hold +0.032 ns). The flat timing check below
-  gives +0.283 ns and +0.025 ns.
+- The top's sign-off times each partition by its Liberty timing view (setup +0.494 ns, hold +0.049 ns). The flat timing check below
+  gives +0.018 ns and +0.023 ns.
 - DRC and LVS of the top treat the partitions and the SRAMs as black boxes, and those of the partition its SRAMs. Antenna rules at
   the top were not checked at the partitions' inputs, because the partition's LEF has no gate area.
 - SRAM timing at the fast corner is at -55 C (section "SRAMs").
@@ -315,7 +315,7 @@ The timing models are written without port drivers and with zero clock source la
 top's sign-off read. The flow's settings of the top read no typical view of the partition, so the session that writes the top's
 typical model is given it explicitly.
 
-``make handoff-views`` collected all 13 views of each level in release 1.3, and the hash check passed at both levels. The
+``make handoff-views`` collected all 13 views of each level in releases 1.3 and 1.7, and the hash check passed at both levels. The
 comparisons of the collected views were made on copies of runs p13 and p14 and were not repeated on later runs. There both netlists of
 each level equalled byte for byte the ones that sign-off wrote of the same database, and the partition's netlist, slow parasitics and
 ``func`` constraints, read in OpenSTA without the sign-off command's SDC procedures, gave sign-off's slow setup and hold slack of run p13 (-0.025 ns and
@@ -337,28 +337,28 @@ each of ``u_engine0`` to ``u_engine3``, and times the whole bank in each mode at
      - hold on the views (ns)
      - hold flat (ns)
    * - ``func``, slow
-     - +0.366
-     - +0.283
-     - +0.189
-     - +0.189
+     - +0.494
+     - +0.018
+     - +0.208
+     - +0.208
    * - ``func``, fast
-     - +3.398
-     - +3.405
-     - +0.032
-     - +0.025
+     - +3.212
+     - +3.214
+     - +0.049
+     - +0.023
    * - ``shift``, slow
-     - +1.521
-     - +1.521
-     - +0.189
-     - +0.189
+     - +1.387
+     - +1.387
+     - +0.208
+     - +0.208
    * - ``shift``, fast
-     - +5.960
-     - +5.960
-     - +0.032
-     - +0.025
+     - +5.902
+     - +5.902
+     - +0.049
+     - +0.023
 
-The flat setup figure at slow in ``func`` is the partition's own (+0.283 ns in its sign-off). The flat hold figure at fast lies at the
-top, at ``u_collection/link_data[44]``, 7 ps below the figure on the views.
+The flat setup figure at slow in ``func`` is the partition's own (+0.018 ns in its sign-off). The flat hold figure at fast lies at the
+top, at ``u_collection/link_data[53]``, 26 ps below the figure on the views.
 
 Kit restriction
 ---------------
@@ -415,17 +415,17 @@ each layer, the first 20 violations and the count of failing nets, and fails whe
 rule from the partition's trunk nets and must see the report fail. The target ``pcc_bank-trunk-report`` is another report, of clock
 arrivals at the top's trunk during the flow.
 
-In release 1.6 (runs table, r7) the report passes on the partition and fails at the top on 4 nets. The route stage routes the trunk
-first and alone on Metal4 and Metal5, and holds it as special wiring while the other nets are routed, there and in the ECO round.
-The 4 nets are those into the partitions' ``clk`` pins (``clk_trunkww_2_net``, ``clk_trunkwe_2_net``, ``clk_trunkew_2_net``,
-``clk_trunkee_2_net``): the pin is a Metal4 shape 0.2 um wide, off the trunk's track, and the router narrows the 0.4 um wire to
-0.2 um about 1.8 um ahead of it, 0.8 um beyond pin access. A wider pin, or one on the trunk's track, left the same narrowing in
-trials by hand (runs table, t16). The summary lines:
+In release 1.7 (runs table, r8) the report passes at both levels. The route stage routes the trunk first and alone on Metal4 and
+Metal5, and holds it as special wiring while the other nets are routed, there and in the ECO round. The router draws the last
+segments ahead of a pin at the default width, and ahead of the partitions' ``clk`` pins these reached about 1.8 um from the pin,
+beyond pin access (release 1.6, runs table r7: 4 of the top's 2,436 trunk nets). The top therefore draws those segments again at
+the rule's width after its trunk session, up to 0.5 um from the partition's edge, so that the wire keeps the default width only
+within 0.8 um of each pin (runs table, t20). The summary lines:
 
 .. code-block:: text
 
    875 trunk nets, 0 with a violation. Wire on Metal4 33611.2 um, on Metal5 49780.2 um, on other layers 0.0 um, at pins 747.5 um.
-   2436 trunk nets, 4 with a violation. Wire on Metal4 66005.5 um, on Metal5 90172.3 um, on other layers 0.0 um, at pins 2061.8 um.
+   2435 trunk nets, 0 with a violation. Wire on Metal4 65298.8 um, on Metal5 89928.1 um, on other layers 0.0 um, at pins 2050.8 um.
 
 In release 1.5 (runs table, r6), with the trunk routed together with the other nets, 666 of the partition's 876 trunk nets and
 1,782 of the top's 2,192 had Metal2 or Metal3 wire beyond pin access:

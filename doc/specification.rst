@@ -434,13 +434,15 @@ level) get the clock rule of the kit restriction (Integration notes, "Kit restri
 a layer range of its own, so the route stage routes the trunk nets first, alone, from global route's guides with the signal layers
 narrowed to Metal4 and Metal5, and repairs their antennas there. Every later detailed route, in the route stage and in each ECO
 round, then holds the trunk's wires as special wiring, which the router takes as fixed, and puts them back as the nets' own wires
-afterwards (``flow/scripts/route_trunk.tcl``, ``route_main.tcl`` and ``trunk_hold.tcl``). In release 1.6 the trunk report finds no violation on
-the partition's 875 trunk nets and 4 on the top's 2,436: the nets into the partitions' ``clk`` pins, where the router narrows the
-wire to the default width about 1.5 um ahead of the pin, whatever the pin's width and place (trials t17 to t19). Routed together
-with every other net, the trunk had reached its pins on Metal2 and Metal3 on 666 of the partition's 876 trunk nets and 1,782 of
-the top's 2,192 (release 1.5).
+afterwards (``flow/scripts/route_trunk.tcl``, ``route_main.tcl`` and ``trunk_hold.tcl``). The router gives up a net's rule within
+about 1.7 um of a pin and draws the last segments at the default width. Ahead of the partitions' ``clk`` pins this reached beyond
+the pin access that the trunk report allows, whatever the pin's width and place (release 1.6, trials t17 to t19), so after its trunk
+session the top draws each such segment again at the rule's width, up to 0.5 um from the pin's cell, which keeps the rule's
+spacing from the partition's obstruction (``flow/scripts/trunk_widen.tcl``, trial t20). Routed together with every other net, the
+trunk had reached its pins on Metal2 and Metal3 on 666 of the partition's 876 trunk nets and 1,782 of the top's 2,192 (release
+1.5).
 
-The trees as built, counted on the routed databases of release 1.5 by ``flow/scripts/report_clock_cells.tcl``, which traces each
+The trees as built, counted on the routed databases of release 1.7 by ``flow/scripts/report_clock_cells.tcl``, which traces each
 clock from its port through buffers, inverters, clock gates and delay cells to the register, SRAM and partition clock pins. Pads are
 the cells that the balancing step put in (``clkbal_*``, and ``*_pad*`` ahead of a trunk or register-tree root). Areas are Liberty
 areas, and the share is of the level's standard-cell area without fill cells.
@@ -458,7 +460,7 @@ areas, and the share is of the level's standard-cell area without fill cells.
      - none
    * - tree buffers and inverters
      - 1,167 ``buf_8``, 78 ``buf_4``, 237 inverters
-     - 2,553 ``buf_8``, 211 ``buf_4``, 457 inverters
+     - 2,561 ``buf_8``, 214 ``buf_4``, 450 inverters
      - 56 ``buf_8``, 3 ``buf_4``, 5 inverters
    * - clock gates (``sg13g2_slgcp_1``)
      - 82
@@ -466,15 +468,15 @@ areas, and the share is of the level's standard-cell area without fill cells.
      - 13
    * - pads of the balancing step (``buf_1``, ``buf_2``, ``buf_4``, delay cells)
      - 139, 0, 205, 65
-     - 361, 2, 352, 546
+     - 479, 2, 479, 542
      - none
    * - antenna diodes on clock nets
-     - 17
-     - 24
+     - 19
+     - 22
      - none
    * - area of all of these
-     - 37,551 um2 (6.2% of the cell area)
-     - 98,593 um2 (11.1%)
+     - 37,562 um2 (6.2% of the cell area)
+     - 101,383 um2 (11.4%)
      - 1,793 um2 (0.2%)
    * - cells from the clock pin to a register
      - 11 to 21
@@ -490,7 +492,7 @@ areas, and the share is of the level's standard-cell area without fill cells.
      - 142
 
 Clock arrivals are the late arrivals at every register and SRAM clock pin, from the block's clock pin, with the constraints' derates.
-The bank's figures are those of release 1.5's clock arrival check (``make clock-skew``), which runs at the slow and fast corners. The
+The bank's figures are those of release 1.7's clock arrival check (``make clock-skew``), which runs at the slow and fast corners. The
 partition's are its own sign-off's, mean arrival and skew, at all three corners.
 
 .. list-table::
@@ -501,19 +503,20 @@ partition's are its own sign-off's, mean arrival and skew, at all three corners.
      - bank, ``clk``: first, mean, last; spread (ns)
      - bank, ``ring_clk``: first, mean, last; spread (ns)
    * - slow_1p08V_125C
-     - 2.675; 0.354
-     - 3.697, 3.910, 4.210; 0.513
-     - 0.578, 1.083, 1.139; 0.562
+     - 2.659; 0.356
+     - 3.699, 3.892, 4.150; 0.451
+     - 0.577, 1.081, 1.154; 0.577
    * - typ_1p20V_25C
-     - 1.661
+     - 1.653
      - not read
      - not read
    * - fast_1p32V_m40C
-     - 1.100
-     - 1.576, 1.678, 1.813; 0.237
-     - 0.238, 0.446, 0.470; 0.232
+     - 1.095
+     - 1.581, 1.672, 1.761; 0.180
+     - 0.236, 0.446, 0.473; 0.237
 
 The targets, flat over every register and SRAM clock pin, are skew 0.6 ns, insertion delay 5.1 ns or less from the block's clock pin,
-clock slew 0.5 ns at every pin at every corner and 150 ps at register clock pins at the typical corner. Release 1.5 meets all four:
-no tree pin exceeds 0.5 ns of slew in either mode at any corner (worst 0.298 ns at slow, at a split leaf's twin), and sign-off's
+clock slew 0.5 ns at every pin at every corner and 150 ps at register clock pins at the typical corner. Release 1.7 meets all four:
+no tree pin exceeds 0.5 ns of slew in either mode at any corner (worst 0.281 ns at slow, at the input of
+``u_engine0/clkbuf_2_1_0_u_sequencer.address_clk_near``), and sign-off's
 typical check of register clock pins passes at both levels.

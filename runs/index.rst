@@ -586,9 +586,53 @@ channels.
      - 0
      - 0
      - not read
+   * - t20 build 1
+     - 8166fa0
+     - pcc_bank
+     - top rebuilt from its route stage in a copy of release 1.6's folder, with the trunk's default-width segments ahead of the
+       partitions' ``clk`` pins widened: ``make checks`` passes, trunk report 0 of 2,436; SIGNOFF FAIL on routing (1 Metal4
+       spacing, ``clk_trunkwe_2_net`` 0.20 um from ``u_engine1``); scan shift stopped by hand, four-state and hand-off not run
+     - +0.491
+     - 0.00
+     - +0.039
+     - 0
+     - 0
+     - 46,001 cells, 887,109 um2, 51.0%
+   * - t20 build 2
+     - 900b20f
+     - pcc_bank
+     - as build 1, the wide parts kept 0.5 um from the pin's cell: SIGNOFF PASS; every own check passes, trunk report 0 of 2,436
+     - +0.491
+     - 0.00
+     - +0.039
+     - 0
+     - 0
+     - 46,001 cells, 887,109 um2, 51.0%
+   * - r8 (release 1.7)
+     - 900b20f
+     - pcc_engine
+     - build from an empty folder in one start: SIGNOFF PASS, every figure as in release 1.6; trunk report 0 of 875; final
+       variant ``eco``
+     - +0.018
+     - 0.00
+     - +0.054
+     - 0
+     - 0
+     - 43,678 cells, 600,628 um2, 50.2%
+   * - r8 (release 1.7)
+     - 900b20f
+     - pcc_bank
+     - as above, top: SIGNOFF PASS; every own check passes, trunk report 0 of 2,435; flat spread 0.451 ns at slow, 0.180 ns at
+       fast
+     - +0.494
+     - 0.00
+     - +0.049
+     - 0
+     - 0
+     - 46,012 cells, 887,207 um2, 51.0%
 
 Records: :doc:`p1_area`, :doc:`p3_test_controls`, :doc:`p4_top_area`, :doc:`p6_engine_cts`, :doc:`p7_engine_route`
-(p7 and p8), :doc:`p9_engine_signoff`, :doc:`p12_first_full_pass` (p12 to p14), :doc:`e1_outline` (e1 to e4 and p15), :doc:`e5_eco` (e5, e6, c1 to c5 and the release trial), :doc:`r1_release` (release 1.0), :doc:`t1_tree_eco` (t1 to t9), :doc:`r2_release` (release 1.1), :doc:`t10_sram_clock` (t10 and t11), :doc:`r3_release` (release 1.2), :doc:`r4_release` (release 1.3), :doc:`t12_trunk_last` (t12), :doc:`r5_release` (release 1.4), :doc:`t13_trunk_first` (t13), :doc:`r6_release` (release 1.5), :doc:`t14_trunk_in_flow` (t14), :doc:`t16_trunk_special` (t16 to t19), :doc:`r7_release` (release 1.6). Setup and hold of p7 to p9, p12 to p15 and e3
+(p7 and p8), :doc:`p9_engine_signoff`, :doc:`p12_first_full_pass` (p12 to p14), :doc:`e1_outline` (e1 to e4 and p15), :doc:`e5_eco` (e5, e6, c1 to c5 and the release trial), :doc:`r1_release` (release 1.0), :doc:`t1_tree_eco` (t1 to t9), :doc:`r2_release` (release 1.1), :doc:`t10_sram_clock` (t10 and t11), :doc:`r3_release` (release 1.2), :doc:`r4_release` (release 1.3), :doc:`t12_trunk_last` (t12), :doc:`r5_release` (release 1.4), :doc:`t13_trunk_first` (t13), :doc:`r6_release` (release 1.5), :doc:`t14_trunk_in_flow` (t14), :doc:`t16_trunk_special` (t16 to t19), :doc:`r7_release` (release 1.6), :doc:`t20_trunk_widen` (t20), :doc:`r8_release` (release 1.7). Setup and hold of p7 to p9, p12 to p15 and e3
 are sign-off's, on extracted parasitics, with the partition timed by its views at the top. Utilization is standard-cell area
 over the free area: 1,088,707 um2 of the partition up to p9, and from p12 on the utilization check's 1,084,655 um2 in the
 partition and 1,788,958 um2 at the top, and on the revised outline (e3, p15) 1,197,178 um2 and 1,740,090 um2.

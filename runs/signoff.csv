@@ -1,18 +1,18 @@
 name,figure,value
 pcc_bank,bench_block_cycles,257
-pcc_bank,cell_area_um2,887109
+pcc_bank,cell_area_um2,887207
 pcc_bank,core_area_um2,8.7583e+06
 pcc_bank,die_area_um2,8.7888e+06
-pcc_bank,excepted_endpoints,11534
+pcc_bank,excepted_endpoints,11548
 pcc_bank,exceptions,12
-pcc_bank,hold_slack_ns,0.039275
+pcc_bank,hold_slack_ns,0.048782
 pcc_bank,max_delays_ns,68.695
 pcc_bank,period_ns,8.695
-pcc_bank,power_mw,230.296
-pcc_bank,setup_slack_ns,0.490806
+pcc_bank,power_mw,230.299
+pcc_bank,setup_slack_ns,0.4945
 pcc_bank,synth_cells,32236
-pcc_bank,timed_endpoints,45157
-pcc_bank,wire_length_um,2.82141e+06
+pcc_bank,timed_endpoints,45164
+pcc_bank,wire_length_um,2.82256e+06
 pcc_engine,bench_block_cycles,257
 pcc_engine,cell_area_um2,600628
 pcc_engine,core_area_um2,1.58691e+06
