@@ -612,7 +612,7 @@ channels.
      - 900b20f
      - pcc_engine
      - build from an empty folder in one start: SIGNOFF PASS, every figure as in release 1.6; trunk report 0 of 875; final
-       variant ``eco``
+       variant ``eco``; ``signoff run --release`` after the build: PASS, 30 passed
      - +0.018
      - 0.00
      - +0.054
@@ -623,7 +623,7 @@ channels.
      - 900b20f
      - pcc_bank
      - as above, top: SIGNOFF PASS; every own check passes, trunk report 0 of 2,435; flat spread 0.451 ns at slow, 0.180 ns at
-       fast
+       fast; ``signoff run --release`` after the build: PASS, 31 passed
      - +0.494
      - 0.00
      - +0.049

@@ -87,6 +87,10 @@ the hand-off's sign-off reports stayed as they were:
 .. code-block:: text
 
    SIGNOFF PASS pcc_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
-   (the top: not ended at this commit)
+   SIGNOFF PASS pcc_bank: 31 passed; not applicable: frozen, rebuilt, faults
+
+A first release run of the top was started without ``-D engine_variant=eco``, which ``make signoff`` passes. It compared the
+partition inside the top's GDS with the GDS of the partition's base variant and failed LVS's macro item (``1 macros differ from
+their own GDS files: pcc_engine``); it was stopped in DRC and run again with the same variables as ``make signoff``.
 
 Not run as part of this build: the typical corner of the clock arrival check.

@@ -9,7 +9,9 @@ hardened partitions `pcc_engine` and 15 SRAMs.
 
 Release 1.7 is signed off: both levels pass the sign-off command and every project check passes. It is the build of commit
 900b20f by `make -j2 RECORD=1 NUM_CORES=8` in a fresh checkout with an empty build folder, in one start, and `make` ended without
-error (record in [runs/r8_release.rst](runs/r8_release.rst)). Both levels were built to GDS with one ECO round:
+error (record in [runs/r8_release.rst](runs/r8_release.rst)). Both levels were built to GDS with one ECO round, and `signoff run
+--release`, run after the build with an output folder of its own, passes at both levels (`SIGNOFF PASS pcc_engine: 30 passed`,
+`SIGNOFF PASS pcc_bank: 31 passed`, the record check among them):
 
 - `pcc_engine`: `SIGNOFF PASS pcc_engine: 29 passed` (setup +0.018 ns, hold +0.054 ns).
 - `pcc_bank`: `SIGNOFF PASS pcc_bank: 30 passed` (setup +0.494 ns, hold +0.049 ns; levels among them).
@@ -118,7 +120,5 @@ e5, e6 and c1 to c5 in `runs/e5_eco.rst`, release 1.0 in `runs/r1_release.rst`, 
 - The partition's setup margin is +0.018 ns at sign-off in releases 1.6 and 1.7 (release 1.5: +0.283 ns after two rounds).
 - `u_loopstate`'s write-data drivers stand about 500 um from its `A_DIN` pins, and only the ECO's repair holds those nets under
   the SRAM's slew limit.
-- `signoff run --release` was run after the build on release 1.7's partition, with its own output folder:
-  `SIGNOFF PASS pcc_engine: 30 passed` (the record check among them). The top's release run had not ended at this commit.
 - Mutant survivors: partition 11, 13, 14 and 107, top 103 and 108, each stated in the verification plan as out of reach of a test at
   the ports. The bench's twelve runs take about 45 s in all, over the 40 s that sign-off advises for gatesim and mutants.
