@@ -136,6 +136,13 @@ the transfer. The bank never withdraws ``res_valid`` or ``ring_out_valid`` and n
 ``rx_ready``, ``ref_ready`` and ``ring_in_ready`` may change in any cycle. No transfer is lost or repeated when a ready changes.
 From reset until their first transfer, ``res_valid``, ``ring_out_valid`` and the data and flags of both interfaces are 0.
 
+In scan test ``test_mode`` is 1. It opens every clock gate and passes each raw reset pin through its reset synchronizer, so
+``rst_n`` at 0 puts every flop of the core domain that has a reset to its reset value, and ``ring_rst_n`` at 0 every such flop of
+the ring domain, at
+once and without a clock. Flops without a reset keep their value. While shifting (``scan_en`` at 1) the tester drives ``clk`` and
+``ring_clk`` at 40 ns, in phase from one source, and holds both resets at 1. Chain 17 passes from the core domain to the ring domain
+through a lockup latch, and its timing in shift rests on that phase relation.
+
 Receive samples
 ---------------
 

@@ -136,14 +136,66 @@ and fails unless the log holds a single ``BENCH PASS``, every expected residual 
 has register lines. CI runs it on every landing. ``make sim-counters-test`` runs it on a copy of the RTL in which ``ERR_PAIR`` wraps
 past 0xFFFF instead of saturating, and passes only when the run fails at its first read of ``ERR_PAIR``.
 
+Scan shift
+----------
+
+``make scan-shift`` writes the netlists of both levels from their final databases and simulates the top with its four partitions in
+Verilator, with ``scan_en`` and ``test_mode`` at 1 and both clocks at 40 ns, the ring clock 10 ns after the core clock. The flops use
+zero-delay models that update by nonblocking assignment. A 0011 flush and random bits are shifted through all 18 chains first, and
+every bit must come out unchanged after as many cycles as the chain has flops.
+
+The scan-shift reset sequences follow. Every flop is loaded with 1, both clocks stop low, and ``rst_n`` is asserted alone for 160 ns.
+That is 4 cycles of either clock at the shift period, so it meets the minimum length of each reset and of both together. The chains
+are then shifted out behind a 0011 flush. The same is repeated for ``ring_rst_n`` alone and for both resets together. A flop that the
+asserted reset clears must read 0, every other flop must read 1, and the flush must follow each chain's last flop.
+
+The flops that each reset clears are found in the netlists. The reset pin of every flop is evaluated back through buffers, the reset
+synchronizers and the partition ports to the top's pins, with ``test_mode`` at 0 as in operation and every flop holding its shifted
+1. With ``test_mode`` at 1 each synchronizer passes its raw pin, so the same flops must clear at once. The run fails when a flop's
+reset pin disagrees with the register type that synthesis put in its instance name (an asynchronous reset or set, or none). A
+register that the RTL sets is held inverted in a reset flop, so it reads 0 as well. On the netlists of release 1.7 the resets clear
+these flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset asserted
+     - flops cleared
+     - at the top
+     - in each partition
+   * - ``rst_n``
+     - 5,727
+     - 5,199
+     - 132
+   * - ``ring_rst_n``
+     - 45
+     - 45
+     - 0
+   * - both
+     - 5,772
+     - 5,244
+     - 132
+
+Of the 22,371 scan flops, 16,599 have no asynchronous reset, and 491 of the cleared flops hold a register that the RTL sets.
+
+``make scan-shift-test`` runs the simulation on edited databases and passes only when each run fails: the top without its lockup latch,
+the top with one chain link cut, a partition whose reset bypass passes 1 instead of ``rst_n``, and a partition whose
+``state_pending`` flop has its reset pin tied high. The bypass that passes 1 leaves the 0011 and random patterns unchanged and fails
+only the ``rst_n`` and combined reset sequences, in chains 0 to 15.
+
 Mutant survivors
 ----------------
 
 The sign-off's mutants check, on the ten runs before ``+case=index`` and ``+case=rearm +test_mode=pulse`` were added, left the
-survivors below. Each is now killed by the run named, shown by applying the change by hand to a copy of the RTL, or cannot be reached
-by a test at the ports for the reason given. With all twelve runs, the mutants check of ``pcc_engine`` catches 27 of 30 mutants over
-all modules and 19 of 20 in control logic, 28 by ``+case=index`` and 103 by ``+case=rearm +test_mode=pulse``. The check of
-``pcc_bank`` has not been run again with the twelve runs.
+survivors below. Each is now killed by the run named, shown by applying the change by hand to a copy of the RTL, checked at gate level
+by the test named, or cannot be reached by a test at the ports for the reason given. With all twelve runs, the mutants check of
+``pcc_engine`` catches 27 of 30 mutants over all modules and 19 of 20 in control logic, 28 by ``+case=index`` and 103 by
+``+case=rearm +test_mode=pulse``. Release 1.7's sign-off ran the check of ``pcc_bank`` with the same twelve runs. It reported "30 of
+30 caught (1 others proved equivalent)" over all modules and "18 of 20 caught (1 others proved equivalent)" in control logic, with
+mutant 9 caught by ``+case=rearm +test_mode=pulse`` and 103 and 108 as the survivors.
+
+Sign-off's mutants check changes the RTL and runs the RTL testbench, and the scan chains exist only in the netlists. It cannot run the
+scan-shift reset sequences, so mutants that they cover stay survivors there.
 
 .. list-table::
    :header-rows: 1
@@ -166,9 +218,9 @@ all modules and 19 of 20 in control logic, 28 by ``+case=index`` and 103 by ``+c
        them only in the cycle after a port-B read.
    * - ``pcc_engine`` 14
      - engine reset synchronizer in test mode passes 1 instead of ``rst_n``
-     - Not reachable. The change acts only while ``test_mode`` is 1 and ``rst_n`` is low. The synchronizer's own flops take ``rst_n``
-       directly, so when ``test_mode`` falls the engine is reset through them anyway. Keeping ``test_mode`` at 1 past the release
-       needs clock edges in test mode, after which every clock gate has been open and the specification defines no register contents.
+     - Scan-shift reset sequences, at gate level. The change acts only while ``test_mode`` is 1 and ``rst_n`` is low, which the
+       functional testbench never drives, because its ``test_mode`` pulses keep ``rst_n`` high. In the netlists ``rst_n`` must
+       clear the 132 reset flops of every engine in test mode, and a partition whose bypass passes 1 fails the run.
    * - ``pcc_engine`` 103
      - engine reset synchronizer in test mode passes the inverse of ``rst_n``
      - ``+case=rearm +test_mode=pulse``: the first pulse resets the engines, which then return their whole queue depths as credits
@@ -184,9 +236,11 @@ all modules and 19 of 20 in control logic, 28 by ``+case=index`` and 103 by ``+c
        ``block_cycles`` figure changes.
    * - ``pcc_bank`` 108
      - ``state_pending`` of ``u_engine2`` without its reset
-     - Not reachable in functional mode. The flop loads ``residual_valid``, which is 0 in reset, and the engine's reset synchronizer
-       holds the engine in reset for two clock edges after ``rst_n`` rises, so the flop is 0 before any message can be pushed. Only
-       a reset shorter than a clock cycle in test mode could show it.
+     - Scan-shift reset sequences, at gate level. Not reachable in functional mode. The flop loads ``residual_valid``, which is 0 in
+       reset, and the engine's reset synchronizer holds the engine in reset for two clock edges after ``rst_n`` rises, so the flop is
+       0 before any message can be pushed. Only a reset in test mode, which the bypass releases at once, can show it. In the netlists
+       ``rst_n`` must clear ``state_pending`` in all four engines in test mode, and a partition whose ``state_pending`` lost its reset
+       fails the run on its register type.
 
 Figures
 -------

@@ -2,8 +2,8 @@ include = "signoff/pcc_bank.limits.toml"
 design = "designs/pcc_bank.json"
 patience = 4
 
-# routed variant judged: base, eco after the first ECO round or eco2 after the second (-D variant=eco2), and the
-# partition's variant whose views the top was built on (-D engine_variant=eco2)
+# routed variant judged: base, or eco after the ECO round (-D variant=eco), and the
+# partition's variant whose views the top was built on (-D engine_variant=eco)
 [vars]
 variant = "base"
 engine_variant = "base"
@@ -49,6 +49,12 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "both raw resets are asynchronous and reach only their reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "with test_mode at 1 each reset synchronizer passes its raw reset to every flop of its domain, so that shifting does not reset the chains; the constraints bound each release to every flop"
 
 # register-ring handshake between ring_clk and core_clk
 [[crossing]]
@@ -122,11 +128,6 @@ name = "test_mode"
 input_pct = [0, 20]
 
 # coverage
-[[coverage.exclude]]
-module = "pcc_reset_sync"
-text = ["assign rst_n = test_mode ? raw_rst_n : stage2;"]
-reason = "test_mode is 1 only in scan test. The functional bench raises it only for 1 ns at a time in the rearm run, with rst_n high and both clocks low, so both arms pass the same high level. The scan shift simulation of the netlists runs with it at 1."
-
 [[coverage.exclude]]
 module = "pcc_scheduler"
 text = ["default: begin"]

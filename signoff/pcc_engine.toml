@@ -1,7 +1,7 @@
 include = "signoff/pcc_engine.limits.toml"
 design = "designs/pcc_engine.json"
 
-# routed variant judged: base, eco after the first ECO round or eco2 after the second (-D variant=eco2)
+# routed variant judged: base, or eco after the ECO round (-D variant=eco)
 [vars]
 variant = "base"
 
@@ -34,6 +34,12 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "the raw core reset is asynchronous and reaches only the partition's reset synchronizer"
 
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "with test_mode at 1 the reset synchronizer passes the raw core reset to every flop, so that shifting does not reset the chains; the constraints bound its release to every flop to half a core cycle"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
@@ -56,9 +62,3 @@ driver = "sg13g2_buf_4"
 load_ff = 20
 input_pct = [0, 60]
 output_pct = [0, 60]
-
-# coverage
-[[coverage.exclude]]
-module = "pcc_reset_sync"
-text = ["assign rst_n = test_mode ? raw_rst_n : stage2;"]
-reason = "test_mode is 1 only in scan test. The functional bench raises it only for 1 ns at a time in the rearm run, with rst_n high and both clocks low, so both arms pass the same high level. The scan shift simulation of the netlists runs with it at 1."

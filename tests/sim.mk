@@ -16,9 +16,18 @@ scan-shift:
 	tests/scan_shift/run.sh $(ENGINE_ODB) $(BANK_ODB)
 
 # the top without its lockup latch, and with one chain link cut, must fail the check
+# So must a partition whose reset bypass passes 1, which only the rst_n sequences show, and one whose state_pending flop
+# has lost its reset, which its register type shows.
 scan-shift-test:
 	status=0; tests/scan_shift/run.sh $(ENGINE_ODB) $(BANK_ODB) no_lockup || status=$$?; test $$status -eq 1
 	status=0; tests/scan_shift/run.sh $(ENGINE_ODB) $(BANK_ODB) broken_link || status=$$?; test $$status -eq 1
+	status=0; tests/scan_shift/run.sh $(ENGINE_ODB) $(BANK_ODB) bypass_inactive || status=$$?; test $$status -eq 1
+	test "$$(grep -c "^chain .* 0 wrong$$" $(BUILD)/sim/scan_shift/bypass_inactive/sim.log)" = 18
+	grep -q "^reset rst_n: .* [1-9][0-9]* chains wrong" $(BUILD)/sim/scan_shift/bypass_inactive/sim.log
+	grep -q "^reset ring_rst_n: .* 0 chains wrong" $(BUILD)/sim/scan_shift/bypass_inactive/sim.log
+	grep -q "^reset both: .* [1-9][0-9]* chains wrong" $(BUILD)/sim/scan_shift/bypass_inactive/sim.log
+	status=0; tests/scan_shift/run.sh $(ENGINE_ODB) $(BANK_ODB) lost_reset || status=$$?; test $$status -eq 1
+	grep -q "disagrees with the register type" $(BUILD)/sim/scan_shift/lost_reset/chains.log
 
 # the bench's longest case on RTL, outside sign-off's bench list: BREACH, ERR_PAIR and ERR_START past 0xFFFF
 sim_sram := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog

@@ -57,8 +57,9 @@ set_load 0.020 [all_outputs]
 # test mode
 if {$test_held} {
   if {$mode eq "shift"} {
-    # scan shift: chains enabled, clock gates open, reset synchronizers bypassed
-    set_case_analysis 1 [get_ports scan_en]
+    # scan shift: clock gates open, reset synchronizers bypassed
+    # scan_en stays free, so that its tree to every scan flop is timed at the shift period. The clock gates take
+    # test_mode | scan_en, which test_mode holds at 1 here.
     set_case_analysis 1 [get_ports test_mode]
   } else {
     # functional: scan muxes, clock-gate test enables and reset bypasses off
@@ -100,6 +101,14 @@ set_input_delay {*}$outside -max [expr {0.2 * $clk_period}] [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max [expr {0.2 * $clk_period}] [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# In shift chain 17 ends on a ring-clock flop, so the budget of scan_out[17]
+# counts from the ring clock's arrival there. Counted from the core clock's,
+# whose tree is 2.3 ns longer, the port missed hold by 1.65 ns (release 1.7).
+if {$mode eq "shift"} {
+  set_output_delay {*}$ring_outside -max [expr {0.2 * $clk_period}] [get_ports {scan_out[17]}]
+  set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[17]}]
+}
 
 # test controls
 # The partitions want scan_en and test_mode at their pins by 40% of the
@@ -156,14 +165,28 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # data, command and read data, which an enable from a synchronized handshake
 # takes at least two cycles after they settle, so hold between the clocks is
 # not real. Each path is still bounded to one core cycle, counted without clock
-# latency, so that held data settles before the handshake can take it. In shift
-# the clocks stay apart too, and the core cycle is the shift clock's 40 ns. The
-# one scan crossing, at the end of chain 17, passes a lockup latch, which gives
-# it half a shift period of hold margin. The bound also covers chain 17's last,
-# ring-domain flop to scan_out[17], whose output delay is the tester's 20% of
-# the shift period: with the bound left at the functional 8.695 ns in shift,
-# that port had 0.695 ns from its flop's clock pin (release 1.0: -0.109 ns).
-set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
-set_max_delay $clk_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# latency, so that held data settles before the handshake can take it.
+# In func the bounds run from clock to clock. Chain 17's crossing through its
+# lockup latch is among them, but there scan_en is 0 and that path carries no
+# data.
+if {$mode eq "func"} {
+  set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+  set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+  set_max_delay $clk_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+}
+
+# In shift the tester drives both clocks in phase from one source, so the
+# bounds cover only the data pins of the functional capture registers. Chain
+# 17's crossing (lockup latch to the first ring-clock flop, and the last
+# ring-clock flop to scan_out[17]) is timed for setup and hold as a path
+# within one clock.
+if {$mode eq "shift"} {
+  set core_captures [get_pins {u_ring_access.u_request_sync.stage1*/D u_ring_access.access_*/D}]
+  set ring_captures [get_pins {u_ring_node.u_acknowledge_sync.stage1*/D u_ring_node.u_alive_sync.stage1*/D \
+    u_ring_node.response[*/D}]
+  set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to $core_captures
+  set_false_path -hold -from [get_clocks ring_clk] -to $core_captures
+  set_max_delay $clk_period -ignore_clock_latency -from [get_clocks core_clk] -to $ring_captures
+  set_false_path -hold -from [get_clocks core_clk] -to $ring_captures
+}

@@ -52,8 +52,9 @@ set_load 0.020 [all_outputs]
 # test mode
 if {$test_held} {
   if {$mode eq "shift"} {
-    # scan shift: chains enabled, clock gates open, reset synchronizers bypassed
-    set_case_analysis 1 [get_ports scan_en]
+    # scan shift: clock gates open, reset synchronizers bypassed
+    # scan_en stays free, so that its tree to every scan flop is timed at the shift period. The clock gates take
+    # test_mode | scan_en, which test_mode holds at 1 here.
     set_case_analysis 1 [get_ports test_mode]
   } else {
     # functional: scan muxes, clock-gate test enables and reset bypasses off

@@ -47,8 +47,6 @@ def parse_expression(tokens, position):
     if token == ")":
         return [], position
     name = token[1:] if token.startswith("\\") else token
-    if "'" in token:
-        name = "constant"
     return [name], position + 1
 
 
@@ -143,6 +141,7 @@ class Netlist:
                 for bit in bits:
                     outputs.setdefault(module.net(bit), []).append(bit)
         flops = []
+        parities = []
         latches = []
         blocks = []
         inversions = 0
@@ -178,9 +177,10 @@ class Netlist:
             kind, item, parity = found[0]
             inversions += parity
             if kind == "port":
-                return flops, latches, blocks, inversions, item
+                return flops, parities, latches, blocks, inversions, item
             if kind == "flop":
                 flops.append(item)
+                parities.append(inversions % 2)
                 cell, pins = pins_of[item]
                 net = self.output_of(module, pins, cell)
             elif kind == "latch":
@@ -191,14 +191,208 @@ class Netlist:
                 instance, pin = item
                 blocks.append(item)
                 cell, pins = pins_of[instance]
-                inner_flops, inner_latches, _, inner_inversions, end = self.trace(cell, pin)
+                inner_flops, inner_parities, inner_latches, _, inner_inversions, end = self.trace(cell, pin)
                 if end.split("[")[1] != pin.split("[")[1]:
                     raise ChainFault(f"{instance}: {pin} leads to {end}")
                 flops.extend(f"{instance}/{name}" for name in inner_flops)
+                parities.extend((inversions + parity) % 2 for parity in inner_parities)
                 latches.extend(f"{instance}/{name}" for name in inner_latches)
                 inversions += inner_inversions
                 direction, port = self.modules[cell].ports["scan_out"]
                 net = module.net(pins["scan_out"][port.index(end)])
+
+
+RESETS = ("rst_n", "ring_rst_n")
+CASES = {"rst_n": ("rst_n",), "ring_rst_n": ("ring_rst_n",), "both": RESETS}
+BUFFERS = ("sg13g2_buf", "sg13g2_dlygate")
+GATES = {"and": (0, False), "nand": (0, True), "or": (1, False), "nor": (1, True)}
+SYNTHESIS_NAME = re.compile(r"\$_(DFFE?|DFFSRE?|SDFF|SDFFE|SDFFCE)_([PN]+)([01]?)")
+
+
+class ResetState:
+    """States of the flops just after the given resets fall in functional mode, with the clocks stopped and every flop
+    holding the 1 shifted into it."""
+
+    def __init__(self, netlist, asserted):
+        self.netlist = netlist
+        self.inputs = {"test_mode": 0, "scan_en": 0}
+        for port in RESETS:
+            self.inputs[port] = 0 if port in asserted else 1
+        self.pins_of = {name: {instance: (cell, pins) for cell, instance, pins in module.instances}
+                        for name, module in netlist.modules.items()}
+        self.port_of = {name: {bit: (port, index) for port, (_, bits) in module.ports.items()
+                               for index, bit in enumerate(bits)}
+                        for name, module in netlist.modules.items()}
+        self.blocks = {"": ("pcc_bank", None, None)}
+        self.values = {}
+
+    def block(self, path, instance):
+        inner = f"{path}{instance}/"
+        if inner not in self.blocks:
+            module_name = self.blocks[path][0]
+            cell, pins = self.pins_of[module_name][instance]
+            self.blocks[inner] = (cell, path, pins)
+        return inner
+
+    def value(self, path, net):
+        """0, 1, or None where unknown; a loop reads as unknown."""
+        key = (path, net)
+        if key not in self.values:
+            self.values[key] = None
+            self.values[key] = self.evaluate(path, net)
+        return self.values[key]
+
+    def evaluate(self, path, net):
+        if net in ("1'b0", "1'b1"):
+            return int(net[-1])
+        module_name, parent, parent_pins = self.blocks[path]
+        module = self.netlist.modules[module_name]
+        driver = self.netlist.drivers[module_name].get(net)
+        if driver is None:
+            if net not in self.port_of[module_name]:
+                return None
+            if parent is None:
+                return self.inputs.get(net)
+            port, index = self.port_of[module_name][net]
+            return self.value(parent, self.netlist.modules[self.blocks[parent][0]].net(parent_pins[port][index]))
+        cell, instance, pin = driver
+        if cell in self.netlist.modules:
+            inner = self.block(path, instance)
+            return self.value(inner, self.netlist.modules[cell].net(pin))
+        _, pins = self.pins_of[module_name][instance]
+
+        def signal(name):
+            return self.value(path, module.net(pins[name][0]))
+
+        if cell.startswith(("sg13g2_sdf", "sg13g2_df")):
+            state = self.flop(path, instance)
+            level = {"reset": 0, "set": 1, "kept": 1}.get(state)
+            return None if level is None else level ^ (pin == "Q_N")
+        if cell.startswith("sg13g2_dl"):
+            return 0 if "RESET_B" in pins and signal("RESET_B") == 0 else None
+        if cell == "sg13g2_tiehi":
+            return 1
+        if cell == "sg13g2_tielo":
+            return 0
+        if cell.startswith(BUFFERS):
+            return signal("A")
+        if cell.startswith("sg13g2_inv"):
+            level = signal("A")
+            return None if level is None else 1 - level
+        if cell.startswith("sg13g2_mux2"):
+            select, low, high = signal("S"), signal("A0"), signal("A1")
+            if select is None:
+                return low if low == high else None
+            return high if select else low
+        kind = re.sub(r"\d+b?_\d+$", "", cell[len("sg13g2_"):])
+        if kind in GATES:
+            control, inverted = GATES[kind]
+            levels = []
+            for name in pins:
+                if name in OUTPUT_PINS:
+                    continue
+                level = signal(name)
+                if level is not None and name.endswith("_N"):
+                    level = 1 - level
+                levels.append(level)
+            if control in levels:
+                result = control
+            elif None in levels:
+                return None
+            else:
+                result = 1 - control
+            return result ^ inverted
+        raise ValueError(f"{path}{instance}: reset logic through {cell}, which is not modelled")
+
+    def flop(self, path, instance):
+        """reset, set or kept, or None where unknown."""
+        key = (path, "flop", instance)
+        if key not in self.values:
+            self.values[key] = None
+            module_name = self.blocks[path][0]
+            module = self.netlist.modules[module_name]
+            _, pins = self.pins_of[module_name][instance]
+            reset = self.value(path, module.net(pins["RESET_B"][0])) if "RESET_B" in pins else 1
+            preset = self.value(path, module.net(pins["SET_B"][0])) if "SET_B" in pins else 1
+            if reset is None or preset is None or reset == preset == 0:
+                state = None
+            else:
+                state = "reset" if reset == 0 else "set" if preset == 0 else "kept"
+            self.values[key] = state
+        return self.values[key]
+
+    def state_of(self, name):
+        path = ""
+        blocks, _, instance = locate(self.netlist, self.pins_of, name)
+        for inner in blocks:
+            path = self.block(path, inner)
+        return self.flop(path, instance)
+
+
+def locate(netlist, cells, name):
+    """The blocks on the way to a flop of the chains, its module and its instance name there."""
+    blocks = []
+    module_name = "pcc_bank"
+    instance = name
+    while True:
+        inner, _, rest = instance.partition("/")
+        cell = cells[module_name].get(inner, (None,))[0]
+        if not rest or cell not in netlist.modules:
+            return blocks, module_name, instance
+        blocks.append(inner)
+        module_name = cell
+        instance = rest
+
+
+def check_resets(netlist, chains):
+    """States of every flop on the chains for each reset, checked against the register types in their names."""
+    states = {}
+    for case, asserted in [("none", ())] + list(CASES.items()):
+        evaluation = ResetState(netlist, asserted)
+        states[case] = {name: evaluation.state_of(name) for _, flops, _, _ in chains for name in flops}
+
+    every = [name for _, flops, _, _ in chains for name in flops]
+    unknown = {case: [name for name in every if states[case][name] is None] for case in states}
+    for case, names in unknown.items():
+        if names:
+            raise ChainFault(f"with {case} asserted {len(names)} flops have no known state "
+                             f"(such as {names[:3]})")
+    acting = [name for name in every if states["none"][name] != "kept"]
+    if acting:
+        raise ChainFault(f"{len(acting)} flops are reset or set with both resets high (such as {acting[:3]})")
+
+    cells = {name: {instance: (cell, pins) for cell, instance, pins in module.instances}
+             for name, module in netlist.modules.items()}
+    named = {"reset": 0, "none": 0}
+    disagree = []
+    inverted = 0
+    for name in every:
+        _, _, instance = locate(netlist, cells, name)
+        acted = any(states[case][name] != "kept" for case in CASES)
+        match = SYNTHESIS_NAME.search(instance)
+        if match:
+            asynchronous = match.group(1).startswith("DFF") and (match.group(3) != "" or "SR" in match.group(1))
+            named["reset" if asynchronous else "none"] += 1
+            if asynchronous != acted:
+                disagree.append(name)
+            if asynchronous and match.group(3) == "1" and any(states[case][name] == "reset" for case in CASES):
+                inverted += 1
+    if disagree:
+        raise ChainFault(f"{len(disagree)} flops whose reset pin disagrees with the register type in their name "
+                         f"(such as {disagree[:3]})")
+
+    for case in CASES:
+        counts = {state: 0 for state in ("reset", "set", "kept")}
+        for name in every:
+            counts[states[case][name]] += 1
+        print(f"{case} asserted: {counts['reset']} flops reset, {counts['set']} set, {counts['kept']} kept")
+        if case != "both" and counts["reset"] + counts["set"] == 0:
+            raise ChainFault(f"{case} acts on no flop")
+    unnamed = len(every) - named["reset"] - named["none"]
+    print(f"register types in the flop names: {named['reset']} with an asynchronous reset or set "
+          f"({inverted} of them set, held inverted in reset flops), {named['none']} without, "
+          f"all matching their reset pins; {unnamed} flops without a type")
+    return states
 
 
 def scan_flops(netlist, module_name, prefix=""):
@@ -212,10 +406,10 @@ def scan_flops(netlist, module_name, prefix=""):
 
 
 def main():
-    if len(sys.argv) != 4:
-        print("usage: chains.py TOP.v ENGINE.v LENGTHS.txt")
+    if len(sys.argv) != 5:
+        print("usage: chains.py TOP.v ENGINE.v LENGTHS.txt RESETS.txt")
         sys.exit(2)
-    top_path, engine_path, lengths_path = sys.argv[1:4]
+    top_path, engine_path, lengths_path, resets_path = sys.argv[1:5]
     modules = parse(top_path)
     engine = parse(engine_path)
     if "pcc_engine" not in engine:
@@ -226,9 +420,10 @@ def main():
     netlist = Netlist(modules)
 
     lines = []
+    chains = []
     on_chains = []
     for number in range(TOP_CHAINS):
-        flops, latches, blocks, inversions, end = netlist.trace("pcc_bank", f"scan_in[{number}]")
+        flops, parities, latches, blocks, inversions, end = netlist.trace("pcc_bank", f"scan_in[{number}]")
         if end != f"scan_out[{number}]":
             raise ChainFault(f"scan_in[{number}] leads to {end}")
         # chain 4e+c is chain c of engine e
@@ -236,6 +431,7 @@ def main():
         if blocks != expected:
             raise ChainFault(f"chain {number} passes through {blocks}, not {expected}")
         on_chains.extend(flops)
+        chains.append((number, flops, parities, inversions % 2))
         lockup = f", lockup latch {', '.join(latches)}" if latches else ""
         print(f"chain {number:2d}: {len(flops)} flops, {inversions} inversions{lockup}")
         lines.append(f"{number} {len(flops)} {inversions % 2}\n")
@@ -248,6 +444,20 @@ def main():
         raise ChainFault(f"{len(missing)} scan flops on no chain (such as {sorted(missing)[:3]}), {twice} on two")
     with open(lengths_path, "w") as handle:
         handle.writelines(lines)
+
+    # Per chain, the bits that load a 1 into every flop, in the order shifted in, then for each reset the bits
+    # expected at scan_out after it, in the order shifted out. The flops that a reset clears are found with test_mode
+    # at 0, through the synchronizers, because the bypass that test_mode selects is what the simulation checks.
+    states = check_resets(netlist, chains)
+    with open(resets_path, "w") as handle:
+        for number, flops, parities, inversions in chains:
+            load = "".join(str(1 ^ parity) for parity in reversed(parities))
+            expected = []
+            for case in CASES:
+                levels = [{"reset": 0, "set": 1, "kept": 1}[states[case][name]] for name in flops]
+                expected.append("".join(str(level ^ parity ^ inversions)
+                                        for level, parity in zip(reversed(levels), reversed(parities))))
+            handle.write(f"{number} {load} {' '.join(expected)}\n")
 
 
 # exit status 1 for a fault in the chains, 2 for netlists that cannot be read

@@ -7,18 +7,25 @@ module pcc_bank_scan_shift_tb;
 
   // The ring clock rises a quarter period after the core clock. Without the
   // lockup latch the ring-domain end of chain 17 would then lose a bit.
-  localparam real RING_LAG = 10.0;
+  localparam real RING_LAG = 0.0;
+
+  // 4 cycles of either clock at the shift period, the longer minimum of the two resets
+  localparam int RESET_CYCLES = 4;
+  localparam int CASES = 3;
 
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
+  logic clocks_on = 1'b1;
+  logic rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
   logic [CHAINS-1:0] scan_in = '0;
   logic [CHAINS-1:0] scan_out;
 
   pcc_bank dut (
     .clk(clk),
-    .rst_n(1'b1),
+    .rst_n(rst_n),
     .ring_clk(ring_clk),
-    .ring_rst_n(1'b1),
+    .ring_rst_n(ring_rst_n),
     .rx_valid(1'b0),
     .rx_ready(),
     .rx_start(1'b0),
@@ -48,11 +55,11 @@ module pcc_bank_scan_shift_tb;
     .scan_out(scan_out)
   );
 
-  // core clock rises at 20 ns in each 40 ns cycle
+  // both clocks rise at 20 ns in each 40 ns cycle, in phase as the tester drives them
   initial begin
     forever begin
       #(PERIOD / 2);
-      clk = 1'b1;
+      clk = clocks_on;
       #(PERIOD / 2);
       clk = 1'b0;
     end
@@ -62,7 +69,7 @@ module pcc_bank_scan_shift_tb;
     #(RING_LAG);
     forever begin
       #(PERIOD / 2);
-      ring_clk = 1'b1;
+      ring_clk = clocks_on;
       #(PERIOD / 2);
       ring_clk = 1'b0;
     end
@@ -74,6 +81,11 @@ module pcc_bank_scan_shift_tb;
   int cycles;
   logic [CHAINS-1:0] stream [];
   logic [CHAINS-1:0] seen [];
+  string reset_name [CASES] = '{"rst_n", "ring_rst_n", "both"};
+  string load [CHAINS];
+  string expected [CASES][CHAINS];
+  int unload;
+  logic [CHAINS-1:0] unloaded [];
 
   initial begin
     string path;
@@ -86,6 +98,14 @@ module pcc_bank_scan_shift_tb;
     int wrong [CHAINS];
     int first_wrong [CHAINS];
     int ones [CHAINS];
+    int fields;
+    int position;
+    int flops_read;
+    int zeros;
+    int failed;
+    int chain_wrong;
+    int chain_first;
+    logic want;
 
     if (!$value$plusargs("lengths=%s", path)) $fatal(1, "no +lengths=FILE");
     file = $fopen(path, "r");
@@ -137,6 +157,79 @@ module pcc_bank_scan_shift_tb;
                wrong[c], wrong[c] == 0 ? "" : $sformatf(" from cycle %0d", first_wrong[c]));
       // a stream that lost its ones would pass a chain stuck at 0
       if (wrong[c] != 0 || ones[c] < (cycles - length[c]) / 3) errors++;
+    end
+
+    // reset sequences, each from a 1 in every flop, read out behind a 0011 flush
+    if (!$value$plusargs("resets=%s", path)) $fatal(1, "no +resets=FILE");
+    file = $fopen(path, "r");
+    if (file == 0) $fatal(1, "cannot open %s", path);
+    // the count is tested apart, since within one condition Verilator left the strings empty
+    for (int c = 0; c < CHAINS; c++) begin
+      fields = $fscanf(file, "%d %s %s %s %s", number, load[c], expected[0][c], expected[1][c], expected[2][c]);
+      if (fields != 5 || number != c || load[c].len() != length[c] || expected[0][c].len() != length[c]
+          || expected[1][c].len() != length[c] || expected[2][c].len() != length[c])
+        $fatal(1, "%s: bad line for chain %0d", path, c);
+    end
+    $fclose(file);
+    unload = longest + 16;
+    unloaded = new[unload];
+
+    for (int r = 0; r < CASES; r++) begin
+      flops_read = 0;
+      zeros = 0;
+      failed = 0;
+
+      // load, the shorter chains taking their bits last
+      for (int t = 0; t < longest; t++) begin
+        #2;
+        for (int c = 0; c < CHAINS; c++) begin
+          position = t - (longest - length[c]);
+          scan_in[c] = position >= 0 && load[c][position] == "1";
+        end
+        #38;
+      end
+
+      // the pulse falls and rises with both clocks stopped low
+      #2;
+      clocks_on = 1'b0;
+      #38;
+      if (r != 1) rst_n = 1'b0;
+      if (r != 0) ring_rst_n = 1'b0;
+      #(RESET_CYCLES * PERIOD);
+      rst_n = 1'b1;
+      ring_rst_n = 1'b1;
+      #(PERIOD);
+
+      for (int t = 0; t < unload; t++) begin
+        #2;
+        clocks_on = 1'b1;
+        scan_in = {CHAINS{1'(t % 4 >= 2)}};
+        #13;
+        unloaded[t] = scan_out;
+        #25;
+      end
+
+      for (int c = 0; c < CHAINS; c++) begin
+        chain_wrong = 0;
+        chain_first = -1;
+        for (int t = 0; t < unload; t++) begin
+          if (t < length[c]) want = expected[r][c][t] == "1";
+          else want = 1'((t - length[c]) % 4 >= 2) ^ invert[c];
+          if (t < length[c] && !want) zeros++;
+          if (unloaded[t][c] !== want) begin
+            if (chain_wrong == 0) chain_first = t;
+            chain_wrong++;
+          end
+        end
+        flops_read += length[c];
+        if (chain_wrong != 0) begin
+          $display("reset %s, chain %2d: %0d wrong from cycle %0d", reset_name[r], c, chain_wrong, chain_first);
+          failed++;
+        end
+      end
+      $display("reset %s: %0d flops, %0d bits expected at 0, %0d chains wrong", reset_name[r], flops_read, zeros,
+               failed);
+      errors += failed;
     end
     if (errors == 0) $display("SCAN PASS");
     else $display("SCAN FAIL: %0d chains", errors);

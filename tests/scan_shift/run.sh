@@ -3,7 +3,8 @@ set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 if [ $# -lt 2 ]; then
-  echo "usage: $0 ENGINE BANK [clean|no_lockup|broken_link], each level as a database (.odb) or a netlist (.v)"
+  echo "usage: $0 ENGINE BANK [clean|no_lockup|broken_link|bypass_inactive|lost_reset]," \
+    "each level as a database (.odb) or a netlist (.v)"
   exit 2
 fi
 engine=$1
@@ -13,17 +14,21 @@ out=$root/build/sim/scan_shift/$mode
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
+edit=
+engine_edit=
 case $mode in
-  clean) edit= ;;
+  clean) ;;
   no_lockup) edit=$root/tests/cases/scan_shift_no_lockup.tcl ;;
   broken_link) edit=$root/tests/cases/scan_shift_broken_link.tcl ;;
+  bypass_inactive) engine_edit=$root/tests/cases/scan_shift_bypass_inactive.tcl ;;
+  lost_reset) engine_edit=$root/tests/cases/scan_shift_lost_reset.tcl ;;
   *) echo "unknown mode $mode"; exit 2 ;;
 esac
 rm -rf "$out"
 mkdir -p "$out"
 
 # netlists, written from the databases
-# The bad-input modes edit the top database before it is written out, and must fail.
+# The bad-input modes edit the top or the partition database before it is written out, and must fail.
 netlist() {
   local source=$1 target=$2 change=$3
   case $source in
@@ -43,12 +48,12 @@ netlist() {
 }
 [ -f "$engine" ] || { echo "$engine not found"; exit 2; }
 [ -f "$bank" ] || { echo "$bank not found"; exit 2; }
-netlist "$engine" "$out/pcc_engine.v" "" || exit 2
+netlist "$engine" "$out/pcc_engine.v" "$engine_edit" || exit 2
 netlist "$bank" "$out/pcc_bank.v" "$edit" || exit 2
 
-# chain lengths from the netlists
+# chain lengths, and the flops that each reset clears, from the netlists
 python3 "$root/tests/scan_shift/chains.py" "$out/pcc_bank.v" "$out/pcc_engine.v" "$out/lengths.txt" \
-  | tee "$out/chains.log"
+  "$out/resets.txt" | tee "$out/chains.log"
 status=${PIPESTATUS[0]}
 [ "$status" = 0 ] || exit "$status"
 
@@ -70,8 +75,8 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN
 echo "build $(( $(date +%s) - build_start )) s"
 
 # exit status 1 is a failed check, 2 a run that could not be made
-timeout 1200 "$out/obj/scan_shift_tb" "+lengths=$out/lengths.txt" > "$out/sim.log" 2>&1
-grep -E "^(shifting|chain|SCAN)" "$out/sim.log"
+timeout 1200 "$out/obj/scan_shift_tb" "+lengths=$out/lengths.txt" "+resets=$out/resets.txt" > "$out/sim.log" 2>&1
+grep -E "^(shifting|chain|reset|SCAN)" "$out/sim.log"
 if grep -q "^SCAN PASS" "$out/sim.log"; then
   exit 0
 elif grep -q "^SCAN FAIL" "$out/sim.log"; then
