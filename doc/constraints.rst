@@ -4,7 +4,7 @@ Constraints
 Each level has one constraint file that serves both modes (``flow/sdc/pcc_bank.sdc`` and ``flow/sdc/pcc_engine.sdc``). The mode
 is taken from the variable ``SIGNOFF_MODE``, which sign-off sets for each mode. The implementation flow sets no mode. It is then timed
 with the functional clocks and with ``scan_en`` and ``test_mode`` left free, so that repair also sees the shift paths and fixes their
-hold. Sign-off holds the two test inputs by case analysis.
+hold. Sign-off holds ``test_mode`` by case analysis in both modes, and ``scan_en`` in ``func`` only.
 
 .. list-table::
    :header-rows: 1
@@ -20,7 +20,7 @@ hold. Sign-off holds the two test inputs by case analysis.
    * - ``shift``
      - 40 ns
      - 40 ns
-     - 1, 1
+     - timed, 1
    * - flow (no mode)
      - 8.695 ns
      - 40 ns
@@ -34,6 +34,11 @@ On-chip variation is 5% early and late on cells and nets. The 4% end-of-life der
 1.09 on late cell delays, 1.05 on late net delays and 0.95 on all early delays. The timer applies the late derate to the launch clock
 and the data path in a setup check and to the capture clock in a hold check, so the aging derate acts on every cell for setup and on
 the capture-clock cells for hold.
+
+The two late derates are added (1.05 + 0.04) rather than multiplied (1.05 x 1.04 = 1.092), because the specification gives both as
+shares of the nominal delay and the timer keeps a single late cell derate. The product would be 0.2% more pessimistic. On release
+1.7's partition it takes the worst setup slack at slow from +0.018 ns to +0.000 ns (OpenSTA on sign-off's netlist and parasitics), so
+the partition has no margin left for a stricter reading.
 
 The maximum transition is 1.0 ns on data and 0.5 ns on clock paths, and the maximum fanout is 20. The library's own fanout limit of 8
 binds first. Every input, the clock ports included, is driven by ``sg13g2_buf_4``, and every output is loaded with 0.020 pF. With the
@@ -82,13 +87,17 @@ delay is 0 at every port, so each port keeps its own hold check.
      - ``core_clk``
      - 40% of the period
 
-The top's functional budgets are the specification's, and they are kept in ``shift`` as well. Every link signal is registered on both
+The top's functional budgets are the specification's, and they are kept in ``shift`` as well. In ``shift`` chain 17 ends on a
+ring-clock flop, so the budget of ``scan_out[17]`` counts from the mean arrival of ``ring_clk`` there. Counted from ``core_clk``,
+whose tree is about 2.3 ns longer, that port missed hold by 1.65 ns on release 1.7's top. Every link signal is registered on both
 sides of a partition edge, so a link path consists of two stretches inside partitions and the gap between them. With 60% outside, each
 partition has 40% of the period (3.48 ns) from its register to its pin, and the remaining 20% covers the 15 um gap and the clock skew
 between partitions. The partition's scan pins follow the same rule. The test controls reach every scan flop and clock gate, so the
 partition keeps 60% of the period inside for their buffer trees. At the top the tester gets 20% of the period, which leaves 40% of
-the period to the channel for the scan chains and 20% for the test controls. In ``func`` and ``shift`` the test controls are
-constant, so their budgets act in the flow only.
+the period to the channel for the scan chains and 20% for the test controls. In ``func`` both test controls are constant. In
+``shift`` ``test_mode`` is constant and ``scan_en`` is timed with its budget at the shift period, from its port to the scan-enable pin
+of every scan flop (16 ns outside at the partition, 8 ns at the top). The clock gates' test enables take ``test_mode | scan_en``,
+which ``test_mode`` holds at 1 in shift and capture alike, so no edge of ``scan_en`` reaches them in test.
 
 Asynchronous inputs and the crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -112,26 +121,35 @@ Each keeps a bounded maximum delay, counted without clock latency, in every mode
    * - from ``ring_rst_n``
      - 20 ns
      - the release reaches the ring synchronizer, and in test mode every ring flop, within half a ring cycle
-   * - ``ring_clk`` to ``core_clk`` and ``core_clk`` to ``ring_clk``
-     - one core cycle: 8.695 ns in ``func``, 40 ns in ``shift``
+   * - ``ring_clk`` to ``core_clk`` and back, ``func``
+     - 8.695 ns
      - held data settles before the synchronized handshake can take it
+   * - ``ring_clk`` to the data pins of the core's capture registers and back, ``shift``
+     - 40 ns
+     - as in ``func``, at the shift clock's period
 
 Between the clocks run only the two-flop synchronizers of the request, the acknowledge and the core-reset status, and the held address,
 data, command and read data. These are loaded at least one cycle of their own clock before the handshake changes and are taken by an
-enable at least two cycles of the other clock later, so one core cycle is a safe bound on every such path. The clocks are kept apart
-in ``shift`` as well, where both run at 40 ns and one core cycle is 40 ns. The one scan crossing, at the end of top chain 17, passes a
-lockup latch, which gives it half a shift period of hold margin. The bound also covers the path from chain 17's last flop, which is
-in the ring domain, to ``scan_out[17]``, whose output delay is the tester's 20% of the shift period. Left at the functional 8.695 ns
-in ``shift``, the bound gave that port 0.695 ns from its flop's clock pin, and release 1.0 missed it by 0.109 ns.
+enable at least two cycles of the other clock later, so one core cycle is a safe bound on every such path.
 
-The constraints name only ports and clocks, so they read the same on a flat netlist, with the partitions flattened or as macros.
-There are no other exceptions, no disabled arcs and no clock groups.
+In ``func`` the clocks are asynchronous and the bounds run from clock to clock. They also cover chain 17's scan crossing, which
+carries no data there because ``scan_en`` is 0. In ``shift`` the tester drives both clocks in phase from one source, so the bounds
+are narrowed to the data pins of the functional capture registers: the first stages of the request synchronizer and of the
+acknowledge and core-reset status synchronizers, ``access_address``, ``access_data`` and ``access_write`` in ``u_ring_access``, and
+``response`` in ``u_ring_node``. Chain 17's crossing is then timed for setup and hold like any path of one clock: from the last
+core-clock flop to the lockup latch ``scan_lockup_0``, from the latch to the first ring-clock flop, and from the last ring-clock flop
+to ``scan_out[17]``. On release 1.7's top the latch-to-flop path has +14.39 ns of setup slack and +23.40 ns of hold slack at slow
+(OpenSTA on the routed top with the partitions' views).
+
+The constraints name ports, clocks and, in ``shift``, the capture registers' data pins, so they read the same on a flat netlist, with
+the partitions flattened or as macros. There are no other exceptions, no disabled arcs and no clock groups.
 
 The kit restriction
 ~~~~~~~~~~~~~~~~~~~
 
 The flow runs on a copy of the platform made at build time (``flow/kit/restrict_kit.sh``), which applies the derates and limits above
 after each constraint file, puts the routing tracks of Metal1 to Metal5 on the cells' grid (0.48 um by 0.42 um) and provides the clock
-trunk rule. A trunk net drives only buffers, inverters and partition clock pins. It gets double width and double spacing on Metal4 and
-Metal5 and is routed on those layers only, and Metal4 is closed over every SRAM. The kit's views and its DRC and LVS decks are
+trunk rule. A trunk net lies above the last buffer level: it drives only buffers, inverters, clock gates and partition clock pins.
+It gets double width and double spacing on Metal4 and Metal5 and is routed on those layers only, and Metal4 is closed over every
+SRAM. The kit's views and its DRC and LVS decks are
 referenced unchanged.

@@ -429,12 +429,19 @@ the partition every register clock pin is brought to within 0.08 ns of the lates
 pins up to the earliest register that takes its read data, so that no SRAM is clocked after its read registers and none stands ahead
 of the registers' band. At the
 top the hub is brought to the latest partition register, which is the partition's pin arrival plus the insertion delay of its slow
-timing view. Only early branches are padded, so the insertion delay stays as built. Trunk nets (every clock net above the last buffer
-level) get the clock rule of the kit restriction (Integration notes, "Kit restriction"). The detailed router does not hold a net to
+timing view. Only early branches are padded, so the insertion delay stays as built.
+
+A clock net lies above the last buffer level when it reaches no register, latch, SRAM, data pin or port: its loads are buffers,
+inverters, clock gates and the partitions' ``clk`` pins. These are the trunk nets. A clock gate counts as a level of the tree, so the
+net into it is a trunk net, and every gate drives buffers except ``u_ring_node.u_command_gate`` at the top, which drives its
+registers directly. The nets that reach registers, latches and SRAMs are leaf nets. Trunk nets get the clock rule of the kit
+restriction (Integration notes, "Kit restriction"). The detailed router does not hold a net to
 a layer range of its own, so the route stage routes the trunk nets first, alone, from global route's guides with the signal layers
 narrowed to Metal4 and Metal5, and repairs their antennas there. Every later detailed route, in the route stage and in each ECO
 round, then holds the trunk's wires as special wiring, which the router takes as fixed, and puts them back as the nets' own wires
-afterwards (``flow/scripts/route_trunk.tcl``, ``route_main.tcl`` and ``trunk_hold.tcl``). The router gives up a net's rule within
+afterwards (``flow/scripts/route_trunk.tcl``, ``route_main.tcl`` and ``trunk_hold.tcl``). The router keeps only a layer's default
+spacing from special wiring, so while the trunk is held each of its Metal4 and Metal5 segments outside pin access carries a second
+box, grown by the rule's spacing less the default, which keeps other nets at the rule's spacing. The router gives up a net's rule within
 about 1.7 um of a pin and draws the last segments at the default width. Ahead of the partitions' ``clk`` pins this reached beyond
 the pin access that the trunk report allows, whatever the pin's width and place (release 1.6, trials t17 to t19), so after its trunk
 session the top draws each such segment again at the rule's width, up to 0.5 um from the pin's cell, which keeps the rule's

@@ -122,7 +122,7 @@ sram-paths: $(checks_kit)
 .PHONY: flat-timing clock-slew clock-skew
 $(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call checks_flat_timing,$(mode),$(corner)))))
 $(foreach mode,func shift,$(foreach corner,slow fast typ,$(eval $(call checks_clock_slew,$(mode),$(corner)))))
-$(foreach corner,slow fast,$(eval $(call checks_clock_skew,func,$(corner))))
+$(foreach corner,slow fast typ,$(eval $(call checks_clock_skew,func,$(corner))))
 
 # a setup margin that leaves every path at least 11 ns short
 .PHONY: flat-timing-test
@@ -229,7 +229,26 @@ trunk-report-test: $(checks_kit)
 	  CHECK_SDC=$(checks_partition_sdc) CHECK_PIN_ACCESS=$(checks_pin_access_um) CHECK_EDIT=tests/cases/checks_trunk_no_rule.tcl \
 	  CHECK_REPORT=$(checks_dir)/trunk_report_test.txt $(checks_openroad) scripts/checks/trunk_report.tcl,$(checks_dir)/trunk_report_test.log,no non-default rule)
 
+# a wire of another net 0.25 um beside a trunk wire of the partition, which the default spacing allows
+# The planted wire is looked for in the report's full list, so that the test does not rest on the real layout being clean.
+checks_clearance_log := $(checks_dir)/trunk_clearance_test.log
+checks_clearance_report := $(checks_dir)/trunk_clearance_test.txt
+.PHONY: trunk-clearance-test
+trunk-clearance-test: $(checks_kit)
+	@mkdir -p $(checks_dir)
+	@test -s $(checks_partition_odb) || { echo "$@: input $(checks_partition_odb) is missing"; exit 1; }
+	@rm -f $(checks_clearance_report)
+	@if CHECK_ODB=$(checks_partition_odb) CHECK_LIBS="$(call checks_libs,slow)" CHECK_SDC=$(checks_partition_sdc) \
+	  CHECK_PIN_ACCESS=$(checks_pin_access_um) CHECK_EDIT=tests/cases/checks_trunk_clearance.tcl \
+	  CHECK_REPORT=$(checks_clearance_report) $(checks_openroad) scripts/checks/trunk_report.tcl > $(checks_clearance_log) 2>&1; \
+	  then tail -n 25 $(checks_clearance_log); echo "$@: FAIL, the check passed its bad input"; exit 1; fi
+	@grep -q '^Metal4 *0\.250 *0\.420 .* signal wire *clearance_probe$$' $(checks_clearance_report) || \
+	  { tail -n 25 $(checks_clearance_log); echo "$@: FAIL, the check failed for another reason"; exit 1; }
+	@grep -m 3 'clearance_probe$$' $(checks_clearance_report)
+	@echo "$@: pass, the check failed on its bad input ($(checks_clearance_report))"
+
 # every check, and every check's own test
 .PHONY: checks checks-test
 checks: flat-timing sram-paths clock-slew clock-skew utilization current-density trunk-report floorplan-final
-checks-test: flat-timing-test sram-paths-test clock-slew-test clock-skew-test utilization-test current-density-test trunk-report-test
+checks-test: flat-timing-test sram-paths-test clock-slew-test clock-skew-test utilization-test current-density-test trunk-report-test \
+  trunk-clearance-test

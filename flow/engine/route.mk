@@ -15,3 +15,8 @@ export SETUP_SLACK_MARGIN = 0.4
 export HOLD_SLACK_MARGIN = 0.1
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 20
+
+# detailed route
+# Trunk wires within this distance of a pin of their net are its pin access, where the clock trunk rule's
+# layers and spacing give way.
+export TRUNK_PIN_ACCESS = 1.0

@@ -1,9 +1,11 @@
 # clock_trunk_rule runs after the tree is built, in the session that routes
 
-# A trunk net drives only buffers, inverters and the clock pins of hardened
-# partitions, whose own trees continue inside. A net that reaches a register,
-# a latch, a clock gate, an SRAM or a port is a leaf net and keeps the default
-# rule.
+# A trunk net lies above the last buffer level. It drives only buffers,
+# inverters, clock gates and the clock pins of hardened partitions, whose own
+# trees continue inside. A net that reaches a register, a latch, an SRAM, a
+# data pin or a port is a leaf net and keeps the default rule. A clock gate is
+# known by its clock pin, which Liberty marks as a clock but not as a
+# register's clock.
 proc clock_trunk_nets {} {
   set trunk {}
   foreach net [sta::find_all_clk_nets] {
@@ -23,7 +25,15 @@ proc clock_trunk_nets {} {
       }
       # with several corners loaded each master has one cell in each library
       set cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
-      if {$cell eq "" || !([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
+      if {$cell eq ""} {
+        set leaf 1
+        continue
+      }
+      if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+        continue
+      }
+      set pin [lindex [get_lib_pins -quiet */[$master getName]/[[$iterm getMTerm] getName]] 0]
+      if {$pin eq "" || ![get_property $pin is_clock] || [get_property $pin is_register_clock]} {
         set leaf 1
       }
     }

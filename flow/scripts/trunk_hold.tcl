@@ -46,12 +46,59 @@ proc trunk_changed {held tag} {
   return $changed
 }
 
+# the net's pins, each grown by the access distance
+proc trunk_access_boxes {net reach} {
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+  }
+  return $boxes
+}
+
+proc trunk_within {box boxes} {
+  lassign $box x0 y0 x1 y1
+  foreach access $boxes {
+    lassign $access ax0 ay0 ax1 ay1
+    if {$x0 >= $ax0 && $y0 >= $ay0 && $x1 <= $ax1 && $y1 <= $ay1} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # the held trunk as special wiring; returns detached copies of the wires
 # Each segment and via of the wire becomes a box of the net's special wiring, at its own size, so the trunk's
 # double width stands. Global route leaves special nets alone, so their guides are cleared here and again
 # before each route (trunk_route).
+# The router keeps only a layer's default spacing to special wiring, so each segment on Metal4 and Metal5 that
+# does not lie within the pin access distance of one of the net's pins gets a second box around it, grown by
+# the rule's spacing less the default. Other nets then keep the rule's spacing from the trunk. The boxes go
+# with the special wiring after the route.
 proc trunk_to_special {held tag} {
   set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set reach [expr {round($::env(TRUNK_PIN_ACCESS) * [$block getDbUnitsPerMicron])}]
+  set rule [$block findNonDefaultRule clock_trunk]
+  if {$rule eq "NULL"} {
+    error "$tag: no clock_trunk rule"
+  }
+  set grow [dict create]
+  foreach name {Metal4 Metal5} {
+    set layer [$tech findLayer $name]
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule eq "NULL"} {
+      error "$tag: the clock_trunk rule has no $name"
+    }
+    dict set grow $name [expr {max(0, [$layer_rule getSpacing] - [$layer getSpacing])}]
+  }
+  set kept 0
   set keeper [odb::dbNet_create $block trunk_keeper]
   set copies [dict create]
   set path_iterator [odb::new_dbWirePathItr]
@@ -68,6 +115,7 @@ proc trunk_to_special {held tag} {
     $copy detach
     dict set copies $name $copy
     set swire [odb::dbSWire_create $net ROUTED]
+    set access [trunk_access_boxes $net $reach]
     $path_iterator begin $wire
     while {[$path_iterator getNextPath $path]} {
       while {[$path_iterator getNextShape $path_shape]} {
@@ -82,8 +130,17 @@ proc trunk_to_special {held tag} {
             [expr {[$shape yMin] - [$via_box yMin]}] NONE
           incr vias
         } else {
-          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+          set layer [$shape getTechLayer]
+          set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          odb::dbSBox_create $swire $layer {*}$box NONE
           incr segments
+          if {[dict exists $grow [$layer getName]] && ![trunk_within $box $access]} {
+            set extra [dict get $grow [$layer getName]]
+            lassign $box x0 y0 x1 y1
+            odb::dbSBox_create $swire $layer [expr {$x0 - $extra}] [expr {$y0 - $extra}] \
+              [expr {$x1 + $extra}] [expr {$y1 + $extra}] NONE
+            incr kept
+          }
         }
       }
     }
@@ -93,7 +150,8 @@ proc trunk_to_special {held tag} {
     $net setSpecial
   }
   odb::dbNet_destroy $keeper
-  puts "$tag: [dict size $held] trunk nets held as special wiring ($segments segments, $vias vias, $patches patches)"
+  puts "$tag: [dict size $held] trunk nets held as special wiring ($segments segments, $vias vias, $patches patches,\
+    $kept spacing boxes)"
   return $copies
 }
 
