@@ -6,8 +6,8 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 BUILD := build
 
-# threads of each OpenROAD run
-# Two levels built side by side share the budget of 8, so each then gets NUM_CORES=4.
+# threads of each OpenROAD and sign-off run
+# With make -j2 the partition's sign-off runs beside the top's flow, and each takes NUM_CORES threads.
 NUM_CORES ?= 8
 
 # sources of each level
@@ -97,13 +97,13 @@ endef
 # partition, or from the placed one with ENGINE_VIEW_SOURCE=3_place, which is enough for the top's synthesis.
 ENGINE_VIEW_SOURCE ?= 6_final
 
-# the routed variant that is signed off and handed on: eco, after the first ECO round on the routed base
-# variant; eco2, after a second round on the first's; or base. Each round works with sign-off's parasitics of
-# its source. With the clock trunk held, the partition's first round met setup and hold at sign-off (+0.018 ns,
-# +0.054 ns), and the second round's fanout repair put a sg13g2_buf_2 on 14 loads of u_coef_unit/lane_coef[62]
-# (208 fF, 0.66 ns of slew), which it had modelled on placement estimates: -0.349 ns at sign-off (trial t16).
+# the routed variant that is signed off and handed on: eco, after the ECO round on the routed base variant, or
+# base. The round works with sign-off's parasitics of the base variant. A second round on the first's result
+# was dropped in release 1.8: its fanout repair put a sg13g2_buf_2 on 14 loads of u_coef_unit/lane_coef[62]
+# (208 fF, 0.66 ns of slew), which it had modelled on placement estimates, and missed setup by 0.349 ns at
+# sign-off (trial t16).
 FINAL_VARIANT ?= eco
-eco_variants := eco eco2
+eco_variants := eco
 final_results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(FINAL_VARIANT)
 final_done = $(BUILD)/$(1)/$(if $(filter $(eco_variants),$(FINAL_VARIANT)),$(FINAL_VARIANT),final).done
 engine_view_stage := $(if $(filter 3_place,$(ENGINE_VIEW_SOURCE)),detail,$(if $(filter $(eco_variants),$(FINAL_VARIANT)),$(FINAL_VARIANT),final))
@@ -218,8 +218,8 @@ $(BUILD)/$(1)/final.done: $(BUILD)/$(1)/final.sum
 	touch $$@
 
 # ECO on the routed database, judged with sign-off's own parasitics of it
-# Sign-off extracts the base variant first. The ECO writes the eco variant, and a second round on that writes
-# eco2, whose 6_final.* are the deliverables and what sign-off judges.
+# Sign-off extracts the base variant first. The ECO writes the eco variant, whose 6_final.* are the deliverables
+# and what sign-off judges.
 $(BUILD)/$(1)/eco_parasitics.done: $(BUILD)/$(1)/final.done
 	signoff run signoff/$(1).toml -D variant=base $$(if $$(filter pcc_bank,$(1)),-D engine_variant=$(engine_view_variant)) --only parasitics -j $(NUM_CORES) --out $(BUILD)/$(1)/eco_parasitics
 	touch $$@
@@ -236,26 +236,6 @@ $(BUILD)/$(1)/eco.done: $(BUILD)/$(1)/eco.sum
 	$$(call orfs_stage,$(1),route) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 	touch $$@
 
-# second ECO round on the first round's result, with sign-off's parasitics of that result
-# One round reroutes the trunk-rule clock nets and the nets that it touched, and that moves a few paths after
-# its own timing: release 1.1's partition kept one hold endpoint at -0.003 ns at fast (an SRAM enable), and a
-# second round on its database put in 4 hold buffers and resized 2 cells (trial t8).
-$(BUILD)/$(1)/eco2_parasitics.done: $(BUILD)/$(1)/eco.done
-	signoff run signoff/$(1).toml -D variant=eco $$(if $$(filter pcc_bank,$(1)),-D engine_variant=$(engine_view_variant)) --only parasitics -j $(NUM_CORES) --out $(BUILD)/$(1)/eco2_parasitics
-	touch $$@
-
-$(BUILD)/$(1)/eco2.sum: $(BUILD)/$(1)/eco2_parasitics.done FORCE
-	$$(call stamp,$$(call eco_results,$(1))/6_final.odb flow/scripts/eco.tcl flow/scripts/trunk_hold.tcl $$($(1)_groute_inputs) \
-	  $$(wildcard $(BUILD)/$(1)/eco2_parasitics/parasitics/*.spef))
-
-$(BUILD)/$(1)/eco2.done: $(BUILD)/$(1)/eco2.sum
-	mkdir -p $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/eco2
-	ECO_SOURCE_DIR=$(CURDIR)/$$(call eco_results,$(1)) ECO_PARASITICS_DIR=$(CURDIR)/$(BUILD)/$(1)/eco2_parasitics/parasitics \
-	  $$(call orfs_stage,$(1),route) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	cp $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/eco2/6_1_fill.sdc $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/eco2/5_route.sdc
-	$$(call orfs_stage,$(1),route) FLOW_VARIANT=eco2 do-6_final.sdc do-6_report do-gds
-	touch $$@
-
 # timing, clock and area figures of a stage, one session for each corner
 $(BUILD)/$(1)/tree_report.done: $(BUILD)/$(1)/cts.done flow/scripts/report_tree.tcl
 	for corner in slow fast typ; do \
@@ -264,13 +244,12 @@ $(BUILD)/$(1)/tree_report.done: $(BUILD)/$(1)/cts.done flow/scripts/report_tree.
 	done
 	touch $$@
 
-.PHONY: $(1)-cts $(1)-groute $(1)-route $(1)-final $(1)-eco $(1)-eco2 $(1)-tree-report $(1)-cts-picture $(1)-final-picture
+.PHONY: $(1)-cts $(1)-groute $(1)-route $(1)-final $(1)-eco $(1)-tree-report $(1)-cts-picture $(1)-final-picture
 $(1)-cts: $(BUILD)/$(1)/cts.done
 $(1)-groute: $(BUILD)/$(1)/groute.done
 $(1)-route: $(BUILD)/$(1)/route.done
 $(1)-final: $(BUILD)/$(1)/final.done
 $(1)-eco: $(BUILD)/$(1)/eco.done
-$(1)-eco2: $(BUILD)/$(1)/eco2.done
 $(1)-tree-report: $(BUILD)/$(1)/tree_report.done
 
 $(1)-final-picture: $$(call final_done,$(1))
@@ -385,6 +364,7 @@ define handoff_level
 endef
 
 # make alone signs both levels off and collects the views, since the views are those that sign-off judged
+# The MD5 sums of both levels' final netlists and DEFs (final.md5) let a rebuild be compared with a release.
 .PHONY: handoff handoff-views
 handoff: signoff
 
@@ -398,6 +378,9 @@ handoff-views:
 	cp $(kit_files) $(handoff_dir)/kit/
 	$(call handoff_check,$(call handoff_views,pcc_engine) $(call handoff_views,pcc_bank) \
 	  $(addprefix $(handoff_dir)/kit/,$(notdir $(kit_files))))
+	md5sum $(foreach level,pcc_engine pcc_bank,$(call final_results,$(level))/6_final.v $(call final_results,$(level))/6_final.def) \
+	  | tee $(handoff_dir)/final.md5
+	cd $(handoff_dir) && find . -type f ! -name MD5SUMS | sort | xargs md5sum > MD5SUMS
 	@echo "handoff: every view of both levels is in $(handoff_dir)"
 
 # the hand-off on copies of the partition's sign-off outputs, each with one fault: an empty extraction, a missing

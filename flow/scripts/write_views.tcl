@@ -12,13 +12,18 @@ if {[file exists $spef]} {
   read_spef $spef
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)
-  source $::env(PLATFORM_DIR)/derate.tcl
   set_propagated_clock [all_clocks]
 } else {
   read_sdc $::env(SDC_FILE)
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement
 }
+
+# no derates
+# write_timing_model leaves the derates out of the arcs: release 1.7's views came out byte for byte the same
+# with and without them. They are removed here so that the view says so plainly. The level above derates the
+# view's delay arcs once, with its own OCV and aging derates.
+unset_timing_derate
 
 # one corner a session
 # CORNERS names a single corner here. With two loaded, the fast view would get the slow clock-to-output.
