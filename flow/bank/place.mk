@@ -5,6 +5,9 @@ export PLACE_DENSITY = 0.64
 export PRE_GLOBAL_PLACE_TCL = $(hook_dir)/read_registers.tcl
 export READ_REGISTER_HALO = 10
 
+# the loop-state SRAM's write-data registers held at its data pins as well
+export WRITE_REGISTER_MACROS = u_loopstate
+
 # the top's own scan chains, 16 and 17, stitched by location once the cells have their places
 export POST_GLOBAL_PLACE_TCL = $(hook_dir)/read_registers_release.tcl
 export SCAN_STITCH_TCL = $(hook_dir)/scan_stitch.tcl

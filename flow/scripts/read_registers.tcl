@@ -52,3 +52,54 @@ foreach inst [$block getInsts] {
   }
 }
 puts "read registers: [llength $::read_registers] fixed at their SRAM pins"
+
+# write-data registers of the listed SRAMs
+# The flops that drive a listed SRAM's A_DIN pins stand two rows further out than its read registers, in line
+# with their pins and alternating between two rows as well. Left to the placer, those of u_loopstate stood
+# 356 um from their pins on average and up to 759 um (release 1.7). A data pin driven by logic keeps its
+# driver where the placer puts it.
+set ::write_registers {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $::env(WRITE_REGISTER_MACROS) [lindex [split [$inst getName] ./] 0]] < 0 ||
+      ![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set pins_up [expr {[$inst getOrient] eq "MX"}]
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[string match A_DIN* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      set pin_box [$iterm getBBox]
+      lappend inputs [list $iterm [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+    }
+  }
+  set row 0
+  set logic 0
+  foreach input [lsort -integer -index 1 $inputs] {
+    lassign $input iterm pin_x
+    set flop NULL
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal]} {
+        set flop [$driver getInst]
+      }
+    }
+    if {$flop eq "NULL" || ![[$flop getMaster] isSequential]} {
+      incr logic
+      continue
+    }
+    if {$pins_up} {
+      set y [expr {[$box yMax] + $halo}]
+      set y [expr {$core_lly + (int(ceil(($y - $core_lly) / double($row_height))) + 2 + $row % 2) * $row_height}]
+    } else {
+      set y [expr {[$box yMin] - $halo - $row_height}]
+      set y [expr {$core_lly + (int(floor(($y - $core_lly) / double($row_height))) - 2 - $row % 2) * $row_height}]
+    }
+    set x [expr {$pin_x - [[$flop getMaster] getWidth] / 2}]
+    set x [expr {$core_llx + int(round(($x - $core_llx) / double($site_width))) * $site_width}]
+    $flop setLocation $x $y
+    incr row
+    $flop setPlacementStatus FIRM
+    lappend ::write_registers $flop
+  }
+  puts "write registers: $row of [$inst getName] fixed at its data pins, $logic data pins driven by logic"
+}
