@@ -124,6 +124,22 @@ $(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call checks_flat_t
 $(foreach mode,func shift,$(foreach corner,slow fast typ,$(eval $(call checks_clock_slew,$(mode),$(corner)))))
 $(foreach corner,slow fast typ,$(eval $(call checks_clock_skew,func,$(corner))))
 
+# timing of the paths across the partitions' edges, flat and on the partitions' timing views, for the integration
+# notes: a report, not a check
+checks_views_session = SIGNOFF_MODE=$(1) CHECK_CORNER=$(checks_corner_$(2)) \
+  CHECK_LIBS="$(call checks_libs,$(2)) $(checks_partition_results)/pcc_engine_$(2).lib" CHECK_TOP=pcc_bank \
+  CHECK_NETLISTS="$(checks_top_netlist)" CHECK_SPEF=$(checks_top_signoff)/parasitics/$(checks_corner_$(2)).spef \
+  CHECK_PARTITION_SPEF= CHECK_PARTITIONS="$(checks_partitions)" CHECK_SDC=$(checks_top_sdc)
+define checks_boundary_timing
+.PHONY: boundary-timing-$(1)-$(2)
+boundary-timing-$(1)-$(2): $$(checks_kit)
+	$$(call checks_run,CHECK_SCOPE=flat $$(call checks_session,$(1),$(2)) $$(checks_sta) scripts/checks/boundary_timing.tcl,$$(checks_dir)/boundary_timing_flat_$(1)_$(2).log,paths across)
+	$$(call checks_run,CHECK_SCOPE=views $$(call checks_views_session,$(1),$(2)) $$(checks_sta) scripts/checks/boundary_timing.tcl,$$(checks_dir)/boundary_timing_views_$(1)_$(2).log,paths across)
+boundary-timing: boundary-timing-$(1)-$(2)
+endef
+.PHONY: boundary-timing
+$(foreach corner,slow fast,$(eval $(call checks_boundary_timing,func,$(corner))))
+
 # a setup margin that leaves every path at least 11 ns short
 .PHONY: flat-timing-test
 flat-timing-test: $(checks_kit)

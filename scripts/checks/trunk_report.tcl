@@ -86,7 +86,8 @@ foreach library $::env(CHECK_LIBS) {
 
 # trunk nets
 # A clock net is a trunk net when every load is a buffer, an inverter, the clock pin of a clock gate or the clock pin
-# of a hardened partition, and it reaches no port. A net that reaches a register, a latch or a memory is a leaf net.
+# of a hardened partition, antenna diodes aside, and it reaches no port. A net that reaches a register, a latch or a
+# memory is a leaf net.
 proc load_kind {iterm} {
   global clock_gates
   set master [[$iterm getInst] getMaster]
@@ -99,6 +100,16 @@ proc load_kind {iterm} {
   }
   if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
     return buffer
+  }
+  # an antenna diode, which has no output, loads the net and ends no path
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getIoType] eq "OUTPUT" && [$mterm getSigType] ni {POWER GROUND}} {
+      incr outputs
+    }
+  }
+  if {$outputs == 0} {
+    return diode
   }
   if {[dict exists $clock_gates [$master getName]]} {
     set port [lindex [get_lib_pins -quiet */[$master getName]/[[$iterm getMTerm] getName]] 0]
@@ -127,7 +138,7 @@ foreach net [sta::find_all_clk_nets] {
       set driver "port [$bterm getName]"
     }
   }
-  set leaves [lsearch -all -inline -not -regexp $kinds {^(buffer|gate|partition)$}]
+  set leaves [lsearch -all -inline -not -regexp $kinds {^(buffer|gate|partition|diode)$}]
   if {[llength $kinds] && ![llength $leaves]} {
     lappend trunks $net $driver [llength $kinds] [llength [lsearch -all $kinds gate]]
     set is_trunk($net) 1
@@ -152,7 +163,7 @@ foreach inst [$block getInsts] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
       foreach load [[$iterm getNet] getITerms] {
         if {[$load getIoType] eq "INPUT"} {
-          dict set kinds [expr {[load_kind $load] in {buffer gate} ? "buffer" : "register"}] 1
+          dict set kinds [expr {[load_kind $load] in {buffer gate diode} ? "buffer" : "register"}] 1
         }
       }
     }
@@ -516,7 +527,7 @@ set report [open $::env(CHECK_REPORT) w]
 puts $report "Clock trunk nets of [$block getName]"
 puts $report ""
 puts $report "A trunk net is a clock net that reaches no register, latch, SRAM or port: every load is a buffer, an inverter, the clock\
-  pin of a clock gate or the clock pin of a hardened partition. Its wires must lie on Metal4 and Metal5 only, at least twice\
+  pin of a clock gate or the clock pin of a hardened partition, antenna diodes aside. Its wires must lie on Metal4 and Metal5 only, at least twice\
   the layer's default width, under a rule of at least twice the default spacing, and on Metal5 alone over an SRAM. Every trunk\
   wire on Metal4 and Metal5 must also keep the rule's spacing, and at least twice the default, from every wire, via and pin of\
   another net, every special wire and every obstruction on its layer. A wire that lies wholly within $access_um um of a pin of the net reaches that pin\
