@@ -140,7 +140,8 @@ Scan shift
 ----------
 
 ``make scan-shift`` writes the netlists of both levels from their final databases and simulates the top with its four partitions in
-Verilator, with ``scan_en`` and ``test_mode`` at 1 and both clocks at 40 ns, the ring clock 10 ns after the core clock. The flops use
+Verilator, with ``scan_en`` and ``test_mode`` at 1 and both clocks at 40 ns, the ring clock 10 ns after the core clock. The tester
+drives both in phase, but in phase and without delays a chain 17 without its lockup latch would pass, and with the lag it fails. The flops use
 zero-delay models that update by nonblocking assignment. A 0011 flush and random bits are shifted through all 18 chains first, and
 every bit must come out unchanged after as many cycles as the chain has flops.
 

@@ -5,9 +5,11 @@ module pcc_bank_scan_shift_tb;
   localparam int CHAINS = 18;
   localparam real PERIOD = 40.0;
 
-  // The ring clock rises a quarter period after the core clock. Without the
-  // lockup latch the ring-domain end of chain 17 would then lose a bit.
-  localparam real RING_LAG = 0.0;
+  // The ring clock rises a quarter period after the core clock, although the
+  // tester drives both in phase. Without the lockup latch the ring-domain end
+  // of chain 17 would then lose a bit, which in phase and without delays it
+  // would not.
+  localparam real RING_LAG = 10.0;
 
   // 4 cycles of either clock at the shift period, the longer minimum of the two resets
   localparam int RESET_CYCLES = 4;
@@ -55,7 +57,7 @@ module pcc_bank_scan_shift_tb;
     .scan_out(scan_out)
   );
 
-  // both clocks rise at 20 ns in each 40 ns cycle, in phase as the tester drives them
+  // core clock rises at 20 ns in each 40 ns cycle
   initial begin
     forever begin
       #(PERIOD / 2);
