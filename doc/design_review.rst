@@ -218,3 +218,80 @@ alignment of partitions, rows and link pins, the strap pitch, the channel height
      - minor
      - Wording corrected in the specification.
      - None needed.
+
+Hand-off review of release 1.7
+------------------------------
+
+Release 1.7 (commit 900b20f) was read as a hand-off is read for chip integration: constraints, floorplan, flow scripts, run
+records and pictures. It was also rebuilt once from a clean checkout. Each finding below was worked on its own case and fixed at its
+cause in release 1.8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - H1
+     - In ``shift`` both levels held ``scan_en`` at 1 by case analysis, so the scan-enable tree to 22,371 scan flops was never timed
+       at sign-off. The hold cuts between the clocks applied in ``shift`` as well, so chain 17's crossing through its lockup latch
+       was not timed for hold, and its half period of margin was only asserted.
+     - serious
+     - ``scan_en`` is free in ``shift`` and timed with its budget to every scan enable. In ``shift`` the crossing bounds end at the
+       data pins of the ring node's capture registers, so the scan crossing is timed within one clock, and ``scan_out[17]`` counts
+       from ``ring_clk`` (counted from ``core_clk`` it missed hold by 1.65 ns). The tester's in-phase clocks are stated in the
+       interface manual and the integration notes.
+     - Sign-off timing in ``shift`` at slow and fast, and flat timing, before and after (trial t23); release 1.8's sign-off.
+   * - H2
+     - The trunk report took spacing from the rule and never measured it. On release 1.7 it finds 132 clearances under 0.42 um in the
+       partition and 456 at the top (worst 0.220 um), 55 and 53 on nets under the rule, because the router keeps only default spacing
+       to the held trunk. The nets into clock gates (82 and 495) lie above the last buffer level and were routed on Metal2 to Metal5
+       at default width.
+     - serious
+     - The report measures every trunk shape's clearance and fails on it, and counts the nets into clock gates as trunk nets. The kit
+       gives them the rule. While the trunk is held, each segment outside pin access carries a box grown by the rule's spacing less
+       the default.
+     - ``make trunk-report`` and ``trunk-clearance-test`` (a wire planted 0.25 um away); trial t21 (0 of 957 and 0 of 2,930,
+       worst 0.420 um); release 1.8.
+   * - H3
+     - Releases 1.6 and 1.7 built different tops (2,450 and 2,451 trunk-rule nets, 11 cells) from the same flow, and the cause was not
+       known.
+     - minor
+     - None in the flow. The builds part at the top's detailed placement, where OpenROAD's mirroring step mirrors 3,813 or 3,814
+       flops from the same database, depending on the process's memory layout (thread count, environment, checkout path). Each
+       release records the MD5 sums of both levels' final netlists and DEFs.
+     - Trial t24; ``build/handoff/final.md5`` of release 1.8.
+   * - H4
+     - The scan-shift simulation held both resets inactive, so a reset bypass stuck inactive passed every test, and mutants
+       ``pcc_engine`` 14 and ``pcc_bank`` 108, called unreachable, were reachable.
+     - serious
+     - ``make scan-shift`` asserts ``rst_n``, ``ring_rst_n`` and both with ``test_mode`` at 1 and checks every flop against the reset
+       that the netlist gives it. The coverage exclusion on the bypass is removed.
+     - ``make scan-shift`` and ``make scan-shift-test`` (bypass tied inactive, a reset pin tied high); trial t23; release 1.8.
+   * - H5
+     - The ring port registers stand in the hub, 4.4 mm from the ring pins, after attempts that moved all 142 ring registers or
+       fenced the whole node (RSZ-2008, not diagnosed).
+     - minor
+     - Fourth attempt: the 20 port registers and their two clock gates alone, held east of ``u_engine3`` above the channel, with a
+       reset net and a ring clock branch of their own. RSZ-2008 came from the resizer's rebuffering of the ring reset net (the
+       test-mode reset mux ``_1675_``), when no buffering option met the limits in its first round; the fence had put that net's
+       loads 5 mm apart. Routed, the attempt missed only the 150 ps typical clock-pin slew at 8 output registers behind an
+       unbuffered clock gate (164 ps). Not in release 1.8, and the pending row stays.
+     - Trial t22.
+   * - H6
+     - ``write_views.tcl`` applied the derates before writing the partition's views, and the top applies its own to them, so the
+       views seemed to carry the partition's timing twice.
+     - minor
+     - ``write_timing_model`` leaves derates out: the views came out byte for byte the same without them. The script now removes them,
+       and the integration notes give the timing across the partitions' edges flat and on the views.
+     - ``make boundary-timing``; release 1.8.
+   * - H7
+     - Trial scripts no target used, a second ECO round that missed setup by 0.349 ns, ``u_loopstate``'s write-data registers about
+       500 um from its pins, the aging convention unstated, and the typical corner of the clock arrival check not run.
+     - minor
+     - Scripts and the second round removed; the write-data registers held at their pins in global placement; the convention (1.05
+       + 0.04, not 1.092) stated in the constraints document; the clock arrival check runs at typical too.
+     - Release 1.8: ``make checks`` (clock arrival at slow, fast and typical).

@@ -2,9 +2,9 @@ Integration notes
 =================
 
 These notes are for the chip team that places ``pcc_bank``. Ports and registers are in the interface manual (Interface of the
-paired-carrier canceller bank), the limits in the specification (Humite-PCC specification). Release 1.7 (runs
-table, r8), one clean build of commit 900b20f, is signed off: both levels pass the sign-off command and every project check passes.
-The figures of the sections on clocks, timing on the partition's views, estimates and the trunk report come from release 1.7, and the
+paired-carrier canceller bank), the limits in the specification (Humite-PCC specification). Release 1.8 (runs
+table, r9), one clean build of commit 4ee8e18, is signed off: both levels pass the sign-off command and every project check passes.
+The figures of the sections on clocks, timing on the partition's views, estimates and the trunk report come from release 1.8, and the
 others from release 1.3 (runs table, r4), one clean build of commit 9f5c361, unless a figure names another run.
 
 Outline and pins
@@ -74,7 +74,7 @@ Clocks
 at x = 4,126.56 um on the south edge and ``ring_clk`` at x = 1,556.64 um. Both pins are driven in the constraints by ``sg13g2_buf_4``.
 The table gives the late arrivals at every register and SRAM clock pin of the bank, measured from the block's clock pin with the
 partitions' trees inside, with the derates of the constraints, as the clock arrival check (``make clock-skew``) reads them at the slow
-and fast corners, in release 1.7. The typical corner was not read.
+fast and typical corners, in release 1.8.
 
 .. list-table::
    :header-rows: 1
@@ -85,29 +85,40 @@ and fast corners, in release 1.7. The typical corner was not read.
      - last arrival (ns)
      - skew (ns)
    * - ``clk``, slow_1p08V_125C
-     - 3.699
-     - 3.892
-     - 4.150
-     - 0.451
+     - 3.582
+     - 3.932
+     - 4.177
+     - 0.595
    * - ``clk``, fast_1p32V_m40C
-     - 1.581
-     - 1.672
-     - 1.761
-     - 0.180
+     - 1.558
+     - 1.689
+     - 1.783
+     - 0.225
+   * - ``clk``, typ_1p20V_25C
+     - 2.272
+     - 2.487
+     - 2.631
+     - 0.359
    * - ``ring_clk``, slow_1p08V_125C
-     - 0.577
-     - 1.081
-     - 1.154
-     - 0.577
+     - 0.803
+     - 1.059
+     - 1.139
+     - 0.336
    * - ``ring_clk``, fast_1p32V_m40C
-     - 0.236
-     - 0.446
-     - 0.473
-     - 0.237
+     - 0.325
+     - 0.437
+     - 0.468
+     - 0.143
+   * - ``ring_clk``, typ_1p20V_25C
+     - 0.499
+     - 0.661
+     - 0.711
+     - 0.213
 
-The earliest pin of ``clk`` at the slow corner is port A of ``u_loopstate`` and the latest a register of ``u_engine1``'s receive
-queue. The specification asks for an insertion delay of 5.1 ns or less and 0.6 ns of skew, and both are met at both corners. No clock
-tree pin exceeds 0.5 ns of slew in either mode at any corner (worst 0.281 ns at slow). The structure of the tree is given in the
+The earliest pin of ``clk`` at every corner is port B of ``u_rxbuf0``, which the balancing step clocks ahead of its read
+registers, and the latest at the slow corner a register of ``u_engine1``'s receive queue. The specification asks for an insertion
+delay of 5.1 ns or less and 0.6 ns of skew, and both are met at every corner, the skew at slow by 5 ps. No clock tree pin exceeds 0.5
+ns of slew in either mode at any corner (worst 0.431 ns at slow, at the input of ``u_engine0/clkload4``). The structure of the tree is given in the
 specification, section "Clock tree".
 
 Port budgets
@@ -144,7 +155,11 @@ fF. ``shift`` keeps the functional budgets of the data ports, with both clocks a
      - ``clk``
      - 1.739 ns (20%)
      - 8.0 ns (20%)
-   * - ``scan_en``, ``test_mode``
+   * - ``scan_en``
+     - ``clk``
+     - held at 0
+     - 8.0 ns (20%), timed to every scan flop
+   * - ``test_mode``
      - constant
      - held at 0
      - held at 1
@@ -157,9 +172,8 @@ fF. ``shift`` keeps the functional budgets of the data ports, with both clocks a
      - at most 20 ns to the ring reset synchronizer, no hold check
      - the same
 
-``scan_out[17]`` is driven by a ring-domain flop at the end of chain 17, so it also falls under the bound between the two clocks, one
-core period of the mode counted without clock latency (40 ns in ``shift``). After the tester's 8.0 ns it holds with +31.136 ns at the
-slow corner.
+``scan_out[17]`` is driven by a ring-domain flop at the end of chain 17. In ``shift`` its budget counts from the mean arrival of
+``ring_clk``, which launches it, and in ``func`` it falls under the bound between the two clocks.
 
 Resets
 ------
@@ -192,10 +206,14 @@ sign-off runs of both levels.
 Test
 ----
 
-The 18 scan chains run from ``scan_in`` to ``scan_out``. Shift with ``scan_en`` and ``test_mode`` at 1 and both clocks at 40 ns.
-``test_mode`` opens every clock gate and passes the raw reset pins through the reset synchronizers, so a chip-level reset must be held
-inactive while shifting. ``make scan-shift`` shifted 0011 and random patterns through all 18 chains of the final netlists (40 ns
-cycles, the ring clock 10 ns after the core clock) with no wrong bit.
+The 18 scan chains run from ``scan_in`` to ``scan_out``. Shift with ``scan_en`` and ``test_mode`` at 1 and both clocks at 40 ns,
+driven in phase from one source: chain 17 crosses from ``clk`` to ``ring_clk`` through a lockup latch, and the constraints time that
+crossing as a path of one clock in ``shift``. ``test_mode`` opens every clock gate and passes the raw reset pins through the reset
+synchronizers, so a chip-level reset must be held inactive while shifting, and ``rst_n`` or ``ring_rst_n`` at 0 in test mode puts
+every flop of its domain that has a reset to its reset value at once. ``make scan-shift`` shifts 0011 and random patterns through all
+18 chains of the final netlists (40 ns cycles, the ring clock 10 ns after the core clock, which only the lockup latch tolerates),
+and then asserts each reset alone and both together with
+``test_mode`` at 1 and checks every flop.
 
 .. list-table::
    :header-rows: 1
@@ -232,12 +250,12 @@ These figures rest on typical-only data or on abstract views, and are estimates:
 
 - Parasitics. The kit's extraction rules are nominal only. Sign-off's slow and fast extraction are the nominal one with its
   capacitance scaled by 1.12 and 0.88, so every slow and fast figure of timing, slew and clock arrival rests on it.
-- Power (51.2 mW a partition, 230.3 mW for the bank), static IR drop and supply current density are at the typical corner only, with
+- Power (51.2 mW a partition, 230.5 mW for the bank), static IR drop and supply current density are at the typical corner only, with
   the workload's activity from a simulation without cell delays, so glitch power is left out. The IR drop is static, with ideal
   supplies at each level's own pins, and the top counts each partition with the power of the partition's own run.
 - The 150 ps limit on register clock pins is checked at the typical corner only.
-- The top's sign-off times each partition by its Liberty timing view (setup +0.494 ns, hold +0.049 ns). The flat timing check below
-  gives +0.018 ns and +0.023 ns.
+- The top's sign-off times each partition by its Liberty timing view (setup +0.408 ns, hold +0.032 ns). The flat timing check below
+  gives +0.208 ns and +0.018 ns.
 - DRC and LVS of the top treat the partitions and the SRAMs as black boxes, and those of the partition its SRAMs. Antenna rules at
   the top were not checked at the partitions' inputs, because the partition's LEF has no gate area.
 - SRAM timing at the fast corner is at -55 C (section "SRAMs").
@@ -273,7 +291,7 @@ In the table, ``LEVEL`` is ``pcc_engine`` or ``pcc_bank``.
      -
    * - timing models
      - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
-     - ``write_timing_model`` on the routed database with the flow's extraction, one corner a session
+     - ``write_timing_model`` on the routed database with the flow's extraction, without derates, one corner a session
      - slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C
    * - netlist
      - ``LEVEL.v``
@@ -315,7 +333,9 @@ The timing models are written without port drivers and with zero clock source la
 top's sign-off read. The flow's settings of the top read no typical view of the partition, so the session that writes the top's
 typical model is given it explicitly.
 
-``make handoff-views`` collected all 13 views of each level in releases 1.3 and 1.7, and the hash check passed at both levels. The
+``make handoff-views`` collected all 13 views of each level in releases 1.3, 1.7 and 1.8, and the hash check passed at both levels.
+From release 1.8 on it also writes ``build/handoff/final.md5``, the MD5 sums of both levels' final netlists and DEFs, and
+``build/handoff/MD5SUMS`` over every collected file, so that a rebuild can be compared with a release. The
 comparisons of the collected views were made on copies of runs p13 and p14 and were not repeated on later runs. There both netlists of
 each level equalled byte for byte the ones that sign-off wrote of the same database, and the partition's netlist, slow parasitics and
 ``func`` constraints, read in OpenSTA without the sign-off command's SDC procedures, gave sign-off's slow setup and hold slack of run p13 (-0.025 ns and
@@ -324,9 +344,15 @@ each level equalled byte for byte the ones that sign-off wrote of the same datab
 Timing of the top on the partition's views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+The timing views carry no derates. ``write_timing_model`` leaves them out of its arcs (release 1.7's views came out byte for byte
+the same with the derates removed), and ``flow/scripts/write_views.tcl`` removes them before writing, so the level above derates each
+delay arc once with its own OCV and aging derates. Each output has one clock-to-output arc, taken from the latest path, which the
+level above uses for hold as well, and the setup and hold arcs at the inputs carry the partition's inside delays without derates. The
+views are therefore optimistic for hold across the partitions' edges, and the flat figures below are the ones to trust there.
+
 Sign-off times the top with each partition as its Liberty view, so its slack leaves out the paths inside the partitions. The flat
 timing check (``make flat-timing``) reads sign-off's netlists and extraction of both levels, with the partition's parasitics under
-each of ``u_engine0`` to ``u_engine3``, and times the whole bank in each mode at the slow and fast corners.
+each of ``u_engine0`` to ``u_engine3``, and times the whole bank in each mode at the slow and fast corners. Release 1.8:
 
 .. list-table::
    :header-rows: 1
@@ -337,28 +363,51 @@ each of ``u_engine0`` to ``u_engine3``, and times the whole bank in each mode at
      - hold on the views (ns)
      - hold flat (ns)
    * - ``func``, slow
-     - +0.494
-     - +0.018
+     - +0.408
      - +0.208
-     - +0.208
+     - +0.214
+     - +0.201
    * - ``func``, fast
-     - +3.212
-     - +3.214
-     - +0.049
-     - +0.023
+     - +3.363
+     - +3.347
+     - +0.032
+     - +0.018
    * - ``shift``, slow
-     - +1.387
-     - +1.387
-     - +0.208
-     - +0.208
+     - +1.416
+     - +1.416
+     - +0.214
+     - +0.201
    * - ``shift``, fast
-     - +5.902
-     - +5.902
-     - +0.049
-     - +0.023
+     - +5.857
+     - +5.857
+     - +0.032
+     - +0.018
 
-The flat setup figure at slow in ``func`` is the partition's own (+0.018 ns in its sign-off). The flat hold figure at fast lies at the
-top, at ``u_collection/link_data[53]``, 26 ps below the figure on the views.
+The flat setup figure at slow in ``func`` is the partition's own (+0.208 ns in its sign-off). ``make boundary-timing`` takes only the
+paths through the partitions' pins, in ``func``, both ways:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup on the views (ns)
+     - setup flat (ns)
+     - hold on the views (ns)
+     - hold flat (ns)
+   * - slow_1p08V_125C
+     - +4.992
+     - +4.670
+     - +0.214
+     - +0.201
+   * - fast_1p32V_m40C
+     - +6.004
+     - +5.892
+     - +0.075
+     - +0.018
+
+The worst hold path at fast is the westward link from ``u_engine0`` into ``u_collection/link_data`` in both readings, 57 ps better on
+the views (release 1.7: +0.082 ns on the views, +0.023 ns flat). A chip team that times the bank on its views should keep that much
+hold margin at the partitions' edges, or time the bank flat.
 
 Kit restriction
 ---------------
@@ -387,8 +436,8 @@ grid. The figures are the specification's.
        lower and upper edges.
      - the routing hook ``flow/scripts/route_layers.tcl``, before global routing
 
-A trunk net is a clock net whose every load is a buffer, an inverter or the clock pin of a partition. A net that reaches a register, a
-latch, a clock gate, an SRAM or a port is a leaf net and keeps the default rule.
+A trunk net lies above the last buffer level: every load is a buffer, an inverter, a clock gate or the clock pin of a partition. A
+net that reaches a register, a latch, an SRAM or a port is a leaf net and keeps the default rule.
 
 Every directory of the platform (``cdl``, ``drc``, ``gds``, ``lef``, ``lib``, ``lvs``, ``verilog``) is a symbolic link to the
 installed one, so the views and the DRC and LVS decks are used as issued. The platform's other files are copied unchanged.
@@ -404,28 +453,41 @@ Clock trunk report
 
 The trunk report lists every trunk net of a level's routed database (``scripts/checks/trunk_report.tcl``) with its driver, its number
 of loads, its wire length on Metal4, on Metal5, on other layers and at pins, its narrowest wire on Metal4 and Metal5 and its rule's
-name and spacing. A wire on another layer counts as pin access when it lies within 1 um of a pin of the net. A net fails when it is
+name and spacing, its number of clock-gate loads and its clearance. A wire counts as pin access when it lies within 1 um of a pin of
+the net. Every trunk wire on Metal4 and Metal5 outside pin access is measured against every other shape on its layer: other nets'
+wires and vias, special wiring, obstructions of cells, SRAMs, partitions and the block, and other nets' pins. A net fails when it is
 not routed, has no non-default rule or one with less than twice the default width or spacing, has a wire narrower than twice the
-default width or on another layer beyond pin access, or has Metal4 over an SRAM.
+default width or on another layer beyond pin access, has Metal4 over an SRAM, or comes closer to another shape than its rule's
+spacing (0.42 um). The summary gives the worst clearance with its place and neighbour, the count of clearance violations by kind of
+neighbour, the trunk nets that drive clock gates and the clock gates that drive registers directly.
 
 ``make trunk-report`` reruns it on the routed databases of both levels in ``build/`` (``make trunk-report-pcc_engine`` and ``make
 trunk-report-pcc_bank`` for one level). It needs the kit copy, which the target makes first, and builds nothing else. Each run writes
 the report to ``build/checks/trunk_report_LEVEL.txt`` and a summary to ``build/checks/trunk_report_LEVEL.log``, with the length on
 each layer, the first 20 violations and the count of failing nets, and fails when a net fails. ``make trunk-report-test`` removes the
-rule from the partition's trunk nets and must see the report fail. The target ``pcc_bank-trunk-report`` is another report, of clock
+rule from the partition's trunk nets and must see the report fail, and ``make trunk-clearance-test`` puts a wire of another net
+0.25 um beside a trunk wire on Metal4 and must see the report list it. The target ``pcc_bank-trunk-report`` is another report, of clock
 arrivals at the top's trunk during the flow.
 
-In release 1.7 (runs table, r8) the report passes at both levels. The route stage routes the trunk first and alone on Metal4 and
-Metal5, and holds it as special wiring while the other nets are routed, there and in the ECO round. The router draws the last
-segments ahead of a pin at the default width, and ahead of the partitions' ``clk`` pins these reached about 1.8 um from the pin,
-beyond pin access (release 1.6, runs table r7: 4 of the top's 2,436 trunk nets). The top therefore draws those segments again at
-the rule's width after its trunk session, up to 0.5 um from the partition's edge, so that the wire keeps the default width only
-within 0.8 um of each pin (runs table, t20). The summary lines:
+In release 1.8 (runs table, r9) the report passes at both levels. The route stage routes the trunk first and alone on Metal4 and
+Metal5, the nets into clock gates among it, and holds it as special wiring while the other nets are routed, there and in the ECO
+round. While it is held, each of its segments outside pin access carries a box grown by the rule's spacing less the default, because
+the router keeps only the default spacing to special wiring. Without those boxes, release 1.7 had 55 clearances under the rule in
+the partition and 53 at the top, and the nets into clock gates, then routed as leaf nets, failed the report on their layers (trial
+t21). The router draws the last segments ahead of a pin at the default width, and ahead of the partitions' ``clk`` pins these reached
+about 1.8 um from the pin, beyond pin access (release 1.6, runs table r7: 4 of the top's 2,436 trunk nets). The top therefore draws
+those segments again at the rule's width after its trunk session, up to 0.5 um from the partition's edge, so that the wire keeps the
+default width only within 0.8 um of each pin (runs table, t20). The summary lines of release 1.8, from the report of commit 788e78b,
+which also counts the trunk nets that carry an antenna diode:
 
 .. code-block:: text
 
-   875 trunk nets, 0 with a violation. Wire on Metal4 33611.2 um, on Metal5 49780.2 um, on other layers 0.0 um, at pins 747.5 um.
-   2435 trunk nets, 0 with a violation. Wire on Metal4 65298.8 um, on Metal5 89928.1 um, on other layers 0.0 um, at pins 2050.8 um.
+   Worst clearance: 0.420 um (0.420 um required) on Metal5 at (647.110, 336.420), net clknet_0_clk_regs to trunk wire delaynet_80_core_clk.
+   0 clearance violations, over 4789 trunk wire shapes measured against 119725 shapes in 7.5 s.
+   968 trunk nets, 0 with a violation: pass
+   Worst clearance: 0.420 um (0.420 um required) on Metal5 at (793.030, 345.660), net u_scheduler/u_dispatched_bank.g_pair\[34\].pair_clk to trunk wire clknet_leaf_115_clk_hub.
+   0 clearance violations, over 12437 trunk wire shapes measured against 170392 shapes in 9.5 s.
+   2860 trunk nets, 0 with a violation: pass
 
 In release 1.5 (runs table, r6), with the trunk routed together with the other nets, 666 of the partition's 876 trunk nets and
 1,782 of the top's 2,192 had Metal2 or Metal3 wire beyond pin access:

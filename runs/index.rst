@@ -630,9 +630,66 @@ channels.
      - 0
      - 0
      - 46,012 cells, 887,207 um2, 51.0%
+   * - t21
+     - b59c6f7
+     - pcc_engine
+     - release 1.7's partition rebuilt by hand from global route with the nets into clock gates under the trunk rule and spacing
+       boxes around the held trunk: trunk report 0 of 957, worst clearance 0.420 um (release 1.7: 107 of 957); sign-off passes all
+       but the record check
+     - +0.208
+     - 0.00
+     - +0.058
+     - 0
+     - 0
+     - 43,665 cells, 600,635 um2, 50.2%
+   * - t21
+     - b59c6f7
+     - pcc_bank
+     - as above, top on release 1.7's partition views: trunk report 0 of 2,930 (release 1.7: 517); sign-off passes all but record
+       and levels
+     - +0.483
+     - 0.00
+     - +0.045
+     - 0
+     - 0
+     - 887,160 um2
+   * - t22
+     - 757cf33 and a placement patch
+     - pcc_bank
+     - ring port registers held east of ``u_engine3``, own reset net and ring clock branch, in a copy of release 1.7's folder:
+       global route 0 overflow on the fourth try; routed and ECO round at 0 violations; SIGNOFF FAIL on clocks (150 ps typical
+       clock-pin slew, 8 pins at 164 ps) and record
+     - +0.486
+     - 0.00
+     - +0.044
+     - 0
+     - 0
+     - 890,450 um2
+   * - r9 (release 1.8)
+     - 4ee8e18
+     - pcc_engine
+     - build from an empty folder in one start: SIGNOFF PASS; trunk report 0 of 968 (commit 788e78b); final variant ``eco``;
+       ``signoff run --release`` after the build: PASS, 30 passed
+     - +0.208
+     - 0.00
+     - +0.058
+     - 0
+     - 0
+     - 43,665 cells, 600,635 um2, 50.2%
+   * - r9 (release 1.8)
+     - 4ee8e18
+     - pcc_bank
+     - as above, top: SIGNOFF PASS; every own check passes, trunk report 0 of 2,860; flat spread 0.595 ns at slow, 0.225 ns at
+       fast; ``signoff run --release`` after the build: PASS, 31 passed
+     - +0.408
+     - 0.00
+     - +0.032
+     - 0
+     - 0
+     - 45,988 cells, 886,764 um2, 51.0%
 
 Records: :doc:`p1_area`, :doc:`p3_test_controls`, :doc:`p4_top_area`, :doc:`p6_engine_cts`, :doc:`p7_engine_route`
-(p7 and p8), :doc:`p9_engine_signoff`, :doc:`p12_first_full_pass` (p12 to p14), :doc:`e1_outline` (e1 to e4 and p15), :doc:`e5_eco` (e5, e6, c1 to c5 and the release trial), :doc:`r1_release` (release 1.0), :doc:`t1_tree_eco` (t1 to t9), :doc:`r2_release` (release 1.1), :doc:`t10_sram_clock` (t10 and t11), :doc:`r3_release` (release 1.2), :doc:`r4_release` (release 1.3), :doc:`t12_trunk_last` (t12), :doc:`r5_release` (release 1.4), :doc:`t13_trunk_first` (t13), :doc:`r6_release` (release 1.5), :doc:`t14_trunk_in_flow` (t14), :doc:`t16_trunk_special` (t16 to t19), :doc:`r7_release` (release 1.6), :doc:`t20_trunk_widen` (t20), :doc:`r8_release` (release 1.7). Setup and hold of p7 to p9, p12 to p15 and e3
+(p7 and p8), :doc:`p9_engine_signoff`, :doc:`p12_first_full_pass` (p12 to p14), :doc:`e1_outline` (e1 to e4 and p15), :doc:`e5_eco` (e5, e6, c1 to c5 and the release trial), :doc:`r1_release` (release 1.0), :doc:`t1_tree_eco` (t1 to t9), :doc:`r2_release` (release 1.1), :doc:`t10_sram_clock` (t10 and t11), :doc:`r3_release` (release 1.2), :doc:`r4_release` (release 1.3), :doc:`t12_trunk_last` (t12), :doc:`r5_release` (release 1.4), :doc:`t13_trunk_first` (t13), :doc:`r6_release` (release 1.5), :doc:`t14_trunk_in_flow` (t14), :doc:`t16_trunk_special` (t16 to t19), :doc:`r7_release` (release 1.6), :doc:`t20_trunk_widen` (t20), :doc:`r8_release` (release 1.7), :doc:`t21_trunk_spacing` (t21), :doc:`t22_ring_ports` (t22), :doc:`t23_test_mode` (t23, sign-off timing and scan shift on release 1.7's databases), :doc:`t24_repeat` (t24, detailed placement only), :doc:`r9_release` (release 1.8). Setup and hold of p7 to p9, p12 to p15 and e3
 are sign-off's, on extracted parasitics, with the partition timed by its views at the top. Utilization is standard-cell area
 over the free area: 1,088,707 um2 of the partition up to p9, and from p12 on the utilization check's 1,084,655 um2 in the
 partition and 1,788,958 um2 at the top, and on the revised outline (e3, p15) 1,197,178 um2 and 1,740,090 um2.
