@@ -7,8 +7,10 @@ FLOW_HOME ?= /opt/orfs/flow
 BUILD := build
 
 # threads of each OpenROAD and sign-off run
-# With make -j2 the partition's sign-off runs beside the top's flow, and each takes NUM_CORES threads.
-NUM_CORES ?= 8
+# A build repeats only at the thread count that made it, so the count is pinned. Seven lets two builds run side
+# by side on 15 cores. With make -j2 the partition's sign-off runs beside the top's flow, and each takes
+# NUM_CORES threads.
+NUM_CORES ?= 7
 
 # sources of each level
 common_rtl := rtl/pcc_pkg.sv $(sort $(wildcard rtl/common/*.sv))

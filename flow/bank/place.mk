@@ -16,3 +16,6 @@ export SCAN_CHAINS = 16 17
 # repair, with nets along the channel split every 800 um
 export POST_RESIZE_TCL = $(hook_dir)/bank_long_wires.tcl
 export MAX_WIRE_LENGTH = 800
+
+# detailed placement, flops left unmirrored so that the build repeats
+export PRE_DETAIL_PLACE_TCL = $(hook_dir)/no_mirroring.tcl

@@ -16,3 +16,6 @@ export SCAN_CHAINS = 0 1 2 3
 
 # repair
 export POST_RESIZE_TCL = $(hook_dir)/connect_supplies.tcl
+
+# detailed placement, flops left unmirrored so that the build repeats
+export PRE_DETAIL_PLACE_TCL = $(hook_dir)/no_mirroring.tcl

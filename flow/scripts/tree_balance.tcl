@@ -226,6 +226,44 @@ proc pad_sinks {sinks lag buffer_delay} {
   return $cells
 }
 
+# SRAM clock groups whose arrival lies more than a threshold ahead of their target: the earliest register that
+# takes their read data, less BALANCE_SRAM_LEAD
+proc sram_lags {root_net threshold} {
+  set moves {}
+  foreach net [clock_nets_below $root_net] {
+    set srams {}
+    foreach iterm [direct_sinks $net] {
+      if {[is_sram_pin $iterm]} {
+        lappend srams $iterm
+      }
+    }
+    if {![llength $srams]} {
+      continue
+    }
+    set sram_target ""
+    foreach iterm $srams {
+      set sram [get_cells [[$iterm getInst] getName]]
+      set readers [get_fanout -from [get_pins -of_objects $sram -filter "direction==output"] -endpoints_only \
+        -only_cells -flat]
+      foreach pin [get_pins -quiet -of_objects $readers -filter "is_register_clock==1"] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival ne "" && $arrival ne "INF" && ($sram_target eq "" || $arrival < $sram_target)} {
+          set sram_target $arrival
+        }
+      }
+    }
+    if {$sram_target eq ""} {
+      continue
+    }
+    set sram_target [expr {$sram_target - $::env(BALANCE_SRAM_LEAD)}]
+    set late [latest_arrival $srams]
+    if {$late ne "" && $sram_target - $late > $threshold} {
+      lappend moves [list $srams [expr {$sram_target - $late}]]
+    }
+  }
+  return $moves
+}
+
 proc balance_tree {root_net target} {
   set block [ord::get_db_block]
   set tolerance $::env(BALANCE_TOLERANCE)
@@ -289,44 +327,42 @@ proc balance_tree {root_net target} {
   # SRAM clocks ahead of their read registers
   # Each SRAM's target is the earliest register that takes its read data, less the lead, as the registers now
   # stand. An SRAM already later than that keeps its place.
-  set moves {}
-  foreach net [clock_nets_below $root_net] {
-    set srams {}
-    foreach iterm [direct_sinks $net] {
-      if {[is_sram_pin $iterm]} {
-        lappend srams $iterm
-      }
-    }
-    if {![llength $srams]} {
-      continue
-    }
-    set sram_target ""
-    foreach iterm $srams {
-      set sram [get_cells [[$iterm getInst] getName]]
-      set readers [get_fanout -from [get_pins -of_objects $sram -filter "direction==output"] -endpoints_only \
-        -only_cells -flat]
-      foreach pin [get_pins -quiet -of_objects $readers -filter "is_register_clock==1"] {
-        set arrival [get_property $pin arrival_max_rise]
-        if {$arrival ne "" && $arrival ne "INF" && ($sram_target eq "" || $arrival < $sram_target)} {
-          set sram_target $arrival
-        }
-      }
-    }
-    if {$sram_target eq ""} {
-      continue
-    }
-    set sram_target [expr {$sram_target - $::env(BALANCE_SRAM_LEAD)}]
-    set late [latest_arrival $srams]
-    if {$late ne "" && $sram_target - $late > max($tolerance, 0.12)} {
-      lappend moves [list $srams [expr {$sram_target - $late}]]
-    }
-  }
+  set moves [sram_lags $root_net [expr {max($tolerance, 0.12)}]]
   foreach move $moves {
     lassign $move group lag
     pad_sinks $group $lag 0.12
   }
   estimate_parasitics -placement
   puts "clock balance: [llength $moves] SRAM clock groups padded"
+
+  # SRAM clocks topped up
+  # The table overstates a chain's delay on the light load of one leaf buffer, and one round left u_rxbuf0
+  # 0.26 ns ahead of its read registers for a lead of 0.1 (release 1.8, flat clock arrivals at the slow
+  # corner). A second round on the padded arrivals delays the buffer that drives the SRAMs alone.
+  set topped 0
+  foreach move [sram_lags $root_net 0.075] {
+    lassign $move group lag
+    set net [[lindex $group 0] getNet]
+    set alone 1
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm getIoType] eq "INPUT" && ![is_sram_pin $iterm]} {
+        set alone 0
+      }
+    }
+    if {$alone && $driver ne "" && [clock_role $driver] eq "repeater"} {
+      pad_input [$driver findITerm A] $lag
+      incr topped
+    }
+  }
+  estimate_parasitics -placement
+  puts "clock balance: $topped SRAM clock groups topped up"
+  foreach move [sram_lags $root_net -1e9] {
+    lassign $move group lag
+    puts [format "clock balance: %s %.3f ns ahead of its target" [[[lindex $group 0] getInst] getName] $lag]
+  }
   puts "clock balance: [expr {$::pad_count - $first}] cells for a target of [format %.3f $target] ns"
 }
 

@@ -155,5 +155,34 @@ proc place_clock_buffers {block skip_blocks} {
       incr k
     }
   }
+
+  # dummy loads beside their driver
+  # The tree builder puts a dummy load where its driver first stood. Left there after the driver had moved,
+  # clkload4 of the partition stood 424 um from the rest of its net, and its wire gave 0.431 ns of slew at
+  # its input at the slow corner (release 1.8, flat clock slew).
+  foreach inst [$block getInsts] {
+    if {![string match clkload* [$inst getName]] || [llength [tree_buffer_loads $inst]]} {
+      continue
+    }
+    set input_net [[$inst findITerm A] getNet]
+    if {$input_net eq "NULL"} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$input_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [$driver getLocation] x y
+    lassign [$inst getLocation] load_x load_y
+    if {abs($load_x - $x) + abs($load_y - $y) > 20 * $dbu} {
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
   return $moved
 }

@@ -41,6 +41,17 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.09
 set_timing_derate -late -net_delay 1.05
 
+# partition views at hold
+# A partition's view has one clock-to-output arc for each output, from its
+# latest path, and hold reads it too. In release 1.8 hold across the
+# partitions' edges read 57 ps worse flat than on the views at the fast corner,
+# against arcs of about 1.25 ns, so the views' early arcs take 0.90. A flat
+# reading has no such cells.
+set partition_views [get_cells -quiet -filter "ref_name==pcc_engine && is_hierarchical==0" *]
+if {[llength $partition_views]} {
+  set_timing_derate -early -cell_delay 0.90 $partition_views
+}
+
 # electrical limits
 set_max_transition 1.0 [current_design]
 set_max_transition -clock_path 0.5 [all_clocks]
