@@ -438,6 +438,22 @@ $(BUILD)/signoff_logs/signoff_pcc_engine.status: $(call final_done,pcc_engine) $
 	if signoff run signoff/pcc_engine.toml -D variant=$(FINAL_VARIANT) -j $(NUM_CORES) $(if $(filter 1,$(RECORD)),--record) \
 	  > $(@D)/signoff_pcc_engine.run.log 2>&1; then echo 0 > $@; else echo $$? > $@; fi
 
+# a release: the whole build of this commit signed off and handed on, the tests of every project check on it,
+# and sign-off's release bars on each level in a folder of its own
+release_dir := $(BUILD)/release
+release_final = ENGINE_ODB=$(call final_results,pcc_engine)/6_final.odb BANK_ODB=$(call final_results,pcc_bank)/6_final.odb
+
+.PHONY: release
+release: handoff
+	$(MAKE) --no-print-directory -k checks-test scan-shift-test $(release_final) FINAL_VARIANT=$(FINAL_VARIANT)
+	signoff run signoff/pcc_engine.toml -D variant=$(FINAL_VARIANT) --release -j $(NUM_CORES) \
+	  --out $(release_dir)/pcc_engine > $(release_dir)_pcc_engine.log 2>&1 || { tail -n 5 $(release_dir)_pcc_engine.log; exit 1; }
+	signoff run signoff/pcc_bank.toml -D variant=$(FINAL_VARIANT) -D engine_variant=$(FINAL_VARIANT) --release \
+	  -j $(NUM_CORES) --out $(release_dir)/pcc_bank > $(release_dir)_pcc_bank.log 2>&1 || \
+	  { tail -n 5 $(release_dir)_pcc_bank.log; exit 1; }
+	tail -n 1 $(release_dir)_pcc_engine.log $(release_dir)_pcc_bank.log
+	cat $(handoff_dir)/final.md5
+
 # a turned macro and a moved pin must fail the floorplan check
 .PHONY: check-floorplan-test
 check-floorplan-test: $(BUILD)/pcc_engine/detail.done
@@ -492,6 +508,7 @@ help:
 	@echo "signoff                      levels, sign-off of both, the project's checks, then handoff-views"
 	@echo "handoff-views                build/handoff/LEVEL from the databases and extraction that sign-off judged"
 	@echo "handoff-test                 the collection on copies with a missing, empty or foreign view must fail"
+	@echo "release                      handoff, then checks-test and scan-shift-test on it and sign-off's release bars"
 
 # the test command of every landing
 .PHONY: ci

@@ -232,9 +232,18 @@ scan-shift reset sequences, so mutants that they cover stay survivors there.
        4,095.
    * - ``pcc_bank`` 103
      - bit 1 of engine 3's piece hold in the distribution set whenever the hold is not counting down
-     - Not reachable. It adds at most two idle cycles before engine 3's next receive sample is read, in cycles in which engine 3 was
-       not served. The reader serves an engine far faster than its one sample in 16 cycles, so no residual, order, ready-low time or
-       ``block_cycles`` figure changes.
+     - Not observable at the ports. While engine 3 has nothing to read, the changed hold counts 2, 1, 0 over and over, so the first
+       receive read of its next block comes up to 2 cycles late and the block's passes and residuals move with it. The specification
+       gives no time for a block's first residual, and from an idle bank the design does not fix one either. A complete block is
+       dispatched when the scheduler's round-robin candidate reaches its pair. The candidate steps one pair in each cycle in which
+       the stream counter's reference lane does not read, and in an idle bank the lane reads in every other cycle (after each cycle
+       with ``ref_ready`` high), so a round of the 48 pairs takes 96 cycles and the candidate's place when a block completes depends
+       on the whole history since reset. On the RTL, 100 rounds of one block each of pairs 0, 12, 24 and 36 (``d`` = 8) from an idle
+       bank, with ``res_ready`` at 1 and idle periods of 32 to 131 cycles, were dispatched 8 to 103 cycles after their 16th receive
+       transfer, and on engine ``e`` each first residual left 51 + 4e cycles after the dispatch in every round. With the change
+       applied by hand to a copy of the RTL, engine 3's first read came 0, 1 or 2 cycles late (33, 34 and 33 blocks), and the other
+       engines' times from dispatch to first residual stayed as they were. A bound at the ports that caught these 2 cycles would have
+       to fix the candidate's pace and phase, which the specification leaves free (Humite-PCC specification, "Pair scheduler").
    * - ``pcc_bank`` 108
      - ``state_pending`` of ``u_engine2`` without its reset
      - Scan-shift reset sequences, at gate level. Not reachable in functional mode. The flop loads ``residual_valid``, which is 0 in

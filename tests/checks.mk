@@ -154,12 +154,16 @@ sram-paths-test: $(checks_kit)
 	  CHECK_SDC=tests/cases/checks_flat_timing_margin.sdc CHECK_LEVEL_SDC=$(checks_level_sdc) $(checks_sta) \
 	  scripts/checks/sram_paths.tcl,$(checks_dir)/sram_paths_test.log,^[^ ]*u_macro *-[0-9.]* .*FAIL)
 
-# a clock port driven with a slow edge
+# a clock port driven with a slow edge, and 1 pF on a leaf net of u_engine3's tree
+# The port case alone would pass a check that read no pin behind the port.
 .PHONY: clock-slew-test
 clock-slew-test: $(checks_kit)
 	$(call checks_expect_failure,$(call checks_session_inputs,slow),$(call checks_session,func,slow) \
 	  CHECK_SDC=tests/cases/checks_clock_slew_edge.sdc CHECK_LEVEL_SDC=$(checks_level_sdc) \
 	  CHECK_SLEW_LIMIT=$(checks_clock_slew_ns) $(checks_sta) scripts/checks/clock_slew.tcl,$(checks_dir)/clock_slew_test.log,^over .*(port))
+	$(call checks_expect_failure,$(call checks_session_inputs,slow),$(call checks_session,func,slow) \
+	  CHECK_SDC=tests/cases/checks_clock_slew_load.sdc CHECK_LEVEL_SDC=$(checks_level_sdc) \
+	  CHECK_SLEW_LIMIT=$(checks_clock_slew_ns) $(checks_sta) scripts/checks/clock_slew.tcl,$(checks_dir)/clock_slew_tree_test.log,^over .* u_engine3/u_accumulator/residual.*/CLK (register))
 
 # a clock tree three times slower
 .PHONY: clock-skew-test

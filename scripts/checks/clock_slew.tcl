@@ -41,6 +41,11 @@ proc pin_kind {pin} {
   return register
 }
 
+# delays of the whole design
+# Every delay is found before the first read. Read lazily from the clock ports on, OpenSTA left out a load that
+# the constraints put on a net inside a partition.
+sta::find_delays
+
 # slew at each pin, worst of rise and fall
 set kinds {port buffer gate register memory}
 set over {}
