@@ -4,8 +4,9 @@ Integration notes
 These notes are for the chip team that places ``pcc_bank``. Ports and registers are in the interface manual (Interface of the
 paired-carrier canceller bank), the limits in the specification (Humite-PCC specification). Release 1.8 (runs
 table, r9), one clean build of commit 4ee8e18, is signed off: both levels pass the sign-off command and every project check passes.
-The figures of the sections on clocks, timing on the partition's views, estimates and the trunk report come from release 1.8, and the
-others from release 1.3 (runs table, r4), one clean build of commit 9f5c361, unless a figure names another run.
+The figures of the sections on clocks, timing on the partition's views and on the bank's own views, estimates and the trunk report
+come from release 1.8, and the others from release 1.3 (runs table, r4), one clean build of commit 9f5c361, unless a figure names
+another run.
 
 Outline and pins
 ----------------
@@ -331,7 +332,8 @@ Liberty.
 
 The timing models are written without port drivers and with zero clock source latency. The partition's three are the ones that the
 top's sign-off read. The flow's settings of the top read no typical view of the partition, so the session that writes the top's
-typical model is given it explicitly.
+typical model is given it explicitly. The bank's own models need the margins of section "Timing on the bank's own views" at its
+ports.
 
 ``make handoff-views`` collected all 13 views of each level in releases 1.3, 1.7 and 1.8, and the hash check passed at both levels.
 From release 1.8 on it also writes ``build/handoff/final.md5``, the MD5 sums of both levels' final netlists and DEFs, and
@@ -408,6 +410,131 @@ paths through the partitions' pins, in ``func``, both ways:
 The worst hold path at fast is the westward link from ``u_engine0`` into ``u_collection/link_data`` in both readings, 57 ps better on
 the views (release 1.7: +0.082 ns on the views, +0.023 ns flat). A chip team that times the bank on its views should keep that much
 hold margin at the partitions' edges, or time the bank flat.
+
+Timing on the bank's own views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bank's timing models are written like the partition's, without derates and with the flow's extraction of the routed
+database, and each output has one clock-to-output arc, from the latest path, which a timer uses for hold as well. A chip timed
+on them therefore gets optimistic timing at the bank's ports. The margins below must be added to the views at each port group and
+corner: to the setup and hold arcs of an input, to the clock-to-output delay of an output for setup (late), and taken from it for
+hold (early). They hold for a chip that derates the views' delay arcs as the specification asks (0.95 early, 1.09 late on cell
+delays), which does not touch the setup and hold arcs. Where the view is pessimistic, the margin is the
+rebuild allowance alone (0.05 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock, mode
+     - checks
+     - slow_1p08V_125C (ns)
+     - typ_1p20V_25C (ns)
+     - fast_1p32V_m40C (ns)
+   * - ``rx_valid``, ``rx_start``, ``rx_pair``, ``rx_i``, ``rx_q``
+     - ``clk``, ``func``
+     - setup, hold
+     - 0.27, 0.50
+     - 0.22, 0.29
+     - 0.20, 0.18
+   * - ``rx_ready``
+     - ``clk``, ``func``
+     - late, early
+     - 0.12, 0.05
+     - 0.05, 0.09
+     - 0.05, 0.13
+   * - ``ref_valid``, ``ref_pair``, ``ref_i``, ``ref_q``
+     - ``clk``, ``func``
+     - setup, hold
+     - 0.28, 0.50
+     - 0.22, 0.28
+     - 0.20, 0.19
+   * - ``ref_ready``
+     - ``clk``, ``func``
+     - late, early
+     - 0.09, 0.05
+     - 0.05, 0.08
+     - 0.05, 0.12
+   * - ``res_valid``, ``res_start``, ``res_pair``, ``res_i``, ``res_q``
+     - ``clk``, ``func``
+     - late, early
+     - 0.16, 0.05
+     - 0.05, 0.09
+     - 0.05, 0.14
+   * - ``res_ready``
+     - ``clk``, ``func``
+     - setup, hold
+     - 0.29, 0.43
+     - 0.22, 0.27
+     - 0.19, 0.18
+   * - ``ring_in_valid``, ``ring_in_data``, ``ring_out_ready``
+     - ``ring_clk``, ``func``
+     - setup, hold
+     - 0.66, 0.16
+     - 0.28, 0.23
+     - 0.10, 0.26
+   * - ``ring_in_ready``, ``ring_out_valid``, ``ring_out_data``
+     - ``ring_clk``, ``func``
+     - late, early
+     - 0.38, 0.05
+     - 0.07, 0.05
+     - 0.05, 0.16
+   * - ``scan_in``
+     - ``clk``, ``shift``
+     - setup, hold
+     - 0.36, 0.49
+     - 0.25, 0.29
+     - 0.20, 0.19
+   * - ``scan_en``
+     - ``clk``, ``shift``
+     - setup, hold
+     - 0.74, 0.42
+     - 0.16, 0.32
+     - 0.05, 0.25
+   * - ``scan_out[16:0]``
+     - ``clk``, ``shift``
+     - late, early
+     - 0.20, 0.05
+     - 0.05, 0.08
+     - 0.05, 0.14
+   * - ``scan_out[17]``
+     - ``ring_clk``, ``shift``
+     - late, early
+     - 0.15, 0.05
+     - 0.08, 0.05
+     - 0.05, 0.06
+
+The margins are the gaps of release 1.8 (runs table, r9), as ``make bank-views`` measured them on its databases, rounded up to
+10 ps, with 50 ps added so that a rebuild's own variation stays inside them. The check times the view in a netlist that holds only the bank, and the routed bank flat with sign-off's netlists and
+extraction of both levels and the constraints of the mode. Both readings keep the specification's port drivers, loads and
+derates, and time every port from the clock edge at the source with no delay outside and no uncertainty. An input's figures are
+its setup and hold requirement, as the view's check arcs give them, and an output's its latest and earliest clock-to-output delay.
+The gap of a port is the flat figure less the view's for setup, hold and late delays, and the view's less the flat figure for
+early delays, and each group counts its worst port. The receive, reference, residual and ring ports are measured in ``func`` and
+the scan ports in ``shift``. ``test_mode`` is held constant in both modes, and ``rst_n`` and ``ring_rst_n`` are bounded by their
+maximum delays only, so none of the three is measured.
+
+The largest gaps are at the slow corner: the setup of ``scan_en``, which reaches every scan flop (0.686 ns), and of the ring
+inputs (0.607 ns), whose port registers sit in the hub, 4.4 mm from the ring pins, and the hold of the receive, reference and
+scan inputs (up to 0.448 ns at ``ref_q[7]``). Read once more at slow with the derates removed from both readings, the gaps of the
+inputs fall to at most 0.100 ns, except the setup of the ring inputs (0.234 ns), while the late gaps of the outputs change by 7 ps
+or less. The gaps at the inputs therefore come mostly from the derates that the check arcs lack. Those at the outputs do not, and
+the views' late arcs are optimistic at slow and pessimistic at fast, where sign-off's extraction scales every capacitance by 1.12
+and by 0.88 (section "Estimates"). Some lines of the check at slow in ``func``:
+
+.. code-block:: text
+
+   group      check   view (ns)  flat (ns)   gap (ns)     margin  port               verdict
+   rx_in      hold        2.555      3.000      0.445      0.450  rx_i[0]            pass
+   res_out    late        4.735      4.841      0.106      0.110  res_valid          pass
+   ring_in    setup       3.076      3.683      0.607      0.610  ring_in_data[7]    pass
+   ring_out   late        5.422      5.747      0.325      0.330  ring_in_ready      pass
+
+The views stay as ``write_timing_model`` writes them. It takes neither the derates nor the earliest path, so the views could only
+carry the margins by editing their arcs afterwards, and one arc for each output would then hold for both setup and hold only under
+one choice of derates at the level above. ``make bank-views`` fails when a gap exceeds its margin in this table, so a build whose
+views are more optimistic must restate it. ``make bank-views-test`` reads the fast corner's view against slow flat timing and must
+see the residual outputs fail their late margin.
 
 Kit restriction
 ---------------

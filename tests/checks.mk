@@ -140,6 +140,57 @@ endef
 .PHONY: boundary-timing
 $(foreach corner,slow fast,$(eval $(call checks_boundary_timing,func,$(corner))))
 
+# the bank's own timing views at its ports against flat timing, in each mode at every corner
+# The view session times the view as the level above would, with the specification's port drivers and loads
+# and the kit's derates, and writes its figures for the flat sessions of that corner.
+checks_port_driver := sg13g2_buf_4
+checks_port_load := 0.020
+# margins that the integration notes state for the chip team, by port group and corner
+checks_view_margins_slow := rx_in {setup 0.27 hold 0.50} rx_ready {late 0.12 early 0.05} ref_in {setup 0.28 hold 0.50} \
+  ref_ready {late 0.09 early 0.05} res_out {late 0.16 early 0.05} res_ready {setup 0.29 hold 0.43} ring_in {setup 0.66 hold 0.16} \
+  ring_out {late 0.38 early 0.05} scan_in {setup 0.36 hold 0.49} scan_en {setup 0.74 hold 0.42} scan_ring {late 0.15 early 0.05} \
+  scan_out {late 0.20 early 0.05}
+checks_view_margins_typ := rx_in {setup 0.22 hold 0.29} rx_ready {late 0.05 early 0.09} ref_in {setup 0.22 hold 0.28} \
+  ref_ready {late 0.05 early 0.08} res_out {late 0.05 early 0.09} res_ready {setup 0.22 hold 0.27} ring_in {setup 0.28 hold 0.23} \
+  ring_out {late 0.07 early 0.05} scan_in {setup 0.25 hold 0.29} scan_en {setup 0.16 hold 0.32} scan_ring {late 0.08 early 0.05} \
+  scan_out {late 0.05 early 0.08}
+checks_view_margins_fast := rx_in {setup 0.20 hold 0.18} rx_ready {late 0.05 early 0.13} ref_in {setup 0.20 hold 0.19} \
+  ref_ready {late 0.05 early 0.12} res_out {late 0.05 early 0.14} res_ready {setup 0.19 hold 0.18} ring_in {setup 0.10 hold 0.26} \
+  ring_out {late 0.05 early 0.16} scan_in {setup 0.20 hold 0.19} scan_en {setup 0.05 hold 0.25} scan_ring {late 0.05 early 0.06} \
+  scan_out {late 0.05 early 0.14}
+checks_bank_view = $(checks_top_results)/pcc_bank_$(1).lib
+checks_bank_figures = $(checks_dir)/bank_views_view_$(1).txt
+checks_bank_view_session = CHECK_SCOPE=view CHECK_CORNER=$(checks_corner_$(1)) CHECK_LIBS="$(call checks_libs,$(1))" \
+  CHECK_VIEW=$(call checks_bank_view,$(2)) CHECK_VIEW_FIGURES=$(3) CHECK_WRAPPER=$(3:.txt=.v) \
+  CHECK_DRIVER=$(checks_port_driver) CHECK_LOAD=$(checks_port_load) CHECK_DERATE=$(BUILD)/kit/ihp-sg13g2/derate.tcl
+define checks_bank_view_figures
+.PHONY: bank-views-view-$(1)
+bank-views-view-$(1): $$(checks_kit)
+	@rm -f $$(call checks_bank_figures,$(1))
+	$$(call checks_run,$$(call checks_bank_view_session,$(1),$(1),$$(call checks_bank_figures,$(1))) $$(checks_sta) \
+	  scripts/checks/bank_views.tcl,$$(checks_dir)/bank_views_view_$(1).log,view figures)
+endef
+define checks_bank_views
+.PHONY: bank-views-$(1)-$(2)
+bank-views-$(1)-$(2): bank-views-view-$(2)
+	$$(call checks_run,CHECK_SCOPE=flat $$(call checks_session,$(1),$(2)) CHECK_VIEW_FIGURES=$$(call checks_bank_figures,$(2)) \
+	  CHECK_VIEW_MARGINS="$$(checks_view_margins_$(2))" $$(checks_sta) scripts/checks/bank_views.tcl,$$(checks_dir)/bank_views_$(1)_$(2).log,bank views)
+bank-views: bank-views-$(1)-$(2)
+endef
+.PHONY: bank-views
+$(foreach corner,slow typ fast,$(eval $(call checks_bank_view_figures,$(corner))))
+$(foreach mode,func shift,$(foreach corner,slow typ fast,$(eval $(call checks_bank_views,$(mode),$(corner)))))
+
+# the fast corner's view read against slow timing, so that every output leaves later than the view says
+.PHONY: bank-views-test
+bank-views-test: $(checks_kit)
+	@rm -f $(checks_dir)/bank_views_test.txt
+	$(call checks_run,$(call checks_bank_view_session,slow,fast,$(checks_dir)/bank_views_test.txt) $(checks_sta) \
+	  scripts/checks/bank_views.tcl,$(checks_dir)/bank_views_test_view.log,view figures)
+	$(call checks_expect_failure,$(call checks_session_inputs,slow) $(checks_dir)/bank_views_test.txt,CHECK_SCOPE=flat \
+	  $(call checks_session,func,slow) CHECK_VIEW_FIGURES=$(checks_dir)/bank_views_test.txt \
+	  CHECK_VIEW_MARGINS="$(checks_view_margins_slow)" $(checks_sta) scripts/checks/bank_views.tcl,$(checks_dir)/bank_views_test.log,^res_out *late .*FAIL)
+
 # a setup margin that leaves every path at least 11 ns short
 .PHONY: flat-timing-test
 flat-timing-test: $(checks_kit)
@@ -269,6 +320,6 @@ trunk-clearance-test: $(checks_kit)
 
 # every check, and every check's own test
 .PHONY: checks checks-test
-checks: flat-timing sram-paths clock-slew clock-skew utilization current-density trunk-report floorplan-final
+checks: flat-timing sram-paths clock-slew clock-skew utilization current-density trunk-report floorplan-final bank-views
 checks-test: flat-timing-test sram-paths-test clock-slew-test clock-skew-test utilization-test current-density-test trunk-report-test \
-  trunk-clearance-test
+  trunk-clearance-test bank-views-test
