@@ -26,6 +26,10 @@ hold. Sign-off holds ``test_mode`` by case analysis in both modes, and ``scan_en
      - 40 ns
      - free
 
+In ``shift`` the resets reach the flops without their synchronizers, so they are timed against the tester's window instead of being
+bounded, and the tester's skew between the two clocks is part of the uncertainty between them (section "Resets and clock skew in
+shift" below).
+
 Clocks and margins
 ~~~~~~~~~~~~~~~~~~
 
@@ -104,7 +108,8 @@ Asynchronous inputs and the crossing
 
 The resets are asserted asynchronously and released through reset synchronizers, and the ring node's handshake is synchronized in
 each direction. None of these paths has a real hold or removal check, so hold is cut on each of them with ``set_false_path -hold``.
-Each keeps a bounded maximum delay, counted without clock latency, in every mode.
+Each keeps a bounded maximum delay, counted without clock latency. The reset bounds apply in ``func`` and in the flow, and the
+crossing bounds in both modes.
 
 .. list-table::
    :header-rows: 1
@@ -136,13 +141,79 @@ In ``func`` the clocks are asynchronous and the bounds run from clock to clock. 
 carries no data there because ``scan_en`` is 0. In ``shift`` the tester drives both clocks in phase from one source, so the bounds
 are narrowed to the data pins of the functional capture registers: the first stages of the request synchronizer and of the
 acknowledge and core-reset status synchronizers, ``access_address``, ``access_data`` and ``access_write`` in ``u_ring_access``, and
-``response`` in ``u_ring_node``. Chain 17's crossing is then timed for setup and hold like any path of one clock: from the last
-core-clock flop to the lockup latch ``scan_lockup_0``, from the latch to the first ring-clock flop, and from the last ring-clock flop
-to ``scan_out[17]``. On release 1.7's top the latch-to-flop path has +14.39 ns of setup slack and +23.40 ns of hold slack at slow
-(OpenSTA on the routed top with the partitions' views).
+``response`` in ``u_ring_node``. Chain 17's crossing is then timed for setup and hold like a path of one clock, with the tester's
+skew between the clocks added (below): from the last core-clock flop to the lockup latch ``scan_lockup_0``, from the latch to the
+first ring-clock flop, and from the last ring-clock flop to ``scan_out[17]``.
 
 The constraints name ports, clocks and, in ``shift``, the capture registers' data pins, so they read the same on a flat netlist, with
 the partitions flattened or as macros. There are no other exceptions, no disabled arcs and no clock groups.
+
+Resets and clock skew in shift
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``test_mode`` at 1 the reset synchronizers pass ``rst_n`` and ``ring_rst_n`` straight to the 5,772 flops that have a reset, so
+recovery and removal are real in ``shift``. The reset bounds and hold cuts are left out there. Each reset gets input delays instead
+that give the tester's window from the interface manual (section "Test mode"), a change from 10 ns to 30 ns after a rising edge of
+its own clock. They count from the clock at its pin and not from the mean arrival, because the tester sees the clock there. Through
+logic ``rst_n`` also reaches the enables of some clock gates, and those paths are timed with the same delays. The partition's window
+is derived from the top's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - port
+     - minimum
+     - maximum
+     - derivation
+   * - top
+     - ``rst_n``, ``ring_rst_n``
+     - 10 ns
+     - 30 ns
+     - the tester's window
+   * - partition
+     - ``rst_n``
+     - 8.0 ns
+     - 34.4 ns
+     - The latest change adds the 4.4 ns that the top's ``func`` bound leaves to the channel (8.695 ns less 4.3 ns), with no credit
+       for the clock trunk. The earliest takes off 2 ns for the trunk ahead of the partition's ``clk`` pin (1.38 ns at slow on release
+       1.8), with no credit for the channel's reset delay.
+
+Port entries in both sign-off configurations hold the constraints to these windows, counted from the clock pin. The top's ``shift``
+entries for the ring ports name ``ring_in_*`` and ``ring_out_*``, so that ``ring_rst_n`` falls to its own entry. The crossing check
+takes each reset in ``shift`` as an input of its own clock and finds no crossing there, so neither level lists one for that mode.
+
+The tester may skew ``ring_clk`` by up to 1 ns either way from ``clk``. In ``shift`` the skew is added to the capture clock's own
+uncertainty on every path between the two clocks (``set_clock_uncertainty -from -to``), which gives 2.2 ns for setup and 1.05 ns for
+hold into ``ring_clk``, and 1.26 ns and 1.05 ns into ``core_clk``. This covers chain 17's lockup crossing and the paths from
+``scan_en`` to the ring flops. The latter set the limit, because ``scan_en`` counts from ``core_clk`` with a minimum delay of 0. Their
+hold slack at fast is +0.900 ns with the skew, so it could grow to about 1.9 ns. The lockup latch alone would allow most of a half
+period.
+
+On release 1.8's databases the flat timing session of ``make flat-timing`` gives these slacks in ``shift``, at the worst endpoint
+of each reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - slow
+     - fast
+   * - recovery from ``rst_n``
+     - +5.770 ns
+     - +8.347 ns
+   * - removal from ``rst_n``
+     - +7.488 ns
+     - +8.832 ns
+   * - recovery from ``ring_rst_n``
+     - +7.385 ns
+     - +8.280 ns
+   * - removal from ``ring_rst_n``
+     - +9.225 ns
+     - +9.644 ns
+   * - lockup latch to the first ring-clock flop, setup and hold
+     - +13.396 ns, +22.363 ns
+     - +15.941 ns, +20.402 ns
 
 The kit restriction
 ~~~~~~~~~~~~~~~~~~~

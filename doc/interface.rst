@@ -136,13 +136,6 @@ the transfer. The bank never withdraws ``res_valid`` or ``ring_out_valid`` and n
 ``rx_ready``, ``ref_ready`` and ``ring_in_ready`` may change in any cycle. No transfer is lost or repeated when a ready changes.
 From reset until their first transfer, ``res_valid``, ``ring_out_valid`` and the data and flags of both interfaces are 0.
 
-In scan test ``test_mode`` is 1. It opens every clock gate and passes each raw reset pin through its reset synchronizer, so
-``rst_n`` at 0 puts every flop of the core domain that has a reset to its reset value, and ``ring_rst_n`` at 0 every such flop of
-the ring domain, at
-once and without a clock. Flops without a reset keep their value. While shifting (``scan_en`` at 1) the tester drives ``clk`` and
-``ring_clk`` at 40 ns, in phase from one source, and holds both resets at 1. Chain 17 passes from the core domain to the ring domain
-through a lockup latch, and its timing in shift rests on that phase relation.
-
 Receive samples
 ---------------
 
@@ -336,6 +329,35 @@ Requests that meet
    * - register access during a core reset
      - ring request while ``rst_n`` is low or the bank is clearing
      - error response while ``rst_n`` is low; after release, requests are served, and a write during clearing takes effect
+
+Test mode
+---------
+
+In scan test ``test_mode`` is 1. It opens every clock gate and passes each raw reset pin through its reset synchronizer, so
+``rst_n`` at 0 puts every flop of the core domain that has a reset to its reset value, and ``ring_rst_n`` at 0 every such flop of
+the ring domain, at once and without a clock. Flops without a reset keep their value. While shifting (``scan_en`` at 1) the tester
+drives ``clk`` and ``ring_clk`` at 40 ns, in phase from one source, and holds both resets at 1. Chain 17 passes from the core domain
+to the ring domain through a lockup latch.
+
+Because no synchronizer stands between a reset pin and the flops in test mode, the tester must keep each reset away from the rising
+edges of its clock. The limits below hold at the pins whenever ``test_mode`` is 1, and apply to the assertion and to the release of a
+reset alike.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - limit
+   * - ``ring_clk``
+     - rising edge within 1 ns of the rising edge of ``clk``, either way
+   * - ``rst_n``
+     - changes at least 10 ns after a rising edge of ``clk`` and at least 10 ns before the next one
+   * - ``ring_rst_n``
+     - changes at least 10 ns after a rising edge of ``ring_clk`` and at least 10 ns before the next one
+
+With the clocks running at 40 ns, a reset therefore changes from 10 ns to 30 ns after a rising edge of its clock. A reset may also
+change while the clocks are stopped, provided that the last rising edge before the change and the first one after it keep the same
+distances. Each reset is held asserted for at least 4 cycles of its clock at 40 ns (160 ns).
 
 Partition ports
 ---------------

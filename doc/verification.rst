@@ -140,15 +140,20 @@ Scan shift
 ----------
 
 ``make scan-shift`` writes the netlists of both levels from their final databases and simulates the top with its four partitions in
-Verilator, with ``scan_en`` and ``test_mode`` at 1 and both clocks at 40 ns, the ring clock 10 ns after the core clock. The tester
-drives both in phase, but in phase and without delays a chain 17 without its lockup latch would pass, and with the lag it fails. The flops use
-zero-delay models that update by nonblocking assignment. A 0011 flush and random bits are shifted through all 18 chains first, and
-every bit must come out unchanged after as many cycles as the chain has flops.
+Verilator, with ``scan_en`` and ``test_mode`` at 1 and both clocks at 40 ns. The flops use zero-delay models that update by
+nonblocking assignment. A 0011 flush and random bits are shifted through all 18 chains first, and every bit must come out unchanged
+after as many cycles as the chain has flops.
 
-The scan-shift reset sequences follow. Every flop is loaded with 1, both clocks stop low, and ``rst_n`` is asserted alone for 160 ns.
-That is 4 cycles of either clock at the shift period, so it meets the minimum length of each reset and of both together. The chains
-are then shifted out behind a 0011 flush. The same is repeated for ``ring_rst_n`` alone and for both resets together. A flop that the
-asserted reset clears must read 0, every other flop must read 1, and the flush must follow each chain's last flop.
+The simulation is built once and run twice. The main case drives both clocks in phase, as the tester does (``sim_phase.log``). The
+second runs the ring clock 10 ns behind the core clock (``sim_lag.log``), ten times the skew that the tester may have, because with
+zero-delay flops only a lag shows a chain 17 that has lost its lockup latch. The check fails if either case fails.
+
+The scan-shift reset sequences follow in each case. Every flop is loaded with 1, both clocks stop low, and ``rst_n`` is asserted alone
+for 160 ns. That is 4 cycles of either clock at the shift period, so it meets the minimum length of each reset and of both together.
+Each change of a reset lies at least 50 ns from every rising edge of either clock, so it keeps to the tester's limits of the
+interface manual (section "Test mode"). The chains are then shifted out behind a 0011 flush. The same is repeated for
+``ring_rst_n`` alone and for both resets together. A flop that the asserted reset clears must read 0, every other flop must read 1,
+and the flush must follow each chain's last flop.
 
 The flops that each reset clears are found in the netlists. The reset pin of every flop is evaluated back through buffers, the reset
 synchronizers and the partition ports to the top's pins, with ``test_mode`` at 0 as in operation and every flop holding its shifted
@@ -179,10 +184,27 @@ these flops:
 
 Of the 22,371 scan flops, 16,599 have no asynchronous reset, and 491 of the cleared flops hold a register that the RTL sets.
 
-``make scan-shift-test`` runs the simulation on edited databases and passes only when each run fails: the top without its lockup latch,
-the top with one chain link cut, a partition whose reset bypass passes 1 instead of ``rst_n``, and a partition whose
-``state_pending`` flop has its reset pin tied high. The bypass that passes 1 leaves the 0011 and random patterns unchanged and fails
-only the ``rst_n`` and combined reset sequences, in chains 0 to 15.
+``make scan-shift-test`` runs the check on edited databases and passes only when each run fails, where it should:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - edit
+     - caught by
+   * - ``no_lockup``
+     - the top without its lockup latch
+     - the lag case, in which chain 17 loses bits. The case in phase passes it.
+   * - ``broken_link``
+     - one link of a top chain cut
+     - the chain trace of the netlists, before either case, where the chain leads to two flops
+   * - ``bypass_inactive``
+     - a partition whose reset bypass passes 1 instead of ``rst_n``
+     - the case in phase, in the ``rst_n`` and combined reset sequences of chains 0 to 15, and the lag case alike. The 0011 and
+       random patterns pass.
+   * - ``lost_reset``
+     - a partition whose ``state_pending`` flop has its reset pin tied high
+     - the chain trace of the netlists, before either case, where the reset pin disagrees with the register type
 
 Mutant survivors
 ----------------

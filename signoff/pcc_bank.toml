@@ -50,12 +50,6 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "both raw resets are asynchronous and reach only their reset synchronizers"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "with test_mode at 1 each reset synchronizer passes its raw reset to every flop of its domain, so that shifting does not reset the chains; the constraints bound each release to every flop"
-
 # register-ring handshake between ring_clk and core_clk
 [[crossing]]
 scheme = "synchroniser"
@@ -113,10 +107,30 @@ input_ns = [0.0, 3.5]
 output_ns = [0.0, 3.5]
 
 [[timing.port]]
-name = "ring_*"
+name = "ring_in_*"
 modes = ["shift"]
 input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+# in shift both raw resets reach every flop with a reset, and the tester changes each 10 ns to 30 ns after a rising edge
+# of its clock at the pins
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [10.0, 30.0]
+against = "pin"
+
+[[timing.port]]
+name = "ring_rst_n"
+modes = ["shift"]
+input_ns = [10.0, 30.0]
+against = "pin"
 
 [[timing.port]]
 name = "scan_*"

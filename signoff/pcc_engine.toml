@@ -34,12 +34,6 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "the raw core reset is asynchronous and reaches only the partition's reset synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "with test_mode at 1 the reset synchronizer passes the raw core reset to every flop, so that shifting does not reset the chains; the constraints bound its release to every flop to half a core cycle"
-
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
@@ -55,6 +49,15 @@ input_pct = [0, 40]
 [[timing.port]]
 name = "test_mode"
 input_pct = [0, 40]
+
+# In shift the raw core reset reaches every flop with a reset, so it is timed against the tester's window (10 ns to 30 ns
+# after the bank's clk edge) as it reaches this clk pin: 4.4 ns of channel added to the latest change, and 2 ns of clock
+# trunk taken off the earliest.
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [8.0, 34.4]
+against = "pin"
 
 [[timing.port]]
 name = "*"

@@ -15,19 +15,23 @@ four-state-test:
 scan-shift:
 	tests/scan_shift/run.sh $(ENGINE_ODB) $(BANK_ODB)
 
-# the top without its lockup latch, and with one chain link cut, must fail the check
-# So must a partition whose reset bypass passes 1, which only the rst_n sequences show, and one whose state_pending flop
-# has lost its reset, which its register type shows.
+# Each bad input must fail the check where it shows. The top without its lockup latch loses bits of chain 17 only with
+# the ring clock behind, and a chain link cut is found in the netlist before any simulation. A partition whose reset
+# bypass passes 1 fails only the rst_n sequences, which are checked with the clocks in phase, and one whose state_pending
+# flop has lost its reset is found by its register type.
+scan_shift_out := $(BUILD)/sim/scan_shift
 scan-shift-test:
 	status=0; tests/scan_shift/run.sh $(ENGINE_ODB) $(BANK_ODB) no_lockup || status=$$?; test $$status -eq 1
+	grep -q "^chain 17: .* [1-9][0-9]* wrong" $(scan_shift_out)/no_lockup/sim_lag.log
 	status=0; tests/scan_shift/run.sh $(ENGINE_ODB) $(BANK_ODB) broken_link || status=$$?; test $$status -eq 1
+	grep -q "^scan chain fault: .* leads to 2 places" $(scan_shift_out)/broken_link/chains.log
 	status=0; tests/scan_shift/run.sh $(ENGINE_ODB) $(BANK_ODB) bypass_inactive || status=$$?; test $$status -eq 1
-	test "$$(grep -c "^chain .* 0 wrong$$" $(BUILD)/sim/scan_shift/bypass_inactive/sim.log)" = 18
-	grep -q "^reset rst_n: .* [1-9][0-9]* chains wrong" $(BUILD)/sim/scan_shift/bypass_inactive/sim.log
-	grep -q "^reset ring_rst_n: .* 0 chains wrong" $(BUILD)/sim/scan_shift/bypass_inactive/sim.log
-	grep -q "^reset both: .* [1-9][0-9]* chains wrong" $(BUILD)/sim/scan_shift/bypass_inactive/sim.log
+	test "$$(grep -c "^chain .* 0 wrong$$" $(scan_shift_out)/bypass_inactive/sim_phase.log)" = 18
+	grep -q "^reset rst_n: .* [1-9][0-9]* chains wrong" $(scan_shift_out)/bypass_inactive/sim_phase.log
+	grep -q "^reset ring_rst_n: .* 0 chains wrong" $(scan_shift_out)/bypass_inactive/sim_phase.log
+	grep -q "^reset both: .* [1-9][0-9]* chains wrong" $(scan_shift_out)/bypass_inactive/sim_phase.log
 	status=0; tests/scan_shift/run.sh $(ENGINE_ODB) $(BANK_ODB) lost_reset || status=$$?; test $$status -eq 1
-	grep -q "disagrees with the register type" $(BUILD)/sim/scan_shift/lost_reset/chains.log
+	grep -q "disagrees with the register type" $(scan_shift_out)/lost_reset/chains.log
 
 # the bench's longest case on RTL, outside sign-off's bench list: BREACH, ERR_PAIR and ERR_START past 0xFFFF
 sim_sram := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog

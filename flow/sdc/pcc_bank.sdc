@@ -150,25 +150,41 @@ set_input_delay {*}$ring_outside -min 0 $ring_inputs
 set_output_delay {*}$ring_outside -max 16.0 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
-# resets
-# The zero input delays only name each reset's clock. Their timing is the
-# bounds below.
-set_input_delay 0 -clock core_clk [get_ports rst_n]
-set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
+# resets in shift
+# With test_mode at 1 the reset synchronizers pass both raw pins to every flop
+# that has a reset, so recovery and removal are real. The tester changes each
+# reset between 10 ns and 30 ns after a rising edge of its own clock, and the
+# input delays give that window counted from the clock pin.
+if {$mode eq "shift"} {
+  set reset_earliest 10.0
+  set reset_latest 30.0
+  set_input_delay -clock core_clk -max $reset_latest [get_ports rst_n]
+  set_input_delay -clock core_clk -min $reset_earliest [get_ports rst_n]
+  set_input_delay -clock ring_clk -max $reset_latest [get_ports ring_rst_n]
+  set_input_delay -clock ring_clk -min $reset_earliest [get_ports ring_rst_n]
+}
 
-# rst_n is asynchronous and released through the reset synchronizers of the
-# top and of each partition, so its hold and removal checks are not real. Its
-# release must still reach every synchronizer, and in test mode every flop,
-# within one core cycle.
-set_max_delay 8.695 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+# resets in func and in the flow
+if {$mode eq "func"} {
+  # The zero input delays only name each reset's clock. Their timing is the
+  # bounds below.
+  set_input_delay 0 -clock core_clk [get_ports rst_n]
+  set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
 
-# ring_rst_n is asynchronous and released through the ring reset
-# synchronizer, so its hold and removal checks are not real. Its release must
-# reach the synchronizer, and in test mode every ring flop, within half a ring
-# cycle.
-set_max_delay 20.0 -ignore_clock_latency -from [get_ports ring_rst_n]
-set_false_path -hold -from [get_ports ring_rst_n]
+  # rst_n is asynchronous and released through the reset synchronizers of the
+  # top and of each partition, so its hold and removal checks are not real. Its
+  # release must still reach every synchronizer, and in test mode every flop,
+  # within one core cycle.
+  set_max_delay 8.695 -ignore_clock_latency -from [get_ports rst_n]
+  set_false_path -hold -from [get_ports rst_n]
+
+  # ring_rst_n is asynchronous and released through the ring reset
+  # synchronizer, so its hold and removal checks are not real. Its release must
+  # reach the synchronizer, and in test mode every ring flop, within half a ring
+  # cycle.
+  set_max_delay 20.0 -ignore_clock_latency -from [get_ports ring_rst_n]
+  set_false_path -hold -from [get_ports ring_rst_n]
+}
 
 # ring node crossing
 # core_clk and ring_clk are asynchronous. Between them run only the two-flop
@@ -190,9 +206,18 @@ if {$mode eq "func"} {
 # In shift the tester drives both clocks in phase from one source, so the
 # bounds cover only the data pins of the functional capture registers. Chain
 # 17's crossing (lockup latch to the first ring-clock flop, and the last
-# ring-clock flop to scan_out[17]) is timed for setup and hold as a path
-# within one clock.
+# ring-clock flop to scan_out[17]) is timed for setup and hold like a path
+# within one clock. The tester may skew ring_clk up to 1 ns either way from
+# clk at the pins, so the skew is added to each capture clock's own
+# uncertainty on the paths between the two clocks. scan_en's hold at the ring
+# flops limits it, since scan_en counts from clk.
 if {$mode eq "shift"} {
+  set tester_skew 1.0
+  set_clock_uncertainty -from [get_clocks core_clk] -to [get_clocks ring_clk] -setup [expr {1.2 + $tester_skew}]
+  set_clock_uncertainty -from [get_clocks core_clk] -to [get_clocks ring_clk] -hold [expr {0.05 + $tester_skew}]
+  set_clock_uncertainty -from [get_clocks ring_clk] -to [get_clocks core_clk] -setup [expr {0.26 + $tester_skew}]
+  set_clock_uncertainty -from [get_clocks ring_clk] -to [get_clocks core_clk] -hold [expr {0.05 + $tester_skew}]
+
   set core_captures [get_pins {u_ring_access.u_request_sync.stage1*/D u_ring_access.access_*/D}]
   set ring_captures [get_pins {u_ring_node.u_acknowledge_sync.stage1*/D u_ring_node.u_alive_sync.stage1*/D \
     u_ring_node.response[*/D}]

@@ -102,14 +102,28 @@ if {!$test_held} {
   set_multicycle_path 3 -hold -from $test_controls
 }
 
-# core reset
-# The zero input delay only names the reset's clock. Its timing is the bound
-# below.
-set_input_delay 0 -clock core_clk [get_ports rst_n]
+# core reset in shift
+# With test_mode at 1 the reset synchronizer passes the raw pin to every flop
+# that has a reset, so recovery and removal are real. The tester changes rst_n
+# between 10 ns and 30 ns after a rising edge of the bank's clk pin. The latest
+# change adds the 4.4 ns that the top's func bound leaves to its channel, and
+# takes no credit for the clock trunk ahead of this clk pin. The earliest takes
+# 2 ns off for that trunk and no credit for the channel's reset delay.
+if {$mode eq "shift"} {
+  set_input_delay -clock core_clk -max 34.4 [get_ports rst_n]
+  set_input_delay -clock core_clk -min 8.0 [get_ports rst_n]
+}
 
-# rst_n is asynchronous and released through the reset synchronizer, so its
-# hold and removal checks are not real. Its release must still reach every
-# synchronizer stage, and in test mode every flop, within half a core cycle,
-# which leaves the other half to the top's channel.
-set_max_delay 4.3 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+# core reset in func and in the flow
+if {$mode eq "func"} {
+  # The zero input delay only names the reset's clock. Its timing is the bound
+  # below.
+  set_input_delay 0 -clock core_clk [get_ports rst_n]
+
+  # rst_n is asynchronous and released through the reset synchronizer, so its
+  # hold and removal checks are not real. Its release must still reach every
+  # synchronizer stage, and in test mode every flop, within half a core cycle,
+  # which leaves the other half to the top's channel.
+  set_max_delay 4.3 -ignore_clock_latency -from [get_ports rst_n]
+  set_false_path -hold -from [get_ports rst_n]
+}

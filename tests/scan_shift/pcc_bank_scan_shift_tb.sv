@@ -5,12 +5,6 @@ module pcc_bank_scan_shift_tb;
   localparam int CHAINS = 18;
   localparam real PERIOD = 40.0;
 
-  // The ring clock rises a quarter period after the core clock, although the
-  // tester drives both in phase. Without the lockup latch the ring-domain end
-  // of chain 17 would then lose a bit, which in phase and without delays it
-  // would not.
-  localparam real RING_LAG = 10.0;
-
   // 4 cycles of either clock at the shift period, the longer minimum of the two resets
   localparam int RESET_CYCLES = 4;
   localparam int CASES = 3;
@@ -67,8 +61,19 @@ module pcc_bank_scan_shift_tb;
     end
   end
 
+  // The tester drives both clocks in phase. +ring_lag=NS delays the ring clock
+  // behind the core clock, because with these zero-delay flops only a lag shows
+  // a chain 17 that has lost its lockup latch.
+  function automatic real lag_argument();
+    real lag;
+    if (!$value$plusargs("ring_lag=%f", lag)) lag = 0.0;
+    return lag;
+  endfunction
+
+  real ring_lag = lag_argument();
+
   initial begin
-    #(RING_LAG);
+    #(ring_lag);
     forever begin
       #(PERIOD / 2);
       ring_clk = clocks_on;
@@ -132,7 +137,7 @@ module pcc_bank_scan_shift_tb;
         stream[t][c] = (t < longest + 4) ? t % 4 >= 2 : 1'($urandom);
       end
     end
-    $display("shifting %0d cycles of %0.1f ns, ring clock %0.1f ns after the core clock", cycles, PERIOD, RING_LAG);
+    $display("shifting %0d cycles of %0.1f ns, ring clock %0.1f ns after the core clock", cycles, PERIOD, ring_lag);
 
     // bit t goes in before edge t, and sample t is taken just before edge t
     for (int t = 0; t < cycles; t++) begin

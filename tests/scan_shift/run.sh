@@ -74,13 +74,28 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN
   || { grep -m 20 "%Error" "$out/build.log"; exit 2; }
 echo "build $(( $(date +%s) - build_start )) s"
 
+# one simulation: $1 names its log, $2 is the ring clock's lag in ns
+simulate() {
+  local log=$out/sim_$1.log
+  timeout 1200 "$out/obj/scan_shift_tb" "+lengths=$out/lengths.txt" "+resets=$out/resets.txt" "+ring_lag=$2" \
+    > "$log" 2>&1
+  grep -E "^(shifting|chain|reset|SCAN)" "$log"
+  grep -q "^SCAN PASS" "$log" && return 0
+  grep -q "^SCAN FAIL" "$log" && return 1
+  echo "the simulation ended without a verdict ($log)"
+  return 2
+}
+
+# clocks in phase as the tester drives them, then the ring clock 10 ns behind
+simulate phase 0
+phase=$?
+simulate lag 10
+lag=$?
+
 # exit status 1 is a failed check, 2 a run that could not be made
-timeout 1200 "$out/obj/scan_shift_tb" "+lengths=$out/lengths.txt" "+resets=$out/resets.txt" > "$out/sim.log" 2>&1
-grep -E "^(shifting|chain|reset|SCAN)" "$out/sim.log"
-if grep -q "^SCAN PASS" "$out/sim.log"; then
-  exit 0
-elif grep -q "^SCAN FAIL" "$out/sim.log"; then
+if [ "$phase" = 2 ] || [ "$lag" = 2 ]; then
+  exit 2
+elif [ "$phase" = 1 ] || [ "$lag" = 1 ]; then
   exit 1
 fi
-echo "the simulation ended without a verdict ($out/sim.log)"
-exit 2
+exit 0
