@@ -489,6 +489,7 @@ ci-flow: pcc_engine-check check-floorplan-test check-flow-test
 # the project's own checks and simulations
 include tests/checks.mk
 include tests/sim.mk
+include tests/eco.mk
 
 .PHONY: help
 help:
@@ -509,6 +510,10 @@ help:
 	@echo "handoff-views                build/handoff/LEVEL from the databases and extraction that sign-off judged"
 	@echo "handoff-test                 the collection on copies with a missing, empty or foreign view must fail"
 	@echo "release                      handoff, then checks-test and scan-shift-test on it and sign-off's release bars"
+	@echo "clip-hold                    release 2.0 patch eco/clip_hold.patch on a copy in build/clip_hold/src: model,"
+	@echo "                             bench, engine test, four-state, and the burst case on the released RTL"
+	@echo "clip-hold-test               the patch's tests on bad inputs"
+	@echo "clip-hold-estimate           cells of each level synthesized with and without the patch"
 
 # the test command of every landing
 .PHONY: ci

@@ -246,7 +246,8 @@ Registers are 16 bits wide and live in the core domain. Every register is cleare
      - ``CONFIG[p]``
      - RW
      - 0x0012
-     - [3:0] step shift ``s``; [4] adaptation enable
+     - [3:0] step shift ``s``; [4] adaptation enable; [5] clip hold (from release 2.0), no coefficient update from an error
+       with I or Q at a limit of its range
    * - 0x0080 + p
      - ``PSTATUS[p]``
      - RW
@@ -264,7 +265,8 @@ Registers are 16 bits wide and live in the core domain. Every register is cleare
      - word ``w`` (0: bits 15:0, 3: bits 63:48) of the pair's loop state in the loop-state SRAM
 
 ``CONFIG`` and ``BREACH`` are held in spare words of the loop-state SRAM, so their accesses take several core cycles and wait
-while the SRAM is being cleared after reset. A ``CONFIG`` or ``CONTROL`` change applies to blocks dispatched after the write's
+while the SRAM is being cleared after reset. ``CONFIG`` bit 5 is held in a flop of its own, which is written and read with the rest of
+the word. A ``CONFIG`` or ``CONTROL`` change applies to blocks dispatched after the write's
 response. ``REARM`` clears the out-of-step flag and
 sets the pair's reference count to its receive count. Blocks that become complete after the response then run normally.
 
@@ -426,8 +428,8 @@ any other message to ``dist_out`` with ``hops`` less one. The eastern end of the
      - payload, most significant field first
    * - 0
      - header
-     - ``pair[3:0]``, ``start[15:0]`` (index of the block's first sample), ``step[3:0]``, ``adapt``, ``bypass``, ``cont``,
-       ``threshold[2:0]``, ``limit[2:0]``, ``state[63:0]``
+     - ``pair[3:0]``, ``start[15:4]`` (index of the block's first sample, a multiple of 16), ``spare[2:0]`` (0), ``clip_hold``,
+       ``step[3:0]``, ``adapt``, ``bypass``, ``cont``, ``threshold[2:0]``, ``limit[2:0]``, ``state[63:0]``
    * - 1
      - receive sample
      - pad, ``i[11:0]``, ``q[11:0]``, for the oldest header whose samples are not all sent
@@ -437,6 +439,9 @@ any other message to ``dist_out`` with ``hops`` less one. The eastern end of the
    * - 3
      - credit grant
      - pad, ``residual[3:0]``: residual credits granted
+
+The header has the same width in every release. Up to release 1.9 the four bits after ``start[15:4]`` were ``start[3:0]``, always 0.
+From release 2.0 they are ``spare[2:0]`` and ``clip_hold`` (``CONFIG`` bit 5 of the block's pair), so the change needs no new pin.
 
 Westward link (``coll``)
 ~~~~~~~~~~~~~~~~~~~~~~~~

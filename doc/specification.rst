@@ -55,13 +55,14 @@ Memories
      - receive staging, 1,024 words of ``{i[11:0], q[11:0]}`` in 256 pieces of four samples
    * - ``u_loopstate``
      - RM_IHPSG13_1P_64x64_c2_bm_bist
-     - loop state of pair ``p`` in word ``p``; ``CONFIG[p]`` (5 bits) and ``BREACH[p]`` (16 bits above it) in word ``48 + p mod 16``
-       at bit ``21 * (p / 16)``
+     - loop state of pair ``p`` in word ``p``; ``CONFIG[p]`` bits 4:0 and ``BREACH[p]`` (16 bits above them) in word
+       ``48 + p mod 16`` at bit ``21 * (p / 16)``
 
 Every SRAM sits behind a wrapper with its BIST inputs inactive and ``A_DLY`` and ``B_DLY`` at 1. The macros have no conflict handling,
 so each two-port wrapper holds an assertion against a same-word access with a write on both ports in one cycle. After ``rst_n`` the
 engines clear the coefficient and window SRAMs and the top clears the loop-state SRAM, writing the reset value of ``CONFIG`` into
-words 48 to 63.
+words 48 to 63. ``CONFIG`` bit 5 (clip hold, from release 2.0) has no room left in those words, so it is kept in one flop for each
+pair beside the loop-state store, and ``rst_n`` clears it.
 
 Signal processing
 -----------------
@@ -97,6 +98,13 @@ The LMS update is delayed by two samples. In the pass of sample ``n``, with step
 The filter of that pass uses the value read, before the update. There is no update when adaptation is off, when the block passes
 through, or when ``e(n-2)`` is not valid. The two residuals still in flight at a block end are carried in the loop state
 (``old`` for the second-last sample, ``new`` for the last) and used in the first two passes of the pair's next block.
+
+Clip hold, from release 2.0. A receive burst or a strong interferer drives the residual to the limits of its 12-bit range, and an
+update from such an error pulls every coefficient of the pair along the burst. With ``CONFIG[p]`` bit 5 at 1 there is no update in a
+pass whose ``e(n-2)`` has I or Q at -2048 or 2047, whether it is the block's own residual or a carried one. Nothing else changes. The
+residual, the carried errors and their valid bits, delay tracking and the zeroed edge tap follow the rules of this section as
+before, and with the bit at 0 the bank behaves as release 1.9. Note that an error just inside the range still updates, so in a
+burst of random sign the rule holds only the passes whose error has reached a rail.
 
 Delay tracking
 ~~~~~~~~~~~~~~
@@ -146,7 +154,8 @@ local pair.
 A pass starts when the engine holds a header, the pass's receive sample, a residual credit and room in its westward queue, and (unless
 the block passes through) the window holds ``x(n-d)``. Passes of consecutive blocks follow with no gap when these hold. The engine keeps
 the loop state of the block it finished last, and a header marked ``cont`` takes that state in place of its own. At each block end the
-engine sends the saved loop state westward.
+engine sends the saved loop state westward. A header stays at the head of the engine's header queue until the last pass of its
+block is issued, and each pass takes the step shift, the adaptation enable and (from release 2.0) clip hold from it.
 
 Top
 ---
@@ -179,8 +188,10 @@ Dispatch. The oldest complete block of a pair, starting at sample ``nb``, may be
 - if a block of the pair is outstanding, its header was the last header sent to that engine; the new header is then marked ``cont``.
   Otherwise the pair waits until the outstanding block is written back, so that an engine never continues from another pair's state.
 
-A header that is not marked ``cont`` carries the loop state read from ``u_loopstate``. A pair whose reference sample is waiting is
-dispatched first. Other pairs are served in round-robin order.
+A header that is not marked ``cont`` carries the loop state read from ``u_loopstate``. Every header carries the pair's ``CONFIG``
+as read after its dispatch. From release 2.0, bit 5 is taken from its flop in the cycle in which the SRAM read of bits 4:0 is
+granted, so that both come from the same moment. A pair whose reference sample is waiting is dispatched first. Other pairs are
+served in round-robin order.
 
 Distribution and collection
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
