@@ -475,6 +475,14 @@ check-floorplan-aspect-test: $(BUILD)/pcc_bank/detail.done
 	  openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl > $(BUILD)/pcc_bank/check_floorplan_aspect_test.log
 	grep '^MISS  aspect ratio' $(BUILD)/pcc_bank/check_floorplan_aspect_test.log
 
+# a scan hop with more repeaters than the chain search follows must fail the floorplan check
+.PHONY: check-floorplan-chain-test
+check-floorplan-chain-test: $(BUILD)/pcc_bank/detail.done
+	! CHECK_LEVEL=pcc_bank CHECK_ODB=$(call results,pcc_bank)/3_place.odb \
+	  CHECK_EDIT=tests/cases/check_floorplan_long_hop.tcl \
+	  openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl > $(BUILD)/pcc_bank/check_floorplan_chain_test.log
+	grep '^MISS  chain from scan_in\[17\] breaks' $(BUILD)/pcc_bank/check_floorplan_chain_test.log
+
 # a constraint on a port that does not exist must fail the flow check
 .PHONY: check-flow-test
 check-flow-test: $(BUILD)/pcc_engine/detail.done

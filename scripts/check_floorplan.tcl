@@ -495,6 +495,11 @@ if {$high_nets > 5} {
 # scan chains: from each scan_in port through scan flops (SCD to Q) to a scan_out port
 # The search from a net passes through buffers and hold buffers, which repair may have put on a chain, and
 # through lockup latches. It returns the next scan flop or the scan_out port that the net reaches.
+# Chain 17 runs from the hub to the ring port registers east of u_engine3 and back, about 5 mm each way. Repair
+# splits such a wire every 800 um and hold repair adds delay cells, so those two hops carried 12 and 13
+# repeaters (trial t22). A hop across the whole outline would take about 10 for its length alone, so the search
+# follows up to 24.
+set ::scan_reach 24
 proc scan_next {net depth} {
   foreach bterm [$net getBTerms] {
     if {[string match scan_out* [$bterm getName]]} {
@@ -510,7 +515,7 @@ proc scan_next {net depth} {
       return [list partition [[$iterm getInst] findITerm "scan_out\[$chain\]"]]
     }
   }
-  if {$depth > 8} {
+  if {$depth >= $::scan_reach} {
     return {}
   }
   foreach iterm [$net getITerms] {

@@ -8,6 +8,9 @@ export READ_REGISTER_HALO = 10
 # the loop-state SRAM's write-data registers held at its data pins as well
 export WRITE_REGISTER_MACROS = u_loopstate
 
+# ring port registers held beside the ring pins, east of u_engine3, during global placement
+export RING_PORTS_TCL = $(hook_dir)/ring_ports.tcl
+
 # the top's own scan chains, 16 and 17, stitched by location once the cells have their places
 export POST_GLOBAL_PLACE_TCL = $(hook_dir)/read_registers_release.tcl
 export SCAN_STITCH_TCL = $(hook_dir)/scan_stitch.tcl

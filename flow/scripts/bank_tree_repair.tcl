@@ -363,6 +363,31 @@ if {[partition_lag] > 0} {
 } else {
   pad_branch clk_hub_root hub_lag
 }
+
+# ring clock, hub tap against the port branch
+# The port registers' branch along the channel switches about 0.6 ns after the ring node's tree in the hub,
+# so the hub's tap is padded until the middles of the two sides meet.
+if {[$block findInst ring_tap] ne "NULL"} {
+  set engine_east [[[$block findInst u_engine3] getBBox] xMax]
+  set ::ring_hub_pins {}
+  set ::ring_port_pins {}
+  foreach pin [all_registers -clock ring_clk -clock_pins] {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    if {$x > $engine_east} {
+      lappend ::ring_port_pins $pin
+    } else {
+      lappend ::ring_hub_pins $pin
+    }
+  }
+  proc ring_lag {} {
+    lassign [arrival_range $::ring_hub_pins] hub_early hub_late
+    lassign [arrival_range $::ring_port_pins] port_early port_late
+    puts [format "ring hub registers %.3f to %.3f ns, port registers %.3f to %.3f ns" $hub_early $hub_late \
+      $port_early $port_late]
+    return [expr {($port_early + $port_late - $hub_early - $hub_late) / 2}]
+  }
+  pad_branch ring_tap ring_lag
+}
 detailed_placement
 global_connect
 read_tree_constraints

@@ -177,12 +177,140 @@ foreach iterm $hub_sinks {
 puts [format "hub tap at (%.1f, %.1f) um for %d sinks" [expr {$tap_x / double($dbu)}] \
   [expr {$tap_y / double($dbu)}] [llength $hub_sinks]]
 
+# ring clock, hub tap and port branch
+# The ring node's port registers stand beside the ring pins, east of u_engine3. One tree over them and the
+# ring node in the hub had its root in the middle of the channel, 1.27 ns of spread, and four of its nets
+# lost the trunk rule in global route, with clk_hub_1_net. So the ring clock port drives two buffers: a tap
+# whose net takes the hub's ring sinks for the tree builder, and a branch like the trunk's along a channel
+# row, whose last buffer stands in the channel under the port registers and drives their clock pins.
+set ring_port [get_full_name [lindex [get_property [get_clocks ring_clk] sources] 0]]
+set ring_net [[$block findBTerm $ring_port] getNet]
+set engine_east [[[$block findInst u_engine3] getBBox] xMax]
+set ring_hub_sinks {}
+set ring_port_sinks {}
+foreach iterm [$ring_net getITerms] {
+  if {[$iterm getIoType] ne "INPUT"} {
+    continue
+  }
+  if {[lindex [centre_of [$iterm getBBox]] 0] > $engine_east} {
+    lappend ring_port_sinks $iterm
+  } else {
+    lappend ring_hub_sinks $iterm
+  }
+}
+if {[llength $ring_port_sinks]} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $ring_port_sinks {
+    lassign [centre_of [$iterm getBBox]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set stack_x [expr {$sum_x / [llength $ring_port_sinks]}]
+  set stack_y [expr {$sum_y / [llength $ring_port_sinks]}]
+  lassign [centre_of [[lindex [[$block findBTerm $ring_port] getBPins] 0] getBBox]] ring_x ring_y
+  set ring_row [lindex $channel_rows 1]
+
+  set ring_tap [trunk_buffer ring_tap $ring_x $ring_row $ring_net]
+  $ring_tap rename ring_clk_hub
+  foreach iterm $ring_hub_sinks {
+    $iterm disconnect
+    $iterm connect $ring_tap
+  }
+  set ring_branch [trunk_path ring_branch [list $ring_x $ring_row $stack_x $ring_row] $ring_net]
+  $ring_branch rename ring_clk_ports
+  foreach iterm $ring_port_sinks {
+    $iterm disconnect
+    $iterm connect $ring_branch
+  }
+  puts [format "ring clock: %d hub sinks on ring_clk_hub, %d port sinks on ring_clk_ports at (%.1f, %.1f) um" \
+    [llength $ring_hub_sinks] [llength $ring_port_sinks] [expr {$stack_x / double($dbu)}] [expr {$stack_y / double($dbu)}]]
+}
+
+# port clock gates split to six flops
+# The port registers' clock gates drive their flops without a tree. An sg13g2_slgcp_1 with all eight data flops
+# of u_out gave 164 ps of clock slew at the typical corner (trial t22). A buffer behind the gate would make the
+# gate's net a trunk net in the column, so a gate with more than six flops is cloned instead. Each copy takes a
+# run of neighbouring flops of the stack and stands beside them.
+set gate_flops 6
+if {[llength $ring_port_sinks]} {
+  set core [$block getCoreArea]
+  set site [[lindex [$block getRows] 0] getSite]
+  set site_width [$site getWidth]
+  set row_height [$site getHeight]
+  foreach iterm [$ring_branch getITerms] {
+    set gate [$iterm getInst]
+    set output [$gate findITerm GCLK]
+    if {[$iterm getIoType] ne "INPUT" || $output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set gated_net [$output getNet]
+    set flops {}
+    foreach load [$gated_net getITerms] {
+      if {[$load getIoType] eq "INPUT"} {
+        lappend flops [list $load [lindex [centre_of [$load getBBox]] 1]]
+      }
+    }
+    set groups [expr {int(ceil([llength $flops] / double($gate_flops)))}]
+    if {$groups < 2} {
+      continue
+    }
+    set flops [lsort -integer -index 1 $flops]
+    set size [expr {int(ceil([llength $flops] / double($groups)))}]
+    for {set k 0} {$k < $groups} {incr k} {
+      set group [lrange $flops [expr {$k * $size}] [expr {($k + 1) * $size - 1}]]
+      if {$k == 0} {
+        set copy $gate
+      } else {
+        set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$k"]
+        foreach pin [$gate getITerms] {
+          if {[$pin getIoType] eq "INPUT" && [$pin getNet] ne "NULL"} {
+            [$copy findITerm [[$pin getMTerm] getName]] connect [$pin getNet]
+          }
+        }
+        set copy_net [odb::dbNet_create $block "[$gated_net getName]_$k"]
+        $copy_net setSigType CLOCK
+        [$copy findITerm GCLK] connect $copy_net
+        foreach item $group {
+          set load [lindex $item 0]
+          $load disconnect
+          $load connect $copy_net
+        }
+      }
+      lassign [[[lindex $group 0 0] getInst] getLocation] flop_x low_y
+      set high_y [lindex [[[lindex $group end 0] getInst] getLocation] 1]
+      set x [expr {$flop_x - [[$copy getMaster] getWidth]}]
+      set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
+      set y [expr {($low_y + $high_y) / 2}]
+      set y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+    }
+    puts "ring clock: [$gate getName] split into $groups gates of at most $size flops"
+  }
+}
+
+# The port registers' own nets stay without a tree: each drives at most six clock pins in the column, whose
+# 30 um of width could not take the trunk rule of tree nets there beside the port wiring (four such nets lost
+# it in global route).
+set leaf_nets {}
+if {[llength $ring_port_sinks]} {
+  foreach iterm [$ring_branch getITerms] {
+    set output [[$iterm getInst] findITerm GCLK]
+    if {[$iterm getIoType] eq "INPUT" && $output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend leaf_nets [[$output getNet] getName]
+    }
+  }
+  lappend leaf_nets ring_clk_ports
+}
+
 # legal places for the trunk, then supplies
 detailed_placement
 global_connect
 set trunk_insts {}
 foreach inst [$block getInsts] {
-  if {[string match clk_trunk* [$inst getName]] || [string match clk_hub* [$inst getName]]} {
+  if {[string match clk_trunk* [$inst getName]] || [string match clk_hub* [$inst getName]] || \
+      [string match ring_tap* [$inst getName]] || [string match ring_branch* [$inst getName]]} {
     lappend trunk_insts [$inst getName]
   }
 }
@@ -190,13 +318,16 @@ set_dont_touch [get_cells $trunk_insts]
 puts "clock trunk: [llength $trunk_insts] buffers"
 
 # nets for the tree builder
-# Only the hub's tap net, the nets behind its clock gates and the ring clock get a tree. Without this list the
-# tree builder would buffer the trunk again, and a gated net left out of it would get no tree at all.
+# Only the hub's tap net, the nets behind its clock gates and the ring clock's tap and branch nets get a tree.
+# Without this list the tree builder would buffer the trunk again, and a gated net left out of it would get no
+# tree at all.
 set tree_nets {}
 foreach net [sta::find_all_clk_nets] {
   set name [$net getName]
   if {$name eq [$clock_net getName] || [string match clk_trunk* $name] || \
-      ([string match clk_hub* $name] && $name ne "clk_hub")} {
+      ([string match clk_hub* $name] && $name ne "clk_hub") || \
+      ($name eq [$ring_net getName] && [llength $ring_port_sinks]) || [string match ring_branch* $name] || \
+      $name in $leaf_nets} {
     continue
   }
   lappend tree_nets $name

@@ -103,3 +103,5 @@ foreach inst [$block getInsts] {
   }
   puts "write registers: $row of [$inst getName] fixed at its data pins, $logic data pins driven by logic"
 }
+
+source $::env(RING_PORTS_TCL)
