@@ -44,6 +44,12 @@ shares of the nominal delay and the timer keeps a single late cell derate. The p
 1.7's partition it takes the worst setup slack at slow from +0.018 ns to +0.000 ns (OpenSTA on sign-off's netlist and parasitics), so
 the partition has no margin left for a stricter reading.
 
+At the top each partition is a timing view, whose clock-to-output arcs come from the partition's latest paths and carry no derates,
+and a hold check reads them as well. On release 1.8 hold across the partitions' edges read 57 ps worse flat than on the views at
+the fast corner, on arcs of about 1.25 ns. The top's constraints therefore give the views' cells an early cell derate of 0.90 in
+place of 0.95, so that the top's repairs and its sign-off keep about 62 ps more hold margin on every path that starts at a
+partition's output. A flat reading of the bank has no view cells, and the derate does not apply there.
+
 The maximum transition is 1.0 ns on data and 0.5 ns on clock paths, and the maximum fanout is 20. The library's own fanout limit of 8
 binds first. Every input, the clock ports included, is driven by ``sg13g2_buf_4``, and every output is loaded with 0.020 pF. With the
 environment variable ``TIMING_VIEWS`` set, the drivers are left out, so that the partition's timing views do not count the clock

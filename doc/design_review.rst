@@ -295,3 +295,99 @@ cause in release 1.8.
      - Scripts and the second round removed; the write-data registers held at their pins in global placement; the convention (1.05
        + 0.04, not 1.092) stated in the constraints document; the clock arrival check runs at typical too.
      - Release 1.8: ``make checks`` (clock arrival at slow, fast and typical).
+
+Hand-off review of release 1.8
+------------------------------
+
+Release 1.8 (build of commit 4ee8e18) was read again as an integration engineer reads a hand-off, ahead of a functional ECO on the
+next release's database, which must be the database that ``make`` rebuilds in any checkout. Each finding was worked at its cause
+and fixed in release 1.9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - J1
+     - The top's detailed placement mirrored 3,813 or 3,814 flops from the same database, as the checkout path, the thread count or
+       the environment moved the process's heap (trial t24), so a rebuild elsewhere could give another layout, and an ECO on a
+       rebuilt database need not be an ECO of the release.
+     - serious
+     - OpenROAD's mirroring step is left out at both levels. The thread count is pinned at 7, so that two builds can run side by
+       side.
+     - Trial t25: two clean builds at two checkout paths, one with an extra environment variable, equal stage by stage and in
+       the MD5 sums of both levels' final netlists and DEFs; release 1.9 and its second build.
+   * - J2
+     - Release 1.8's trunk report, views and boundary table of record came from a later commit run on its databases, and at its
+       commit two bad inputs passed their checks, so no single ``make`` of the handed-off state existed.
+     - minor
+     - ``make release`` builds, signs off and collects the hand-off, runs ``make checks-test`` and ``make scan-shift-test`` on the
+       final databases, and runs ``signoff run --release`` on each level in a folder of its own. A release is one such run of the
+       commit that carries every design, flow and check change, and only records follow it.
+     - Release 1.9.
+   * - J3
+     - Flat clock spread at slow was 0.595 ns against 0.6 (release 1.7: 0.451), and the worst clock slew 0.431 ns (0.281).
+       Compared with release 1.7 pin by pin: the partitions' registers switch 40 to 50 ps later, while ``u_rxbuf0``'s clock pins
+       moved 158 ps earlier with their read registers (4.001 to 3.839 ns). The SRAM stood 0.26 ns ahead of its earliest read
+       register in both releases, for a lead of 0.1, because one round of delay cells fell short of its target. The slew was at a
+       dummy load of the partition's tree (``clkload4``), which stood 424 um from the rest of its net in both releases, where the
+       tree builder had put it before its driver moved.
+     - serious
+     - A second round tops up each SRAM clock group on the padded arrivals, and every dummy load is moved beside its driver with
+       the tree's buffers. Why the partitions' registers switch later was not traced further.
+     - Trial t25 (each SRAM group within 0.073 ns of its target at the clock tree stage); release 1.9's flat clock arrival and
+       slew checks.
+   * - J4
+     - Flat hold at fast was +0.018 ns on ``u_engine0``'s westward link, and the top's repair reads the partition's views, which
+       read that path 57 ps better.
+     - serious
+     - The top's constraints derate the views' early delay arcs to 0.90 in place of 0.95 (57 ps over an arc of about 1.25 ns at
+       fast), in the repairs and at sign-off. Flat timing has no view cells and is unchanged.
+     - ``make boundary-timing`` (flat against views) on release 1.9.
+   * - J5
+     - The bank's own views, which go to chip integration, have one clock-to-output arc per output and no derates, and their
+       optimism was never measured.
+     - serious
+     - ``make bank-views`` times the view alone and the routed bank flat at every port group, mode and corner. The integration
+       notes give the margin to add (up to 0.74 ns, ``scan_en`` setup at slow), and the check fails where a build exceeds it.
+     - ``make bank-views`` and ``bank-views-test``; release 1.8's databases and release 1.9.
+   * - J6
+     - In ``shift``, ``test_mode`` passes both raw resets to 5,772 reset pins, yet reset hold was cut in every mode, the shift
+       crossing entries waived every path from the raw resets, and the interface manual gave the tester no reset timing.
+     - serious
+     - The interface manual gives each reset a window of 10 to 30 ns after its own clock's rising edge in test mode and a skew of
+       1 ns between the clocks. In ``shift`` the resets have that window as input delays with no cut, the skew is added to the
+       uncertainty between the clocks, and the reset crossing entries for ``shift`` are gone.
+     - Sign-off timing and crossings in ``shift`` on release 1.8's databases (recovery and removal met by 4.9 ns or more);
+       release 1.9.
+   * - J7
+     - The scan-shift run lagged ``ring_clk`` 10 ns behind ``clk`` while the tester drives them in phase, and the clock-slew test
+       expected only the port's line, so a check that read no tree pin would have passed it. Planting a load inside the tree showed
+       that the check did read such a load wrongly: OpenSTA, asked lazily from the clock ports, left out a load on a partition net.
+     - serious
+     - The scan-shift run is in phase, with the lag as a second case, and each bad input must fail in its own case. The clock-slew
+       check finds every delay before it reads, and its test adds 1 pF on a leaf net of ``u_engine3`` and expects the register
+       clock pins' lines.
+     - ``make scan-shift``, ``scan-shift-test`` and ``clock-slew-test`` on release 1.8's databases and release 1.9.
+   * - J8
+     - Mutant 103 of the top delays engine 3's first receive read after idle by up to 2 cycles, and the verification plan called it
+       unreachable.
+     - minor
+     - None in the design. The scheduler's round-robin phase, which the specification leaves free, spreads the dispatch of a
+       complete block over 96 cycles, so no bound at the ports can catch 2 cycles. The verification plan says so, with the figures.
+     - Probe on the RTL: 100 rounds per engine from an idle bank, dispatch 8 to 103 cycles after the 16th receive transfer, first
+       residual 51 + 4e cycles after dispatch; the mutant applied by hand.
+   * - J9
+     - The ring port registers stood in the hub, 4.4 mm from the ring pins. The fourth attempt (trial t22) missed only the 150 ps
+       typical clock-pin slew at the 8 output registers behind one clock gate (164 ps), and the floorplan check's chain search
+       stopped before chain 17's hops to the stack, which carry 12 and 13 buffers.
+     - minor
+     - Fifth attempt: the port registers stacked east of ``u_engine3`` as in the fourth, and each port clock gate with more than six
+       flops cloned, each copy beside its run of flops (a buffer would make the gate's net a trunk net in the column). The chain
+       search follows up to 24 repeaters, with its reason in the check.
+     - Trial t26 on release 1.8's partition (sign-off passes all but the record, worst typical flop clock slew 101.9 ps) and
+       ``check-floorplan-chain-test``; release 1.9.

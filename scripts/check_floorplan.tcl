@@ -495,10 +495,9 @@ if {$high_nets > 5} {
 # scan chains: from each scan_in port through scan flops (SCD to Q) to a scan_out port
 # The search from a net passes through buffers and hold buffers, which repair may have put on a chain, and
 # through lockup latches. It returns the next scan flop or the scan_out port that the net reaches.
-# Chain 17 runs from the hub to the ring port registers east of u_engine3 and back, about 5 mm each way. Repair
-# splits such a wire every 800 um and hold repair adds delay cells, so those two hops carried 12 and 13
-# repeaters (trial t22). A hop across the whole outline would take about 10 for its length alone, so the search
-# follows up to 24.
+# Chain 17 runs from the hub to the ring port registers east of u_engine3 and back, 5.1 and 5.8 mm, and repair
+# buffers such a wire about every 450 um, so those two hops carry 12 and 13 buffers (trials t22 and t26). A hop
+# across the whole outline, about 8 mm, would carry about 18, so the search follows up to 24.
 set ::scan_reach 24
 proc scan_next {net depth} {
   foreach bterm [$net getBTerms] {
