@@ -118,19 +118,17 @@ modes = ["shift"]
 input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
 
-# in shift both raw resets reach every flop with a reset, and the tester changes each 10 ns to 30 ns after a rising edge
-# of its clock at the pins
+# in shift both raw resets reach every flop with a reset; the tester changes each 10 ns to 30 ns after a rising edge of its
+# clock at the pins, which is 4.9 ns to 30 ns after the mean clock arrival for any insertion delay up to 5.1 ns
 [[timing.port]]
 name = "rst_n"
 modes = ["shift"]
-input_ns = [10.0, 30.0]
-against = "pin"
+input_ns = [4.9, 30.0]
 
 [[timing.port]]
 name = "ring_rst_n"
 modes = ["shift"]
-input_ns = [10.0, 30.0]
-against = "pin"
+input_ns = [4.9, 30.0]
 
 [[timing.port]]
 name = "scan_*"

@@ -153,15 +153,17 @@ set_output_delay {*}$ring_outside -min 0 $ring_outputs
 # resets in shift
 # With test_mode at 1 the reset synchronizers pass both raw pins to every flop
 # that has a reset, so recovery and removal are real. The tester changes each
-# reset between 10 ns and 30 ns after a rising edge of its own clock, and the
-# input delays give that window counted from the clock pin.
+# reset from 10 ns to 30 ns after a rising edge of its own clock at the pins.
+# Like every port budget the delays count from the mean clock arrival, which
+# lies 0 to 5.1 ns after the pin, so the window becomes 4.9 ns to 30 ns and
+# covers the tester's for any insertion delay within the specification's.
 if {$mode eq "shift"} {
-  set reset_earliest 10.0
+  set reset_earliest 4.9
   set reset_latest 30.0
-  set_input_delay -clock core_clk -max $reset_latest [get_ports rst_n]
-  set_input_delay -clock core_clk -min $reset_earliest [get_ports rst_n]
-  set_input_delay -clock ring_clk -max $reset_latest [get_ports ring_rst_n]
-  set_input_delay -clock ring_clk -min $reset_earliest [get_ports ring_rst_n]
+  set_input_delay {*}$outside -max $reset_latest [get_ports rst_n]
+  set_input_delay {*}$outside -min $reset_earliest [get_ports rst_n]
+  set_input_delay {*}$ring_outside -max $reset_latest [get_ports ring_rst_n]
+  set_input_delay {*}$ring_outside -min $reset_earliest [get_ports ring_rst_n]
 }
 
 # resets in func and in the flow
