@@ -159,10 +159,12 @@ Resets and clock skew in shift
 
 With ``test_mode`` at 1 the reset synchronizers pass ``rst_n`` and ``ring_rst_n`` straight to the 5,772 flops that have a reset, so
 recovery and removal are real in ``shift``. The reset bounds and hold cuts are left out there. Each reset gets input delays instead
-that give the tester's window from the interface manual (section "Test mode"), a change from 10 ns to 30 ns after a rising edge of
-its own clock. They count from the clock at its pin and not from the mean arrival, because the tester sees the clock there. Through
-logic ``rst_n`` also reaches the enables of some clock gates, and those paths are timed with the same delays. The partition's window
-is derived from the top's.
+that cover the tester's window from the interface manual (section "Test mode"), a change from 10 ns to 30 ns after a rising edge of
+its own clock at the pins. Through logic ``rst_n`` also reaches the enables of some clock gates, and those paths are timed with the
+same delays. At the top the delays count from the mean clock arrival, as every port budget of the bank does, because the locked
+limits give the top's ports no timing from the clock pin. The mean arrival lies between 0 and the specification's 5.1 ns of
+insertion after the pin, so a window of 4.9 ns to 30 ns after it covers the tester's. The partition's window is derived from the
+tester's at the partition's own clock pin.
 
 .. list-table::
    :header-rows: 1
@@ -172,12 +174,12 @@ is derived from the top's.
      - minimum
      - maximum
      - derivation
-   * - top
+   * - top, from the mean clock arrival
      - ``rst_n``, ``ring_rst_n``
-     - 10 ns
+     - 4.9 ns
      - 30 ns
-     - the tester's window
-   * - partition
+     - the tester's window, less 5.1 ns of insertion at the earliest and none at the latest
+   * - partition, from its ``clk`` pin
      - ``rst_n``
      - 8.0 ns
      - 34.4 ns
@@ -185,7 +187,7 @@ is derived from the top's.
        for the clock trunk. The earliest takes off 2 ns for the trunk ahead of the partition's ``clk`` pin (1.38 ns at slow on release
        1.8), with no credit for the channel's reset delay.
 
-Port entries in both sign-off configurations hold the constraints to these windows, counted from the clock pin. The top's ``shift``
+Port entries in both sign-off configurations hold the constraints to these windows, the partition's counted from the clock pin. The top's ``shift``
 entries for the ring ports name ``ring_in_*`` and ``ring_out_*``, so that ``ring_rst_n`` falls to its own entry. The crossing check
 takes each reset in ``shift`` as an input of its own clock and finds no crossing there, so neither level lists one for that mode.
 
@@ -196,8 +198,10 @@ hold into ``ring_clk``, and 1.26 ns and 1.05 ns into ``core_clk``. This covers c
 hold slack at fast is +0.900 ns with the skew, so it could grow to about 1.9 ns. The lockup latch alone would allow most of a half
 period.
 
-On release 1.8's databases the flat timing session of ``make flat-timing`` gives these slacks in ``shift``, at the worst endpoint
-of each reset:
+On the databases of the release build of commit c20bd8f (runs table, r10), sign-off's timing of the top with these windows gives,
+in ``shift``, recovery +1.840 ns at slow and +6.634 ns at fast, and removal +5.093 ns and +4.956 ns. The partition's own sign-off
+of that build gives setup +4.989 ns at slow and hold +0.041 ns at fast in ``shift``, the reset paths among them. Counted from the
+pins (the earlier constraints of that commit), release 1.8's databases gave in the flat timing session of ``make flat-timing``:
 
 .. list-table::
    :header-rows: 1

@@ -1,5 +1,5 @@
 Trial t26: ring port registers at the ring pins, port clock gates split to six flops
-===================================================================================
+====================================================================================
 
 Trial t22 held the register ring's 20 port registers and their 2 clock gates in the column east of ``u_engine3``, with their own
 reset net and ring clock branch. It routed clean and passed sign-off but for the 150 ps typical clock-pin slew at the 8 output data

@@ -9,23 +9,21 @@ hardened partitions `pcc_engine` and 15 SRAMs.
 
 Release 1.8 is signed off: both levels pass the sign-off command and every project check passes. It is the build of commit
 4ee8e18 by `make -j2 RECORD=1 NUM_CORES=8` in a fresh checkout with an empty build folder, in one start, and `make` ended without
-error (record in [runs/r9_release.rst](runs/r9_release.rst)). Both levels were built to GDS with one ECO round, and `signoff run
---release`, run after the build with an output folder of its own, passes at both levels (`SIGNOFF PASS pcc_engine: 30 passed`,
-`SIGNOFF PASS pcc_bank: 31 passed`, the record check among them):
+error (record in [runs/r9_release.rst](runs/r9_release.rst)). `signoff run --release`, run after the build with an output folder of
+its own, passes at both levels:
 
 - `pcc_engine`: `SIGNOFF PASS pcc_engine: 29 passed` (setup +0.208 ns, hold +0.058 ns).
 - `pcc_bank`: `SIGNOFF PASS pcc_bank: 30 passed` (setup +0.408 ns, hold +0.032 ns; levels among them).
 
-The project's own checks of the same build pass: flat timing in both modes at slow and fast, SRAM read paths, flat clock skew and
-insertion at slow, fast and typical (0.595 ns and 4.177 ns at slow), clock slew at every tree pin in both modes at every corner,
-utilization with plain channels, current density, the floorplan check on the final layouts, and the clock trunk report with its
-measured clearances. Scan shift (all 18 chains, 22,371 scan flops, and each reset asserted in test mode), four-state and the
-hand-off collection pass. The trunk report of commit 788e78b, which also counts the trunk nets that carry an antenna diode, was run
-again on the same databases after the build (968 partition and 2,860 top trunk nets, none with a violation, worst clearance
-0.420 um), and the views were collected again with it. Run after the build, `make checks-test` and `make scan-shift-test` showed
-two bad inputs that no longer failed their checks on this layout (a weak driver at the clock port, a chain without its lockup latch
-in a simulation with the clocks in phase); both were mended in commit 5353cc9, and every check then failed on its bad input. One
-item of the floorplan plan stays open (below, and in `signoff/pending`).
+The release after it is not yet signed off. Build r10, `make -j2 RECORD=1 release` of commit c20bd8f in a fresh checkout (record in
+[runs/r10_release.rst](runs/r10_release.rst)), carries the fixes of the hand-off review of release 1.8: a build that repeats in
+any checkout (trial t25, [runs/t25_repeat.rst](runs/t25_repeat.rst)), clock and hold margins, the bank views' margins, reset timing
+in test mode, the ring port registers beside the ring pins (trial t26, [runs/t26_ring_ports.rst](runs/t26_ring_ports.rst)) and
+checks that test the layout. Its partition passes sign-off (`SIGNOFF PASS pcc_engine: 29 passed`, setup +0.158 ns, hold +0.041
+ns; `--release`: 30 passed). Its top fails only sign-off's lock check, because the top's reset windows in `shift` were timed from
+the clock pins, which the locked limits do not admit, and the record check, which held release 1.8's figures. Commit 0152a0d counts
+those windows from the mean clock arrival, and with it the top's lock, timing and crossing checks pass on build r10's databases
+(setup +0.411 ns, hold +0.050 ns). Release 1.9 is the next clean build of that state.
 
 The flow routes the clock trunk first and alone on Metal4 and Metal5, and holds it as special wiring, which the router takes as
 fixed, while every other net is routed around it, in the route stage and in the ECO round (trial t16,
@@ -93,12 +91,18 @@ three corners, SDC of each mode and the trunk report) in `build/handoff/`, from 
 `make signoff` runs sign-off on the partition and the top, and the project's
 own checks: `make checks` (flat timing across the hierarchy, slow-corner setup of every SRAM's read paths, clock slew at every tree pin, flat skew and insertion delay,
 utilization and plain channels, supply current density against 0.85 of the technology limits, the clock trunk report with its
-measured clearances, and the floorplan check on each final layout),
-`make scan-shift` (all 18 chains of the netlists, 0011 and random patterns, then each reset asserted in test mode) and `make
-four-state` (Icarus, no control output unknown after reset). Each check has a `-test` target that must see it fail on a bad input
-(`make checks-test`, `make scan-shift-test`). `make boundary-timing` reports the paths across the partitions' edges, flat and on
-the partitions' views. The hand-off collection writes the MD5 sums of both levels' final netlists and DEFs to
-`build/handoff/final.md5`, so that a rebuild can be compared with a release.
+measured clearances, the floorplan check on each final layout, and the bank's timing views against flat timing at its ports),
+`make scan-shift` (all 18 chains of the netlists, 0011 and random patterns, with the clocks in phase and with the ring clock 10 ns
+late, then each reset asserted in test mode) and `make four-state` (Icarus, no control output unknown after reset). Each check has
+a `-test` target that must see it fail on a bad input (`make checks-test`, `make scan-shift-test`). `make boundary-timing` reports
+the paths across the partitions' edges, flat and on the partitions' views. The hand-off collection writes the MD5 sums of both
+levels' final netlists and DEFs to `build/handoff/final.md5`, so that a rebuild can be compared with a release. `make release`
+runs `make`, then `make checks-test` and `make scan-shift-test` on the final databases, and `signoff run --release` on each level
+in a folder of its own.
+
+The thread count is pinned at 7 (`NUM_CORES`), because a build repeats exactly only at the thread count that made it; two builds
+fit side by side on the build machine's 15 cores. `make clip-hold` applies the patch of release 2.0 (`eco/clip_hold.patch`, clip
+hold, `CONFIG` bit 5) to a copy of the sources and runs the model, the bench and the engine test on it (`eco/clip_hold.rst`).
 
 Stages of each level: `make LEVEL-synth`, `LEVEL-floorplan`, `LEVEL-place`, `LEVEL-detail`, `LEVEL-cts`, `LEVEL-groute`,
 `LEVEL-route`, `LEVEL-final` (GDS), with `LEVEL-check`, `LEVEL-report`, `LEVEL-picture` and `LEVEL-final-picture`, for `pcc_engine` and
@@ -114,28 +118,27 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator 5.046, Icarus Verilog,
 
 ## Open items
 
-The misses of the present flow stand in `signoff/pending`. Runs are recorded in `runs/` (e1 to e4 and p15 in `runs/e1_outline.rst`,
-e5, e6 and c1 to c5 in `runs/e5_eco.rst`, release 1.0 in `runs/r1_release.rst`, trials t1 to t9 in `runs/t1_tree_eco.rst`, release
-1.1 in `runs/r2_release.rst`, trials t10 and t11 in `runs/t10_sram_clock.rst`, release 1.2 in `runs/r3_release.rst`, release 1.3 in
-`runs/r4_release.rst`, trial t12 in `runs/t12_trunk_last.rst`, release 1.4 in `runs/r5_release.rst`, trial t13 in
-`runs/t13_trunk_first.rst`, release 1.5 in `runs/r6_release.rst`, trial t14 in `runs/t14_trunk_in_flow.rst`, trial t16 in
-`runs/t16_trunk_special.rst`, release 1.6 in `runs/r7_release.rst`, trial t20 in `runs/t20_trunk_widen.rst`, release 1.7 in
-`runs/r8_release.rst`, trials t21 to t24 in `runs/t21_trunk_spacing.rst`, `runs/t22_ring_ports.rst`, `runs/t23_test_mode.rst` and
-`runs/t24_repeat.rst`, release 1.8 in `runs/r9_release.rst`).
+The misses of the present flow stand in `signoff/pending`. Runs are recorded in `runs/` and listed in
+[runs/index.rst](runs/index.rst): releases 1.0 to 1.8 in `runs/r1_release.rst` to `runs/r9_release.rst`, build r10 in
+`runs/r10_release.rst`, and the trials of each release in the files that the index names (t25 in `runs/t25_repeat.rst`, t26 in
+`runs/t26_ring_ports.rst`).
 
-- Ring port registers stay in the hub, 4.4 mm from the ring pins. Four attempts are recorded (fence: RSZ-2008; all ring registers
-  in the column east of `u_engine3`: legalisation failed with two gaps, the south channel overflowed with four; the port registers
-  alone there, trial t22: routed and signed off on release 1.7's partition but for the 150 ps typical clock-pin slew at the 8
-  output registers behind an unbuffered clock gate, 164 ps). The ring ports meet their timing budgets at sign-off, but the plan's
-  placement beside the ring pins is not met.
-- Builds of the same commit repeat exactly only in the same process state: OpenROAD's mirroring step in the top's detailed placement
-  mirrors 3,813 or 3,814 flops from the same database, depending on the thread count, the environment and the checkout path (t24).
-  The hand-off's `final.md5` lets a rebuild be compared with a release.
-- The flat clock spread at slow is 0.595 ns against 0.6 (release 1.7: 0.451 ns), from `u_rxbuf0`'s port B, which the balancing step
-  clocks ahead of its read registers, to a register of `u_engine1`. Where it grew was not traced.
-- The timing views read hold across the partitions' edges 57 ps better than flat timing at fast (+0.075 ns against +0.018 ns), so
-  flat timing is the figure to trust there (integration notes, "Timing of the top on the partition's views").
+- Release 1.9 is not yet built. Build r10 of commit c20bd8f failed the top's lock check only (reset windows of `shift` timed from
+  the pins); commit 0152a0d mends it and passes the top's lock, timing and crossing checks on build r10's databases. A clean
+  build of the mended commit, with a second build at another path for the sums, is the next release.
+- Ring port registers: the signed-off release 1.8 keeps them in the hub, 4.4 mm from the ring pins. The fifth attempt (the port
+  registers stacked east of `u_engine3`, each port clock gate split to at most six flops) is in build r10 and passes every check of
+  sign-off there but the unrelated lock check; the pending row goes with the next release's sign-off.
+- Builds repeat at the pinned thread count: with OpenROAD's mirroring step left out, two builds of one commit at different paths
+  and environments gave the same results stage by stage (t25). Other thread counts are not expected to repeat a build.
+- The partitions' registers switch 40 to 50 ps later in release 1.8 than in release 1.7, and the cause was not traced (design
+  review J3). Build r10's flat clock figures are in its record.
+- The bank's own timing views are optimistic at its ports by up to 0.69 ns on release 1.8 (`scan_en` setup at slow), and the
+  integration notes give the margin a chip team must add ("Timing on the bank's own views"). The views are left as written.
 - Mutant survivors of sign-off's mutant check: partition 11, 13, 14 and 107, top 103 and 108. 14 and 108 act only in test mode and
-  are covered at gate level by the scan-shift reset sequences, which sign-off's check, running the RTL bench, cannot run; the others
-  are stated in the verification plan as out of reach of a test at the ports. The bench's twelve runs take about 45 s in all, over
-  the 40 s that sign-off advises for gatesim and mutants.
+  are covered at gate level by the scan-shift reset sequences; 103 cannot be seen at the ports, because the scheduler's round-robin
+  phase, which the specification leaves free, spreads the dispatch of a block over 96 cycles; the others are stated in the
+  verification plan as out of reach of a test at the ports. The bench's twelve runs take about 45 s in all, over the 40 s that
+  sign-off advises for gatesim and mutants.
+- The bank views have a `min_clock_tree_path` larger than `max_clock_tree_path` on `clk` (3.169 against 1.192 ns at slow); the
+  chip-level timing run here does not read them, and the cause was not looked into.
