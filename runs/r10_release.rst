@@ -121,7 +121,15 @@ this layout before a release; the causes were not looked into.
 Checks of the checks
 --------------------
 
-@CHECKS_TEST@
+``make -k checks-test scan-shift-test`` was started by hand in the build's checkout at 06:24, on the final databases, while the
+top's sign-off ran. Every check failed on its bad input (``flat-timing-test``, ``sram-paths-test``, both cases of
+``clock-slew-test``, the slow port edge and 1 pF on a leaf net of ``u_engine3``, ``clock-skew-test``, ``utilization-test``,
+``current-density-test``, ``trunk-report-test``, ``trunk-clearance-test`` and ``bank-views-test``) but ``handoff-test``, which
+found no trunk report yet, because the checks that write it had not run; run again at 06:55, after the hand-off collection, its
+four cases failed as they must. ``make scan-shift-test`` passed: the chain without its lockup latch passes in phase and fails with
+the ring clock 10 ns late (4 chains wrong), a cut chain link and a reset pin tied high are caught by the netlist trace, and the
+partition's bypass tied inactive fails in both clock cases (32 chains). ``make scan-shift`` in the build's own script passed in
+both clock cases, with each reset asserted in test mode, and ``make four-state`` and the hand-off collection passed.
 
 Sums of the final views
 -----------------------
