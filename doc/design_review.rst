@@ -301,7 +301,7 @@ Hand-off review of release 1.8
 
 Release 1.8 (build of commit 4ee8e18) was read again as an integration engineer reads a hand-off, ahead of a functional ECO on the
 next release's database, which must be the database that ``make`` rebuilds in any checkout. Each finding was worked at its cause
-and fixed in release 1.9.
+and fixed for release 1.9, which build r10 was to be.
 
 .. list-table::
    :header-rows: 1
@@ -320,7 +320,7 @@ and fixed in release 1.9.
      - OpenROAD's mirroring step is left out at both levels. The thread count is pinned at 7, so that two builds can run side by
        side.
      - Trial t25: two clean builds at two checkout paths, one with an extra environment variable, equal stage by stage and in
-       the MD5 sums of both levels' final netlists and DEFs; release 1.9 and its second build.
+       the MD5 sums of both levels' final netlists and DEFs; build r10 of commit c20bd8f and its second build, same sums.
    * - J2
      - Release 1.8's trunk report, views and boundary table of record came from a later commit run on its databases, and at its
        commit two bad inputs passed their checks, so no single ``make`` of the handed-off state existed.
@@ -328,7 +328,7 @@ and fixed in release 1.9.
      - ``make release`` builds, signs off and collects the hand-off, runs ``make checks-test`` and ``make scan-shift-test`` on the
        final databases, and runs ``signoff run --release`` on each level in a folder of its own. A release is one such run of the
        commit that carries every design, flow and check change, and only records follow it.
-     - Release 1.9.
+     - Build r10 (``make -j2 RECORD=1 release``; its top failed sign-off's lock check, mended in commit 0152a0d).
    * - J3
      - Flat clock spread at slow was 0.595 ns against 0.6 (release 1.7: 0.451), and the worst clock slew 0.431 ns (0.281).
        Compared with release 1.7 pin by pin: the partitions' registers switch 40 to 50 ps later, while ``u_rxbuf0``'s clock pins
@@ -339,22 +339,24 @@ and fixed in release 1.9.
      - serious
      - A second round tops up each SRAM clock group on the padded arrivals, and every dummy load is moved beside its driver with
        the tree's buffers. Why the partitions' registers switch later was not traced further.
-     - Trial t25 (each SRAM group within 0.073 ns of its target at the clock tree stage); release 1.9's flat clock arrival and
-       slew checks.
+     - Trial t25 (each SRAM group within 0.073 ns of its target at the clock tree stage); build r10: flat spread 0.574 ns at slow with ``u_loopstate``
+       earliest, worst clock slew 0.261 ns.
    * - J4
      - Flat hold at fast was +0.018 ns on ``u_engine0``'s westward link, and the top's repair reads the partition's views, which
        read that path 57 ps better.
      - serious
      - The top's constraints derate the views' early delay arcs to 0.90 in place of 0.95 (57 ps over an arc of about 1.25 ns at
        fast), in the repairs and at sign-off. Flat timing has no view cells and is unchanged.
-     - ``make boundary-timing`` (flat against views) on release 1.9.
+     - ``make boundary-timing`` on build r10: worst hold across the edges at fast +0.066 ns flat and +0.063 ns on the views (release
+       1.8: +0.018 and +0.075).
    * - J5
      - The bank's own views, which go to chip integration, have one clock-to-output arc per output and no derates, and their
        optimism was never measured.
      - serious
      - ``make bank-views`` times the view alone and the routed bank flat at every port group, mode and corner. The integration
        notes give the margin to add (up to 0.74 ns, ``scan_en`` setup at slow), and the check fails where a build exceeds it.
-     - ``make bank-views`` and ``bank-views-test``; release 1.8's databases and release 1.9.
+     - ``make bank-views`` and ``bank-views-test`` on release 1.8's databases; on build r10, 3 of 72 rows exceed the margins
+       (pending row).
    * - J6
      - In ``shift``, ``test_mode`` passes both raw resets to 5,772 reset pins, yet reset hold was cut in every mode, the shift
        crossing entries waived every path from the raw resets, and the interface manual gave the tester no reset timing.
@@ -363,7 +365,7 @@ and fixed in release 1.9.
        1 ns between the clocks. In ``shift`` the resets have that window as input delays with no cut, the skew is added to the
        uncertainty between the clocks, and the reset crossing entries for ``shift`` are gone.
      - Sign-off timing and crossings in ``shift`` on release 1.8's databases (recovery and removal met by 4.9 ns or more);
-       release 1.9.
+       build r10 (top recovery +1.840 ns, removal +4.956 ns or more, with commit 0152a0d's windows).
    * - J7
      - The scan-shift run lagged ``ring_clk`` 10 ns behind ``clk`` while the tester drives them in phase, and the clock-slew test
        expected only the port's line, so a check that read no tree pin would have passed it. Planting a load inside the tree showed
@@ -372,7 +374,7 @@ and fixed in release 1.9.
      - The scan-shift run is in phase, with the lag as a second case, and each bad input must fail in its own case. The clock-slew
        check finds every delay before it reads, and its test adds 1 pF on a leaf net of ``u_engine3`` and expects the register
        clock pins' lines.
-     - ``make scan-shift``, ``scan-shift-test`` and ``clock-slew-test`` on release 1.8's databases and release 1.9.
+     - ``make scan-shift``, ``scan-shift-test`` and ``clock-slew-test`` on release 1.8's databases and on build r10.
    * - J8
      - Mutant 103 of the top delays engine 3's first receive read after idle by up to 2 cycles, and the verification plan called it
        unreachable.
@@ -390,4 +392,5 @@ and fixed in release 1.9.
        flops cloned, each copy beside its run of flops (a buffer would make the gate's net a trunk net in the column). The chain
        search follows up to 24 repeaters, with its reason in the check.
      - Trial t26 on release 1.8's partition (sign-off passes all but the record, worst typical flop clock slew 101.9 ps) and
-       ``check-floorplan-chain-test``; release 1.9.
+       ``check-floorplan-chain-test``; build r10 (sign-off passes all but the lock check; worst typical flop clock slew
+       109.3 ps).

@@ -105,6 +105,9 @@ The project's own checks
      - 0 misses at both levels; chain 17 found through the stack, 4,056 flops: pass
    * - trunk report
      - partition: 901 trunk nets, 0 with a violation; top: 3,199, 0 with a violation; worst clearance 0.420 um at both: pass
+   * - timing across the partitions' edges (``make boundary-timing``, run after the build)
+     - worst hold at fast +0.066 ns flat and +0.063 ns on the views (release 1.8: +0.018 and +0.075), setup at slow +3.635 ns
+       flat and +4.109 ns on the views
    * - bank views against flat timing
      - 3 of 72 rows over their margins: ``ring_in`` hold at slow in ``func`` (gap 0.297 ns, margin 0.16), ``scan_en`` setup in
        ``shift`` at typical (0.790, margin 0.16) and at fast (1.267, margin 0.05): FAIL
