@@ -489,8 +489,8 @@ rebuild allowance alone (0.05 ns).
      - ``clk``, ``shift``
      - setup, hold
      - 0.48, 0.42
-     - 0.84, 0.32
-     - 1.32, 0.27
+     - 0.05, 0.32
+     - 0.05, 0.26
    * - ``scan_out[16:0]``
      - ``clk``, ``shift``
      - late, early
@@ -507,14 +507,15 @@ rebuild allowance alone (0.05 ns).
 The margins are the gaps of build r10 (runs table), the build of commit c20bd8f, whose ring port registers stand beside the ring
 pins, as ``make bank-views`` measured them on its databases, rounded up to 10 ps, with 50 ps added so that a rebuild's own variation
 stays inside them. Release 1.8's margins, measured the same way on run r9, were exceeded by r10 in three rows, and every row was
-restated from r10. The check times the view in a netlist that holds only the bank, and the routed bank flat with sign-off's netlists
-and extraction of both levels and the constraints of the mode. Both readings keep the specification's port drivers, loads and
-derates, and time every port from the clock edge at the source with no delay outside and no uncertainty. An input's figures are its
-setup and hold requirement, as the view's check arcs give them, and an output's its latest and earliest clock-to-output delay. The
-gap of a port is the flat figure less the view's for setup, hold and late delays, and the view's less the flat figure for early
-delays, and each group counts its worst port. The receive, reference, residual and ring ports are measured in ``func`` and the scan
-ports in ``shift``. ``test_mode`` is held constant in both modes, and ``rst_n`` and ``ring_rst_n`` are bounded by their maximum
-delays only, so none of the three is measured.
+restated from r10. The rows of ``scan_en`` at typical and fast come from the corrected check (below), run by hand on r10's
+databases. The check times the view in a netlist that holds only the bank, and the routed bank flat with sign-off's netlists and
+extraction of both levels and the constraints of the mode. Both readings keep the specification's port drivers, loads and derates,
+and time every port from the clock edge at the source with no delay outside and no uncertainty. An input's figures are its setup and
+hold requirement, as the view's check arcs give them, and an output's its latest and earliest clock-to-output delay. The gap of a
+port is the flat figure less the view's for setup, hold and late delays, and the view's less the flat figure for early delays, and
+each group counts its worst port. The receive, reference, residual and ring ports are measured in ``func`` and the scan ports in
+``shift``. ``test_mode`` is held constant in both modes, and ``rst_n`` and ``ring_rst_n`` are bounded by their maximum delays only,
+so none of the three is measured.
 
 In release 1.8 (run r9) the largest gaps were at the slow corner: the setup of ``scan_en``, which reaches every scan flop (0.686
 ns), and of the ring inputs (0.607 ns), whose port registers sit in the hub, 4.4 mm from the ring pins, and the hold of the receive,
@@ -532,10 +533,17 @@ capacitance by 1.12 and by 0.88 (section "Estimates"). Some lines of the check a
    ring_in    setup       3.076      3.683      0.607      0.610  ring_in_data[7]    pass
    ring_out   late        5.422      5.747      0.325      0.330  ring_in_ready      pass
 
-In build r10 the ring inputs' setup gap at slow fell to 0.034 ns, with their registers beside the pins, and the largest gaps
-are the setup of ``scan_en`` at fast (1.267 ns) and typical (0.790 ns) and the hold of the ring inputs at slow (0.297 ns at
-``ring_in_data[7]``). The flat setup requirement of ``scan_en`` at fast (3.639 ns) is 55% of the one at slow (6.574 ns), while
-the view's is 39% (2.371 ns against 6.147 ns). The causes of these three gaps were not traced.
+In build r10 the ring inputs' setup gap at slow fell to 0.034 ns, with their registers beside the pins. The largest gap is the
+hold of the ring inputs at slow (0.297 ns at ``ring_in_data[7]``, 0.063 ns at fast). Of it, 0.176 ns comes from the derates on
+the 1.8 ns ring clock branch to the port stack and on the short data path, about 0.058 ns from the clock port's driver, which the
+view's arcs, computed at an undriven edge, leave out, and about 0.057 ns from sign-off's capacitance scaling of 1.12 against the
+flow's extraction. All three grow at slow, and the last changes sign at fast. The setup of ``scan_en`` at slow (0.426 ns) comes
+from the derates alone: without them the view is 0.54 ns pessimistic there. These splits come from view sessions rebuilt step by
+step in OpenSTA on build r10's files, whose unmodified sessions gave the check's figures exactly.
+
+A first reading of build r10 kept the uncertainty of 2.2 ns that ``shift`` sets between ``core_clk`` and ``ring_clk``, since a
+plain ``set_clock_uncertainty`` does not clear one set between two clocks, and so read 1.267 ns of optimism on ``scan_en`` at fast
+at a ring register in the hub. The check now clears it pair by pair.
 
 The views stay as ``write_timing_model`` writes them. It takes neither the derates nor the earliest path, so the views could only
 carry the margins by editing their arcs afterwards, and one arc for each output would then hold for both setup and hold only under

@@ -153,11 +153,11 @@ checks_view_margins_slow := rx_in {setup 0.24 hold 0.51} rx_ready {late 0.13 ear
   {late 0.18 early 0.05} scan_out {late 0.16 early 0.05}
 checks_view_margins_typ := rx_in {setup 0.21 hold 0.29} rx_ready {late 0.05 early 0.08} ref_in {setup 0.21 hold 0.28} \
   ref_ready {late 0.05 early 0.09} res_out {late 0.05 early 0.09} res_ready {setup 0.23 hold 0.28} ring_in {setup 0.12 \
-  hold 0.20} ring_out {late 0.05 early 0.06} scan_in {setup 0.26 hold 0.30} scan_en {setup 0.84 hold 0.32} scan_ring \
+  hold 0.20} ring_out {late 0.05 early 0.06} scan_in {setup 0.26 hold 0.30} scan_en {setup 0.05 hold 0.32} scan_ring \
   {late 0.09 early 0.05} scan_out {late 0.05 early 0.08}
 checks_view_margins_fast := rx_in {setup 0.20 hold 0.17} rx_ready {late 0.05 early 0.13} ref_in {setup 0.20 hold 0.18} \
   ref_ready {late 0.05 early 0.13} res_out {late 0.05 early 0.15} res_ready {setup 0.19 hold 0.18} ring_in {setup 0.14 \
-  hold 0.12} ring_out {late 0.05 early 0.11} scan_in {setup 0.20 hold 0.20} scan_en {setup 1.32 hold 0.27} scan_ring \
+  hold 0.12} ring_out {late 0.05 early 0.11} scan_in {setup 0.20 hold 0.20} scan_en {setup 0.05 hold 0.26} scan_ring \
   {late 0.05 early 0.06} scan_out {late 0.05 early 0.14}
 checks_bank_view = $(checks_top_results)/pcc_bank_$(1).lib
 checks_bank_figures = $(checks_dir)/bank_views_view_$(1).txt

@@ -119,7 +119,15 @@ foreach {group mode clock direction patterns} $groups {
 # Every port is timed from the clock edge at the source, ahead of its driver, with no delay outside and no
 # uncertainty. A setup or hold figure is then the view's sense of its check arc at the pin, and an output's
 # figures are its latest and earliest clock-to-output delay.
+# An uncertainty set between two clocks outlives the plain one, so it is cleared pair by pair. Left in, the 2.2 ns
+# between core_clk and ring_clk in shift read as 1.27 ns of view optimism on scan_en at fast.
 set_clock_uncertainty 0 [all_clocks]
+foreach from [all_clocks] {
+  foreach to [all_clocks] {
+    set_clock_uncertainty -from $from -to $to -setup 0
+    set_clock_uncertainty -from $from -to $to -hold 0
+  }
+}
 foreach {group clock direction port} $measured {
   if {$direction eq "input"} {
     set_input_delay 0 -clock $clock $port
