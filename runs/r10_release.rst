@@ -121,6 +121,50 @@ The bank-views margins were taken from release 1.8, whose ring port registers st
 the ring inputs' hold and ``scan_en``'s setup in ``shift`` read differently on the views, and the margins must be measured again on
 this layout before a release; the causes were not looked into.
 
+Traces on the build's databases
+-------------------------------
+
+Both were made after the build, in OpenSTA at one thread, with the sessions of ``make clock-skew`` and ``make bank-views`` run
+by hand on build r10's files (and on releases 1.7 and 1.8 for the clock), whose unmodified sessions repeated the logged figures
+exactly.
+
+Clock spread. The whole core clock is 0.206 ns later on average than in release 1.7, and that part does not widen the spread: at
+the tree stage the partitions' latest register lagged the hub's by 0.544 ns (1.7: 0.341), because the partition's tree is 0.104 ns
+faster and the hub's latest unpadded branch 0.098 ns later (not traced), so the trunk took four pads where 1.7 had one, and the hub's
+balancing target rose with it. The spread grew 0.123 ns at its two ends:
+
+.. list-table::
+   :header-rows: 1
+
+   * - end
+     - release 1.7 (ns)
+     - build r10 (ns)
+     - cause
+   * - latest pin
+     - 4.150 (``u_engine1`` receive queue)
+     - 4.388 (``u_rx_staging/data0[31]``)
+     - the data0 clock gate's branch stood 0.141 ns over its target at the tree stage, and balancing pads early branches only;
+       routing added 0.377 ns to it (hub median 0.163) on a 1,044 um leaf net, 0.066 ns past the latest partition register
+   * - earliest pin
+     - 3.699 (``u_loopstate`` port A)
+     - 3.814 (the same)
+     - 0.164 ns ahead of its earliest read register (1.7: 0.123); the second SRAM round leaves a group under 0.075 ns over its lead
+   * - latest partition register
+     - 3.919
+     - 4.322 (``u_engine2``)
+     - about 0.03 ns from the ring clock's port branch on Metal5 beside the east trunk, which carries 20 to 45% more capacitance
+
+Shifting r10's arrivals, a round that takes the last pad off a gated branch more than the tolerance over its target would bring the
+spread to about 0.51 ns, and one more buffer ahead of ``u_loopstate``'s leaf to about 0.44 ns. Neither was built.
+
+Bank views. The ``scan_en`` setup gaps at typical and fast came from the check: ``set_clock_uncertainty 0 [all_clocks]`` leaves the
+2.2 ns that ``shift`` sets between ``core_clk`` and ``ring_clk``, so the flat reading at a ring register in the hub
+(``u_ring_node.position[2]``) carried it and the view's did not. Cleared pair by pair, the gaps are -0.157 ns at fast and -0.024 ns at
+typical; at slow the flat figure is a core flop in ``u_engine3`` and the gap (0.426 ns) is the derates'. The ring inputs' hold gap
+at slow (0.297 ns) splits into 0.176 ns of derates, 0.058 ns from the clock port's driver, which the view's arcs leave out, 0.057 ns
+from sign-off's capacitance scaling and 0.006 ns of other differences. Commit d558f23 clears the uncertainty in the check and
+restates the margins.
+
 Checks of the checks
 --------------------
 
