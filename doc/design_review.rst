@@ -301,7 +301,7 @@ Hand-off review of release 1.8
 
 Release 1.8 (build of commit 4ee8e18) was read again as an integration engineer reads a hand-off, ahead of a functional ECO on the
 next release's database, which must be the database that ``make`` rebuilds in any checkout. Each finding was worked at its cause
-and fixed for release 1.9, which build r10 was to be.
+and fixed for release 1.9, built first as build r10 and signed off as the build of commit d558f23.
 
 .. list-table::
    :header-rows: 1
@@ -320,7 +320,8 @@ and fixed for release 1.9, which build r10 was to be.
      - OpenROAD's mirroring step is left out at both levels. The thread count is pinned at 7, so that two builds can run side by
        side.
      - Trial t25: two clean builds at two checkout paths, one with an extra environment variable, equal stage by stage and in
-       the MD5 sums of both levels' final netlists and DEFs; build r10 of commit c20bd8f and its second build, same sums.
+       the MD5 sums of both levels' final netlists and DEFs; build r10 of commit c20bd8f and its second build, and release 1.9
+       (commit d558f23) and its second build, all with the same sums.
    * - J2
      - Release 1.8's trunk report, views and boundary table of record came from a later commit run on its databases, and at its
        commit two bad inputs passed their checks, so no single ``make`` of the handed-off state existed.
@@ -328,7 +329,8 @@ and fixed for release 1.9, which build r10 was to be.
      - ``make release`` builds, signs off and collects the hand-off, runs ``make checks-test`` and ``make scan-shift-test`` on the
        final databases, and runs ``signoff run --release`` on each level in a folder of its own. A release is one such run of the
        commit that carries every design, flow and check change, and only records follow it.
-     - Build r10 (``make -j2 RECORD=1 release``; its top failed sign-off's lock check, mended in commit 0152a0d).
+     - Build r10 (``make -j2 RECORD=1 release``; its top failed sign-off's lock check, mended in commit 0152a0d); release 1.9,
+       whose steps after the top's sign-off ran by hand in the build's checkout in the target's order.
    * - J3
      - Flat clock spread at slow was 0.595 ns against 0.6 (release 1.7: 0.451), and the worst clock slew 0.431 ns (0.281).
        Compared with release 1.7 pin by pin: the partitions' registers switch 40 to 50 ps later, while ``u_rxbuf0``'s clock pins
@@ -359,7 +361,7 @@ and fixed for release 1.9, which build r10 was to be.
        notes give the margin to add (up to 0.74 ns, ``scan_en`` setup at slow), and the check fails where a build exceeds it.
      - ``make bank-views`` and ``bank-views-test`` on release 1.8's databases; on build r10, 3 of 72 rows exceeded them. Two
        were the check's own error (the uncertainty between the clocks left in, cleared in commit d558f23), and the margins are
-       restated from r10's gaps (pending row).
+       restated from r10's gaps. Release 1.9 passes all 72 rows.
    * - J6
      - In ``shift``, ``test_mode`` passes both raw resets to 5,772 reset pins, yet reset hold was cut in every mode, the shift
        crossing entries waived every path from the raw resets, and the interface manual gave the tester no reset timing.
@@ -396,4 +398,4 @@ and fixed for release 1.9, which build r10 was to be.
        search follows up to 24 repeaters, with its reason in the check.
      - Trial t26 on release 1.8's partition (sign-off passes all but the record, worst typical flop clock slew 101.9 ps) and
        ``check-floorplan-chain-test``; build r10 (sign-off passes all but the lock check; worst typical flop clock slew
-       109.3 ps).
+       109.3 ps); release 1.9 signed off with it.

@@ -5,25 +5,22 @@ complex FIR estimate of the hub's own echo from each receive sample, adapts the 
 echo delay. It is built in IHP SG13G2 for a 115 MHz core clock and a fifteen-year life, as a top level `pcc_bank` with four identical
 hardened partitions `pcc_engine` and 15 SRAMs.
 
-![pcc_bank routed (release 1.8)](runs/pcc_bank_final.png)
+![pcc_bank routed (release 1.9)](runs/pcc_bank_final.png)
 
-Release 1.8 is signed off: both levels pass the sign-off command and every project check passes. It is the build of commit
-4ee8e18 by `make -j2 RECORD=1 NUM_CORES=8` in a fresh checkout with an empty build folder, in one start, and `make` ended without
-error (record in [runs/r9_release.rst](runs/r9_release.rst)). `signoff run --release`, run after the build with an output folder of
-its own, passes at both levels:
+Release 1.9 is signed off: both levels pass the sign-off command and every project check passes. It is the build of commit
+d558f23 by `make -j2 RECORD=1 release` in a fresh checkout with an empty build folder, at the pinned 7 threads, with the steps after
+the top's sign-off run by hand in the same checkout in the target's order (the project checks five at a time), record in
+[runs/r11_release.rst](runs/r11_release.rst). `signoff run --release`, with an output folder of its own for each level, passes:
 
-- `pcc_engine`: `SIGNOFF PASS pcc_engine: 29 passed` (setup +0.208 ns, hold +0.058 ns).
-- `pcc_bank`: `SIGNOFF PASS pcc_bank: 30 passed` (setup +0.408 ns, hold +0.032 ns; levels among them).
+- `pcc_engine`: `SIGNOFF PASS pcc_engine: 30 passed` (setup +0.158 ns, hold +0.041 ns).
+- `pcc_bank`: `SIGNOFF PASS pcc_bank: 31 passed` (setup +0.411 ns, hold +0.050 ns; levels among them).
 
-The release after it is not yet signed off. Build r10, `make -j2 RECORD=1 release` of commit c20bd8f in a fresh checkout (record in
-[runs/r10_release.rst](runs/r10_release.rst)), carries the fixes of the hand-off review of release 1.8: a build that repeats in
-any checkout (trial t25, [runs/t25_repeat.rst](runs/t25_repeat.rst)), clock and hold margins, the bank views' margins, reset timing
-in test mode, the ring port registers beside the ring pins (trial t26, [runs/t26_ring_ports.rst](runs/t26_ring_ports.rst)) and
-checks that test the layout. Its partition passes sign-off (`SIGNOFF PASS pcc_engine: 29 passed`, setup +0.158 ns, hold +0.041
-ns; `--release`: 30 passed). Its top fails only sign-off's lock check, because the top's reset windows in `shift` were timed from
-the clock pins, which the locked limits do not admit, and the record check, which held release 1.8's figures. Commit 0152a0d counts
-those windows from the mean clock arrival, and with it the top's lock, timing and crossing checks pass on build r10's databases
-(setup +0.411 ns, hold +0.050 ns). Release 1.9 is the next clean build of that state.
+A second clean build of the same commit at another checkout path and with another environment gave the same MD5 sums of both
+levels' final netlists and DEFs, as build r10 of commit c20bd8f had ([runs/r10_release.rst](runs/r10_release.rst)). Against
+release 1.8 (commit 4ee8e18, [runs/r9_release.rst](runs/r9_release.rst)) it carries the fixes of the hand-off review of release
+1.8 (design review, J1 to J9): a build that repeats in any checkout (trial t25, [runs/t25_repeat.rst](runs/t25_repeat.rst)), clock
+and hold margins, the bank views' measured margins, reset timing in test mode, the ring port registers beside the ring pins (trial
+t26, [runs/t26_ring_ports.rst](runs/t26_ring_ports.rst)) and checks that test the layout.
 
 The flow routes the clock trunk first and alone on Metal4 and Metal5, and holds it as special wiring, which the router takes as
 fixed, while every other net is routed around it, in the route stage and in the ECO round (trial t16,
@@ -38,30 +35,30 @@ later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures come from the release 1.8 build (commit 4ee8e18): its sign-off and the project's own checks (`make checks`,
-`make scan-shift`, `make four-state`), with the trunk report of commit 788e78b on the same databases. All runs are listed in
-[runs/index.rst](runs/index.rst).
+Figures come from the release 1.9 build (commit d558f23, record r11): its sign-off and the project's own checks (`make checks`,
+`make scan-shift`, `make four-state`). All runs are listed in [runs/index.rst](runs/index.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| outline | about 5:1; at most 1,600,000 um2 partition, 8,800,000 um2 bank | bank 6,660.00 x 1,319.64 um (5.05:1, 8,788,802 um2); partition 1,240.32 x 1,288.98 um (1,598,748 um2); sign-off's goals pass | release 1.8 |
-| core clock | 115 MHz (8.695 ns) at slow_1p08V_125C, 5% OCV, 4% aging | partition setup +0.208 ns; top +0.408 ns in func; flat +0.208 ns in func, +1.416 ns in shift | release 1.8 |
-| hold | fast and slow corners, 50 ps uncertainty | partition +0.058 ns; top +0.032 ns; flat +0.018 ns at fast | release 1.8 |
-| scan enable, shift | timed at the shift period with its budget | sign-off times `scan_en` to every scan flop in `shift` (19,175 timed endpoints in the partition, 53,132 at the top); the mode's worst paths at the top: setup +1.416 ns at slow, hold +0.032 ns at fast | release 1.8 |
+| outline | about 5:1; at most 1,600,000 um2 partition, 8,800,000 um2 bank | bank 6,660.00 x 1,319.64 um (5.05:1, 8,788,802 um2); partition 1,240.32 x 1,288.98 um (1,598,748 um2); sign-off's goals pass | release 1.9 |
+| core clock | 115 MHz (8.695 ns) at slow_1p08V_125C, 5% OCV, 4% aging | partition setup +0.158 ns; top +0.411 ns in func; flat +0.158 ns in func, +1.308 ns in shift | release 1.9 |
+| hold | fast and slow corners, 50 ps uncertainty | partition +0.041 ns; top +0.050 ns; flat +0.050 ns at fast | release 1.9 |
+| scan enable, shift | timed at the shift period with its budget | sign-off times `scan_en` to every scan flop in `shift` (19,174 timed endpoints in the partition, 53,135 at the top), and recovery and removal from the reset ports in the tester's window; the mode's worst paths at the top: setup +1.390 ns at slow, hold +0.050 ns at fast | release 1.9 |
 | throughput | 260 core cycles a block or less | 257 (`FIGURE block_cycles`) | bench `+case=workload` |
-| size | about 74,000 placed cells | 43,665 in each partition, 45,988 at the top | release 1.8 |
-| SRAMs | 15 | 15 | release 1.8 |
-| utilization | 52% partition, 54% top | partition 50.2% (600,635 um2 over 1,197,178 um2 of open rows), top 51.0% (886,764 over 1,740,090 um2); plain channels within 30 um | release 1.8 |
-| SRAM read paths | setup met at slow with the aging derate | every one of the 15 met, worst +0.673 ns (`u_engine0/u_window`) | release 1.8 |
-| clock skew, insertion | 0.6 ns, 5.1 ns | flat over every register and SRAM clock pin: spread 0.595 ns at slow (3.582 to 4.177 ns), 0.225 ns at fast, 0.359 ns at typical; ring clock 0.336 ns; partition port skew 0.184 ns and skew 0.338 ns at sign-off | release 1.8 |
-| clock slew | 0.5 ns at every tree pin, 150 ps at flop clock pins at typical | flat: no tree pin over 0.5 ns in either mode at any corner, worst 0.431 ns at slow; sign-off's typical flop check passes at both levels | release 1.8 |
-| static IR drop | 1.2% partition, 0.8% top | partition 0.064%, top 0.050% (fed at the pins) | release 1.8 |
-| supply current density | 0.85 of the technology limits | no segment or via over at either level | release 1.8 |
-| clock trunk rule | Metal4 and Metal5, double width and spacing | partition: 0 of 968 trunk nets with a violation; top: 0 of 2,860; worst clearance 0.420 um at both levels | release 1.8 |
-| DRC, LVS, antennas, routing | clean | partition clean; top clean, with the partitions as black boxes | release 1.8 |
-| scan | 18 chains, 0011 and random shift | all chains pass on the final netlists; each reset asserted in test mode clears exactly its flops | release 1.8 |
-| coverage, mutants | 90% lines and branches; 85% and 70% | pass at both levels | release 1.8 |
-| power | not a target | partition 51.2 mW, top 230.5 mW on the workload | release 1.8 |
+| size | about 74,000 placed cells | 43,644 in each partition, 46,755 at the top | release 1.9 |
+| SRAMs | 15 | 15 | release 1.9 |
+| utilization | 52% partition, 54% top | partition 50.1% (600,204 um2 over 1,197,178 um2 of open rows), top 51.6% (897,440 over 1,740,090 um2); plain channels within 30 um | release 1.9 |
+| SRAM read paths | setup met at slow with the aging derate | every one of the 15 met, worst +0.581 ns (`u_engine0/u_window`) | release 1.9 |
+| clock skew, insertion | 0.6 ns, 5.1 ns | flat over every register and SRAM clock pin: spread 0.574 ns at slow (3.814 to 4.388 ns), 0.228 ns at fast, 0.359 ns at typical; ring clock 0.349 ns; partition port skew 0.149 ns and skew 0.275 ns at sign-off | release 1.9 |
+| clock slew | 0.5 ns at every tree pin, 150 ps at flop clock pins at typical | flat: no tree pin over 0.5 ns in either mode at any corner, worst 0.261 ns at slow; sign-off's typical flop check passes at both levels (worst 85.8 ps and 109.3 ps) | release 1.9 |
+| static IR drop | 1.2% partition, 0.8% top | partition 0.061%, top 0.049% (fed at the pins) | release 1.9 |
+| supply current density | 0.85 of the technology limits | no segment or via over at either level | release 1.9 |
+| clock trunk rule | Metal4 and Metal5, double width and spacing | partition: 0 of 901 trunk nets with a violation; top: 0 of 3,199; worst clearance 0.420 um at both levels | release 1.9 |
+| DRC, LVS, antennas, routing | clean | partition clean; top clean, with the partitions as black boxes | release 1.9 |
+| scan | 18 chains, 0011 and random shift | all chains pass on the final netlists, with the clocks in phase and with the ring clock 10 ns late; each reset asserted in test mode clears exactly its flops | release 1.9 |
+| coverage, mutants | 90% lines and branches; 85% and 70% | pass at both levels | release 1.9 |
+| bank views | margins for the chip team | 72 of 72 port groups, modes and corners within the margins of the integration notes | release 1.9 |
+| power | not a target | partition 50.8 mW, top 230.2 mW on the workload | release 1.9 |
 
 ## Layout of the repository
 
@@ -118,27 +115,26 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator 5.046, Icarus Verilog,
 
 ## Open items
 
-The misses of the present flow stand in `signoff/pending`. Runs are recorded in `runs/` and listed in
-[runs/index.rst](runs/index.rst): releases 1.0 to 1.8 in `runs/r1_release.rst` to `runs/r9_release.rst`, build r10 in
-`runs/r10_release.rst`, and the trials of each release in the files that the index names (t25 in `runs/t25_repeat.rst`, t26 in
-`runs/t26_ring_ports.rst`).
+`signoff/pending` lists the misses of the present flow, and release 1.9 leaves none there. Runs are recorded in `runs/` and listed in
+[runs/index.rst](runs/index.rst): releases 1.0 to 1.9 in `runs/r1_release.rst` to `runs/r9_release.rst` and
+`runs/r11_release.rst`, build r10 in `runs/r10_release.rst`, and the trials of each release in the files that the index names.
 
-- Release 1.9 is not yet built. Build r10 of commit c20bd8f failed the top's lock check only (reset windows of `shift` timed from
-  the pins); commit 0152a0d mends it and passes the top's lock, timing and crossing checks on build r10's databases. A clean
-  build of the mended commit, with a second build at another path for the sums, is the next release.
-- Ring port registers: the signed-off release 1.8 keeps them in the hub, 4.4 mm from the ring pins. The fifth attempt (the port
-  registers stacked east of `u_engine3`, each port clock gate split to at most six flops) is in build r10 and passes every check of
-  sign-off there but the unrelated lock check; the pending row goes with the next release's sign-off.
-- Builds repeat at the pinned thread count: with OpenROAD's mirroring step left out, two builds of one commit at different paths
-  and environments gave the same results stage by stage (t25). Other thread counts are not expected to repeat a build.
-- The partitions' registers switch 40 to 50 ps later in release 1.8 than in release 1.7, and the cause was not traced (design
-  review J3). Build r10's flat clock figures are in its record.
-- The bank's own timing views are optimistic at its ports by up to 0.69 ns on release 1.8 (`scan_en` setup at slow), and the
-  integration notes give the margin a chip team must add ("Timing on the bank's own views"). The views are left as written.
+- Release 2.0 (clip hold, `CONFIG` bit 5) is prepared but not built: the patch to a copy of the sources, the model's and the
+  bench's burst case and the estimate are in `eco/` (`make clip-hold`, `make clip-hold-test`, `make clip-hold-estimate`). The
+  layout ECO on release 1.9's databases and its own sign-off configurations are not yet in the repository.
+- Flat clock spread at slow is 0.574 ns against the specification's 0.6 ns (release 1.7: 0.451). Its ends were traced on build
+  r10, whose layout release 1.9 repeats: a hub clock-gate branch that the balancing step left 0.141 ns over its target, because
+  it pads only early branches, and `u_loopstate` 0.164 ns ahead of its read registers. A balancing round that also trims late
+  branches is expected to bring the spread to about 0.51 ns; it was not built.
+- Builds repeat at the pinned thread count: two builds of one commit at different paths and environments give the same results
+  stage by stage (t25, r10, release 1.9). Other thread counts are not expected to repeat a build.
+- The bank's own timing views are optimistic at its ports by up to 0.46 ns (hold of the `scan_in`, `rx_` and `ref_` inputs at
+  slow), and the integration notes give the margin a chip team must add at each
+  port group and corner ("Timing on the bank's own views"). The views are left as written.
 - Mutant survivors of sign-off's mutant check: partition 11, 13, 14 and 107, top 103 and 108. 14 and 108 act only in test mode and
   are covered at gate level by the scan-shift reset sequences; 103 cannot be seen at the ports, because the scheduler's round-robin
   phase, which the specification leaves free, spreads the dispatch of a block over 96 cycles; the others are stated in the
   verification plan as out of reach of a test at the ports. The bench's twelve runs take about 45 s in all, over the 40 s that
   sign-off advises for gatesim and mutants.
-- The bank views have a `min_clock_tree_path` larger than `max_clock_tree_path` on `clk` (3.169 against 1.192 ns at slow); the
-  chip-level timing run here does not read them, and the cause was not looked into.
+- Release 1.8's bank views had a `min_clock_tree_path` larger than `max_clock_tree_path` on `clk` (3.169 against 1.192 ns at
+  slow); release 1.9's have 3.377 and 3.867 ns, and why 1.8's differed was not traced.
