@@ -498,6 +498,7 @@ ci-flow: pcc_engine-check check-floorplan-test check-flow-test
 include tests/checks.mk
 include tests/sim.mk
 include tests/eco.mk
+include eco/clip_hold.mk
 
 .PHONY: help
 help:
@@ -522,6 +523,8 @@ help:
 	@echo "                             bench, engine test, four-state, and the burst case on the released RTL"
 	@echo "clip-hold-test               the patch's tests on bad inputs"
 	@echo "clip-hold-estimate           cells of each level synthesized with and without the patch"
+	@echo "clip-hold-layout             release 2.0: the clip hold ECO on both levels' final databases (variant clip)"
+	@echo "clip-hold-signoff            clip-hold-layout, then sign-off of both levels against the patched RTL"
 
 # the test command of every landing
 .PHONY: ci

@@ -484,7 +484,7 @@ index 4483dc2..6646b76 100644
    // credits never exceed the engine's queue depths, the slot is never overwritten
    logic checking;
 diff --git a/rtl/bank/pcc_loopstate_store.sv b/rtl/bank/pcc_loopstate_store.sv
-index 0c3b6dd..274bfe3 100644
+index 0c3b6dd..82e70a7 100644
 --- a/rtl/bank/pcc_loopstate_store.sv
 +++ b/rtl/bank/pcc_loopstate_store.sv
 @@ -17,7 +17,7 @@ module pcc_loopstate_store (
@@ -496,20 +496,36 @@ index 0c3b6dd..274bfe3 100644
  
    input  logic                 ring_request,
    input  logic                 ring_write,
-@@ -248,6 +248,34 @@ module pcc_loopstate_store (
+@@ -63,7 +63,8 @@ module pcc_loopstate_store (
+ 
+   // Words 48 to 63 hold CONFIG and BREACH of three pairs each: pair p is in
+   // word 48 + p mod 16, at bit 21 * (p / 16), with CONFIG in the low 5 bits
+-  // and BREACH in the 16 bits above.
++  // and BREACH in the 16 bits above. Bit 63 holds CONFIG bit 5 of the pair in
++  // slot 0.
+   localparam logic [20:0] SLOT_RESET = 21'h00012;
+ 
+   function automatic logic [20:0] slot_of(input logic [62:0] word, input logic [1:0] slot);
+@@ -248,6 +249,38 @@ module pcc_loopstate_store (
    assign edge_valid = sram_enable && command_kind == KIND_SAVED && command_edge;
    assign edge_pair = sram_address;
  
-+  // CONFIG bit 5 of every pair in flops, because the spare words have no room for it
-+  // A header takes the bit when its CONFIG read is granted, so that the bit and
-+  // the word read from the SRAM are of the same moment.
-+  logic [47:0] clip_hold;
-+  logic config_clip;
++  // CONFIG bit 5 of pairs 16 to 47 in flops, since a spare word has room for one pair's bit only
++  // The bit of the granted pair travels with the command and the read data, so that a header and a ring
++  // read get it from the moment that their word is read. Every ring grant comes while the scheduler does not
++  // request. The read index turns slots 0 and 3 into a neighbour's bit, which no requester takes.
++  logic [47:16] clip_hold;
 +  logic clip_clk;
++  logic [5:0] clip_pair;
++  logic command_clip;
++  logic access_clip;
++  logic data_clip;
++
++  assign clip_pair = state_request ? state_pair : ring_pair;
 +
 +  pcc_clock_gate u_clip_gate (
 +    .clk(clk),
-+    .enable((ring_write_grant && ring_field == FIELD_CONFIG) || !rst_n),
++    .enable((ring_write_grant && ring_field == FIELD_CONFIG && ring_slot != 2'd0) || !rst_n),
 +    .test_enable(test_enable),
 +    .gated_clk(clip_clk)
 +  );
@@ -518,34 +534,65 @@ index 0c3b6dd..274bfe3 100644
 +    if (!rst_n) begin
 +      clip_hold <= '0;
 +    end else begin
-+      clip_hold[ring_pair] <= ring_data[5];
++      clip_hold[clip_pair] <= ring_data[5];
 +    end
 +  end
 +
-+  always_ff @(posedge clk) begin
-+    if (state_grant && state_config) begin
-+      config_clip <= clip_hold[state_pair];
-+    end
++  always_ff @(posedge command_clk) begin
++    command_clip <= clip_hold[{clip_pair[5], !clip_pair[5], clip_pair[3:0]}];
 +  end
 +
    // read data: macro output into a register, then to the requester
    logic access_read;
    logic [2:0] access_kind;
-@@ -298,7 +326,7 @@ module pcc_loopstate_store (
+@@ -276,8 +309,13 @@ module pcc_loopstate_store (
+     .gated_clk(data_clk)
+   );
+ 
++  always_ff @(posedge clk) begin
++    access_clip <= command_clip;
++  end
++
+   always_ff @(posedge data_clk) begin
+     state_data <= sram_read_data;
++    data_clip <= access_clip;
+   end
+ 
+   assign state_valid = data_read && data_kind == KIND_STATE;
+@@ -286,6 +324,7 @@ module pcc_loopstate_store (
+   logic [1:0] read_slot;
+   logic [20:0] slot_old;
+   logic [20:0] slot_new;
++  logic slot_clip;
+ 
+   always_comb begin
+     if (data_kind == KIND_CONFIG) begin
+@@ -298,7 +337,8 @@ module pcc_loopstate_store (
    end
  
    assign slot_old = slot_of(state_data[62:0], read_slot);
 -  assign config_value = slot_old[4:0];
-+  assign config_value = {config_clip, slot_old[4:0]};
++  assign slot_clip = (read_slot == 2'd0) ? state_data[63] : data_clip;
++  assign config_value = {slot_clip, slot_old[4:0]};
  
    // breach count: read, increment with saturation, write back
    // The bank takes no reference while an update is under way, but one more
-@@ -465,7 +493,7 @@ module pcc_loopstate_store (
+@@ -393,6 +433,9 @@ module pcc_loopstate_store (
+ 
+   always_comb begin
+     merge_value = slot_merged;
++    if (ring_field == FIELD_CONFIG && ring_slot == 2'd0) begin
++      merge_value[63] = ring_data[5];
++    end
+     if (ring_field == FIELD_WORD) begin
+       merge_value = state_data;
+       case (ring_word)
+@@ -465,7 +508,7 @@ module pcc_loopstate_store (
          default: ring_read_data = state_data[63:48];
        endcase
      end else if (ring_field == FIELD_CONFIG) begin
 -      ring_read_data = {11'd0, slot_old[4:0]};
-+      ring_read_data = {10'd0, clip_hold[ring_pair], slot_old[4:0]};
++      ring_read_data = {10'd0, slot_clip, slot_old[4:0]};
      end else begin
        ring_read_data = slot_old[20:5];
      end

@@ -63,8 +63,8 @@ clip-hold-release: clip-hold-src
 # stimulus with one other line changed.
 clip_hold_bad := $(clip_hold_dir)/bad
 clip_hold_carried := s/!(issue_clip \&\& source_clipped)/!(issue_clip \&\& source_clipped \&\& issue_pass > 4'"'"'d1)/
-clip_hold_unread := s/{10'"'"'d0, clip_hold\[ring_pair\], slot_old/{10'"'"'d0, 1'"'"'b0, slot_old/
-clip_hold_late := s/if (state_grant \&\& state_config) begin/if (state_grant \&\& !state_config) begin/
+clip_hold_unread := s/{10'"'"'d0, slot_clip, slot_old/{10'"'"'d0, 1'"'"'b0, slot_old/
+clip_hold_late := s/assign config_value = {slot_clip, slot_old\[4:0\]};/logic late_clip; always_ff @(posedge data_clk) if (access_kind == KIND_STATE) late_clip <= access_clip; assign config_value = {late_clip, slot_old[4:0]};/
 
 # copy of the patched sources with one file edited: name, file under rtl/, sed expression
 define clip_hold_copy

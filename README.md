@@ -100,6 +100,8 @@ in a folder of its own.
 The thread count is pinned at 7 (`NUM_CORES`), because a build repeats exactly only at the thread count that made it; two builds
 fit side by side on the build machine's 15 cores. `make clip-hold` applies the patch of release 2.0 (`eco/clip_hold.patch`, clip
 hold, `CONFIG` bit 5) to a copy of the sources and runs the model, the bench and the engine test on it (`eco/clip_hold.rst`).
+`make clip-hold-layout` takes both levels' final databases through the layout ECO (variant `clip`), and `make clip-hold-signoff`
+signs them off against the patched RTL; plain `make` does not run either.
 
 Stages of each level: `make LEVEL-synth`, `LEVEL-floorplan`, `LEVEL-place`, `LEVEL-detail`, `LEVEL-cts`, `LEVEL-groute`,
 `LEVEL-route`, `LEVEL-final` (GDS), with `LEVEL-check`, `LEVEL-report`, `LEVEL-picture` and `LEVEL-final-picture`, for `pcc_engine` and
@@ -119,9 +121,15 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator 5.046, Icarus Verilog,
 [runs/index.rst](runs/index.rst): releases 1.0 to 1.9 in `runs/r1_release.rst` to `runs/r9_release.rst` and
 `runs/r11_release.rst`, build r10 in `runs/r10_release.rst`, and the trials of each release in the files that the index names.
 
-- Release 2.0 (clip hold, `CONFIG` bit 5) is prepared but not built: the patch to a copy of the sources, the model's and the
-  bench's burst case and the estimate are in `eco/` (`make clip-hold`, `make clip-hold-test`, `make clip-hold-estimate`). The
-  layout ECO on release 1.9's databases and its own sign-off configurations are not yet in the repository.
+- Release 2.0 (clip hold, `CONFIG` bit 5) is not built. The patch to a copy of the sources, the model's and the bench's burst
+  case and the estimate are in `eco/` (`make clip-hold`, `make clip-hold-test`, `make clip-hold-estimate`), with the layout ECO
+  scripts of both levels (`eco/clip_hold_engine.tcl`, `eco/clip_hold_bank.tcl`, `make clip-hold-layout`, `make
+  clip-hold-signoff`) and their sign-off configurations (`signoff/pcc_engine_clip.toml`, `signoff/pcc_bank_clip.toml`). Run on
+  copies of release 1.9's databases, both levels passed sign-off in these configurations, but the top's ECO breaks the clock
+  trunk rule on 3 clock nets (the new clock gate's nets and the command gate's, rerouted on Metal3), the top's passing database
+  had one net renamed by hand after a script fault since mended, and the targets have not run in one start
+  (`eco/clip_hold.rst`, "Results on release 1.9"). The top gains 145 cells by sign-off's size count, which leaves 73 under its
+  limit of 30,000.
 - Flat clock spread at slow is 0.574 ns against the specification's 0.6 ns (release 1.7: 0.451). Its ends were traced on build
   r10, whose layout release 1.9 repeats: a hub clock-gate branch that the balancing step left 0.141 ns over its target, because
   it pads only early branches, and `u_loopstate` 0.164 ns ahead of its read registers. A balancing round that also trims late
