@@ -61,8 +61,9 @@ Memories
 Every SRAM sits behind a wrapper with its BIST inputs inactive and ``A_DLY`` and ``B_DLY`` at 1. The macros have no conflict handling,
 so each two-port wrapper holds an assertion against a same-word access with a write on both ports in one cycle. After ``rst_n`` the
 engines clear the coefficient and window SRAMs and the top clears the loop-state SRAM, writing the reset value of ``CONFIG`` into
-words 48 to 63. ``CONFIG`` bit 5 (clip hold, from release 2.0) has no room left in those words, so it is kept in one flop for each
-pair beside the loop-state store, and ``rst_n`` clears it.
+words 48 to 63. From release 2.0, ``CONFIG`` bit 5 (clip hold) of the pairs in the first place of those words (pairs 0 to 15) is
+kept in bit 63 of their word, which the clear writes to 0. The words have no room for the other 32 pairs' bits, which are kept in
+one flop each beside the loop-state store, and ``rst_n`` clears them.
 
 Signal processing
 -----------------
@@ -189,8 +190,8 @@ Dispatch. The oldest complete block of a pair, starting at sample ``nb``, may be
   Otherwise the pair waits until the outstanding block is written back, so that an engine never continues from another pair's state.
 
 A header that is not marked ``cont`` carries the loop state read from ``u_loopstate``. Every header carries the pair's ``CONFIG``
-as read after its dispatch. From release 2.0, bit 5 is taken from its flop in the cycle in which the SRAM read of bits 4:0 is
-granted, so that both come from the same moment. A pair whose reference sample is waiting is dispatched first. Other pairs are
+as read after its dispatch. From release 2.0, bit 5 of pairs 16 to 47 is taken from its flop in the cycle in which the SRAM read
+of bits 4:0 is granted and travels beside the read data, so that both come from the same moment. A pair whose reference sample is waiting is dispatched first. Other pairs are
 served in round-robin order.
 
 Distribution and collection
