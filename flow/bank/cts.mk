@@ -31,9 +31,11 @@ export TREE_SDC_FILE = $(project_dir)/flow/sdc/pcc_bank.sdc
 export TREE_REPAIR_TCL = $(hook_dir)/bank_tree_repair.tcl
 
 # hub arrivals balanced after the tree, as in the partition
+# No SRAM lead, as in the partition: with 0.1 ns, u_loopstate's clock pin was the earliest end of the flat
+# spread, and the top's SRAM read paths keep over 0.5 ns of slack without it (release 1.9).
 export TREE_BALANCE_TCL = $(hook_dir)/tree_balance.tcl
 export BALANCE_TOLERANCE = 0.08
-export BALANCE_SRAM_LEAD = 0.1
+export BALANCE_SRAM_LEAD = 0.0
 
 # scan chains restitched in the order of the tree, ahead of hold repair
 export SCAN_REORDER_TCL = $(hook_dir)/scan_reorder.tcl
