@@ -166,8 +166,17 @@ if {$mode eq "shift"} {
   set_input_delay {*}$ring_outside -min $reset_earliest [get_ports ring_rst_n]
 }
 
+# resets in the timing views
+# The views keep recovery and removal from both resets, which are real in shift,
+# so that a chip timed on them checks the tester's reset window. In func the
+# level above treats both resets as asynchronous, as this file does.
+if {$mode eq "func" && [info exists ::env(TIMING_VIEWS)]} {
+  set_input_delay 0 -clock core_clk [get_ports rst_n]
+  set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
+}
+
 # resets in func and in the flow
-if {$mode eq "func"} {
+if {$mode eq "func" && ![info exists ::env(TIMING_VIEWS)]} {
   # The zero input delays only name each reset's clock. Their timing is the
   # bounds below.
   set_input_delay 0 -clock core_clk [get_ports rst_n]

@@ -24,6 +24,8 @@ set groups {
   scan_en   shift core_clk input  {scan_en}
   scan_ring shift ring_clk output {scan_out[17]}
   scan_out  shift core_clk output {scan_out*}
+  rst       shift core_clk input  {rst_n}
+  ring_rst  shift ring_clk input  {ring_rst_n}
 }
 
 # the bank as its timing view, in a netlist of its own
