@@ -185,7 +185,8 @@ endef
 $(foreach corner,slow typ fast,$(eval $(call checks_bank_view_figures,$(corner))))
 $(foreach mode,func shift,$(foreach corner,slow typ fast,$(eval $(call checks_bank_views,$(mode),$(corner)))))
 
-# the fast corner's view read against slow timing, so that every output leaves later than the view says
+# the fast corner's view read against slow timing, so that every output leaves later than the view says, and a view
+# without the removal arc of rst_n, which shift must find untimed
 .PHONY: bank-views-test
 bank-views-test: $(checks_kit)
 	@rm -f $(checks_dir)/bank_views_test.txt
@@ -194,6 +195,14 @@ bank-views-test: $(checks_kit)
 	$(call checks_expect_failure,$(call checks_session_inputs,slow) $(checks_dir)/bank_views_test.txt,CHECK_SCOPE=flat \
 	  $(call checks_session,func,slow) CHECK_VIEW_FIGURES=$(checks_dir)/bank_views_test.txt \
 	  CHECK_VIEW_MARGINS="$(checks_view_margins_slow)" $(checks_sta) scripts/checks/bank_views.tcl,$(checks_dir)/bank_views_test.log,^res_out *late .*FAIL)
+	python3 tests/cases/checks_bank_views_no_removal.py $(call checks_bank_view,slow) $(checks_dir)/bank_views_test_reset.lib
+	@rm -f $(checks_dir)/bank_views_test_reset.txt
+	$(call checks_run,$(call checks_bank_view_session,slow,slow,$(checks_dir)/bank_views_test_reset.txt) \
+	  CHECK_VIEW=$(checks_dir)/bank_views_test_reset.lib $(checks_sta) \
+	  scripts/checks/bank_views.tcl,$(checks_dir)/bank_views_test_reset_view.log,view figures)
+	$(call checks_expect_failure,$(call checks_session_inputs,slow) $(checks_dir)/bank_views_test_reset.txt,CHECK_SCOPE=flat \
+	  $(call checks_session,shift,slow) CHECK_VIEW_FIGURES=$(checks_dir)/bank_views_test_reset.txt \
+	  CHECK_VIEW_MARGINS="$(checks_view_margins_slow)" $(checks_sta) scripts/checks/bank_views.tcl,$(checks_dir)/bank_views_test_reset.log,^rst *hold .*FAIL)
 
 # a setup margin that leaves every path at least 11 ns short
 .PHONY: flat-timing-test
