@@ -44,7 +44,7 @@
     "seconds": 40,
     "plusargs": [
       "+case=workload",
-      "+case=aligned +res=stall",
+      "+case=stall +res=stall",
       "+case=aligned",
       "+case=ahead",
       "+case=single",

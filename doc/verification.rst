@@ -36,6 +36,11 @@ Stimulus lines, in the order in which the model applies them:
      - barrier: every earlier line has been taken and every residual it causes has left ``res_`` before any later line starts
    * - ``I nnnn``
      - idle: after the barrier semantics of ``S``, wait ``nnnn`` core cycles more
+   * - ``P oo d``
+     - pacing: after the barrier semantics of ``S``, each later receive line is offered in about ``oo`` percent of the cycles in
+       which none is pending (``64`` holds ``rx_valid`` at 1), and each reference line is offered a random 0 to ``d`` cycles after its
+       receive sample was taken, or as soon as the line before it was taken if that is later. Without a ``P`` line a reference is
+       offered once its receive sample has been taken.
    * - ``X c nnnn`` or ``X r nnnn`` or ``X b nnnn``
      - reset of the core domain (``c``), the ring domain (``r``) or both (``b``) for ``nnnn`` cycles of that domain's clock, asserted
        while the earlier lines are still being driven. At a core reset the testbench abandons the earlier lines not yet taken and drops
@@ -43,7 +48,8 @@ Stimulus lines, in the order in which the model applies them:
        returns the core domain to its reset state there. A ring reset alone changes nothing in the model.
 
 The ``R`` and ``F`` lines drive two independent port processes, so receive and reference samples flow in parallel, each in file order.
-Register lines run on a third process in file order, and ``S``, ``I``, ``B`` and ``X`` lines hold all three.
+Register lines run on a third process in file order, and ``S``, ``I``, ``P``, ``B`` and ``X`` lines hold all three. The lines
+between two of these form a segment of traffic.
 
 Expected lines, one residual each, in the order in which the model produces them:
 
@@ -84,16 +90,22 @@ Sign-off's bench check runs the twelve runs below on the RTL, and repeats them o
    * - run (plusargs)
      - what it shows
    * - ``+case=workload``
-     - all 48 pairs at full rate with echoes on every pair: residuals equal to the model, ``FIGURE block_cycles N``, power activity
-   * - ``+case=aligned +res=stall``
-     - ``res_ready`` low for 20,000 cycles, then random: no residual lost or repeated, ``block_cycles`` recovers (R6)
+     - all 48 pairs at full rate with echoes on every pair: residuals equal to the model, ``FIGURE block_cycles N``,
+       ``FIGURE block_idle N``, power activity
+   * - ``+case=stall +res=stall``
+     - ``res_ready`` low for 20,000 cycles, then random: no residual lost or repeated, ``block_cycles`` recovers (R6). The case is
+       the first segment of ``aligned`` alone.
    * - ``+case=aligned``
-     - block starts aligned across all 48 pairs at full rate: ``block_cycles`` 260 or less, no ready low beyond the limit (R1)
+     - block starts aligned across all 48 pairs at full rate, 10 blocks a pair in each of three segments, with each reference
+       sample offered 0 to 2 cycles after its receive sample: ``CONTROL`` at its reset value, then with ``L`` = 0, then with receive
+       samples offered in about 30% of cycles. ``block_cycles`` 260 or less, ``block_idle`` 4 or less, no ready low beyond the
+       limit (R1)
    * - ``+case=ahead``
      - a reference source running as far ahead as ``ref_ready`` allows while the pair's block waits behind another pair's; receive
        paused with 15-sample reference bursts for pairs 0 to 11 (R3, R4); a block dispatched before its reference samples
    * - ``+case=single``
-     - one active pair per engine with a window move: ``block_cycles`` 260 or less across block boundaries (R16)
+     - one active pair per engine, 36 blocks each, with each reference sample offered 0 to 2 cycles after its receive sample and
+       four window moves: ``block_cycles`` 260 or less across block boundaries (R16), ``block_idle`` 4 or less
    * - ``+case=moves``
      - echo delay ramped past both window limits with non-zero edge taps: ``d`` saturates, edge status set, residuals equal to the
        model (R5, R10); an echo centred on tap 16 does not move the window
@@ -279,8 +291,54 @@ Figures
 
 ``block_cycles`` is the mean number of core cycles per block per engine at saturation. For each engine the testbench takes the cycle
 at which the first residual of each block leaves ``res_``, and divides the span from its first to its last block by the number of
-blocks between them. The figure is the mean over the four engines, printed as ``FIGURE block_cycles N`` by the workload run. The
-workload offers samples faster than the bank takes them, so the engines run at saturation between the first and the last block.
+blocks between them. Where a run has several segments of traffic, the spans and block counts of the segments are added. The figure
+is the mean over the four engines, printed as ``FIGURE block_cycles N`` by the workload run. The workload offers samples faster than
+the bank takes them, so the engines run at saturation between the first and the last block.
+
+``block_idle`` holds each block to the specification's limit of 4 idle cycles per 16-sample block (specification,
+"Organisation"), where ``block_cycles`` only bounds the mean. The start of a block is the earliest over its 16 residuals of the cycle
+at which residual ``j`` leaves ``res_`` less 16 ``j``. The shared ``res_`` port can only delay a residual, so this removes its
+jitter, and blocks in steady flow read 0 idle cycles with at most one cycle either side. The blocks of an engine leave ``res_`` in
+the order in which the engine ran them. A block's idle cycles are the start of the engine's next block less its own start less 256.
+The gap counts only at saturation, when that next block was complete (its 16th receive sample taken) before the block's start plus
+256, and only when both blocks became complete in one segment of traffic and no core reset fell between them. The runs
+``workload``, ``aligned`` and ``single`` measure it with ``res_ready`` at 1. Each prints ``FIGURE block_idle N``, the most idle
+cycles of any counted block, and a line for each segment, and fails with the engine, pair, block and cycles of every block over 4.
+A run that counts no block fails. Sign-off takes the largest over the runs as ``bench_max_block_idle``.
+
+Note that a next block completed only shortly before the engine becomes free still counts, although its header and samples
+must then cross to the engine after it is complete. A design with a dispatch time of some tens of cycles therefore reads idle
+cycles where a block completes late, which the patterns avoid by offering samples faster than the engines take them.
+
+Results on the RTL of release 1.9:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run, segment
+     - blocks counted
+     - over 4
+     - most idle cycles
+   * - ``workload``
+     - 1,532
+     - 17
+     - 127
+   * - ``aligned``, ``CONTROL`` at reset
+     - 476
+     - 10
+     - 322
+   * - ``aligned``, ``L`` = 0
+     - 476
+     - 10
+     - 186
+   * - ``aligned``, receive offered in about 30% of cycles
+     - 476
+     - 5
+     - 120
+   * - ``single``
+     - 140
+     - 1
+     - 7
 
 Case generation
 ---------------

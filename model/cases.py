@@ -228,6 +228,12 @@ class Case:
         self.count('S')
         self.settle()
 
+    def pace(self, offer_percent, reference_delay):
+        """Barrier, then receive samples offered in offer_percent of cycles and references up to reference_delay late."""
+        self.lines.append(f"P {offer_percent:02x} {reference_delay:x}")
+        self.count('P')
+        self.settle()
+
     def idle(self, cycles):
         self.lines.append(f"I {cycles:04x}")
         self.count('I')
@@ -366,9 +372,7 @@ def workload():
 
 # aligned: block starts in step across all pairs
 
-def aligned():
-    rng = random.Random(1002)
-    case = Case("aligned", "block starts aligned across all 48 pairs at full rate")
+def aligned_pairs(case, rng):
     sources = []
     for pair in range(PAIRS):
         offset = 15 if pair % 3 == 0 else rng.randint(0, 14)
@@ -379,10 +383,43 @@ def aligned():
         case.write(LOOPSTATE + 4 * pair + 3, loopstate_top(offset))
     case.barrier()
 
-    for _ in range(10 * BLOCK):
-        for source in sources:
-            source.send_receive()
-            source.send_reference()
+    def run(blocks):
+        for _ in range(blocks * BLOCK):
+            for source in sources:
+                source.send_receive()
+                source.send_reference()
+    return run
+
+
+def aligned():
+    rng = random.Random(1002)
+    case = Case("aligned", "block starts aligned across all 48 pairs at full rate, with L = 0 and at a 30% receive offer")
+    run = aligned_pairs(case, rng)
+
+    # each reference sample offered up to two cycles after its receive sample
+    case.pace(100, 2)
+    run(10)
+
+    # the same with window moves off
+    case.write(CONTROL, control_word(2, 0))
+    case.barrier()
+    run(10)
+
+    # receive samples offered in about 30% of cycles
+    case.write(CONTROL, control_word(2, 4))
+    case.pace(30, 2)
+    run(10)
+    case.barrier()
+    return case
+
+
+# stall: the aligned start alone, for the res_ready stall
+
+def stall():
+    rng = random.Random(1002)
+    case = Case("stall", "block starts aligned across all 48 pairs at full rate")
+    run = aligned_pairs(case, rng)
+    run(10)
     case.barrier()
     return case
 
@@ -458,12 +495,13 @@ def single():
         if offsets[pair]:
             case.write(LOOPSTATE + 4 * pair + 3, loopstate_top(offsets[pair]))
     case.write(CONTROL, control_word(2, 2))
-    case.barrier()
 
-    blocks = 96
+    # each reference sample offered up to two cycles after its receive sample
+    case.pace(100, 2)
+    blocks = 36
     drifting = sources[24].echo
     for sample in range(blocks * BLOCK):
-        if sample and sample % (10 * BLOCK) == 0 and sample < 80 * BLOCK:
+        if sample and sample % (10 * BLOCK) == 0 and sample <= (blocks - 16) * BLOCK:
             drifting.taps = [(d + 1, h) for d, h in drifting.taps]
         for pair in pairs:
             sources[pair].send_receive()
@@ -1148,7 +1186,7 @@ def rearm():
     return case
 
 
-GENERATORS = (workload, aligned, ahead, single, moves, breach, ring, resets, overflow, index, rearm, counters)
+GENERATORS = (workload, aligned, stall, ahead, single, moves, breach, ring, resets, overflow, index, rearm, counters)
 
 
 class UnroundedPair(Pair):

@@ -432,7 +432,7 @@ def apply_line(bank, line):
         value = bank.read(address)
         if value != expected:
             return f"read {address:04x}: file expects {expected:04x}, model gives {value:04x}"
-    elif kind in ('S', 'I'):
+    elif kind in ('S', 'I', 'P'):
         bank.barrier()
     elif kind == 'X':
         if fields[1] in ('c', 'b'):

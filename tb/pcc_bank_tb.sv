@@ -27,6 +27,9 @@ module pcc_bank_tb;
 
   localparam int LIMIT_READY_LOW = 4096;
   localparam real LIMIT_BLOCK_CYCLES = 260.0;
+  localparam int LIMIT_BLOCK_IDLE = 4;
+  localparam int PASS_CYCLES = 16;
+  localparam int BLOCK_SAMPLES = 16;
 
   typedef struct {
     byte kind;
@@ -65,6 +68,16 @@ module pcc_bank_tb;
     realtime first_out_time;
     realtime end_time;
   } ring_result_t;
+
+  // block starts of one engine: the current segment and the folded earlier ones
+  typedef struct {
+    longint first;
+    longint last;
+    int count;
+    longint span;
+    int intervals;
+    int blocks;
+  } span_t;
 
   function automatic int reset_value(int addr);
     if (addr == ADDR_ID) return ID_VALUE;
@@ -159,8 +172,12 @@ module pcc_bank_tb;
   localparam int RES_STALL = 2;
   localparam int STALL_CYCLES = 20000;
   int gap_percent = 0;
+  // pacing from P lines; a reference delay of -1 keeps the plain drivers
+  int rx_offer_percent = 100;
+  int ref_delay_most = -1;
   int ring_gap_percent = 10;
   bit check_blocks = 1'b0;
+  bit measure_idle = 1'b0;
   bit print_figure = 1'b0;
   bit sweep = 1'b0;
   bit phase_steps = 1'b0;
@@ -349,12 +366,27 @@ module pcc_bank_tb;
   int ref_low_run = 0;
   int rx_low_longest = 0;
   int ref_low_longest = 0;
-  longint block_first[ENGINES];
-  longint block_last[ENGINES];
-  int block_count[ENGINES];
-  longint late_first[ENGINES];
-  longint late_last[ENGINES];
-  int late_count[ENGINES];
+  span_t block_span[ENGINES];
+  span_t late_span[ENGINES];
+
+  // per-block idle records
+  int traffic_segment = 0;
+  int segment_first_line = 0;
+  longint rx_resolved_cycle[PAIR_CODES];
+  longint block_complete_cycle[PAIR_CODES][$];
+  int block_complete_segment[PAIR_CODES][$];
+  longint residual_block_start[PAIR_CODES];
+  bit engine_block_seen[ENGINES];
+  longint engine_block_start[ENGINES];
+  int engine_block_pair[ENGINES];
+  int engine_block_index[ENGINES];
+  int engine_block_segment[ENGINES];
+  int idle_counted = 0;
+  int idle_over = 0;
+  int idle_most = 0;
+  int segment_idle_counted = 0;
+  int segment_idle_over = 0;
+  int segment_idle_most = 0;
 
   function automatic void finish_run();
     $display("residuals matched %0d, dropped at core resets %0d, mismatched %0d, received in all %0d",
@@ -392,10 +424,11 @@ module pcc_bank_tb;
       repeat (8) void'(random_next(s));
     end
 
-    full_rate = (case_name == "workload" || case_name == "aligned" || case_name == "single" || case_name == "ahead");
+    full_rate = (case_name == "workload" || case_name == "aligned" || case_name == "stall" || case_name == "single"
+                 || case_name == "ahead");
     res_mode = full_rate ? RES_ONE : RES_RANDOM;
     gap_percent = full_rate ? 0 : 10;
-    check_blocks = (case_name == "workload" || case_name == "aligned" || case_name == "single");
+    check_blocks = (case_name == "workload" || case_name == "aligned" || case_name == "stall" || case_name == "single");
     sweep = (case_name == "resets");
     phase_steps = (case_name == "resets");
     ring_out_always = full_rate;
@@ -415,6 +448,8 @@ module pcc_bank_tb;
       else fatal($sformatf("unknown +test_mode=%s", text));
     end
     print_figure = (case_name == "workload" && res_mode == RES_ONE);
+    // idle cycles between blocks mean something only while res_ready stays at 1
+    measure_idle = check_blocks && res_mode == RES_ONE;
     if (res_mode == RES_ONE) text = "held at 1";
     else if (res_mode == RES_STALL) text = "low for 20000 cycles, then random";
     else text = "random";
@@ -483,6 +518,12 @@ module pcc_bank_tb;
           s.data = b;
         end
         "S": ;
+        "P": begin
+          fields = $sscanf(text, "P %h %h", a, b);
+          if (fields != 2 || a < 1 || a > 100 || b > 15) fatal($sformatf("%s:%0d: bad line: %s", path, line_number, text));
+          s.count = a;
+          s.data = b;
+        end
         "I": begin
           fields = $sscanf(text, "I %h", a);
           if (fields != 1) fatal($sformatf("%s:%0d: bad line: %s", path, line_number, text));
@@ -554,17 +595,12 @@ module pcc_bank_tb;
     if (in_step[pair] && res_seen_epoch[pair] >= check_from[pair] && newest_reference[pair] < res_seen_epoch[pair] - 15)
       fail($sformatf("pair %0d: residual %0d left when the newest reference taken was %0d", pair, res_seen_epoch[pair],
                      newest_reference[pair]));
+    block_residual(pair, res_seen_epoch[pair]);
     res_seen_epoch[pair]++;
     if (start != 0) begin
       engine = pair / PAIRS_PER_ENGINE;
-      if (block_count[engine] == 0) block_first[engine] = cycle;
-      block_last[engine] = cycle;
-      block_count[engine]++;
-      if (res_mode == RES_STALL && cycle >= stall_end_cycle + 1000) begin
-        if (late_count[engine] == 0) late_first[engine] = cycle;
-        late_last[engine] = cycle;
-        late_count[engine]++;
-      end
+      span_add(block_span[engine], cycle);
+      if (res_mode == RES_STALL && cycle >= stall_end_cycle + 1000) span_add(late_span[engine], cycle);
     end
     if (pair_head[pair] >= pair_expect[pair].size()) begin
       mismatches++;
@@ -584,8 +620,94 @@ module pcc_bank_tb;
     pair_head[pair]++;
   endfunction
 
+  // block spans
+  function automatic void span_add(inout span_t s, input longint at);
+    if (s.count == 0) s.first = at;
+    s.last = at;
+    s.count++;
+    s.blocks++;
+  endfunction
+
+  function automatic void span_fold(inout span_t s);
+    if (s.count >= 2) begin
+      s.span += s.last - s.first;
+      s.intervals += s.count - 1;
+    end
+    s.count = 0;
+  endfunction
+
+  // The shared res_ port can only delay a residual, so the earliest of
+  // (cycle - 16 j) over a block's residuals is taken as the block's start.
+  function automatic void block_residual(int pair, int index);
+    longint start;
+    start = cycle - longint'(PASS_CYCLES * (index % BLOCK_SAMPLES));
+    if (index % BLOCK_SAMPLES == 0 || start < residual_block_start[pair]) residual_block_start[pair] = start;
+    if (index % BLOCK_SAMPLES == BLOCK_SAMPLES - 1) block_left(pair, index / BLOCK_SAMPLES, residual_block_start[pair]);
+  endfunction
+
+  // Blocks of one engine leave res_ in the order the engine ran them. A gap
+  // counts only when the next block was complete before the engine could
+  // have started it, within one segment of traffic.
+  function automatic void block_left(int pair, int block, longint start);
+    int engine;
+    int idle;
+    longint complete;
+    int segment;
+    engine = pair / PAIRS_PER_ENGINE;
+    if (block >= block_complete_cycle[pair].size()) return;
+    complete = block_complete_cycle[pair][block];
+    segment = block_complete_segment[pair][block];
+    if (measure_idle && engine_block_seen[engine] && engine_block_segment[engine] == segment
+        && complete < engine_block_start[engine] + BLOCK_SAMPLES * PASS_CYCLES) begin
+      idle = int'(start - engine_block_start[engine] - BLOCK_SAMPLES * PASS_CYCLES);
+      if (idle_counted == 0 || idle > idle_most) idle_most = idle;
+      if (segment_idle_counted == 0 || idle > segment_idle_most) segment_idle_most = idle;
+      idle_counted++;
+      segment_idle_counted++;
+      if (idle > LIMIT_BLOCK_IDLE) begin
+        idle_over++;
+        segment_idle_over++;
+        fail({$sformatf("engine %0d: %0d idle cycles after block %0d of pair %0d (samples %0d to %0d), over the specified %0d; ",
+                        engine, idle, engine_block_index[engine], engine_block_pair[engine],
+                        BLOCK_SAMPLES * engine_block_index[engine], BLOCK_SAMPLES * engine_block_index[engine] + 15,
+                        LIMIT_BLOCK_IDLE),
+              $sformatf("block %0d of pair %0d, next, was complete %0d cycles before the engine was free", block, pair,
+                        engine_block_start[engine] + BLOCK_SAMPLES * PASS_CYCLES - complete)});
+      end
+    end
+    engine_block_seen[engine] = 1'b1;
+    engine_block_start[engine] = start;
+    engine_block_pair[engine] = pair;
+    engine_block_index[engine] = block;
+    engine_block_segment[engine] = segment;
+  endfunction
+
+  // receive side: the cycle at which each block of a pair became complete
+  function automatic void receive_taken(int pair);
+    port_receives[pair]++;
+    if (port_receives[pair] % BLOCK_SAMPLES == 0) begin
+      block_complete_cycle[pair].push_back(cycle);
+      block_complete_segment[pair].push_back(traffic_segment);
+    end
+  endfunction
+
+  function automatic void segment_end();
+    for (int e = 0; e < ENGINES; e++) begin
+      span_fold(block_span[e]);
+      span_fold(late_span[e]);
+    end
+    if (segment_idle_counted > 0)
+      $display("block_idle of the segment from line %0d: %0d blocks counted, %0d over %0d, most %0d", segment_first_line,
+               segment_idle_counted, segment_idle_over, LIMIT_BLOCK_IDLE, segment_idle_most);
+    segment_idle_counted = 0;
+    segment_idle_over = 0;
+    segment_idle_most = 0;
+  endfunction
+
   function automatic void clear_reference_counts(int pair);
     port_receives[pair] = 0;
+    block_complete_cycle[pair].delete();
+    block_complete_segment[pair].delete();
     port_references[pair] = 0;
     newest_reference[pair] = -1;
     in_step[pair] = 1'b1;
@@ -617,6 +739,7 @@ module pcc_bank_tb;
       res_seen_epoch[p] = 0;
       clear_reference_counts(p);
     end
+    for (int e = 0; e < ENGINES; e++) engine_block_seen[e] = 1'b0;
     current_epoch++;
   endfunction
 
@@ -628,8 +751,8 @@ module pcc_bank_tb;
     return 1;
   endfunction
 
-  function automatic real block_cycles(longint first, longint last, int count);
-    return real'(last - first) / real'(count - 1);
+  function automatic real block_cycles(span_t s);
+    return real'(s.span) / real'(s.intervals);
   endfunction
 
   // port monitors
@@ -676,7 +799,7 @@ module pcc_bank_tb;
       if (res_valid && res_ready) residual_arrived(int'(res_pair), int'(res_start), int'(res_i), int'(res_q));
 
       // a receive and a reference of one pair in one cycle count in that order
-      if (rx_valid && rx_ready && rx_pair < PAIRS) port_receives[rx_pair]++;
+      if (rx_valid && rx_ready && rx_pair < PAIRS) receive_taken(int'(rx_pair));
       if (ref_valid && ref_ready && ref_pair < PAIRS) reference_taken(int'(ref_pair));
 
       if (rx_valid && rx_ready) last_progress = cycle;
@@ -1058,6 +1181,7 @@ module pcc_bank_tb;
       s = stim[segment_rx[n]];
       rx_valid = 1'b0;
       gap(STREAM_RX);
+      while (rx_offer_percent < 100 && random_below(STREAM_RX, 100) >= rx_offer_percent && !core_abort) core_edge();
       if (core_abort) break;
       rx_valid = 1'b1;
       rx_line_offered = s.line;
@@ -1071,6 +1195,7 @@ module pcc_bank_tb;
         if (rx_transfers != count || core_abort) break;
       end
       if (rx_transfers == count) break;
+      rx_resolved_cycle[s.pair] = cycle;
       rx_resolved[s.pair]++;
       if (s.pair < PAIRS) rx_taken_epoch[s.pair]++;
       rx_taken_total++;
@@ -1100,6 +1225,20 @@ module pcc_bank_tb;
     if (taken) ref_taken_total++;
   endtask
 
+  // The receive driver counts a transfer in the same time step as this
+  // driver looks, so this one looks 0.1 ns later.
+  task automatic ref_wait_paced(stim_t s);
+    longint target;
+    #(0.1ns);
+    while (rx_resolved[s.pair] < s.need && !core_abort) begin
+      core_edge();
+      #(0.1ns);
+    end
+    if (rx_resolved[s.pair] != s.need) return;
+    target = rx_resolved_cycle[s.pair] + longint'(random_below(STREAM_REF, ref_delay_most + 1));
+    while (cycle < target && !core_abort) core_edge();
+  endtask
+
   task automatic ref_driver();
     int n;
     bit taken;
@@ -1110,7 +1249,11 @@ module pcc_bank_tb;
     while (n < segment_ref.size() && !core_abort) begin
       s = stim[segment_ref[n]];
       ref_valid = 1'b0;
-      while (rx_resolved[s.pair] < s.need && !core_abort) core_edge();
+      if (ref_delay_most >= 0) begin
+        ref_wait_paced(s);
+      end else begin
+        while (rx_resolved[s.pair] < s.need && !core_abort) core_edge();
+      end
       if (core_abort) break;
       gap(STREAM_REF);
       if (core_abort) break;
@@ -1247,7 +1390,10 @@ module pcc_bank_tb;
     core_abort = 1'b0;
   endtask
 
-  task automatic run_segment(int reset_index);
+  task automatic run_segment(int reset_index, int first_line);
+    segment_end();
+    traffic_segment++;
+    segment_first_line = first_line;
     fork
       rx_driver();
       ref_driver();
@@ -1506,16 +1652,27 @@ module pcc_bank_tb;
     real sum;
     real value;
     int engines;
+    if (measure_idle) begin
+      if (idle_counted == 0) begin
+        fail("block_idle measured no block at saturation");
+      end else begin
+        $display("block_idle: %0d blocks counted, %0d over %0d, most %0d", idle_counted, idle_over, LIMIT_BLOCK_IDLE,
+                 idle_most);
+        $display("FIGURE block_idle %0d", idle_most);
+      end
+    end
+
+    // spans are taken within each segment of traffic and summed over the segments
     sum = 0.0;
     engines = 0;
     for (int e = 0; e < ENGINES; e++) begin
-      if (block_count[e] >= 2) begin
-        value = block_cycles(block_first[e], block_last[e], block_count[e]);
-        $display("engine %0d: %0d blocks, block_cycles %0.1f", e, block_count[e], value);
+      if (block_span[e].intervals >= 1) begin
+        value = block_cycles(block_span[e]);
+        $display("engine %0d: %0d blocks, block_cycles %0.1f", e, block_span[e].blocks, value);
         sum += value;
         engines++;
       end else begin
-        $display("engine %0d: %0d blocks", e, block_count[e]);
+        $display("engine %0d: %0d blocks", e, block_span[e].blocks);
       end
     end
     if (engines == 0) return;
@@ -1527,8 +1684,8 @@ module pcc_bank_tb;
       sum = 0.0;
       engines = 0;
       for (int e = 0; e < ENGINES; e++) begin
-        if (late_count[e] >= 2) begin
-          sum += block_cycles(late_first[e], late_last[e], late_count[e]);
+        if (late_span[e].intervals >= 1) begin
+          sum += block_cycles(late_span[e]);
           engines++;
         end
       end
@@ -1564,19 +1721,18 @@ module pcc_bank_tb;
   initial begin : sequencer
     int position;
     int reset_index;
+    int first_line;
     stim_t s;
 
     foreach (rx_resolved[p]) rx_resolved[p] = 0;
+    foreach (rx_resolved_cycle[p]) rx_resolved_cycle[p] = 0;
     foreach (rx_taken_epoch[p]) rx_taken_epoch[p] = 0;
     foreach (res_seen_epoch[p]) res_seen_epoch[p] = 0;
     foreach (in_step[p]) clear_reference_counts(p);
     for (int e = 0; e < ENGINES; e++) begin
-      block_first[e] = 0;
-      block_last[e] = 0;
-      block_count[e] = 0;
-      late_first[e] = 0;
-      late_last[e] = 0;
-      late_count[e] = 0;
+      block_span[e] = '{default: 0};
+      late_span[e] = '{default: 0};
+      engine_block_seen[e] = 1'b0;
     end
 
     configure();
@@ -1590,6 +1746,7 @@ module pcc_bank_tb;
       segment_rx.delete();
       segment_ref.delete();
       segment_ring.delete();
+      first_line = stim[position].line;
       while (position < stim.size() && is_stream_line(stim[position].kind)) begin
         case (stim[position].kind)
           "R": segment_rx.push_back(position);
@@ -1600,13 +1757,18 @@ module pcc_bank_tb;
       end
       reset_index = -1;
       if (position < stim.size() && stim[position].kind == "X") reset_index = position;
-      run_segment(reset_index);
+      run_segment(reset_index, first_line);
       last_progress = cycle;
       if (position < stim.size()) begin
         s = stim[position];
         case (s.kind)
           "B": breach_line(s);
           "S": barrier();
+          "P": begin
+            barrier();
+            rx_offer_percent = s.count;
+            ref_delay_most = s.data;
+          end
           "I": begin
             barrier();
             if (test_pulses) test_mode_pulse();
@@ -1622,6 +1784,7 @@ module pcc_bank_tb;
     end
 
     barrier();
+    segment_end();
     ring_drain();
     check_expectations();
     report_throughput();
