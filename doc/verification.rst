@@ -36,11 +36,12 @@ Stimulus lines, in the order in which the model applies them:
      - barrier: every earlier line has been taken and every residual it causes has left ``res_`` before any later line starts
    * - ``I nnnn``
      - idle: after the barrier semantics of ``S``, wait ``nnnn`` core cycles more
-   * - ``P oo d``
+   * - ``P oo d r``
      - pacing: after the barrier semantics of ``S``, each later receive line is offered in about ``oo`` percent of the cycles in
        which none is pending (``64`` holds ``rx_valid`` at 1), and each reference line is offered a random 0 to ``d`` cycles after its
-       receive sample was taken, or as soon as the line before it was taken if that is later. Without a ``P`` line a reference is
-       offered once its receive sample has been taken.
+       receive sample was taken, or as soon as the line before it was taken if that is later. The run's random valid gaps stop.
+       With ``r`` at 1 ``res_ready`` is held at 1 from there on, so that the ready-low limit applies. Without a ``P`` line a
+       reference is offered once its receive sample has been taken.
    * - ``X c nnnn`` or ``X r nnnn`` or ``X b nnnn``
      - reset of the core domain (``c``), the ring domain (``r``) or both (``b``) for ``nnnn`` cycles of that domain's clock, asserted
        while the earlier lines are still being driven. At a core reset the testbench abandons the earlier lines not yet taken and drops
@@ -70,8 +71,9 @@ Checks in every run
 Besides comparing residuals and register reads, the testbench follows each pair's receive count, reference count and newest
 reference index at the ports, and fails when residual ``n`` of a pair in step leaves before a reference with index ``n - 15`` or
 later has been taken, since a pass starts only once the window holds ``x(n-d)`` and ``d`` is at most 15. The check is off for a pair
-after a breach. A re-arm answered done turns it back on for the blocks that complete after it, unless a reference of the pair was taken
-while the re-arm was under way, in which case it stays off until the next core reset. It also holds the ready-low limit, the handshake
+after a breach and while a re-arm of the pair is under way. A re-arm answered done turns it on for the blocks that start at or after
+the pair's receive count, because the earlier blocks not yet sent pass through, unless a reference of the pair was taken while the
+re-arm was under way, in which case it stays off until the next core reset. It also holds the ready-low limit, the handshake
 rules of ``res_`` and ``ring_out_`` and the ring's byte rule, and has a watchdog. A run stops after 400,000 core cycles, or after eight
 cycles a stimulus line if that is longer.
 
@@ -125,11 +127,41 @@ Sign-off's bench check runs the twelve runs below on the RTL, and repeats them o
        an echo tap of 18 - 18j on one pair, beyond the 16-bit coefficient range, so that its coefficient saturates at both limits
    * - ``+case=index``
      - pair 0 (``d`` = 15) alone past sample 4,096, then re-armed twice five samples into a block, with its next reference held
-       back behind 400 receive samples of pair 63, so that engine 0 must hold the passes of the block that the top sends at once
-       while bit 12 of the sample index is set
+       back behind 400 receive samples of pair 63. The case was built so that engine 0 holds the passes of a block that the top
+       sends at once while bit 12 of the sample index is set. A re-arm now passes the partly received block through, so the
+       block is no longer sent before its references and the run no longer shows that hold (partition mutant 28, below)
    * - ``+case=rearm +test_mode=pulse``
      - eight re-arms of pair 5, each five samples into a block: four while the reference port is idle, so that ``ref_ready`` rises in
-       cycles that take nothing, and four while references of pair 17 are being taken; nine ``test_mode`` pulses at the ``I`` lines
+       cycles that take nothing, and four while references of pair 17 are being taken; nine ``test_mode`` pulses at the ``I`` lines.
+       Then, after a core reset and with ``res_ready`` at 1, re-arms of pairs whose reference samples lag their receive samples,
+       each with the pair's streams paused from the request to its response (below)
+
+The re-arms with lagging references follow the specification's rule that a re-arm waits until the pair has no block outstanding
+and no complete block that the dispatch rules would send, and then passes through every block that starts before the receive count
+``R`` and has not been sent. Each must end with every complete block answered and no ready low beyond the limit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - re-arm
+     - counts at the request
+     - blocks that pass through
+   * - pair 29, after one block with its references and 64 receive samples without (``d`` = 0, every register at its reset
+       value)
+     - ``R`` = 80, ``F`` = 16
+     - 1 to 4, then pairs 29 and 17 stream four blocks each with each reference right after its receive sample
+   * - pair 40, behind two blocks of each other pair of engine 3, with 64 receive samples and the first 48 references, each
+       offered 0 to 2 cycles after its receive sample, so that ``ref_ready`` holds them back
+     - ``R`` = 64, ``F`` = 48, block 2 complete with its references and not yet run
+     - 3, after block 2 has run normally; then pairs 40 and 17 stream on
+   * - pair 29, 21 receive samples and 10 references after its ninth block
+     - ``R`` = 165, ``F`` = 154
+     - 9 (six references short) and 10 (partly received); block 11 runs on the window as it stands
+
+On the RTL of release 1.9, which sets the reference count at once, each of the three hangs when run alone: the pair's next block is
+sent and waits for a reference that the re-arm skipped, and the watchdog stops the run (the third also gives 10 mismatches first).
+In the full run the earlier re-arms of pair 5 already differ from the model, because the partly received block now passes through,
+and the run stops at 20 mismatches. The same holds for ``+case=breach`` and ``+case=index``.
 
 The ``index`` run takes 69,546 core cycles (5.9 s in sign-off's bench check of ``pcc_engine``), because pair 0 needs 16 cycles a
 sample on its engine to reach sample 4,096.
@@ -262,7 +294,8 @@ scan-shift reset sequences, so mutants that they cover stay survivors there.
        again, and the distribution's assertion on credits above the queue depths fails.
    * - ``pcc_engine`` 28
      - bit 12 of the sample index of the pass candidate held at 0
-     - ``+case=index``: after the first re-arm past sample 4,096, residual 4,112 of pair 0 leaves while the newest reference taken is
+     - ``+case=index`` as the case stood before re-arms passed the partly received block through, which has not been checked
+       since: after the first re-arm past sample 4,096, residual 4,112 of pair 0 leaves while the newest reference taken is
        4,095.
    * - ``pcc_bank`` 103
      - bit 1 of engine 3's piece hold in the distribution set whenever the hold is not counting down

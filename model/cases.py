@@ -228,9 +228,10 @@ class Case:
         self.count('S')
         self.settle()
 
-    def pace(self, offer_percent, reference_delay):
-        """Barrier, then receive samples offered in offer_percent of cycles and references up to reference_delay late."""
-        self.lines.append(f"P {offer_percent:02x} {reference_delay:x}")
+    def pace(self, offer_percent, reference_delay, hold_residuals=False):
+        """Barrier, then receive samples offered in offer_percent of cycles, references up to reference_delay late and,
+        with hold_residuals, res_ready held at 1."""
+        self.lines.append(f"P {offer_percent:02x} {reference_delay:x} {int(hold_residuals)}")
         self.count('P')
         self.settle()
 
@@ -947,9 +948,10 @@ def per_pair_registers_across_reset(case, rng):
     case.barrier()
 
     # Local pair 8 of each engine completes a block with no reference since
-    # the reset and is then re-armed, so its passes must wait for the first
-    # reference, which comes a few register reads later. Discarded references
-    # of pair 53 keep the lines in order where a barrier would wait for ever.
+    # the reset and is then re-armed, so that block passes through and the
+    # next one waits for references that come a few register reads later.
+    # Discarded references of pair 53 keep the lines in order where a barrier
+    # would wait for ever.
     waiting = local(8)
     for _ in range(BLOCK):
         for pair in waiting:
@@ -1134,11 +1136,81 @@ def index():
     return case
 
 
+# lagging re-arms, run at the end of the rearm case
+
+def rearm_lagging(case, rng):
+    """Re-arms of pairs whose reference samples lag their receive samples, from a core reset."""
+    case.reset('c', 4)
+
+    def source(pair):
+        return Source(case, pair, Echo(rng, channel(rng, 15, 300.0, REFERENCE_RMS), signal_rms=10.0))
+
+    # A discarded reference of pair 53 orders the lines where a barrier would
+    # wait for the blocks that lack their references, so that the pair's
+    # streams are paused from the first byte of the write to its response.
+    def rearm_paused(paused):
+        case.breach(0x35, 5, 6)
+        paused.rearm()
+        case.read(PSTATUS + paused.pair)
+
+    def stream_on(sources, count):
+        for _ in range(count):
+            for each in sources:
+                each.send_receive()
+                each.send_reference()
+
+    # pair 29 at 80 receive and 16 reference samples: blocks 1 to 4 pass through
+    lagging = source(29)
+    partner = source(17)
+    case.pace(100, 0, hold_residuals=True)
+    stream_on([lagging], BLOCK)
+    stream_on([partner], BLOCK)
+    case.barrier()
+    for _ in range(4 * BLOCK):
+        lagging.send_receive()
+    rearm_paused(lagging)
+    case.barrier()
+    stream_on([lagging, partner], 4 * BLOCK)
+
+    # Pair 40 comes behind two blocks of each other pair of engine 3, so
+    # ref_ready holds its references back. Its block 2 has its references and
+    # must run before the re-arm takes effect, and block 3 passes through.
+    crowd = [source(pair) for pair in range(36, 48) if pair != 40]
+    held = source(40)
+    case.pace(100, 2, hold_residuals=True)
+    for each in crowd:
+        stream_on([each], 2 * BLOCK)
+    for m in range(4 * BLOCK):
+        held.send_receive()
+        if m < 3 * BLOCK:
+            held.send_reference()
+    rearm_paused(held)
+    case.pace(100, 0, hold_residuals=True)
+    stream_on([held, partner], 4 * BLOCK)
+
+    # pair 29 re-armed five samples into block 10, with block 9 short of six
+    # references: both pass through and block 11 runs normally
+    for m in range(BLOCK + 5):
+        lagging.send_receive()
+        if m < 10:
+            lagging.send_reference()
+    rearm_paused(lagging)
+    case.barrier()
+    stream_on([lagging, partner], 2 * BLOCK - 5)
+    case.barrier()
+    for pair in (lagging.pair, held.pair, partner.pair):
+        case.read(PSTATUS + pair)
+        for word in range(4):
+            case.read(LOOPSTATE + 4 * pair + word)
+    case.read(ERR_PAIR)
+
+
 # rearm: re-arms with the reference port idle or taking another pair's samples
 
 def rearm():
     rng = random.Random(1011)
-    case = Case("rearm", "re-arms while the reference port is idle or busy, idle periods for test_mode pulses")
+    case = Case("rearm", "re-arms while the reference port is idle or busy, idle periods for test_mode pulses, "
+                         "re-arms of pairs whose references lag")
     rearmed = Source(case, 5, Echo(rng, channel(rng, 17, 300.0, REFERENCE_RMS), signal_rms=10.0))
     other = Source(case, 17, Echo(rng, channel(rng, 16, 300.0, REFERENCE_RMS), signal_rms=10.0))
     for source in (rearmed, other):
@@ -1183,6 +1255,7 @@ def rearm():
         case.read(PSTATUS + pair)
         for word in range(4):
             case.read(LOOPSTATE + 4 * pair + word)
+    rearm_lagging(case, rng)
     return case
 
 

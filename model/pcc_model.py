@@ -257,6 +257,8 @@ class Stream:
         self.edge_request = False
         self.edge_count = 0
         self.partial = []
+        # the partial block at a re-arm passes through when it completes
+        self.partial_bypass = False
         self.waiting = deque()
 
 
@@ -288,8 +290,10 @@ class Bank:
         stream.partial.append((i, q))
         stream.received += 1
         if len(stream.partial) == BLOCK:
-            stream.waiting.append(Block(stream.received - BLOCK, stream.partial, stream.out_of_step))
+            bypass = stream.out_of_step or stream.partial_bypass
+            stream.waiting.append(Block(stream.received - BLOCK, stream.partial, bypass))
             stream.partial = []
+            stream.partial_bypass = False
         self.run_waiting(pair)
 
     def reference(self, pair, i, q):
@@ -354,6 +358,16 @@ class Bank:
         self.barrier()
         self.reset_core()
 
+    def rearm(self, pair):
+        """Every block that starts before the receive count and has not run passes through; later blocks run normally."""
+        stream = self.streams[pair]
+        for block in stream.waiting:
+            block.bypass = True
+        stream.partial_bypass = bool(stream.partial)
+        stream.out_of_step = False
+        stream.referenced = stream.received
+        self.run_waiting(pair)
+
     # register file
 
     def read(self, address):
@@ -389,9 +403,7 @@ class Bank:
             self.error_start = 0
         elif address == REARM:
             if data < PAIRS:
-                stream = self.streams[data]
-                stream.out_of_step = False
-                stream.referenced = stream.received
+                self.rearm(data)
         elif CONFIG <= address < CONFIG + PAIRS:
             self.config[address - CONFIG] = data & CONFIG_MASK
         elif PSTATUS <= address < PSTATUS + PAIRS:

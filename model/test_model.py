@@ -81,6 +81,13 @@ class StartSamplingBank(Bank):
         stream.out_of_step = current
 
 
+class PlainRearmBank(Bank):
+    def rearm(self, pair):
+        stream = self.streams[pair]
+        stream.out_of_step = False
+        stream.referenced = stream.received
+
+
 class ClearingBank(Bank):
     def write(self, address, data):
         super().write(address, data)
@@ -289,7 +296,7 @@ def check_pass_through(fault):
     rng = random.Random(17)
     bank = (StartSamplingBank if fault == 'start_sampling' else Bank)()
     bank.write(CONFIG + 8, 0x10)
-    reference = gaussian_reference(rng, 4 * BLOCK)
+    reference = gaussian_reference(rng, 5 * BLOCK)
     receive = echo_stream(rng, reference, {15: 5 + 2j})
     feed(bank, 8, reference[:2 * BLOCK], receive[:2 * BLOCK])
     half = 2 * BLOCK + BLOCK // 2
@@ -307,21 +314,57 @@ def check_pass_through(fault):
     status = bank.read(PSTATUS + 8), bank.read(BREACH + 8)
     unchanged = bank.pairs[8].state.pack() == state and bank.pairs[8].coef == coef
 
-    # re-armed inside block 3, which completes in step and runs normally
+    # re-armed inside block 3, which started before the re-arm and passes through; block 4 runs normally
     for m in range(3 * BLOCK, 3 * BLOCK + 4):
         bank.receive(8, int(m % BLOCK == 0), *receive[m])
         bank.reference(8, *reference[m])
     bank.write(REARM, 8)
-    for m in range(3 * BLOCK + 4, 4 * BLOCK):
+    for m in range(3 * BLOCK + 4, 5 * BLOCK):
         bank.receive(8, int(m % BLOCK == 0), *receive[m])
         bank.reference(8, *reference[m])
     bank.barrier()
-    passed = [(i, q) for _, _, i, q in bank.residuals[2 * BLOCK:3 * BLOCK]]
-    normal = [(i, q) for _, _, i, q in bank.residuals[3 * BLOCK:]]
-    good = breach == 'breach' and status == (1, 1) and unchanged and passed == receive[2 * BLOCK:3 * BLOCK]
-    good = good and normal != receive[3 * BLOCK:] and bank.pairs[8].coef != coef
-    return good, f"breach {breach}, PSTATUS {status[0]:04x}, BREACH {status[1]:04x}, block 2 passed through " \
-                 f"{passed == receive[2 * BLOCK:3 * BLOCK]}, block 3 ran {normal != receive[3 * BLOCK:]}"
+    passed = [(i, q) for _, _, i, q in bank.residuals[2 * BLOCK:4 * BLOCK]]
+    normal = [(i, q) for _, _, i, q in bank.residuals[4 * BLOCK:]]
+    good = breach == 'breach' and status == (1, 1) and unchanged and passed == receive[2 * BLOCK:4 * BLOCK]
+    good = good and normal != receive[4 * BLOCK:] and bank.pairs[8].coef != coef
+    return good, f"breach {breach}, PSTATUS {status[0]:04x}, BREACH {status[1]:04x}, blocks 2 and 3 passed through " \
+                 f"{passed == receive[2 * BLOCK:4 * BLOCK]}, block 4 ran {normal != receive[4 * BLOCK:]}"
+
+
+def check_rearm(fault):
+    rng = random.Random(29)
+    bank = (PlainRearmBank if fault == 'rearm_runs_waiting' else Bank)()
+    reference = gaussian_reference(rng, 12 * BLOCK)
+    receive = echo_stream(rng, reference, {15: 4 - 3j})
+
+    def send(first, last, referenced_to):
+        for m in range(first, last):
+            bank.receive(29, int(m % BLOCK == 0), *receive[m])
+            if m < referenced_to:
+                bank.reference(29, *reference[m])
+
+    # block 0 starts from zero coefficients, so it reads as passed through; blocks 1 to 4 lack their references at
+    # the re-arm
+    send(0, BLOCK, BLOCK)
+    state = bank.pairs[29].state.pack()
+    coef = list(bank.pairs[29].coef)
+    send(BLOCK, 5 * BLOCK, 0)
+    bank.write(REARM, 29)
+    counts = [bank.streams[29].referenced == 5 * BLOCK]
+    unchanged = bank.pairs[29].state.pack() == state and bank.pairs[29].coef == coef
+
+    # the second re-arm finds block 9 without its last six references and block 10 partly received
+    send(5 * BLOCK, 9 * BLOCK, 9 * BLOCK)
+    send(9 * BLOCK, 10 * BLOCK + 5, 9 * BLOCK + 10)
+    bank.write(REARM, 29)
+    counts.append(bank.streams[29].referenced == 10 * BLOCK + 5 and bank.read(PSTATUS + 29) == 0)
+    send(10 * BLOCK + 5, 12 * BLOCK, 12 * BLOCK)
+    bank.barrier()
+    residuals = [(i, q) for _, _, i, q in bank.residuals]
+    through = [block for block in range(1, 12)
+               if residuals[block * BLOCK:(block + 1) * BLOCK] == receive[block * BLOCK:(block + 1) * BLOCK]]
+    good = all(counts) and unchanged and through == [1, 2, 3, 4, 9, 10] and len(residuals) == 12 * BLOCK
+    return good, f"blocks passed through {through}, loop state kept {unchanged}, reference counts {counts}"
 
 
 def check_registers(fault):
@@ -409,6 +452,7 @@ CHECKS = [
     ("out of step sampled when the block completes", check_pass_through, 'start_sampling'),
     ("register access, counters and re-arm", check_registers, 'pstatus_clears_all'),
     ("register reset values", check_reset_values, 'control_reset'),
+    ("re-arm passes the blocks before the receive count through", check_rearm, 'rearm_runs_waiting'),
 ]
 
 

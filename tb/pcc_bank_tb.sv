@@ -519,10 +519,12 @@ module pcc_bank_tb;
         end
         "S": ;
         "P": begin
-          fields = $sscanf(text, "P %h %h", a, b);
-          if (fields != 2 || a < 1 || a > 100 || b > 15) fatal($sformatf("%s:%0d: bad line: %s", path, line_number, text));
+          fields = $sscanf(text, "P %h %h %h", a, b, c);
+          if (fields != 3 || a < 1 || a > 100 || b > 15 || c > 1)
+            fatal($sformatf("%s:%0d: bad line: %s", path, line_number, text));
           s.count = a;
           s.data = b;
+          s.start = c;
         end
         "I": begin
           fields = $sscanf(text, "I %h", a);
@@ -591,8 +593,10 @@ module pcc_bank_tb;
       fail($sformatf("residual with pair number %0d", pair));
       return;
     end
-    // a pass waits until the window holds x(n-d), and d is at most 15
-    if (in_step[pair] && res_seen_epoch[pair] >= check_from[pair] && newest_reference[pair] < res_seen_epoch[pair] - 15)
+    // A pass waits until the window holds x(n-d), and d is at most 15. Blocks
+    // that a re-arm passes through may leave before its response.
+    if (in_step[pair] && !rearm_pending[pair] && res_seen_epoch[pair] >= check_from[pair]
+        && newest_reference[pair] < res_seen_epoch[pair] - 15)
       fail($sformatf("pair %0d: residual %0d left when the newest reference taken was %0d", pair, res_seen_epoch[pair],
                      newest_reference[pair]));
     block_residual(pair, res_seen_epoch[pair]);
@@ -1281,11 +1285,11 @@ module pcc_bank_tb;
     if (rearm) begin
       rearm_pending[s.data] = 1'b0;
       if (!result.core_reset) port_references[s.data] = port_receives[s.data];
-      // Blocks that complete after a clean re-arm run normally, so their
-      // passes again wait for x(n-d). Those of a pair out of step that
-      // completed before it pass through and are not checked.
+      // Blocks that start at or after the receive count of a clean re-arm run
+      // normally, so their passes again wait for x(n-d). Earlier blocks not yet
+      // sent pass through and are not checked.
       if (result.answered && result.cmd == RESP_WRITE && !result.core_reset && !taken_in_rearm[s.data]) begin
-        if (!in_step[s.data]) check_from[s.data] = port_receives[s.data] / 16 * 16;
+        check_from[s.data] = (port_receives[s.data] + BLOCK_SAMPLES - 1) / BLOCK_SAMPLES * BLOCK_SAMPLES;
         in_step[s.data] = 1'b1;
       end
       taken_in_rearm[s.data] = 1'b0;
@@ -1766,8 +1770,10 @@ module pcc_bank_tb;
           "S": barrier();
           "P": begin
             barrier();
+            gap_percent = 0;
             rx_offer_percent = s.count;
             ref_delay_most = s.data;
+            if (s.start != 0) res_mode = RES_ONE;
           end
           "I": begin
             barrier();
