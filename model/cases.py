@@ -228,6 +228,13 @@ class Case:
         self.count('S')
         self.settle()
 
+    def pace(self, offer_percent, reference_delay, hold_residuals=False):
+        """Barrier, then receive samples offered in offer_percent of cycles, references up to reference_delay late and,
+        with hold_residuals, res_ready held at 1."""
+        self.lines.append(f"P {offer_percent:02x} {reference_delay:x} {int(hold_residuals)}")
+        self.count('P')
+        self.settle()
+
     def idle(self, cycles):
         self.lines.append(f"I {cycles:04x}")
         self.count('I')
@@ -366,9 +373,7 @@ def workload():
 
 # aligned: block starts in step across all pairs
 
-def aligned():
-    rng = random.Random(1002)
-    case = Case("aligned", "block starts aligned across all 48 pairs at full rate")
+def aligned_pairs(case, rng):
     sources = []
     for pair in range(PAIRS):
         offset = 15 if pair % 3 == 0 else rng.randint(0, 14)
@@ -379,10 +384,43 @@ def aligned():
         case.write(LOOPSTATE + 4 * pair + 3, loopstate_top(offset))
     case.barrier()
 
-    for _ in range(10 * BLOCK):
-        for source in sources:
-            source.send_receive()
-            source.send_reference()
+    def run(blocks):
+        for _ in range(blocks * BLOCK):
+            for source in sources:
+                source.send_receive()
+                source.send_reference()
+    return run
+
+
+def aligned():
+    rng = random.Random(1002)
+    case = Case("aligned", "block starts aligned across all 48 pairs at full rate, with L = 0 and at a 30% receive offer")
+    run = aligned_pairs(case, rng)
+
+    # each reference sample offered up to two cycles after its receive sample
+    case.pace(100, 2)
+    run(10)
+
+    # the same with window moves off
+    case.write(CONTROL, control_word(2, 0))
+    case.barrier()
+    run(10)
+
+    # receive samples offered in about 30% of cycles
+    case.write(CONTROL, control_word(2, 4))
+    case.pace(30, 2)
+    run(10)
+    case.barrier()
+    return case
+
+
+# stall: the aligned start alone, for the res_ready stall
+
+def stall():
+    rng = random.Random(1002)
+    case = Case("stall", "block starts aligned across all 48 pairs at full rate")
+    run = aligned_pairs(case, rng)
+    run(10)
     case.barrier()
     return case
 
@@ -458,12 +496,13 @@ def single():
         if offsets[pair]:
             case.write(LOOPSTATE + 4 * pair + 3, loopstate_top(offsets[pair]))
     case.write(CONTROL, control_word(2, 2))
-    case.barrier()
 
-    blocks = 96
+    # each reference sample offered up to two cycles after its receive sample
+    case.pace(100, 2)
+    blocks = 36
     drifting = sources[24].echo
     for sample in range(blocks * BLOCK):
-        if sample and sample % (10 * BLOCK) == 0 and sample < 80 * BLOCK:
+        if sample and sample % (10 * BLOCK) == 0 and sample <= (blocks - 16) * BLOCK:
             drifting.taps = [(d + 1, h) for d, h in drifting.taps]
         for pair in pairs:
             sources[pair].send_receive()
@@ -909,9 +948,10 @@ def per_pair_registers_across_reset(case, rng):
     case.barrier()
 
     # Local pair 8 of each engine completes a block with no reference since
-    # the reset and is then re-armed, so its passes must wait for the first
-    # reference, which comes a few register reads later. Discarded references
-    # of pair 53 keep the lines in order where a barrier would wait for ever.
+    # the reset and is then re-armed, so that block passes through and the
+    # next one waits for references that come a few register reads later.
+    # Discarded references of pair 53 keep the lines in order where a barrier
+    # would wait for ever.
     waiting = local(8)
     for _ in range(BLOCK):
         for pair in waiting:
@@ -1096,11 +1136,81 @@ def index():
     return case
 
 
+# lagging re-arms, run at the end of the rearm case
+
+def rearm_lagging(case, rng):
+    """Re-arms of pairs whose reference samples lag their receive samples, from a core reset."""
+    case.reset('c', 4)
+
+    def source(pair):
+        return Source(case, pair, Echo(rng, channel(rng, 15, 300.0, REFERENCE_RMS), signal_rms=10.0))
+
+    # A discarded reference of pair 53 orders the lines where a barrier would
+    # wait for the blocks that lack their references, so that the pair's
+    # streams are paused from the first byte of the write to its response.
+    def rearm_paused(paused):
+        case.breach(0x35, 5, 6)
+        paused.rearm()
+        case.read(PSTATUS + paused.pair)
+
+    def stream_on(sources, count):
+        for _ in range(count):
+            for each in sources:
+                each.send_receive()
+                each.send_reference()
+
+    # pair 29 at 80 receive and 16 reference samples: blocks 1 to 4 pass through
+    lagging = source(29)
+    partner = source(17)
+    case.pace(100, 0, hold_residuals=True)
+    stream_on([lagging], BLOCK)
+    stream_on([partner], BLOCK)
+    case.barrier()
+    for _ in range(4 * BLOCK):
+        lagging.send_receive()
+    rearm_paused(lagging)
+    case.barrier()
+    stream_on([lagging, partner], 4 * BLOCK)
+
+    # Pair 40 comes behind two blocks of each other pair of engine 3, so
+    # ref_ready holds its references back. Its block 2 has its references and
+    # must run before the re-arm takes effect, and block 3 passes through.
+    crowd = [source(pair) for pair in range(36, 48) if pair != 40]
+    held = source(40)
+    case.pace(100, 2, hold_residuals=True)
+    for each in crowd:
+        stream_on([each], 2 * BLOCK)
+    for m in range(4 * BLOCK):
+        held.send_receive()
+        if m < 3 * BLOCK:
+            held.send_reference()
+    rearm_paused(held)
+    case.pace(100, 0, hold_residuals=True)
+    stream_on([held, partner], 4 * BLOCK)
+
+    # pair 29 re-armed five samples into block 10, with block 9 short of six
+    # references: both pass through and block 11 runs normally
+    for m in range(BLOCK + 5):
+        lagging.send_receive()
+        if m < 10:
+            lagging.send_reference()
+    rearm_paused(lagging)
+    case.barrier()
+    stream_on([lagging, partner], 2 * BLOCK - 5)
+    case.barrier()
+    for pair in (lagging.pair, held.pair, partner.pair):
+        case.read(PSTATUS + pair)
+        for word in range(4):
+            case.read(LOOPSTATE + 4 * pair + word)
+    case.read(ERR_PAIR)
+
+
 # rearm: re-arms with the reference port idle or taking another pair's samples
 
 def rearm():
     rng = random.Random(1011)
-    case = Case("rearm", "re-arms while the reference port is idle or busy, idle periods for test_mode pulses")
+    case = Case("rearm", "re-arms while the reference port is idle or busy, idle periods for test_mode pulses, "
+                         "re-arms of pairs whose references lag")
     rearmed = Source(case, 5, Echo(rng, channel(rng, 17, 300.0, REFERENCE_RMS), signal_rms=10.0))
     other = Source(case, 17, Echo(rng, channel(rng, 16, 300.0, REFERENCE_RMS), signal_rms=10.0))
     for source in (rearmed, other):
@@ -1145,10 +1255,11 @@ def rearm():
         case.read(PSTATUS + pair)
         for word in range(4):
             case.read(LOOPSTATE + 4 * pair + word)
+    rearm_lagging(case, rng)
     return case
 
 
-GENERATORS = (workload, aligned, ahead, single, moves, breach, ring, resets, overflow, index, rearm, counters)
+GENERATORS = (workload, aligned, stall, ahead, single, moves, breach, ring, resets, overflow, index, rearm, counters)
 
 
 class UnroundedPair(Pair):
