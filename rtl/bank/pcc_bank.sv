@@ -101,6 +101,7 @@ module pcc_bank (
   // stream counts
   logic rearm_request;
   logic [5:0] rearm_pair;
+  logic rearm_quiet;
   logic rearm_done;
   logic rx_busy;
   logic ref_busy;
@@ -153,6 +154,7 @@ module pcc_bank (
     .ref_q(ref_q_in),
     .rearm_request(rearm_request),
     .rearm_pair(rearm_pair),
+    .rearm_quiet(rearm_quiet),
     .rearm_done(rearm_done),
     .rx_busy(rx_busy),
     .ref_busy(ref_busy),
@@ -542,6 +544,8 @@ module pcc_bank (
     .scan_switch(scan_switch),
     .scan_recorded(scan_recorded),
     .scan_reference(scan_reference),
+    .rearm_pair(rearm_pair),
+    .rearm_quiet(rearm_quiet),
     .check_pair(check_pair),
     .check_free(check_free),
     .check_count(check_count),

@@ -16,6 +16,8 @@ module pcc_scheduler (
   input  logic [6:0]           scan_switch,
   input  logic                 scan_recorded,
   input  logic [15:0]          scan_reference,
+  input  logic [5:0]           rearm_pair,
+  output logic                 rearm_quiet,
   output logic [5:0]           check_pair,
   input  logic                 check_free,
   input  logic [15:0]          check_count,
@@ -328,6 +330,18 @@ module pcc_scheduler (
   // block indices are enough.
   assign blocks_since_switch = s2_blocks[6:0] - s2_switch;
   assign bypass = (blocks_after <= blocks_since_switch) ? s2_recorded : !s2_recorded;
+
+  // A pair to be rearmed is quiet when no block of it is outstanding, no
+  // reference of it waits in the queue and its oldest complete block can be
+  // sent neither as pass-through nor with its references.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rearm_quiet <= 1'b0;
+    end else begin
+      rearm_quiet <= s2_valid && s2_pair == rearm_pair && !busy && s2_waiting == 3'd0
+                  && !(complete && (bypass || references_ok));
+    end
+  end
 
   logic s3_eligible;
   logic s3_continue;

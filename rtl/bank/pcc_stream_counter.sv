@@ -17,6 +17,7 @@ module pcc_stream_counter (
 
   input  logic                rearm_request,
   input  logic [5:0]          rearm_pair,
+  input  logic                rearm_quiet,
   output logic                rearm_done,
 
   output logic                rx_busy,
@@ -66,6 +67,9 @@ module pcc_stream_counter (
   logic [6:0] rx_since;
   logic [6:0] rx_switch_new;
   logic rx_recorded_new;
+  logic receive_write;
+  logic [5:0] receive_write_pair;
+  logic [23:0] receive_write_data;
 
   // execute stage, reference lane
   logic ref_valid_x;
@@ -83,6 +87,7 @@ module pcc_stream_counter (
   logic ref_flag_new;
 
   // loads into the execute stage
+  logic rearm_ready;
   logic load_rearm;
   logic [5:0] ref_load_pair;
   logic [23:0] rx_state_load;
@@ -104,19 +109,30 @@ module pcc_stream_counter (
   // Older blocks carry the other value. The record is moved up on every
   // sample so that it never trails by more than 64 blocks, which is more than
   // the staging can hold, and seven bits of the index are enough.
+  // A cleared flag is recorded only at the first sample of a block, so that
+  // the block that was partly received at a rearm still passes through.
   assign rx_blocks = rx_count_x[10:4];
   assign rx_since = rx_blocks - rx_switch_x;
 
   always_comb begin
     rx_switch_new = rx_switch_x;
     rx_recorded_new = rx_recorded_x;
-    if (rx_flag_x != rx_recorded_x) begin
+    if (rx_flag_x != rx_recorded_x && (rx_flag_x || rx_count_x[3:0] == 4'd0)) begin
       rx_switch_new = rx_blocks;
       rx_recorded_new = rx_flag_x;
     end else if (rx_since > 7'd64) begin
       rx_switch_new = rx_blocks - 7'd64;
     end
   end
+
+  // receive bank write, lent to the rearm in its execute cycle
+  // A rearm marks every block of the pair that is not sent yet as passing
+  // through. Blocks from the switch on carry the recorded flag, so a switch
+  // 64 blocks back covers all that the staging can hold.
+  assign receive_write = rx_write || ref_rearm_x;
+  assign receive_write_pair = ref_rearm_x ? ref_pair_x : rx_pair_x;
+  assign receive_write_data = ref_rearm_x ? {ref_receive_x, ref_receive_x[10:4] - 7'd64, 1'b1}
+                                          : {rx_count_next, rx_switch_new, rx_recorded_new};
 
   // A receive taken in the same cycle as a reference of its pair counts first.
   assign receive_now = (rx_write && rx_pair_x == ref_pair_x) ? rx_count_next : ref_receive_x;
@@ -136,9 +152,22 @@ module pcc_stream_counter (
     end
   end
 
+  // The scheduler reports once that the pair has nothing outstanding and
+  // nothing it would send. The pair's streams are paused, so that holds until
+  // the rearm is loaded. The load needs a cycle in which the reference lane is
+  // free and no receive sample is taken, because the rearm writes the receive
+  // bank in its execute cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rearm_ready <= 1'b0;
+    end else begin
+      rearm_ready <= rearm_request && !ref_rearm_x && (rearm_ready || rearm_quiet);
+    end
+  end
+
   // pair state read with bypass of this cycle's writes
   // The state read for a pair over 47 is never used, so it is left free.
-  assign load_rearm = rearm_request && !ref_window && !ref_rearm_x;
+  assign load_rearm = rearm_request && rearm_ready && !ref_window && !ref_rearm_x && !rx_take;
   assign ref_load_pair = ref_window ? ref_pair : rearm_pair;
 
   // The reference lane lends its read of both banks to the scheduler's scan
@@ -152,8 +181,8 @@ module pcc_stream_counter (
 
   always_comb begin
     rx_state_load = rx_state[rx_pair];
-    if (rx_write && rx_pair_x == rx_pair) begin
-      rx_state_load = {rx_count_next, rx_switch_new, rx_recorded_new};
+    if (receive_write && receive_write_pair == rx_pair) begin
+      rx_state_load = receive_write_data;
     end
     rx_flag_load = out_of_step[rx_pair];
     if (ref_write && ref_pair_x == rx_pair) begin
@@ -220,9 +249,9 @@ module pcc_stream_counter (
     .clk(clk),
     .rst_n(rst_n),
     .test_enable(test_enable),
-    .write_enable(rx_write),
-    .write_pair(rx_pair_x),
-    .write_data({rx_count_next, rx_switch_new, rx_recorded_new}),
+    .write_enable(receive_write),
+    .write_pair(receive_write_pair),
+    .write_data(receive_write_data),
     .value(rx_state)
   );
 
