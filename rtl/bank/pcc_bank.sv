@@ -102,6 +102,7 @@ module pcc_bank (
   logic rearm_request;
   logic [5:0] rearm_pair;
   logic rearm_quiet;
+  logic rearm_ready;
   logic rearm_done;
   logic rx_busy;
   logic ref_busy;
@@ -155,6 +156,7 @@ module pcc_bank (
     .rearm_request(rearm_request),
     .rearm_pair(rearm_pair),
     .rearm_quiet(rearm_quiet),
+    .rearm_ready(rearm_ready),
     .rearm_done(rearm_done),
     .rx_busy(rx_busy),
     .ref_busy(ref_busy),
@@ -264,8 +266,10 @@ module pcc_bank (
   );
 
   // Readiness counts every sample that may still reach the staging, so a free
-  // piece is always there when a sample needs one.
-  assign rx_ready_next = status_ready
+  // piece is always there when a sample needs one. Both ports pause for a few
+  // cycles once a rearm may be loaded, so that it finds a cycle without a take.
+  // While a rearm waits for its pair to go quiet, other pairs keep flowing.
+  assign rx_ready_next = status_ready && !rearm_ready
                       && free_count >= 4'd1 + {3'd0, rx_take} + {3'd0, rx_busy} + {3'd0, rx_ready};
 
   // A reference is taken at most every other cycle, and none while a breach
@@ -273,7 +277,7 @@ module pcc_bank (
   logic [2:0] reference_queue_count;
   logic breach_busy;
 
-  assign ref_ready_next = status_ready && !rearm_request && !ref_ready && !breach && !breach_busy
+  assign ref_ready_next = status_ready && !rearm_ready && !ref_ready && !breach && !breach_busy
                        && reference_queue_count + {2'd0, ref_take} + {2'd0, ref_busy} < 3'd4;
 
   // loop-state store

@@ -18,6 +18,7 @@ module pcc_stream_counter (
   input  logic                rearm_request,
   input  logic [5:0]          rearm_pair,
   input  logic                rearm_quiet,
+  output logic                rearm_ready,
   output logic                rearm_done,
 
   output logic                rx_busy,
@@ -87,7 +88,6 @@ module pcc_stream_counter (
   logic ref_flag_new;
 
   // loads into the execute stage
-  logic rearm_ready;
   logic load_rearm;
   logic [5:0] ref_load_pair;
   logic [23:0] rx_state_load;
