@@ -165,15 +165,17 @@ fF. ``shift`` keeps the functional budgets of the data ports, with both clocks a
      - held at 0
      - held at 1
    * - ``rst_n``
-     - none
+     - none in ``func``, ``clk`` in ``shift``
      - at most 8.695 ns to every reset synchronizer, no hold check
-     - the same
+     - 4.9 ns to 30 ns, recovery and removal timed
    * - ``ring_rst_n``
-     - none
+     - none in ``func``, ``ring_clk`` in ``shift``
      - at most 20 ns to the ring reset synchronizer, no hold check
-     - the same
+     - 4.9 ns to 30 ns, recovery and removal timed
 
-``scan_out[17]`` is driven by a ring-domain flop at the end of chain 17. In ``shift`` its budget counts from the mean arrival of
+In ``shift`` the reset window covers the tester's, which changes each reset from 10 ns to 30 ns after a rising edge of its clock at
+the pins (interface manual, "Test mode"), for any insertion delay within the specification's. ``scan_out[17]`` is driven by a
+ring-domain flop at the end of chain 17. In ``shift`` its budget counts from the mean arrival of
 ``ring_clk``, which launches it, and in ``func`` it falls under the bound between the two clocks.
 
 Resets
@@ -513,9 +515,10 @@ extraction of both levels and the constraints of the mode. Both readings keep th
 and time every port from the clock edge at the source with no delay outside and no uncertainty. An input's figures are its setup and
 hold requirement, as the view's check arcs give them, and an output's its latest and earliest clock-to-output delay. The gap of a
 port is the flat figure less the view's for setup, hold and late delays, and the view's less the flat figure for early delays, and
-each group counts its worst port. The receive, reference, residual and ring ports are measured in ``func`` and the scan ports in
-``shift``. ``test_mode`` is held constant in both modes, and ``rst_n`` and ``ring_rst_n`` are bounded by their maximum delays only,
-so none of the three is measured.
+each group counts its worst port. The receive, reference, residual and ring ports are measured in ``func``, and the scan ports and
+both resets in ``shift``, where the resets' recovery and removal are timed. ``test_mode`` is held constant in both modes and is not
+measured. The views carry a recovery and a removal arc for each reset, and in ``func`` a chip treats both resets as asynchronous,
+as the bank's own constraints do.
 
 In release 1.8 (run r9) the largest gaps were at the slow corner: the setup of ``scan_en``, which reaches every scan flop (0.686
 ns), and of the ring inputs (0.607 ns), whose port registers sit in the hub, 4.4 mm from the ring pins, and the hold of the receive,

@@ -142,7 +142,7 @@ Receive samples
 Samples of one pair are taken in order. ``rx_start`` must be 1 on the first sample of each block of the pair (the pair's sample count
 is a multiple of 16) and 0 on the others. The bank counts blocks itself. A sample whose ``rx_start`` disagrees with the count is
 processed as the next sample of the pair and counted in ``ERR_START``. A sample with ``rx_pair`` over 47 is taken, discarded and
-counted in ``ERR_PAIR``.
+counted in ``ERR_PAIR`` only.
 
 Reference samples
 -----------------
@@ -164,7 +164,7 @@ Longest ready-low times
 -----------------------
 
 Under the stream contract, with ``res_ready`` held at 1 and each reference sample offered no later than 64 cycles after its receive
-sample was taken, neither ``rx_ready`` nor ``ref_ready`` stays low for more than 4,096 consecutive core cycles once the bank is ready
+sample was taken, or as soon as the port has taken the reference sample before it, neither ``rx_ready`` nor ``ref_ready`` stays low for more than 4,096 consecutive core cycles once the bank is ready
 after reset (``STATUS`` bit 0). The testbench holds every run to this bound.
 
 Register ring
@@ -191,10 +191,12 @@ length, which carries the address and the data read (for a write, the data writt
    * - 0x30
      - read response, error: the core domain was in reset, data 0x0000
    * - 0x31
-     - write response, error: the core domain was in reset, nothing written
+     - write response, error: the core domain was in reset, nothing written, data of the request
 
 The node takes no byte of the next frame until the response to the current one has been sent. A request that finds the core domain in
-reset, as seen through the node's synchronizer, gets an error response at once. A request that is under way when the core reset or
+reset, as seen through the node's synchronizer, gets an error response at once. The node sees the core domain in reset from 2 to 3
+ring cycles after ``rst_n`` falls until 34 to 35 core cycles plus 2 to 3 ring cycles after it rises (about 0.42 us at the nominal
+clocks), and a request in the uncertain ring cycle at either end can get either response. A request that is under way when the core reset or
 the ring reset is asserted is done in full or not at all. After a ring reset alone the node answers its next request normally. A read
 of an unmapped address returns 0x0000 with a done response. A write to an unmapped or read-only address changes nothing and gets a done
 response.
@@ -241,7 +243,7 @@ Registers are 16 bits wide and live in the core domain. Every register is cleare
      - ``REARM``
      - WO
      - 0x0000
-     - writing pair number ``p`` (0 to 47) re-arms pair ``p``; other values are ignored
+     - writing pair number ``p`` (0 to 47) re-arms pair ``p``; other values are ignored; reads 0x0000
    * - 0x0040 + p
      - ``CONFIG[p]``
      - RW
@@ -267,8 +269,14 @@ Registers are 16 bits wide and live in the core domain. Every register is cleare
 ``CONFIG`` and ``BREACH`` are held in spare words of the loop-state SRAM, so their accesses take several core cycles and wait
 while the SRAM is being cleared after reset. ``CONFIG`` bit 5 is held in a flop of its own, which is written and read with the rest of
 the word. A ``CONFIG`` or ``CONTROL`` change applies to blocks dispatched after the write's
-response. ``REARM`` clears the out-of-step flag and
-sets the pair's reference count to its receive count. Blocks that become complete after the response then run normally.
+response.
+
+Both streams of a pair must be paused from the first byte of a ``REARM`` request for it until the response. The re-arm is carried
+out once the pair has no block outstanding and no complete block that could be sent to its engine (one that passes through or has
+its reference samples), so the response waits until those blocks have run. It then takes the pair's receive count R, sets the
+reference count to R and clears the out-of-step flag. The pair's blocks that start before R and were not sent pass through: the
+complete ones, which lack reference samples that the re-arm skips, and the partly received one. The next reference sample taken is
+number R, and blocks that start at or after R run normally, though the window words before R that they read may be stale.
 
 Loop-state word
 ~~~~~~~~~~~~~~~
@@ -305,11 +313,13 @@ Requests that meet
      - requests
      - outcome
    * - loop-state SRAM
-     - write-back from the collection, header read of the scheduler (configuration, then loop state), breach count update, ring read
-       or write
-     - one access a cycle, in that priority. While a breach count is being updated ``ref_ready`` is low and ring writes wait. A ring write is a read followed by a write of the merged word. A ring write to a pair with
+     - write of a breach count update, write-back from the collection, read of a breach count update, header read of the scheduler
+       (configuration, then loop state), ring read or write
+     - one access a cycle, in that priority. A breach count update is a read and then the write of the merged word. While a breach count is being updated ``ref_ready`` is low and ring writes wait. A ring write is a read followed by a write of the merged word. A ring write to a pair with
        a block outstanding is overwritten by the block's write-back if the write-back comes later, so the value seen afterwards is either
-       one. Write a pair's loop state only while its streams are paused and its residuals are all out.
+       one. A block's write-back can come before its last residual leaves ``res_``, and at most 480 core cycles after it (pairs 0 to
+       11; 170 for pairs 12 to 23, 60 for 24 to 35 and 8 for 36 to 47), with its edge event in the same cycle. Write a pair's loop
+       state only while its streams are paused, its residuals are all out and that time has passed since the last one left.
    * - coefficient SRAM, ports A and B
      - tap read of a pass (A), write-back of the updated word (B)
      - never the same word in one cycle, because the write-back trails the read by a fixed number of cycles under 16
@@ -323,14 +333,17 @@ Requests that meet
      - receive sample and reference sample of one pair in one cycle
      - the receive sample counts first
    * - a pair's counts
-     - breach in the cycle of a block start
-     - the block start counts first, so the breach makes the new block pass through
+     - breach and the 16th receive sample of a block
+     - a breach before the cycle in which the block's 16th receive sample is taken makes the block pass through, a later one does
+       not (specification, "Pass through")
    * - registers
      - ring write and hardware update of ``ERR_*``, ``PSTATUS``, ``BREACH`` in one cycle
      - the ring write wins; the hardware increment of that cycle is lost
    * - register access during a core reset
      - ring request while ``rst_n`` is low or the bank is clearing
-     - error response while ``rst_n`` is low; after release, requests are served, and a write during clearing takes effect
+     - error response from 2 to 3 ring cycles after ``rst_n`` falls until 34 to 35 core cycles plus 2 to 3 ring cycles after it rises
+       (section "Register ring"); later requests are served, accesses of ``CONFIG``, ``BREACH`` and ``LOOPSTATE`` wait until the
+       loop-state SRAM is cleared, and a write during clearing takes effect
 
 Test mode
 ---------

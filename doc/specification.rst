@@ -117,14 +117,14 @@ center never pushes the window. With ``T`` and ``L`` from ``CONTROL``, at the bl
 - ``late`` heavy if ``late - early > total >> T``; ``early`` heavy if ``early - late > total >> T``;
 - if ``L`` is 0, nothing changes; otherwise ``drift`` steps by +1 (late heavy) or -1 (early heavy), or one step toward 0;
 - at ``drift >= L`` the window moves later: ``d`` and ``base`` step up by one, ``drift`` becomes 0, ``dir`` becomes 1 and both carried
-  errors are made not valid;
+  errors are made not valid (only their valid bits clear);
 - at ``drift <= -L`` it moves earlier in the same way, with ``dir`` 0;
-- a move beyond ``d`` = 15 or below 0 is not made: ``d`` and ``base`` hold, ``drift`` stays at ``+L`` or ``-L``, and the engine reports
+- a move beyond ``d`` = 15 or below 0 is not made: ``d`` and ``base`` hold, ``drift`` is set to ``+L`` or ``-L``, and the engine reports
   an edge event, which sets ``PSTATUS[p]`` bit 1 and counts in its edge count.
 
 ``base`` counts modulo 32, so a move keeps each coefficient at its physical place while its tap number changes by one and the filter
 output does not jump. The coefficient that wraps to the far edge is stale. In pass 0 of a block whose ``old`` error is not valid, the
-tap at the edge given by ``dir`` (k = 31 for 1, k = 0 for 0) contributes zero to the sum and to ``total``, and is written back as zero.
+tap at the edge given by ``dir`` (k = 31 for 1, k = 0 for 0) contributes zero to the filter sum and to ``early``, ``late`` and ``total``, and is written back as zero.
 After a reset that tap is zero already.
 
 Pass through
@@ -184,7 +184,7 @@ Dispatch. The oldest complete block of a pair, starting at sample ``nb``, may be
 
 - the engine has a header credit;
 - fewer than two blocks of the pair are outstanding;
-- every reference sample the block can need has been taken: ``F >= nb + 16 - max(D - j, 0)``, where ``j`` is 1 if a block of the pair
+- every reference sample the block can need has been taken (unless the block passes through): ``F >= nb + 16 - max(D - j, 0)``, where ``j`` is 1 if a block of the pair
   is outstanding and 0 otherwise (a move can lower ``d`` by one per block);
 - if a block of the pair is outstanding, its header was the last header sent to that engine; the new header is then marked ``cont``.
   Otherwise the pair waits until the outstanding block is written back, so that an engine never continues from another pair's state.
@@ -207,7 +207,9 @@ Stream contract
 
 Reference sample ``m`` of a pair is sent only after its receive sample ``m``. Under this rule a pair whose window is full always has a
 complete oldest block with its reference samples, so a stall on ``ref_ready`` always clears. A breach is discarded and counted, and the
-pair is marked out of step. Its blocks then pass through until the pair is re-armed over the ring. Other breaches (a pair number over
+pair is marked out of step. Its blocks then pass through until the pair is re-armed over the ring. A re-arm waits until the pair has
+no block outstanding and no complete block that could be dispatched, then sets ``F`` to ``R``, and the pair's blocks that start before
+``R`` and were not dispatched pass through. Other breaches (a pair number over
 47, a block start inside a block) are counted and otherwise handled as given in the interface manual.
 
 Resets
@@ -226,7 +228,7 @@ so engines may leave reset a cycle apart. The links then start from credits.
      - 4 core cycles (35 ns)
      - Clears the core domain. Every port but the ring holds ready and valid low until the SRAMs are cleared (256 core cycles in
        the partitions, 64 at the top), every engine's first credits have reached the top and ``STATUS`` bit 0 is set. The ring
-       node keeps working. A register request while ``rst_n`` is low gets an error response.
+       node keeps working. A register request while ``rst_n`` is low, and for about 34 core cycles after its release, gets an error response.
    * - ``ring_rst_n``
      - 4 ring cycles (160 ns)
      - Clears the ring domain. ``ring_in_ready`` and ``ring_out_valid`` are low while it is asserted. Traffic on the other ports runs on.
