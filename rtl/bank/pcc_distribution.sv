@@ -50,7 +50,6 @@ module pcc_distribution (
   logic [3:0] seen;
   logic [3:0] receive_take;
   logic [3:0] grant_sent;
-  logic [3:0] grant_pending;
   logic [1:0] grant_engine;
 
   assign credits_ready = &seen;
@@ -88,17 +87,23 @@ module pcc_distribution (
 
     assign header_credit[e] = headers[e] != 3'd0;
     assign reference_credit[e] = references[e] != 5'd0;
-    assign grant_pending[e] = grants[e] != 4'd0;
   end
 
-  always_comb begin
-    grant_engine = 2'd0;
-    for (int e = 3; e >= 0; e--) begin
-      if (grant_pending[e]) begin
-        grant_engine = 2'(e);
-      end
-    end
-  end
+  // The engine with most credits pending is granted first. A fixed order let
+  // engines 2 and 3 idle while the link was busy and engine 0 had fewer than
+  // four credits to send.
+  logic low_pair_upper;
+  logic high_pair_upper;
+  logic [3:0] low_pair_most;
+  logic [3:0] high_pair_most;
+  logic [3:0] grant_most;
+
+  assign low_pair_upper = grants[1] > grants[0];
+  assign high_pair_upper = grants[3] > grants[2];
+  assign low_pair_most = low_pair_upper ? grants[1] : grants[0];
+  assign high_pair_most = high_pair_upper ? grants[3] : grants[2];
+  assign grant_engine = (high_pair_most > low_pair_most) ? {1'b1, high_pair_upper} : {1'b0, low_pair_upper};
+  assign grant_most = (high_pair_most > low_pair_most) ? high_pair_most : low_pair_most;
 
   // reference slot
   logic reference_full;
@@ -242,7 +247,7 @@ module pcc_distribution (
   logic others;
 
   assign others = header_valid || reference_full || sample_count != 3'd0;
-  assign request[0] = |grant_pending && (grants[grant_engine] >= 4'd4 || !others);
+  assign request[0] = grant_most != 4'd0 && (grant_most >= 4'd4 || !others);
   assign request[1] = header_valid;
   assign request[2] = reference_full;
   assign request[3] = sample_count != 3'd0;
@@ -264,7 +269,7 @@ module pcc_distribution (
 
   always_comb begin
     case (pick)
-      2'd0: message = {grant_engine, pcc_pkg::DIST_CREDIT, 93'd0, grants[grant_engine]};
+      2'd0: message = {grant_engine, pcc_pkg::DIST_CREDIT, 93'd0, grant_most};
       2'd1: message = {header_engine, pcc_pkg::DIST_HEADER, header_payload};
       2'd2: message = {slot_engine, pcc_pkg::DIST_REFERENCE, 61'd0, slot_reference};
       default: message = {sample_head[25:24], pcc_pkg::DIST_RECEIVE, 73'd0, sample_head[23:0]};
