@@ -200,7 +200,9 @@ Distribution and collection
 The distribution sends headers, receive samples, reference samples and residual credits eastward, each by its own credit for each
 engine. The collection takes residuals, saved loop states and credit returns from the westward link. It keeps a queue of eight residuals
 for each engine and grants a residual credit back as each entry leaves on ``res_``, so ``res_ready`` held low stops whole passes and
-loses nothing. Each engine has a reserved entry for its loop-state write-back.
+loses nothing. Each engine has a reserved entry for its loop-state write-back. Residual credits go first to the engine with most
+credits pending, and while the link carries other messages they are sent only once four or more are pending. An engine returns its
+receive and reference credits once four of a class are due, or together with a header credit.
 
 Stream contract
 ~~~~~~~~~~~~~~~
