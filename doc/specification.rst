@@ -202,7 +202,7 @@ engine. The collection takes residuals, saved loop states and credit returns fro
 for each engine and grants a residual credit back as each entry leaves on ``res_``, so ``res_ready`` held low stops whole passes and
 loses nothing. Each engine has a reserved entry for its loop-state write-back. Residual credits go first to the engine with most
 credits pending, and while the link carries other messages they are sent only once four or more are pending. An engine returns its
-receive and reference credits once four of a class are due, or together with a header credit.
+receive credits once four are due, or together with a header or reference credit.
 
 Stream contract
 ~~~~~~~~~~~~~~~

@@ -69,12 +69,13 @@ module pcc_engine_coll_stop
   end
 
   // credit return batching, starting with the whole queue depths
-  // Receive and reference credits are returned once four are due or with a
-  // header credit. A return for every freed entry took so many of engine 0's
-  // link cycles that passes waited for room in this queue. At most three of a
-  // class are held back, and the queues behind them drain on their own, so no
-  // transfer waits for them for long.
-  assign credit_pending = header_credit != '0 || receive_credit >= 6'd4 || reference_credit >= 5'd4;
+  // Receive credits are returned once four are due or with another credit. A
+  // return for every freed entry took so many of engine 0's link cycles that
+  // passes waited for room in this queue. At most three are held back, and the
+  // receive queue drains on its own, so no transfer waits for them for long.
+  // Reference credits are not held back, because the top's reference queue
+  // stops for every pair while one engine has none.
+  assign credit_pending = header_credit != '0 || receive_credit >= 6'd4 || reference_credit != '0;
   assign credit_push = clear_done && credit_pending && !message_push && free > FREE_W'(reserve);
 
   always_ff @(posedge clk or negedge rst_n) begin
