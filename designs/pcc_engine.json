@@ -33,7 +33,7 @@
     "instance": "dut.u_engine0",
     "plusargs": [
       "+case=workload",
-      "+case=aligned +res=stall",
+      "+case=stall +res=stall",
       "+case=aligned",
       "+case=ahead",
       "+case=single",

@@ -72,5 +72,9 @@ figure = "bench_block_cycles"
 max = 260
 
 [[goal]]
+figure = "bench_max_block_idle"
+max = 4
+
+[[goal]]
 figure = "die_area_um2"
 max = 8800000

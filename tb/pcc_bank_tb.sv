@@ -668,10 +668,11 @@ module pcc_bank_tb;
       if (segment_idle_counted == 0 || idle > segment_idle_most) segment_idle_most = idle;
       idle_counted++;
       segment_idle_counted++;
+      // Sign-off judges the bound on FIGURE block_idle, so a run over it still judges function, coverage and mutants.
       if (idle > LIMIT_BLOCK_IDLE) begin
         idle_over++;
         segment_idle_over++;
-        fail({$sformatf("engine %0d: %0d idle cycles after block %0d of pair %0d (samples %0d to %0d), over the specified %0d; ",
+        $display({"over the idle bound: ", $sformatf("engine %0d: %0d idle cycles after block %0d of pair %0d (samples %0d to %0d), over the specified %0d; ",
                         engine, idle, engine_block_index[engine], engine_block_pair[engine],
                         BLOCK_SAMPLES * engine_block_index[engine], BLOCK_SAMPLES * engine_block_index[engine] + 15,
                         LIMIT_BLOCK_IDLE),
