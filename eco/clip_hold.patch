@@ -1,5 +1,5 @@
 diff --git a/model/cases.py b/model/cases.py
-index 8c9f4ff..0230a3e 100644
+index 8b8d257..b9ff4e3 100644
 --- a/model/cases.py
 +++ b/model/cases.py
 @@ -9,8 +9,8 @@ import time
@@ -67,11 +67,11 @@ index 8c9f4ff..0230a3e 100644
  
  class Case:
      def __init__(self, name, summary):
-@@ -1148,7 +1162,204 @@ def rearm():
+@@ -1259,7 +1273,204 @@ def rearm():
      return case
  
  
--GENERATORS = (workload, aligned, ahead, single, moves, breach, ring, resets, overflow, index, rearm, counters)
+-GENERATORS = (workload, aligned, stall, ahead, single, moves, breach, ring, resets, overflow, index, rearm, counters)
 +# burst: pairs converged on their echoes, a receive burst that clips their residuals, then the echoes again
 +
 +# pair: (d, first sample of the burst in block 40)
@@ -268,12 +268,12 @@ index 8c9f4ff..0230a3e 100644
 +                                        f"block {block} moved to block {moved}")
 +
 +
-+GENERATORS = (workload, aligned, ahead, single, moves, breach, ring, resets, overflow, index, rearm, counters, burst,
++GENERATORS = (workload, aligned, stall, ahead, single, moves, breach, ring, resets, overflow, index, rearm, counters, burst,
 +              burst_hold, clip_config)
  
  
  class UnroundedPair(Pair):
-@@ -1173,11 +1384,13 @@ def main():
+@@ -1284,11 +1495,13 @@ def main():
      os.makedirs(CASE_DIR, exist_ok=True)
      started = time.time()
      names = sys.argv[1:]
@@ -287,7 +287,7 @@ index 8c9f4ff..0230a3e 100644
          print(case.summary_line())
          if case.name in ('workload', 'aligned', 'ahead', 'single', 'moves'):
              print_reduction(case)
-@@ -1187,6 +1400,8 @@ def main():
+@@ -1298,6 +1511,8 @@ def main():
          problems = check_case(stim, stim[:-len(".stim")] + ".exp")
          if problems:
              sys.exit("\n".join(problems))
@@ -297,7 +297,7 @@ index 8c9f4ff..0230a3e 100644
  
  
 diff --git a/model/pcc_model.py b/model/pcc_model.py
-index 3d22674..48a6429 100644
+index d94dc86..6722470 100644
 --- a/model/pcc_model.py
 +++ b/model/pcc_model.py
 @@ -27,7 +27,7 @@ CONFIG_RESET = 0x0012
@@ -358,7 +358,7 @@ index 3d22674..48a6429 100644
  
          state.old, state.old_valid = residuals[-2], True
          state.new, state.new_valid = residuals[-1], True
-@@ -336,6 +341,7 @@ class Bank:
+@@ -340,6 +345,7 @@ class Bank:
              block.start, block.samples,
              step=config & 0xF,
              adapt=bool(config >> 4 & 1),
@@ -367,7 +367,7 @@ index 3d22674..48a6429 100644
              limit=self.control >> 4 & 0x7,
              bypass=block.bypass)
 diff --git a/model/test_model.py b/model/test_model.py
-index c6c8e5f..259ad07 100644
+index 8358fe8..23175aa 100644
 --- a/model/test_model.py
 +++ b/model/test_model.py
 @@ -45,6 +45,12 @@ class StalePair(Pair):
@@ -383,7 +383,7 @@ index c6c8e5f..259ad07 100644
  class ForgetfulPair(Pair):
      def run_block(self, start, samples, **config):
          self.state.old_valid = False
-@@ -285,6 +291,42 @@ def check_carried_errors(fault):
+@@ -292,6 +298,42 @@ def check_carried_errors(fault):
      return differ == 0, f"{differ} of {len(errors)} residuals differ from the sample-by-sample update"
  
  
@@ -426,7 +426,7 @@ index c6c8e5f..259ad07 100644
  def check_pass_through(fault):
      rng = random.Random(17)
      bank = (StartSamplingBank if fault == 'start_sampling' else Bank)()
-@@ -332,7 +374,7 @@ def check_registers(fault):
+@@ -375,7 +417,7 @@ def check_registers(fault):
      bank.write(CONTROL, 0xFFFF)
      bank.write(CONFIG + 5, 0xFFEF)
      results = [bank.read(ID) == 0x5043, bank.read(STATUS) == 1, bank.read(0x0007) == 0,
@@ -435,7 +435,7 @@ index c6c8e5f..259ad07 100644
  
      # counters saturate and clear on any write
      bank.error_pair = 0xFFFE
-@@ -406,6 +448,7 @@ CHECKS = [
+@@ -449,6 +491,7 @@ CHECKS = [
      ("wrapped tap contributes zero and is cleared", check_wrapped_tap, 'wrapped_tap_kept'),
      ("loop-state packing round trip", check_packing, 'packing_swapped'),
      ("carried errors continue the update across blocks", check_carried_errors, 'carried_errors_dropped'),
@@ -444,10 +444,10 @@ index c6c8e5f..259ad07 100644
      ("register access, counters and re-arm", check_registers, 'pstatus_clears_all'),
      ("register reset values", check_reset_values, 'control_reset'),
 diff --git a/rtl/bank/pcc_bank.sv b/rtl/bank/pcc_bank.sv
-index cf10175..4a504ff 100644
+index a03b0f8..898c1f4 100644
 --- a/rtl/bank/pcc_bank.sv
 +++ b/rtl/bank/pcc_bank.sv
-@@ -288,7 +288,7 @@ module pcc_bank (
+@@ -294,7 +294,7 @@ module pcc_bank (
    logic state_valid;
    logic [63:0] state_data;
    logic config_valid;
@@ -457,10 +457,10 @@ index cf10175..4a504ff 100644
    logic loop_write;
    logic [1:0] loop_field;
 diff --git a/rtl/bank/pcc_distribution.sv b/rtl/bank/pcc_distribution.sv
-index 4483dc2..6646b76 100644
+index 463b314..3a62a46 100644
 --- a/rtl/bank/pcc_distribution.sv
 +++ b/rtl/bank/pcc_distribution.sv
-@@ -290,16 +290,16 @@ module pcc_distribution (
+@@ -295,16 +295,16 @@ module pcc_distribution (
      .gated_clk(link_clk)
    );
  
@@ -597,10 +597,10 @@ index 0c3b6dd..82e70a7 100644
        ring_read_data = slot_old[20:5];
      end
 diff --git a/rtl/bank/pcc_scheduler.sv b/rtl/bank/pcc_scheduler.sv
-index 77331d7..178535c 100644
+index e17db91..dc09831 100644
 --- a/rtl/bank/pcc_scheduler.sv
 +++ b/rtl/bank/pcc_scheduler.sv
-@@ -49,7 +49,7 @@ module pcc_scheduler (
+@@ -51,7 +51,7 @@ module pcc_scheduler (
    input  logic                 state_valid,
    input  logic [63:0]          state_data,
    input  logic                 config_valid,
@@ -609,7 +609,7 @@ index 77331d7..178535c 100644
  );
  
    function automatic logic [1:0] engine_of(input logic [5:0] pair);
-@@ -408,7 +408,7 @@ module pcc_scheduler (
+@@ -422,7 +422,7 @@ module pcc_scheduler (
    logic header_continue;
    logic [2:0] header_threshold;
    logic [2:0] header_limit;
@@ -618,7 +618,7 @@ index 77331d7..178535c 100644
    logic config_clk;
    logic [63:0] header_state;
    logic header_clk;
-@@ -501,7 +501,7 @@ module pcc_scheduler (
+@@ -515,7 +515,7 @@ module pcc_scheduler (
    assign state_config = job == JOB_CONFIG;
    assign state_pair = header_pair;
    assign header_valid = job == JOB_READY;
@@ -774,7 +774,7 @@ index efd6e13..4446aad 100644
      logic adapt;
      logic bypass;
 diff --git a/tb/pcc_bank_tb.sv b/tb/pcc_bank_tb.sv
-index 9494c2a..6e12f5d 100644
+index b62d34f..f0cb0c9 100644
 --- a/tb/pcc_bank_tb.sv
 +++ b/tb/pcc_bank_tb.sv
 @@ -15,7 +15,7 @@ module pcc_bank_tb;

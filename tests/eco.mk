@@ -7,7 +7,7 @@ ECO_JOBS ?= 2
 export ECO_JOBS
 
 # the sign-off bench list, then the cases of the change
-clip_hold_runs := workload "aligned +res=stall" aligned ahead single moves breach ring resets overflow index \
+clip_hold_runs := workload "stall +res=stall" aligned ahead single moves breach ring resets overflow index \
   "rearm +test_mode=pulse" burst burst_hold clip_config "clip_config +res=stall"
 
 .PHONY: clip-hold clip-hold-src clip-hold-model clip-hold-bench clip-hold-engine clip-hold-four-state \
