@@ -128,7 +128,7 @@ Sign-off's bench check runs the twelve runs below on the RTL, and repeats them o
    * - ``+case=index``
      - pair 0 (``d`` = 15) alone past sample 4,096, then re-armed twice five samples into a block, with its next reference held
        back behind 400 receive samples of pair 63. A re-arm passes the partly received block through, so the block is not sent
-       before its references and engine 0 holds no pass of it (partition mutant 28, below)
+       before its references and engine 0 holds no pass of it (partition mutant 27, below)
    * - ``+case=rearm +test_mode=pulse``
      - eight re-arms of pair 5, each five samples into a block: four while the reference port is idle, so that ``ref_ready`` rises in
        cycles that take nothing, and four while references of pair 17 are being taken; nine ``test_mode`` pulses at the ``I`` lines.
@@ -286,11 +286,26 @@ scan-shift reset sequences, so mutants that they cover stay survivors there.
      - engine reset synchronizer in test mode passes the inverse of ``rst_n``
      - ``+case=rearm +test_mode=pulse``: the first pulse resets the engines, which then return their whole queue depths as credits
        again, and the distribution's assertion on credits above the queue depths fails.
-   * - ``pcc_engine`` 28
+   * - ``pcc_engine`` 2
+     - valid bit of the newest written reference index of local pair 8 inverted
+     - Not reachable at the ports. The bit is 0 only from a reset until the pair's first reference sample is written, and in that
+       time every window word and every coefficient of the pair is 0, so a pass that starts early reads the same words and adds
+       nothing. The changed flop loads its own inverse, so after the first write the bit alternates every cycle, which can delay a
+       pass start by one cycle and changes no residual.
+   * - ``pcc_engine`` 27
      - bit 12 of the sample index of the pass candidate held at 0
-     - ``+case=index`` as the case stood before re-arms passed the partly received block through, which has not been checked
-       since: after the first re-arm past sample 4,096, residual 4,112 of pair 0 leaves while the newest reference taken is
-       4,095.
+     - Not reachable at the ports since a re-arm passes the partly received block through. The change lets a pass whose index has
+       bit 12 set start before the window holds ``x(n-d)``. The top sends a block only when every reference sample it can need has
+       been taken (specification, "Pair scheduler"). The first pass of a block needs a sample 15 or 16 places before the last one
+       that rule waits for, and only a few more references of an engine than the eight entries of its reference queue can be taken
+       and not yet written, so each pass finds its sample in the window. After a re-arm the pair's newest index can be stale, so
+       the first pass can wait for sample ``R``, but it reads only words before ``R``, which are the same whether it starts early or
+       not.
+       A counter added to a copy of the sequencer, and not kept, counted the cycles in which a pass could start but for the window.
+       It read 0 on every engine in all twelve runs, and in trials that held the references of two blocks of pair 0 past sample
+       4,096 and of local pair 8 after a core reset behind 600 receive samples of pair 63 (the top then keeps the blocks until their
+       references are taken), and that sent a block of pair 1 (``d`` = 15) on its first reference behind the reference streams of
+       ten other pairs of engine 0.
    * - ``pcc_bank`` 103
      - bit 1 of engine 3's piece hold in the distribution set whenever the hold is not counting down
      - Not observable at the ports. While engine 3 has nothing to read, the changed hold counts 2, 1, 0 over and over, so the first
