@@ -289,9 +289,10 @@ scan-shift reset sequences, so mutants that they cover stay survivors there.
    * - ``pcc_engine`` 2
      - valid bit of the newest written reference index of local pair 8 inverted
      - Not reachable at the ports. The bit is 0 only from a reset until the pair's first reference sample is written, and in that
-       time every window word and every coefficient of the pair is 0, so a pass that starts early reads the same words and adds
-       nothing. The changed flop loads its own inverse, so after the first write the bit alternates every cycle, which can delay a
-       pass start by one cycle and changes no residual.
+       time every window word and every coefficient of the pair is 0. A pass never needs a sample that is taken but not yet written
+       (mutant 27, below), so a pass that starts early reads the same zero words and adds nothing. The changed flop loads its own
+       inverse, so after the first write the bit alternates every cycle, which can delay a pass start by one cycle and changes no
+       residual.
    * - ``pcc_engine`` 27
      - bit 12 of the sample index of the pass candidate held at 0
      - Not reachable at the ports since a re-arm passes the partly received block through. The change lets a pass whose index has
