@@ -249,9 +249,9 @@ Mutant survivors
 
 The sign-off's mutants check, on the ten runs before ``+case=index`` and ``+case=rearm +test_mode=pulse`` were added, left the
 survivors below. Each is now killed by the run named, shown by applying the change by hand to a copy of the RTL, checked at gate level
-by the test named, or cannot be reached by a test at the ports for the reason given. With all twelve runs, the mutants check of
-``pcc_engine`` catches 27 of 30 mutants over all modules and 19 of 20 in control logic, 28 by ``+case=index`` and 103 by
-``+case=rearm +test_mode=pulse``. Release 1.7's sign-off ran the check of ``pcc_bank`` with the same twelve runs. It reported "30 of
+by the test named, or cannot be reached by a test at the ports for the reason given. With the present twelve runs, the mutants check of
+``pcc_engine`` catches 25 of 30 mutants over all modules, under its bar of 85%, and 19 of 20 in control logic, 103 among them by
+``+case=rearm +test_mode=pulse``. The survivors are 2, 11, 13, 14 and 27 over all modules and 107 in control logic. Release 1.7's sign-off ran the check of ``pcc_bank`` with the same twelve runs. It reported "30 of
 30 caught (1 others proved equivalent)" over all modules and "18 of 20 caught (1 others proved equivalent)" in control logic, with
 mutant 9 caught by ``+case=rearm +test_mode=pulse`` and 103 and 108 as the survivors.
 
