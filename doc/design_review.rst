@@ -399,3 +399,61 @@ and fixed for release 1.9, built first as build r10 and signed off as the build 
      - Trial t26 on release 1.8's partition (sign-off passes all but the record, worst typical flop clock slew 101.9 ps) and
        ``check-floorplan-chain-test``; build r10 (sign-off passes all but the lock check; worst typical flop clock slew
        109.3 ps); release 1.9 signed off with it.
+
+Tests at the ports of release 1.9
+---------------------------------
+
+Release 1.9 was driven at the ports of ``pcc_bank`` with traffic that the interface manual allows, and its documents were read
+against the RTL. Two faults of the RTL, two points of the flow and its checks, and gaps of the documents were found. The fixes are
+in release 1.10, the build of commit 7aaf9ee (build r12).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - K1
+     - A ``REARM`` of a pair whose reference samples lag its receive samples set ``F`` to ``R`` and let the scheduler send the
+       pair's blocks as if they had their references. The engine's first pass then waited for a sample that never came, and the
+       pair's next reference waited for window room at the head of the one reference queue, so every pair stopped for good. With a
+       smaller lag the blocks ran on window words that were never written.
+     - serious
+     - A re-arm waits until the pair has no block outstanding and none that could be sent, then sets ``F`` to ``R``, and every
+       unsent block of the pair that starts before ``R`` passes through (interface manual, "Registers"). The receive lane records a
+       cleared out-of-step flag only at a block's first sample.
+     - ``+case=rearm +test_mode=pulse``: re-arms at ``R`` = 80, ``F`` = 16 (pair 29), behind 22 blocks of engine 3 (pair 40) and
+       with a partly received block (pair 29). Each hangs on release 1.9's RTL and passes on release 1.10's; the model's
+       self-check fails a model that only sets the counts.
+   * - K2
+     - Under full load with each reference sample 0 to 2 cycles after its receive sample, engines idled up to 322 cycles after a
+       block, against 4. Residual credits went only to the lowest-numbered engine with credits pending, engine 0's westward queue
+       took a credit return for every freed entry, and a reference sample waiting for window room held ``ref_ready`` low for every
+       pair.
+     - serious
+     - Credits go to the engine with most pending, and the engines batch their receive credit returns. The reference port is not
+       mended: a pair at ``D`` = 15 has only 14 samples of window lead over its residuals, while the staging lets it receive about
+       31 ahead, and holding the samples that wait needs about 16 places a pair, which only the engine's window SRAM has.
+     - ``FIGURE block_idle`` of the ``workload``, ``aligned`` and ``single`` runs and sign-off's goal ``bench_max_block_idle``:
+       release 1.9 322, release 1.10 164 (signoff/pending).
+   * - K3
+     - The bench measured throughput as a mean over one case, so gaps of hundreds of cycles disappeared in it.
+     - serious
+     - Per-block idle cycles at the ports in three runs, the aligned case in three segments (``CONTROL`` at reset, ``L`` = 0,
+       receive offered in about 30% of cycles) and one pair on each engine.
+     - Sign-off's bench check and goal on release 1.9's and release 1.10's RTL.
+   * - K4
+     - The top balanced its SRAM clock pins 0.1 ns ahead of their read registers, which the partition had dropped, and
+       ``u_loopstate``'s port was the earliest end of the flat spread.
+     - minor
+     - No SRAM lead at the top, as in the partition.
+     - ``make clock-skew`` and ``make sram-paths`` on release 1.10.
+   * - K5
+     - The bank-views check left out ``rst_n`` and ``ring_rst_n``, though ``shift`` times their recovery and removal, and the views
+       had no removal arc for either reset.
+     - minor
+     - The views keep both resets' recovery and removal arcs, and the check measures both resets in ``shift``.
+     - ``make bank-views`` on release 1.10, and ``bank-views-test``, which must see a view without ``rst_n``'s removal arc fail.

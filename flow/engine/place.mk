@@ -1,5 +1,8 @@
 # global placement
-export PLACE_DENSITY = 0.62
+# A target density of 0.58 spreads the lanes' multipliers over the band. At 0.62 global route could not clear
+# the overflow over g_lane[1] at the north end of the band, and took the trunk rule off clock nets there (build
+# of 7aaf9ee).
+export PLACE_DENSITY = 0.58
 
 # bands of the MAC logic during global placement
 # The window unit's lane sample registers join the band. In the south band beside u_window they drove the
