@@ -146,22 +146,22 @@ $(foreach corner,slow fast,$(eval $(call checks_boundary_timing,func,$(corner)))
 checks_port_driver := sg13g2_buf_4
 checks_port_load := 0.020
 # margins that the integration notes state for the chip team, by port group and corner: the gaps of build r10
-# (commit c20bd8f) rounded up to 10 ps, plus 50 ps
+# (commit c20bd8f), and for the two resets those of build r12 (commit d4f4d82), rounded up to 10 ps, plus 50 ps
 checks_view_margins_slow := rx_in {setup 0.24 hold 0.51} rx_ready {late 0.13 early 0.05} ref_in {setup 0.26 hold 0.50} \
   ref_ready {late 0.10 early 0.05} res_out {late 0.16 early 0.05} res_ready {setup 0.30 hold 0.47} ring_in {setup 0.09 \
   hold 0.35} ring_out {late 0.15 early 0.05} scan_in {setup 0.36 hold 0.52} scan_en {setup 0.48 hold 0.42} scan_ring \
   {late 0.18 early 0.05} scan_out {late 0.16 early 0.05} \
-  rst {setup 0.60 hold 0.70} ring_rst {setup 0.60 hold 0.70}
+  rst {setup 0.98 hold 1.37} ring_rst {setup 0.55 hold 0.28}
 checks_view_margins_typ := rx_in {setup 0.21 hold 0.29} rx_ready {late 0.05 early 0.08} ref_in {setup 0.21 hold 0.28} \
   ref_ready {late 0.05 early 0.09} res_out {late 0.05 early 0.09} res_ready {setup 0.23 hold 0.28} ring_in {setup 0.12 \
   hold 0.20} ring_out {late 0.05 early 0.06} scan_in {setup 0.26 hold 0.30} scan_en {setup 0.05 hold 0.32} scan_ring \
   {late 0.09 early 0.05} scan_out {late 0.05 early 0.08} \
-  rst {setup 0.40 hold 0.45} ring_rst {setup 0.40 hold 0.45}
+  rst {setup 0.48 hold 0.90} ring_rst {setup 0.29 hold 0.17}
 checks_view_margins_fast := rx_in {setup 0.20 hold 0.17} rx_ready {late 0.05 early 0.13} ref_in {setup 0.20 hold 0.18} \
   ref_ready {late 0.05 early 0.13} res_out {late 0.05 early 0.15} res_ready {setup 0.19 hold 0.18} ring_in {setup 0.14 \
   hold 0.12} ring_out {late 0.05 early 0.11} scan_in {setup 0.20 hold 0.20} scan_en {setup 0.05 hold 0.26} scan_ring \
   {late 0.05 early 0.06} scan_out {late 0.05 early 0.14} \
-  rst {setup 0.30 hold 0.35} ring_rst {setup 0.30 hold 0.35}
+  rst {setup 0.22 hold 0.63} ring_rst {setup 0.15 hold 0.10}
 checks_bank_view = $(checks_top_results)/pcc_bank_$(1).lib
 checks_bank_figures = $(checks_dir)/bank_views_view_$(1).txt
 checks_bank_view_session = CHECK_SCOPE=view CHECK_CORNER=$(checks_corner_$(1)) CHECK_LIBS="$(call checks_libs,$(1))" \
