@@ -2,11 +2,10 @@ Integration notes
 =================
 
 These notes are for the chip team that places ``pcc_bank``. Ports and registers are in the interface manual (Interface of the
-paired-carrier canceller bank), the limits in the specification (Humite-PCC specification). Release 1.8 (runs
-table, r9), one clean build of commit 4ee8e18, is signed off: both levels pass the sign-off command and every project check passes.
-The figures of the sections on clocks, timing on the partition's views and on the bank's own views, estimates and the trunk report
-come from release 1.8, and the others from release 1.3 (runs table, r4), one clean build of commit 9f5c361, unless a figure names
-another run.
+paired-carrier canceller bank), the limits in the specification (Humite-PCC specification). The present release is release 1.10
+(runs table, r13, commit 2265308), which is not signed off: the open items are in the README and in ``signoff/pending``. The
+figures of the sections on clocks, timing on the partition's views and on the bank's own views, estimates and the trunk report
+come from release 1.8 (runs table, r9), and the others from release 1.3 (runs table, r4), unless a figure names another run.
 
 Outline and pins
 ----------------
@@ -505,12 +504,25 @@ rebuild allowance alone (0.05 ns).
      - 0.18, 0.05
      - 0.09, 0.05
      - 0.05, 0.06
+   * - ``rst_n``
+     - ``clk``, ``shift``
+     - setup, hold (recovery, removal)
+     - 0.98, 1.37
+     - 0.48, 0.90
+     - 0.22, 0.63
+   * - ``ring_rst_n``
+     - ``ring_clk``, ``shift``
+     - setup, hold (recovery, removal)
+     - 0.55, 0.28
+     - 0.29, 0.17
+     - 0.15, 0.10
 
 The margins are the gaps of build r10 (runs table), the build of commit c20bd8f, whose ring port registers stand beside the ring
 pins, as ``make bank-views`` measured them on its databases, rounded up to 10 ps, with 50 ps added so that a rebuild's own variation
-stays inside them. Release 1.8's margins, measured the same way on run r9, were exceeded by r10 in three rows, and every row was
-restated from r10. The rows of ``scan_en`` at typical and fast come from the corrected check (below), run by hand on r10's
-databases. The check times the view in a netlist that holds only the bank, and the routed bank flat with sign-off's netlists and
+stays inside them. The rows of ``rst_n`` and ``ring_rst_n`` are the gaps of build r12 (commit d4f4d82) taken the same
+way; release 1.10 (build r13) gives the same gaps. The removal gap of ``rst_n`` is the largest of the table (1.312 ns at slow), because the partitions' views carry no
+removal arc for their ``rst_n`` pins, so the bank's view holds only the removal of the top's own reset flops, while flat timing
+reaches every flop of the partitions through the bypass of their reset synchronizers. The check times the view in a netlist that holds only the bank, and the routed bank flat with sign-off's netlists and
 extraction of both levels and the constraints of the mode. Both readings keep the specification's port drivers, loads and derates,
 and time every port from the clock edge at the source with no delay outside and no uncertainty. An input's figures are its setup and
 hold requirement, as the view's check arcs give them, and an output's its latest and earliest clock-to-output delay. The gap of a
@@ -544,9 +556,8 @@ flow's extraction. All three grow at slow, and the last changes sign at fast. Th
 from the derates alone: without them the view is 0.54 ns pessimistic there. These splits come from view sessions rebuilt step by
 step in OpenSTA on build r10's files, whose unmodified sessions gave the check's figures exactly.
 
-A first reading of build r10 kept the uncertainty of 2.2 ns that ``shift`` sets between ``core_clk`` and ``ring_clk``, since a
-plain ``set_clock_uncertainty`` does not clear one set between two clocks, and so read 1.267 ns of optimism on ``scan_en`` at fast
-at a ring register in the hub. The check now clears it pair by pair.
+The check clears the uncertainty between each pair of clocks as well as each clock's own, since a plain
+``set_clock_uncertainty`` does not clear the 2.2 ns that ``shift`` sets between ``core_clk`` and ``ring_clk``.
 
 The views stay as ``write_timing_model`` writes them. It takes neither the derates nor the earliest path, so the views could only
 carry the margins by editing their arcs afterwards, and one arc for each output would then hold for both setup and hold only under

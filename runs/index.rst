@@ -765,9 +765,74 @@ channels.
      - not run
      - not run
      - 43,563 cells, 590,462 um2
+   * - r12a
+     - 7aaf9ee
+     - pcc_engine
+     - release build stopped in global route: overflow over ``g_lane[1]`` not cleared in four rounds, trunk rule taken off five clock
+       nets (GRT-0273)
+     - -0.99 (placed)
+     - -8.13 (placed)
+     - not run
+     - overflow
+     - not run
+     - 56% design utilization at placement
+   * - t28
+     - 7aaf9ee
+     - pcc_engine
+     - one site of cell padding in global placement; stopped at the tree for its placed timing
+     - -3.90 (placed)
+     - -54.76 (placed)
+     - not run
+     - not run
+     - not run
+     - 56% design utilization at placement
+   * - t29
+     - 7aaf9ee
+     - pcc_engine
+     - placement density 0.58 (committed as d4f4d82): global route with no overflow after 9 extra iterations, no rule removed; its
+       folder went on as r12
+     - -0.81 (placed)
+     - -2.09 (placed)
+     - not run
+     - 0
+     - not run
+     - 56% design utilization at placement
+   * - r12
+     - d4f4d82
+     - pcc_engine
+     - release build in t29's folder: partition SIGNOFF OPEN (28 passed; open: mutants, 25 of 30); the machine was shut down during
+       the top's sign-off, and the folder was lost
+     - +0.091
+     - 0.00
+     - +0.057
+     - 0
+     - 0
+     - 43,469 cells, 598,585 um2
+   * - r13
+     - 2265308
+     - pcc_engine
+     - release 1.10 from an empty folder: SIGNOFF OPEN (28 passed; open: mutants, 25 of 30; ``--release``: FAIL on mutants);
+       every figure as r12
+     - +0.091
+     - 0.00
+     - +0.057
+     - 0
+     - 0
+     - 43,469 cells, 598,585 um2, 50.0%
+   * - r13
+     - 2265308
+     - pcc_bank
+     - as above, top: SIGNOFF OPEN (28 passed; open: levels, goals, ``bench_max_block_idle`` 164); every project check passes,
+       bank views 84 of 84 rows; flat spread 0.485 ns
+     - +0.190
+     - 0.00
+     - +0.035
+     - 0
+     - 0
+     - 46,828 cells, 899,928 um2, 51.7%
 
 Records: :doc:`p1_area`, :doc:`p3_test_controls`, :doc:`p4_top_area`, :doc:`p6_engine_cts`, :doc:`p7_engine_route`
-(p7 and p8), :doc:`p9_engine_signoff`, :doc:`p12_first_full_pass` (p12 to p14), :doc:`e1_outline` (e1 to e4 and p15), :doc:`e5_eco` (e5, e6, c1 to c5 and the release trial), :doc:`r1_release` (release 1.0), :doc:`t1_tree_eco` (t1 to t9), :doc:`r2_release` (release 1.1), :doc:`t10_sram_clock` (t10 and t11), :doc:`r3_release` (release 1.2), :doc:`r4_release` (release 1.3), :doc:`t12_trunk_last` (t12), :doc:`r5_release` (release 1.4), :doc:`t13_trunk_first` (t13), :doc:`r6_release` (release 1.5), :doc:`t14_trunk_in_flow` (t14), :doc:`t16_trunk_special` (t16 to t19), :doc:`r7_release` (release 1.6), :doc:`t20_trunk_widen` (t20), :doc:`r8_release` (release 1.7), :doc:`t21_trunk_spacing` (t21), :doc:`t22_ring_ports` (t22), :doc:`t23_test_mode` (t23, sign-off timing and scan shift on release 1.7's databases), :doc:`t24_repeat` (t24, detailed placement only), :doc:`r9_release` (release 1.8), :doc:`t25_repeat` (t25), :doc:`t26_ring_ports` (t26), :doc:`r10_release` (build r10), :doc:`r11_release` (release 1.9), :doc:`t27_hold_area` (t27, RTL trial). Setup and hold of p7 to p9, p12 to p15 and e3
+(p7 and p8), :doc:`p9_engine_signoff`, :doc:`p12_first_full_pass` (p12 to p14), :doc:`e1_outline` (e1 to e4 and p15), :doc:`e5_eco` (e5, e6, c1 to c5 and the release trial), :doc:`r1_release` (release 1.0), :doc:`t1_tree_eco` (t1 to t9), :doc:`r2_release` (release 1.1), :doc:`t10_sram_clock` (t10 and t11), :doc:`r3_release` (release 1.2), :doc:`r4_release` (release 1.3), :doc:`t12_trunk_last` (t12), :doc:`r5_release` (release 1.4), :doc:`t13_trunk_first` (t13), :doc:`r6_release` (release 1.5), :doc:`t14_trunk_in_flow` (t14), :doc:`t16_trunk_special` (t16 to t19), :doc:`r7_release` (release 1.6), :doc:`t20_trunk_widen` (t20), :doc:`r8_release` (release 1.7), :doc:`t21_trunk_spacing` (t21), :doc:`t22_ring_ports` (t22), :doc:`t23_test_mode` (t23, sign-off timing and scan shift on release 1.7's databases), :doc:`t24_repeat` (t24, detailed placement only), :doc:`r9_release` (release 1.8), :doc:`t25_repeat` (t25), :doc:`t26_ring_ports` (t26), :doc:`r10_release` (build r10), :doc:`r11_release` (release 1.9), :doc:`t27_hold_area` (t27, RTL trial), :doc:`r12_release` (r12a, t28, t29, r12 and release 1.10, r13). Setup and hold of p7 to p9, p12 to p15 and e3
 are sign-off's, on extracted parasitics, with the partition timed by its views at the top. Utilization is standard-cell area
 over the free area: 1,088,707 um2 of the partition up to p9, and from p12 on the utilization check's 1,084,655 um2 in the
 partition and 1,788,958 um2 at the top, and on the revised outline (e3, p15) 1,197,178 um2 and 1,740,090 um2.

@@ -5,22 +5,36 @@ complex FIR estimate of the hub's own echo from each receive sample, adapts the 
 echo delay. It is built in IHP SG13G2 for a 115 MHz core clock and a fifteen-year life, as a top level `pcc_bank` with four identical
 hardened partitions `pcc_engine` and 15 SRAMs.
 
-![pcc_bank routed (release 1.9)](runs/pcc_bank_final.png)
+![pcc_bank routed (release 1.10)](runs/pcc_bank_final.png)
 
-Release 1.9 is signed off: both levels pass the sign-off command and every project check passes. It is the build of commit
-d558f23 by `make -j2 RECORD=1 release` in a fresh checkout with an empty build folder, at the pinned 7 threads, with the steps after
-the top's sign-off run by hand in the same checkout in the target's order (the project checks five at a time), record in
-[runs/r11_release.rst](runs/r11_release.rst). `signoff run --release`, with an output folder of its own for each level, passes:
+Release 1.10 is build r13 of commit 2265308, by `make -j2 RECORD=1 signoff` in a fresh checkout with an empty build folder at the
+pinned 7 threads, with the project's checks and the other steps of `make release` run by hand in the same checkout as soon as
+their inputs existed (record in [runs/r12_release.rst](runs/r12_release.rst)). It mends two
+faults of release 1.9's RTL that tests at the bank's ports found, and the points of the flow and its checks that came with them
+(design review, K1 to K5):
 
-- `pcc_engine`: `SIGNOFF PASS pcc_engine: 30 passed` (setup +0.158 ns, hold +0.041 ns).
-- `pcc_bank`: `SIGNOFF PASS pcc_bank: 31 passed` (setup +0.411 ns, hold +0.050 ns; levels among them).
+- A `REARM` of a pair whose reference samples lag its receive samples stopped every pair for good. A re-arm now waits until the
+  pair has no block outstanding and none that could be sent, then sets the reference count to the receive count and passes the
+  pair's unsent blocks through (interface manual, "Registers"). The bench's `rearm` run re-arms pairs with lagging references.
+- Under full load the engines idled far longer than 4 cycles after some blocks. Residual credits now go to the engine with most
+  pending, and the engines batch their receive credit returns. The third cause, the top's one reference queue, which a sample
+  waiting for window room stops for every pair, is not mended, so the bound is missed (below).
+- The bench measures the idle cycles of every block at saturation (`FIGURE block_idle`, sign-off's goal `bench_max_block_idle`),
+  the top's clock balancing has no SRAM lead, and the bank-views check measures both resets in `shift`.
 
-A second clean build of the same commit at another checkout path and with another environment gave the same MD5 sums of both
-levels' final netlists and DEFs, as build r10 of commit c20bd8f had ([runs/r10_release.rst](runs/r10_release.rst)). Against
-release 1.8 (commit 4ee8e18, [runs/r9_release.rst](runs/r9_release.rst)) it carries the fixes of the hand-off review of release
-1.8 (design review, J1 to J9): a build that repeats in any checkout (trial t25, [runs/t25_repeat.rst](runs/t25_repeat.rst)), clock
-and hold margins, the bank views' measured margins, reset timing in test mode, the ring port registers beside the ring pins (trial
-t26, [runs/t26_ring_ports.rst](runs/t26_ring_ports.rst)) and checks that test the layout.
+Release 1.10 is not signed off. Both levels pass every check of the sign-off command but those listed in `signoff/pending`:
+
+- `pcc_engine`: `SIGNOFF OPEN pcc_engine (not signed off): 28 passed; open: mutants` (setup +0.091 ns, hold +0.057 ns). The
+  mutant check catches 25 of 30 against 26, because two mutants of the engine's wait for its window can no longer be reached at
+  the bank's ports.
+- `pcc_bank`: `SIGNOFF OPEN pcc_bank (not signed off): 28 passed; open: levels, goals` (setup +0.190 ns, hold +0.035 ns). The open
+  goal is `bench_max_block_idle`, 164 idle cycles against 4; `levels` is open because the partition is not signed off.
+
+Every project check passes on the release's databases (`make checks`, `make scan-shift`, `make four-state`), and each check fails
+on its bad input (`make checks-test`, `make scan-shift-test`). `signoff run --release`, with an output folder of its own for each level, fails on the
+items of `signoff/pending`: `SIGNOFF FAIL pcc_engine (not signed off): 29 passed; failed: mutants`. The top's `--release` run was not made: `--release`
+admits no pending row, and the top's goal and its `levels` item, which reads the partition's verdict, are open in the plain run.
+The hand-off collection (`make handoff-views`) passes, with the MD5 sums in the record.
 
 The flow routes the clock trunk first and alone on Metal4 and Metal5, and holds it as special wiring, which the router takes as
 fixed, while every other net is routed around it, in the route stage and in the ECO round (trial t16,
@@ -30,35 +44,35 @@ reached beyond pin access (release 1.6, 4 nets), so the top draws them again at 
 t20, [runs/t20_trunk_widen.rst](runs/t20_trunk_widen.rst); `flow/scripts/trunk_widen.tcl`). The trunk nets are every clock net
 above the last buffer level, the nets into clock gates among them, and while the trunk is held each of its segments outside pin
 access carries a box that keeps other nets at the rule's spacing (trial t21, [runs/t21_trunk_spacing.rst](runs/t21_trunk_spacing.rst)).
-The final variant is the ECO round's. The RTL is frozen at commit ed65e58;
-later RTL changes need a reason from a report, a review or a failing test.
+The final variant is the ECO round's. RTL changes after the freeze at commit ed65e58 need a reason from a report, a review or
+a failing test; those of release 1.10 are K1 and K2 of the design review.
 
 ## Targets and results
 
-Figures come from the release 1.9 build (commit d558f23, record r11): its sign-off and the project's own checks (`make checks`,
+Figures come from release 1.10 (build r13 of commit 2265308): its sign-off and the project's own checks (`make checks`,
 `make scan-shift`, `make four-state`). All runs are listed in [runs/index.rst](runs/index.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| outline | about 5:1; at most 1,600,000 um2 partition, 8,800,000 um2 bank | bank 6,660.00 x 1,319.64 um (5.05:1, 8,788,802 um2); partition 1,240.32 x 1,288.98 um (1,598,748 um2); sign-off's goals pass | release 1.9 |
-| core clock | 115 MHz (8.695 ns) at slow_1p08V_125C, 5% OCV, 4% aging | partition setup +0.158 ns; top +0.411 ns in func; flat +0.158 ns in func, +1.308 ns in shift | release 1.9 |
-| hold | fast and slow corners, 50 ps uncertainty | partition +0.041 ns; top +0.050 ns; flat +0.050 ns at fast | release 1.9 |
-| scan enable, shift | timed at the shift period with its budget | sign-off times `scan_en` to every scan flop in `shift` (19,174 timed endpoints in the partition, 53,135 at the top), and recovery and removal from the reset ports in the tester's window; the mode's worst paths at the top: setup +1.390 ns at slow, hold +0.050 ns at fast | release 1.9 |
-| throughput | 260 core cycles a block or less | 257 (`FIGURE block_cycles`) | bench `+case=workload` |
-| size | about 74,000 placed cells | 43,644 in each partition, 46,755 at the top | release 1.9 |
-| SRAMs | 15 | 15 | release 1.9 |
-| utilization | 52% partition, 54% top | partition 50.1% (600,204 um2 over 1,197,178 um2 of open rows), top 51.6% (897,440 over 1,740,090 um2); plain channels within 30 um | release 1.9 |
-| SRAM read paths | setup met at slow with the aging derate | every one of the 15 met, worst +0.581 ns (`u_engine0/u_window`) | release 1.9 |
-| clock skew, insertion | 0.6 ns, 5.1 ns | flat over every register and SRAM clock pin: spread 0.574 ns at slow (3.814 to 4.388 ns), 0.228 ns at fast, 0.359 ns at typical; ring clock 0.349 ns; partition port skew 0.149 ns and skew 0.275 ns at sign-off | release 1.9 |
-| clock slew | 0.5 ns at every tree pin, 150 ps at flop clock pins at typical | flat: no tree pin over 0.5 ns in either mode at any corner, worst 0.261 ns at slow; sign-off's typical flop check passes at both levels (worst 85.8 ps and 109.3 ps) | release 1.9 |
-| static IR drop | 1.2% partition, 0.8% top | partition 0.061%, top 0.049% (fed at the pins) | release 1.9 |
-| supply current density | 0.85 of the technology limits | no segment or via over at either level | release 1.9 |
-| clock trunk rule | Metal4 and Metal5, double width and spacing | partition: 0 of 901 trunk nets with a violation; top: 0 of 3,199; worst clearance 0.420 um at both levels | release 1.9 |
-| DRC, LVS, antennas, routing | clean | partition clean; top clean, with the partitions as black boxes | release 1.9 |
-| scan | 18 chains, 0011 and random shift | all chains pass on the final netlists, with the clocks in phase and with the ring clock 10 ns late; each reset asserted in test mode clears exactly its flops | release 1.9 |
-| coverage, mutants | 90% lines and branches; 85% and 70% | pass at both levels | release 1.9 |
-| bank views | margins for the chip team | 72 of 72 port groups, modes and corners within the margins of the integration notes | release 1.9 |
-| power | not a target | partition 50.8 mW, top 230.2 mW on the workload | release 1.9 |
+| outline | about 5:1; at most 1,600,000 um2 partition, 8,800,000 um2 bank | bank 6,660.00 x 1,319.64 um (5.05:1, 8,788,802 um2); partition 1,240.32 x 1,288.98 um (1,598,748 um2); sign-off's goals pass | release 1.10 |
+| core clock | 115 MHz (8.695 ns) at slow_1p08V_125C, 5% OCV, 4% aging | partition setup +0.091 ns; top +0.190 ns in func (on the partitions' views); flat +0.091 ns in func, +1.702 ns in shift | release 1.10 |
+| hold | fast and slow corners, 50 ps uncertainty | partition +0.057 ns; top +0.035 ns; flat +0.035 ns at fast | release 1.10 |
+| scan enable, shift | timed at the shift period with its budget | sign-off times `scan_en` to every scan flop in `shift` (19,174 timed endpoints in the partition, 53,149 at the top), and recovery and removal from the reset ports in the tester's window; flat in `shift`: setup +1.702 ns at slow, hold +0.035 ns at fast | release 1.10 |
+| throughput | one sample per engine every 16 cycles, at most 4 idle cycles per 16-sample block (260 cycles a block) | **missed**: up to 164 idle cycles after a block (`FIGURE block_idle` of the bench's `aligned` run; `workload` 41, `single` 0); mean 257 cycles a block over the workload (`FIGURE block_cycles`); `signoff/pending` | bench, release 1.10 RTL |
+| size | about 74,000 placed cells | 43,469 in each partition, 46,828 at the top | release 1.10 |
+| SRAMs | 15 | 15 | release 1.10 |
+| utilization | 52% partition, 54% top | partition 50.0% (598,585 um2 over 1,197,178 um2 of open rows), top 51.7% (899,928 over 1,740,090 um2); plain channels within 30 um | release 1.10 |
+| SRAM read paths | setup met at slow with the aging derate | every one of the 15 met, worst +0.802 ns (`u_window` of each engine) | release 1.10 |
+| clock skew, insertion | 0.6 ns, 5.1 ns | flat over every register and SRAM clock pin: spread 0.485 ns at slow (3.584 to 4.069 ns), 0.202 ns at fast, 0.304 ns at typical; ring clock 0.329 ns; partition port skew 0.136 ns and skew 0.264 ns at sign-off | release 1.10 |
+| clock slew | 0.5 ns at every tree pin, 150 ps at flop clock pins at typical | flat: no tree pin over 0.5 ns in either mode at any corner, worst 0.222 ns at slow; sign-off's typical flop check passes at both levels (worst 97.0 ps and 116.8 ps) | release 1.10 |
+| static IR drop | 1.2% partition, 0.8% top | partition 0.045%, top 0.050% (fed at the pins) | release 1.10 |
+| supply current density | 0.85 of the technology limits | no segment or via over at either level | release 1.10 |
+| clock trunk rule | Metal4 and Metal5, double width and spacing | partition: 0 of 1,016 trunk nets with a violation; top: 0 of 3,009; worst clearance 0.420 um at both levels | release 1.10 |
+| DRC, LVS, antennas, routing | clean | partition clean; top clean, with the partitions as black boxes | release 1.10 |
+| scan | 18 chains, 0011 and random shift | all chains pass on the final netlists, with the clocks in phase and with the ring clock 10 ns late; each reset asserted in test mode clears exactly its flops | release 1.10 |
+| coverage, mutants | 90% lines and branches; 85% and 70% | coverage passes at both levels; mutants: partition 25 of 30 (83.3%, control 95%), **missed**, `signoff/pending`; top 100%, control 90% | release 1.10 |
+| bank views | margins for the chip team | 84 of 84 port groups, modes and corners within the margins of the integration notes | release 1.10 |
+| power | not a target | partition 51.0 mW, top 229.3 mW on the workload | release 1.10 |
 
 ## Layout of the repository
 
@@ -117,32 +131,31 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator 5.046, Icarus Verilog,
 
 ## Open items
 
-`signoff/pending` lists the misses of the present flow, and release 1.9 leaves none there. Runs are recorded in `runs/` and listed in
-[runs/index.rst](runs/index.rst): releases 1.0 to 1.9 in `runs/r1_release.rst` to `runs/r9_release.rst` and
-`runs/r11_release.rst`, build r10 in `runs/r10_release.rst`, and the trials of each release in the files that the index names.
+`signoff/pending` lists the misses of the present flow. Runs are recorded in `runs/` and listed in
+[runs/index.rst](runs/index.rst): releases 1.0 to 1.10 in `runs/r1_release.rst` to `runs/r9_release.rst`, `runs/r11_release.rst`
+and `runs/r12_release.rst`, build r10 in `runs/r10_release.rst`, and the trials of each release in the files that the index names.
 
-- Release 2.0 (clip hold, `CONFIG` bit 5) is not built. The patch to a copy of the sources, the model's and the bench's burst
-  case and the estimate are in `eco/` (`make clip-hold`, `make clip-hold-test`, `make clip-hold-estimate`), with the layout ECO
-  scripts of both levels (`eco/clip_hold_engine.tcl`, `eco/clip_hold_bank.tcl`, `make clip-hold-layout`, `make
-  clip-hold-signoff`) and their sign-off configurations (`signoff/pcc_engine_clip.toml`, `signoff/pcc_bank_clip.toml`). Run on
-  copies of release 1.9's databases, both levels passed sign-off in these configurations, but the top's ECO breaks the clock
-  trunk rule on 3 clock nets (the new clock gate's nets and the command gate's, rerouted on Metal3), the top's passing database
-  had one net renamed by hand after a script fault since mended, and the targets have not run in one start
-  (`eco/clip_hold.rst`, "Results on release 1.9"). The top gains 145 cells by sign-off's size count, which leaves 73 under its
-  limit of 30,000.
-- Flat clock spread at slow is 0.574 ns against the specification's 0.6 ns (release 1.7: 0.451). Its ends were traced on build
-  r10, whose layout release 1.9 repeats: a hub clock-gate branch that the balancing step left 0.141 ns over its target, because
-  it pads only early branches, and `u_loopstate` 0.164 ns ahead of its read registers. A balancing round that also trims late
-  branches is expected to bring the spread to about 0.51 ns; it was not built.
-- Builds repeat at the pinned thread count: two builds of one commit at different paths and environments give the same results
-  stage by stage (t25, r10, release 1.9). Other thread counts are not expected to repeat a build.
-- The bank's own timing views are optimistic at its ports by up to 0.46 ns (hold of the `scan_in`, `rx_` and `ref_` inputs at
-  slow), and the integration notes give the margin a chip team must add at each
-  port group and corner ("Timing on the bank's own views"). The views are left as written.
-- Mutant survivors of sign-off's mutant check: partition 11, 13, 14 and 107, top 103 and 108. 14 and 108 act only in test mode and
-  are covered at gate level by the scan-shift reset sequences; 103 cannot be seen at the ports, because the scheduler's round-robin
-  phase, which the specification leaves free, spreads the dispatch of a block over 96 cycles; the others are stated in the
-  verification plan as out of reach of a test at the ports. The bench's twelve runs take about 45 s in all, over the 40 s that
-  sign-off advises for gatesim and mutants.
-- Release 1.8's bank views had a `min_clock_tree_path` larger than `max_clock_tree_path` on `clk` (3.169 against 1.192 ns at
-  slow); release 1.9's have 3.377 and 3.867 ns, and why 1.8's differed was not traced.
+- Throughput per block. Under full load an engine idles up to 164 cycles after a block (bench `aligned`), against 4. The top's one
+  reference queue takes a sample only when its pair's window has room, which at `d` = 15 is 14 samples of lead over the pair's
+  residuals, while the staging lets its receive samples run about 31 ahead, so one pair's waiting sample holds `ref_ready` low for
+  every pair. Trial t27 ([runs/t27_hold_area.rst](runs/t27_hold_area.rst), with its patch `runs/t27_hold_area.patch` on commit
+  7aaf9ee) holds up to 20 early samples a pair in the window SRAM's unused words and gives the engines a send queue of five. On the
+  RTL it meets the bound (most 2 idle cycles) and passes the bench and the engine test, at 2,569 more partition cells (an estimated
+  53.5% utilization against 52%), with placed timing 0.8 ns worse; it has not been laid out.
+- Partition mutants 2 and 27 act only on the engine's wait for a pass's window sample, which no traffic at the bank's ports reaches
+  once a re-arm passes unsent blocks through. A bench at the engine's own ports, which may send a header ahead of its references,
+  would reach them; sign-off's mutant check runs only the bank's testbench. The other survivors (partition 11, 13, 14 and 107, top
+  103 and 108) are stated in the verification plan. The bench's twelve runs took 77 s in all in the top's sign-off run of
+  release 1.10, over the 40 s that sign-off advises for gatesim and mutants.
+- Release 2.0 (clip hold, `CONFIG` bit 5) is not built. The patch (`eco/clip_hold.patch`) applies to the present sources and
+  `make clip-hold` passes on them. The layout ECO scripts (`eco/clip_hold_engine.tcl`, `eco/clip_hold_bank.tcl`, `make
+  clip-hold-layout`, `make clip-hold-signoff`) and their sign-off configurations were written for release 1.9's databases and
+  run at commit 55c77e4 on them (`eco/clip_hold.rst`); release 1.10's databases need them written again. Release 1.10's top has
+  29,875 cells by sign-off's size count (limit 30,000); the patch's 145 of release 1.9 would take it about 20 over.
+- The partition's global route is close to its limit: at a placement density of 0.62 the build of 7aaf9ee could not clear its
+  overflow, and at 0.58 it needed 9 extra iterations; the top needed 30.
+- Builds repeat at the pinned thread count (t25, r10, release 1.9). Build r13 gives every figure of build r12 (commit d4f4d82, the
+  same flow and RTL) that r12 measured before its folder was lost; the two builds' sums could not be compared
+  ([runs/r12_release.rst](runs/r12_release.rst)).
+- The bank's own timing views are optimistic at its ports, and the integration notes give the margin a chip team must add at
+  each port group and corner ("Timing on the bank's own views"). The views are left as written.
