@@ -276,7 +276,8 @@ out once the pair has no block outstanding and no complete block that could be s
 its reference samples), so the response waits until those blocks have run. It then takes the pair's receive count R, sets the
 reference count to R and clears the out-of-step flag. The pair's blocks that start before R and were not sent pass through: the
 complete ones, which lack reference samples that the re-arm skips, and the partly received one. The next reference sample taken is
-number R, and blocks that start at or after R run normally, though the window words before R that they read may be stale.
+number R, and blocks that start at or after R run normally. Their taps on samples ``m`` before R read the last sample written into
+the window slot of ``m`` (specification, "Engine"), which is stale.
 
 Loop-state word
 ~~~~~~~~~~~~~~~

@@ -48,8 +48,8 @@ Memories
      - coefficients at even and odd physical tap indices, word ``pair*16 + index/2``, I in bits 31:16 and Q in 15:0
    * - ``u_engine*/u_window``
      - RM_IHPSG13_2P_512x32_c2_bm_bist
-     - reference window, 64 samples of each of 12 pairs, word ``pair*32 + (m mod 64)/2``; even ``m`` in bits 15:0 and odd ``m`` in
-       31:16, each sample ``{i[7:0], q[7:0]}``
+     - reference window, 80 samples of each of 12 pairs in words ``pair*32`` to ``pair*32 + 31`` and ``384 + pair*8`` to
+       ``384 + pair*8 + 7`` (words 480 to 511 unused); even ``m`` in bits 15:0 and odd ``m`` in 31:16, each sample ``{i[7:0], q[7:0]}``
    * - ``u_rxbuf0``, ``u_rxbuf1``
      - RM_IHPSG13_2P_512x32_c2_bm_bist
      - receive staging, 1,024 words of ``{i[11:0], q[11:0]}`` in 256 pieces of four samples
@@ -149,8 +149,14 @@ pass of the pair reads the new value without a bypass.
 
 A pass needs 34 reference samples, ``x(n-d)`` to ``x(n-d-33)``, in 17 or 18 window words. Port A of ``u_window`` reads one word a cycle.
 Port B reads the extra words in fixed cycles of each pass and writes arriving reference samples in the other cycles. A port B write to
-the word that port A reads in that cycle is held one cycle. The engine keeps the index of the newest reference sample written for each
-local pair.
+the word that port A reads in that cycle is held one cycle.
+
+Each pair's 80 window samples form a ring, and ``x(m)`` is in slot ``(m + 16 w) mod 80``, where ``w`` counts the wraps of the pair's
+16-bit index. The ring is thus addressed as if the index counted on past 2^16, which 80 does not divide. The engine keeps ``w``
+(modulo 5) with the index of the newest sample written for each local pair, and counts a wrap when a sample whose index has bit 15
+clear follows one with bit 15 set. Slot ``s`` is in word ``s/2`` of the pair's ring, which is window word ``pair*32 + s/2`` for ring
+words 0 to 31 and ``384 + pair*8 + s/2 - 32`` for ring words 32 to 39. The window is larger than the 64 samples that a pass and a move
+need, so that a pair at ``d`` = 15 can take reference samples up to 30 ahead of its oldest unrun block (see the pair scheduler below).
 
 A pass starts when the engine holds a header, the pass's receive sample, a residual credit and room in its westward queue, and (unless
 the block passes through) the window holds ``x(n-d)``. Passes of consecutive blocks follow with no gap when these hold. The engine keeps
@@ -177,8 +183,11 @@ as run when its loop state is back in ``u_loopstate``. ``D`` is taken from each 
 are kept modulo 2^16 and compared by difference.
 
 Reference samples. A reference sample of pair ``p`` is sample ``m = F``. It is a breach if ``m >= R``. Otherwise it is taken only if
-``m <= S - D + 29``, because it overwrites ``x(m-64)`` and a pass at or after ``S`` reads back to ``x(S - D - 34)`` (allowing one move).
-While it waits, ``ref_ready`` is low.
+``m <= S - D + 45``, because it overwrites ``x(m-80)`` and a pass at or after ``S`` reads back to ``x(S - D - 34)`` (allowing one move).
+While it waits, ``ref_ready`` is low. The receive staging lets a pair run up to about 31 samples ahead of ``S``, and a source may send
+each reference sample right after its receive sample, so at ``D`` = 15 a window of 64 samples (``m <= S - D + 29``) made the waiting
+sample hold every other pair's reference samples back long enough to leave engines idle. With 80 samples every pair takes 16
+more samples ahead, so that while one sample waits, the other pairs' next blocks already have their references.
 
 Dispatch. The oldest complete block of a pair, starting at sample ``nb``, may be sent to its engine when all of these hold:
 

@@ -4,7 +4,7 @@ PAIRS = 48
 LOCAL_PAIRS = 12
 TAPS = 32
 BLOCK = 16
-WINDOW = 64
+WINDOW = 80
 RX_BITS = 12
 COEF_BITS = 16
 ACC_BITS = 28
@@ -105,16 +105,34 @@ class Pair:
 
     def __init__(self):
         self.window = [(0, 0)] * WINDOW
+        self.newest = None
+        self.wraps = 0
         self.coef = [(0, 0)] * TAPS
         self.state = LoopState()
         self.moved = False
         self.peak_accumulator = 0
 
+    def slot(self, index):
+        # the ring is addressed as if the 16-bit index counted on past each wrap
+        index &= 0xFFFF
+        wraps = self.wraps
+        if index >> 15 and not self.newest >> 15:
+            wraps -= 1
+        return (index + 16 * wraps) % WINDOW
+
     def write_reference(self, index, i, q):
-        self.window[index % WINDOW] = (i, q)
+        index &= 0xFFFF
+        if self.newest is None:
+            self.wraps = 0
+        elif self.newest >> 15 and not index >> 15:
+            self.wraps += 1
+        self.newest = index
+        self.window[self.slot(index)] = (i, q)
 
     def reference_at(self, index):
-        return self.window[index % WINDOW]
+        if self.newest is None:
+            return (0, 0)
+        return self.window[self.slot(index)]
 
     def tap(self, k):
         return self.coef[(k + self.state.base) % TAPS]
@@ -154,13 +172,13 @@ class Pair:
             c_i, c_q = self.coef[physical]
             if k == zero_tap:
                 c_i, c_q = 0, 0
-            x_i, x_q = self.window[(n - offset - k) % WINDOW]
+            x_i, x_q = self.reference_at(n - offset - k)
             products.append((c_i * x_i - c_q * x_q, c_i * x_q + c_q * x_i))
             if energy is not None:
                 energy[k] = (c_i >> 8) ** 2 + (c_q >> 8) ** 2
             if update:
                 e_i, e_q = error
-                y_i, y_q = self.window[(n - 2 - offset - k) % WINDOW]
+                y_i, y_q = self.reference_at(n - 2 - offset - k)
                 g_i = e_i * y_i + e_q * y_q
                 g_q = e_q * y_i - e_i * y_q
                 c_i = saturate(c_i + ((g_i + rounding) >> shift), COEF_BITS)

@@ -7,7 +7,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import pcc_model
-from pcc_model import (BLOCK, BREACH, CONFIG, CONTROL, ERR_PAIR, ERR_START, ID, LOOPSTATE, PAIRS, PSTATUS, REARM,
+from pcc_model import (BLOCK, WINDOW, BREACH, CONFIG, CONTROL, ERR_PAIR, ERR_START, ID, LOOPSTATE, PAIRS, PSTATUS, REARM,
                        STATUS, TAPS, Bank, LoopState, Pair, saturate)
 
 
@@ -432,7 +432,7 @@ def check_reset_values(fault):
             for word in range(4):
                 expected[LOOPSTATE + 4 * pair + word] = 0
         wrong = [f"{address:04x}" for address, value in expected.items() if bank.read(address) != value]
-        clear = all(pair.coef == [(0, 0)] * TAPS and pair.window == [(0, 0)] * 64 for pair in bank.pairs)
+        clear = all(pair.coef == [(0, 0)] * TAPS and pair.window == [(0, 0)] * WINDOW for pair in bank.pairs)
         clear = clear and all(stream.received == 0 and stream.referenced == 0 for stream in bank.streams)
     finally:
         pcc_model.CONTROL_RESET = saved

@@ -6,7 +6,8 @@ package pcc_pkg;
   localparam int LOCAL_PAIRS = 12;
   localparam int TAPS = 32;
   localparam int BLOCK = 16;
-  localparam int WINDOW = 64;
+  localparam int WINDOW = 80;
+  localparam int WINDOW_WORDS = WINDOW / 2;
 
   // sample and coefficient widths
   localparam int RX_W = 12;
@@ -118,5 +119,15 @@ package pcc_pkg;
   } coll_msg_t;
 
   localparam int COLL_W = $bits(coll_msg_t);
+
+  // Window ring row (slot / 16) of sample m of a pair whose index has wrapped
+  // past 2^16 'wraps' times (modulo 5): (m / 16 + wraps) mod 5, so that the
+  // ring of 80 is addressed as if the index counted on. As 16 is 1 modulo 5,
+  // the three digits of m / 16 are added.
+  function automatic logic [2:0] window_row(logic [11:0] block, logic [2:0] wraps);
+    logic [5:0] sum;
+    sum = 6'(block[11:8]) + 6'(block[7:4]) + 6'(block[3:0]) + 6'(wraps);
+    return 3'(sum % 6'd5);
+  endfunction
 
 endpackage

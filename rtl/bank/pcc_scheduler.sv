@@ -171,7 +171,7 @@ module pcc_scheduler (
     check_offset <= offset[head_pair];
   end
 
-  // Taken only if index <= S - D + 29: the sample overwrites x(index - 64),
+  // Taken only if index <= S - D + 45: the sample overwrites x(index - 80),
   // and a pass at or after S reads back to x(S - D - 34) allowing one move.
   assign window_room = check_residual + 16'(pcc_pkg::WINDOW - 35) - {12'd0, check_offset} - head_index;
   assign window_ok = $signed(window_room) >= 0;

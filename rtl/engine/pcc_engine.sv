@@ -36,7 +36,10 @@ module pcc_engine
   localparam int SAMPLE_W = 2 * REF_W;
   localparam int PRODUCT_W = 22;
   localparam int SCALED_W = 14;
-  localparam int SEND_SLOTS = 4;
+  // A block's last pass reserves two send entries (residual and saved state),
+  // and engine 0 sends only between forwarded messages, so with four entries
+  // its last passes waited for room.
+  localparam int SEND_SLOTS = 5;
   localparam int FREE_W = $clog2(SEND_SLOTS + 1);
   localparam int REFERENCE_W = 4 + INDEX_W + SAMPLE_W;
 
@@ -165,6 +168,7 @@ module pcc_engine
   logic [3:0] lookup_pair;
   logic lookup_valid;
   logic [INDEX_W-1:0] lookup_index;
+  logic [2:0] lookup_wraps;
   logic [STAGES-1:0] token_valid;
   logic [STAGES-1:0][4:0] token_count;
   logic [3:0] block_pair;
@@ -175,12 +179,12 @@ module pcc_engine
   loop_state_t block_state;
   logic [3:0] issue_pair;
   logic [3:0] issue_pass;
-  logic [4:0] issue_word;
+  logic [5:0] issue_word;
   logic issue_bypass;
   logic issue_update;
   logic issue_cont;
   logic [3:0] address_pair;
-  logic [4:0] address_word;
+  logic [5:0] address_word;
   logic [4:0] address_base;
   logic address_bypass;
   logic address_wrap;
@@ -225,6 +229,7 @@ module pcc_engine
     .lookup_pair(lookup_pair),
     .lookup_valid(lookup_valid),
     .lookup_index(lookup_index),
+    .lookup_wraps(lookup_wraps),
     .token_valid(token_valid),
     .token_count(token_count),
     .block_pair(block_pair),
@@ -301,6 +306,7 @@ module pcc_engine
     .lookup_pair(lookup_pair),
     .lookup_valid(lookup_valid),
     .lookup_index(lookup_index),
+    .lookup_wraps(lookup_wraps),
     .a_enable(window_a_enable),
     .a_write(window_a_write),
     .a_addr(window_a_addr),

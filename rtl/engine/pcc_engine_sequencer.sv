@@ -42,6 +42,7 @@ module pcc_engine_sequencer
   output logic [3:0]                 lookup_pair,
   input  logic                       lookup_valid,
   input  logic [INDEX_W-1:0]         lookup_index,
+  input  logic [2:0]                 lookup_wraps,
 
   // one token a cycle of a pass, delayed by stage
   output logic [STAGES-1:0]          token_valid,
@@ -58,14 +59,14 @@ module pcc_engine_sequencer
   // pass at issue
   output logic [3:0]                 issue_pair,
   output logic [3:0]                 issue_pass,
-  output logic [4:0]                 issue_word,
+  output logic [5:0]                 issue_word,
   output logic                       issue_bypass,
   output logic                       issue_update,
   output logic                       issue_cont,
 
   // pass at the address stage
   output logic [3:0]                 address_pair,
-  output logic [4:0]                 address_word,
+  output logic [5:0]                 address_word,
   output logic [4:0]                 address_base,
   output logic                       address_bypass,
   output logic                       address_wrap,
@@ -131,15 +132,19 @@ module pcc_engine_sequencer
   logic r1_bypass;
   logic r1_last;
   logic [INDEX_W-1:0] r1_lead;
+  logic [2:0] r1_wraps;
   logic r2_ready;
   logic r2_new;
   logic [3:0] r2_pair;
-  logic [5:0] r2_m;
+  logic r2_m_odd;
+  logic [5:0] r2_word;
+  logic r2_far;
   logic r2_bypass;
   logic r2_last;
   logic [1:0] need;
 
-  logic [5:0] issue_m;
+  logic issue_m_odd;
+  logic [5:0] issue_word_reg;
   logic [4:0] issue_base;
   logic [3:0] issue_step;
   logic issue_wrap;
@@ -164,6 +169,10 @@ module pcc_engine_sequencer
   assign lookup_pair = r1_pair;
   assign r1_lead = lookup_index - r1_m;
 
+  // window word of x(m), one wrap back if m precedes the newest's wrap
+  assign r1_wraps = (r1_m[INDEX_W-1] && !lookup_index[INDEX_W-1]) ? ((lookup_wraps == 3'd0) ? 3'd4 : lookup_wraps - 3'd1)
+                  : lookup_wraps;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       r1_valid <= 1'b0;
@@ -183,7 +192,9 @@ module pcc_engine_sequencer
 
     r2_new <= r1_new;
     r2_pair <= r1_pair;
-    r2_m <= r1_m[5:0];
+    r2_m_odd <= r1_m[0];
+    r2_word <= {window_row(r1_m[INDEX_W-1:4], r1_wraps), r1_m[3:1]};
+    r2_far <= r1_lead >= INDEX_W'(WINDOW);
     r2_bypass <= r1_bypass;
     r2_last <= r1_last;
   end
@@ -237,6 +248,14 @@ module pcc_engine_sequencer
     if (rst_n) begin
       assert (!(grant_valid && {1'b0, credit} + {1'b0, grant_count} > 5'(RESIDUAL_SLOTS)))
         else $error("sequencer: residual credit overflow");
+    end
+  end
+
+  // x(m) must be among the pair's last WINDOW samples
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(start && !r2_bypass && r2_far))
+        else $error("sequencer: pass read beyond the window");
     end
   end
 
@@ -299,7 +318,8 @@ module pcc_engine_sequencer
   always_ff @(posedge issue_clk) begin
     issue_pair <= r2_pair;
     issue_pass <= r2_new ? 4'd0 : next_pass;
-    issue_m <= r2_m;
+    issue_m_odd <= r2_m_odd;
+    issue_word_reg <= r2_word;
     issue_bypass <= r2_bypass;
     issue_update <= header.adapt && !r2_bypass;
     issue_cont <= header.cont;
@@ -310,7 +330,7 @@ module pcc_engine_sequencer
     issue_sample <= receive_head;
   end
 
-  assign issue_word = issue_m[5:1];
+  assign issue_word = issue_word_reg;
 
   // tokens
   logic token_clk;
@@ -354,7 +374,7 @@ module pcc_engine_sequencer
 
   always_ff @(posedge address_clk) begin
     address_pair <= issue_pair;
-    address_word <= issue_m[5:1];
+    address_word <= issue_word_reg;
     address_base <= issue_base;
     address_bypass <= issue_bypass;
     address_wrap <= issue_wrap;
@@ -370,7 +390,7 @@ module pcc_engine_sequencer
 
   always_ff @(posedge lane_clk) begin
     lane_base_odd <= issue_base[0];
-    lane_m_odd <= issue_m[0];
+    lane_m_odd <= issue_m_odd;
     lane_wrap <= issue_wrap;
     lane_dir <= issue_dir;
   end

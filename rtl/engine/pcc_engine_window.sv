@@ -18,7 +18,7 @@ module pcc_engine_window
   input  logic [4:0]                      issue_count,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [3:0]                      issue_pair,
-  input  logic [4:0]                      issue_word,
+  input  logic [5:0]                      issue_word,
   input  logic                            issue_bypass,
 
   // pass at the address stage: port A streams the rest
@@ -28,7 +28,7 @@ module pcc_engine_window
   input  logic [4:0]                      address_count,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [3:0]                      address_pair,
-  input  logic [4:0]                      address_word,
+  input  logic [5:0]                      address_word,
   input  logic                            address_bypass,
 
   // pass at the lane stage
@@ -48,6 +48,7 @@ module pcc_engine_window
   input  logic [3:0]                      lookup_pair,
   output logic                            lookup_valid,
   output logic [INDEX_W-1:0]              lookup_index,
+  output logic [2:0]                      lookup_wraps,
 
   // u_window
   output logic                            a_enable,
@@ -69,6 +70,10 @@ module pcc_engine_window
   logic [3:0] reference_pair;
   logic [INDEX_W-1:0] reference_index;
   logic [SAMPLE_W-1:0] reference_sample;
+  logic [2:0] reference_wraps;
+  logic [LOCAL_PAIRS-1:0] newest_valid;
+  logic [INDEX_W-1:0] newest_index [LOCAL_PAIRS];
+  logic [2:0] newest_wraps [LOCAL_PAIRS];
   logic [3:0] issue_pair_index;
   logic [3:0] address_pair_index;
   logic [3:0] lane_pair_index;
@@ -98,6 +103,22 @@ module pcc_engine_window
     assign lane_phase = lane_count[0];
   end
 
+  // Each pair's WINDOW_WORDS words are a ring of WINDOW samples, with x(m) in
+  // the half that m's parity selects. Ring words 0 to 31 of a pair are at
+  // pair * 32, words 32 to 39 at 384 + pair * 8.
+  function automatic logic [8:0] ring_addr(logic [3:0] pair, logic [5:0] word);
+    return word[5] ? {2'b11, pair, word[2:0]} : {pair, word[4:0]};
+  endfunction
+
+  function automatic logic [8:0] window_addr(logic [3:0] pair, logic [5:0] word, logic [4:0] back);
+    logic [6:0] offset;
+    offset = {1'b0, word} - {2'b0, back};
+    if (offset[6]) begin
+      offset = offset + 7'(WINDOW_WORDS);
+    end
+    return ring_addr(pair, offset[5:0]);
+  endfunction
+
   // port A stream address, one cycle ahead so that reference writes can
   // be checked against it
   logic stream_enable;
@@ -112,20 +133,26 @@ module pcc_engine_window
   end
 
   always_ff @(posedge clk) begin
-    stream_addr <= {address_pair, address_word - 5'(address_pair_index) - 5'd2};
+    stream_addr <= window_addr(address_pair, address_word, 5'(address_pair_index) + 5'd2);
   end
 
   // port B: the two newest words of a pass, else a reference write
   logic newest_read;
   logic [8:0] newest_addr;
   logic [8:0] reference_addr;
+  logic [3:0] head_pair;
+  logic [INDEX_W-1:0] head_index;
+  logic forward;
+  logic prior_valid;
+  logic [2:0] prior_wraps;
+  logic prior_high;
+  logic [2:0] head_wraps;
   logic reference_write;
   logic staged;
   logic stage_clk;
 
   assign newest_read = issue_valid && issue_phase_zero && !issue_bypass && issue_pair_index < 4'd2;
-  assign newest_addr = {issue_pair, issue_word - 5'(issue_pair_index)};
-  assign reference_addr = {reference_pair, reference_index[5:1]};
+  assign newest_addr = window_addr(issue_pair, issue_word, 5'(issue_pair_index));
 
   // the macro has no conflict handling, so a write to the word that port A
   // reads next cycle is held for a cycle
@@ -150,8 +177,23 @@ module pcc_engine_window
     .gated_clk(stage_clk)
   );
 
+  // A pair's index has wrapped when a sample with bit 15 clear follows one
+  // with it set. The staged sample stands in for the pair's newest while it
+  // is written in the cycle of the pop.
+  assign head_pair = reference[4+INDEX_W+SAMPLE_W-1 -: 4];
+  assign head_index = reference[INDEX_W+SAMPLE_W-1 -: INDEX_W];
+  assign forward = staged && reference_pair == head_pair;
+  assign prior_valid = forward || (head_pair < 4'(LOCAL_PAIRS) && newest_valid[head_pair]);
+  assign prior_wraps = forward ? reference_wraps : newest_wraps[head_pair];
+  assign prior_high = forward ? reference_index[INDEX_W-1] : newest_index[head_pair][INDEX_W-1];
+  assign head_wraps = !prior_valid ? 3'd0
+                    : (prior_high && !head_index[INDEX_W-1]) ? ((prior_wraps == 3'd4) ? 3'd0 : prior_wraps + 3'd1)
+                    : prior_wraps;
+
   always_ff @(posedge stage_clk) begin
     {reference_pair, reference_index, reference_sample} <= reference;
+    reference_wraps <= head_wraps;
+    reference_addr <= ring_addr(head_pair, {window_row(head_index[INDEX_W-1:4], head_wraps), head_index[3:1]});
   end
 
   // port flops
@@ -190,13 +232,11 @@ module pcc_engine_window
   assign b_wdata = {b_sample, b_sample};
   assign b_mask = {{SAMPLE_W{b_high}}, {SAMPLE_W{b_low}}};
 
-  // newest written index per local pair, compared by difference
-  logic [LOCAL_PAIRS-1:0] newest_valid;
-  logic [INDEX_W-1:0] newest_index [LOCAL_PAIRS];
-
+  // newest written index and wrap count per local pair
   for (genvar p = 0; p < LOCAL_PAIRS; p++) begin : g_newest
     logic newest_clk;
     logic [INDEX_W-1:0] index;
+    logic [2:0] wraps;
 
     pcc_clock_gate u_gate (
       .clk(clk),
@@ -207,9 +247,11 @@ module pcc_engine_window
 
     always_ff @(posedge newest_clk) begin
       index <= reference_index;
+      wraps <= reference_wraps;
     end
 
     assign newest_index[p] = index;
+    assign newest_wraps[p] = wraps;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -222,6 +264,7 @@ module pcc_engine_window
 
   assign lookup_valid = lookup_pair < 4'(LOCAL_PAIRS) && newest_valid[lookup_pair];
   assign lookup_index = newest_index[lookup_pair];
+  assign lookup_wraps = newest_wraps[lookup_pair];
 
   // output registers, straight from the macro pins
   logic a_arrive;

@@ -8,7 +8,7 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
-from pcc_model import BLOCK, LOCAL_PAIRS, Pair  # noqa: E402
+from pcc_model import BLOCK, LOCAL_PAIRS, WINDOW, Pair  # noqa: E402
 
 ENGINES = 2
 
@@ -103,7 +103,7 @@ class Case:
         self.expected.append(f"S {engine} {local:x} {edge_hit} {edge_dir} {saved.pack():016x}")
 
     def write(self, path):
-        # a reference sample m overwrites x(m-64), which passes with n-d up to m-31 still read: it is
+        # a reference sample m overwrites x(m-80), which passes with n-d up to m-47 still read: it is
         # sent once that many residuals of the pair have come back
         with open(path + ".stim", "w") as stim:
             for engine in range(ENGINES):
@@ -113,7 +113,7 @@ class Case:
                         passes = self.pairs[engine][local].passes
                         release = 0
                         for number, (lead, bypass) in enumerate(passes):
-                            if not bypass and lead <= m - 31:
+                            if not bypass and lead <= m - (WINDOW - 33):
                                 release = number + 1
                         message = f"F {local:x} {m & 0xFFFF:04x} {x_i & 0xFF:02x} {x_q & 0xFF:02x} {release:x}"
                     stim.write(f"{engine} {message}\n")
