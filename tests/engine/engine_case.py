@@ -48,6 +48,7 @@ class Local:
         self.model = Pair()
         self.received = origin
         self.referenced = origin
+        self.held = None
         self.passes = []
 
 
@@ -86,11 +87,7 @@ class Case:
 
         last_needed = start + BLOCK - 1 - before.offset
         while entry.referenced <= last_needed:
-            m = entry.referenced
-            x_i, x_q = entry.stream.x(m)
-            model.write_reference(m, x_i, x_q)
-            self.messages[engine].append(["F", local, m, x_i, x_q])
-            entry.referenced += 1
+            self.reference(engine, local)
 
         residuals, edge = model.run_block(start, samples, step=step, adapt=adapt, threshold=threshold,
                                           limit=limit, bypass=bypass)
@@ -102,6 +99,24 @@ class Case:
         edge_dir = int(edge == 'late')
         self.expected.append(f"S {engine} {local:x} {edge_hit} {edge_dir} {saved.pack():016x}")
 
+    def reference(self, engine, local):
+        entry = self.pairs[engine][local]
+        m = entry.referenced
+        hold = len(entry.passes) + 1 if m == entry.held else 0
+        x_i, x_q = entry.stream.x(m)
+        entry.model.write_reference(m, x_i, x_q)
+        self.messages[engine].append(["F", local, m, x_i, x_q, hold])
+        entry.referenced += 1
+
+    def jump(self, engine, local, step, hold=True):
+        # The references run on to step before the next block's start and then continue at that start,
+        # as after a re-arm. The sample at the start waits for the block's first residual.
+        entry = self.pairs[engine][local]
+        while entry.referenced <= entry.received - step:
+            self.reference(engine, local)
+        entry.referenced = entry.received
+        entry.held = entry.received if hold else None
+
     def write(self, path):
         # a reference sample m overwrites x(m-80), which passes with n-d up to m-47 still read: it is
         # sent once that many residuals of the pair have come back
@@ -109,12 +124,12 @@ class Case:
             for engine in range(ENGINES):
                 for message in self.messages[engine]:
                     if isinstance(message, list):
-                        _, local, m, x_i, x_q = message
+                        _, local, m, x_i, x_q, hold = message
                         passes = self.pairs[engine][local].passes
-                        release = 0
+                        release = hold
                         for number, (lead, bypass) in enumerate(passes):
                             if not bypass and lead <= m - (WINDOW - 33):
-                                release = number + 1
+                                release = max(release, number + 1)
                         message = f"F {local:x} {m & 0xFFFF:04x} {x_i & 0xFF:02x} {x_q & 0xFF:02x} {release:x}"
                     stim.write(f"{engine} {message}\n")
         with open(path + ".exp", "w") as exp:
@@ -159,18 +174,32 @@ def extreme(case):
             case.block(engine, local, step=0, limit=0)
 
 
+def rearm(case, hold):
+    # d = 15 and no moves, jumps of 15 and 4 on engine 0 and of 7 across the wrap on engine 1
+    case.pair(0, 3, [(20, 1.0), (21, -0.5)], gain=4.0, offset=15, base=9)
+    case.pair(1, 7, [(18, 1.0), (19, 0.6)], gain=5.0, offset=15, base=22, origin=65536 + 4 - 7 * BLOCK)
+    for engine, local, blocks, jumps in ((0, 3, 14, {6: 15, 11: 4}), (1, 7, 10, {7: 7})):
+        for number in range(blocks):
+            if number in jumps:
+                case.jump(engine, local, jumps[number], hold)
+            case.block(engine, local, step=1, limit=0)
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("name", choices=["saturate", "moves", "extreme"])
+    parser.add_argument("name", choices=["saturate", "moves", "extreme", "rearm"])
     parser.add_argument("path")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--blocks", type=int, default=3)
+    parser.add_argument("--prompt", action="store_true", help="rearm: send the jumped sample without a hold")
     args = parser.parse_args()
     case = Case(args.seed)
     if args.name == "saturate":
         saturate(case, args.blocks)
     elif args.name == "moves":
         moves(case)
+    elif args.name == "rearm":
+        rearm(case, not args.prompt)
     else:
         extreme(case)
     case.write(args.path)

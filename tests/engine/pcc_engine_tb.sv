@@ -105,6 +105,52 @@ module pcc_engine_tb;
     end
   end
 
+  // index jumps of a pair's reference stream, against the header and first pass of the block
+  // that starts at the new index
+  typedef struct {
+    int engine;
+    int pair;
+    int from;
+    int to;
+    int written;
+  } jump_t;
+
+  jump_t jumps [$];
+  int header_cycle [int];
+  int pass_cycle [int];
+  int last_index [ENGINES][LOCAL_PAIRS];
+
+  for (genvar e = 0; e < ENGINES; e++) begin : g_order
+    always @(posedge clk) begin
+      if (g_engine[e].u_engine.u_dist_stop.take_header) begin
+        header_t header;
+        int key;
+        header = header_t'(g_engine[e].u_engine.u_dist_stop.take_payload);
+        key = (e << 20) | (int'(header.pair) << 16) | int'(header.start);
+        if (!header_cycle.exists(key)) header_cycle[key] = cycle;
+      end
+      if (g_engine[e].u_engine.u_sequencer.start && g_engine[e].u_engine.u_sequencer.r2_new) begin
+        header_t header;
+        int key;
+        header = g_engine[e].u_engine.u_sequencer.header;
+        key = (e << 20) | (int'(header.pair) << 16) | int'(header.start);
+        if (!pass_cycle.exists(key)) pass_cycle[key] = cycle;
+      end
+      if (g_engine[e].u_engine.u_window_unit.reference_write) begin
+        int pair;
+        int index;
+        pair = int'(g_engine[e].u_engine.u_window_unit.reference_pair);
+        index = int'(g_engine[e].u_engine.u_window_unit.reference_index);
+        if (pair < LOCAL_PAIRS) begin
+          if (last_index[e][pair] >= 0 && index != ((last_index[e][pair] + 1) & 16'hffff)) begin
+            jumps.push_back('{engine: e, pair: pair, from: last_index[e][pair], to: index, written: cycle});
+          end
+          last_index[e][pair] = index;
+        end
+      end
+    end
+  end
+
   function automatic dist_msg_t message(int engine, string text, output int kind, output int wait_for);
     dist_msg_t value;
     header_t header;
@@ -306,7 +352,10 @@ module pcc_engine_tb;
       for (int k = 0; k < 64; k++) grant_later[e][k] = 0;
       sendable_since[2*e] = -1;
       sendable_since[2*e+1] = -1;
-      for (int p = 0; p < LOCAL_PAIRS; p++) residuals_seen[e][p] = 0;
+      for (int p = 0; p < LOCAL_PAIRS; p++) begin
+        residuals_seen[e][p] = 0;
+        last_index[e][p] = -1;
+      end
     end
     dist_valid[0] = 1'b0;
     dist_data[0] = '0;
@@ -332,6 +381,18 @@ module pcc_engine_tb;
         $display("ERROR: engine %0d: %0d stimulus lines not sent", e, stimulus[2*e].size() + stimulus[2*e+1].size());
         errors++;
       end
+    end
+    foreach (jumps[k]) begin
+      int key;
+      int header_at;
+      int pass_at;
+      string order;
+      key = (jumps[k].engine << 20) | (jumps[k].pair << 16) | jumps[k].to;
+      header_at = header_cycle.exists(key) ? header_cycle[key] : -1;
+      pass_at = pass_cycle.exists(key) ? pass_cycle[key] : -1;
+      order = pass_at >= 0 && pass_at < jumps[k].written ? "pass first" : "write first";
+      $display("FIGURE rearm engine %0d pair %0d index %04x to %04x: header cycle %0d, first pass cycle %0d, written cycle %0d (%s)",
+               jumps[k].engine, jumps[k].pair, jumps[k].from, jumps[k].to, header_at, pass_at, jumps[k].written, order);
     end
     if (cycle >= TIMEOUT) $display("ERROR: time-out");
     $display("%s: %0d cycles, %0d errors", errors == 0 && cycle < TIMEOUT ? "ENGINE PASS" : "ENGINE FAIL", cycle,

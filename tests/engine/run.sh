@@ -23,6 +23,8 @@ mkdir -p "$out"
 python3 "$root/tests/engine/engine_case.py" saturate "$out/saturate" --blocks 3
 python3 "$root/tests/engine/engine_case.py" moves "$out/moves"
 python3 "$root/tests/engine/engine_case.py" extreme "$out/extreme"
+python3 "$root/tests/engine/engine_case.py" rearm "$out/rearm"
+python3 "$root/tests/engine/engine_case.py" rearm "$out/rearm_prompt" --prompt
 
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -DFUNCTIONAL --timescale 1ns/1ps \
   -Mdir "$out/obj" --top-module pcc_engine_tb -o pcc_engine_tb \
@@ -35,7 +37,9 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN
 status=0
 # the credit-limited runs time a pass start so that the first read after a
 # move to an earlier window meets the write-back of the previous pass
-for run in "saturate" "moves" "extreme" "saturate +stall" "moves +stall" \
+# rearm holds each jumped sample until the first residual of the block that starts at it, so that
+# the first pass runs on the old samples, and rearm_prompt sends the sample at once
+for run in "saturate" "moves" "extreme" "rearm" "saturate +stall" "moves +stall" "rearm +stall" "rearm_prompt" \
            "moves +credits=2 +grant_lag=1" "moves +credits=2 +grant_lag=7" "moves +credits=3 +grant_lag=17"; do
   set -- $run
   case_name=$1
@@ -43,7 +47,13 @@ for run in "saturate" "moves" "extreme" "saturate +stall" "moves +stall" \
   log=$out/$(echo "$case_name $*" | tr -c 'a-z0-9\n' '_').log
   timeout 600 "$out/obj/pcc_engine_tb" "+case=$out/$case_name" "$@" > "$log" 2>&1 || true
   grep -E "^(ERROR|FIGURE|%Error)" "$log" | head -10 || true
-  if [ "$(grep -c "^ENGINE PASS" "$log")" != 1 ] || grep -q -E "^(ERROR|%Error)|Assertion failed" "$log"; then
+  order=ok
+  case $case_name in
+    rearm) [ "$(grep -c "^FIGURE rearm .*(pass first)" "$log")" = 3 ] || order=wrong ;;
+    rearm_prompt) [ "$(grep -c "^FIGURE rearm .*(write first)" "$log")" = 3 ] || order=wrong ;;
+  esac
+  if [ "$(grep -c "^ENGINE PASS" "$log")" != 1 ] || grep -q -E "^(ERROR|%Error)|Assertion failed" "$log" \
+     || [ $order != ok ]; then
     echo "$run: FAIL ($log)"
     status=1
   else
