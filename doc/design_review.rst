@@ -434,12 +434,12 @@ in release 1.10, build r13 of commit 2265308.
        took a credit return for every freed entry, and a reference sample waiting for window room held ``ref_ready`` low for every
        pair.
      - serious
-     - Credits go to the engine with most pending, and the engines batch their receive credit returns. The reference port is not
-       mended: a pair at ``D`` = 15 has only 14 samples of window lead over its residuals, while the staging lets it receive about
-       31 ahead, and holding the samples that wait needs about 16 places a pair, which only the engine's window SRAM has.
+     - Credits go to the engine with most pending, and the engines batch their receive credit returns (release 1.10). A pair at
+       ``D`` = 15 had only 14 samples of window lead over its residuals while the staging lets it receive about 31 ahead, so the
+       engine's window now holds 80 samples a pair in the window SRAM's unused words, and the top takes a reference sample up to
+       ``S - D + 45``. The engines' westward send queue has five entries, because with four engine 0's last passes waited for room.
      - ``FIGURE block_idle`` of the ``workload``, ``aligned`` and ``single`` runs and sign-off's goal ``bench_max_block_idle``:
-       release 1.9 322, release 1.10 164 (``signoff/pending``). Trial t27 meets the bound on the RTL with a hold area for early
-       reference samples in the engine; it is not laid out.
+       release 1.9 322, release 1.10 164, 2 on the RTL of commit 0eaf898 (10 with a send queue of four).
    * - K3
      - The bench measured throughput as a mean over one case, so gaps of hundreds of cycles disappeared in it.
      - serious
@@ -462,3 +462,37 @@ in release 1.10, build r13 of commit 2265308.
        without ``rst_n``'s removal arc fail. The margins set for the resets before the build were exceeded (``rst_n`` removal at
        slow 1.312 ns against 0.70), because the partitions' views have no removal arc on ``rst_n``, and are restated from the
        build's gaps.
+
+Review of the 80-sample window
+------------------------------
+
+The change of K2 (an 80-sample window ring in the engine, the window rule ``S - D + 45`` and a send queue of five) was read against
+the requirements and the plan by a reviewer who had no part in it. The draft reviewed placed each sample in the slot after the
+pair's newest and counted a pass's slots back from the newest. The window rule, the overwrite margin, the index wrap, the first
+samples after reset, the port conflict hold and the send queue's credits held in every case worked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - L1
+     - A pair with samples up to 99 is re-armed at ``R`` = 112 with ``d`` = 15. The first pass of block 112 needs only ``x(97)``, so
+       it can start while sample 112 waits in the engine's reference queue. Counted back from slot 19 its taps read samples 97 to 64,
+       counted back from sample 112's slot they read 85 to 52, so the residuals depended on timing inside the engine.
+     - minor
+     - The ring is addressed by the index, as if it counted on past 2^16: ``x(m)`` is in slot ``(m + 16 w) mod 80``, with ``w`` the
+       pair's wraps modulo 5 (specification, "Engine"). Both orders then read the same slots.
+     - Engine test ``rearm``: jumps of 15 and 4, and of 7 across the wrap, at ``d`` = 15, with the first pass started before the
+       jumped sample is written (``FIGURE rearm ... (pass first)``), and ``rearm_prompt`` with it written first. Both give the
+       model's residuals, and ``rearm`` fails on a copy of the RTL with the draft's slots.
+   * - L2
+     - The interface manual said that stale taps after a re-arm read the samples written before it in the order written, which the
+       draft's skipped slot after an even jump broke.
+     - minor
+     - The interface manual ("Registers") gives the outcome from the slot of ``m``.
+     - ``+case=rearm +test_mode=pulse`` against the model, whose expectations follow the same slot rule.

@@ -128,7 +128,7 @@ Sign-off's bench check runs the twelve runs below on the RTL, and repeats them o
    * - ``+case=index``
      - pair 0 (``d`` = 15) alone past sample 4,096, then re-armed twice five samples into a block, with its next reference held
        back behind 400 receive samples of pair 63. A re-arm passes the partly received block through, so the block is not sent
-       before its references and engine 0 holds no pass of it (partition mutant 27, below)
+       before its references and engine 0 holds no pass of it (partition mutant 23, below)
    * - ``+case=rearm +test_mode=pulse``
      - eight re-arms of pair 5, each five samples into a block: four while the reference port is idle, so that ``ref_ready`` rises in
        cycles that take nothing, and four while references of pair 17 are being taken; nine ``test_mode`` pulses at the ``I`` lines.
@@ -249,9 +249,12 @@ Mutant survivors
 
 The sign-off's mutants check, on the ten runs before ``+case=index`` and ``+case=rearm +test_mode=pulse`` were added, left the
 survivors below. Each is now killed by the run named, shown by applying the change by hand to a copy of the RTL, checked at gate level
-by the test named, or cannot be reached by a test at the ports for the reason given. With the present twelve runs, the mutants check of
-``pcc_engine`` catches 25 of 30 mutants over all modules, under its bar of 85%, and 19 of 20 in control logic, 103 among them by
-``+case=rearm +test_mode=pulse``. The survivors are 2, 11, 13, 14 and 27 over all modules and 107 in control logic. Release 1.7's sign-off ran the check of ``pcc_bank`` with the same twelve runs. It reported "30 of
+by the test named, or cannot be reached by a test at the ports for the reason given. With the present twelve runs on the RTL of
+commit a1bc505 (80-sample window), the mutants check of ``pcc_engine`` catches 26 of 30 mutants over all modules, at its bar of
+85%, and 19 of 20 in control logic, 103 among them by ``+case=rearm +test_mode=pulse``. The survivors are 2, 12, 14 and 15 over all
+modules and 107 in control logic. Mutant 23, bit 12 of the pass candidate's index held at 0, is now caught by ``+case=breach``,
+because the window word of a pass is taken from the index. The draw is made from the RTL, so the numbers of the table below follow
+this run (the earlier run's 11, 13 and 14 are 12, 14 and 15 here, and its 27 is 23). Release 1.7's sign-off ran the check of ``pcc_bank`` with the same twelve runs. It reported "30 of
 30 caught (1 others proved equivalent)" over all modules and "18 of 20 caught (1 others proved equivalent)" in control logic, with
 mutant 9 caught by ``+case=rearm +test_mode=pulse`` and 103 and 108 as the survivors.
 
@@ -264,12 +267,12 @@ scan-shift reset sequences, so mutants that they cover stay survivors there.
    * - level, mutant
      - change
      - killed by, or reason
-   * - ``pcc_engine`` 11
+   * - ``pcc_engine`` 12
      - send-queue entry 3 of the westward link stop clocked by the inverted clock
      - Not reachable. The entry then loads at the falling edge inside the cycle of its push instead of at the next rising edge. Its
        enable and data come only from flops on the rising edge, so it holds the same value at every rising edge, and a zero-delay
        simulation cannot tell the two apart.
-   * - ``pcc_engine`` 13
+   * - ``pcc_engine`` 14
      - read enable of port A of ``u_coef_even`` held at 1
      - Not reachable. Port A writes only while the SRAMs are cleared after reset, and its read data are loaded only in the cycle
        after a port-A read, so the changed read data during the clear are never loaded.
@@ -277,7 +280,7 @@ scan-shift reset sequences, so mutants that they cover stay survivors there.
      - read enable of port B of ``u_window`` held at 1
      - Not reachable, for the same reason on port B: its read data change after reference and clear writes, and the window unit loads
        them only in the cycle after a port-B read.
-   * - ``pcc_engine`` 14
+   * - ``pcc_engine`` 15
      - engine reset synchronizer in test mode passes 1 instead of ``rst_n``
      - Scan-shift reset sequences, at gate level. The change acts only while ``test_mode`` is 1 and ``rst_n`` is low, which the
        functional testbench never drives, because its ``test_mode`` pulses keep ``rst_n`` high. In the netlists ``rst_n`` must
@@ -289,24 +292,15 @@ scan-shift reset sequences, so mutants that they cover stay survivors there.
    * - ``pcc_engine`` 2
      - valid bit of the newest written reference index of local pair 8 inverted
      - Not reachable at the ports. The bit is 0 only from a reset until the pair's first reference sample is written, and in that
-       time every window word and every coefficient of the pair is 0. A pass never needs a sample that is taken but not yet written
-       (mutant 27, below), so a pass that starts early reads the same zero words and adds nothing. The changed flop loads its own
+       time every window word and every coefficient of the pair is 0. The first sample of a pair is written before any pass of the pair
+       can need it, because the top sends a block only when its reference samples are taken, so a pass that starts early reads the same zero words and adds nothing. The changed flop loads its own
        inverse, so after the first write the bit alternates every cycle, which can delay a pass start by one cycle and changes no
        residual.
-   * - ``pcc_engine`` 27
+   * - ``pcc_engine`` 23
      - bit 12 of the sample index of the pass candidate held at 0
-     - Not reachable at the ports since a re-arm passes the partly received block through. The change lets a pass whose index has
-       bit 12 set start before the window holds ``x(n-d)``. The top sends a block only when every reference sample it can need has
-       been taken (specification, "Pair scheduler"). The first pass of a block needs a sample 15 or 16 places before the last one
-       that rule waits for, and only a few more references of an engine than the eight entries of its reference queue can be taken
-       and not yet written, so each pass finds its sample in the window. After a re-arm the pair's newest index can be stale, so
-       the first pass can wait for sample ``R``, but it reads only words before ``R``, which are the same whether it starts early or
-       not.
-       A counter added to a copy of the sequencer, and not kept, counted the cycles in which a pass could start but for the window.
-       It read 0 on every engine in all twelve runs, and in trials that held the references of two blocks of pair 0 past sample
-       4,096 and of local pair 8 after a core reset behind 600 receive samples of pair 63 (the top then keeps the blocks until their
-       references are taken), and that sent a block of pair 1 (``d`` = 15) on its first reference behind the reference streams of
-       ten other pairs of engine 0.
+     - ``+case=breach``. In release 1.10 (mutant 27 of that draw) the bit served only the pass start's check that the window holds
+       ``x(n-d)``, which no traffic at the ports reaches, and the mutant survived. The window word of a pass is now taken from the
+       index, so the change reads the wrong words.
    * - ``pcc_bank`` 103
      - bit 1 of engine 3's piece hold in the distribution set whenever the hold is not counting down
      - Not observable at the ports. While engine 3 has nothing to read, the changed hold counts 2, 1, 0 over and over, so the first

@@ -297,7 +297,7 @@ index 8b8d257..b9ff4e3 100644
  
  
 diff --git a/model/pcc_model.py b/model/pcc_model.py
-index d94dc86..6722470 100644
+index 7f47b46..7642e00 100644
 --- a/model/pcc_model.py
 +++ b/model/pcc_model.py
 @@ -27,7 +27,7 @@ CONFIG_RESET = 0x0012
@@ -321,7 +321,7 @@ index d94dc86..6722470 100644
  def engine_of(pair):
      return pair // LOCAL_PAIRS
  
-@@ -141,13 +146,13 @@ class Pair:
+@@ -159,13 +164,13 @@ class Pair:
          acc_q = wrap(sum(p_q for _, p_q in products), ACC_BITS)
          return (acc_i + 1024) >> 11, (acc_q + 1024) >> 11
  
@@ -337,7 +337,7 @@ index d94dc86..6722470 100644
          products = []
          for k in range(TAPS):
              physical = (k + base) % TAPS
-@@ -209,7 +214,7 @@ class Pair:
+@@ -227,7 +232,7 @@ class Pair:
          state.old_valid = False
          self.moved = True
  
@@ -346,7 +346,7 @@ index d94dc86..6722470 100644
          """Process one 16-sample block from sample index start; returns (residuals, edge event)."""
          if len(samples) != BLOCK:
              raise ValueError("a block has 16 samples")
-@@ -229,9 +234,9 @@ class Pair:
+@@ -247,9 +252,9 @@ class Pair:
              else:
                  error = state.new if state.new_valid else None
              if j == 0:
@@ -358,7 +358,7 @@ index d94dc86..6722470 100644
  
          state.old, state.old_valid = residuals[-2], True
          state.new, state.new_valid = residuals[-1], True
-@@ -340,6 +345,7 @@ class Bank:
+@@ -358,6 +363,7 @@ class Bank:
              block.start, block.samples,
              step=config & 0xF,
              adapt=bool(config >> 4 & 1),
@@ -367,7 +367,7 @@ index d94dc86..6722470 100644
              limit=self.control >> 4 & 0x7,
              bypass=block.bypass)
 diff --git a/model/test_model.py b/model/test_model.py
-index 8358fe8..23175aa 100644
+index f144770..a52d1b8 100644
 --- a/model/test_model.py
 +++ b/model/test_model.py
 @@ -45,6 +45,12 @@ class StalePair(Pair):
@@ -597,7 +597,7 @@ index 0c3b6dd..82e70a7 100644
        ring_read_data = slot_old[20:5];
      end
 diff --git a/rtl/bank/pcc_scheduler.sv b/rtl/bank/pcc_scheduler.sv
-index e17db91..dc09831 100644
+index 748c7fd..1c511de 100644
 --- a/rtl/bank/pcc_scheduler.sv
 +++ b/rtl/bank/pcc_scheduler.sv
 @@ -51,7 +51,7 @@ module pcc_scheduler (
@@ -629,18 +629,18 @@ index e17db91..dc09831 100644
  
  endmodule
 diff --git a/rtl/engine/pcc_engine.sv b/rtl/engine/pcc_engine.sv
-index c3f42a9..818275f 100644
+index 59c6c19..846ab8f 100644
 --- a/rtl/engine/pcc_engine.sv
 +++ b/rtl/engine/pcc_engine.sv
-@@ -178,6 +178,7 @@ module pcc_engine
-   logic [4:0] issue_word;
+@@ -182,6 +182,7 @@ module pcc_engine
+   logic [5:0] issue_word;
    logic issue_bypass;
    logic issue_update;
 +  logic issue_clip;
    logic issue_cont;
    logic [3:0] address_pair;
-   logic [4:0] address_word;
-@@ -238,6 +239,7 @@ module pcc_engine
+   logic [5:0] address_word;
+@@ -243,6 +244,7 @@ module pcc_engine
      .issue_word(issue_word),
      .issue_bypass(issue_bypass),
      .issue_update(issue_update),
@@ -648,7 +648,7 @@ index c3f42a9..818275f 100644
      .issue_cont(issue_cont),
      .address_pair(address_pair),
      .address_word(address_word),
-@@ -534,6 +536,7 @@ module pcc_engine
+@@ -540,6 +542,7 @@ module pcc_engine
      .issue_pass(issue_pass),
      .issue_cont(issue_cont),
      .issue_update(issue_update),
@@ -699,7 +699,7 @@ index c93f539..1675a75 100644
  
    // held position, written once a block's decision is made; a bypass block
 diff --git a/rtl/engine/pcc_engine_sequencer.sv b/rtl/engine/pcc_engine_sequencer.sv
-index 8843976..96a9fbb 100644
+index c36d0c0..186e397 100644
 --- a/rtl/engine/pcc_engine_sequencer.sv
 +++ b/rtl/engine/pcc_engine_sequencer.sv
 @@ -15,7 +15,10 @@ module pcc_engine_sequencer
@@ -713,15 +713,15 @@ index 8843976..96a9fbb 100644
    output logic                       header_pop,
  
    // receive queue
-@@ -61,6 +64,7 @@ module pcc_engine_sequencer
-   output logic [4:0]                 issue_word,
+@@ -62,6 +65,7 @@ module pcc_engine_sequencer
+   output logic [5:0]                 issue_word,
    output logic                       issue_bypass,
    output logic                       issue_update,
 +  output logic                       issue_clip,
    output logic                       issue_cont,
  
    // pass at the address stage
-@@ -123,6 +127,7 @@ module pcc_engine_sequencer
+@@ -124,6 +128,7 @@ module pcc_engine_sequencer
    logic candidate_valid;
    logic [INDEX_W-1:0] candidate_m;
    logic candidate_last;
@@ -729,7 +729,7 @@ index 8843976..96a9fbb 100644
  
    logic r1_valid;
    logic r1_new;
-@@ -155,8 +160,9 @@ module pcc_engine_sequencer
+@@ -160,8 +165,9 @@ module pcc_engine_sequencer
    assign head_drift = header.cont ? held_drift : header.state.drift;
    assign head_dir = header.cont ? held_dir : header.state.dir;
    assign head_old_valid = header.cont ? held_old_valid : header.state.old_valid;
@@ -740,7 +740,7 @@ index 8843976..96a9fbb 100644
    assign candidate_last = block_open && next_pass == 4'd15;
  
    // readiness, two stages behind the candidate; the candidate only changes
-@@ -269,7 +275,7 @@ module pcc_engine_sequencer
+@@ -288,7 +294,7 @@ module pcc_engine_sequencer
      block_base <= head_base;
      block_drift <= head_drift;
      block_dir <= head_dir;
@@ -749,8 +749,8 @@ index 8843976..96a9fbb 100644
      block_threshold <= header.threshold;
      block_limit <= header.limit;
    end
-@@ -302,6 +308,7 @@ module pcc_engine_sequencer
-     issue_m <= r2_m;
+@@ -322,6 +328,7 @@ module pcc_engine_sequencer
+     issue_word_reg <= r2_word;
      issue_bypass <= r2_bypass;
      issue_update <= header.adapt && !r2_bypass;
 +    issue_clip <= header.clip_hold;
@@ -758,10 +758,10 @@ index 8843976..96a9fbb 100644
      issue_base <= r2_new ? head_base : block_base;
      issue_step <= header.step;
 diff --git a/rtl/pcc_pkg.sv b/rtl/pcc_pkg.sv
-index efd6e13..4446aad 100644
+index 6f84f7d..d328893 100644
 --- a/rtl/pcc_pkg.sv
 +++ b/rtl/pcc_pkg.sv
-@@ -45,7 +45,10 @@ package pcc_pkg;
+@@ -46,7 +46,10 @@ package pcc_pkg;
  
    typedef struct packed {
      logic [3:0] pair;
@@ -787,10 +787,10 @@ index b62d34f..f0cb0c9 100644
    // ring commands
    localparam logic [7:0] CMD_READ = 8'h10;
 diff --git a/tests/engine/engine_case.py b/tests/engine/engine_case.py
-index 72bb6a0..c4f6990 100644
+index bb8d6fe..3cf0df0 100644
 --- a/tests/engine/engine_case.py
 +++ b/tests/engine/engine_case.py
-@@ -66,7 +66,7 @@ class Case:
+@@ -67,7 +67,7 @@ class Case:
          entry.model.state.base = base
          self.pairs[engine][local] = entry
  
@@ -799,7 +799,7 @@ index 72bb6a0..c4f6990 100644
          entry = self.pairs[engine][local]
          model = entry.model
          start = entry.received
-@@ -77,7 +77,7 @@ class Case:
+@@ -78,7 +78,7 @@ class Case:
          state_word = self.rng.getrandbits(64) if cont else before.pack()
          self.messages[engine].append(
              f"H {local:x} {start & 0xFFFF:04x} {step:x} {int(adapt)} {int(bypass)} {int(cont)} "
@@ -808,8 +808,8 @@ index 72bb6a0..c4f6990 100644
  
          samples = [entry.stream.r(n) for n in range(start, start + BLOCK)]
          for i, q in samples:
-@@ -93,7 +93,7 @@ class Case:
-             entry.referenced += 1
+@@ -90,7 +90,7 @@ class Case:
+             self.reference(engine, local)
  
          residuals, edge = model.run_block(start, samples, step=step, adapt=adapt, threshold=threshold,
 -                                          limit=limit, bypass=bypass)
@@ -817,8 +817,8 @@ index 72bb6a0..c4f6990 100644
          for j, (i, q) in enumerate(residuals):
              self.expected.append(f"E {engine} {local:x} {int(j == 0)} {i & 0xFFF:03x} {q & 0xFFF:03x}")
              entry.passes.append((start + j - before.offset, bypass))
-@@ -159,9 +159,21 @@ def extreme(case):
-             case.block(engine, local, step=0, limit=0)
+@@ -185,9 +185,21 @@ def rearm(case, hold):
+             case.block(engine, local, step=1, limit=0)
  
  
 +def clip_hold(case):
@@ -835,25 +835,25 @@ index 72bb6a0..c4f6990 100644
 +
  def main():
      parser = argparse.ArgumentParser()
--    parser.add_argument("name", choices=["saturate", "moves", "extreme"])
-+    parser.add_argument("name", choices=["saturate", "moves", "extreme", "clip_hold"])
+-    parser.add_argument("name", choices=["saturate", "moves", "extreme", "rearm"])
++    parser.add_argument("name", choices=["saturate", "moves", "extreme", "rearm", "clip_hold"])
      parser.add_argument("path")
      parser.add_argument("--seed", type=int, default=1)
      parser.add_argument("--blocks", type=int, default=3)
-@@ -171,6 +183,8 @@ def main():
-         saturate(case, args.blocks)
-     elif args.name == "moves":
+@@ -200,6 +212,8 @@ def main():
          moves(case)
+     elif args.name == "rearm":
+         rearm(case, not args.prompt)
 +    elif args.name == "clip_hold":
 +        clip_hold(case)
      else:
          extreme(case)
      case.write(args.path)
 diff --git a/tests/engine/pcc_engine_tb.sv b/tests/engine/pcc_engine_tb.sv
-index 9daa7de..1ae9a2c 100644
+index 5c714d0..a7a9cbd 100644
 --- a/tests/engine/pcc_engine_tb.sv
 +++ b/tests/engine/pcc_engine_tb.sv
-@@ -118,11 +118,13 @@ module pcc_engine_tb;
+@@ -164,11 +164,13 @@ module pcc_engine_tb;
      wait_for = 0;
      void'($sscanf(text, "%s", tag));
      if (tag == "H") begin
@@ -871,23 +871,22 @@ index 9daa7de..1ae9a2c 100644
        header.adapt = 1'(fields[3]);
        header.bypass = 1'(fields[4]);
 diff --git a/tests/engine/run.sh b/tests/engine/run.sh
-index 86854b1..1c4ed08 100755
+index 3158761..2ad8a13 100755
 --- a/tests/engine/run.sh
 +++ b/tests/engine/run.sh
-@@ -23,6 +23,7 @@ mkdir -p "$out"
- python3 "$root/tests/engine/engine_case.py" saturate "$out/saturate" --blocks 3
- python3 "$root/tests/engine/engine_case.py" moves "$out/moves"
+@@ -25,6 +25,7 @@ python3 "$root/tests/engine/engine_case.py" moves "$out/moves"
  python3 "$root/tests/engine/engine_case.py" extreme "$out/extreme"
+ python3 "$root/tests/engine/engine_case.py" rearm "$out/rearm"
+ python3 "$root/tests/engine/engine_case.py" rearm "$out/rearm_prompt" --prompt
 +python3 "$root/tests/engine/engine_case.py" clip_hold "$out/clip_hold"
  
  verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -DFUNCTIONAL --timescale 1ns/1ps \
    -Mdir "$out/obj" --top-module pcc_engine_tb -o pcc_engine_tb \
-@@ -35,7 +36,7 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN
- status=0
- # the credit-limited runs time a pass start so that the first read after a
- # move to an earlier window meets the write-back of the previous pass
--for run in "saturate" "moves" "extreme" "saturate +stall" "moves +stall" \
-+for run in "saturate" "moves" "extreme" "clip_hold" "saturate +stall" "moves +stall" "clip_hold +stall" \
+@@ -40,6 +41,7 @@ status=0
+ # rearm holds each jumped sample until the first residual of the block that starts at it, so that
+ # the first pass runs on the old samples, and rearm_prompt sends the sample at once
+ for run in "saturate" "moves" "extreme" "rearm" "saturate +stall" "moves +stall" "rearm +stall" "rearm_prompt" \
++           "clip_hold" "clip_hold +stall" \
             "moves +credits=2 +grant_lag=1" "moves +credits=2 +grant_lag=7" "moves +credits=3 +grant_lag=17"; do
    set -- $run
    case_name=$1

@@ -52,6 +52,9 @@ step views make pcc_engine-abstract pcc_bank-synth ENGINE_VIEW_SOURCE=3_place NU
 # the bench's counter saturation case, too long for sign-off's bench list
 step counters make sim-counters
 
+# two chained engines against the model, the re-arm ordering cases among them
+step engine make engine-test
+
 wait $engine_job $bank_job
 for level in pcc_engine pcc_bank; do
   step "signoff_$level" bash -c "cat $logs/signoff_$level.run.log; test \"\$(cat $logs/signoff_$level.status)\" = 0"

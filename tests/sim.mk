@@ -40,6 +40,13 @@ sim_counters_rtl := rtl
 sim_counters_out := $(BUILD)/sim/counters/rtl
 sim_counters_cases := tests/cases/counters.stim tests/cases/counters.exp
 
+# engine-level test of two chained partitions against the model, at both lane counts, and the engine's lint
+.PHONY: engine-test
+engine-test:
+	tests/engine/lint.sh
+	tests/engine/run.sh
+	tests/engine/run.sh lanes1
+
 .PHONY: sim-counters sim-counters-test
 
 # The log must hold one BENCH PASS, every expected residual matched and a ring access for every register line, so
