@@ -177,7 +177,7 @@ def extreme(case):
 def rearm(case, hold):
     # d = 15 and no moves, jumps of 15 and 4 on engine 0 and of 7 across the wrap on engine 1
     case.pair(0, 3, [(20, 1.0), (21, -0.5)], gain=4.0, offset=15, base=9)
-    case.pair(1, 7, [(18, 1.0), (19, 0.6)], gain=5.0, offset=15, base=22, origin=65536 + 4 - 7 * BLOCK)
+    case.pair(1, 7, [(18, 1.0), (19, 0.6)], gain=5.0, offset=15, base=22, origin=65536 - 7 * BLOCK)
     for engine, local, blocks, jumps in ((0, 3, 14, {6: 15, 11: 4}), (1, 7, 10, {7: 7})):
         for number in range(blocks):
             if number in jumps:
