@@ -787,7 +787,7 @@ index b62d34f..f0cb0c9 100644
    // ring commands
    localparam logic [7:0] CMD_READ = 8'h10;
 diff --git a/tests/engine/engine_case.py b/tests/engine/engine_case.py
-index bb8d6fe..3cf0df0 100644
+index fbe78b8..a945c19 100644
 --- a/tests/engine/engine_case.py
 +++ b/tests/engine/engine_case.py
 @@ -67,7 +67,7 @@ class Case:
@@ -850,9 +850,26 @@ index bb8d6fe..3cf0df0 100644
          extreme(case)
      case.write(args.path)
 diff --git a/tests/engine/pcc_engine_tb.sv b/tests/engine/pcc_engine_tb.sv
-index 5c714d0..a7a9cbd 100644
+index 5c714d0..831a775 100644
 --- a/tests/engine/pcc_engine_tb.sv
 +++ b/tests/engine/pcc_engine_tb.sv
+@@ -126,14 +126,14 @@ module pcc_engine_tb;
+         header_t header;
+         int key;
+         header = header_t'(g_engine[e].u_engine.u_dist_stop.take_payload);
+-        key = (e << 20) | (int'(header.pair) << 16) | int'(header.start);
++        key = (e << 20) | (int'(header.pair) << 16) | (int'(header.start) << 4);
+         if (!header_cycle.exists(key)) header_cycle[key] = cycle;
+       end
+       if (g_engine[e].u_engine.u_sequencer.start && g_engine[e].u_engine.u_sequencer.r2_new) begin
+         header_t header;
+         int key;
+         header = g_engine[e].u_engine.u_sequencer.header;
+-        key = (e << 20) | (int'(header.pair) << 16) | int'(header.start);
++        key = (e << 20) | (int'(header.pair) << 16) | (int'(header.start) << 4);
+         if (!pass_cycle.exists(key)) pass_cycle[key] = cycle;
+       end
+       if (g_engine[e].u_engine.u_window_unit.reference_write) begin
 @@ -164,11 +164,13 @@ module pcc_engine_tb;
      wait_for = 0;
      void'($sscanf(text, "%s", tag));
