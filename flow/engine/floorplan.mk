@@ -18,6 +18,13 @@ export MACRO_PLACEMENT_TCL = $(hook_dir)/engine_macros.tcl
 # At 68% (run e2) global routing did not converge: after 30 rounds it began to drop clock nets' rules, and
 # placement's estimate had 16.7% of tiles overflowed against 13.4% in run p13.
 export MAC_BAND_DENSITY = 0.55
+# The band's modules size it here and are held in it during global placement. The window unit's lane sample
+# registers join the band. In the south band beside u_window they drove the multipliers 1 mm away and missed
+# setup by 0.33 ns (run p9), while their own inputs come from registers. Once the window unit is over
+# SYNTH_MINIMUM_KEEP_SIZE it keeps its hierarchy, and its registers are named with a slash, so either separator
+# is matched (build r14 of a1bc505 left them out of the band).
+export MAC_BAND_MODULES = g_lane* u_coef_unit* u_accumulator* u_tracking* u_coef_even* u_coef_odd* \
+  u_window_unit?filter_sample* u_window_unit?update_sample*
 export POST_MACRO_PLACE_TCL = $(hook_dir)/engine_pins.tcl
 export TAPCELL_TCL = $(hook_dir)/cut_rows.tcl
 

@@ -4,12 +4,8 @@
 # of 7aaf9ee).
 export PLACE_DENSITY = 0.58
 
-# bands of the MAC logic during global placement
-# The window unit's lane sample registers join the band. In the south band beside u_window they drove the
-# multipliers 1 mm away and missed setup by 0.33 ns (run p9), while their own inputs come from registers.
+# bands of the MAC logic during global placement, with the modules of MAC_BAND_MODULES (floorplan settings)
 export PRE_GLOBAL_PLACE_TCL = $(hook_dir)/engine_bands.tcl
-export MAC_BAND_MODULES = g_lane* u_coef_unit* u_accumulator* u_tracking* u_coef_even* u_coef_odd* \
-  u_window_unit.filter_sample* u_window_unit.update_sample*
 export MAC_BAND_HALO = 10
 
 # scan chains stitched by location once the cells have their places
