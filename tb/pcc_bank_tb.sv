@@ -163,6 +163,22 @@ module pcc_bank_tb;
     .scan_out(scan_out)
   );
 
+`ifdef WRITEBACK_LAG
+  pcc_writeback_monitor u_writeback_monitor (
+    .clk(clk),
+    .rst_n(rst_n),
+    .res_valid(res_valid),
+    .res_ready(res_ready),
+    .res_pair(res_pair),
+    .store_enable(dut.loopstate_enable),
+    .store_write(dut.loopstate_write),
+    .store_address(dut.loopstate_address),
+    .store_kind(dut.u_loopstate_store.command_kind),
+    .edge_valid(dut.edge_valid),
+    .edge_pair(dut.edge_pair)
+  );
+`endif
+
   // run settings
   string case_name = "workload";
   int seed = 1;
@@ -1795,6 +1811,9 @@ module pcc_bank_tb;
     ring_drain();
     check_expectations();
     report_throughput();
+`ifdef WRITEBACK_LAG
+    u_writeback_monitor.finish();
+`endif
     if (sweep) run_sweeps();
     ring_drain();
     finish_run();
