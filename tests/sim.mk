@@ -88,3 +88,14 @@ sim-counters-test:
 	! grep -q "error_pair <= 16'hFFFF;" $(sim_counters_wrapping)/rtl/bank/pcc_registers.sv
 	$(call checks_expect_failure,$(sim_counters_cases),$(MAKE) --no-print-directory sim-counters \
 	  sim_counters_rtl=$(sim_counters_wrapping)/rtl sim_counters_out=$(sim_counters_wrapping)/run,$(sim_counters_wrapping)/test.log,^FAIL cycle [0-9]*: line [0-9]*: Q 0003 got response .* expected ffff)
+
+# each block's loop-state write-back against its last residual on res_, in every case of the bench
+.PHONY: writeback-lag writeback-lag-test
+writeback-lag:
+	tests/writeback_lag/run.sh
+
+# a bound of 0 cycles for pairs 12 to 23 must fail the aligned case, in which the bench itself passes
+writeback-lag-test:
+	status=0; tests/writeback_lag/run.sh low_bound || status=$$?; test $$status -eq 1
+	grep -q "^ERROR writeback_lag .* over the bound of 0 for pairs 12 to 23$$" $(BUILD)/sim/writeback_lag/low_bound/aligned.log
+	grep -q "^BENCH PASS$$" $(BUILD)/sim/writeback_lag/low_bound/aligned.log
