@@ -174,6 +174,17 @@ and fails unless the log holds a single ``BENCH PASS``, every expected residual 
 has register lines. CI runs it on every landing. ``make sim-counters-test`` runs it on a copy of the RTL in which ``ERR_PAIR`` wraps
 past 0xFFFF instead of saturating, and passes only when the run fails at its first read of ``ERR_PAIR``.
 
+Loop-state write-back
+---------------------
+
+The interface manual bounds how long after a block's last residual its loop-state write-back may come, for each group of twelve
+pairs ("Requests that meet"). ``make writeback-lag`` builds the bank testbench with ``WRITEBACK_LAG`` defined, which adds a monitor of
+``res_`` and of the loop-state SRAM's saved-state writes, runs the twelve cases of sign-off's bench list and ``counters``, and fails on
+a block over its group's bound, a write-back never seen, an edge event away from its pair's write-back, or a group with residuals and
+no block measured. It takes about 3 minutes, so it runs outside CI. ``make writeback-lag-test`` lowers the bound of pairs 12 to 23 to
+0 cycles and passes only when the ``aligned`` case then fails on it while the bench itself passes. The runs sample the bench's
+traffic and do not prove the bound for every pattern (trial t31 in the runs table).
+
 Scan shift
 ----------
 
