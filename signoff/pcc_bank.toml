@@ -74,7 +74,7 @@ scheme = "other"
 from = ["u_ring_node.*"]
 to = ["scan_out"]
 modes = ["func"]
-reason = "scan_out[17] carries the end of chain 17, which is read only in shift mode; in functional mode nothing outside reads it as data. The ring-clock registers close chain 17 behind its lockup latch in placement order, and in this layout a ring node register ends it. Should the ring reset synchronizer's last stage end it instead, the check finds that crossing unlisted"
+reason = "scan_out[17] carries the end of chain 17, which is read only in shift mode; in functional mode nothing outside reads it as data. The ring-clock registers close chain 17 behind its lockup latch in placement order, and the stitch never ends it on the ring reset synchronizer or on u_ring_node.request, the source of a synchronized crossing, so a ring node register ends it"
 
 [[allow]]
 what = "latch"

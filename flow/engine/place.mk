@@ -12,6 +12,8 @@ export MAC_BAND_HALO = 10
 export POST_GLOBAL_PLACE_TCL = $(hook_dir)/engine_bands_release.tcl
 export SCAN_STITCH_TCL = $(hook_dir)/scan_stitch.tcl
 export SCAN_CHAINS = 0 1 2 3
+# no chain ends on a synchronizer's stage
+export SCAN_END_EXCLUDE = *stage1*
 
 # repair
 export POST_RESIZE_TCL = $(hook_dir)/connect_supplies.tcl

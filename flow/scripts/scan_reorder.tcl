@@ -165,10 +165,19 @@ proc reorder_scan_chains {clock_net} {
       error "scan chain $number: no path from [$tail_flop getName] to scan_out\[$number\] or a lockup latch"
     }
 
-    # new order, with no synchronizer's first stage at the end
+    # new order, ended by the last flop that no pattern of SCAN_END_EXCLUDE names
     set order [lsort -command [list apply {{rank a b} {expr {[dict get $rank $a] - [dict get $rank $b]}}} $rank] $flops]
-    if {[string match *stage1* [[lindex $order end] getName]]} {
-      set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
+    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+      set excluded 0
+      foreach pattern $::env(SCAN_END_EXCLUDE) {
+        if {[string match $pattern [[lindex $order $index] getName]]} {
+          set excluded 1
+        }
+      }
+      if {!$excluded} {
+        set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+        break
+      }
     }
 
     # restitch: scan data inputs first, then the chain's end moves to the new last flop

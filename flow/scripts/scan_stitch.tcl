@@ -116,21 +116,34 @@ foreach {root flops} $tail {
 }
 
 # stitch
-# A chain must not end on the first stage of a synchronizer, so such a flop moves one place up. Flops of any
-# other clock follow at the end of the last chain, behind a lockup latch that holds the last bit while the
-# launching clock is high.
+# A chain's last flop drives scan_out in every mode, so it must not be a flop that SCAN_END_EXCLUDE names, such
+# as a synchronizer's stages or the source of a synchronized crossing: the last flop that none of its patterns
+# names moves to the end. Flops of any other clock follow at the end of the last chain, behind a lockup latch
+# that holds the last bit while the launching clock is high.
+proc scan_end_order {flops} {
+  for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
+    set name [[lindex $flops $index] getName]
+    set excluded 0
+    foreach pattern $::env(SCAN_END_EXCLUDE) {
+      if {[string match $pattern $name]} {
+        set excluded 1
+      }
+    }
+    if {!$excluded} {
+      return [concat [lreplace $flops $index $index] [list [lindex $flops $index]]]
+    }
+  }
+  return $flops
+}
+
 set latch_count 0
 foreach number $chain_numbers flops $chains {
-  set last_index [expr {[llength $flops] - 1}]
-  if {$last_index > 0 && [string match *stage1* [[lindex $flops end] getName]]} {
-    set flops [lreplace $flops end-1 end [lindex $flops end] [lindex $flops end-1]]
+  set segments [list $main_clock [scan_end_order $flops]]
+  if {$number eq [lindex $chain_numbers end] && [llength $tail] > 0} {
+    lappend segments {*}[lrange $tail 0 end-1] [scan_end_order [lindex $tail end]]
   }
   set previous [[port_net scan_in\[$number\]] getNet]
   set previous_clock ""
-  set segments [list $main_clock $flops]
-  if {$number eq [lindex $chain_numbers end]} {
-    lappend segments {*}$tail
-  }
   set length 0
   foreach {root members} $segments {
     if {$previous_clock ne "" && $root ne $previous_clock && [llength $members] > 0} {
