@@ -465,7 +465,7 @@ rebuild allowance alone (0.05 ns).
    * - ``res_ready``
      - ``clk``, ``func``
      - setup, hold
-     - 0.30, 0.47
+     - 0.36, 0.47
      - 0.23, 0.28
      - 0.19, 0.18
    * - ``ring_in_valid``, ``ring_in_data``, ``ring_out_ready``
@@ -520,7 +520,8 @@ rebuild allowance alone (0.05 ns).
 The margins are the gaps of build r10 (runs table), the build of commit c20bd8f, whose ring port registers stand beside the ring
 pins, as ``make bank-views`` measured them on its databases, rounded up to 10 ps, with 50 ps added so that a rebuild's own variation
 stays inside them. The rows of ``rst_n`` and ``ring_rst_n`` are the gaps of build r12 (commit d4f4d82) taken the same
-way; release 1.10 (build r13) gives the same gaps. The removal gap of ``rst_n`` is the largest of the table (1.312 ns at slow), because the partitions' views carry no
+way; release 1.10 (build r13) gives the same gaps. The setup margin of ``res_ready`` at slow is build r17's gap (commit e4f72d8,
+0.302 ns), taken the same way, since that layout of the 80-sample window exceeded the 0.30 ns taken from build r10. The removal gap of ``rst_n`` is the largest of the table (1.312 ns at slow), because the partitions' views carry no
 removal arc for their ``rst_n`` pins, so the bank's view holds only the removal of the top's own reset flops, while flat timing
 reaches every flop of the partitions through the bypass of their reset synchronizers. The check times the view in a netlist that holds only the bank, and the routed bank flat with sign-off's netlists and
 extraction of both levels and the constraints of the mode. Both readings keep the specification's port drivers, loads and derates,

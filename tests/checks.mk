@@ -146,9 +146,10 @@ $(foreach corner,slow fast,$(eval $(call checks_boundary_timing,func,$(corner)))
 checks_port_driver := sg13g2_buf_4
 checks_port_load := 0.020
 # margins that the integration notes state for the chip team, by port group and corner: the gaps of build r10
-# (commit c20bd8f), and for the two resets those of build r12 (commit d4f4d82), rounded up to 10 ps, plus 50 ps
+# (commit c20bd8f), for the two resets those of build r12 (commit d4f4d82) and for res_ready's setup at slow that
+# of build r17 (commit e4f72d8), rounded up to 10 ps, plus 50 ps
 checks_view_margins_slow := rx_in {setup 0.24 hold 0.51} rx_ready {late 0.13 early 0.05} ref_in {setup 0.26 hold 0.50} \
-  ref_ready {late 0.10 early 0.05} res_out {late 0.16 early 0.05} res_ready {setup 0.30 hold 0.47} ring_in {setup 0.09 \
+  ref_ready {late 0.10 early 0.05} res_out {late 0.16 early 0.05} res_ready {setup 0.36 hold 0.47} ring_in {setup 0.09 \
   hold 0.35} ring_out {late 0.15 early 0.05} scan_in {setup 0.36 hold 0.52} scan_en {setup 0.48 hold 0.42} scan_ring \
   {late 0.18 early 0.05} scan_out {late 0.16 early 0.05} \
   rst {setup 0.98 hold 1.37} ring_rst {setup 0.55 hold 0.28}
