@@ -267,7 +267,8 @@ modules and 107 in control logic. Mutant 23, bit 12 of the pass candidate's inde
 because the window word of a pass is taken from the index. The draw is made from the RTL, so the numbers of the table below follow
 this run (the earlier run's 11, 13 and 14 are 12, 14 and 15 here, and its 27 is 23). Release 1.7's sign-off ran the check of ``pcc_bank`` with the same twelve runs. It reported "30 of
 30 caught (1 others proved equivalent)" over all modules and "18 of 20 caught (1 others proved equivalent)" in control logic, with
-mutant 9 caught by ``+case=rearm +test_mode=pulse`` and 103 and 108 as the survivors.
+mutant 9 caught by ``+case=rearm +test_mode=pulse`` and 103 and 108 as the survivors. Build r17's sign-off (commit e4f72d8, 80-sample
+window) reported 29 of 30 caught over all modules and 18 of 20 in control logic, with 2, 103 and 108 as the survivors.
 
 Sign-off's mutants check changes the RTL and runs the RTL testbench, and the scan chains exist only in the netlists. It cannot run the
 scan-shift reset sequences, so mutants that they cover stay survivors there.
@@ -312,6 +313,11 @@ scan-shift reset sequences, so mutants that they cover stay survivors there.
      - ``+case=breach``. In release 1.10 (mutant 27 of that draw) the bit served only the pass start's check that the window holds
        ``x(n-d)``, which no traffic at the ports reaches, and the mutant survived. The window word of a pass is now taken from the
        index, so the change reads the wrong words.
+   * - ``pcc_bank`` 2
+     - bit 2 of the wrap count of local pair 6 in engine 1's window unit held at 0
+     - Not reached by the present runs. The count steps when the pair's 16-bit sample index wraps, and bit 2 is first set at the
+       fourth wrap, after 262,144 samples of one pair, about 4.2 million core cycles at full rate. The bench's longest run takes pair
+       0 to sample 4,096, and at the bank's ports a pair's index starts at 0 after every reset. A run that reaches it is open (README).
    * - ``pcc_bank`` 103
      - bit 1 of engine 3's piece hold in the distribution set whenever the hold is not counting down
      - Not observable at the ports. While engine 3 has nothing to read, the changed hold counts 2, 1, 0 over and over, so the first

@@ -1,31 +1,31 @@
 name,figure,value
 pcc_bank,bench_block_cycles,257
-pcc_bank,bench_block_idle,41
-pcc_bank,cell_area_um2,899928
+pcc_bank,bench_block_idle,2
+pcc_bank,cell_area_um2,898651
 pcc_bank,core_area_um2,8.7583e+06
 pcc_bank,die_area_um2,8.7888e+06
 pcc_bank,excepted_endpoints,232
 pcc_bank,exceptions,15
-pcc_bank,hold_slack_ns,0.035216
+pcc_bank,hold_slack_ns,0.034281
 pcc_bank,max_delays_ns,68.695
 pcc_bank,period_ns,8.695
-pcc_bank,power_mw,229.262
-pcc_bank,setup_slack_ns,0.190388
-pcc_bank,synth_cells,32310
+pcc_bank,power_mw,230.203
+pcc_bank,setup_slack_ns,0.356388
+pcc_bank,synth_cells,32361
 pcc_bank,timed_endpoints,53149
-pcc_bank,wire_length_um,2.97719e+06
+pcc_bank,wire_length_um,2.94668e+06
 pcc_engine,bench_block_cycles,257
-pcc_engine,bench_block_idle,41
-pcc_engine,cell_area_um2,598585
+pcc_engine,bench_block_idle,2
+pcc_engine,cell_area_um2,617183
 pcc_engine,core_area_um2,1.58691e+06
 pcc_engine,die_area_um2,1.59875e+06
 pcc_engine,excepted_endpoints,8
 pcc_engine,exceptions,5
-pcc_engine,hold_slack_ns,0.056873
+pcc_engine,hold_slack_ns,0.079916
 pcc_engine,max_delays_ns,4.3
 pcc_engine,period_ns,8.695
-pcc_engine,power_mw,51.0418
-pcc_engine,setup_slack_ns,0.090851
-pcc_engine,synth_cells,34617
-pcc_engine,timed_endpoints,19174
-pcc_engine,wire_length_um,2.00944e+06
+pcc_engine,power_mw,51.349
+pcc_engine,setup_slack_ns,0.269748
+pcc_engine,synth_cells,35174
+pcc_engine,timed_endpoints,19790
+pcc_engine,wire_length_um,2.04142e+06

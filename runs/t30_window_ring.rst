@@ -88,4 +88,4 @@ The queue's head still waits for room, as in t27: the bound is met because each 
 the wait is gone. A workload with longer waits could miss it again. The write-back delays after the last residual that the interface
 manual gives were not measured again with the send queue of five.
 
-Not checked here: the layout beyond clock tree synthesis, which build r14 of commit a1bc505 carries (runs table).
+Not checked here: the layout beyond clock tree synthesis, which builds r14 to r18 carry (runs table).
