@@ -125,4 +125,7 @@ only where its inputs' content had changed. The partition's placement and tree g
 one of their inputs. The partition's final netlist and DEF after the ECO round have the same MD5 sums as r17's, so the partition repeated exactly
 through routing. The top was built again from its placement.
 
+After global placement, chain 17 ends on ``u_ring_node.u_skid.g_entry[1].stored[6]``, a ring-clock register that launches no
+crossing, and chain 16 on ``u_stream_counter/breach_pair[2]`` (read from ``3_3_place_gp.odb``).
+
 RESULT18
