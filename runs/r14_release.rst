@@ -128,4 +128,49 @@ through routing. The top was built again from its placement.
 After global placement, chain 17 ends on ``u_ring_node.u_skid.g_entry[1].stored[6]``, a ring-clock register that launches no
 crossing, and chain 16 on ``u_stream_counter/breach_pair[2]`` (read from ``3_3_place_gp.odb``).
 
-RESULT18
+The build started at 17:07. The partition signed off again, ``SIGNOFF PASS pcc_engine: 29 passed``, with r17's figures (setup
++0.270 ns, hold +0.080 ns). The top's ECO round ended at about 19:40 and its sign-off began then. ``make scan-shift``, ``make
+four-state`` and the checks that need only sign-off's parasitics ran by hand beside it. Up to 19:55 the top's sign-off had
+passed every item it had finished, ``crossings`` among them (10 of 10), but one:
+
+.. code-block:: text
+
+   FAIL  antenna      0 of 1 items passed, 184 s
+         fail nets: 1 nets break an antenna rule: clknet_leaf_73_clk_hub on Metal4 at clkbal_49/A (ratio 239.85, at most 200.00)
+
+The net is a leaf of the clock trunk, which is routed alone on Metal4 and Metal5 before every other net. Its antenna remained
+through the trunk session's five repair rounds, each of which inserted one diode, and the main route and the ECO round keep the
+trunk's wires as they are. A diode reached only from Metal4 and Metal5 may not discharge a Metal4 segment ahead of the gate; the
+cause was not traced further. The rest of the top's sign-off (LVS, DRC, IR drop, gatesim, mutants, RTL) had not ended when this
+record was written, and its verdict was not seen.
+
+The project's checks on r18, with the margins of a84f557:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - flat timing
+     - func: setup +0.270 ns at slow and +3.407 ns at fast, hold +0.215 and +0.055 ns; shift: setup +1.743 and +6.615 ns, hold
+       +0.215 and +0.055 ns: pass
+   * - SRAM read paths
+     - 15 of 15 met, worst +0.725 ns: pass
+   * - clock arrival
+     - ``core_clk`` spread 0.480 ns at slow (3.555 to 4.035 ns); ``ring_clk`` 0.399 ns: pass
+   * - clock slew
+     - 0 of 51,921 clock pins over 0.5 ns: pass
+   * - utilization and plain channels
+     - partition 51.6% (44,437 cells), top 51.6% (46,845 cells, 897,945 um2): pass
+   * - floorplan, trunk report
+     - 0 misses at both levels; 1,158 and 3,261 trunk nets, 0 with a violation: pass
+   * - bank views
+     - 82 of 84 rows within their margins: ``res_ready`` setup at slow 0.302 ns against 0.30 (0.36 from ce53a22 on), and
+       ``ring_rst_n`` recovery in ``shift`` at slow 0.568 ns against 0.55: **fail**
+   * - scan shift, four-state
+     - pass
+   * - current density
+     - not run (it reads sign-off's supply currents, which had not been written)
+
+Each new layout has so far moved some bank-view gap past a margin taken from an earlier build. The margins need a rule that holds
+across layouts, or views that follow flat timing more closely; neither was done here.

@@ -20,8 +20,10 @@ whose build folder began empty (record in [runs/r14_release.rst](runs/r14_releas
 - `pcc_engine`: `SIGNOFF PASS pcc_engine: 29 passed` (setup +0.270 ns, hold +0.080 ns), with 26 of 30 mutants caught.
 - `pcc_bank`: `SIGNOFF FAIL pcc_bank (not signed off): 29 passed; failed: crossings` (setup +0.356 ns, hold +0.034 ns). Chain 17
   ended on `u_ring_node.request`, the source of the request's synchronizer, which then drove `scan_out[17]` as well. Commit a84f557
-  keeps every crossing's source and every synchronizer stage off a chain's end. Build r18 of that commit was started and had not
-  finished when these records were written, so the mend has no sign-off yet.
+  keeps every crossing's source and every synchronizer stage off a chain's end. In build r18 of that commit the top's crossings
+  check passes, and its antenna check fails on one clock-trunk leaf (`clknet_leaf_73_clk_hub`, ratio 239.85 against 200 on
+  Metal4), which the trunk session's five repair rounds left; the rest of r18's top sign-off had not ended when these records were
+  written.
 - Of the project's checks on build r17, every one passes but the bank-views check, in which the setup gap of `res_ready` at slow
   (0.302 ns) exceeded its margin of 0.30 ns by 2 ps. Commit ce53a22 restates that margin from the gap by the integration notes'
   rule (0.36 ns). `make scan-shift` and `make four-state` pass. `checks-test`, `scan-shift-test`, the hand-off and the
@@ -136,9 +138,13 @@ shown is mended in them, though not yet laid out to sign-off. Runs are recorded 
 and `runs/r12_release.rst`, builds r10 and r14 to r18 in `runs/r10_release.rst` and `runs/r14_release.rst`, and the trials of
 each release in the files that the index names.
 
-- Sign-off of the top. Build r17's top fails the crossings check on chain 17's end, and its bank-views check on one margin. Both
-  are mended in the sources (a84f557, ce53a22), and build r18 of a84f557 had not finished when these records were written. A
-  full build of the present commit, with `make release`, is the next work.
+- Sign-off of the top. Build r17's top fails the crossings check on chain 17's end, mended at a84f557 (build r18: crossings
+  pass). Build r18's top fails the antenna check on one clock-trunk leaf: the trunk is routed alone on Metal4 and Metal5, and
+  the diodes that its repair rounds inserted did not clear the net. The trunk session's antenna repair needs mending, or the net
+  an ECO on the routed database, and then a full build of the present commit with `make release`.
+- Bank-view margins. Build r17 moved the `res_ready` setup gap at slow past its margin (restated at ce53a22), and build r18 the
+  `ring_rst_n` recovery gap in `shift` at slow (0.568 ns against 0.55). Margins taken from one build's gaps plus 50 ps do not
+  hold across layouts, and a rule that does is open.
 - The idle bound is met because each other pair has 16 more samples of room, not because a waiting sample no longer stops the
   top's one reference queue. A workload with longer waits than the bench's could miss it again (trial t30).
 - Mutant survivors. The top's new survivor 2 (bit 2 of a pair's wrap count) needs four wraps of a pair's 16-bit index, about
