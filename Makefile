@@ -163,8 +163,9 @@ $(eval $(call placed_rules,pcc_bank,3_place))
 # partition's.
 pcc_bank_final_hook := flow/scripts/connect_held.tcl
 
-# The top's trunk ends on the partitions' clk pins, ahead of which the router narrows it.
-pcc_bank_trunk_hook := flow/scripts/trunk_widen.tcl
+# The top's trunk ends on the partitions' clk pins, ahead of which the router narrows it, and the packed hub
+# leaves no free site near some trunk gates for the trunk session's diodes.
+pcc_bank_trunk_hook := flow/scripts/trunk_widen.tcl flow/scripts/trunk_diodes.tcl
 pcc_bank_final_inputs = $(engine_view_dir)/6_final.gds
 
 # clock tree and global route of the partition
@@ -203,8 +204,8 @@ $(BUILD)/$(1)/route.sum: $(BUILD)/$(1)/groute.done FORCE
 
 $(BUILD)/$(1)/route.done: $(BUILD)/$(1)/route.sum
 	$$(call orfs_stage,$(1),route) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_trunk.tcl RUN_LOG_NAME_STEM=5_2_1_trunk
-	$$(if $$($(1)_trunk_hook),$$(call orfs_stage,$(1),route) run RUN_SCRIPT=$(CURDIR)/$$($(1)_trunk_hook) \
-	  RUN_LOG_NAME_STEM=5_2_1_widen)
+	$$(foreach hook,$$($(1)_trunk_hook),$$(call orfs_stage,$(1),route) run RUN_SCRIPT=$(CURDIR)/$$(hook) \
+	  RUN_LOG_NAME_STEM=5_2_1_$$(subst trunk_,,$$(basename $$(notdir $$(hook)))) &&) true
 	$$(call orfs_stage,$(1),route) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_main.tcl RUN_LOG_NAME_STEM=5_2_route
 	$$(call orfs_stage,$(1),route) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $$@
