@@ -196,10 +196,11 @@ length, which carries the address and the data read (for a write, the data writt
 The node takes no byte of the next frame until the response to the current one has been sent. A request that finds the core domain in
 reset, as seen through the node's synchronizer, gets an error response at once. The node sees the core domain in reset from 2 to 3
 ring cycles after ``rst_n`` falls until 34 to 35 core cycles plus 2 to 3 ring cycles after it rises (about 0.42 us at the nominal
-clocks), and a request in the uncertain ring cycle at either end can get either response. A request that is under way when the core reset or
-the ring reset is asserted is done in full or not at all. After a ring reset alone the node answers its next request normally. A read
-of an unmapped address returns 0x0000 with a done response. A write to an unmapped or read-only address changes nothing and gets a done
-response.
+clocks), and a request in the uncertain ring cycle at either end can get either response. A request is checked at the third rising
+edge of ``ring_clk`` after the one that takes its last byte, later while bytes of a forwarded frame wait ahead of it. A request that
+is under way when the core reset or the ring reset is asserted is done in full or not at all. After a ring reset alone the node
+answers its next request normally. A read of an unmapped address returns 0x0000 with a done response. A write to an unmapped or read-
+only address changes nothing and gets a done response.
 
 Registers
 ---------

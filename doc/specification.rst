@@ -184,10 +184,7 @@ are kept modulo 2^16 and compared by difference.
 
 Reference samples. A reference sample of pair ``p`` is sample ``m = F``. It is a breach if ``m >= R``. Otherwise it is taken only if
 ``m <= S - D + 45``, because it overwrites ``x(m-80)`` and a pass at or after ``S`` reads back to ``x(S - D - 34)`` (allowing one move).
-While it waits, ``ref_ready`` is low. The receive staging lets a pair run up to about 31 samples ahead of ``S``, and a source may send
-each reference sample right after its receive sample, so at ``D`` = 15 a window of 64 samples (``m <= S - D + 29``) made the waiting
-sample hold every other pair's reference samples back long enough to leave engines idle. With 80 samples every pair takes 16
-more samples ahead, so that while one sample waits, the other pairs' next blocks already have their references.
+While it waits, ``ref_ready`` is low.
 
 Dispatch. The oldest complete block of a pair, starting at sample ``nb``, may be sent to its engine when all of these hold:
 
