@@ -25,10 +25,11 @@ proc antenna_pins {report} {
 }
 
 proc in_guide {net layer_name box} {
+  lassign $box x_min y_min x_max y_max
   foreach guide [$net getGuides] {
     set area [$guide getBox]
-    if {[[$guide getLayer] getName] eq $layer_name && [$area xMin] <= [$box xMin] && [$area xMax] >= [$box xMax]
-        && [$area yMin] <= [$box yMin] && [$area yMax] >= [$box yMax]} {
+    if {[[$guide getLayer] getName] eq $layer_name && [$area xMin] <= $x_min && [$area xMax] >= $x_max
+        && [$area yMin] <= $y_min && [$area yMax] >= $y_max} {
       return 1
     }
   }
@@ -61,7 +62,7 @@ if {[check_antennas -report_file $report]} {
     set gate_box [$gate getBBox]
     set placed 0
     foreach x [list [expr {[$gate_box xMin] - $diode_width}] [$gate_box xMax]] {
-      set box [odb::Rect_new $x [$gate_box yMin] [expr {$x + $diode_width}] [$gate_box yMax]]
+      set box [list $x [$gate_box yMin] [expr {$x + $diode_width}] [$gate_box yMax]]
       set blocked 0
       foreach inst [$block getInsts] {
         set other [$inst getBBox]
