@@ -420,8 +420,7 @@ database, and each output has one clock-to-output arc, from the latest path, whi
 on them therefore gets optimistic timing at the bank's ports. The margins below must be added to the views at each port group and
 corner: to the setup and hold arcs of an input, to the clock-to-output delay of an output for setup (late), and taken from it for
 hold (early). They hold for a chip that derates the views' delay arcs as the specification asks (0.95 early, 1.09 late on cell
-delays), which does not touch the setup and hold arcs. Where the view is pessimistic, the margin is the
-rebuild allowance alone (0.05 ns).
+delays), which does not touch the setup and hold arcs.
 
 .. list-table::
    :header-rows: 1
@@ -435,93 +434,93 @@ rebuild allowance alone (0.05 ns).
    * - ``rx_valid``, ``rx_start``, ``rx_pair``, ``rx_i``, ``rx_q``
      - ``clk``, ``func``
      - setup, hold
-     - 0.24, 0.51
-     - 0.21, 0.29
-     - 0.20, 0.17
+     - 0.29, 0.56
+     - 0.26, 0.34
+     - 0.25, 0.22
    * - ``rx_ready``
      - ``clk``, ``func``
      - late, early
-     - 0.13, 0.05
-     - 0.05, 0.08
-     - 0.05, 0.13
+     - 0.18, 0.10
+     - 0.10, 0.14
+     - 0.10, 0.18
    * - ``ref_valid``, ``ref_pair``, ``ref_i``, ``ref_q``
      - ``clk``, ``func``
      - setup, hold
-     - 0.26, 0.50
-     - 0.21, 0.28
-     - 0.20, 0.18
+     - 0.31, 0.55
+     - 0.26, 0.33
+     - 0.25, 0.23
    * - ``ref_ready``
      - ``clk``, ``func``
      - late, early
-     - 0.10, 0.05
-     - 0.05, 0.09
-     - 0.05, 0.13
+     - 0.15, 0.10
+     - 0.10, 0.14
+     - 0.10, 0.18
    * - ``res_valid``, ``res_start``, ``res_pair``, ``res_i``, ``res_q``
      - ``clk``, ``func``
      - late, early
-     - 0.16, 0.05
-     - 0.05, 0.09
-     - 0.05, 0.15
+     - 0.24, 0.10
+     - 0.10, 0.14
+     - 0.10, 0.20
    * - ``res_ready``
      - ``clk``, ``func``
      - setup, hold
-     - 0.36, 0.47
-     - 0.23, 0.28
-     - 0.19, 0.18
+     - 0.41, 0.52
+     - 0.29, 0.33
+     - 0.24, 0.24
    * - ``ring_in_valid``, ``ring_in_data``, ``ring_out_ready``
      - ``ring_clk``, ``func``
      - setup, hold
-     - 0.09, 0.35
-     - 0.12, 0.20
-     - 0.14, 0.12
+     - 0.15, 0.41
+     - 0.17, 0.26
+     - 0.19, 0.17
    * - ``ring_in_ready``, ``ring_out_valid``, ``ring_out_data``
      - ``ring_clk``, ``func``
      - late, early
-     - 0.15, 0.05
-     - 0.05, 0.06
-     - 0.05, 0.11
+     - 0.20, 0.10
+     - 0.10, 0.11
+     - 0.10, 0.16
    * - ``scan_in``
      - ``clk``, ``shift``
      - setup, hold
-     - 0.36, 0.52
-     - 0.26, 0.30
-     - 0.20, 0.20
+     - 0.41, 0.57
+     - 0.31, 0.35
+     - 0.25, 0.25
    * - ``scan_en``
      - ``clk``, ``shift``
      - setup, hold
-     - 0.48, 0.42
-     - 0.05, 0.32
-     - 0.05, 0.26
+     - 0.53, 0.50
+     - 0.10, 0.38
+     - 0.10, 0.31
    * - ``scan_out[16:0]``
      - ``clk``, ``shift``
      - late, early
-     - 0.16, 0.05
-     - 0.05, 0.08
-     - 0.05, 0.14
+     - 0.24, 0.10
+     - 0.11, 0.13
+     - 0.10, 0.19
    * - ``scan_out[17]``
      - ``ring_clk``, ``shift``
      - late, early
-     - 0.18, 0.05
-     - 0.09, 0.05
-     - 0.05, 0.06
+     - 0.23, 0.10
+     - 0.14, 0.10
+     - 0.10, 0.11
    * - ``rst_n``
      - ``clk``, ``shift``
      - setup, hold (recovery, removal)
-     - 0.98, 1.37
-     - 0.48, 0.90
-     - 0.22, 0.63
+     - 1.07, 1.42
+     - 0.53, 0.95
+     - 0.27, 0.68
    * - ``ring_rst_n``
      - ``ring_clk``, ``shift``
      - setup, hold (recovery, removal)
-     - 0.55, 0.28
-     - 0.29, 0.17
-     - 0.15, 0.10
+     - 0.67, 0.33
+     - 0.36, 0.22
+     - 0.20, 0.15
 
-The margins are the gaps of build r10 (runs table), the build of commit c20bd8f, whose ring port registers stand beside the ring
-pins, as ``make bank-views`` measured them on its databases, rounded up to 10 ps, with 50 ps added so that a rebuild's own variation
-stays inside them. The rows of ``rst_n`` and ``ring_rst_n`` are the gaps of build r12 (commit d4f4d82) taken the same
-way; release 1.10 (build r13) gives the same gaps. The setup margin of ``res_ready`` at slow is build r17's gap (commit e4f72d8,
-0.302 ns), taken the same way, since that layout of the 80-sample window exceeded the 0.30 ns taken from build r10. The removal gap of ``rst_n`` is the largest of the table (1.312 ns at slow), because the partitions' views carry no
+The margins are the largest gap that ``make bank-views`` measured on the databases of builds r10 (commit c20bd8f, for the two
+resets build r12, commit d4f4d82), r17 (commit e4f72d8) and r18 (commit a84f557), rounded up to 10 ps, plus 0.10 ns for a new
+layout. Over those builds no gap rose more than 52 ps above the largest of the builds before it (``res_ready`` setup at slow, build
+r17), so the allowance is about twice the largest rise seen. Where the view is pessimistic in every build, the margin is the
+allowance alone. The removal gap of ``rst_n`` is the largest of the table (1.312 ns at slow), because the partitions' views carry no
 removal arc for their ``rst_n`` pins, so the bank's view holds only the removal of the top's own reset flops, while flat timing
 reaches every flop of the partitions through the bypass of their reset synchronizers. The check times the view in a netlist that holds only the bank, and the routed bank flat with sign-off's netlists and
 extraction of both levels and the constraints of the mode. Both readings keep the specification's port drivers, loads and derates,
@@ -562,8 +561,7 @@ The check clears the uncertainty between each pair of clocks as well as each clo
 
 The views stay as ``write_timing_model`` writes them. It takes neither the derates nor the earliest path, so the views could only
 carry the margins by editing their arcs afterwards, and one arc for each output would then hold for both setup and hold only under
-one choice of derates at the level above. ``make bank-views`` fails when a gap exceeds its margin in this table, so a build whose
-views are more optimistic must restate it. ``make bank-views-test`` reads the fast corner's view against slow flat timing and must
+one choice of derates at the level above. ``make bank-views`` fails when a gap exceeds its margin in this table. ``make bank-views-test`` reads the fast corner's view against slow flat timing and must
 see the residual outputs fail their late margin.
 
 Kit restriction

@@ -145,24 +145,24 @@ $(foreach corner,slow fast,$(eval $(call checks_boundary_timing,func,$(corner)))
 # and the kit's derates, and writes its figures for the flat sessions of that corner.
 checks_port_driver := sg13g2_buf_4
 checks_port_load := 0.020
-# margins that the integration notes state for the chip team, by port group and corner: the gaps of build r10
-# (commit c20bd8f), for the two resets those of build r12 (commit d4f4d82) and for res_ready's setup at slow that
-# of build r17 (commit e4f72d8), rounded up to 10 ps, plus 50 ps
-checks_view_margins_slow := rx_in {setup 0.24 hold 0.51} rx_ready {late 0.13 early 0.05} ref_in {setup 0.26 hold 0.50} \
-  ref_ready {late 0.10 early 0.05} res_out {late 0.16 early 0.05} res_ready {setup 0.36 hold 0.47} ring_in {setup 0.09 \
-  hold 0.35} ring_out {late 0.15 early 0.05} scan_in {setup 0.36 hold 0.52} scan_en {setup 0.48 hold 0.42} scan_ring \
-  {late 0.18 early 0.05} scan_out {late 0.16 early 0.05} \
-  rst {setup 0.98 hold 1.37} ring_rst {setup 0.55 hold 0.28}
-checks_view_margins_typ := rx_in {setup 0.21 hold 0.29} rx_ready {late 0.05 early 0.08} ref_in {setup 0.21 hold 0.28} \
-  ref_ready {late 0.05 early 0.09} res_out {late 0.05 early 0.09} res_ready {setup 0.23 hold 0.28} ring_in {setup 0.12 \
-  hold 0.20} ring_out {late 0.05 early 0.06} scan_in {setup 0.26 hold 0.30} scan_en {setup 0.05 hold 0.32} scan_ring \
-  {late 0.09 early 0.05} scan_out {late 0.05 early 0.08} \
-  rst {setup 0.48 hold 0.90} ring_rst {setup 0.29 hold 0.17}
-checks_view_margins_fast := rx_in {setup 0.20 hold 0.17} rx_ready {late 0.05 early 0.13} ref_in {setup 0.20 hold 0.18} \
-  ref_ready {late 0.05 early 0.13} res_out {late 0.05 early 0.15} res_ready {setup 0.19 hold 0.18} ring_in {setup 0.14 \
-  hold 0.12} ring_out {late 0.05 early 0.11} scan_in {setup 0.20 hold 0.20} scan_en {setup 0.05 hold 0.26} scan_ring \
-  {late 0.05 early 0.06} scan_out {late 0.05 early 0.14} \
-  rst {setup 0.22 hold 0.63} ring_rst {setup 0.15 hold 0.10}
+# margins that the integration notes state for the chip team, by port group and corner: the largest gap of builds
+# r10 (commit c20bd8f; the resets build r12, commit d4f4d82), r17 (e4f72d8) and r18 (a84f557), rounded up to 10 ps,
+# plus 0.10 ns for a new layout
+checks_view_margins_slow := rx_in {setup 0.29 hold 0.56} rx_ready {late 0.18 early 0.10} ref_in {setup 0.31 hold 0.55} \
+  ref_ready {late 0.15 early 0.10} res_out {late 0.24 early 0.10} res_ready {setup 0.41 hold 0.52} \
+  ring_in {setup 0.15 hold 0.41} ring_out {late 0.20 early 0.10} scan_in {setup 0.41 hold 0.57} \
+  scan_en {setup 0.53 hold 0.50} scan_ring {late 0.23 early 0.10} scan_out {late 0.24 early 0.10} \
+  rst {setup 1.07 hold 1.42} ring_rst {setup 0.67 hold 0.33}
+checks_view_margins_typ := rx_in {setup 0.26 hold 0.34} rx_ready {late 0.10 early 0.14} ref_in {setup 0.26 hold 0.33} \
+  ref_ready {late 0.10 early 0.14} res_out {late 0.10 early 0.14} res_ready {setup 0.29 hold 0.33} \
+  ring_in {setup 0.17 hold 0.26} ring_out {late 0.10 early 0.11} scan_in {setup 0.31 hold 0.35} \
+  scan_en {setup 0.10 hold 0.38} scan_ring {late 0.14 early 0.10} scan_out {late 0.11 early 0.13} \
+  rst {setup 0.53 hold 0.95} ring_rst {setup 0.36 hold 0.22}
+checks_view_margins_fast := rx_in {setup 0.25 hold 0.22} rx_ready {late 0.10 early 0.18} ref_in {setup 0.25 hold 0.23} \
+  ref_ready {late 0.10 early 0.18} res_out {late 0.10 early 0.20} res_ready {setup 0.24 hold 0.24} \
+  ring_in {setup 0.19 hold 0.17} ring_out {late 0.10 early 0.16} scan_in {setup 0.25 hold 0.25} \
+  scan_en {setup 0.10 hold 0.31} scan_ring {late 0.10 early 0.11} scan_out {late 0.10 early 0.19} \
+  rst {setup 0.27 hold 0.68} ring_rst {setup 0.20 hold 0.15}
 checks_bank_view = $(checks_top_results)/pcc_bank_$(1).lib
 checks_bank_figures = $(checks_dir)/bank_views_view_$(1).txt
 checks_bank_view_session = CHECK_SCOPE=view CHECK_CORNER=$(checks_corner_$(1)) CHECK_LIBS="$(call checks_libs,$(1))" \
