@@ -37,8 +37,8 @@ module pcc_engine
   localparam int PRODUCT_W = 22;
   localparam int SCALED_W = 14;
   // A block's last pass reserves two send entries (residual and saved state),
-  // and engine 0 sends only between forwarded messages, so with four entries
-  // its last passes waited for room.
+  // and engine 0 sends only between forwarded messages. At full load its
+  // messages and reservations reach four entries, so the fifth is a spare.
   localparam int SEND_SLOTS = 5;
   localparam int FREE_W = $clog2(SEND_SLOTS + 1);
   localparam int REFERENCE_W = 4 + INDEX_W + SAMPLE_W;

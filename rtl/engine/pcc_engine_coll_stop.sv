@@ -43,10 +43,8 @@ module pcc_engine_coll_stop
   logic [5:0] receive_credit;
   logic [4:0] reference_credit;
   logic credit_pending;
-  logic credit_push;
+  logic credit_send;
   credit_t credit;
-  logic push;
-  logic [ENTRY_W-1:0] push_data;
 
   // entry register
   pcc_clock_gate u_in_gate (
@@ -69,21 +67,21 @@ module pcc_engine_coll_stop
   end
 
   // credit return batching, starting with the whole queue depths
-  // Receive credits are returned once four are due or with another credit. A
-  // return for every freed entry took so many of engine 0's link cycles that
-  // passes waited for room in this queue. At most three are held back, and the
-  // receive queue drains on its own, so no transfer waits for them for long.
-  // Reference credits are not held back, because the top's reference queue
-  // stops for every pair while one engine has none.
+  // The credits due wait in these counters and leave as one message in a link
+  // cycle that no forwarded or queued message takes, so they never hold a send
+  // entry that a pass needs. Receive credits wait until four are due or another
+  // credit leaves, to spare link cycles. Reference credits need no count,
+  // because the top's reference queue stops for every pair while one engine
+  // has none.
   assign credit_pending = header_credit != '0 || receive_credit >= 6'd4 || reference_credit != '0;
-  assign credit_push = clear_done && credit_pending && !message_push && free > FREE_W'(reserve);
+  assign credit_send = clear_done && credit_pending && !in_valid_q && !own_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       header_credit <= 3'(HEADER_SLOTS);
       receive_credit <= 6'(RX_SLOTS);
       reference_credit <= 5'(REF_SLOTS);
-    end else if (credit_push) begin
+    end else if (credit_send) begin
       header_credit <= 3'(header_freed);
       receive_credit <= 6'(receive_freed);
       reference_credit <= 5'(reference_freed);
@@ -102,9 +100,6 @@ module pcc_engine_coll_stop
   end
 
   // own queue
-  assign push = message_push || credit_push;
-  assign push_data = message_push ? {message_kind, message_payload} : {COLL_CREDIT, credit};
-
   pcc_engine_fifo #(
     .NAME("send queue"),
     .WIDTH(ENTRY_W),
@@ -113,8 +108,8 @@ module pcc_engine_coll_stop
     .clk(clk),
     .rst_n(rst_n),
     .test_enable(test_enable),
-    .push(push),
-    .push_data(push_data),
+    .push(message_push),
+    .push_data({message_kind, message_payload}),
     .pop(own_pop),
     .head(own_head),
     .count(own_count)
@@ -128,23 +123,25 @@ module pcc_engine_coll_stop
     if (!rst_n) begin
       free <= FREE_W'(SEND_SLOTS);
     end else begin
-      free <= free - FREE_W'(reserve) - FREE_W'(credit_push) + FREE_W'(own_pop);
+      free <= free - FREE_W'(reserve) + FREE_W'(own_pop);
     end
   end
 
-  // forwarded messages first
+  // forwarded messages first, then queued ones, then credits
   always_comb begin
     if (in_valid_q) begin
       next_out = in_q;
       next_out.hops = in_q.hops + 2'd1;
-    end else begin
+    end else if (own_valid) begin
       next_out = {2'b00, own_head};
+    end else begin
+      next_out = {2'b00, COLL_CREDIT, credit};
     end
   end
 
   pcc_clock_gate u_out_gate (
     .clk(clk),
-    .enable(in_valid_q || own_valid),
+    .enable(in_valid_q || own_valid || credit_send),
     .test_enable(test_enable),
     .gated_clk(out_clk)
   );
@@ -157,7 +154,7 @@ module pcc_engine_coll_stop
     if (!rst_n) begin
       out_valid <= 1'b0;
     end else begin
-      out_valid <= in_valid_q || own_valid;
+      out_valid <= in_valid_q || own_valid || credit_send;
     end
   end
 
