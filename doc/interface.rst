@@ -461,8 +461,9 @@ Westward link (``coll``)
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 A message is ``{hops[1:0], kind[1:0], payload[69:0]}``. An engine sends its own messages with ``hops`` 0 and forwards every
-``coll_in`` message with ``hops`` plus one, so the top reads the sending engine from ``hops``. Forwarded messages have priority, and an
-engine's own messages take the free cycles.
+``coll_in`` message with ``hops`` plus one, so the top reads the sending engine from ``hops``. Forwarded messages have priority. An
+engine's residuals and saved loop states take the free cycles in the order of its queue, and its credit return takes a free cycle that
+none of them needs.
 
 .. list-table::
    :header-rows: 1
@@ -478,7 +479,7 @@ engine's own messages take the free cycles.
      - ``pair[3:0]``, ``edge_hit``, ``edge_dir``, ``state[63:0]``
    * - 2
      - credit return
-     - pad, ``header[2:0]``, ``receive[5:0]``, ``reference[4:0]``: entries freed since the last return
+     - pad, ``header[2:0]``, ``receive[5:0]``, ``reference[4:0]``: entries freed since the last return, up to the whole queue depths
 
 After its reset an engine clears its SRAMs and then returns its whole queue depth as credits: 2 headers, 16 receive samples and 8
 reference samples. The top grants 8 residual credits to each engine once it has seen those returns.

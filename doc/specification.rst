@@ -210,7 +210,9 @@ The distribution sends headers, receive samples, reference samples and residual 
 engine. The collection takes residuals, saved loop states and credit returns from the westward link. It keeps a queue of eight residuals
 for each engine and grants a residual credit back as each entry leaves on ``res_``, so ``res_ready`` held low stops whole passes and
 loses nothing. Each engine has a reserved entry for its loop-state write-back. Residual credits go first to the engine with most
-credits pending, and while the link carries other messages they are sent only once four or more are pending. An engine returns its
+credits pending, and while the link carries other messages they are sent only once four or more are pending. An engine counts the
+entries freed in its header, receive and reference queues and returns them in one credit message, in a link cycle that carries no
+forwarded message and no residual or loop state of its own, so credit returns never take room in its westward queue. It returns its
 receive credits once four are due, or together with a header or reference credit.
 
 Stream contract

@@ -10,8 +10,9 @@ hardened partitions `pcc_engine` and 15 SRAMs.
 The present sources lay out the 80-sample window ring (design review, K2, L1 and L2; trial t30,
 [runs/t30_window_ring.rst](runs/t30_window_ring.rst)). Each engine keeps a pair's window as a ring of 80 samples in its window
 SRAM, so that the top takes a reference sample up to `S - D + 45` and one pair's waiting sample no longer holds `ref_ready` low
-for the others, and each engine's westward send queue has five entries. On the RTL the idle bound of 4 cycles per block is met
-(bench `aligned`, `workload` and `single`: most 2, 2 and 0 idle cycles). The `REARM` mend, the residual credit grant and the
+for the others, and each engine's westward send queue has five entries, which its credit returns never take (trial t33,
+[runs/t33_send_room.rst](runs/t33_send_room.rst)). On the RTL the idle bound of 4 cycles per block is met (bench `aligned`,
+`workload` and `single`: most 1 idle cycle each). The `REARM` mend, the residual credit grant and the
 bank-views check of both resets in `shift` of release 1.10 stand.
 
 The latest layout is build r17 of commit e4f72d8, by `make -j2 RECORD=1 signoff` at the pinned 7 threads in a fresh checkout
