@@ -91,6 +91,8 @@ if {[check_antennas -report_file $report]} {
     }
   }
 }
+# only the diodes' nets are routed again, with every other trunk net held as special wiring
+# Routing the whole trunk again moved other trunk nets and gave two of them new antenna violations (build r19).
 if {[llength $added] > 0} {
   global_connect
   set locked {}
@@ -105,8 +107,13 @@ if {[llength $added] > 0} {
     $inst setPlacementStatus PLACED
   }
   check_placement
+
+  source [file dirname [info script]]/trunk_hold.tcl
+  set held [trunk_held]
+  set copies [trunk_to_special $held trunk_diodes]
   set_routing_layers -signal Metal4-Metal5
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_2_diodes_drc.rpt -droute_end_iter 64 -verbose 1
+  trunk_route $held [list -output_drc $::env(REPORTS_DIR)/5_2_diodes_drc.rpt -droute_end_iter 64 -verbose 1] trunk_diodes
+  trunk_from_special $held $copies trunk_diodes
   set left [check_antennas -report_file $report]
   puts "trunk_diodes: [llength $added] diodes placed; $left antenna violations left; [detailed_route_num_drvs]\
     route violations"
