@@ -18,9 +18,8 @@ export MACRO_PLACEMENT_TCL = $(hook_dir)/engine_macros.tcl
 # At 68% (run e2) global routing did not converge: after 30 rounds it began to drop clock nets' rules, and
 # placement's estimate had 16.7% of tiles overflowed against 13.4% in run p13. At 0.55 the 80-sample window's
 # partition (build r16 of c028147) ended global routing with 27 overflowed tiles after four rounds of 30 iterations,
-# with the trunk rule taken off clock nets; at 0.54 it ended with none after 5 iterations and no rule removed, but
-# with the coll stop's credit change (build r20 of c6af210, no band cell changed) 12 overflowed after 30.
-export MAC_BAND_DENSITY = 0.53
+# with the trunk rule taken off clock nets; at 0.54 it ended with none after 5 iterations and no rule removed.
+export MAC_BAND_DENSITY = 0.54
 # The band's modules size it here and are held in it during global placement. The window unit's lane sample
 # registers join the band. In the south band beside u_window they drove the multipliers 1 mm away and missed
 # setup by 0.33 ns (run p9), while their own inputs come from registers. Once the window unit is over
