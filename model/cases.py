@@ -392,9 +392,31 @@ def aligned_pairs(case, rng):
     return run
 
 
+def full_load(case, rng, far, blocks, control=None, turn=1):
+    """Core reset, then all 48 pairs in turn from sample 0, turn samples each, with the pairs in far at d = 15."""
+    case.reset('c', 4)
+    sources = []
+    for pair in range(PAIRS):
+        delay = rng.randint(10, 30)
+        echo = Echo(rng, channel(rng, delay, rng.uniform(250, 450), REFERENCE_RMS), signal_rms=15.0)
+        sources.append(Source(case, pair, echo))
+    for pair in sorted(far):
+        case.write(LOOPSTATE + 4 * pair + 3, loopstate_top(15, base=rng.randrange(32)))
+    if control is not None:
+        case.write(CONTROL, control)
+    case.pace(100, 2)
+    for _ in range(blocks * BLOCK // turn):
+        for source in sources:
+            for _ in range(turn):
+                source.send_receive()
+                source.send_reference()
+    case.barrier()
+
+
 def aligned():
     rng = random.Random(1002)
-    case = Case("aligned", "block starts aligned across all 48 pairs at full rate, with L = 0 and at a 30% receive offer")
+    case = Case("aligned", "block starts aligned across all 48 pairs at full rate, with L = 0 and at a 30% receive offer, "
+                           "then from core resets every pair at d = 15 with L = 0, and a random half of the pairs at d = 15")
     run = aligned_pairs(case, rng)
 
     # each reference sample offered up to two cycles after its receive sample
@@ -411,6 +433,16 @@ def aligned():
     case.pace(30, 2)
     run(10)
     case.barrier()
+
+    # Credit returns fill engine 0's westward queue while forwarded messages hold it, so that a pass waits for send
+    # room. Two samples a pair in turn lengthen engine 0's bursts of reference samples.
+    full_load(case, random.Random(1031), range(PAIRS), 8, control=control_word(2, 0), turn=2)
+
+    # A reference sample that waits for window room holds every pair's samples back. Half the pairs at d = 15 among
+    # pairs at d = 0 reach that wait within three blocks for this choice of the half.
+    rng = random.Random(6)
+    far = rng.sample(range(PAIRS), PAIRS // 2)
+    full_load(case, rng, far, 3)
     return case
 
 
