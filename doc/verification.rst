@@ -101,7 +101,7 @@ Sign-off's bench check runs the twelve runs below on the RTL, and repeats them o
      - block starts aligned across all 48 pairs at full rate, 10 blocks a pair in each of three segments, with each reference
        sample offered 0 to 2 cycles after its receive sample: ``CONTROL`` at its reset value, then with ``L`` = 0, then with receive
        samples offered in about 30% of cycles. ``block_cycles`` 260 or less, ``FIGURE block_idle N``, no ready low beyond the
-       limit (R1)
+       limit (R1). Then two segments of full load from a core reset, which miss the idle bound on the present sources (below)
    * - ``+case=ahead``
      - a reference source running as far ahead as ``ref_ready`` allows while the pair's block waits behind another pair's; receive
        paused with 15-sample reference bursts for pairs 0 to 11 (R3, R4); a block dispatched before its reference samples
@@ -156,6 +156,30 @@ and no complete block that the dispatch rules would send, and then passes throug
    * - pair 29, 21 receive samples and 10 references after its ninth block
      - ``R`` = 165, ``F`` = 154
      - 9 (six references short) and 10 (partly received); block 11 runs on the window as it stands
+
+The two segments of full load at the end of ``aligned`` each start with a core reset and offer all 48 pairs in turn from sample
+0, with ``rx_valid`` and ``res_ready`` held at 1 and each reference sample offered 0 to 2 cycles after its receive sample. A pair
+gets ``d`` = 15 by a ``LOOPSTATE`` write of word 3 before the traffic. Both segments miss the idle bound on the present sources, so
+sign-off's goal ``bench_max_block_idle`` fails on the ``aligned`` run and stands in ``signoff/pending`` until the causes are mended.
+The figures are those of seed 1, the run in sign-off's list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - what it shows
+     - most idle cycles, present sources
+   * - every pair at ``d`` = 15 with ``L`` = 0, two samples of a pair in each turn, 8 blocks a pair
+     - reference samples of engine 0's pairs arrive in bursts, and the engine returns a credit for each freed reference entry.
+       These credits fill its westward send queue, which sends only in cycles without a forwarded message, so that a pass waits
+       for send room
+     - 5, engine 0 after block 3 of pair 2, whose last pass waited 4 cycles for send room
+   * - pairs 0, 1, 2, 5, 6, 8, 9, 12, 16, 17, 18, 20, 22, 23, 25, 26, 30, 31, 34, 35, 36, 37, 38 and 45 at ``d`` = 15, the others
+       at ``d`` = 0, ``CONTROL`` at its reset value, 3 blocks a pair
+     - a reference sample at the head of the top's reference queue waits for window room (``m <= S - D + 45``) and holds
+       ``ref_ready`` low for every pair, so that the next block of another engine lacks its reference samples
+     - 110, engine 3 after block 0 of pair 47, after reference sample 31 of pairs 9, 22 and 23 had waited for 242, 381 and 382
+       cycles in turn
 
 The ``index`` run takes 69,546 core cycles (5.9 s in sign-off's bench check of ``pcc_engine``), because pair 0 needs 16 cycles a
 sample on its engine to reach sample 4,096.

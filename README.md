@@ -9,10 +9,12 @@ hardened partitions `pcc_engine` and 15 SRAMs.
 
 The present sources lay out the 80-sample window ring (design review, K2, L1 and L2; trial t30,
 [runs/t30_window_ring.rst](runs/t30_window_ring.rst)). Each engine keeps a pair's window as a ring of 80 samples in its window
-SRAM, so that the top takes a reference sample up to `S - D + 45` and one pair's waiting sample no longer holds `ref_ready` low
-for the others, and each engine's westward send queue has five entries. On the RTL the idle bound of 4 cycles per block is met
-(bench `aligned`, `workload` and `single`: most 2, 2 and 0 idle cycles). The `REARM` mend, the residual credit grant and the
-bank-views check of both resets in `shift` of release 1.10 stand.
+SRAM, so that the top takes a reference sample up to `S - D + 45`, and each engine's westward send queue has five entries. On the RTL the bench's `workload` and `single` runs and the
+first three segments of `aligned` stay within the idle bound of 4 cycles per block (most 2, 0 and 2 idle cycles). The two segments
+of full load from a core reset at the end of `aligned` miss it (110 and 5 idle cycles, trial t32,
+[runs/t32_idle_cases.rst](runs/t32_idle_cases.rst)), so sign-off's goal `bench_max_block_idle` fails and is listed in
+`signoff/pending`. The `REARM` mend, the residual credit grant and the bank-views check of both resets in `shift` of release 1.10
+stand.
 
 The latest layout is build r17 of commit e4f72d8, by `make -j2 RECORD=1 signoff` at the pinned 7 threads in a fresh checkout
 whose build folder began empty (record in [runs/r14_release.rst](runs/r14_release.rst)). It is not signed off:
@@ -55,7 +57,7 @@ Figures come from build r17 of commit e4f72d8: its sign-off and the project's ow
 | core clock | 115 MHz (8.695 ns) at slow_1p08V_125C, 5% OCV, 4% aging | partition setup +0.270 ns; top +0.356 ns in func (on the partitions' views); flat +0.270 ns in func, +1.811 ns in shift | r17 |
 | hold | fast and slow corners, 50 ps uncertainty | partition +0.080 ns; top +0.034 ns; flat +0.034 ns at fast | r17 |
 | scan enable, shift | timed at the shift period with its budget | sign-off times `scan_en` to every scan flop in `shift` (19,790 timed endpoints in the partition, 53,149 at the top), and recovery and removal from the reset ports in the tester's window; flat in `shift`: setup +1.811 ns at slow, hold +0.034 ns at fast | r17 |
-| throughput | one sample per engine every 16 cycles, at most 4 idle cycles per 16-sample block (260 cycles a block) | most 2 idle cycles after a block (`FIGURE block_idle` of the bench's `aligned` and `workload` runs; `single` 0); mean 257 cycles a block over the workload (`FIGURE block_cycles`); sign-off's goal `bench_max_block_idle` passes at both levels | r17 (bench on the RTL) |
+| throughput | one sample per engine every 16 cycles, at most 4 idle cycles per 16-sample block (260 cycles a block) | most 2 idle cycles after a block (`FIGURE block_idle` of the bench's `aligned` and `workload` runs; `single` 0); mean 257 cycles a block over the workload (`FIGURE block_cycles`); sign-off's goal `bench_max_block_idle` passes at both levels. The present bench's `aligned` run misses it in two segments of full load from a core reset (110 and 5 idle cycles) | r17 (bench on the RTL); t32 |
 | size | about 74,000 placed cells | 44,437 in each partition, 46,933 at the top; the top's size count 29,915 of at most 30,000 | r17 |
 | SRAMs | 15 | 15 | r17 |
 | utilization | 52% partition, 54% top | partition 51.6% (617,183 um2 over 1,197,178 um2 of open rows), top 51.6% (898,651 over 1,740,090 um2); plain channels within 30 um | r17 |
@@ -132,8 +134,9 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator 5.046, Icarus Verilog,
 
 ## Open items
 
-`signoff/pending` lists the misses of the present flow; it is empty, because every miss that a build of the present sources has
-shown is mended in them, though not yet laid out to sign-off. Runs are recorded in `runs/` and listed in
+`signoff/pending` lists the misses of the present flow. Its one row is the idle bound (`bench_max_block_idle`), which the bench's
+`aligned` run misses on the present RTL. Every miss that a build of the present sources has shown is mended in them, though not yet
+laid out to sign-off. Runs are recorded in `runs/` and listed in
 [runs/index.rst](runs/index.rst): releases 1.0 to 1.10 in `runs/r1_release.rst` to `runs/r9_release.rst`, `runs/r11_release.rst`
 and `runs/r12_release.rst`, builds r10 and r14 to r18 in `runs/r10_release.rst` and `runs/r14_release.rst`, and the trials of
 each release in the files that the index names.
@@ -145,8 +148,10 @@ each release in the files that the index names.
 - Bank-view margins. Build r17 moved the `res_ready` setup gap at slow past its margin (restated at ce53a22), and build r18 the
   `ring_rst_n` recovery gap in `shift` at slow (0.568 ns against 0.55). Margins taken from one build's gaps plus 50 ps do not
   hold across layouts, and a rule that does is open.
-- The idle bound is met because each other pair has 16 more samples of room, not because a waiting sample no longer stops the
-  top's one reference queue. A workload with longer waits than the bench's could miss it again (trial t30).
+- The idle bound. A reference sample that waits for window room at the head of the top's one reference queue still holds
+  `ref_ready` low for every pair, and in engine 0 the reference credit returns fill the westward send queue so that a pass waits
+  for send room. The `aligned` run's two segments of full load from a core reset show both (110 and 5 idle cycles, trial t32),
+  and the RTL needs mending for each.
 - Mutant survivors. The top's new survivor 2 (bit 2 of a pair's wrap count) needs four wraps of a pair's 16-bit index, about
   4.2 million core cycles, which no bench run reaches. Partition survivors 2, 12, 14, 15 and 107, and top 103 and 108, are
   stated in the verification plan. The bench's twelve runs took 51 s and 63 s in build r17's sign-off runs, over the 40 s that
