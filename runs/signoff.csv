@@ -1,19 +1,19 @@
 name,figure,value
 pcc_bank,bench_block_cycles,257
 pcc_bank,bench_block_idle,2
-pcc_bank,cell_area_um2,898651
+pcc_bank,cell_area_um2,897937
 pcc_bank,core_area_um2,8.7583e+06
 pcc_bank,die_area_um2,8.7888e+06
 pcc_bank,excepted_endpoints,232
 pcc_bank,exceptions,15
-pcc_bank,hold_slack_ns,0.034281
+pcc_bank,hold_slack_ns,0.050741
 pcc_bank,max_delays_ns,68.695
 pcc_bank,period_ns,8.695
-pcc_bank,power_mw,230.203
-pcc_bank,setup_slack_ns,0.356388
+pcc_bank,power_mw,230.228
+pcc_bank,setup_slack_ns,0.283046
 pcc_bank,synth_cells,32361
 pcc_bank,timed_endpoints,53149
-pcc_bank,wire_length_um,2.94668e+06
+pcc_bank,wire_length_um,2.93623e+06
 pcc_engine,bench_block_cycles,257
 pcc_engine,bench_block_idle,2
 pcc_engine,cell_area_um2,617183

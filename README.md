@@ -5,36 +5,36 @@ complex FIR estimate of the hub's own echo from each receive sample, adapts the 
 echo delay. It is built in IHP SG13G2 for a 115 MHz core clock and a fifteen-year life, as a top level `pcc_bank` with four identical
 hardened partitions `pcc_engine` and 15 SRAMs.
 
-![pcc_bank routed (build r17)](runs/pcc_bank_final.png)
+![pcc_bank routed (build r19)](runs/pcc_bank_final.png)
 
-The present sources lay out the 80-sample window ring (design review, K2, L1 and L2; trial t30,
-[runs/t30_window_ring.rst](runs/t30_window_ring.rst)). Each engine keeps a pair's window as a ring of 80 samples in its window
-SRAM, so that the top takes a reference sample up to `S - D + 45`, and each engine's westward send queue has five entries, which its credit returns never take (trial t33,
-[runs/t33_send_room.rst](runs/t33_send_room.rst)). On the RTL the bench's `workload` and `single` runs and the
-first three segments of `aligned` stay within the idle bound of 4 cycles per block (most 2, 0 and 2 idle cycles). The two segments
-of full load from a core reset at the end of `aligned` miss it (110 and 5 idle cycles, trial t32,
-[runs/t32_idle_cases.rst](runs/t32_idle_cases.rst)), so sign-off's goal `bench_max_block_idle` fails and is listed in
-`signoff/pending`. The `REARM` mend, the residual credit grant and the bank-views check of both resets in `shift` of release 1.10
-stand.
+The present sources keep each pair's reference window as a ring of 80 samples in its engine's window SRAM, so that the top takes
+a reference sample up to `S - D + 45` (trial t30, [runs/t30_window_ring.rst](runs/t30_window_ring.rst)). An engine's credit
+returns wait in counters and leave in a link cycle that nothing else takes, so they never hold an entry of its westward send queue
+(trial t33, [runs/t33_send_room.rst](runs/t33_send_room.rst)). The bench's `aligned` run ends with two segments of full load from a
+core reset (trial t32, [runs/t32_idle_cases.rst](runs/t32_idle_cases.rst)). On the RTL every run but the last of those segments
+stays within the idle bound of 4 cycles per block (most 1). In the last, with half the pairs at `d` = 15, engine 3 idles 92 cycles
+after a block, because reference samples that wait for window room hold `ref_ready` low for every pair. That miss is listed in
+`signoff/pending`, and no mend of it within the top's size count has been found (trial t34,
+[runs/t34_reference_wait.rst](runs/t34_reference_wait.rst)).
 
-The latest layout is build r17 of commit e4f72d8, by `make -j2 RECORD=1 signoff` at the pinned 7 threads in a fresh checkout
-whose build folder began empty (record in [runs/r14_release.rst](runs/r14_release.rst)). It is not signed off:
+The latest layout is build r19 ([runs/r19_build.rst](runs/r19_build.rst)), by `make -j2 RECORD=1 signoff` at the pinned 7
+threads. Its sources are commit 05fb201 with `flow/scripts/trunk_diodes.tcl` of commit 60380e0, so its partition has the credit
+returns of before trial t33, and its bench has neither full-load segment. It is not signed off:
 
-- `pcc_engine`: `SIGNOFF PASS pcc_engine: 29 passed` (setup +0.270 ns, hold +0.080 ns), with 26 of 30 mutants caught.
-- `pcc_bank`: `SIGNOFF FAIL pcc_bank (not signed off): 29 passed; failed: crossings` (setup +0.356 ns, hold +0.034 ns). Chain 17
-  ended on `u_ring_node.request`, the source of the request's synchronizer, which then drove `scan_out[17]` as well. Commit a84f557
-  keeps every crossing's source and every synchronizer stage off a chain's end. In build r18 of that commit the top's crossings
-  check passes, and its antenna check fails on one clock-trunk leaf (`clknet_leaf_73_clk_hub`, ratio 239.85 against 200 on
-  Metal4), which the trunk session's five repair rounds left; the rest of r18's top sign-off had not ended when these records were
-  written.
-- Of the project's checks on build r17, every one passes but the bank-views check, in which the setup gap of `res_ready` at slow
-  (0.302 ns) exceeded its margin of 0.30 ns by 2 ps. Commit ce53a22 restates that margin from the gap by the integration notes'
-  rule (0.36 ns). `make scan-shift` and `make four-state` pass. `checks-test`, `scan-shift-test`, the hand-off and the
-  `--release` runs were not made on build r17.
+- `pcc_engine`: `SIGNOFF PASS pcc_engine: 29 passed` (setup +0.270 ns, hold +0.080 ns), with 26 of 30 mutants caught. The
+  partition is build r17's, unchanged.
+- `pcc_bank`: `SIGNOFF FAIL pcc_bank (not signed off): 28 passed; failed: routing, lvs` (setup +0.283 ns, hold +0.051 ns). The
+  trunk diode session cleared build r18's antenna violation on `clknet_leaf_73_clk_hub`, and its route of that net left one short
+  on Metal4 at the net's leaf buffer, against the held trunk net `clknet_0_u_stream_counter/u_reference_bank.g_pair[12].pair_clk`.
+  Commit 821ac49 routes a diode's net together with the trunk nets around it; on build r18's trunk database that left no short and
+  six spacing markers between trunk nets. It has not been taken through a build to sign-off.
+- Of the project's checks, only the trunk report fails, on the same short. The bank-view margins, restated at 05fb201 from every
+  measured build plus 0.10 ns, hold on all 84 rows. `make scan-shift` and `make four-state`
+  pass. `checks-test`, `scan-shift-test`, the hand-off and the `--release` runs were not made on build r19.
 
-Release 1.10 (build r13 of commit 2265308, [runs/r12_release.rst](runs/r12_release.rst)) is the last build with a complete
-release record. It is not signed off either: it misses the idle bound (up to 164 idle cycles) and the partition's mutant bar
-(25 of 30).
+Build r20 of the present partition (commit c6af210) did not pass global routing: 12 overflowed tiles at a MAC band density of 0.54
+and 172 at 0.53, all at the pin edge of `u_coef_odd`. The present RTL is therefore not laid out. Release 1.10 (build r13 of commit 2265308,
+[runs/r12_release.rst](runs/r12_release.rst)) is the last build with a complete release record, and it is not signed off either.
 
 The flow routes the clock trunk first and alone on Metal4 and Metal5, and holds it as special wiring, which the router takes as
 fixed, while every other net is routed around it, in the route stage and in the ECO round (trial t16,
@@ -44,37 +44,40 @@ reached beyond pin access (release 1.6, 4 nets), so the top draws them again at 
 t20, [runs/t20_trunk_widen.rst](runs/t20_trunk_widen.rst); `flow/scripts/trunk_widen.tcl`). The trunk nets are every clock net
 above the last buffer level, the nets into clock gates among them, and while the trunk is held each of its segments outside pin
 access carries a box that keeps other nets at the rule's spacing (trial t21, [runs/t21_trunk_spacing.rst](runs/t21_trunk_spacing.rst)).
+After the widening, a third trunk session at the top puts an antenna diode on the site beside each trunk gate that the trunk
+session's repair rounds left unprotected and routes that net again (`flow/scripts/trunk_diodes.tcl`, build r19).
 The final variant is the ECO round's. RTL changes after the freeze at commit ed65e58 need a reason from a report, a review or
 a failing test; those since release 1.9 are K1 and K2 of the design review.
 
 ## Targets and results
 
-Figures come from build r17 of commit e4f72d8: its sign-off and the project's own checks (`make checks`, `make scan-shift`,
-`make four-state`), except where the run column says otherwise. All runs are listed in [runs/index.rst](runs/index.rst).
+Figures come from build r19 (sources of commit 05fb201 and `flow/scripts/trunk_diodes.tcl` of 60380e0): its sign-off and the
+project's own checks (`make checks`, `make scan-shift`, `make four-state`), except where the run column says otherwise. All runs are
+listed in [runs/index.rst](runs/index.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| outline | about 5:1; at most 1,600,000 um2 partition, 8,800,000 um2 bank | bank 6,660.00 x 1,319.64 um (5.05:1, 8,788,802 um2); partition 1,240.32 x 1,288.98 um (1,598,748 um2); sign-off's goals pass | r17 |
-| core clock | 115 MHz (8.695 ns) at slow_1p08V_125C, 5% OCV, 4% aging | partition setup +0.270 ns; top +0.356 ns in func (on the partitions' views); flat +0.270 ns in func, +1.811 ns in shift | r17 |
-| hold | fast and slow corners, 50 ps uncertainty | partition +0.080 ns; top +0.034 ns; flat +0.034 ns at fast | r17 |
-| scan enable, shift | timed at the shift period with its budget | sign-off times `scan_en` to every scan flop in `shift` (19,790 timed endpoints in the partition, 53,149 at the top), and recovery and removal from the reset ports in the tester's window; flat in `shift`: setup +1.811 ns at slow, hold +0.034 ns at fast | r17 |
-| throughput | one sample per engine every 16 cycles, at most 4 idle cycles per 16-sample block (260 cycles a block) | most 2 idle cycles after a block (`FIGURE block_idle` of the bench's `aligned` and `workload` runs; `single` 0); mean 257 cycles a block over the workload (`FIGURE block_cycles`); sign-off's goal `bench_max_block_idle` passes at both levels. The present bench's `aligned` run misses it in two segments of full load from a core reset (110 and 5 idle cycles) | r17 (bench on the RTL); t32 |
-| size | about 74,000 placed cells | 44,437 in each partition, 46,933 at the top; the top's size count 29,915 of at most 30,000 | r17 |
-| SRAMs | 15 | 15 | r17 |
-| utilization | 52% partition, 54% top | partition 51.6% (617,183 um2 over 1,197,178 um2 of open rows), top 51.6% (898,651 over 1,740,090 um2); plain channels within 30 um | r17 |
-| SRAM read paths | setup met at slow with the aging derate | every one of the 15 met, worst +0.725 ns (`u_window` of each engine) | r17 |
-| clock skew, insertion | 0.6 ns, 5.1 ns | flat over every register and SRAM clock pin: spread 0.440 ns at slow (3.576 to 4.016 ns), 0.166 ns at fast, 0.253 ns at typical; ring clock 0.406 ns; partition port skew 0.175 ns and skew 0.312 ns at sign-off | r17 |
-| clock slew | 0.5 ns at every tree pin, 150 ps at flop clock pins at typical | flat: no tree pin over 0.5 ns in either mode at any corner, worst 0.257 ns at slow; sign-off's typical flop check passes at both levels (worst 107.6 ps and 96.3 ps) | r17 |
-| static IR drop | 1.2% partition, 0.8% top | partition 0.052%, top 0.050% (fed at the pins) | r17 |
-| supply current density | 0.85 of the technology limits | no segment or via over at either level | r17 |
-| clock trunk rule | Metal4 and Metal5, double width and spacing | partition: 0 of 1,158 trunk nets with a violation; top: 0 of 3,349; worst clearance 0.420 um at both levels | r17 |
-| DRC, LVS, antennas, routing | clean | partition clean; top clean, with the partitions as black boxes | r17 |
-| clock-domain crossings | every crossing listed and synchronized | partition passes; **top fails**: chain 17 ends on `u_ring_node.request`, so the request's source also drives `scan_out[17]`; mended in the stitch at a84f557, not yet laid out to sign-off | r17 |
-| scan | 18 chains, 0011 and random shift | all chains pass on the final netlists, with the clocks in phase and with the ring clock 10 ns late; each reset asserted in test mode clears exactly its flops | r17 |
-| coverage, mutants | 90% lines and branches; 85% and 70% | coverage passes at both levels; mutants: partition 26 of 30 (86.7%), control 19 of 20; top 29 of 30 (96.7%), control 18 of 20 | r17 |
-| bank views | margins for the chip team | 83 of 84 port groups, modes and corners within the margins; `res_ready` setup at slow 0.302 ns against 0.30 ns, margin restated to 0.36 ns at ce53a22 | r17 |
+| outline | about 5:1; at most 1,600,000 um2 partition, 8,800,000 um2 bank | bank 6,660.00 x 1,319.64 um (5.05:1, 8,788,802 um2); partition 1,240.32 x 1,288.98 um (1,598,748 um2); sign-off's goals pass | r19 |
+| core clock | 115 MHz (8.695 ns) at slow_1p08V_125C, 5% OCV, 4% aging | partition setup +0.270 ns; top +0.283 ns in func (on the partitions' views); flat +0.270 ns in func, +1.755 ns in shift | r19 |
+| hold | fast and slow corners, 50 ps uncertainty | partition +0.080 ns; top +0.051 ns; flat +0.051 ns at fast | r19 |
+| scan enable, shift | timed at the shift period with its budget | sign-off times `scan_en` to every scan flop in `shift` (19,790 timed endpoints in the partition, 53,149 at the top), and recovery and removal from the reset ports in the tester's window; flat in `shift`: setup +1.755 ns at slow, hold +0.051 ns at fast | r19 |
+| throughput | one sample per engine every 16 cycles, at most 4 idle cycles per 16-sample block (260 cycles a block) | **missed** on the present RTL: 92 idle cycles after a block in the full-load segment with half the pairs at `d` = 15 (`aligned`, seed 1); every other run and segment at most 1; mean 257 cycles a block over the workload (`FIGURE block_cycles`); listed in `signoff/pending` | RTL of 2cff069 (bench, sign-off's bench and goals) |
+| size | about 74,000 placed cells | 44,437 in each partition, 46,844 at the top; the top's size count 29,915 of at most 30,000 | r19 |
+| SRAMs | 15 | 15 | r19 |
+| utilization | 52% partition, 54% top | partition 51.6% (617,183 um2 over 1,197,178 um2 of open rows), top 51.6% (897,937 over 1,740,090 um2); plain channels within 30 um | r19 |
+| SRAM read paths | setup met at slow with the aging derate | every one of the 15 met, worst +0.725 ns (`u_window` of each engine) | r19 |
+| clock skew, insertion | 0.6 ns, 5.1 ns | flat over every register and SRAM clock pin: spread 0.480 ns at slow (3.556 to 4.035 ns), 0.218 ns at fast, 0.296 ns at typical; ring clock 0.398 ns; partition port skew 0.175 ns and skew 0.312 ns at sign-off | r19 |
+| clock slew | 0.5 ns at every tree pin, 150 ps at flop clock pins at typical | flat: no tree pin over 0.5 ns, worst 0.231 ns at slow; sign-off's typical flop check passes at both levels (worst 107.6 ps and 110.2 ps) | r19 |
+| static IR drop | 1.2% partition, 0.8% top | partition 0.052%, top 0.050% (fed at the pins) | r19 |
+| supply current density | 0.85 of the technology limits | no segment or via over at either level | r19 |
+| clock trunk rule | Metal4 and Metal5, double width and spacing | partition: 0 of 1,158 trunk nets with a violation; **top: 1 of 3,261**, the short between `clknet_0_u_stream_counter/u_reference_bank.g_pair[12].pair_clk` and `clknet_leaf_73_clk_hub` (clearance 0 against 0.42 um) | r19 |
+| DRC, LVS, antennas, routing | clean | partition clean; top: DRC and antennas clean, **routing and LVS fail** on that short | r19 |
+| clock-domain crossings | every crossing listed and synchronized | both levels pass | r19 |
+| scan | 18 chains, 0011 and random shift | all 18 chains pass on the final netlists (0011 and random patterns, with the clocks in phase and with the ring clock 10 ns late); each reset asserted in test mode clears exactly its flops | r19 |
+| coverage, mutants | 90% lines and branches; 85% and 70% | coverage passes at both levels; mutants: partition 26 of 30 (86.7%), control 19 of 20; top 29 of 30 (96.7%), control 18 of 20 | r19 |
+| bank views | margins for the chip team | all 84 port groups, modes and corners within the margins | r19 |
 | write-back after the last residual | the interface manual's bounds (480, 170, 60 and 8 cycles by pair group) | most 7, 5, 3 and 1 cycles over the bench's cases and five seeds (`make writeback-lag`) | t31 (RTL of e4f72d8) |
-| power | not a target | partition 51.3 mW, top 230.2 mW on the workload | r17 |
+| power | not a target | partition 51.3 mW, top 230.2 mW on the workload | r19 |
 
 ## Layout of the repository
 
@@ -135,38 +138,32 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator 5.046, Icarus Verilog,
 
 ## Open items
 
-`signoff/pending` lists the misses of the present flow. Its one row is the idle bound (`bench_max_block_idle`), which the bench's
-`aligned` run misses on the present RTL. Every miss that a build of the present sources has shown is mended in them, though not yet
-laid out to sign-off. Runs are recorded in `runs/` and listed in
-[runs/index.rst](runs/index.rst): releases 1.0 to 1.10 in `runs/r1_release.rst` to `runs/r9_release.rst`, `runs/r11_release.rst`
-and `runs/r12_release.rst`, builds r10 and r14 to r18 in `runs/r10_release.rst` and `runs/r14_release.rst`, and the trials of
-each release in the files that the index names.
+`signoff/pending` lists the misses of the present sources: the idle bound (`bench_max_block_idle`, 92 cycles). Runs are recorded in
+`runs/` and listed in [runs/index.rst](runs/index.rst): releases 1.0 to 1.10 in `runs/r1_release.rst` to `runs/r9_release.rst`,
+`runs/r11_release.rst` and `runs/r12_release.rst`, builds r10, r14 to r18 and r19 to r20 in `runs/r10_release.rst`,
+`runs/r14_release.rst` and `runs/r19_build.rst`, and the trials of each release in the files that the index names.
 
-- Sign-off of the top. Build r17's top fails the crossings check on chain 17's end, mended at a84f557 (build r18: crossings
-  pass). Build r18's top fails the antenna check on one clock-trunk leaf: the trunk is routed alone on Metal4 and Metal5, and
-  the diodes that its repair rounds inserted did not clear the net. The trunk session's antenna repair needs mending, or the net
-  an ECO on the routed database, and then a full build of the present commit with `make release`.
-- Bank-view margins. Build r17 moved the `res_ready` setup gap at slow past its margin (restated at ce53a22), and build r18 the
-  `ring_rst_n` recovery gap in `shift` at slow (0.568 ns against 0.55). Margins taken from one build's gaps plus 50 ps do not
-  hold across layouts, and a rule that does is open.
-- The idle bound. A reference sample that waits for window room at the head of the top's one reference queue still holds
-  `ref_ready` low for every pair, and in engine 0 the reference credit returns fill the westward send queue so that a pass waits
-  for send room. The `aligned` run's two segments of full load from a core reset show both (110 and 5 idle cycles, trial t32),
-  and the RTL needs mending for each.
-- Mutant survivors. The top's new survivor 2 (bit 2 of a pair's wrap count) needs four wraps of a pair's 16-bit index, about
-  4.2 million core cycles, which no bench run reaches. Partition survivors 2, 12, 14, 15 and 107, and top 103 and 108, are
-  stated in the verification plan. The bench's twelve runs took 51 s and 63 s in build r17's sign-off runs, over the 40 s that
-  sign-off advises for gatesim and mutants.
+- The idle bound. A reference sample that waits for window room holds `ref_ready` low for every pair, and under full load a pair
+  at `d` = 15 among pairs at `d` = 0 reaches that limit while its engine serves other pairs (92 idle cycles in the bench). A
+  receive-side window rule fits the size count but stops `rx_ready` for good in two existing runs, and a dispatch rule for pairs near
+  their reach (29,930 cells) lowers the miss to 7 cycles without removing the wait (trial t34; both patches in `runs/`).
+- Layout of the present RTL. The partition with the engine's new credit returns overflows global routing at the pin edge of
+  `u_coef_odd` at band densities of 0.54 and 0.53 (build r20). The band density alone does not cure it.
+- The top's clock trunk. The diode beside `clkbal_49` clears the last antenna violation, but its net's new route shorted a held
+  trunk net in build r19. Commit 821ac49 routes the diode's net with its neighbouring trunk nets; it was tried on build r18's trunk
+  database only (six spacing markers between trunk nets, which sign-off's routing check may or may not count).
+- Mutant survivors. The top's survivor 2 (bit 2 of a pair's wrap count) needs four wraps of a pair's 16-bit index, about 4.2
+  million core cycles, which no bench run reaches. Partition survivors 2, 12, 14, 15 and 107, and top 103 and 108, are stated in
+  the verification plan. The bench's twelve runs take 43 s on the present sources, over the 40 s that sign-off advises for gatesim
+  and mutants.
 - The loop-state write-back bounds of the interface manual are far above the most that the bench's cases show (trial t31), and
   no worst case has been derived for them.
 - Release 2.0 (clip hold, `CONFIG` bit 5) is not built. The patch (`eco/clip_hold.patch`) applies to the present sources and
   `make clip-hold` passes on them. The layout ECO scripts (`eco/clip_hold_engine.tcl`, `eco/clip_hold_bank.tcl`, `make
   clip-hold-layout`, `make clip-hold-signoff`) and their sign-off configurations were written for release 1.9's databases and
-  run at commit 55c77e4 on them (`eco/clip_hold.rst`); the present databases need them written again. Build r17's top has
-  29,915 cells by sign-off's size count (limit 30,000); the patch's 145 of release 1.9 would take it about 60 over.
-- The partition's global route is close to its limit: with the MAC band at a density of 0.55 the build of c028147 could not
-  clear its overflow, and at 0.54 it needed 5 extra iterations.
-- Builds repeat at the pinned thread count (t25, r10, release 1.9). In build r18 the partition's placement and tree came out
-  byte for byte as in r17, and its routed netlist and DEF had r17's MD5 sums.
+  run at commit 55c77e4 on them (`eco/clip_hold.rst`); the present databases need them written again. The top's size count is
+  29,915 of at most 30,000; the patch's 145 of release 1.9 would take it about 60 over.
+- In build r19 the sign-off script counted the partition's sign-off as failed from a status file left by a stopped run, though
+  the run's log says PASS, and the top's synthesis ran again in the copied build folder for a reason not found.
 - The bank's own timing views are optimistic at its ports, and the integration notes give the margin a chip team must add at
   each port group and corner ("Timing on the bank's own views"). The views are left as written.
