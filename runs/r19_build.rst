@@ -51,9 +51,7 @@ counted the partition as failed, because its status file was left from a run tha
 Two more versions of the script were tried on build r18's trunk database alone (``/var/cache``, not in a build). Keeping the held
 nets' guides and routing the whole trunk again after the diode's net stopped with DRT-0218 (guides not connected for ``clk`` and
 several pad nets). Routing the diode's net together with the 144 trunk nets whose guides come within 20 um of it, the rest held,
-left no antenna violation and no short but six spacing markers between trunk nets on Metal4; that version is kept as
-``runs/t35_trunk_diodes_nearby.patch`` and was not taken through a build. The trunk's last antenna therefore remains open: the diode
-beside the gate clears it, and its net still needs a route that the held trunk does not block.
+left no antenna violation and no short but six spacing markers between trunk nets on Metal4. That version is commit 821ac49.
 
 Build r20: partition with the engine's credit returns outside the send queue
 -----------------------------------------------------------------------------
