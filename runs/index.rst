@@ -936,6 +936,17 @@ channels.
      - 0
      - 0 (1 short in routing)
      - 46,844 cells, 897,937 um2, 51.6%
+   * - r19b
+     - 6d46610
+     - pcc_bank
+     - r19 again from the top's route stage with the diode session of 821ac49: partition SIGNOFF PASS, top SIGNOFF PASS (30
+       passed), ``make checks`` pass; scan shift and four-state not seen to their end
+     - +0.266
+     - 0.00
+     - +0.051
+     - 0
+     - 0
+     - 46,842 cells, 897,934 um2, 51.6%
    * - r20
      - c6af210
      - pcc_engine

@@ -79,3 +79,21 @@ pin edge of ``u_coef_odd`` (its lower edge at y 1,145 um), where lane 1 and the 
 
 A taller band does not relieve that edge, so commit 37881e4 sets the density back to 0.54. The partition's routability at the
 coefficient SRAM's pins is open, and the RTL of trial t33 is not laid out.
+
+Build r19b: the diode's net routed with its neighbours
+------------------------------------------------------
+
+Build r19's folder was copied and ``make -j2 RECORD=1 signoff`` run again from commit 6d46610 (05fb201 with
+``trunk_diodes.tcl`` of 821ac49), which redid the top from its route stage::
+
+  trunk_diodes: round 1 routes 1 diode nets and 144 trunk nets around them
+  trunk_diodes: 1 diodes in 1 rounds; 0 antenna violations left; 6 route violations
+  pass  signoff_pcc_engine
+  SIGNOFF PASS pcc_bank: 30 passed; not applicable: frozen, rebuilt, faults, record
+  pass  checks
+
+The six spacing markers of the trunk session did not reach sign-off's routing or DRC. Top setup +0.266 ns at slow, hold +0.051 ns
+at fast, setup +1.887 ns in ``shift``; 46,842 placed cells; mutants 29 of 30; the trunk report finds 0 of 3,261 trunk nets with a
+violation. ``make scan-shift`` and ``make four-state`` of this build had not ended when this record was written, and
+``checks-test``, ``scan-shift-test`` and the hand-off were not run on it. On build r19's databases ``make checks-test`` passed
+every check's bad input and ``make scan-shift-test`` ran its bad inputs to the expected failures.

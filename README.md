@@ -17,7 +17,14 @@ after a block, because reference samples that wait for window room hold `ref_rea
 `signoff/pending`, and no mend of it within the top's size count has been found (trial t34,
 [runs/t34_reference_wait.rst](runs/t34_reference_wait.rst)).
 
-The latest layout is build r19 ([runs/r19_build.rst](runs/r19_build.rst)), by `make -j2 RECORD=1 signoff` at the pinned 7
+Build r19b ([runs/r19_build.rst](runs/r19_build.rst)) repeats build r19 from its route stage with `flow/scripts/trunk_diodes.tcl`
+of commit 821ac49 (sources: commit 6d46610 of the build, 05fb201 with that script). It gives `SIGNOFF PASS pcc_engine` and
+`SIGNOFF PASS pcc_bank: 30 passed` (top setup +0.266 ns, hold +0.051 ns, 46,842 placed cells, mutants 29 of 30), `make checks`
+passes (trunk report: 0 of 3,261 trunk nets with a violation); its `make scan-shift` and `make four-state` had not ended when these
+records were written. Its partition and bench are those of build r19, so it is not a layout of the present RTL. The table below
+keeps build r19's figures.
+
+The build before it is build r19 ([runs/r19_build.rst](runs/r19_build.rst)), by `make -j2 RECORD=1 signoff` at the pinned 7
 threads. Its sources are commit 05fb201 with `flow/scripts/trunk_diodes.tcl` of commit 60380e0, so its partition has the credit
 returns of before trial t33, and its bench has neither full-load segment. It is not signed off:
 
