@@ -156,9 +156,8 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator 5.046, Icarus Verilog,
   their reach (29,930 cells) lowers the miss to 7 cycles without removing the wait (trial t34; both patches in `runs/`).
 - Layout of the present RTL. The partition with the engine's new credit returns overflows global routing at the pin edge of
   `u_coef_odd` at band densities of 0.54 and 0.53 (build r20). The band density alone does not cure it.
-- The top's clock trunk. The diode beside `clkbal_49` clears the last antenna violation, but its net's new route shorted a held
-  trunk net in build r19. Commit 821ac49 routes the diode's net with its neighbouring trunk nets; it was tried on build r18's trunk
-  database only (six spacing markers between trunk nets, which sign-off's routing check may or may not count).
+- The top's clock trunk. The diode session of commit 821ac49 cleared the last antenna violation without a short in build r19b,
+  whose top signs off; it has run in that one build.
 - Mutant survivors. The top's survivor 2 (bit 2 of a pair's wrap count) needs four wraps of a pair's 16-bit index, about 4.2
   million core cycles, which no bench run reaches. Partition survivors 2, 12, 14, 15 and 107, and top 103 and 108, are stated in
   the verification plan. The bench's twelve runs take 43 s on the present sources, over the 40 s that sign-off advises for gatesim
