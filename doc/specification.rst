@@ -393,9 +393,11 @@ stack gets a buffer in the east column before global routing, which then routes 
 The bands are sized from the cell area of the logic that each holds. The MAC band's modules take about 60% of the cell area at
 floorplan. In run e1 the band was sized for an even density of about 43%, the lanes spread over it, their added buffers were moved
 into the corner (finding F1 of the design review), and setup failed by 1.69 ns after the tree. Which of the two causes weighed more
-was not measured. At 68% (run e2) global routing did not converge, so the band is sized for 55% (run e3): the strip between the
-coefficient SRAMs and the corner east of ``u_coef_odd``. The link and control band under ``u_window`` and the east column beside
-``u_coef_even`` and ``u_window`` hold the rest.
+was not measured. At 68% (run e2) global routing did not converge, and the band is now sized for 54%. It is the strip between the
+coefficient SRAMs and nothing else, because global placement spreads a fenced region's cells over the bounding box of its boxes and
+sees no memory inside it. With the corner east of ``u_coef_odd`` in the band, up to 12,000 um2 of lane 1 was placed over that memory
+and then legalised into the rows under its pins, where global routing overflowed (build r20). The link and control band under
+``u_window`` and the east column beside the three SRAMs hold the rest.
 
 The link pins are on Metal3, on every second track of the link and control band. The reset, scan and test pins are on Metal2 along
 the south edge, and ``clk`` is on Metal4 at its middle: the top's trunk is routed on Metal4 and Metal5 alone, and the via stack down to

@@ -8,8 +8,7 @@ set halo $::env(MAC_BAND_HALO)
 # and their nets then cross it where the memories leave no vertical track. The lanes, the coefficient unit, the
 # accumulator, delay tracking, the window unit's lane sample registers and the ties of the coefficient memories'
 # unused pins are held in the band for global placement, so that only register-to-register stretches travel,
-# through the east column. The band takes in the corner east of u_coef_odd, which no other logic needs. The
-# fence is removed again before repair and legalisation.
+# through the east column. The fence is removed again before repair and legalisation.
 set core [$block getCoreArea]
 set coef_even ""
 set coef_odd ""
@@ -29,9 +28,10 @@ set band_ury [expr {[[$coef_odd getBBox] yMin] - $halo * $dbu}]
 
 set region [odb::dbRegion_create $block mac_band]
 $region setRegionType EXCLUSIVE
+# One box only. Global placement spreads a region's cells over the bounding box of its boxes and sees no memory
+# inside it, so with the corner east of u_coef_odd in the band it put up to 12,000 um2 of lane 1 over that
+# memory, which legalisation then packed under its pins (build r20).
 odb::dbBox_create $region [$core xMin] $band_lly [$core xMax] $band_ury
-set corner_llx [expr {[[$coef_odd getBBox] xMax] + $halo * $dbu}]
-odb::dbBox_create $region $corner_llx $band_ury [$core xMax] [$core yMax]
 set group [odb::dbGroup_create $region mac_band]
 
 set members 0
@@ -50,7 +50,6 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set band_area [expr {(([$core xMax] - [$core xMin]) * double($band_ury - $band_lly) \
-  + ([$core xMax] - $corner_llx) * double([$core yMax] - $band_ury)) / $dbu / $dbu}]
+set band_area [expr {([$core xMax] - [$core xMin]) * double($band_ury - $band_lly) / $dbu / $dbu}]
 puts [format "mac band: %d cells, %.0f um2 in %.0f um2 (%.1f%%)" $members $area $band_area \
   [expr {100.0 * $area / $band_area}]]

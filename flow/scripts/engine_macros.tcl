@@ -69,13 +69,11 @@ set memory_area [expr {($coef_width + $halo) * ($coef_height + $halo) + ($coef_w
 set free_area [expr {$core_width * ($core_ury - $core_lly) - $memory_area}]
 
 # bands
-# The MAC and update band lies between the two coefficient memories, whose pins face into it, and takes in the
-# corner east of u_coef_odd. The link and control band runs along the south edge under u_window, whose pins face
+# The MAC and update band lies between the two coefficient memories, whose pins face into it. The link and control band runs along the south edge under u_window, whose pins face
 # down, and shares the east column beside u_coef_even and u_window. u_coef_even and u_window sit back to back,
 # so their keep-outs meet and leave no sliver of rows.
 set odd_y [snap_down [expr {$core_ury - $coef_height}] $core_lly $row_height]
-set corner_area [expr {($core_width - $coef_width - $halo) * ($core_ury - $odd_y + $halo)}]
-set mac_band [expr {($band_cells / $::env(MAC_BAND_DENSITY) - $corner_area) / $core_width}]
+set mac_band [expr {$band_cells / $::env(MAC_BAND_DENSITY) / $core_width}]
 set even_y [snap_down [expr {$odd_y - 2 * $halo - $mac_band - $coef_height}] $core_lly $row_height]
 set window_y [snap_down [expr {$even_y - 2 * $halo - $window_height}] $core_lly $row_height]
 if {$window_y - $halo - $core_lly < 40 * $row_height} {
