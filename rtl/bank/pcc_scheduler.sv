@@ -69,23 +69,31 @@ module pcc_scheduler (
     return 6'(engine * pcc_pkg::LOCAL_PAIRS);
   endfunction
 
-  // reference queue and window rule
-  logic [37:0] queue_head;
+  // reference slots and window rule
+  // A sample that waits for window room or for a credit keeps its slot while
+  // the other slots are checked and taken, so it holds back no other pair.
+  logic [3:0] slot_valid;
+  logic [3:0][37:0] slot;
+  logic [3:0] slot_free;
+  logic [3:0] slot_write;
+  logic [3:0] slot_taken;
+  logic [1:0] pick;
+  logic pick_valid;
+  logic check_start;
+  logic check_valid;
+  logic [1:0] check_slot;
+  logic [37:0] checked;
   logic [5:0] head_pair;
   logic [15:0] head_index;
   logic [1:0] head_engine;
-  logic check_valid;
   logic [15:0] check_residual;
   logic [3:0] check_offset;
   logic [15:0] window_room;
   logic window_ok;
+  logic [3:0] older;
+  logic in_order;
   logic waiting;
   logic check_clk;
-
-  // Four entries that move toward the head as it leaves. The dispatch rule
-  // needs the pairs of all of them, because the reference count already
-  // includes samples that still wait here.
-  logic [3:0][37:0] queue_entry;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -95,34 +103,50 @@ module pcc_scheduler (
     end
   end
 
-  for (genvar k = 0; k < 4; k++) begin : g_queue
-    logic entry_clk;
-    logic write_here;
+  // new sample into the lowest free slot
+  assign slot_free = ~slot_valid;
+  assign slot_write[0] = reference_valid && slot_free[0];
+  assign slot_write[1] = reference_valid && slot_free[1] && !slot_free[0];
+  assign slot_write[2] = reference_valid && slot_free[2] && slot_free[1:0] == 2'b00;
+  assign slot_write[3] = reference_valid && slot_free[3] && slot_free[2:0] == 3'b000;
+
+  for (genvar k = 0; k < 4; k++) begin : g_slot
+    logic slot_clk;
     logic [37:0] stored;
 
-    assign write_here = reference_valid && queue_count - {2'd0, reference_accept} == 3'(k);
+    assign slot_taken[k] = reference_accept && check_slot == 2'(k);
 
-    pcc_clock_gate u_gate (
-      .clk(clk),
-      .enable(reference_accept || write_here),
-      .test_enable(test_enable),
-      .gated_clk(entry_clk)
-    );
-
-    if (k < 3) begin : g_move
-      always_ff @(posedge entry_clk) begin
-        stored <= write_here ? {reference_pair, reference_index, reference_i, reference_q} : queue_entry[k + 1];
-      end
-    end else begin : g_last
-      always_ff @(posedge entry_clk) begin
-        stored <= {reference_pair, reference_index, reference_i, reference_q};
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_valid[k] <= 1'b0;
+      end else if (slot_write[k] || slot_taken[k]) begin
+        slot_valid[k] <= slot_write[k];
       end
     end
 
-    assign queue_entry[k] = stored;
+    pcc_clock_gate u_gate (
+      .clk(clk),
+      .enable(slot_write[k]),
+      .test_enable(test_enable),
+      .gated_clk(slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      stored <= {reference_pair, reference_index, reference_i, reference_q};
+    end
+
+    assign slot[k] = stored;
+
+    // An older sample of the same pair is still held. The samples of one
+    // pair in the slots are consecutive, so three index bits order them, and
+    // the checked slot itself gives a step of zero.
+    logic [2:0] index_step;
+
+    assign index_step = head_index[2:0] - slot[k][18:16];
+    assign older[k] = slot_valid[k] && slot[k][37:32] == head_pair && index_step != 3'd0 && !index_step[2];
   end
 
-  assign queue_head = queue_entry[0];
+  assign in_order = older == 4'd0;
 
   // checks start once the reset has acted
   logic checking;
@@ -142,46 +166,67 @@ module pcc_scheduler (
     end
   end
 
-  assign head_pair = queue_head[37:32];
-  assign head_index = queue_head[31:16];
-  assign head_engine = engine_of(head_pair);
+  // next slot to check, round robin from the one after the last check
+  always_comb begin
+    pick = check_slot;
+    pick_valid = 1'b0;
+    for (int step = 4; step >= 1; step--) begin
+      if (slot_valid[2'(check_slot + 3'(step))]) begin
+        pick = 2'(check_slot + 3'(step));
+        pick_valid = 1'b1;
+      end
+    end
+  end
 
-  // The counts of the head's pair are registered first and may be one cycle
+  // The counts of the picked pair are registered first and may be one cycle
   // old, which only delays an acceptance. The residual count is read through
   // the collection's port, so a cycle in which a residual arrives is skipped.
-  assign check_pair = head_pair;
+  assign check_pair = slot[pick][37:32];
+
+  // No check starts in a cycle with an acceptance, because the distribution's
+  // reference slot is then full in the next.
+  assign check_start = pick_valid && check_free && !reference_accept;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       check_valid <= 1'b0;
+      check_slot <= 2'd0;
     end else begin
-      check_valid <= queue_count != 3'd0 && !reference_accept && check_free;
+      check_valid <= check_start;
+      if (check_start) begin
+        check_slot <= pick;
+      end
     end
   end
 
   pcc_clock_gate u_check_gate (
     .clk(clk),
-    .enable(queue_count != 3'd0 && check_free),
+    .enable(check_start),
     .test_enable(test_enable),
     .gated_clk(check_clk)
   );
 
   always_ff @(posedge check_clk) begin
     check_residual <= check_count;
-    check_offset <= offset[head_pair];
+    check_offset <= offset[check_pair];
   end
+
+  assign checked = slot[check_slot];
+  assign head_pair = checked[37:32];
+  assign head_index = checked[31:16];
+  assign head_engine = engine_of(head_pair);
 
   // Taken only if index <= S - D + 45: the sample overwrites x(index - 80),
   // and a pass at or after S reads back to x(S - D - 34) allowing one move.
   assign window_room = check_residual + 16'(pcc_pkg::WINDOW - 35) - {12'd0, check_offset} - head_index;
   assign window_ok = $signed(window_room) >= 0;
   assign waiting = check_valid && !window_ok;
-  assign reference_accept = check_valid && window_ok && reference_credit[head_engine] && reference_slot_free;
+  assign reference_accept = check_valid && window_ok && in_order && reference_credit[head_engine] && reference_slot_free;
   assign reference_engine = head_engine;
   assign reference_local = 4'(head_pair - first_pair(head_engine));
   assign reference_message_index = head_index;
-  assign reference_message_i = queue_head[15:8];
-  assign reference_message_q = queue_head[7:0];
+  assign reference_message_i = checked[15:8];
+  assign reference_message_q = checked[7:0];
 
   // candidate: the waiting pair every other turn, round robin otherwise
   // The candidate's counts are read through the reference lane of the stream
@@ -212,7 +257,7 @@ module pcc_scheduler (
       if (use_waiting) begin
         s1_pair <= head_pair;
         s1_engine <= head_engine;
-        s1_local <= 4'(head_pair - first_pair(head_engine));
+        s1_local <= reference_local;
       end else begin
         s1_pair <= first_pair(scan_engine) + {2'd0, scan_local};
         s1_engine <= scan_engine;
@@ -253,7 +298,7 @@ module pcc_scheduler (
   logic [3:0] waiting_match;
 
   for (genvar k = 0; k < 4; k++) begin : g_waiting
-    assign waiting_match[k] = 3'(k) < queue_count && queue_entry[k][37:32] == s1_pair;
+    assign waiting_match[k] = slot_valid[k] && slot[k][37:32] == s1_pair;
   end
 
   assign waiting_load = {2'd0, waiting_match[0]} + {2'd0, waiting_match[1]} + {2'd0, waiting_match[2]}
