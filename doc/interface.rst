@@ -150,8 +150,9 @@ Reference samples
 Reference sample ``m`` of a pair may be offered only after receive sample ``m`` of that pair has been taken (stream contract). A
 receive and a reference transfer of one pair in the same cycle count in that order. A reference sample that arrives earlier is a breach:
 it is taken, discarded and counted in ``BREACH[p]``, and the pair is marked out of step (``PSTATUS[p]`` bit 0). A sample with ``ref_pair``
-over 47 is taken, discarded and counted in ``ERR_PAIR``. A reference sample is otherwise taken only when it overwrites nothing that the
-pair still needs (specification, "Pair scheduler"). Until then ``ref_ready`` stays low.
+over 47 is taken, discarded and counted in ``ERR_PAIR``. A reference sample is otherwise sent to its engine only when it overwrites
+nothing that the pair still needs (specification, "Pair scheduler"). Until then it holds one of four reference slots, and samples of
+other pairs pass it. ``ref_ready`` stays low while all four slots are taken.
 
 Residuals
 ---------

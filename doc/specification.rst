@@ -182,9 +182,13 @@ the number of blocks run, the blocks outstanding (0 to 2) and ``D``, the window 
 as run when its loop state is back in ``u_loopstate``. ``D`` is taken from each write-back and each ring write of the loop state. Counts
 are kept modulo 2^16 and compared by difference.
 
-Reference samples. A reference sample of pair ``p`` is sample ``m = F``. It is a breach if ``m >= R``. Otherwise it is taken only if
-``m <= S - D + 45``, because it overwrites ``x(m-80)`` and a pass at or after ``S`` reads back to ``x(S - D - 34)`` (allowing one move).
-While it waits, ``ref_ready`` is low.
+Reference samples. A reference sample of pair ``p`` is sample ``m = F``. It is a breach if ``m >= R``. Otherwise it is held in one of
+four reference slots until it is sent to its engine. It is sent only if ``m <= S - D + 45``, because it overwrites ``x(m-80)`` and a
+pass at or after ``S`` reads back to ``x(S - D - 34)`` (allowing one move), and only while its engine has a reference credit. The
+slots are checked in turn, and a sample is sent only after every older sample of its pair. A sample that waits for window room or
+for a credit holds only its own slot, so no pair's wait holds back a reference sample of another pair that is in a slot. Samples
+also wait at the port, because ``ref_ready`` is low while the four slots are taken. Waiting samples that fill every slot, of one pair
+or of several, therefore hold back the samples behind them at the port, whatever their pair.
 
 Dispatch. The oldest complete block of a pair, starting at sample ``nb``, may be sent to its engine when all of these hold:
 
@@ -197,7 +201,7 @@ Dispatch. The oldest complete block of a pair, starting at sample ``nb``, may be
 
 A header that is not marked ``cont`` carries the loop state read from ``u_loopstate``. Every header carries the pair's ``CONFIG``
 as read after its dispatch. From release 2.0, bit 5 of pairs 16 to 47 is taken from its flop in the cycle in which the SRAM read
-of bits 4:0 is granted and travels beside the read data, so that both come from the same moment. A pair whose reference sample is waiting is dispatched first. Other pairs are
+of bits 4:0 is granted and travels beside the read data, so that both come from the same moment. A pair whose reference sample is found short of window room is dispatched first. Other pairs are
 served in round-robin order.
 
 Distribution and collection

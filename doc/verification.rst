@@ -159,9 +159,9 @@ and no complete block that the dispatch rules would send, and then passes throug
 
 The two segments of full load at the end of ``aligned`` each start with a core reset and offer all 48 pairs in turn from sample
 0, with ``rx_valid`` and ``res_ready`` held at 1 and each reference sample offered 0 to 2 cycles after its receive sample. A pair
-gets ``d`` = 15 by a ``LOOPSTATE`` write of word 3 before the traffic. Both segments miss the idle bound on the present sources, so
-sign-off's goal ``bench_max_block_idle`` fails on the ``aligned`` run and stands in ``signoff/pending`` until the causes are mended.
-The figures are those of seed 1, the run in sign-off's list.
+gets ``d`` = 15 by a ``LOOPSTATE`` write of word 3 before the traffic. Each segment missed the idle bound on earlier sources, and
+trials t33 and t35 in the runs table record the mends. Sign-off's goal ``bench_max_block_idle`` judges both through the ``aligned`` run. The
+figures are those of seed 1, the run in sign-off's list.
 
 .. list-table::
    :header-rows: 1
@@ -170,16 +170,14 @@ The figures are those of seed 1, the run in sign-off's list.
      - what it shows
      - most idle cycles, present sources
    * - every pair at ``d`` = 15 with ``L`` = 0, two samples of a pair in each turn, 8 blocks a pair
-     - reference samples of engine 0's pairs arrive in bursts, and the engine returns a credit for each freed reference entry.
-       These credits fill its westward send queue, which sends only in cycles without a forwarded message, so that a pass waits
-       for send room
-     - 5, engine 0 after block 3 of pair 2, whose last pass waited 4 cycles for send room
+     - reference samples of engine 0's pairs arrive in bursts, and the engine frees reference entries in bursts. Credit returns
+       that took room in its westward send queue made a pass wait for send room
+     - 0
    * - pairs 0, 1, 2, 5, 6, 8, 9, 12, 16, 17, 18, 20, 22, 23, 25, 26, 30, 31, 34, 35, 36, 37, 38 and 45 at ``d`` = 15, the others
        at ``d`` = 0, ``CONTROL`` at its reset value, 3 blocks a pair
-     - a reference sample at the head of the top's reference queue waits for window room (``m <= S - D + 45``) and holds
-       ``ref_ready`` low for every pair, so that the next block of another engine lacks its reference samples
-     - 110, engine 3 after block 0 of pair 47, after reference sample 31 of pairs 9, 22 and 23 had waited for 242, 381 and 382
-       cycles in turn
+     - reference samples of pairs at ``d`` = 15 wait for window room (``m <= S - D + 45``). A reference queue that is taken in
+       order let such a wait hold back every pair, so that the next block of another engine lacked its reference samples
+     - 1
 
 The ``index`` run takes 69,546 core cycles (5.9 s in sign-off's bench check of ``pcc_engine``), because pair 0 needs 16 cycles a
 sample on its engine to reach sample 4,096.

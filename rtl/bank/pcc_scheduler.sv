@@ -74,6 +74,7 @@ module pcc_scheduler (
   // the other slots are checked and taken, so it holds back no other pair.
   logic [3:0] slot_valid;
   logic [3:0][37:0] slot;
+  logic [3:0][5:0] slot_pair;
   logic [3:0] slot_free;
   logic [3:0] slot_write;
   logic [3:0] slot_taken;
@@ -136,6 +137,7 @@ module pcc_scheduler (
     end
 
     assign slot[k] = stored;
+    assign slot_pair[k] = stored[37:32];
 
     // An older sample of the same pair is still held. The samples of one
     // pair in the slots are consecutive, so three index bits order them, and
@@ -143,7 +145,7 @@ module pcc_scheduler (
     logic [2:0] index_step;
 
     assign index_step = head_index[2:0] - slot[k][18:16];
-    assign older[k] = slot_valid[k] && slot[k][37:32] == head_pair && index_step != 3'd0 && !index_step[2];
+    assign older[k] = slot_valid[k] && slot_pair[k] == head_pair && index_step != 3'd0 && !index_step[2];
   end
 
   assign in_order = older == 4'd0;
@@ -181,7 +183,7 @@ module pcc_scheduler (
   // The counts of the picked pair are registered first and may be one cycle
   // old, which only delays an acceptance. The residual count is read through
   // the collection's port, so a cycle in which a residual arrives is skipped.
-  assign check_pair = slot[pick][37:32];
+  assign check_pair = slot_pair[pick];
 
   // No check starts in a cycle with an acceptance, because the distribution's
   // reference slot is then full in the next.
@@ -298,7 +300,7 @@ module pcc_scheduler (
   logic [3:0] waiting_match;
 
   for (genvar k = 0; k < 4; k++) begin : g_waiting
-    assign waiting_match[k] = slot_valid[k] && slot[k][37:32] == s1_pair;
+    assign waiting_match[k] = slot_valid[k] && slot_pair[k] == s1_pair;
   end
 
   assign waiting_load = {2'd0, waiting_match[0]} + {2'd0, waiting_match[1]} + {2'd0, waiting_match[2]}

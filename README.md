@@ -11,11 +11,12 @@ The present sources keep each pair's reference window as a ring of 80 samples in
 a reference sample up to `S - D + 45` (trial t30, [runs/t30_window_ring.rst](runs/t30_window_ring.rst)). An engine's credit
 returns wait in counters and leave in a link cycle that nothing else takes, so they never hold an entry of its westward send queue
 (trial t33, [runs/t33_send_room.rst](runs/t33_send_room.rst)). The bench's `aligned` run ends with two segments of full load from a
-core reset (trial t32, [runs/t32_idle_cases.rst](runs/t32_idle_cases.rst)). On the RTL every run but the last of those segments
-stays within the idle bound of 4 cycles per block (most 1). In the last, with half the pairs at `d` = 15, engine 3 idles 92 cycles
-after a block, because reference samples that wait for window room hold `ref_ready` low for every pair. That miss is listed in
-`signoff/pending`, and no mend of it within the top's size count has been found (trial t34,
-[runs/t34_reference_wait.rst](runs/t34_reference_wait.rst)).
+core reset (trial t32, [runs/t32_idle_cases.rst](runs/t32_idle_cases.rst)). The scheduler holds reference samples in four slots
+that are checked in turn, so a sample that waits for window room holds its own slot and the samples of other pairs in the other
+slots pass it (trial t35, [runs/t35_reference_side.rst](runs/t35_reference_side.rst)). Before that, with half the pairs at `d` =
+15, engine 3 idled 92 cycles after a block in the last full-load segment, because such a wait held `ref_ready` low for every pair
+(trial t34, [runs/t34_reference_wait.rst](runs/t34_reference_wait.rst)). On the present RTL every bench run stays within the idle
+bound of 4 cycles per block (most 1).
 
 Build r19b ([runs/r19_build.rst](runs/r19_build.rst)) repeats build r19 from its route stage with `flow/scripts/trunk_diodes.tcl`
 of commit 821ac49 (sources: commit 6d46610 of the build, 05fb201 with that script). It gives `SIGNOFF PASS pcc_engine` and
@@ -68,8 +69,8 @@ listed in [runs/index.rst](runs/index.rst).
 | core clock | 115 MHz (8.695 ns) at slow_1p08V_125C, 5% OCV, 4% aging | partition setup +0.270 ns; top +0.283 ns in func (on the partitions' views); flat +0.270 ns in func, +1.755 ns in shift | r19 |
 | hold | fast and slow corners, 50 ps uncertainty | partition +0.080 ns; top +0.051 ns; flat +0.051 ns at fast | r19 |
 | scan enable, shift | timed at the shift period with its budget | sign-off times `scan_en` to every scan flop in `shift` (19,790 timed endpoints in the partition, 53,149 at the top), and recovery and removal from the reset ports in the tester's window; flat in `shift`: setup +1.755 ns at slow, hold +0.051 ns at fast | r19 |
-| throughput | one sample per engine every 16 cycles, at most 4 idle cycles per 16-sample block (260 cycles a block) | **missed** on the present RTL: 92 idle cycles after a block in the full-load segment with half the pairs at `d` = 15 (`aligned`, seed 1); every other run and segment at most 1; mean 257 cycles a block over the workload (`FIGURE block_cycles`); listed in `signoff/pending` | RTL of 2cff069 (bench, sign-off's bench and goals) |
-| size | about 74,000 placed cells | 44,437 in each partition, 46,844 at the top; the top's size count 29,915 of at most 30,000 | r19 |
+| throughput | one sample per engine every 16 cycles, at most 4 idle cycles per 16-sample block (260 cycles a block) | at most 1 idle cycle after a block in every run and segment of the bench (seed 1), 2 to 4 in `aligned` at seeds 2 to 8; mean 257 cycles a block over the workload (`FIGURE block_cycles`) | RTL of t35 (sign-off's bench and goals) |
+| size | about 74,000 placed cells | 44,437 in each partition, 46,844 at the top (r19); the top's size count 29,944 of at most 30,000 (RTL of t35) | r19, t35 |
 | SRAMs | 15 | 15 | r19 |
 | utilization | 52% partition, 54% top | partition 51.6% (617,183 um2 over 1,197,178 um2 of open rows), top 51.6% (897,937 over 1,740,090 um2); plain channels within 30 um | r19 |
 | SRAM read paths | setup met at slow with the aging derate | every one of the 15 met, worst +0.725 ns (`u_window` of each engine) | r19 |
@@ -145,15 +146,14 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator 5.046, Icarus Verilog,
 
 ## Open items
 
-`signoff/pending` lists the misses of the present sources: the idle bound (`bench_max_block_idle`, 92 cycles). Runs are recorded in
+`signoff/pending` holds no row on the present sources, whose RTL has no layout yet (below). Runs are recorded in
 `runs/` and listed in [runs/index.rst](runs/index.rst): releases 1.0 to 1.10 in `runs/r1_release.rst` to `runs/r9_release.rst`,
 `runs/r11_release.rst` and `runs/r12_release.rst`, builds r10, r14 to r18 and r19 to r20 in `runs/r10_release.rst`,
 `runs/r14_release.rst` and `runs/r19_build.rst`, and the trials of each release in the files that the index names.
 
-- The idle bound. A reference sample that waits for window room holds `ref_ready` low for every pair, and under full load a pair
-  at `d` = 15 among pairs at `d` = 0 reaches that limit while its engine serves other pairs (92 idle cycles in the bench). A
-  receive-side window rule fits the size count but stops `rx_ready` for good in two existing runs, and a dispatch rule for pairs near
-  their reach (29,930 cells) lowers the miss to 7 cycles without removing the wait (trial t34; both patches in `runs/`).
+- The idle bound. Reference samples that wait for window room can still fill all four slots under full load, and `ref_ready`
+  then falls for every pair (the longest `ref_ready` low in `aligned` is 505 cycles, trial t35). The bench stays within the bound,
+  but a load with more pairs waiting at once may not.
 - Layout of the present RTL. The partition with the engine's new credit returns overflows global routing at the pin edge of
   `u_coef_odd` at band densities of 0.54 and 0.53 (build r20). The band density alone does not cure it.
 - The top's clock trunk. The diode session of commit 821ac49 cleared the last antenna violation without a short in build r19b,
@@ -168,7 +168,7 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator 5.046, Icarus Verilog,
   `make clip-hold` passes on them. The layout ECO scripts (`eco/clip_hold_engine.tcl`, `eco/clip_hold_bank.tcl`, `make
   clip-hold-layout`, `make clip-hold-signoff`) and their sign-off configurations were written for release 1.9's databases and
   run at commit 55c77e4 on them (`eco/clip_hold.rst`); the present databases need them written again. The top's size count is
-  29,915 of at most 30,000; the patch's 145 of release 1.9 would take it about 60 over.
+  29,944 of at most 30,000; the patch's 145 of release 1.9 would take it about 90 over.
 - In build r19 the sign-off script counted the partition's sign-off as failed from a status file left by a stopped run, though
   the run's log says PASS, and the top's synthesis ran again in the copied build folder for a reason not found.
 - The bank's own timing views are optimistic at its ports, and the integration notes give the margin a chip team must add at
