@@ -164,7 +164,7 @@ module pcc_scheduler (
   always_ff @(posedge clk) begin
     if (rst_n && checking) begin
       assert (!(reference_valid && !reference_accept && queue_count == 3'd4))
-        else $error("pcc_scheduler: reference queue overwritten");
+        else $error("pcc_scheduler: reference sample arrived with every slot taken");
     end
   end
 
@@ -185,8 +185,8 @@ module pcc_scheduler (
   // the collection's port, so a cycle in which a residual arrives is skipped.
   assign check_pair = slot_pair[pick];
 
-  // No check starts in a cycle with an acceptance, because the distribution's
-  // reference slot is then full in the next.
+  // No check starts in a cycle with an acceptance, because the distribution
+  // holds that sample in the next cycle and could take no other.
   assign check_start = pick_valid && check_free && !reference_accept;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -296,7 +296,9 @@ module pcc_scheduler (
   logic [2:0] waiting_load;
   logic s2_clk;
 
-  // samples of the candidate still in the reference queue
+  // samples of the candidate still in the slots
+  // The reference count already includes them, so the dispatch rule takes
+  // them off again.
   logic [3:0] waiting_match;
 
   for (genvar k = 0; k < 4; k++) begin : g_waiting
@@ -379,7 +381,7 @@ module pcc_scheduler (
   assign bypass = (blocks_after <= blocks_since_switch) ? s2_recorded : !s2_recorded;
 
   // A pair to be rearmed is quiet when no block of it is outstanding, no
-  // reference of it waits in the queue and its oldest complete block can be
+  // reference of it waits in a slot and its oldest complete block can be
   // sent neither as pass-through nor with its references.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
