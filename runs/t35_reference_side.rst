@@ -33,7 +33,8 @@ Results
 -------
 
 Sign-off's ``size`` check after ``make pcc_bank-synth``, and ``signoff run signoff/pcc_bank.toml --only lock,design,bench,goals``,
-on commit 0fd0d08 (before) and on commit 03dea45 (after). Every run of the bench passes on both. The goals check errs on
+on commit 0fd0d08 (before) and on commit ccedb9e (after), which gave the same figures as commit 03dea45. Every run of the
+bench passes on both. The goals check errs on
 ``die_area_um2`` on both, because no layout was made.
 
 .. code-block:: text
@@ -115,7 +116,7 @@ sign-off's command line and ``+seed=N``):
      - 1
      - 4, 2, 3, 26, 2, 4, 2
      - not run
-   * - slots, candidate from the failing check (commit 03dea45)
+   * - slots, candidate from the failing check (commits 03dea45 and ccedb9e)
      - 29,953 (29,944 at b837e1b)
      - 1
      - 4, 2, 3, 2, 2, 4, 2
@@ -134,8 +135,9 @@ scheduler (not committed) found no sample short of window room before them. Bloc
 which the port takes at most every second cycle while the receive port takes one a cycle at the start of traffic. This is the
 start-up wait that trial t32 left undecided, and it is not a wait for window room.
 
-``make four-state``, ``make sim-counters`` and ``make writeback-lag`` pass on commit 03dea45. The write-back lag in ``aligned`` is at
-most 6, 4, 3 and 0 cycles over 492 blocks of each pair group.
+``make four-state``, ``make sim-counters``, ``make writeback-lag`` and ``make clip-hold`` pass on the RTL of commit 03dea45. The
+write-back lag in ``aligned`` is at most 6, 4, 3 and 0 cycles over 492 blocks of each pair group. Commit ccedb9e changes only
+comments and an assertion's message after it.
 
 Not settled
 -----------
