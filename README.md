@@ -69,8 +69,8 @@ listed in [runs/index.rst](runs/index.rst).
 | core clock | 115 MHz (8.695 ns) at slow_1p08V_125C, 5% OCV, 4% aging | partition setup +0.270 ns; top +0.283 ns in func (on the partitions' views); flat +0.270 ns in func, +1.755 ns in shift | r19 |
 | hold | fast and slow corners, 50 ps uncertainty | partition +0.080 ns; top +0.051 ns; flat +0.051 ns at fast | r19 |
 | scan enable, shift | timed at the shift period with its budget | sign-off times `scan_en` to every scan flop in `shift` (19,790 timed endpoints in the partition, 53,149 at the top), and recovery and removal from the reset ports in the tester's window; flat in `shift`: setup +1.755 ns at slow, hold +0.051 ns at fast | r19 |
-| throughput | one sample per engine every 16 cycles, at most 4 idle cycles per 16-sample block (260 cycles a block) | at most 1 idle cycle after a block in every run and segment of the bench (seed 1), 2 to 4 in `aligned` at seeds 2 to 8; mean 257 cycles a block over the workload (`FIGURE block_cycles`) | RTL of t35 (sign-off's bench and goals) |
-| size | about 74,000 placed cells | 44,437 in each partition, 46,844 at the top (r19); the top's size count 29,944 of at most 30,000 (RTL of t35) | r19, t35 |
+| throughput | one sample per engine every 16 cycles, at most 4 idle cycles per 16-sample block (260 cycles a block) | at most 1 idle cycle after a block in every run and segment of the bench (seed 1); in `aligned` at seeds 2 to 12 at most 4, but 9 at seed 9 at the start of traffic (open items); mean 257 cycles a block over the workload (`FIGURE block_cycles`) | RTL of ccedb9e (sign-off's bench and goals, trial t35) |
+| size | about 74,000 placed cells | 44,437 in each partition, 46,844 at the top (r19); the top's size count 29,953 of at most 30,000 (RTL of ccedb9e) | r19, t35 |
 | SRAMs | 15 | 15 | r19 |
 | utilization | 52% partition, 54% top | partition 51.6% (617,183 um2 over 1,197,178 um2 of open rows), top 51.6% (897,937 over 1,740,090 um2); plain channels within 30 um | r19 |
 | SRAM read paths | setup met at slow with the aging derate | every one of the 15 met, worst +0.725 ns (`u_window` of each engine) | r19 |
@@ -153,7 +153,10 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator 5.046, Icarus Verilog,
 
 - The idle bound. Reference samples that wait for window room can still fill all four slots under full load, and `ref_ready`
   then falls for every pair (the longest `ref_ready` low in `aligned` is 505 cycles, trial t35). The bench stays within the bound,
-  but a load with more pairs waiting at once may not.
+  but a load with more pairs waiting at once may not. At the start of full load the reference port takes a sample at most every
+  second cycle while the receive port takes one a cycle, and at seed 9 of `aligned` engine 3 idled 9 cycles while a block waited
+  for its reference samples (trial t35). Trial t32 left open whether this start-up wait misses the specification or the bench's
+  measure of it.
 - Layout of the present RTL. The partition with the engine's new credit returns overflows global routing at the pin edge of
   `u_coef_odd` at band densities of 0.54 and 0.53 (build r20). The band density alone does not cure it.
 - The top's clock trunk. The diode session of commit 821ac49 cleared the last antenna violation without a short in build r19b,
@@ -168,7 +171,7 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator 5.046, Icarus Verilog,
   `make clip-hold` passes on them. The layout ECO scripts (`eco/clip_hold_engine.tcl`, `eco/clip_hold_bank.tcl`, `make
   clip-hold-layout`, `make clip-hold-signoff`) and their sign-off configurations were written for release 1.9's databases and
   run at commit 55c77e4 on them (`eco/clip_hold.rst`); the present databases need them written again. The top's size count is
-  29,944 of at most 30,000; the patch's 145 of release 1.9 would take it about 90 over.
+  29,953 of at most 30,000; the patch's 145 of release 1.9 would take it about 90 over.
 - In build r19 the sign-off script counted the partition's sign-off as failed from a status file left by a stopped run, though
   the run's log says PASS, and the top's synthesis ran again in the copied build folder for a reason not found.
 - The bank's own timing views are optimistic at its ports, and the integration notes give the margin a chip team must add at
