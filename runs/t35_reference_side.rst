@@ -34,8 +34,7 @@ Results
 
 Sign-off's ``size`` check after ``make pcc_bank-synth``, and ``signoff run signoff/pcc_bank.toml --only lock,design,bench,goals``,
 on commit 0fd0d08 (before) and on commit ccedb9e (after), which gave the same figures as commit 03dea45. Every run of the
-bench passes on both. The goals check errs on
-``die_area_um2`` on both, because no layout was made.
+bench passes on both. The goals check errs on ``die_area_um2`` on both, because no layout was made.
 
 .. code-block:: text
 
