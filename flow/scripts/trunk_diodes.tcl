@@ -190,7 +190,11 @@ while {[check_antennas -report_file $report] && $rounds < 3} {
   trunk_from_special $held $copies trunk_diodes
 }
 set left [check_antennas -report_file $report]
-puts "trunk_diodes: [llength $diodes] diodes in $rounds rounds; $left antenna violations left;\
-  [detailed_route_num_drvs] route violations"
+if {[llength $diodes] == 0} {
+  puts "trunk_diodes: no diodes placed; $left antenna violations left; trunk not routed again"
+} else {
+  puts "trunk_diodes: [llength $diodes] diodes in $rounds rounds; $left antenna violations left;\
+    [detailed_route_num_drvs] route violations"
+}
 
 orfs_write_db $::env(RESULTS_DIR)/5_2_trunk.odb
