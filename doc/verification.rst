@@ -290,7 +290,9 @@ because the window word of a pass is taken from the index. The draw is made from
 this run (the earlier run's 11, 13 and 14 are 12, 14 and 15 here, and its 27 is 23). Release 1.7's sign-off ran the check of ``pcc_bank`` with the same twelve runs. It reported "30 of
 30 caught (1 others proved equivalent)" over all modules and "18 of 20 caught (1 others proved equivalent)" in control logic, with
 mutant 9 caught by ``+case=rearm +test_mode=pulse`` and 103 and 108 as the survivors. Build r17's sign-off (commit e4f72d8, 80-sample
-window) reported 29 of 30 caught over all modules and 18 of 20 in control logic, with 2, 103 and 108 as the survivors.
+window) reported 29 of 30 caught over all modules and 18 of 20 in control logic, with 2, 103 and 108 as the survivors. On the RTL
+with the reference slots (commit ccedb9e) the check of ``pcc_bank`` catches 29 of 30 over all modules and 17 of 20 in control logic.
+Its survivors are 2, 104, 108 and 109, where 104 and 109 are the former 103 and 108 and 108 is new.
 
 Sign-off's mutants check changes the RTL and runs the RTL testbench, and the scan chains exist only in the netlists. It cannot run the
 scan-shift reset sequences, so mutants that they cover stay survivors there.
@@ -340,7 +342,7 @@ scan-shift reset sequences, so mutants that they cover stay survivors there.
      - Not reached by the present runs. The count steps when the pair's 16-bit sample index wraps, and bit 2 is first set at the
        fourth wrap, after 262,144 samples of one pair, about 4.2 million core cycles at full rate. The bench's longest run takes pair
        0 to sample 4,096, and at the bank's ports a pair's index starts at 0 after every reset. A run that reaches it is open (README).
-   * - ``pcc_bank`` 103
+   * - ``pcc_bank`` 104
      - bit 1 of engine 3's piece hold in the distribution set whenever the hold is not counting down
      - Not observable at the ports. While engine 3 has nothing to read, the changed hold counts 2, 1, 0 over and over, so the first
        receive read of its next block comes up to 2 cycles late and the block's passes and residuals move with it. The specification
@@ -355,6 +357,11 @@ scan-shift reset sequences, so mutants that they cover stay survivors there.
        engines' times from dispatch to first residual stayed as they were. A bound at the ports that caught these 2 cycles would have
        to fix the candidate's pace and phase, which the specification leaves free (Humite-PCC specification, "Pair scheduler").
    * - ``pcc_bank`` 108
+     - in the scheduler's engine number of the checked slot's pair, the term ``pair >= 6'd24`` held at 0 where it selects between
+       engine 0 and the others
+     - Equivalent. The select is the OR of ``pair >= 12``, ``pair >= 24`` and ``pair >= 36``, and ``pair >= 24`` implies
+       ``pair >= 12``, so no pair gets another engine number. The check's proof did not finish within its time.
+   * - ``pcc_bank`` 109
      - ``state_pending`` of ``u_engine2`` without its reset
      - Scan-shift reset sequences, at gate level. Not reachable in functional mode. The flop loads ``residual_valid``, which is 0 in
        reset, and the engine's reset synchronizer holds the engine in reset for two clock edges after ``rst_n`` rises, so the flop is

@@ -162,7 +162,7 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator 5.046, Icarus Verilog,
 - The top's clock trunk. The diode session of commit 821ac49 cleared the last antenna violation without a short in build r19b,
   whose top signs off; it has run in that one build.
 - Mutant survivors. The top's survivor 2 (bit 2 of a pair's wrap count) needs four wraps of a pair's 16-bit index, about 4.2
-  million core cycles, which no bench run reaches. Partition survivors 2, 12, 14, 15 and 107, and top 103 and 108, are stated in
+  million core cycles, which no bench run reaches. Partition survivors 2, 12, 14, 15 and 107, and top 104, 108 and 109, are stated in
   the verification plan. The bench's twelve runs take 43 s on the present sources, over the 40 s that sign-off advises for gatesim
   and mutants.
 - The loop-state write-back bounds of the interface manual are far above the most that the bench's cases show (trial t31), and
