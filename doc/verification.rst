@@ -160,8 +160,8 @@ and no complete block that the dispatch rules would send, and then passes throug
 The two segments of full load at the end of ``aligned`` each start with a core reset and offer all 48 pairs in turn from sample
 0, with ``rx_valid`` and ``res_ready`` held at 1 and each reference sample offered 0 to 2 cycles after its receive sample. A pair
 gets ``d`` = 15 by a ``LOOPSTATE`` write of word 3 before the traffic. Each segment missed the idle bound on earlier sources, and
-trials t33 and t35 in the runs table record the mends. Sign-off's goal ``bench_max_block_idle`` judges both through the ``aligned`` run. The
-figures are those of seed 1, the run in sign-off's list.
+trials t33 and t35 in the runs table record the mends. Sign-off's goal ``bench_max_block_idle`` judges both through the ``aligned``
+run. The figures are those of seed 1, the run in sign-off's list.
 
 .. list-table::
    :header-rows: 1
