@@ -149,6 +149,38 @@ reason for each.
    PASS  mutants      2 of 2 items passed, 881 s
            note: survivor 108 (control): rtl/bank/pcc_scheduler.sv:61: 'pair >= 6'd24' stuck at 0 in 'return 2'd2;', in the logic of u_distribution.reference_engine
 
+Timing at placement
+-------------------
+
+``make pcc_bank-report`` (global and detailed placement of the top on the partition's placed views, ``ENGINE_VIEW_SOURCE=3_place``,
+slow corner with the derates, ideal clocks and placement parasitics) was run on commit d2b1eca and on 0fd0d08. The change makes the
+check's read the top's critical path. The picked slot's pair goes through a four-way select into the collection's residual count
+read, which also feeds the collection's count update.
+
+.. list-table::
+   :header-rows: 1
+
+   * - placed top
+     - worst slack, TNS
+     - worst path
+     - ``check_residual``, ``count_value``
+   * - 0fd0d08
+     - +0.93 ns, 0
+     - ``u_rxbuf0`` read data to ``u_rx_staging/data0``
+     - +1.43 ns, +1.27 ns
+   * - d2b1eca
+     - +0.32 ns, 0
+     - ``u_scheduler/check_slot[0]`` to ``u_collection/count_value[9]``
+     - +0.37 ns, +0.32 ns
+
+.. code-block:: text
+
+   worst slack max 0.32
+   u_scheduler/check_slot[0]$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_1) u_collection/count_value[9]$_DFF_P_/D (sg13g2_sdfrbpq_1)    0.32
+
+The path meets at placement, but about 1 ns of its margin is gone, and the clock tree and routing were not built. Registering the
+picked pair one cycle ahead of the read would take the select off the path at the cost of a cycle per check, which was not tried.
+
 Not settled
 -----------
 
@@ -160,6 +192,5 @@ rule of trial t34 added, ``aligned`` had 26 such periods, all in its segment wit
 cells over the size count. A source that sends one pair's reference samples far ahead, which the stream contract
 allows, fills the slots whatever their number.
 
-Not run: timing of the change (the check now reads the picked slot's pair through a four-way select ahead of the collection's
-residual count read, a longer path than the head's), runs on netlists, scan shift, equivalence and any layout. The change was not
-put through the design review.
+Not run: timing after the clock tree and routing, runs on netlists, scan shift, equivalence and any layout beyond placement. The
+change was not put through the design review.

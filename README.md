@@ -157,6 +157,9 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator 5.046, Icarus Verilog,
   second cycle while the receive port takes one a cycle, and at seed 9 of `aligned` engine 3 idled 9 cycles while a block waited
   for its reference samples (trial t35). Trial t32 left open whether this start-up wait misses the specification or the bench's
   measure of it.
+- Timing of the reference slots. At placement the top's worst path now runs from the scheduler's checked slot through the
+  collection's residual count read, with +0.32 ns of slack against +0.93 ns before the slots (trial t35). The clock tree and routing
+  of the change have not been built.
 - Layout of the present RTL. The partition with the engine's new credit returns overflows global routing at the pin edge of
   `u_coef_odd` at band densities of 0.54 and 0.53 (build r20). The band density alone does not cure it.
 - The top's clock trunk. The diode session of commit 821ac49 cleared the last antenna violation without a short in build r19b,
