@@ -282,19 +282,24 @@ pcc_bank-trunk-report: $(BUILD)/pcc_bank/groute.done
 	done; done
 
 # hand-off views of both levels
-# The top's LEF and Liberty are written like the partition's, from its routed database, one corner a session.
+# The top's LEF and Liberty are written like the partition's, from its routed database, one corner a session,
+# but with sign-off's extraction of that corner, so they are written after the top's sign-off. Sign-off's
+# extraction scales capacitance by 1.12 at slow and 0.88 at fast, and in build r21a views written with the
+# flow's extraction put scan_out[17], at the end of a 5 mm buffered wire, 0.375 ns early at slow.
 # The top's settings read no typical view of the partition, so the typical session is given it here. Without
 # it that view loses every arc through the partitions.
 bank_views := $(call final_results,pcc_bank)/pcc_bank.lef $(call final_results,pcc_bank)/pcc_bank_slow.lib \
   $(call final_results,pcc_bank)/pcc_bank_fast.lib $(call final_results,pcc_bank)/pcc_bank_typ.lib
 bank_typical_libs = $(shell $(call orfs,pcc_bank) print-TYP_LIB_FILES | sed 's/^[A-Z_]*: //') \
   $(abspath $(engine_view_dir)/pcc_engine_typ.lib)
+bank_view_spef = $(BUILD)/signoff/pcc_bank/parasitics/$(checks_corner_$(1)).spef
 write_bank_view = TIMING_VIEWS=1 VIEW_SOURCE=6_final $(call orfs,pcc_bank) FLOW_VARIANT=$(FINAL_VARIANT) run \
   RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$(1) CORNERS=$(1) \
-  $(if $(filter typ,$(1)),TYP_LIB_FILES="$(bank_typical_libs)")
+  VIEW_SPEF=$(abspath $(call bank_view_spef,$(1))) $(if $(filter typ,$(1)),TYP_LIB_FILES="$(bank_typical_libs)")
 
 $(BUILD)/pcc_bank/views.sum: $(call final_done,pcc_bank) FORCE
-	$(call stamp,$(call final_results,pcc_bank)/6_final.odb flow/scripts/write_views.tcl)
+	$(call stamp,$(call final_results,pcc_bank)/6_final.odb flow/scripts/write_views.tcl \
+	  $(foreach corner,slow typ fast,$(call bank_view_spef,$(corner))))
 
 $(bank_views) &: $(BUILD)/pcc_bank/views.sum
 	$(call write_bank_view,slow)
@@ -303,7 +308,7 @@ $(bank_views) &: $(BUILD)/pcc_bank/views.sum
 
 # both levels routed, with the views that sign-off reads
 .PHONY: levels
-levels: $(call final_done,pcc_engine) $(engine_views) $(call final_done,pcc_bank) $(bank_views)
+levels: $(call final_done,pcc_engine) $(engine_views) $(call final_done,pcc_bank)
 	test "$(ENGINE_VIEW_SOURCE)" = 6_final
 
 # views for chip integration
@@ -371,7 +376,7 @@ endef
 .PHONY: handoff handoff-views
 handoff: signoff
 
-handoff-views:
+handoff-views: $(bank_views)
 	grep -qx 6_final $(BUILD)/pcc_engine/views.sum.source || \
 	  { echo "handoff: the partition's LEF and Liberty were not written from its routed database"; exit 1; }
 	$(call handoff_level,pcc_engine)
@@ -515,7 +520,7 @@ help:
 	@echo "pcc_engine-cts-picture       runs/pcc_engine_cts.png"
 	@echo "pcc_engine-groute            global route with the clock trunk rule"
 	@echo "ci-flow                      pcc_engine through placement with its checks, and the checks' own tests"
-	@echo "levels                       both levels routed, with the partition's and the top's LEF and Liberty"
+	@echo "levels                       both levels routed, with the partition's LEF and Liberty"
 	@echo "signoff                      levels, sign-off of both, the project's checks, then handoff-views"
 	@echo "handoff-views                build/handoff/LEVEL from the databases and extraction that sign-off judged"
 	@echo "handoff-test                 the collection on copies with a missing, empty or foreign view must fail"

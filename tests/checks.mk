@@ -170,7 +170,7 @@ checks_bank_view_session = CHECK_SCOPE=view CHECK_CORNER=$(checks_corner_$(1)) C
   CHECK_DRIVER=$(checks_port_driver) CHECK_LOAD=$(checks_port_load) CHECK_DERATE=$(BUILD)/kit/ihp-sg13g2/derate.tcl
 define checks_bank_view_figures
 .PHONY: bank-views-view-$(1)
-bank-views-view-$(1): $$(checks_kit)
+bank-views-view-$(1): $$(checks_kit) $$(bank_views)
 	@rm -f $$(call checks_bank_figures,$(1))
 	$$(call checks_run,$$(call checks_bank_view_session,$(1),$(1),$$(call checks_bank_figures,$(1))) $$(checks_sta) \
 	  scripts/checks/bank_views.tcl,$$(checks_dir)/bank_views_view_$(1).log,view figures)
@@ -189,7 +189,7 @@ $(foreach mode,func shift,$(foreach corner,slow typ fast,$(eval $(call checks_ba
 # the fast corner's view read against slow timing, so that every output leaves later than the view says, and a view
 # without the removal arc of rst_n, which shift must find untimed
 .PHONY: bank-views-test
-bank-views-test: $(checks_kit)
+bank-views-test: $(checks_kit) $(bank_views)
 	@rm -f $(checks_dir)/bank_views_test.txt
 	$(call checks_run,$(call checks_bank_view_session,slow,fast,$(checks_dir)/bank_views_test.txt) $(checks_sta) \
 	  scripts/checks/bank_views.tcl,$(checks_dir)/bank_views_test_view.log,view figures)

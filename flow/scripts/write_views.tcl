@@ -7,7 +7,15 @@ read_db $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).odb
 # arc from the clock port.
 # On the routed partition the clocks are propagated through its tree and the wires are extracted. The wires go
 # in first, since the port budgets take the mean register clock arrival when the SDC is read.
+# VIEW_SPEF names an extraction of this corner to use in place of the flow's: the top's views are written with
+# sign-off's, which must then exist.
 set spef $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).spef
+if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+  set spef $::env(VIEW_SPEF)
+  if {![file readable $spef] || [file size $spef] == 0} {
+    error "extraction $spef is missing or empty"
+  }
+}
 if {[file exists $spef]} {
   read_spef $spef
   set ::clock_tree_built 1
