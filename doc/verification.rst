@@ -101,7 +101,7 @@ Sign-off's bench check runs the twelve runs below on the RTL, and repeats them o
      - block starts aligned across all 48 pairs at full rate, 10 blocks a pair in each of three segments, with each reference
        sample offered 0 to 2 cycles after its receive sample: ``CONTROL`` at its reset value, then with ``L`` = 0, then with receive
        samples offered in about 30% of cycles. ``block_cycles`` 260 or less, ``FIGURE block_idle N``, no ready low beyond the
-       limit (R1). Then two segments of full load from a core reset, which miss the idle bound on the present sources (below)
+       limit (R1). Then two segments of full load from a core reset (below)
    * - ``+case=ahead``
      - a reference source running as far ahead as ``ref_ready`` allows while the pair's block waits behind another pair's; receive
        paused with 15-sample reference bursts for pairs 0 to 11 (R3, R4); a block dispatched before its reference samples
@@ -161,7 +161,11 @@ The two segments of full load at the end of ``aligned`` each start with a core r
 0, with ``rx_valid`` and ``res_ready`` held at 1 and each reference sample offered 0 to 2 cycles after its receive sample. A pair
 gets ``d`` = 15 by a ``LOOPSTATE`` write of word 3 before the traffic. Each segment missed the idle bound on earlier sources, and
 trials t33 and t35 in the runs table record the mends. Sign-off's goal ``bench_max_block_idle`` judges both through the ``aligned``
-run. The figures are those of seed 1, the run in sign-off's list.
+run. The figures are those of seed 1, the run in sign-off's list. ``make block-idle`` builds the same testbench in Verilator, runs
+``aligned`` at seeds 1 to 12 and fails when any block has more than 4 idle cycles. It takes about 3 minutes and runs outside CI
+and ``make signoff``. On the present sources it fails at seed 9, where engine 3 idles 9 cycles at the start of the last segment
+while block 0 of pair 41 waits for its reference samples. ``make block-idle-test`` runs seed 1 against a bound of 0 and passes only
+when that fails.
 
 .. list-table::
    :header-rows: 1

@@ -99,3 +99,14 @@ writeback-lag-test:
 	status=0; tests/writeback_lag/run.sh low_bound || status=$$?; test $$status -eq 1
 	grep -q "^ERROR writeback_lag .* over the bound of 0 for pairs 12 to 23$$" $(BUILD)/sim/writeback_lag/low_bound/aligned.log
 	grep -q "^BENCH PASS$$" $(BUILD)/sim/writeback_lag/low_bound/aligned.log
+
+# sign-off's bench judges the idle bound at seed 1; this runs aligned at seeds 1 to 12
+.PHONY: block-idle block-idle-test
+block-idle:
+	tests/block_idle/run.sh 4 1 12
+
+# a bound of 0 must fail seed 1, whose most is 1
+block-idle-test:
+	mkdir -p $(BUILD)
+	status=0; tests/block_idle/run.sh 0 1 1 > $(BUILD)/block_idle_test.log 2>&1 || status=$$?; test $$status -eq 1
+	grep -q "^seed 1: FAIL, most [1-9][0-9]* idle cycles after a block, over 0$$" $(BUILD)/block_idle_test.log
