@@ -293,7 +293,8 @@ In the table, ``LEVEL`` is ``pcc_engine`` or ``pcc_bank``.
      -
    * - timing models
      - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
-     - ``write_timing_model`` on the routed database with the flow's extraction, without derates, one corner a session
+     - ``write_timing_model`` on the routed database, without derates, one corner a session, with the flow's extraction in the
+       partition and sign-off's extraction of that corner at the top
      - slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C
    * - netlist
      - ``LEVEL.v``
@@ -415,9 +416,9 @@ hold margin at the partitions' edges, or time the bank flat.
 Timing on the bank's own views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The bank's timing models are written like the partition's, without derates and with the flow's extraction of the routed
-database, and each output has one clock-to-output arc, from the latest path, which a timer uses for hold as well. A chip timed
-on them therefore gets optimistic timing at the bank's ports. The margins below must be added to the views at each port group and
+The bank's timing models are written like the partition's, without derates, but with sign-off's extraction of each corner, which
+is also the SPEF of the hand-off. Each output has one clock-to-output arc, from the latest path, which a timer uses for hold as
+well. A chip timed on them therefore gets optimistic timing at the bank's ports. The margins below must be added to the views at each port group and
 corner: to the setup and hold arcs of an input, to the clock-to-output delay of an output for setup (late), and taken from it for
 hold (early). They hold for a chip that derates the views' delay arcs as the specification asks (0.95 early, 1.09 late on cell
 delays), which does not touch the setup and hold arcs.
@@ -555,6 +556,14 @@ view's arcs, computed at an undriven edge, leave out, and about 0.057 ns from si
 flow's extraction. All three grow at slow, and the last changes sign at fast. The setup of ``scan_en`` at slow (0.426 ns) comes
 from the derates alone: without them the view is 0.54 ns pessimistic there. These splits come from view sessions rebuilt step by
 step in OpenSTA on build r10's files, whose unmodified sessions gave the check's figures exactly.
+
+Up to build r21a the bank's views were written with the flow's extraction, like the partition's. Sign-off scales every
+capacitance by 1.12 at slow and 0.88 at fast against it, so the views' output arcs were early at slow and late at fast by a share
+of each output's wire delay. In build r21a the last ring-domain flop of chain 17 lies by the ring pins, about 5 mm from
+``scan_out[17]``, and that share reached 0.375 ns at slow and 0.127 ns at fast, over the margins. With sign-off's extraction the
+same layout reads 0.051 ns and -0.014 ns there, and every row passes. The closest is the recovery of ``rst_n`` at fast, 0.254 ns
+against 0.27 ns, up from 0.154 ns with the flow's extraction. The margins were kept, although they were measured on views of the
+flow's extraction.
 
 The check clears the uncertainty between each pair of clocks as well as each clock's own, since a plain
 ``set_clock_uncertainty`` does not clear the 2.2 ns that ``shift`` sets between ``core_clk`` and ``ring_clk``.

@@ -1,31 +1,31 @@
 name,figure,value
 pcc_bank,bench_block_cycles,257
-pcc_bank,bench_block_idle,2
-pcc_bank,cell_area_um2,897937
+pcc_bank,bench_block_idle,1
+pcc_bank,cell_area_um2,906354
 pcc_bank,core_area_um2,8.7583e+06
 pcc_bank,die_area_um2,8.7888e+06
 pcc_bank,excepted_endpoints,232
 pcc_bank,exceptions,15
-pcc_bank,hold_slack_ns,0.050741
+pcc_bank,hold_slack_ns,0.03112
 pcc_bank,max_delays_ns,68.695
 pcc_bank,period_ns,8.695
-pcc_bank,power_mw,230.228
-pcc_bank,setup_slack_ns,0.283046
-pcc_bank,synth_cells,32361
-pcc_bank,timed_endpoints,53149
-pcc_bank,wire_length_um,2.93623e+06
+pcc_bank,power_mw,226.646
+pcc_bank,setup_slack_ns,0.177367
+pcc_bank,synth_cells,32445
+pcc_bank,timed_endpoints,53191
+pcc_bank,wire_length_um,2.99115e+06
 pcc_engine,bench_block_cycles,257
-pcc_engine,bench_block_idle,2
-pcc_engine,cell_area_um2,617183
+pcc_engine,bench_block_idle,1
+pcc_engine,cell_area_um2,614844
 pcc_engine,core_area_um2,1.58691e+06
 pcc_engine,die_area_um2,1.59875e+06
 pcc_engine,excepted_endpoints,8
 pcc_engine,exceptions,5
-pcc_engine,hold_slack_ns,0.079916
+pcc_engine,hold_slack_ns,0.030957
 pcc_engine,max_delays_ns,4.3
 pcc_engine,period_ns,8.695
-pcc_engine,power_mw,51.349
-pcc_engine,setup_slack_ns,0.269748
-pcc_engine,synth_cells,35174
-pcc_engine,timed_endpoints,19790
-pcc_engine,wire_length_um,2.04142e+06
+pcc_engine,power_mw,50.4094
+pcc_engine,setup_slack_ns,0.234107
+pcc_engine,synth_cells,35162
+pcc_engine,timed_endpoints,19765
+pcc_engine,wire_length_um,1.96063e+06

@@ -5,44 +5,25 @@ complex FIR estimate of the hub's own echo from each receive sample, adapts the 
 echo delay. It is built in IHP SG13G2 for a 115 MHz core clock and a fifteen-year life, as a top level `pcc_bank` with four identical
 hardened partitions `pcc_engine` and 15 SRAMs.
 
-![pcc_bank routed (build r19)](runs/pcc_bank_final.png)
+![pcc_bank routed (build r21a)](runs/pcc_bank_final.png)
 
-The present sources keep each pair's reference window as a ring of 80 samples in its engine's window SRAM, so that the top takes
-a reference sample up to `S - D + 45` (trial t30, [runs/t30_window_ring.rst](runs/t30_window_ring.rst)). An engine's credit
-returns wait in counters and leave in a link cycle that nothing else takes, so they never hold an entry of its westward send queue
-(trial t33, [runs/t33_send_room.rst](runs/t33_send_room.rst)). The bench's `aligned` run ends with two segments of full load from a
-core reset (trial t32, [runs/t32_idle_cases.rst](runs/t32_idle_cases.rst)). The scheduler holds reference samples in four slots
-that are checked in turn, so a sample that waits for window room holds its own slot and the samples of other pairs in the other
-slots pass it (trial t35, [runs/t35_reference_side.rst](runs/t35_reference_side.rst)). Before that, with half the pairs at `d` =
-15, engine 3 idled 92 cycles after a block in the last full-load segment, because such a wait held `ref_ready` low for every pair
-(trial t34, [runs/t34_reference_wait.rst](runs/t34_reference_wait.rst)). On the present RTL every bench run stays within the idle
-bound of 4 cycles per block (most 1).
+Build r21a ([runs/r21_build.rst](runs/r21_build.rst)) is the layout of the present sources. Its RTL and flow are those of commit
+ef5b638, and its top's timing views are written as commit 4a3b8d8 writes them, with sign-off's extraction. `make -j2 RECORD=1
+signoff` on commit 4a3b8d8, at the pinned 7 threads, in a build folder that kept the stages whose inputs had not changed, gave
+`SIGNOFF PASS pcc_engine: 29 passed` and `SIGNOFF PASS pcc_bank: 30 passed`, and the project's checks (`make checks`, `make
+scan-shift`, `make four-state`) and the hand-off collection passed. On its final databases `make checks-test` and `make
+scan-shift-test` passed, and `signoff run --release` gave `SIGNOFF PASS` on each level. Both levels are signed off on build r21a. The throughput
+bound is still missed outside sign-off's bench: `make block-idle` runs `aligned` at seeds 1 to 12, and at seed 9 an engine idles
+9 cycles after a block, over the specified 4. That miss stands in `signoff/pending`, and the open items below list it with the
+design's other weaknesses.
 
-Build r19b ([runs/r19_build.rst](runs/r19_build.rst)) repeats build r19 from its route stage with `flow/scripts/trunk_diodes.tcl`
-of commit 821ac49 (sources: commit 6d46610 of the build, 05fb201 with that script). It gives `SIGNOFF PASS pcc_engine` and
-`SIGNOFF PASS pcc_bank: 30 passed` (top setup +0.266 ns, hold +0.051 ns, 46,842 placed cells, mutants 29 of 30), `make checks`
-passes (trunk report: 0 of 3,261 trunk nets with a violation); its `make scan-shift` and `make four-state` had not ended when these
-records were written. Its partition and bench are those of build r19, so it is not a layout of the present RTL. The table below
-keeps build r19's figures.
-
-The build before it is build r19 ([runs/r19_build.rst](runs/r19_build.rst)), by `make -j2 RECORD=1 signoff` at the pinned 7
-threads. Its sources are commit 05fb201 with `flow/scripts/trunk_diodes.tcl` of commit 60380e0, so its partition has the credit
-returns of before trial t33, and its bench has neither full-load segment. It is not signed off:
-
-- `pcc_engine`: `SIGNOFF PASS pcc_engine: 29 passed` (setup +0.270 ns, hold +0.080 ns), with 26 of 30 mutants caught. The
-  partition is build r17's, unchanged.
-- `pcc_bank`: `SIGNOFF FAIL pcc_bank (not signed off): 28 passed; failed: routing, lvs` (setup +0.283 ns, hold +0.051 ns). The
-  trunk diode session cleared build r18's antenna violation on `clknet_leaf_73_clk_hub`, and its route of that net left one short
-  on Metal4 at the net's leaf buffer, against the held trunk net `clknet_0_u_stream_counter/u_reference_bank.g_pair[12].pair_clk`.
-  Commit 821ac49 routes a diode's net together with the trunk nets around it; on build r18's trunk database that left no short and
-  six spacing markers between trunk nets. It has not been taken through a build to sign-off.
-- Of the project's checks, only the trunk report fails, on the same short. The bank-view margins, restated at 05fb201 from every
-  measured build plus 0.10 ns, hold on all 84 rows. `make scan-shift` and `make four-state`
-  pass. `checks-test`, `scan-shift-test`, the hand-off and the `--release` runs were not made on build r19.
-
-Build r20 of the present partition (commit c6af210) did not pass global routing: 12 overflowed tiles at a MAC band density of 0.54
-and 172 at 0.53, all at the pin edge of `u_coef_odd`. The present RTL is therefore not laid out. Release 1.10 (build r13 of commit 2265308,
-[runs/r12_release.rst](runs/r12_release.rst)) is the last build with a complete release record, and it is not signed off either.
+Each pair's reference window is a ring of 80 samples in its engine's window SRAM, so that the top takes a reference sample up to
+`S - D + 45` (trial t30, [runs/t30_window_ring.rst](runs/t30_window_ring.rst)). An engine's credit returns wait in counters and
+leave in a link cycle that nothing else takes, so they never hold an entry of its westward send queue (trial t33,
+[runs/t33_send_room.rst](runs/t33_send_room.rst)). The scheduler holds reference samples in four slots that are checked in turn,
+so a sample that waits for window room holds its own slot and the samples of other pairs in the other slots pass it (trial t35,
+[runs/t35_reference_side.rst](runs/t35_reference_side.rst)). The bench's `aligned` run ends with two segments of full load from a
+core reset, the last with half the pairs at `d` = 15 (trial t32, [runs/t32_idle_cases.rst](runs/t32_idle_cases.rst)).
 
 The flow routes the clock trunk first and alone on Metal4 and Metal5, and holds it as special wiring, which the router takes as
 fixed, while every other net is routed around it, in the route stage and in the ECO round (trial t16,
@@ -53,39 +34,39 @@ t20, [runs/t20_trunk_widen.rst](runs/t20_trunk_widen.rst); `flow/scripts/trunk_w
 above the last buffer level, the nets into clock gates among them, and while the trunk is held each of its segments outside pin
 access carries a box that keeps other nets at the rule's spacing (trial t21, [runs/t21_trunk_spacing.rst](runs/t21_trunk_spacing.rst)).
 After the widening, a third trunk session at the top puts an antenna diode on the site beside each trunk gate that the trunk
-session's repair rounds left unprotected and routes that net again (`flow/scripts/trunk_diodes.tcl`, build r19).
-The final variant is the ECO round's. RTL changes after the freeze at commit ed65e58 need a reason from a report, a review or
-a failing test; those since release 1.9 are K1 and K2 of the design review.
+session's repair rounds left unprotected and routes that net again (`flow/scripts/trunk_diodes.tcl`); in build r21a no such gate
+was left. The final variant is the ECO round's. RTL changes after the freeze at commit ed65e58 need a reason from a report, a
+review or a failing test.
 
 ## Targets and results
 
-Figures come from build r19 (sources of commit 05fb201 and `flow/scripts/trunk_diodes.tcl` of 60380e0): its sign-off and the
-project's own checks (`make checks`, `make scan-shift`, `make four-state`), except where the run column says otherwise. All runs are
-listed in [runs/index.rst](runs/index.rst).
+Figures come from build r21a: its sign-off and the project's own checks (`make checks`, `make scan-shift`, `make four-state`) in
+the run of `make signoff` above, except where the run column says otherwise. All runs are listed in
+[runs/index.rst](runs/index.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| outline | about 5:1; at most 1,600,000 um2 partition, 8,800,000 um2 bank | bank 6,660.00 x 1,319.64 um (5.05:1, 8,788,802 um2); partition 1,240.32 x 1,288.98 um (1,598,748 um2); sign-off's goals pass | r19 |
-| core clock | 115 MHz (8.695 ns) at slow_1p08V_125C, 5% OCV, 4% aging | partition setup +0.270 ns; top +0.283 ns in func (on the partitions' views); flat +0.270 ns in func, +1.755 ns in shift | r19 |
-| hold | fast and slow corners, 50 ps uncertainty | partition +0.080 ns; top +0.051 ns; flat +0.051 ns at fast | r19 |
-| scan enable, shift | timed at the shift period with its budget | sign-off times `scan_en` to every scan flop in `shift` (19,790 timed endpoints in the partition, 53,149 at the top), and recovery and removal from the reset ports in the tester's window; flat in `shift`: setup +1.755 ns at slow, hold +0.051 ns at fast | r19 |
-| throughput | one sample per engine every 16 cycles, at most 4 idle cycles per 16-sample block (260 cycles a block) | at most 1 idle cycle after a block in every run and segment of the bench (seed 1); in `aligned` at seeds 2 to 12 at most 4, but 9 at seed 9 at the start of traffic (open items); mean 257 cycles a block over the workload (`FIGURE block_cycles`) | RTL of ccedb9e (sign-off's bench and goals, trial t35) |
-| size | about 74,000 placed cells | 44,437 in each partition, 46,844 at the top (r19); the top's size count 29,953 of at most 30,000 (RTL of ccedb9e) | r19, t35 |
-| SRAMs | 15 | 15 | r19 |
-| utilization | 52% partition, 54% top | partition 51.6% (617,183 um2 over 1,197,178 um2 of open rows), top 51.6% (897,937 over 1,740,090 um2); plain channels within 30 um | r19 |
-| SRAM read paths | setup met at slow with the aging derate | every one of the 15 met, worst +0.725 ns (`u_window` of each engine) | r19 |
-| clock skew, insertion | 0.6 ns, 5.1 ns | flat over every register and SRAM clock pin: spread 0.480 ns at slow (3.556 to 4.035 ns), 0.218 ns at fast, 0.296 ns at typical; ring clock 0.398 ns; partition port skew 0.175 ns and skew 0.312 ns at sign-off | r19 |
-| clock slew | 0.5 ns at every tree pin, 150 ps at flop clock pins at typical | flat: no tree pin over 0.5 ns, worst 0.231 ns at slow; sign-off's typical flop check passes at both levels (worst 107.6 ps and 110.2 ps) | r19 |
-| static IR drop | 1.2% partition, 0.8% top | partition 0.052%, top 0.050% (fed at the pins) | r19 |
-| supply current density | 0.85 of the technology limits | no segment or via over at either level | r19 |
-| clock trunk rule | Metal4 and Metal5, double width and spacing | partition: 0 of 1,158 trunk nets with a violation; **top: 1 of 3,261**, the short between `clknet_0_u_stream_counter/u_reference_bank.g_pair[12].pair_clk` and `clknet_leaf_73_clk_hub` (clearance 0 against 0.42 um) | r19 |
-| DRC, LVS, antennas, routing | clean | partition clean; top: DRC and antennas clean, **routing and LVS fail** on that short | r19 |
-| clock-domain crossings | every crossing listed and synchronized | both levels pass | r19 |
-| scan | 18 chains, 0011 and random shift | all 18 chains pass on the final netlists (0011 and random patterns, with the clocks in phase and with the ring clock 10 ns late); each reset asserted in test mode clears exactly its flops | r19 |
-| coverage, mutants | 90% lines and branches; 85% and 70% | coverage passes at both levels; mutants: partition 26 of 30 (86.7%), control 19 of 20; top 29 of 30 (96.7%), control 18 of 20 | r19 |
-| bank views | margins for the chip team | all 84 port groups, modes and corners within the margins | r19 |
-| write-back after the last residual | the interface manual's bounds (480, 170, 60 and 8 cycles by pair group) | most 7, 5, 3 and 1 cycles over the bench's cases and five seeds (`make writeback-lag`) | t31 (RTL of e4f72d8) |
-| power | not a target | partition 51.3 mW, top 230.2 mW on the workload | r19 |
+| outline | about 5:1; at most 1,600,000 um2 partition, 8,800,000 um2 bank | bank 6,660.00 x 1,319.64 um (5.05:1, 8,788,802 um2); partition 1,240.32 x 1,288.98 um (1,598,748 um2); sign-off's goals pass | r21a |
+| core clock | 115 MHz (8.695 ns) at slow_1p08V_125C, 5% OCV, 4% aging | partition setup +0.234 ns; top +0.177 ns in func (on the partitions' views); flat +0.177 ns in func, +2.046 ns in shift | r21a |
+| hold | fast and slow corners, 50 ps uncertainty | partition +0.031 ns; top +0.031 ns; flat +0.031 ns at fast | r21a |
+| scan enable, shift | timed at the shift period with its budget | sign-off times `scan_en` to every scan flop in `shift` (19,765 timed endpoints in the partition, 53,191 at the top), and recovery and removal from the reset ports in the tester's window; flat in `shift`: setup +2.046 ns at slow, hold +0.031 ns at fast | r21a |
+| throughput | one sample per engine every 16 cycles, at most 4 idle cycles per 16-sample block (260 cycles a block) | at most 1 idle cycle after a block in every run and segment of sign-off's bench (seed 1); mean 257 cycles a block over the workload (`FIGURE block_cycles`); **`make block-idle`: `aligned` at seeds 1 to 12 at most 4, but 9 at seed 9** at the start of full load (open items) | r21a; `make block-idle` on commit ef5b638's RTL |
+| size | about 74,000 placed cells | 44,246 in each partition, 47,425 at the top; the top's size count 29,953 of at most 30,000 | r21a |
+| SRAMs | 15 | 15 | r21a |
+| utilization | 52% partition, 54% top | partition 51.3% (614,844 um2 over 1,197,534 um2 of open rows), top 52.1% (906,354 over 1,740,090 um2); plain channels within 30 um (widest 22.0 um and 26.5 um) | r21a |
+| SRAM read paths | setup met at slow with the aging derate | every one of the 15 met, worst +0.262 ns (`u_window` of each engine) | r21a |
+| clock skew, insertion | 0.6 ns, 5.1 ns | flat over every register and SRAM clock pin: spread 0.555 ns at slow (3.652 to 4.208 ns), 0.325 ns at fast, 0.395 ns at typical; ring clock 0.453 ns; partition port skew 0.301 ns at sign-off | r21a |
+| clock slew | 0.5 ns at every tree pin, 150 ps at flop clock pins at typical | flat: no tree pin over 0.5 ns, worst 0.308 ns at slow; sign-off's typical flop check passes at both levels (worst 102.7 ps and 99.4 ps) | r21a |
+| static IR drop | 1.2% partition, 0.8% top | partition 0.051%, top 0.049% (fed at the pins) | r21a |
+| supply current density | 0.85 of the technology limits | no segment or via over at either level | r21a |
+| clock trunk rule | Metal4 and Metal5, double width and spacing | partition: 0 of 1,098 trunk nets with a violation; top: 0 of 3,248 | r21a |
+| DRC, LVS, antennas, routing | clean | clean at both levels | r21a |
+| clock-domain crossings | every crossing listed and synchronized | both levels pass | r21a |
+| scan | 18 chains, 0011 and random shift | all 18 chains pass on the final netlists (0011 and random patterns, with the clocks in phase and with the ring clock 10 ns late); each reset asserted in test mode clears exactly its flops | r21a |
+| coverage, mutants | 90% lines and branches; 85% and 70% | coverage passes at both levels; mutants: partition 26 of 30 (86.7%), control 19 of 20; top 29 of 30 (96.7%), control 17 of 20 | r21a |
+| bank views | margins for the chip team | all 84 port groups, modes and corners within the margins, with views from sign-off's extraction | r21a, views of 4a3b8d8 |
+| write-back after the last residual | the interface manual's bounds (480, 170, 60 and 8 cycles by pair group) | most 6, 4, 3 and 0 cycles in `aligned` over 492 blocks of each pair group (`make writeback-lag`) | RTL of 03dea45, trial t35 |
+| power | not a target | partition 50.4 mW, top 226.6 mW on the workload | r21a |
 
 ## Layout of the repository
 
@@ -110,9 +91,12 @@ netlist, runs the counter-saturation simulation (`make sim-counters`, about 445,
 (`make engine-test`, two chained engines against the model at both lane counts, the re-arm cases among them), and runs
 `signoff run --early` on both levels. `make writeback-lag` (about 3 minutes, outside CI) runs every bench case with a monitor of
 each block's loop-state write-back against its last residual, and `make writeback-lag-test` must see it fail on a lowered bound.
+`make block-idle` (about 3 minutes, outside CI and `make signoff`) runs `aligned` at seeds 1 to 12 and fails when a block has more
+than 4 idle cycles, and `make block-idle-test` must see seed 1 fail a bound of 0.
 
-`make` (the target `handoff`) runs `make signoff`, which builds both levels to GDS with their LEF and Liberty (`make levels`),
-and then collects the hand-off views (GDS, LEF, Liberty at three corners, netlists with and without supply pins, sign-off's SPEF at
+`make` (the target `handoff`) runs `make signoff`, which builds both levels to GDS with the partition's LEF and Liberty (`make
+levels`), signs both off, writes the top's LEF and Liberty with sign-off's extraction of each corner, and then collects the
+hand-off views (GDS, LEF, Liberty at three corners, netlists with and without supply pins, sign-off's SPEF at
 three corners, SDC of each mode and the trunk report) in `build/handoff/`, from the databases and extraction that sign-off judged.
 `make signoff` runs sign-off on the partition and the top, and the project's
 own checks: `make checks` (flat timing across the hierarchy, slow-corner setup of every SRAM's read paths, clock slew at every tree pin, flat skew and insertion delay,
@@ -146,28 +130,29 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator 5.046, Icarus Verilog,
 
 ## Open items
 
-`signoff/pending` holds no row on the present sources, whose RTL has no layout yet (below). Runs are recorded in
-`runs/` and listed in [runs/index.rst](runs/index.rst): releases 1.0 to 1.10 in `runs/r1_release.rst` to `runs/r9_release.rst`,
-`runs/r11_release.rst` and `runs/r12_release.rst`, builds r10, r14 to r18 and r19 to r20 in `runs/r10_release.rst`,
-`runs/r14_release.rst` and `runs/r19_build.rst`, and the trials of each release in the files that the index names.
+`signoff/pending` holds one row, the throughput miss of `make block-idle`, which is not part of `make signoff`. Runs are recorded in `runs/` and
+listed in [runs/index.rst](runs/index.rst): releases 1.0 to 1.10 in `runs/r1_release.rst` to `runs/r9_release.rst`,
+`runs/r11_release.rst` and `runs/r12_release.rst`, builds r10, r14 to r18, r19 to r20 and r21 in `runs/r10_release.rst`,
+`runs/r14_release.rst`, `runs/r19_build.rst` and `runs/r21_build.rst`, and the trials of each release in the files that the index
+names.
 
 - The idle bound. Reference samples that wait for window room can still fill all four slots under full load, and `ref_ready`
-  then falls for every pair (the longest `ref_ready` low in `aligned` is 505 cycles, trial t35). The bench stays within the bound,
-  but a load with more pairs waiting at once may not. At the start of full load the reference port takes a sample at most every
-  second cycle while the receive port takes one a cycle, and at seed 9 of `aligned` engine 3 idled 9 cycles while a block waited
-  for its reference samples (trial t35). Trial t32 left open whether this start-up wait misses the specification or the bench's
-  measure of it.
-- Timing of the reference slots. At placement the top's worst path now runs from the scheduler's checked slot through the
-  collection's residual count read, with +0.32 ns of slack against +0.93 ns before the slots (trial t35). The clock tree and routing
-  of the change have not been built.
-- Layout of the present RTL. The partition with the engine's new credit returns overflows global routing at the pin edge of
-  `u_coef_odd` at band densities of 0.54 and 0.53 (build r20). The band density alone does not cure it.
-- The top's clock trunk. The diode session of commit 821ac49 cleared the last antenna violation without a short in build r19b,
-  whose top signs off; it has run in that one build.
+  then falls for every pair (the longest `ref_ready` low in `aligned` is 505 cycles, trial t35). Sign-off's bench stays within the
+  bound, but a load with more pairs waiting at once may not, and a source that sends one pair's reference samples far ahead, which
+  the stream contract allows, fills the slots whatever their number. At the start of full load the reference port takes a sample
+  at most every second cycle while the receive port takes one a cycle, and at seed 9 of `aligned` engine 3 idles 9 cycles while
+  block 0 of pair 41 waits for its reference samples (`make block-idle`; trial t35). Sign-off's bench runs seed 1 only. No change
+  of the sources has been tried against this start-up wait.
+- Placement of chain 17's end. The restitch in clock-tree order ends chain 17 on a ring-node register beside the ring pins, about
+  5 mm from `scan_out[17]`, so its last link runs through 20 wire buffers (6.98 ns from `ring_clk` at slow, in `shift` with a
+  40 ns period). It meets timing, but it made the views of the flow's extraction miss their margins there (build r21a).
+- Routing margin of the top. Build r21a's global route of the top cleared its overflow only at the 29th of 30 extra iterations.
+- The band density. Build r21b (MAC band density 0.50) routed the partition in 6 extra iterations against 11 at 0.54, but it was
+  stopped after the partition's views and is not signed off.
 - Mutant survivors. The top's survivor 2 (bit 2 of a pair's wrap count) needs four wraps of a pair's 16-bit index, about 4.2
   million core cycles, which no bench run reaches. Partition survivors 2, 12, 14, 15 and 107, and top 104, 108 and 109, are stated in
-  the verification plan. The bench's twelve runs take 43 s on the present sources, over the 40 s that sign-off advises for gatesim
-  and mutants.
+  the verification plan. The bench's twelve runs took 54 s in build r21a's sign-off, over the 40 s that sign-off advises for
+  gatesim and mutants.
 - The loop-state write-back bounds of the interface manual are far above the most that the bench's cases show (trial t31), and
   no worst case has been derived for them.
 - Release 2.0 (clip hold, `CONFIG` bit 5) is not built. The patch (`eco/clip_hold.patch`) applies to the present sources and
@@ -178,4 +163,5 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator 5.046, Icarus Verilog,
 - In build r19 the sign-off script counted the partition's sign-off as failed from a status file left by a stopped run, though
   the run's log says PASS, and the top's synthesis ran again in the copied build folder for a reason not found.
 - The bank's own timing views are optimistic at its ports, and the integration notes give the margin a chip team must add at
-  each port group and corner ("Timing on the bank's own views"). The views are left as written.
+  each port group and corner ("Timing on the bank's own views"). The margins were measured on views of the flow's extraction and
+  were kept for the views of sign-off's extraction.
