@@ -437,9 +437,13 @@ in release 1.10, build r13 of commit 2265308.
      - Credits go to the engine with most pending, and the engines batch their receive credit returns (release 1.10). A pair at
        ``D`` = 15 had only 14 samples of window lead over its residuals while the staging lets it receive about 31 ahead, so the
        engine's window now holds 80 samples a pair in the window SRAM's unused words, and the top takes a reference sample up to
-       ``S - D + 45``. The engines' westward send queue has five entries, because with four engine 0's last passes waited for room.
+       ``S - D + 45``. The engines' credit returns wait in counters and leave in link cycles that nothing else takes, so they
+       hold no entry of the westward send queue (trial t33). The scheduler holds reference samples in four slots checked in turn,
+       so a sample short of window room holds only its own slot (trial t35). A sample short of window room in every slot still
+       holds ``ref_ready`` low for every pair.
      - ``FIGURE block_idle`` of the ``workload``, ``aligned`` and ``single`` runs and sign-off's goal ``bench_max_block_idle``:
-       release 1.9 322, release 1.10 164, 2 on the RTL of commit 0eaf898 (10 with a send queue of four).
+       release 1.9 322, release 1.10 164, build r21a 1. ``make block-idle`` (``aligned`` at seeds 1 to 12) on build r21a's RTL:
+       9 at seed 9, at the start of full load, which stands in ``signoff/pending``.
    * - K3
      - The bench measured throughput as a mean over one case, so gaps of hundreds of cycles disappeared in it.
      - serious
@@ -452,7 +456,8 @@ in release 1.10, build r13 of commit 2265308.
      - minor
      - No SRAM lead at the top, as in the partition.
      - ``make clock-skew`` and ``make sram-paths`` on release 1.10: flat spread 0.485 ns at slow (release 1.9: 0.574), earliest
-       pin ``u_res_port.hold_data[23]``; worst SRAM read path +0.802 ns (``u_window``), ``u_loopstate`` +2.324 ns.
+       pin ``u_res_port.hold_data[23]``; worst SRAM read path +0.802 ns (``u_window``), ``u_loopstate`` +2.324 ns. Build r21a:
+       spread 0.555 ns, earliest a register of ``u_engine1/u_sequencer``, no SRAM at either end; worst read path +0.262 ns.
    * - K5
      - The bank-views check left out ``rst_n`` and ``ring_rst_n``, though ``shift`` times their recovery and removal, and the views
        had no removal arc for either reset.
