@@ -141,8 +141,10 @@ names.
   bound, but a load with more pairs waiting at once may not, and a source that sends one pair's reference samples far ahead, which
   the stream contract allows, fills the slots whatever their number. At the start of full load the reference port takes a sample
   at most every second cycle while the receive port takes one a cycle, and at seed 9 of `aligned` engine 3 idles 9 cycles while
-  block 0 of pair 41 waits for its reference samples (`make block-idle`; trial t35). Sign-off's bench runs seed 1 only. No change
-  of the sources has been tried against this start-up wait.
+  block 0 of pair 41 waits for its reference samples (`make block-idle`; trial t35). Over seeds 1 to 12 the first four segments
+  of `aligned` (all pairs at `d` = 0) give at most 2 idle cycles, and only the last, with half the pairs at `d` = 15, comes near or
+  over the bound (4 at seeds 2 and 7, 9 at seed 9). Sign-off's bench runs seed 1 only. No change of the sources has been tried
+  against this start-up wait.
 - Placement of chain 17's end. The restitch in clock-tree order ends chain 17 on a ring-node register beside the ring pins, about
   5 mm from `scan_out[17]`, so its last link runs through 20 wire buffers (6.98 ns from `ring_clk` at slow, in `shift` with a
   40 ns period). It meets timing, but it made the views of the flow's extraction miss their margins there (build r21a).
