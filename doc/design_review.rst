@@ -501,3 +501,45 @@ samples after reset, the port conflict hold and the send queue's credits held in
      - minor
      - The interface manual ("Registers") gives the outcome from the slot of ``m``.
      - ``+case=rearm +test_mode=pulse`` against the model, whose expectations follow the same slot rule.
+
+Review of the reference slots and the credit returns
+----------------------------------------------------
+
+The reference slots of the scheduler (trial t35) and the engines' credit returns outside the send queue (trial t33) were read
+against the requirements, the plan and the specification by a reviewer who had no part in them, with benches of the scheduler
+alone in Icarus. No full-bank run was made. The order of each pair's samples across the index wrap, lost and repeated samples, the
+window rule with stale counts, the re-arm's quiet condition, the dispatch count, reset in mid-traffic and the credit counts of both
+changes held in every case built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - M1
+     - Slots 0 and 2 hold samples of pairs 0 and 1 short of window room, and slots 1 and 3 samples of an engine without a reference
+       credit. The flag of a failing window check then has a period of two cycles, as does the bit that gives the waiting pair its
+       turn as scan candidate, and at one phase of the two the waiting pair is never the candidate, against every other turn in
+       the specification's "Pair scheduler".
+     - minor
+     - None in build r21a. Holding the pair of the last failing window check until it has been the candidate would mend it.
+     - ``make scheduler-slots`` (delays 1 and 3 fail, 0 candidate cycles of 400), listed in ``signoff/pending``.
+   * - M2
+     - Four slots are full and one is accepted in the cycle in which a sample arrives. The free slots do not count the one
+       leaving, so the sample is written nowhere, the count of held samples stays one high, and the assertion on a full queue,
+       which exempts a cycle with an acceptance, stays silent. The bank's ``ref_ready`` keeps one slot free for a sample in flight,
+       so the ports do not reach it.
+     - minor
+     - None in build r21a. The assertion should fire on any sample offered to four valid slots.
+     - ``make scheduler-slots`` (4 of 5 samples sent), listed in ``signoff/pending``.
+   * - M3
+     - A comment in ``pcc_engine_coll_stop.sv`` gives the one reference queue of the top as the reason that reference credits
+       need no count.
+     - minor
+     - None in build r21a, whose sources it would change.
+     - Reading only.
+

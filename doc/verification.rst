@@ -167,6 +167,12 @@ and ``make signoff``. On the present sources it fails at seed 9, where engine 3 
 while block 0 of pair 41 waits for its reference samples. ``make block-idle-test`` runs seed 1 against a bound of 0 and passes only
 when that fails.
 
+``make scheduler-slots`` runs two benches of ``pcc_scheduler`` alone in Icarus (``tests/scheduler/``). The first fills the four
+reference slots with two samples short of window room in alternate slots and two short of a reference credit, and fails unless the
+waiting pair is the scan candidate in at least 150 of 400 cycles at each of four phases of the checks. The second offers a sample
+in the cycle in which a full set of slots frees one and fails unless all five samples are sent. Both fail on the present sources
+(design review, M1 and M2).
+
 .. list-table::
    :header-rows: 1
 

@@ -14,8 +14,8 @@ signoff` on commit 4a3b8d8, at the pinned 7 threads, in a build folder that kept
 scan-shift`, `make four-state`) and the hand-off collection passed. On its final databases `make checks-test` and `make
 scan-shift-test` passed, and `signoff run --release` gave `SIGNOFF PASS` on each level. Both levels are signed off on build r21a. The throughput
 bound is still missed outside sign-off's bench: `make block-idle` runs `aligned` at seeds 1 to 12, and at seed 9 an engine idles
-9 cycles after a block, over the specified 4. That miss stands in `signoff/pending`, and the open items below list it with the
-design's other weaknesses.
+9 cycles after a block, over the specified 4. That miss, and two faults of the scheduler that a review found (`make scheduler-slots`),
+stand in `signoff/pending`, and the open items below list them with the design's other weaknesses.
 
 Each pair's reference window is a ring of 80 samples in its engine's window SRAM, so that the top takes a reference sample up to
 `S - D + 45` (trial t30, [runs/t30_window_ring.rst](runs/t30_window_ring.rst)). An engine's credit returns wait in counters and
@@ -92,7 +92,8 @@ netlist, runs the counter-saturation simulation (`make sim-counters`, about 445,
 `signoff run --early` on both levels. `make writeback-lag` (about 3 minutes, outside CI) runs every bench case with a monitor of
 each block's loop-state write-back against its last residual, and `make writeback-lag-test` must see it fail on a lowered bound.
 `make block-idle` (about 3 minutes, outside CI and `make signoff`) runs `aligned` at seeds 1 to 12 and fails when a block has more
-than 4 idle cycles, and `make block-idle-test` must see seed 1 fail a bound of 0.
+than 4 idle cycles, and `make block-idle-test` must see seed 1 fail a bound of 0. `make scheduler-slots` (seconds, Icarus) runs
+two benches of the scheduler alone (`tests/scheduler/`) and fails on the faults M1 and M2 of the design review.
 
 `make` (the target `handoff`) runs `make signoff`, which builds both levels to GDS with the partition's LEF and Liberty (`make
 levels`), signs both off, writes the top's LEF and Liberty with sign-off's extraction of each corner, and then collects the
@@ -130,7 +131,8 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator 5.046, Icarus Verilog,
 
 ## Open items
 
-`signoff/pending` holds one row, the throughput miss of `make block-idle`, which is not part of `make signoff`. Runs are recorded in `runs/` and
+`signoff/pending` holds two rows of the project's own checks, neither part of `make signoff`: the throughput miss of `make
+block-idle` and the scheduler faults of `make scheduler-slots`. Runs are recorded in `runs/` and
 listed in [runs/index.rst](runs/index.rst): releases 1.0 to 1.10 in `runs/r1_release.rst` to `runs/r9_release.rst`,
 `runs/r11_release.rst` and `runs/r12_release.rst`, builds r10, r14 to r18, r19 to r20 and r21 in `runs/r10_release.rst`,
 `runs/r14_release.rst`, `runs/r19_build.rst` and `runs/r21_build.rst`, and the trials of each release in the files that the index
@@ -145,6 +147,12 @@ names.
   of `aligned` (all pairs at `d` = 0) give at most 2 idle cycles, and only the last, with half the pairs at `d` = 15, comes near or
   over the bound (4 at seeds 2 and 7, 9 at seed 9). Sign-off's bench runs seed 1 only. No change of the sources has been tried
   against this start-up wait.
+- The reference slots and the credit returns. Their review (design review, M1 to M3) found that the pair short of window room
+  can lose its turn as scan candidate for good at one phase of the checks, and that the scheduler alone loses a sample offered
+  in the cycle in which a full set of slots frees one, which the bank's `ref_ready` does not allow. `make scheduler-slots` shows
+  both and stands in `signoff/pending`, and a comment of the engine's link stop gives a reason that no longer holds. None is
+  mended in build r21a. At placement the top's worst path ran from the scheduler's checked slot into the collection's residual
+  count (+0.32 ns, trial t35); after routing the top's worst setup path is elsewhere (+0.177 ns).
 - Placement of chain 17's end. The restitch in clock-tree order ends chain 17 on a ring-node register beside the ring pins, about
   5 mm from `scan_out[17]`, so its last link runs through 20 wire buffers (6.98 ns from `ring_clk` at slow, in `shift` with a
   40 ns period). It meets timing, but it made the views of the flow's extraction miss their margins there (build r21a).
