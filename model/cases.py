@@ -443,6 +443,17 @@ def aligned():
     rng = random.Random(6)
     far = rng.sample(range(PAIRS), PAIRS // 2)
     full_load(case, rng, far, 3)
+
+    # At the start of full load the reference port takes a sample at most every second cycle and the receive port one a
+    # cycle, so a block of a pair late in the turn can lack its reference samples while its engine runs dry. Another
+    # half at d = 15 shows that wait at seed 1.
+    rng = random.Random(15)
+    far = rng.sample(range(PAIRS), PAIRS // 2)
+    full_load(case, rng, far, 3)
+
+    # A block-wise source sends two whole blocks of a pair a turn, every loop state at reset. A pair's reference samples
+    # then run ahead of window room whenever its engine serves other pairs first, and four such samples fill the slots.
+    full_load(case, random.Random(1041), [], 10, turn=2 * BLOCK)
     return case
 
 

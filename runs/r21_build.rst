@@ -185,15 +185,15 @@ pcc_bank: 31 passed``. MD5 sums of the final netlists and DEFs (``build/handoff/
   8426d9df96efde6aa9e2e1787ac2eee0  pcc_bank/eco/6_final.def
 
 Not run on this build: ``make boundary-timing``, ``make writeback-lag`` (run on the RTL in trial t35) and a rebuild from an empty
-build folder. ``make block-idle`` on the same RTL fails at seed 9, which sign-off's bench at seed 1 does not see. The most idle cycles
-after a block in each segment of ``aligned``:
+build folder. ``make block-idle`` on the same RTL, with the five segments of ``aligned`` that sign-off's bench then had, fails at seed 9,
+which sign-off's bench at seed 1 does not see. The most idle cycles after a block in each segment:
 
 .. list-table::
    :header-rows: 1
 
    * - seeds
      - segments 1 to 3 (``CONTROL`` at reset, ``L`` = 0, 30% receive)
-     - segment 4 (full load, every pair at ``d`` = 0)
+     - segment 4 (full load, every pair at ``d`` = 15, ``L`` = 0)
      - segment 5 (full load, half the pairs at ``d`` = 15)
    * - 1 to 12
      - at most 2

@@ -12,18 +12,23 @@ ef5b638, and its top's timing views are written as commit 4a3b8d8 writes them, w
 signoff` on commit 4a3b8d8, at the pinned 7 threads, in a build folder that kept the stages whose inputs had not changed, gave
 `SIGNOFF PASS pcc_engine: 29 passed` and `SIGNOFF PASS pcc_bank: 30 passed`, and the project's checks (`make checks`, `make
 scan-shift`, `make four-state`) and the hand-off collection passed. On its final databases `make checks-test` and `make
-scan-shift-test` passed, and `signoff run --release` gave `SIGNOFF PASS` on each level. Both levels are signed off on build r21a. The throughput
-bound is still missed outside sign-off's bench: `make block-idle` runs `aligned` at seeds 1 to 12, and at seed 9 an engine idles
-9 cycles after a block, over the specified 4. That miss, and two faults of the scheduler that a review found (`make scheduler-slots`),
-stand in `signoff/pending`, and the open items below list them with the design's other weaknesses.
+scan-shift-test` passed, and `signoff run --release` gave `SIGNOFF PASS` on each level.
+
+The design is not signed off, because it misses the throughput bound. Since build r21a the bench's `aligned` run has two more
+segments of full load, the start of full load with another half of the pairs at `d` = 15 and a block-wise source (trial t36,
+[runs/t36_full_load_cases.rst](runs/t36_full_load_cases.rst)). On the same RTL sign-off's goal `bench_max_block_idle` then reads 714
+idle cycles after a block against at most 4, and `make block-idle` finds both segments over the bound at every seed from 1 to 12.
+These misses and two faults of the scheduler that a review found (`make scheduler-slots`) stand in `signoff/pending`, and the open
+items below list them with the design's other weaknesses. A sign-off of the top on the present bench was run only as far as the
+bench and goals.
 
 Each pair's reference window is a ring of 80 samples in its engine's window SRAM, so that the top takes a reference sample up to
 `S - D + 45` (trial t30, [runs/t30_window_ring.rst](runs/t30_window_ring.rst)). An engine's credit returns wait in counters and
 leave in a link cycle that nothing else takes, so they never hold an entry of its westward send queue (trial t33,
 [runs/t33_send_room.rst](runs/t33_send_room.rst)). The scheduler holds reference samples in four slots that are checked in turn,
 so a sample that waits for window room holds its own slot and the samples of other pairs in the other slots pass it (trial t35,
-[runs/t35_reference_side.rst](runs/t35_reference_side.rst)). The bench's `aligned` run ends with two segments of full load from a
-core reset, the last with half the pairs at `d` = 15 (trial t32, [runs/t32_idle_cases.rst](runs/t32_idle_cases.rst)).
+[runs/t35_reference_side.rst](runs/t35_reference_side.rst)). The bench's `aligned` run ends with four segments of full load from a
+core reset (trials t32 and t36, [runs/t32_idle_cases.rst](runs/t32_idle_cases.rst)).
 
 The flow routes the clock trunk first and alone on Metal4 and Metal5, and holds it as special wiring, which the router takes as
 fixed, while every other net is routed around it, in the route stage and in the ECO round (trial t16,
@@ -50,7 +55,7 @@ the run of `make signoff` above, except where the run column says otherwise. All
 | core clock | 115 MHz (8.695 ns) at slow_1p08V_125C, 5% OCV, 4% aging | partition setup +0.234 ns; top +0.177 ns in func (on the partitions' views); flat +0.177 ns in func, +2.046 ns in shift | r21a |
 | hold | fast and slow corners, 50 ps uncertainty | partition +0.031 ns; top +0.031 ns; flat +0.031 ns at fast | r21a |
 | scan enable, shift | timed at the shift period with its budget | sign-off times `scan_en` to every scan flop in `shift` (19,765 timed endpoints in the partition, 53,191 at the top), and recovery and removal from the reset ports in the tester's window; flat in `shift`: setup +2.046 ns at slow, hold +0.031 ns at fast | r21a |
-| throughput | one sample per engine every 16 cycles, at most 4 idle cycles per 16-sample block (260 cycles a block) | at most 1 idle cycle after a block in every run and segment of sign-off's bench (seed 1); mean 257 cycles a block over the workload (`FIGURE block_cycles`); **`make block-idle`: `aligned` at seeds 1 to 12 at most 4, but 9 at seed 9** at the start of full load (open items) | r21a; `make block-idle` on commit ef5b638's RTL |
+| throughput | one sample per engine every 16 cycles, at most 4 idle cycles per 16-sample block (260 cycles a block) | mean 257 cycles a block over the workload (`FIGURE block_cycles`); on build r21a's bench at most 1 idle cycle after a block in every run (seed 1); **on the present bench 714** (`bench_max_block_idle`, seed 1), and **115 to 2,323** in `make block-idle` (seeds 1 to 12), in the two segments of trial t36 (open items) | r21a; t36 on the RTL of ef5b638 |
 | size | about 74,000 placed cells | 44,246 in each partition, 47,425 at the top; the top's size count 29,953 of at most 30,000 | r21a |
 | SRAMs | 15 | 15 | r21a |
 | utilization | 52% partition, 54% top | partition 51.3% (614,844 um2 over 1,197,534 um2 of open rows), top 52.1% (906,354 over 1,740,090 um2); plain channels within 30 um (widest 22.0 um and 26.5 um) | r21a |
@@ -131,22 +136,20 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator 5.046, Icarus Verilog,
 
 ## Open items
 
-`signoff/pending` holds two rows of the project's own checks, neither part of `make signoff`: the throughput miss of `make
-block-idle` and the scheduler faults of `make scheduler-slots`. Runs are recorded in `runs/` and
+`signoff/pending` holds the top's goal `bench_max_block_idle` and two rows of the project's own checks, neither part of `make
+signoff`: the throughput misses of `make block-idle` and the scheduler faults of `make scheduler-slots`. Runs are recorded in `runs/` and
 listed in [runs/index.rst](runs/index.rst): releases 1.0 to 1.10 in `runs/r1_release.rst` to `runs/r9_release.rst`,
 `runs/r11_release.rst` and `runs/r12_release.rst`, builds r10, r14 to r18, r19 to r20 and r21 in `runs/r10_release.rst`,
 `runs/r14_release.rst`, `runs/r19_build.rst` and `runs/r21_build.rst`, and the trials of each release in the files that the index
 names.
 
-- The idle bound. Reference samples that wait for window room can still fill all four slots under full load, and `ref_ready`
-  then falls for every pair (the longest `ref_ready` low in `aligned` is 505 cycles, trial t35). Sign-off's bench stays within the
-  bound, but a load with more pairs waiting at once may not, and a source that sends one pair's reference samples far ahead, which
-  the stream contract allows, fills the slots whatever their number. At the start of full load the reference port takes a sample
-  at most every second cycle while the receive port takes one a cycle, and at seed 9 of `aligned` engine 3 idles 9 cycles while
-  block 0 of pair 41 waits for its reference samples (`make block-idle`; trial t35). Over seeds 1 to 12 the first four segments
-  of `aligned` (all pairs at `d` = 0) give at most 2 idle cycles, and only the last, with half the pairs at `d` = 15, comes near or
-  over the bound (4 at seeds 2 and 7, 9 at seed 9). Sign-off's bench runs seed 1 only. No change of the sources has been tried
-  against this start-up wait.
+- The idle bound. Two full-load segments of `aligned` miss it (trial t36). With a block-wise source, two whole blocks of a pair
+  a turn, engines 1 to 3 idle up to 714 cycles after a block at seed 1 (2,323 at seed 3) while their next blocks are complete. The
+  four reference slots can all hold samples short of window room, and `ref_ready` then falls for every pair, which fits these
+  gaps but was not confirmed by a trace. At the start of full load the reference port takes a sample at most every second cycle
+  while the receive port takes one a cycle, and with another half of the pairs at `d` = 15 engine 3 idles 230 cycles after a
+  block 0 at seed 1 (115 to 230 over seeds 1 to 12), and 9 at seed 9 in the segment before. No change of the sources has been
+  tried against either miss.
 - The reference slots and the credit returns. Their review (design review, M1 to M3) found that the pair short of window room
   can lose its turn as scan candidate for good at one phase of the checks, and that the scheduler alone loses a sample offered
   in the cycle in which a full set of slots frees one, which the bank's `ref_ready` does not allow. `make scheduler-slots` shows
