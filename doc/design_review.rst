@@ -442,8 +442,9 @@ in release 1.10, build r13 of commit 2265308.
        so a sample short of window room holds only its own slot (trial t35). A sample short of window room in every slot still
        holds ``ref_ready`` low for every pair.
      - ``FIGURE block_idle`` of the ``workload``, ``aligned`` and ``single`` runs and sign-off's goal ``bench_max_block_idle``:
-       release 1.9 322, release 1.10 164, build r21a 1. ``make block-idle`` (``aligned`` at seeds 1 to 12) on build r21a's RTL:
-       9 at seed 9, at the start of full load, which stands in ``signoff/pending``.
+       release 1.9 322, release 1.10 164, build r21a 1. With the two full-load segments of trial t36 (the start of full load, and
+       a block-wise source) the same RTL gives 714, and ``make block-idle`` 115 to 2,323 over seeds 1 to 12, which stand in
+       ``signoff/pending``. K2 is not mended for those loads.
    * - K3
      - The bench measured throughput as a mean over one case, so gaps of hundreds of cycles disappeared in it.
      - serious

@@ -3,8 +3,9 @@ Integration notes
 
 These notes are for the chip team that places ``pcc_bank``. Ports and registers are in the interface manual (Interface of the
 paired-carrier canceller bank), the limits in the specification (Humite-PCC specification). The present build is build r21a
-(runs table, r21a: the RTL and flow of commit ef5b638, with the bank's views written as commit 4a3b8d8 writes them), which passes
-sign-off at both levels. The open items are in the README and in ``signoff/pending``. The figures of the sections on clocks, timing on the partition's views and on the bank's own views, estimates and the trunk report
+(runs table, r21a: the RTL and flow of commit ef5b638, with the bank's views written as commit 4a3b8d8 writes them), which passed
+sign-off at both levels on the bench of its commit. The bench now also has two full-load segments on which the bank misses the
+throughput bound (runs table, t36), so the design is not signed off. The open items are in the README and in ``signoff/pending``. The figures of the sections on clocks, timing on the partition's views and on the bank's own views, estimates and the trunk report
 come from release 1.8 (runs table, r9), and the others from release 1.3 (runs table, r4), unless a figure names another run.
 
 Outline and pins
