@@ -269,7 +269,26 @@ module pcc_bank (
   // piece is always there when a sample needs one. Both ports pause for a few
   // cycles once a rearm may be loaded, so that it finds a cycle without a take.
   // While a rearm waits for its pair to go quiet, other pairs keep flowing.
-  assign rx_ready_next = status_ready && !rearm_ready
+  // The reference port takes at most one sample every other cycle. Once the
+  // receive stream leads the reference stream by 32 samples, receive samples
+  // are also taken at most every other cycle, so that the reference samples
+  // of complete blocks do not fall behind at the start of full load.
+  logic [5:0] stream_lead;
+  logic lead_limit;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      stream_lead <= 6'd0;
+    end else if (rx_take && !ref_take && stream_lead != 6'd63) begin
+      stream_lead <= stream_lead + 6'd1;
+    end else if (ref_take && !rx_take && stream_lead != 6'd0) begin
+      stream_lead <= stream_lead - 6'd1;
+    end
+  end
+
+  assign lead_limit = stream_lead[5];
+
+  assign rx_ready_next = status_ready && !rearm_ready && !(lead_limit && rx_ready)
                       && free_count >= 4'd1 + {3'd0, rx_take} + {3'd0, rx_busy} + {3'd0, rx_ready};
 
   // A reference is taken at most every other cycle, and none while a breach
