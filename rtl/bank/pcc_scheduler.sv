@@ -105,7 +105,8 @@ module pcc_scheduler (
   end
 
   // new sample into the lowest free slot
-  assign slot_free = ~slot_valid;
+  // A slot whose sample is sent in this cycle is free for the next sample.
+  assign slot_free = ~slot_valid | slot_taken;
   assign slot_write[0] = reference_valid && slot_free[0];
   assign slot_write[1] = reference_valid && slot_free[1] && !slot_free[0];
   assign slot_write[2] = reference_valid && slot_free[2] && slot_free[1:0] == 2'b00;
@@ -163,7 +164,7 @@ module pcc_scheduler (
 
   always_ff @(posedge clk) begin
     if (rst_n && checking) begin
-      assert (!(reference_valid && !reference_accept && queue_count == 3'd4))
+      assert (!(reference_valid && slot_free == 4'd0))
         else $error("pcc_scheduler: reference sample arrived with every slot taken");
     end
   end
@@ -232,7 +233,9 @@ module pcc_scheduler (
 
   // candidate: the waiting pair every other turn, round robin otherwise
   // The candidate's counts are read through the reference lane of the stream
-  // counter, so the candidate holds in a cycle in which that lane loads.
+  // counter, so the candidate holds in a cycle in which that lane loads. A
+  // turn of the waiting pair that finds no failed check stays due, so that
+  // checks that fail only at one phase of the turns still reach it.
   logic alternate;
   logic [1:0] scan_engine;
   logic [3:0] scan_local;
@@ -254,7 +257,7 @@ module pcc_scheduler (
       s1_engine <= 2'd0;
       s1_local <= 4'd0;
     end else if (scan_free) begin
-      alternate <= !alternate;
+      alternate <= !use_waiting;
       s1_valid <= 1'b1;
       if (use_waiting) begin
         s1_pair <= head_pair;
