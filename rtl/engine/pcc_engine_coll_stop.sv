@@ -70,9 +70,9 @@ module pcc_engine_coll_stop
   // The credits due wait in these counters and leave as one message in a link
   // cycle that no forwarded or queued message takes, so they never hold a send
   // entry that a pass needs. Receive credits wait until four are due or another
-  // credit leaves, to spare link cycles. Reference credits need no count,
-  // because the top's reference queue stops for every pair while one engine
-  // has none.
+  // credit leaves, to spare link cycles. Reference credits leave as soon as
+  // one is due, since a sample short of a credit holds one of the top's four
+  // reference slots, and four such samples stop the reference port.
   assign credit_pending = header_credit != '0 || receive_credit >= 6'd4 || reference_credit != '0;
   assign credit_send = clear_done && credit_pending && !in_valid_q && !own_valid;
 
