@@ -8,6 +8,10 @@ export PORT_DIODE_TCL = $(hook_dir)/partition_diodes.tcl
 export POST_GLOBAL_ROUTE_TCL = $(hook_dir)/bank_route_report.tcl
 export SKIP_REPORT_METRICS = 1
 
+# Build r21a's global route cleared its overflow only at extra iteration 29 of the flow's 30. Sixty leave room for a
+# netlist that needs a few more.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
+
 # repair margins at global route
 # With the partition's 30% of slew margin, 17 hub nets of the receive staging ended 1 to 8% over the 1 ns limit
 # on the extracted layout (run p12), so the top keeps 40%.
