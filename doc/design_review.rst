@@ -440,11 +440,15 @@ in release 1.10, build r13 of commit 2265308.
        ``S - D + 45``. The engines' credit returns wait in counters and leave in link cycles that nothing else takes, so they
        hold no entry of the westward send queue (trial t33). The scheduler holds reference samples in four slots checked in turn,
        so a sample short of window room holds only its own slot (trial t35). A sample short of window room in every slot still
-       holds ``ref_ready`` low for every pair.
+       holds ``ref_ready`` low for every pair. At the start of full load the receive port took a sample a cycle against the
+       reference port's one every other cycle, so the reference samples of complete blocks fell hundreds of cycles behind. Build
+       r22 takes receive samples at most every other cycle while the receive stream leads the reference stream by 32 samples.
      - ``FIGURE block_idle`` of the ``workload``, ``aligned`` and ``single`` runs and sign-off's goal ``bench_max_block_idle``:
        release 1.9 322, release 1.10 164, build r21a 1. With the two full-load segments of trial t36 (the start of full load, and
-       a block-wise source) the same RTL gives 714, and ``make block-idle`` 115 to 2,323 over seeds 1 to 12, which stand in
-       ``signoff/pending``. K2 is not mended for those loads.
+       a block-wise source) build r21a's RTL gives 714, and ``make block-idle`` 115 to 2,323 over seeds 1 to 12. On build r22's
+       RTL every segment but the block-wise source stays within 3 at seeds 1 to 12, and that segment gives 230 to 1,485 (1,464 at
+       seed 1), which stands in ``signoff/pending``. K2 is not mended for a block-wise source. More reference slots do not
+       mend it (trial t37).
    * - K3
      - The bench measured throughput as a mean over one case, so gaps of hundreds of cycles disappeared in it.
      - serious
@@ -527,20 +531,21 @@ changes held in every case built.
        turn as scan candidate, and at one phase of the two the waiting pair is never the candidate, against every other turn in
        the specification's "Pair scheduler".
      - minor
-     - None in build r21a. Holding the pair of the last failing window check until it has been the candidate would mend it.
-     - ``make scheduler-slots`` (delays 1 and 3 fail, 0 candidate cycles of 400), listed in ``signoff/pending``.
+     - A turn of the waiting pair that finds no failing check stays due until one does (build r22).
+     - ``make scheduler-slots``: 200 candidate cycles of 400 at delays 0 to 3 (build r21a's sources: 0 at delays 1 and 3).
    * - M2
      - Four slots are full and one is accepted in the cycle in which a sample arrives. The free slots do not count the one
        leaving, so the sample is written nowhere, the count of held samples stays one high, and the assertion on a full queue,
        which exempts a cycle with an acceptance, stays silent. The bank's ``ref_ready`` keeps one slot free for a sample in flight,
        so the ports do not reach it.
      - minor
-     - None in build r21a. The assertion should fire on any sample offered to four valid slots.
-     - ``make scheduler-slots`` (4 of 5 samples sent), listed in ``signoff/pending``.
+     - A slot whose sample is accepted is free for a sample arriving in the same cycle, and the assertion fires on any sample
+       that finds no free slot (build r22).
+     - ``make scheduler-slots``: 5 of 5 samples sent (build r21a's sources: 4 of 5).
    * - M3
      - A comment in ``pcc_engine_coll_stop.sv`` gives the one reference queue of the top as the reason that reference credits
        need no count.
      - minor
-     - None in build r21a, whose sources it would change.
+     - The comment gives the reference slots as the reason (build r22, same lines, no logic change).
      - Reading only.
 

@@ -144,6 +144,9 @@ is a multiple of 16) and 0 on the others. The bank counts blocks itself. A sampl
 processed as the next sample of the pair and counted in ``ERR_START``. A sample with ``rx_pair`` over 47 is taken, discarded and
 counted in ``ERR_PAIR`` only.
 
+The port takes a receive sample in every cycle while a piece of the staging is free, except that once the receive stream leads the
+reference stream by 32 samples, counted over all pairs as transfers at the two ports, it takes one at most every other cycle.
+
 Reference samples
 -----------------
 
@@ -152,7 +155,8 @@ receive and a reference transfer of one pair in the same cycle count in that ord
 it is taken, discarded and counted in ``BREACH[p]``, and the pair is marked out of step (``PSTATUS[p]`` bit 0). A sample with ``ref_pair``
 over 47 is taken, discarded and counted in ``ERR_PAIR``. A reference sample is otherwise sent to its engine only when it overwrites
 nothing that the pair still needs (specification, "Pair scheduler"). Until then it holds one of four reference slots, and samples of
-other pairs pass it. ``ref_ready`` stays low while all four slots are taken.
+other pairs pass it. ``ref_ready`` stays low while all four slots are taken. The port takes a reference sample at most every other
+cycle.
 
 Residuals
 ---------

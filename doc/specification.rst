@@ -174,6 +174,14 @@ Receive samples are kept in ``u_rxbuf0`` and ``u_rxbuf1`` as one store of 1,024 
 free list. A block takes up to four pieces, and each piece goes back to the free list once its samples have been sent to the engine.
 A block is complete after its 16th sample. ``rx_ready`` is low when no piece is free for the next sample.
 
+The reference port takes a sample at most every other cycle, since the stream counter's reference lane lends its read of the pair
+counts to the scheduler's scan in the other cycles. A receive port that took a sample a cycle against it let the reference samples
+of every pair fall hundreds of cycles behind their receive samples at the start of full load, so that an engine ran out of blocks
+that had their reference samples. The bank therefore counts the receive transfers less the reference transfers over all pairs
+(``stream_lead``, 0 to 63), and while the count is 32 or more it takes a receive sample at most every other cycle. A source that
+sends no reference samples, for pairs out of step, leaves the receive port at that rate, twice the rate that the four engines
+take at full load.
+
 Pair scheduler
 ~~~~~~~~~~~~~~
 

@@ -160,18 +160,19 @@ and no complete block that the dispatch rules would send, and then passes throug
 The four segments of full load at the end of ``aligned`` each start with a core reset and offer all 48 pairs in turn from sample
 0, with ``rx_valid`` and ``res_ready`` held at 1 and each reference sample offered 0 to 2 cycles after its receive sample. A pair
 gets ``d`` = 15 by a ``LOOPSTATE`` write of word 3 before the traffic. The first two missed the idle bound on earlier sources, and
-trials t33 and t35 in the runs table record the mends. The last two miss it on the present sources, and sign-off's goal
-``bench_max_block_idle``, which judges all four through the ``aligned`` run, fails on them (``signoff/pending``). The figures are
+trials t33, t35 and t37 in the runs table record the mends. The last, a block-wise source, misses it on the present sources, and
+sign-off's goal ``bench_max_block_idle``, which judges all four through the ``aligned`` run, fails on it (``signoff/pending``). The figures are
 those of seed 1, the run in sign-off's list. ``make block-idle`` builds the same testbench in Verilator, runs
 ``aligned`` at seeds 1 to 12 and fails when any block has more than 4 idle cycles. It takes about 3 minutes and runs outside CI
-and ``make signoff``. On the present sources it fails at every seed on the last two segments. ``make block-idle-test`` runs seed 1 against a bound of 0 and passes only
+and ``make signoff``. On the present sources it fails at every seed on the last segment, and every other segment stays within 3.
+``make block-idle-test`` runs seed 1 against a bound of 0 and passes only
 when that fails.
 
 ``make scheduler-slots`` runs two benches of ``pcc_scheduler`` alone in Icarus (``tests/scheduler/``). The first fills the four
 reference slots with two samples short of window room in alternate slots and two short of a reference credit, and fails unless the
 waiting pair is the scan candidate in at least 150 of 400 cycles at each of four phases of the checks. The second offers a sample
-in the cycle in which a full set of slots frees one and fails unless all five samples are sent. Both fail on the present sources
-(design review, M1 and M2).
+in the cycle in which a full set of slots frees one and fails unless all five samples are sent. Both pass on the present sources
+and fail on build r21a's (design review, M1 and M2).
 
 .. list-table::
    :header-rows: 1
@@ -187,16 +188,17 @@ in the cycle in which a full set of slots frees one and fails unless all five sa
        at ``d`` = 0, ``CONTROL`` at its reset value, 3 blocks a pair
      - reference samples of pairs at ``d`` = 15 wait for window room (``m <= S - D + 45``). A reference queue that is taken in
        order let such a wait hold back every pair, so that the next block of another engine lacked its reference samples
-     - 1
+     - 0
    * - pairs 0, 1, 2, 3, 6, 7, 8, 9, 10, 11, 13, 15, 17, 21, 22, 23, 25, 27, 29, 33, 34, 36, 42 and 43 at ``d`` = 15, the others at
        ``d`` = 0, ``CONTROL`` at its reset value, 3 blocks a pair
-     - the start of full load. The reference port takes a sample at most every second cycle and the receive port one a cycle, so
-       the reference samples of pairs late in the turn fall behind, and an engine can run out of blocks that have theirs
-     - 230
+     - the start of full load. The reference port takes a sample at most every other cycle. A receive port that took one a cycle
+       let the reference samples of pairs late in the turn fall behind, so that an engine ran out of blocks that had theirs (230
+       on build r21a's sources). The receive port now slows to the reference port's rate once it leads by 32 samples
+     - 2
    * - every pair at ``d`` = 0, ``CONTROL`` at its reset value, two whole blocks of a pair in each turn, 10 blocks a pair
      - a block-wise source. A pair's reference samples run beyond window room whenever its engine serves other pairs first, four
        such samples fill the reference slots, and ``ref_ready`` then holds back the samples of every other pair
-     - 714
+     - 1,464
 
 The ``index`` run takes 69,546 core cycles (5.9 s in sign-off's bench check of ``pcc_engine``), because pair 0 needs 16 cycles a
 sample on its engine to reach sample 4,096.
