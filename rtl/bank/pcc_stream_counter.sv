@@ -101,26 +101,6 @@ module pcc_stream_counter (
   logic [23:0] shared_rx_state;
   logic [16:0] shared_ref_state;
 
-  // pair state reads as decoded selects, which map without an inverter on
-  // each stored bit
-  function automatic logic [23:0] receive_of(input logic [47:0][23:0] state, input logic [5:0] pair);
-    logic [23:0] value;
-    value = '0;
-    for (int p = 0; p < 48; p++) begin
-      value = value | (state[p] & {24{pair == 6'(p)}});
-    end
-    return value;
-  endfunction
-
-  function automatic logic [16:0] reference_of(input logic [47:0][16:0] state, input logic [5:0] pair);
-    logic [16:0] value;
-    value = '0;
-    for (int p = 0; p < 48; p++) begin
-      value = value | (state[p] & {17{pair == 6'(p)}});
-    end
-    return value;
-  endfunction
-
   assign rx_write = rx_valid_x && rx_pair_x < 6'd48;
   assign rx_count_next = rx_count_x + 1'b1;
 
@@ -196,11 +176,11 @@ module pcc_stream_counter (
   // port's valid flop out of the read select.
   assign ref_read = ref_window || load_rearm;
   assign shared_pair = ref_read ? ref_load_pair : scan_pair;
-  assign shared_rx_state = receive_of(rx_state, shared_pair);
-  assign shared_ref_state = reference_of(ref_state, shared_pair);
+  assign shared_rx_state = rx_state[shared_pair];
+  assign shared_ref_state = ref_state[shared_pair];
 
   always_comb begin
-    rx_state_load = receive_of(rx_state, rx_pair);
+    rx_state_load = rx_state[rx_pair];
     if (receive_write && receive_write_pair == rx_pair) begin
       rx_state_load = receive_write_data;
     end
