@@ -2,10 +2,10 @@ Integration notes
 =================
 
 These notes are for the chip team that places ``pcc_bank``. Ports and registers are in the interface manual (Interface of the
-paired-carrier canceller bank), the limits in the specification (Humite-PCC specification). The present build is build r21a
-(runs table, r21a: the RTL and flow of commit ef5b638, with the bank's views written as commit 4a3b8d8 writes them), which passed
-sign-off at both levels on the bench of its commit. The bench now also has two full-load segments on which the bank misses the
-throughput bound (runs table, t36), so the design is not signed off. The open items are in the README and in ``signoff/pending``. The figures of the sections on clocks, timing on the partition's views and on the bank's own views, estimates and the trunk report
+paired-carrier canceller bank), the limits in the specification (Humite-PCC specification). The present build is build r22
+(runs table, r22: the RTL and flow of commit c046a7b). The partition passed sign-off. The top failed sign-off's size count (30,042
+cells against at most 30,000) and misses the throughput bound with a block-wise source (runs table, t37), and its views miss the
+margin of ``rst_n`` removal below, so the design is not signed off. The open items are in the README and in ``signoff/pending``. The figures of the sections on clocks, timing on the partition's views and on the bank's own views, estimates and the trunk report
 come from release 1.8 (runs table, r9), and the others from release 1.3 (runs table, r4), unless a figure names another run.
 
 Outline and pins
@@ -571,7 +571,9 @@ The check clears the uncertainty between each pair of clocks as well as each clo
 
 The views stay as ``write_timing_model`` writes them. It takes neither the derates nor the earliest path, so the views could only
 carry the margins by editing their arcs afterwards, and one arc for each output would then hold for both setup and hold only under
-one choice of derates at the level above. ``make bank-views`` fails when a gap exceeds its margin in this table. ``make bank-views-test`` reads the fast corner's view against slow flat timing and must
+one choice of derates at the level above. In build r22 the removal of ``rst_n`` in ``shift`` reads 0.384 ns on the view against 2.274 ns flat at slow (0.340 against
+1.466 at typical, 0.331 against 1.042 at fast), over the margins, and a chip timed on these views must use the flat figures
+there. ``make bank-views`` fails when a gap exceeds its margin in this table. ``make bank-views-test`` reads the fast corner's view against slow flat timing and must
 see the residual outputs fail their late margin.
 
 Kit restriction

@@ -5,29 +5,31 @@ complex FIR estimate of the hub's own echo from each receive sample, adapts the 
 echo delay. It is built in IHP SG13G2 for a 115 MHz core clock and a fifteen-year life, as a top level `pcc_bank` with four identical
 hardened partitions `pcc_engine` and 15 SRAMs.
 
-![pcc_bank routed (build r21a)](runs/pcc_bank_final.png)
+![pcc_bank routed (build r22)](runs/pcc_bank_final.png)
 
-Build r21a ([runs/r21_build.rst](runs/r21_build.rst)) is the layout of the present sources. Its RTL and flow are those of commit
-ef5b638, and its top's timing views are written as commit 4a3b8d8 writes them, with sign-off's extraction. `make -j2 RECORD=1
-signoff` on commit 4a3b8d8, at the pinned 7 threads, in a build folder that kept the stages whose inputs had not changed, gave
-`SIGNOFF PASS pcc_engine: 29 passed` and `SIGNOFF PASS pcc_bank: 30 passed`, and the project's checks (`make checks`, `make
-scan-shift`, `make four-state`) and the hand-off collection passed. On its final databases `make checks-test` and `make
-scan-shift-test` passed, and `signoff run --release` gave `SIGNOFF PASS` on each level.
+Build r22 ([runs/r22_build.rst](runs/r22_build.rst)) is the layout of the present sources, commit c046a7b. `make -j2 RECORD=1
+signoff` in a clean checkout and an empty build folder, at the pinned 7 threads, gave `SIGNOFF PASS pcc_engine: 29 passed` (the
+partition is byte for byte build r21a's) and `SIGNOFF FAIL pcc_bank (not signed off): 28 passed; failed: size; open: goals`. The
+top's size count is 30,042 cells against at most 30,000, and the goal `bench_max_block_idle` stands open in `signoff/pending`.
+Of the project's checks, `make scan-shift` and `make four-state` passed and `make checks` failed on the bank views only (the
+removal of `rst_n` in `shift`, open items). The hand-off collection, `make checks-test`, `make scan-shift-test` and `signoff run
+--release` were not run on it. Build r21a, of the sources before the mends of trial t37, signed off at both levels on the bench of its commit and is recorded
+in [runs/r21_build.rst](runs/r21_build.rst).
 
-The design is not signed off, because it misses the throughput bound. Since build r21a the bench's `aligned` run has two more
-segments of full load, the start of full load with another half of the pairs at `d` = 15 and a block-wise source (trial t36,
-[runs/t36_full_load_cases.rst](runs/t36_full_load_cases.rst)). On the same RTL sign-off's goal `bench_max_block_idle` then reads 714
-idle cycles after a block against at most 4, and `make block-idle` finds both segments over the bound at every seed from 1 to 12.
-These misses and two faults of the scheduler that a review found (`make scheduler-slots`) stand in `signoff/pending`, and the open
-items below list them with the design's other weaknesses. A sign-off of the top on the present bench was run only as far as the
-bench and goals.
+The design is not signed off. Besides the size count and the bank views, it misses the throughput bound with a block-wise source,
+two whole blocks of a pair a turn (the last segment of the bench's `aligned` run): sign-off's goal `bench_max_block_idle` reads
+1,464 idle cycles after a block against at most 4 at seed 1, and `make block-idle` 230 to 1,485 over seeds 1 to 12. Every other
+segment, the start of full load among them, stays within 3 idle cycles at every seed (trial t37,
+[runs/t37_start_of_load.rst](runs/t37_start_of_load.rst)). The open items below list these misses with the design's other
+weaknesses.
 
 Each pair's reference window is a ring of 80 samples in its engine's window SRAM, so that the top takes a reference sample up to
 `S - D + 45` (trial t30, [runs/t30_window_ring.rst](runs/t30_window_ring.rst)). An engine's credit returns wait in counters and
 leave in a link cycle that nothing else takes, so they never hold an entry of its westward send queue (trial t33,
 [runs/t33_send_room.rst](runs/t33_send_room.rst)). The scheduler holds reference samples in four slots that are checked in turn,
 so a sample that waits for window room holds its own slot and the samples of other pairs in the other slots pass it (trial t35,
-[runs/t35_reference_side.rst](runs/t35_reference_side.rst)). The bench's `aligned` run ends with four segments of full load from a
+[runs/t35_reference_side.rst](runs/t35_reference_side.rst)). The receive port takes a sample at most every other cycle, as the
+reference port does, while the receive stream leads the reference stream by 32 samples (trial t37). The bench's `aligned` run ends with four segments of full load from a
 core reset (trials t32 and t36, [runs/t32_idle_cases.rst](runs/t32_idle_cases.rst)).
 
 The flow routes the clock trunk first and alone on Metal4 and Metal5, and holds it as special wiring, which the router takes as
@@ -45,33 +47,33 @@ review or a failing test.
 
 ## Targets and results
 
-Figures come from build r21a: its sign-off and the project's own checks (`make checks`, `make scan-shift`, `make four-state`) in
+Figures come from build r22: its sign-off and the project's own checks (`make checks`, `make scan-shift`, `make four-state`) in
 the run of `make signoff` above, except where the run column says otherwise. All runs are listed in
 [runs/index.rst](runs/index.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| outline | about 5:1; at most 1,600,000 um2 partition, 8,800,000 um2 bank | bank 6,660.00 x 1,319.64 um (5.05:1, 8,788,802 um2); partition 1,240.32 x 1,288.98 um (1,598,748 um2); sign-off's goals pass | r21a |
-| core clock | 115 MHz (8.695 ns) at slow_1p08V_125C, 5% OCV, 4% aging | partition setup +0.234 ns; top +0.177 ns in func (on the partitions' views); flat +0.177 ns in func, +2.046 ns in shift | r21a |
-| hold | fast and slow corners, 50 ps uncertainty | partition +0.031 ns; top +0.031 ns; flat +0.031 ns at fast | r21a |
-| scan enable, shift | timed at the shift period with its budget | sign-off times `scan_en` to every scan flop in `shift` (19,765 timed endpoints in the partition, 53,191 at the top), and recovery and removal from the reset ports in the tester's window; flat in `shift`: setup +2.046 ns at slow, hold +0.031 ns at fast | r21a |
-| throughput | one sample per engine every 16 cycles, at most 4 idle cycles per 16-sample block (260 cycles a block) | mean 257 cycles a block over the workload (`FIGURE block_cycles`); on build r21a's bench at most 1 idle cycle after a block in every run (seed 1); **on the present bench 714** (`bench_max_block_idle`, seed 1), and **115 to 2,323** in `make block-idle` (seeds 1 to 12), in the two segments of trial t36 (open items) | r21a; t36 on the RTL of ef5b638 |
-| size | about 74,000 placed cells | 44,246 in each partition, 47,425 at the top; the top's size count 29,953 of at most 30,000 | r21a |
-| SRAMs | 15 | 15 | r21a |
-| utilization | 52% partition, 54% top | partition 51.3% (614,844 um2 over 1,197,534 um2 of open rows), top 52.1% (906,354 over 1,740,090 um2); plain channels within 30 um (widest 22.0 um and 26.5 um) | r21a |
-| SRAM read paths | setup met at slow with the aging derate | every one of the 15 met, worst +0.262 ns (`u_window` of each engine) | r21a |
-| clock skew, insertion | 0.6 ns, 5.1 ns | flat over every register and SRAM clock pin: spread 0.555 ns at slow (3.652 to 4.208 ns), 0.325 ns at fast, 0.395 ns at typical; ring clock 0.453 ns; partition port skew 0.301 ns at sign-off | r21a |
-| clock slew | 0.5 ns at every tree pin, 150 ps at flop clock pins at typical | flat: no tree pin over 0.5 ns, worst 0.308 ns at slow; sign-off's typical flop check passes at both levels (worst 102.7 ps and 99.4 ps) | r21a |
-| static IR drop | 1.2% partition, 0.8% top | partition 0.051%, top 0.049% (fed at the pins) | r21a |
-| supply current density | 0.85 of the technology limits | no segment or via over at either level | r21a |
-| clock trunk rule | Metal4 and Metal5, double width and spacing | partition: 0 of 1,098 trunk nets with a violation; top: 0 of 3,248 | r21a |
-| DRC, LVS, antennas, routing | clean | clean at both levels | r21a |
-| clock-domain crossings | every crossing listed and synchronized | both levels pass | r21a |
-| scan | 18 chains, 0011 and random shift | all 18 chains pass on the final netlists (0011 and random patterns, with the clocks in phase and with the ring clock 10 ns late); each reset asserted in test mode clears exactly its flops | r21a |
-| coverage, mutants | 90% lines and branches; 85% and 70% | coverage passes at both levels; mutants: partition 26 of 30 (86.7%), control 19 of 20; top 29 of 30 (96.7%), control 17 of 20 | r21a |
-| bank views | margins for the chip team | all 84 port groups, modes and corners within the margins, with views from sign-off's extraction | r21a, views of 4a3b8d8 |
+| outline | about 5:1; at most 1,600,000 um2 partition, 8,800,000 um2 bank | bank 6,660.00 x 1,319.64 um (5.05:1, 8,788,802 um2); partition 1,240.32 x 1,288.98 um (1,598,748 um2); sign-off's area goals pass | r22 |
+| core clock | 115 MHz (8.695 ns) at slow_1p08V_125C, 5% OCV, 4% aging | partition setup +0.234 ns; top +0.377 ns in func (on the partitions' views); flat +0.262 ns in func, +1.765 ns in shift | r22 |
+| hold | fast and slow corners, 50 ps uncertainty | partition +0.031 ns; top +0.065 ns; flat +0.031 ns at fast | r22 |
+| scan enable, shift | timed at the shift period with its budget | sign-off times `scan_en` to every scan flop in `shift` (19,765 timed endpoints in the partition, 53,233 at the top), and recovery and removal from the reset ports in the tester's window; flat in `shift`: setup +1.765 ns at slow, hold +0.031 ns at fast | r22 |
+| throughput | one sample per engine every 16 cycles, at most 4 idle cycles per 16-sample block (260 cycles a block) | mean 257 cycles a block over the workload (`FIGURE block_cycles`); **1,464** after a block (`bench_max_block_idle`, seed 1) and **230 to 1,485** in `make block-idle` (seeds 1 to 12), all in the block-wise segment of `aligned`; every other segment at most 3 at every seed (open items) | r22; t37 |
+| size | about 74,000 placed cells; the top's size count at most 30,000 | 44,246 in each partition, 47,320 at the top; **the top's size count 30,042, over 30,000** | r22 |
+| SRAMs | 15 | 15 | r22 |
+| utilization | 52% partition, 54% top | partition 51.3% (614,844 um2 over 1,197,534 um2 of open rows), top 52.2% (908,002 over 1,740,090 um2); plain channels within 30 um (widest 22.0 um and 26.5 um) | r22 |
+| SRAM read paths | setup met at slow with the aging derate | every one of the 15 met, worst +0.262 ns (`u_window` of engine 3) | r22 |
+| clock skew, insertion | 0.6 ns, 5.1 ns | flat over every register and SRAM clock pin: spread 0.565 ns at slow (3.668 to 4.234 ns), 0.331 ns at fast, 0.403 ns at typical; ring clock 0.491 ns at slow; partition port skew 0.321 ns at sign-off | r22 |
+| clock slew | 0.5 ns at every tree pin, 150 ps at flop clock pins at typical | flat: no tree pin over 0.5 ns, worst 0.308 ns at slow; sign-off's typical flop check passes at both levels (worst 102.7 ps and 112.8 ps) | r22 |
+| static IR drop | 1.2% partition, 0.8% top | partition 0.051%, top 0.049% (fed at the pins) | r22 |
+| supply current density | 0.85 of the technology limits | no segment or via over at either level | r22 |
+| clock trunk rule | Metal4 and Metal5, double width and spacing | partition: 0 of 1,098 trunk nets with a violation; top: 0 of 2,946 | r22 |
+| DRC, LVS, antennas, routing | clean | clean at both levels | r22 |
+| clock-domain crossings | every crossing listed and synchronized | both levels pass | r22 |
+| scan | 18 chains, 0011 and random shift | all 18 chains pass on the final netlists (0011 and random patterns, with the clocks in phase and with the ring clock 10 ns late); each reset asserted in test mode clears exactly its flops | r22 |
+| coverage, mutants | 90% lines and branches; 85% and 70% | coverage passes at both levels; mutants: partition 26 of 30 (86.7%), control 19 of 20; top 29 of 30 (96.7%), control 17 of 20 | r22 |
+| bank views | margins for the chip team | **81 of 84 rows within the margins; the removal of `rst_n` in `shift` is over at every corner** (view 0.384 ns against 2.274 ns flat at slow, margin 1.42) | r22 |
 | write-back after the last residual | the interface manual's bounds (480, 170, 60 and 8 cycles by pair group) | most 6, 4, 3 and 0 cycles in `aligned` over 492 blocks of each pair group (`make writeback-lag`) | RTL of 03dea45, trial t35 |
-| power | not a target | partition 50.4 mW, top 226.6 mW on the workload | r21a |
+| power | not a target | partition 50.3 mW, top 226.6 mW on the workload | r22 |
 
 ## Layout of the repository
 
@@ -98,7 +100,8 @@ netlist, runs the counter-saturation simulation (`make sim-counters`, about 445,
 each block's loop-state write-back against its last residual, and `make writeback-lag-test` must see it fail on a lowered bound.
 `make block-idle` (about 3 minutes, outside CI and `make signoff`) runs `aligned` at seeds 1 to 12 and fails when a block has more
 than 4 idle cycles, and `make block-idle-test` must see seed 1 fail a bound of 0. `make scheduler-slots` (seconds, Icarus) runs
-two benches of the scheduler alone (`tests/scheduler/`) and fails on the faults M1 and M2 of the design review.
+two benches of the scheduler alone (`tests/scheduler/`), which fail on the faults M1 and M2 of the design review in build r21a's
+sources and pass on the present ones.
 
 `make` (the target `handoff`) runs `make signoff`, which builds both levels to GDS with the partition's LEF and Liberty (`make
 levels`), signs both off, writes the top's LEF and Liberty with sign-off's extraction of each corner, and then collects the
@@ -136,43 +139,43 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator 5.046, Icarus Verilog,
 
 ## Open items
 
-`signoff/pending` holds the top's goal `bench_max_block_idle` and two rows of the project's own checks, neither part of `make
-signoff`: the throughput misses of `make block-idle` and the scheduler faults of `make scheduler-slots`. Runs are recorded in `runs/` and
-listed in [runs/index.rst](runs/index.rst): releases 1.0 to 1.10 in `runs/r1_release.rst` to `runs/r9_release.rst`,
-`runs/r11_release.rst` and `runs/r12_release.rst`, builds r10, r14 to r18, r19 to r20 and r21 in `runs/r10_release.rst`,
-`runs/r14_release.rst`, `runs/r19_build.rst` and `runs/r21_build.rst`, and the trials of each release in the files that the index
+`signoff/pending` holds the top's size count, its goal `bench_max_block_idle`, and two rows of the project's own checks: the
+throughput misses of `make block-idle` and the bank views' removal of `rst_n`. Runs are recorded in `runs/` and listed in
+[runs/index.rst](runs/index.rst): releases 1.0 to 1.10 in `runs/r1_release.rst` to `runs/r9_release.rst`, `runs/r11_release.rst`
+and `runs/r12_release.rst`, builds r10, r14 to r18, r19 to r20, r21 and r22 in `runs/r10_release.rst`, `runs/r14_release.rst`,
+`runs/r19_build.rst`, `runs/r21_build.rst` and `runs/r22_build.rst`, and the trials of each release in the files that the index
 names.
 
-- The idle bound. Two full-load segments of `aligned` miss it (trial t36). With a block-wise source, two whole blocks of a pair
-  a turn, engines 1 to 3 idle up to 714 cycles after a block at seed 1 (2,323 at seed 3) while their next blocks are complete. The
-  four reference slots can all hold samples short of window room, and `ref_ready` then falls for every pair, which fits these
-  gaps but was not confirmed by a trace. At the start of full load the reference port takes a sample at most every second cycle
-  while the receive port takes one a cycle, and with another half of the pairs at `d` = 15 engine 3 idles 230 cycles after a
-  block 0 at seed 1 (115 to 230 over seeds 1 to 12), and 9 at seed 9 in the segment before. No change of the sources has been
-  tried against either miss.
-- The reference slots and the credit returns. Their review (design review, M1 to M3) found that the pair short of window room
-  can lose its turn as scan candidate for good at one phase of the checks, and that the scheduler alone loses a sample offered
-  in the cycle in which a full set of slots frees one, which the bank's `ref_ready` does not allow. `make scheduler-slots` shows
-  both and stands in `signoff/pending`, and a comment of the engine's link stop gives a reason that no longer holds. None is
-  mended in build r21a. At placement the top's worst path ran from the scheduler's checked slot into the collection's residual
-  count (+0.32 ns, trial t35); after routing the top's worst setup path is elsewhere (+0.177 ns).
+- The idle bound with a block-wise source. In the last segment of `aligned`, two whole blocks of a pair a turn, engines idle up
+  to 1,464 cycles after a block at seed 1 while their next blocks are complete, and `ref_ready` stays low for up to 1,773 cycles.
+  A pair's second block of a turn arrives up to 64 samples ahead of its residual count while its engine serves other pairs, and
+  samples beyond the window rule (`S - D + 45`) fill the four reference slots. In simulation, 8 to 128 slots did not mend it
+  (trial t37), so the mend needs a change of design. A trace of seed 1 has one pair's samples short of window room for 2,029
+  cycles, although the waiting pair is dispatched first. Why its block ran no sooner was not traced.
+- The top's size count. Build r22 counts 30,042 cells at the top against at most 30,000 (build r21a: 29,953). Reading the stream
+  counter's pair banks as decoded selects took the count to 28,530 at synthesis (commit 34760d0), but the top's global route of
+  that netlist (build r22b) still had overflow around `u_stream_counter` after 58 extra iterations, so the change was reverted.
+- The bank views' removal of `rst_n` in `shift`. The view gives 0.331 to 0.384 ns against 1.042 to 2.274 ns flat, over the
+  integration notes' margins at every corner (build r21a: 0.50 to 0.95 ns on the view). The partitions' views carry no removal arc
+  for `rst_n`, so the bank's view holds only the top's own reset flops. The cause of the change since build r21a was not traced.
 - Placement of chain 17's end. The restitch in clock-tree order ends chain 17 on a ring-node register beside the ring pins, about
   5 mm from `scan_out[17]`, so its last link runs through 20 wire buffers (6.98 ns from `ring_clk` at slow, in `shift` with a
   40 ns period). It meets timing, but it made the views of the flow's extraction miss their margins there (build r21a).
-- Routing margin of the top. Build r21a's global route of the top cleared its overflow only at the 29th of 30 extra iterations.
+- Routing margin of the top. Build r22's global route of the top cleared its overflow only at the 31st extra iteration (build
+  r21a: the 29th), and the flow now allows 60.
 - The band density. Build r21b (MAC band density 0.50) routed the partition in 6 extra iterations against 11 at 0.54, but it was
   stopped after the partition's views and is not signed off.
 - Mutant survivors. The top's survivor 2 (bit 2 of a pair's wrap count) needs four wraps of a pair's 16-bit index, about 4.2
   million core cycles, which no bench run reaches. Partition survivors 2, 12, 14, 15 and 107, and top 104, 108 and 109, are stated in
-  the verification plan. The bench's twelve runs took 54 s in build r21a's sign-off, over the 40 s that sign-off advises for
+  the verification plan. The bench's twelve runs took 65 s in a sign-off of the present sources, over the 40 s that sign-off advises for
   gatesim and mutants.
 - The loop-state write-back bounds of the interface manual are far above the most that the bench's cases show (trial t31), and
   no worst case has been derived for them.
-- Release 2.0 (clip hold, `CONFIG` bit 5) is not built. The patch (`eco/clip_hold.patch`) applies to the present sources and
-  `make clip-hold` passes on them. The layout ECO scripts (`eco/clip_hold_engine.tcl`, `eco/clip_hold_bank.tcl`, `make
+- Release 2.0 (clip hold, `CONFIG` bit 5) is not built. The patch (`eco/clip_hold.patch`) applies, and `make clip-hold` passed, on
+  commit 34760d0, whose sources differ from the present ones only in the stream counter, which the patch does not touch. The layout ECO scripts (`eco/clip_hold_engine.tcl`, `eco/clip_hold_bank.tcl`, `make
   clip-hold-layout`, `make clip-hold-signoff`) and their sign-off configurations were written for release 1.9's databases and
   run at commit 55c77e4 on them (`eco/clip_hold.rst`); the present databases need them written again. The top's size count is
-  29,953 of at most 30,000; the patch's 145 of release 1.9 would take it about 90 over.
+  already over its limit (30,042 of at most 30,000), and the patch added 145 in release 1.9.
 - In build r19 the sign-off script counted the partition's sign-off as failed from a status file left by a stopped run, though
   the run's log says PASS, and the top's synthesis ran again in the copied build folder for a reason not found.
 - The bank's own timing views are optimistic at its ports, and the integration notes give the margin a chip team must add at
