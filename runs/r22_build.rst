@@ -49,7 +49,7 @@ clock rule of one of those nets::
 
   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_stream_counter\/u_receive_bank\/g_pair\[22\].pair_clk
 
-and started its extra iterations again. A clock net without its rule breaks the trunk rule, so the change of the reads was
+and started its extra iterations again. The run was stopped at the 34th of that second round. A clock net without its rule breaks the trunk rule, so the change of the reads was
 reverted (commit 791da3b), and build r22 stays the layout of the present sources. The decoded selects bring every stored bit
 of a bank to each read, where the indexed reads had drawn them together in multiplexer trees, and that wiring is what the
 router could not place. A size mend that keeps the multiplexer trees is open.
