@@ -60,8 +60,9 @@ failed the goal ``bench_max_block_idle`` at 1,464 (seed 1), in the block-wise se
   longest ref_ready low while offered: 1773 cycles
 
 A simulation-only print of each failing window check (not part of the sources) shows, at seed 1, samples 110 to 127 of pair 8
-(``S`` = 80, ``D`` = 0) short of window room from core cycle 192,132 to 194,161, and samples of pair 10 for 653 cycles after
-them. Why pair 8's block 5 ran no sooner, although the waiting pair is dispatched first, was not traced.
+short of window room from core cycle 192,132 to 194,161, and samples of pair 10 for 653 cycles after them. A second trace of the
+scheduler found why pair 8's oldest unrun block waited: every header credit that engine 0 freed in that time fell on a
+round-robin turn of the scan and went to another pair of engine 0 (design review M4).
 
 More reference slots
 --------------------
@@ -100,5 +101,4 @@ had window room, but the round-robin pick mostly found a sample that was not its
 reference samples a few cycles late. Each slot costs about 110 cells by hand count (not synthesized), against a margin of 47 in
 the top's size count. More slots therefore do not mend the block-wise source, which stays open (``signoff/pending``).
 
-Not run: the slot experiment on the present sources, a trace of why pair 8's block 5 waited, and any change against the
-block-wise miss.
+Not run: the slot experiment on the present sources, and any change against the block-wise miss in the sources.

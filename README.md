@@ -150,8 +150,10 @@ names.
   to 1,464 cycles after a block at seed 1 while their next blocks are complete, and `ref_ready` stays low for up to 1,773 cycles.
   A pair's second block of a turn arrives up to 64 samples ahead of its residual count while its engine serves other pairs, and
   samples beyond the window rule (`S - D + 45`) fill the four reference slots. In simulation, 8 to 128 slots did not mend it
-  (trial t37), so the mend needs a change of design. A trace of seed 1 has one pair's samples short of window room for 2,029
-  cycles, although the waiting pair is dispatched first. Why its block ran no sooner was not traced.
+  (trial t37), so the mend needs a change of design. A trace of seed 1 found a fault of the scheduler (design review M4): the
+  pair short of window room is the scan candidate every other turn, and the header credits that its engine freed every 256
+  cycles all fell on round-robin turns and went to other pairs, for about 1,500 cycles. Holding the engine's next header for the
+  waiting pair gave 433 idle cycles at seed 1 in a copy of the sources, not yet within 4, and is not in the sources.
 - The top's size count. Build r22 counts 30,042 cells at the top against at most 30,000 (build r21a: 29,953). Reading the stream
   counter's pair banks as decoded selects took the count to 28,530 at synthesis (commit 34760d0), but the top's global route of
   that netlist (build r22b) still had overflow around `u_stream_counter` after 58 extra iterations, so the change was reverted.
