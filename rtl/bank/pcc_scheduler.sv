@@ -241,6 +241,7 @@ module pcc_scheduler (
   logic [3:0] scan_local;
   logic use_waiting;
   logic s1_valid;
+  logic s1_waiting;
   logic [5:0] s1_pair;
   logic [1:0] s1_engine;
   logic [3:0] s1_local;
@@ -253,12 +254,14 @@ module pcc_scheduler (
       scan_engine <= 2'd0;
       scan_local <= 4'd0;
       s1_valid <= 1'b0;
+      s1_waiting <= 1'b0;
       s1_pair <= 6'd0;
       s1_engine <= 2'd0;
       s1_local <= 4'd0;
     end else if (scan_free) begin
       alternate <= !use_waiting;
       s1_valid <= 1'b1;
+      s1_waiting <= use_waiting;
       if (use_waiting) begin
         s1_pair <= head_pair;
         s1_engine <= head_engine;
@@ -297,6 +300,7 @@ module pcc_scheduler (
   logic [6:0] dispatched_load;
   logic [2:0] s2_waiting;
   logic [2:0] waiting_load;
+  logic s2_waiting_turn;
   logic s2_clk;
 
   // samples of the candidate still in the slots
@@ -341,6 +345,7 @@ module pcc_scheduler (
     s2_pair <= s1_pair;
     s2_engine <= s1_engine;
     s2_local <= s1_local;
+    s2_waiting_turn <= s1_waiting;
     s2_blocks <= scan_blocks;
     s2_reference <= scan_reference;
     s2_switch <= scan_switch;
@@ -398,6 +403,7 @@ module pcc_scheduler (
   logic s3_eligible;
   logic s3_continue;
   logic s3_bypass;
+  logic s3_waiting_turn;
   logic s3_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -423,6 +429,7 @@ module pcc_scheduler (
     s3_eligible <= complete && outstanding != 2'd2 && (bypass || references_ok);
     s3_continue <= busy;
     s3_bypass <= bypass;
+    s3_waiting_turn <= s2_waiting_turn;
   end
 
   // last header sent to each engine
@@ -440,8 +447,35 @@ module pcc_scheduler (
   logic [2:0] job;
 
   assign follows_last = last_valid[s3_engine] && last_local[s3_engine] == s3_local;
-  assign dispatch = s3_valid && s3_eligible && header_credit[s3_engine] && job == JOB_IDLE
-                 && (!s3_continue || follows_last);
+
+  // header held for the waiting pair
+  // A waiting pair found ready on its own turn while its engine has no
+  // header credit keeps the engine's next header until it reaches stage 3
+  // again, because every credit that the engine frees would otherwise fall on
+  // a round-robin turn and go to another of its pairs.
+  logic ready_to_go;
+  logic [3:0] held;
+  logic [3:0][3:0] held_local;
+  logic held_by_other;
+  logic held_by_this;
+
+  assign ready_to_go = s3_valid && s3_eligible && (!s3_continue || follows_last);
+  assign held_by_this = held[s3_engine] && held_local[s3_engine] == s3_local;
+  assign held_by_other = held[s3_engine] && !held_by_this;
+  assign dispatch = ready_to_go && header_credit[s3_engine] && job == JOB_IDLE && !held_by_other;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held <= 4'd0;
+      held_local <= '0;
+    end else if (s3_waiting_turn && ready_to_go && !dispatch && !held_by_other) begin
+      held[s3_engine] <= 1'b1;
+      held_local[s3_engine] <= s3_local;
+    end else if (s3_valid && held_by_this && (dispatch || !ready_to_go)) begin
+      held[s3_engine] <= 1'b0;
+    end
+  end
+
   assign header_take = dispatch;
   assign header_take_engine = s3_engine;
 
