@@ -114,8 +114,17 @@ if {$mode eq "shift"} {
   set_input_delay -clock core_clk -min 8.0 [get_ports rst_n]
 }
 
+# core reset in the timing views
+# The views keep recovery and removal from rst_n, which are real in shift, so
+# that the top and a chip timed on them check the tester's reset window at
+# every flop of the partition. In func the level above treats rst_n as
+# asynchronous, as this file does.
+if {$mode eq "func" && [info exists ::env(TIMING_VIEWS)]} {
+  set_input_delay 0 -clock core_clk [get_ports rst_n]
+}
+
 # core reset in func and in the flow
-if {$mode eq "func"} {
+if {$mode eq "func" && ![info exists ::env(TIMING_VIEWS)]} {
   # The zero input delay only names the reset's clock. Its timing is the bound
   # below.
   set_input_delay 0 -clock core_clk [get_ports rst_n]
