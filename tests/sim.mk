@@ -111,8 +111,8 @@ block-idle-test:
 	status=0; tests/block_idle/run.sh 0 1 1 > $(BUILD)/block_idle_test.log 2>&1 || status=$$?; test $$status -eq 1
 	grep -q "^seed 1: FAIL, most [1-9][0-9]* idle cycles after a block, over 0$$" $(BUILD)/block_idle_test.log
 
-# the reference slots of the scheduler alone: the waiting pair's turn as scan candidate, and a sample offered while
-# a full set of slots frees one
+# the scheduler alone: the waiting pair's turn as scan candidate, a sample offered while a full set of slots frees
+# one, and the header credits that the waiting pair's engine frees
 .PHONY: scheduler-slots
 scheduler-slots:
 	tests/scheduler/run.sh

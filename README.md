@@ -100,8 +100,8 @@ netlist, runs the counter-saturation simulation (`make sim-counters`, about 445,
 each block's loop-state write-back against its last residual, and `make writeback-lag-test` must see it fail on a lowered bound.
 `make block-idle` (about 3 minutes, outside CI and `make signoff`) runs `aligned` at seeds 1 to 12 and fails when a block has more
 than 4 idle cycles, and `make block-idle-test` must see seed 1 fail a bound of 0. `make scheduler-slots` (seconds, Icarus) runs
-two benches of the scheduler alone (`tests/scheduler/`), which fail on the faults M1 and M2 of the design review in build r21a's
-sources and pass on the present ones.
+three benches of the scheduler alone (`tests/scheduler/`), which fail on the faults M1 and M2 of the design review in build r21a's
+sources and on M4 in build r22's, and pass on the present ones.
 
 `make` (the target `handoff`) runs `make signoff`, which builds both levels to GDS with the partition's LEF and Liberty (`make
 levels`), signs both off, writes the top's LEF and Liberty with sign-off's extraction of each corner, and then collects the
