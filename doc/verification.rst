@@ -168,11 +168,16 @@ and ``make signoff``. On the present sources it fails at every seed on the last 
 ``make block-idle-test`` runs seed 1 against a bound of 0 and passes only
 when that fails.
 
-``make scheduler-slots`` runs two benches of ``pcc_scheduler`` alone in Icarus (``tests/scheduler/``). The first fills the four
+``make scheduler-slots`` runs three benches of ``pcc_scheduler`` alone in Icarus (``tests/scheduler/``). The first fills the four
 reference slots with two samples short of window room in alternate slots and two short of a reference credit, and fails unless the
 waiting pair is the scan candidate in at least 150 of 400 cycles at each of four phases of the checks. The second offers a sample
 in the cycle in which a full set of slots frees one and fails unless all five samples are sent. Both pass on the present sources
-and fail on build r21a's (design review, M1 and M2).
+and fail on build r21a's (design review, M1 and M2). The third keeps a sample of pair 1 short of window room in a slot and gives
+pairs 0 to 11 complete blocks with their reference samples. It frees ten header credits of engine 0 one at a time, each after 200
+cycles without one, in the cycle in which another pair of engine 0 is in stage 3 or one cycle later, and runs engine 0's blocks in
+order. It fails unless every credit freed while pair 1 is eligible goes to pair 1 and every header carries the expected block and
+continue flag. It passes on the present sources and fails on build r22's (design review, M4), where pair 1 takes 2 of 6 such
+credits.
 
 .. list-table::
    :header-rows: 1
