@@ -209,8 +209,11 @@ Dispatch. The oldest complete block of a pair, starting at sample ``nb``, may be
 
 A header that is not marked ``cont`` carries the loop state read from ``u_loopstate``. Every header carries the pair's ``CONFIG``
 as read after its dispatch. From release 2.0, bit 5 of pairs 16 to 47 is taken from its flop in the cycle in which the SRAM read
-of bits 4:0 is granted and travels beside the read data, so that both come from the same moment. A pair whose reference sample is found short of window room is dispatched first. Other pairs are
-served in round-robin order.
+of bits 4:0 is granted and travels beside the read data, so that both come from the same moment. Pairs are served in round-robin
+order, and every other turn goes to the pair of the reference sample last found short of window room. When that pair is ready on
+its own turn but is not sent, for want of a header credit or because another header is being formed, its engine's next header is
+kept for it: no other pair of that engine is dispatched until the pair reaches the dispatch stage again and is either sent or
+found no longer ready.
 
 Distribution and collection
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

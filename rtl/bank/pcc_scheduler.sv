@@ -449,10 +449,10 @@ module pcc_scheduler (
   assign follows_last = last_valid[s3_engine] && last_local[s3_engine] == s3_local;
 
   // header held for the waiting pair
-  // A waiting pair found ready on its own turn while its engine has no
-  // header credit keeps the engine's next header until it reaches stage 3
-  // again, because every credit that the engine frees would otherwise fall on
-  // a round-robin turn and go to another of its pairs.
+  // A waiting pair found ready on its own turn but not sent, for want of a
+  // header credit or of the header job, keeps its engine's next header until
+  // it reaches stage 3 again. Otherwise every credit that the engine frees can
+  // fall on a round-robin turn and go to another of its pairs.
   logic ready_to_go;
   logic [3:0] held;
   logic [3:0][3:0] held_local;
