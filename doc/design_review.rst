@@ -553,11 +553,12 @@ changes held in every case built.
        short of window room in all four slots from core cycle 192,109 to 193,888 (``S`` = 64, ``D`` = 0), and its block 4 is
        eligible, but engine 0's two header slots are full. The waiting pair is the scan candidate every other turn, engine 0 frees
        a header slot every 256 cycles, and each freed credit falls on a round-robin turn whose pair of engine 0 takes it (pairs 5,
-       5, 4, 3, 2 and 1). Pair 8's block is sent only at 193,587, when the round-robin pair is not eligible. This misses the
-       specification's "A pair whose reference sample is found short of window room is dispatched first".
+       5, 4, 3, 2 and 1). Pair 8's block is sent only at 193,587, when the round-robin pair is not eligible, so the waiting pair
+       was not dispatched first.
      - serious
-     - None in build r22. In a copy of the sources, a waiting pair found eligible without a credit held its engine's next header
-       until it reached stage 3 again: the block-wise segment's figure at seed 1 fell from 1,464 to 433 idle cycles, with 8 blocks
-       over the bound against 4. Waits of 500 to 750 cycles remained, behind the two queued headers.
-     - A simulation-only trace of the scheduler (not kept); one run each at seed 1.
+     - A waiting pair found ready on its own turn but not sent keeps its engine's next header until it reaches the dispatch stage
+       again. The block-wise segment then gives 422 to 721 idle cycles at seeds 1 to 12 (before: 230 to 1,485, and seed 4 rises
+       from 230 to 542), still over 4, because the pair's refused samples wait for two of its blocks to run.
+     - ``make scheduler-slots``, bench ``held``: every credit freed while the waiting pair is ready goes to it (5 of 5; build
+       r22's sources: 2 of 6). ``make block-idle`` for the figures.
 

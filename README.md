@@ -147,13 +147,12 @@ and `runs/r12_release.rst`, builds r10, r14 to r18, r19 to r20, r21 and r22 in `
 names.
 
 - The idle bound with a block-wise source. In the last segment of `aligned`, two whole blocks of a pair a turn, engines idle up
-  to 1,464 cycles after a block at seed 1 while their next blocks are complete, and `ref_ready` stays low for up to 1,773 cycles.
-  A pair's second block of a turn arrives up to 64 samples ahead of its residual count while its engine serves other pairs, and
-  samples beyond the window rule (`S - D + 45`) fill the four reference slots. In simulation, 8 to 128 slots did not mend it
-  (trial t37), so the mend needs a change of design. A trace of seed 1 found a fault of the scheduler (design review M4): the
-  pair short of window room is the scan candidate every other turn, and the header credits that its engine freed every 256
-  cycles all fell on round-robin turns and went to other pairs, for about 1,500 cycles. Holding the engine's next header for the
-  waiting pair gave 433 idle cycles at seed 1 in a copy of the sources, not yet within 4, and is not in the sources.
+  to 721 cycles after a block at seed 1 (422 to 721 over seeds 1 to 12) while their next blocks are complete, and `ref_ready`
+  stays low for up to 493 cycles. The source gives an engine's twelve pairs 24 blocks in a row, at four times the rate at which
+  that engine runs them, so a pair's next turn arrives while its previous blocks are unrun, and its samples beyond the window rule
+  (`S - D + 45`) fill the four reference slots and stop the port. The held header of design review M4 sends the waiting pair's
+  block next but one on its engine, which shortens the stop but does not end it. In simulation, 8 to 128 slots did not mend it
+  either (trial t37), so the mend needs room for about a turn of reference samples of every such pair.
 - The top's size count. Build r22 counts 30,042 cells at the top against at most 30,000 (build r21a: 29,953). Reading the stream
   counter's pair banks as decoded selects took the count to 28,530 at synthesis (commit 34760d0), but the top's global route of
   that netlist (build r22b) still had overflow around `u_stream_counter` after 58 extra iterations, so the change was reverted.
