@@ -101,6 +101,57 @@ module pcc_stream_counter (
   logic [23:0] shared_rx_state;
   logic [16:0] shared_ref_state;
 
+  // pair state reads
+  // Each read is a tree of four-way and-or selects, one level for each two
+  // bits of the pair number. Indexed reads mapped with an inverter on about
+  // half of the stored bits, and a select decoded over all 48 pairs brought
+  // every stored bit to each read, which the top could not route.
+  function automatic logic [23:0] receive_of(input logic [47:0][23:0] state, input logic [5:0] pair);
+    logic [11:0][23:0] quad;
+    logic [2:0][23:0] sixteen;
+    logic [23:0] value;
+    for (int g = 0; g < 12; g++) begin
+      quad[g] = '0;
+      for (int k = 0; k < 4; k++) begin
+        quad[g] = quad[g] | (state[4 * g + k] & {24{pair[1:0] == 2'(k)}});
+      end
+    end
+    for (int g = 0; g < 3; g++) begin
+      sixteen[g] = '0;
+      for (int k = 0; k < 4; k++) begin
+        sixteen[g] = sixteen[g] | (quad[4 * g + k] & {24{pair[3:2] == 2'(k)}});
+      end
+    end
+    value = '0;
+    for (int k = 0; k < 3; k++) begin
+      value = value | (sixteen[k] & {24{pair[5:4] == 2'(k)}});
+    end
+    return value;
+  endfunction
+
+  function automatic logic [16:0] reference_of(input logic [47:0][16:0] state, input logic [5:0] pair);
+    logic [11:0][16:0] quad;
+    logic [2:0][16:0] sixteen;
+    logic [16:0] value;
+    for (int g = 0; g < 12; g++) begin
+      quad[g] = '0;
+      for (int k = 0; k < 4; k++) begin
+        quad[g] = quad[g] | (state[4 * g + k] & {17{pair[1:0] == 2'(k)}});
+      end
+    end
+    for (int g = 0; g < 3; g++) begin
+      sixteen[g] = '0;
+      for (int k = 0; k < 4; k++) begin
+        sixteen[g] = sixteen[g] | (quad[4 * g + k] & {17{pair[3:2] == 2'(k)}});
+      end
+    end
+    value = '0;
+    for (int k = 0; k < 3; k++) begin
+      value = value | (sixteen[k] & {17{pair[5:4] == 2'(k)}});
+    end
+    return value;
+  endfunction
+
   assign rx_write = rx_valid_x && rx_pair_x < 6'd48;
   assign rx_count_next = rx_count_x + 1'b1;
 
@@ -166,7 +217,7 @@ module pcc_stream_counter (
   end
 
   // pair state read with bypass of this cycle's writes
-  // The state read for a pair over 47 is never used, so it is left free.
+  // The state read for a pair over 47 reads as zero and is never used.
   assign load_rearm = rearm_request && rearm_ready && !ref_window && !ref_rearm_x && !rx_take;
   assign ref_load_pair = ref_window ? ref_pair : rearm_pair;
 
@@ -176,11 +227,11 @@ module pcc_stream_counter (
   // port's valid flop out of the read select.
   assign ref_read = ref_window || load_rearm;
   assign shared_pair = ref_read ? ref_load_pair : scan_pair;
-  assign shared_rx_state = rx_state[shared_pair];
-  assign shared_ref_state = ref_state[shared_pair];
+  assign shared_rx_state = receive_of(rx_state, shared_pair);
+  assign shared_ref_state = reference_of(ref_state, shared_pair);
 
   always_comb begin
-    rx_state_load = rx_state[rx_pair];
+    rx_state_load = receive_of(rx_state, rx_pair);
     if (receive_write && receive_write_pair == rx_pair) begin
       rx_state_load = receive_write_data;
     end
