@@ -105,8 +105,9 @@ module pcc_stream_counter (
   // Each read is a tree of four-way and-or selects, one level for each two
   // bits of the pair number. Indexed reads mapped with an inverter on about
   // half of the stored bits, and a select decoded over all 48 pairs brought
-  // every stored bit to each read, which the top could not route.
-  function automatic logic [23:0] receive_of(input logic [47:0][23:0] state, input logic [5:0] pair);
+  // every stored bit to each read, which the top could not route. The
+  // reference bank is read through the same tree, widened with zeros.
+  function automatic logic [23:0] pair_read(input logic [47:0][23:0] state, input logic [5:0] pair);
     logic [11:0][23:0] quad;
     logic [2:0][23:0] sixteen;
     logic [23:0] value;
@@ -129,28 +130,12 @@ module pcc_stream_counter (
     return value;
   endfunction
 
-  function automatic logic [16:0] reference_of(input logic [47:0][16:0] state, input logic [5:0] pair);
-    logic [11:0][16:0] quad;
-    logic [2:0][16:0] sixteen;
-    logic [16:0] value;
-    for (int g = 0; g < 12; g++) begin
-      quad[g] = '0;
-      for (int k = 0; k < 4; k++) begin
-        quad[g] = quad[g] | (state[4 * g + k] & {17{pair[1:0] == 2'(k)}});
-      end
-    end
-    for (int g = 0; g < 3; g++) begin
-      sixteen[g] = '0;
-      for (int k = 0; k < 4; k++) begin
-        sixteen[g] = sixteen[g] | (quad[4 * g + k] & {17{pair[3:2] == 2'(k)}});
-      end
-    end
-    value = '0;
-    for (int k = 0; k < 3; k++) begin
-      value = value | (sixteen[k] & {17{pair[5:4] == 2'(k)}});
-    end
-    return value;
-  endfunction
+  logic [47:0][23:0] ref_state_wide;
+  logic [23:0] shared_ref_wide;
+
+  for (genvar p = 0; p < 48; p++) begin : g_ref_wide
+    assign ref_state_wide[p] = {7'd0, ref_state[p]};
+  end
 
   assign rx_write = rx_valid_x && rx_pair_x < 6'd48;
   assign rx_count_next = rx_count_x + 1'b1;
@@ -227,11 +212,12 @@ module pcc_stream_counter (
   // port's valid flop out of the read select.
   assign ref_read = ref_window || load_rearm;
   assign shared_pair = ref_read ? ref_load_pair : scan_pair;
-  assign shared_rx_state = receive_of(rx_state, shared_pair);
-  assign shared_ref_state = reference_of(ref_state, shared_pair);
+  assign shared_rx_state = pair_read(rx_state, shared_pair);
+  assign shared_ref_wide = pair_read(ref_state_wide, shared_pair);
+  assign shared_ref_state = shared_ref_wide[16:0];
 
   always_comb begin
-    rx_state_load = receive_of(rx_state, rx_pair);
+    rx_state_load = pair_read(rx_state, rx_pair);
     if (receive_write && receive_write_pair == rx_pair) begin
       rx_state_load = receive_write_data;
     end
