@@ -217,7 +217,10 @@ if {[llength $ring_port_sinks]} {
     $iterm disconnect
     $iterm connect $ring_tap
   }
-  set ring_branch [trunk_path ring_branch [list $ring_x $ring_row $stack_x $ring_row] $ring_net]
+  # The branch starts with a buffer beside the port. With its first repeater a segment away, the tree builder's
+  # repair of the port net tried to buffer that held repeater's input and stopped (RSZ-3006).
+  set ring_start [trunk_buffer ring_branch_0 $ring_x $ring_row $ring_net]
+  set ring_branch [trunk_path ring_branch [list $ring_x $ring_row $stack_x $ring_row] $ring_start]
   $ring_branch rename ring_clk_ports
   foreach iterm $ring_port_sinks {
     $iterm disconnect
