@@ -172,4 +172,36 @@ dict for {net iterms} $reset_nets {
   }
   puts "ring ports: [llength $iterms] resets from [$net getName] on ring_port_reset"
 }
+
+# registered copies of the output port registers
+# The ring node reads its own ready and valid outputs through flops that copy them. Left to placement, each
+# settled on the long wire from the stack, in the channel under the partitions, where neither ring clock tree
+# reaches it; and held in the stack they drew the ring node's skid buffer east, away from its clock gates. They
+# are held at the hub's south-east corner, beside the ring clock's hub tap, and take the hub's tree.
+set copies {}
+foreach inst [dict keys $pin_height] {
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  foreach iterm [[$output getNet] getITerms] {
+    set load [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "D" && [[$load getMaster] isSequential] && [port_register $load] && \
+        ![dict exists $pin_height $load] && $load ni $copies} {
+      lappend copies $load
+    }
+  }
+}
+set hub_east [expr {[[[$block findInst u_engine0] getBBox] xMin] - 20 * $dbu}]
+set row [expr {2 * [llength $copies]}]
+foreach inst $copies {
+  set x [expr {$hub_east - [[$inst getMaster] getWidth]}]
+  set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
+  $inst setLocation $x [expr {$row_y + $row * $row_height}]
+  $inst setPlacementStatus FIRM
+  lappend ::ring_port_cells $inst
+  puts [format "ring ports: copy %s held at (%.2f, %.2f)" [$inst getName] [expr {$x / double($dbu)}] \
+    [expr {($row_y + $row * $row_height) / double($dbu)}]]
+  incr row -2
+}
 global_connect
