@@ -2,10 +2,10 @@ Integration notes
 =================
 
 These notes are for the chip team that places ``pcc_bank``. Ports and registers are in the interface manual (Interface of the
-paired-carrier canceller bank), the limits in the specification (Humite-PCC specification). The present build is build r22
-(runs table, r22: the RTL and flow of commit c046a7b). The partition passed sign-off. The top failed sign-off's size count (30,042
-cells against at most 30,000) and misses the throughput bound with a block-wise source (runs table, t37), and its views miss the
-margin of ``rst_n`` removal below, so the design is not signed off. The open items are in the README and in ``signoff/pending``. The figures of the sections on clocks, timing on the partition's views and on the bank's own views, estimates and the trunk report
+paired-carrier canceller bank), the limits in the specification (Humite-PCC specification). The present build is build r23
+(runs table, r23: the RTL and flow of commit efc2710). The partition passed sign-off, and the top passed every item but its goal
+on the throughput bound with a block-wise source (runs table, t38). One row of its views misses its margin below (the recovery of
+``ring_rst_n`` in ``shift`` at fast), so the design is not signed off. The open items are in the README and in ``signoff/pending``. The figures of the sections on clocks, timing on the partition's views and on the bank's own views, estimates and the trunk report
 come from release 1.8 (runs table, r9), and the others from release 1.3 (runs table, r4), unless a figure names another run.
 
 Outline and pins
@@ -522,9 +522,9 @@ The margins are the largest gap that ``make bank-views`` measured on the databas
 resets build r12, commit d4f4d82), r17 (commit e4f72d8) and r18 (commit a84f557), rounded up to 10 ps, plus 0.10 ns for a new
 layout. Over those builds no gap rose more than 52 ps above the largest of the builds before it (``res_ready`` setup at slow, build
 r17), so the allowance is about twice the largest rise seen. Where the view is pessimistic in every build, the margin is the
-allowance alone. The removal gap of ``rst_n`` is the largest of the table (1.312 ns at slow), because the partitions' views carry no
-removal arc for their ``rst_n`` pins, so the bank's view holds only the removal of the top's own reset flops, while flat timing
-reaches every flop of the partitions through the bypass of their reset synchronizers. The check times the view in a netlist that holds only the bank, and the routed bank flat with sign-off's netlists and
+allowance alone. The ``rst`` margins are the largest of the table because, in those builds, the partitions' views carried no
+removal arc for their ``rst_n`` pins, so the bank's view held only the removal of the top's own reset flops, while flat timing
+reached every flop of the partitions through the bypass of their reset synchronizers. The check times the view in a netlist that holds only the bank, and the routed bank flat with sign-off's netlists and
 extraction of both levels and the constraints of the mode. Both readings keep the specification's port drivers, loads and derates,
 and time every port from the clock edge at the source with no delay outside and no uncertainty. An input's figures are its setup and
 hold requirement, as the view's check arcs give them, and an output's its latest and earliest clock-to-output delay. The gap of a
@@ -571,9 +571,10 @@ The check clears the uncertainty between each pair of clocks as well as each clo
 
 The views stay as ``write_timing_model`` writes them. It takes neither the derates nor the earliest path, so the views could only
 carry the margins by editing their arcs afterwards, and one arc for each output would then hold for both setup and hold only under
-one choice of derates at the level above. In build r22 the removal of ``rst_n`` in ``shift`` reads 0.384 ns on the view against 2.274 ns flat at slow (0.340 against
-1.466 at typical, 0.331 against 1.042 at fast), over the margins, and a chip timed on these views must use the flat figures
-there. ``make bank-views`` fails when a gap exceeds its margin in this table. ``make bank-views-test`` reads the fast corner's view against slow flat timing and must
+one choice of derates at the level above. In build r23 the recovery of ``ring_rst_n`` in ``shift`` at fast reads 1.666 ns on the view against 1.885 ns flat, 19 ps over
+its margin, and a chip timed on these views must use the flat figure there. From build r23 on, the partitions' views carry the
+recovery and removal arcs of ``rst_n``, and the removal gap of ``rst_n`` fell from 1.890 ns to 0.216 ns at slow. The ``rst`` margins
+above still carry the earlier builds' gaps. ``make bank-views`` fails when a gap exceeds its margin in this table. ``make bank-views-test`` reads the fast corner's view against slow flat timing and must
 see the residual outputs fail their late margin.
 
 Kit restriction

@@ -5,23 +5,22 @@ complex FIR estimate of the hub's own echo from each receive sample, adapts the 
 echo delay. It is built in IHP SG13G2 for a 115 MHz core clock and a fifteen-year life, as a top level `pcc_bank` with four identical
 hardened partitions `pcc_engine` and 15 SRAMs.
 
-![pcc_bank routed (build r22)](runs/pcc_bank_final.png)
+![pcc_bank routed (build r23)](runs/pcc_bank_final.png)
 
-Build r22 ([runs/r22_build.rst](runs/r22_build.rst)) is the layout of the present sources, commit c046a7b. `make -j2 RECORD=1
-signoff` in a clean checkout and an empty build folder, at the pinned 7 threads, gave `SIGNOFF PASS pcc_engine: 29 passed` (the
-partition is byte for byte build r21a's) and `SIGNOFF FAIL pcc_bank (not signed off): 28 passed; failed: size; open: goals`. The
-top's size count is 30,042 cells against at most 30,000, and the goal `bench_max_block_idle` stands open in `signoff/pending`.
-Of the project's checks, `make scan-shift` and `make four-state` passed and `make checks` failed on the bank views only (the
-removal of `rst_n` in `shift`, open items). The hand-off collection, `make checks-test`, `make scan-shift-test` and `signoff run
---release` were not run on it. Build r21a, of the sources before the mends of trial t37, signed off at both levels on the bench of its commit and is recorded
-in [runs/r21_build.rst](runs/r21_build.rst).
+Build r23 ([runs/r23_build.rst](runs/r23_build.rst)) is the layout of the present sources, commit efc2710. `make -j2 RECORD=1
+NUM_CORES=7 release` in a clean build folder, at the pinned 7 threads, gave `SIGNOFF PASS pcc_engine: 29 passed` and `SIGNOFF FAIL
+pcc_bank (not signed off): 28 passed; failed: size; open: goals`. The size item failed only because `signoff/pending` still held a
+row for it: the top's size count is 27,530 cells against at most 30,000, and that row is now removed. The goal
+`bench_max_block_idle` stands open. Of the project's checks, `make scan-shift`, `make four-state` and the hand-off collection passed,
+and `make checks` failed on one row of the bank views (the recovery of `ring_rst_n` in `shift` at fast, 19 ps over its margin).
+The make stopped there, so `make checks-test`, `make scan-shift-test` and `signoff run --release` were not run on build r23. Build
+r21a, of older sources, is the last layout that signed off at both levels ([runs/r21_build.rst](runs/r21_build.rst)).
 
-The design is not signed off. Besides the size count and the bank views, it misses the throughput bound with a block-wise source,
-two whole blocks of a pair a turn (the last segment of the bench's `aligned` run): sign-off's goal `bench_max_block_idle` reads
-1,464 idle cycles after a block against at most 4 at seed 1, and `make block-idle` 230 to 1,485 over seeds 1 to 12. Every other
-segment, the start of full load among them, stays within 3 idle cycles at every seed (trial t37,
-[runs/t37_start_of_load.rst](runs/t37_start_of_load.rst)). The open items below list these misses with the design's other
-weaknesses.
+The design is not signed off. Besides the bank views' row, it misses the throughput bound with a block-wise source, two whole
+blocks of a pair a turn (the last segment of the bench's `aligned` run): sign-off's goal `bench_max_block_idle` reads 721 idle
+cycles after a block against at most 4 at seed 1, and `make block-idle` 422 to 721 over seeds 1 to 12. Every other segment stays
+within 3 idle cycles at every seed (trial t38, [runs/t38_held_header.rst](runs/t38_held_header.rst)). The open items below list
+these misses with the design's other weaknesses.
 
 Each pair's reference window is a ring of 80 samples in its engine's window SRAM, so that the top takes a reference sample up to
 `S - D + 45` (trial t30, [runs/t30_window_ring.rst](runs/t30_window_ring.rst)). An engine's credit returns wait in counters and
@@ -47,33 +46,33 @@ review or a failing test.
 
 ## Targets and results
 
-Figures come from build r22: its sign-off and the project's own checks (`make checks`, `make scan-shift`, `make four-state`) in
+Figures come from build r23: its sign-off and the project's own checks (`make checks`, `make scan-shift`, `make four-state`) in
 the run of `make signoff` above, except where the run column says otherwise. All runs are listed in
 [runs/index.rst](runs/index.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| outline | about 5:1; at most 1,600,000 um2 partition, 8,800,000 um2 bank | bank 6,660.00 x 1,319.64 um (5.05:1, 8,788,802 um2); partition 1,240.32 x 1,288.98 um (1,598,748 um2); sign-off's area goals pass | r22 |
-| core clock | 115 MHz (8.695 ns) at slow_1p08V_125C, 5% OCV, 4% aging | partition setup +0.234 ns; top +0.377 ns in func (on the partitions' views); flat +0.262 ns in func, +1.765 ns in shift | r22 |
-| hold | fast and slow corners, 50 ps uncertainty | partition +0.031 ns; top +0.065 ns; flat +0.031 ns at fast | r22 |
-| scan enable, shift | timed at the shift period with its budget | sign-off times `scan_en` to every scan flop in `shift` (19,765 timed endpoints in the partition, 53,233 at the top), and recovery and removal from the reset ports in the tester's window; flat in `shift`: setup +1.765 ns at slow, hold +0.031 ns at fast | r22 |
-| throughput | one sample per engine every 16 cycles, at most 4 idle cycles per 16-sample block (260 cycles a block) | mean 257 cycles a block over the workload (`FIGURE block_cycles`); **1,464** after a block (`bench_max_block_idle`, seed 1) and **230 to 1,485** in `make block-idle` (seeds 1 to 12), all in the block-wise segment of `aligned`; every other segment at most 3 at every seed (open items) | r22; t37 |
-| size | about 74,000 placed cells; the top's size count at most 30,000 | 44,246 in each partition, 47,320 at the top; **the top's size count 30,042, over 30,000** | r22 |
-| SRAMs | 15 | 15 | r22 |
-| utilization | 52% partition, 54% top | partition 51.3% (614,844 um2 over 1,197,534 um2 of open rows), top 52.2% (908,002 over 1,740,090 um2); plain channels within 30 um (widest 22.0 um and 26.5 um) | r22 |
-| SRAM read paths | setup met at slow with the aging derate | every one of the 15 met, worst +0.262 ns (`u_window` of engine 3) | r22 |
-| clock skew, insertion | 0.6 ns, 5.1 ns | flat over every register and SRAM clock pin: spread 0.565 ns at slow (3.668 to 4.234 ns), 0.331 ns at fast, 0.403 ns at typical; ring clock 0.491 ns at slow; partition port skew 0.321 ns at sign-off | r22 |
-| clock slew | 0.5 ns at every tree pin, 150 ps at flop clock pins at typical | flat: no tree pin over 0.5 ns, worst 0.308 ns at slow; sign-off's typical flop check passes at both levels (worst 102.7 ps and 112.8 ps) | r22 |
-| static IR drop | 1.2% partition, 0.8% top | partition 0.051%, top 0.049% (fed at the pins) | r22 |
-| supply current density | 0.85 of the technology limits | no segment or via over at either level | r22 |
-| clock trunk rule | Metal4 and Metal5, double width and spacing | partition: 0 of 1,098 trunk nets with a violation; top: 0 of 2,946 | r22 |
-| DRC, LVS, antennas, routing | clean | clean at both levels | r22 |
-| clock-domain crossings | every crossing listed and synchronized | both levels pass | r22 |
-| scan | 18 chains, 0011 and random shift | all 18 chains pass on the final netlists (0011 and random patterns, with the clocks in phase and with the ring clock 10 ns late); each reset asserted in test mode clears exactly its flops | r22 |
-| coverage, mutants | 90% lines and branches; 85% and 70% | coverage passes at both levels; mutants: partition 26 of 30 (86.7%), control 19 of 20; top 29 of 30 (96.7%), control 17 of 20 | r22 |
-| bank views | margins for the chip team | **81 of 84 rows within the margins; the removal of `rst_n` in `shift` is over at every corner** (view 0.384 ns against 2.274 ns flat at slow, margin 1.42) | r22 |
+| outline | about 5:1; at most 1,600,000 um2 partition, 8,800,000 um2 bank | bank 6,660.00 x 1,319.64 um (5.05:1, 8,788,802 um2); partition 1,240.32 x 1,288.98 um (1,598,748 um2); sign-off's area goals pass | r23 |
+| core clock | 115 MHz (8.695 ns) at slow_1p08V_125C, 5% OCV, 4% aging | partition setup +0.234 ns; top +0.447 ns in func (on the partitions' views); flat +0.262 ns in func, +1.374 ns in shift | r23 |
+| hold | fast and slow corners, 50 ps uncertainty | partition +0.031 ns; top +0.032 ns; flat +0.031 ns at fast | r23 |
+| scan enable, shift | timed at the shift period with its budget | sign-off times `scan_en` to every scan flop in `shift` (19,765 timed endpoints in the partition, 53,391 at the top), and recovery and removal from the reset ports in the tester's window; flat in `shift`: setup +1.374 ns at slow, hold +0.031 ns at fast | r23 |
+| throughput | one sample per engine every 16 cycles, at most 4 idle cycles per 16-sample block (260 cycles a block) | mean 257 cycles a block over the workload (`FIGURE block_cycles`); **721** after a block (`bench_max_block_idle`, seed 1) and **422 to 721** in `make block-idle` (seeds 1 to 12), all in the block-wise segment of `aligned`; every other segment at most 3 at every seed (open items) | r23; t38 |
+| size | about 74,000 placed cells; the top's size count at most 30,000 | 44,246 in each partition, 44,539 at the top; the top's size count 27,530 | r23 |
+| SRAMs | 15 | 15 | r23 |
+| utilization | 52% partition, 54% top | partition 51.3% (614,844 um2 over 1,197,534 um2 of open rows), top 51.1% (889,686 over 1,740,090 um2) | r23 |
+| SRAM read paths | setup met at slow with the aging derate | every one of the 15 met | r23 |
+| clock skew, insertion | 0.6 ns, 5.1 ns | flat over every register and SRAM clock pin: spread 0.538 ns at slow (3.648 to 4.186 ns), 0.319 ns at fast, 0.385 ns at typical; ring clock 0.514 ns at slow | r23 |
+| clock slew | 0.5 ns at every tree pin, 150 ps at flop clock pins at typical | flat: 0 of 51,625 clock pins over 0.5 ns, worst 0.308 ns at slow; sign-off's typical flop check passes at both levels | r23 |
+| static IR drop | 1.2% partition, 0.8% top | partition 0.051%, top 0.049% (fed at the pins) | r23 |
+| supply current density | 0.85 of the technology limits | no segment or via over at either level | r23 |
+| clock trunk rule | Metal4 and Metal5, double width and spacing | partition: 0 of 1,098 trunk nets with a violation; top: 0 of 3,329 | r23 |
+| DRC, LVS, antennas, routing | clean | clean at both levels | r23 |
+| clock-domain crossings | every crossing listed and synchronized | both levels pass | r23 |
+| scan | 18 chains, 0011 and random shift | all 18 chains pass on the final netlists (0011 and random patterns, with the clocks in phase and with the ring clock 10 ns late); each reset asserted in test mode clears exactly its flops | r23 |
+| coverage, mutants | 90% lines and branches; 85% and 70% | coverage and mutants pass at both levels in build r23's sign-off; the counts were last read in build r22: partition 26 of 30 (86.7%), control 19 of 20; top 29 of 30 (96.7%), control 17 of 20 | r23; r22 |
+| bank views | margins for the chip team | **83 of 84 rows within the margins; the recovery of `ring_rst_n` in `shift` at fast is 0.219 ns against a margin of 0.20**; the removal of `rst_n` is within its margins at every corner | r23 |
 | write-back after the last residual | the interface manual's bounds (480, 170, 60 and 8 cycles by pair group) | most 6, 4, 3 and 0 cycles in `aligned` over 492 blocks of each pair group (`make writeback-lag`) | RTL of 03dea45, trial t35 |
-| power | not a target | partition 50.3 mW, top 226.6 mW on the workload | r22 |
+| power | not a target | partition 50.3 mW, top 225.2 mW on the workload | r23 |
 
 ## Layout of the repository
 
@@ -139,11 +138,11 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator 5.046, Icarus Verilog,
 
 ## Open items
 
-`signoff/pending` holds the top's size count, its goal `bench_max_block_idle`, and two rows of the project's own checks: the
+`signoff/pending` holds the top's goal `bench_max_block_idle` and two rows of the project's own checks: the
 throughput misses of `make block-idle` and the bank views' removal of `rst_n`. Runs are recorded in `runs/` and listed in
 [runs/index.rst](runs/index.rst): releases 1.0 to 1.10 in `runs/r1_release.rst` to `runs/r9_release.rst`, `runs/r11_release.rst`
-and `runs/r12_release.rst`, builds r10, r14 to r18, r19 to r20, r21 and r22 in `runs/r10_release.rst`, `runs/r14_release.rst`,
-`runs/r19_build.rst`, `runs/r21_build.rst` and `runs/r22_build.rst`, and the trials of each release in the files that the index
+and `runs/r12_release.rst`, builds r10, r14 to r18, r19 to r20, r21, r22 and r23 in `runs/r10_release.rst`, `runs/r14_release.rst`,
+`runs/r19_build.rst`, `runs/r21_build.rst`, `runs/r22_build.rst` and `runs/r23_build.rst`, and the trials of each release in the files that the index
 names.
 
 - The idle bound with a block-wise source. In the last segment of `aligned`, two whole blocks of a pair a turn, engines idle up
@@ -153,12 +152,10 @@ names.
   (`S - D + 45`) fill the four reference slots and stop the port. The held header of design review M4 sends the waiting pair's
   block next but one on its engine, which shortens the stop but does not end it. In simulation, 8 to 128 slots did not mend it
   either (trial t37), so the mend needs room for about a turn of reference samples of every such pair.
-- The top's size count. Build r22 counts 30,042 cells at the top against at most 30,000 (build r21a: 29,953). Reading the stream
-  counter's pair banks as decoded selects took the count to 28,530 at synthesis (commit 34760d0), but the top's global route of
-  that netlist (build r22b) still had overflow around `u_stream_counter` after 58 extra iterations, so the change was reverted.
-- The bank views' removal of `rst_n` in `shift`. The view gives 0.331 to 0.384 ns against 1.042 to 2.274 ns flat, over the
-  integration notes' margins at every corner (build r21a: 0.50 to 0.95 ns on the view). The partitions' views carry no removal arc
-  for `rst_n`, so the bank's view holds only the top's own reset flops. The cause of the change since build r21a was not traced.
+- The bank views' recovery of `ring_rst_n` in `shift` at fast: 0.219 ns of gap against a margin of 0.20 in build r23, not traced.
+  The removal of `rst_n`, over its margins in build r22, is now within them, since the partitions' views carry `rst_n`'s recovery
+  and removal arcs.
+- Release steps not run on build r23: `make checks-test`, `make scan-shift-test` and `signoff run --release`.
 - Placement of chain 17's end. The restitch in clock-tree order ends chain 17 on a ring-node register beside the ring pins, about
   5 mm from `scan_out[17]`, so its last link runs through 20 wire buffers (6.98 ns from `ring_clk` at slow, in `shift` with a
   40 ns period). It meets timing, but it made the views of the flow's extraction miss their margins there (build r21a).
@@ -176,7 +173,7 @@ names.
   commit 34760d0, whose sources differ from the present ones only in the stream counter, which the patch does not touch. The layout ECO scripts (`eco/clip_hold_engine.tcl`, `eco/clip_hold_bank.tcl`, `make
   clip-hold-layout`, `make clip-hold-signoff`) and their sign-off configurations were written for release 1.9's databases and
   run at commit 55c77e4 on them (`eco/clip_hold.rst`); the present databases need them written again. The top's size count is
-  already over its limit (30,042 of at most 30,000), and the patch added 145 in release 1.9.
+  27,530 of at most 30,000 in build r23, and the patch added 145 in release 1.9.
 - In build r19 the sign-off script counted the partition's sign-off as failed from a status file left by a stopped run, though
   the run's log says PASS, and the top's synthesis ran again in the copied build folder for a reason not found.
 - The bank's own timing views are optimistic at its ports, and the integration notes give the margin a chip team must add at
