@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# every landing: model, benches and mutants, the partition through placement, early sign-off of both levels
+# every landing: model, benches and mutants, the partition through placement, the antenna deck's test, early sign-off
+# of both levels
 set -u
 cd "$(dirname "$0")/.."
 
@@ -54,6 +55,9 @@ step counters make sim-counters
 
 # two chained engines against the model, the re-arm ordering cases among them
 step engine make engine-test
+
+# the antenna deck on small layouts: a gate with no diode and one whose diode only Metal2 joins must fail
+step antenna make antenna-test
 
 wait $engine_job $bank_job
 for level in pcc_engine pcc_bank; do

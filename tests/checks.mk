@@ -292,6 +292,38 @@ $(eval $(call checks_current_density,pcc_bank,$(checks_top_odb),$(checks_top_sig
 $(eval $(call checks_trunk_report,pcc_engine,$(checks_partition_odb),$(call checks_libs,slow),$(checks_partition_sdc)))
 $(eval $(call checks_trunk_report,pcc_bank,$(checks_top_odb),$(call checks_libs,slow) $(checks_partition_lib),$(checks_top_sdc)))
 
+# antenna ratios of each final layout, read from its GDS with the metal and gates inside the SRAMs and partitions
+# The router's check reads abstracts, which leave out an SRAM's own wire and carry no figures for a partition.
+# The deck counts a diode or driver only from the metal that joins it; the kit's own deck counts one that only
+# a higher metal joins, and passes a gate that was unprotected while its lower metal was etched.
+checks_antenna_dir := $(checks_dir)/antenna
+define checks_antenna
+.PHONY: antenna-$(1)
+antenna-$(1):
+	$$(call checks_run,CHECK_TIMEOUT=$$(checks_timeout) bash scripts/checks/antenna.sh $(2) $(1) $$(checks_antenna_dir) \
+	  $$(NUM_CORES),$$(checks_antenna_dir)/$(1).log,antenna $(1): )
+antenna: antenna-$(1)
+endef
+
+.PHONY: antenna
+$(eval $(call checks_antenna,pcc_engine,$(checks_partition_results)/6_final.gds))
+$(eval $(call checks_antenna,pcc_bank,$(checks_top_results)/6_final.gds))
+
+# a gate on a Metal1 plate with no diode, and with a diode that only Metal2 joins, must fail the antenna check;
+# with the diode joined on Metal1 it must pass
+checks_antenna_test_dir := $(checks_dir)/antenna_test
+checks_antenna_case = bash scripts/checks/antenna.sh $(checks_antenna_test_dir)/$(1).gds antenna_case \
+  $(checks_antenna_test_dir)/$(1) 1
+.PHONY: antenna-test
+antenna-test:
+	rm -rf $(checks_antenna_test_dir)
+	python3 tests/cases/checks_antenna_cases.py $(checks_antenna_test_dir)
+	$(call checks_expect_failure,$(checks_antenna_test_dir)/unprotected.gds,$(call checks_antenna_case,unprotected), \
+	  $(checks_antenna_test_dir)/unprotected.log,first Ant.b_Metal1 *ratio *500.0)
+	$(call checks_expect_failure,$(checks_antenna_test_dir)/late_diode.gds,$(call checks_antenna_case,late_diode), \
+	  $(checks_antenna_test_dir)/late_diode.log,first Ant.b_Metal1 *ratio *500.0)
+	$(call checks_run,$(call checks_antenna_case,protected),$(checks_antenna_test_dir)/protected.log,antenna antenna_case: )
+
 # rows taken out across the middle of the partition's core
 .PHONY: utilization-test
 utilization-test:
@@ -334,6 +366,7 @@ trunk-clearance-test: $(checks_kit)
 
 # every check, and every check's own test
 .PHONY: checks checks-test
-checks: flat-timing sram-paths clock-slew clock-skew utilization current-density trunk-report floorplan-final bank-views
+checks: flat-timing sram-paths clock-slew clock-skew utilization current-density trunk-report floorplan-final bank-views \
+  antenna
 checks-test: flat-timing-test sram-paths-test clock-slew-test clock-skew-test utilization-test current-density-test trunk-report-test \
-  trunk-clearance-test bank-views-test
+  trunk-clearance-test bank-views-test antenna-test
