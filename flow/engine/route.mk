@@ -1,8 +1,11 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))cts.mk
 
 # global route
-# Timing is repaired again on global-route parasitics at both corners, then antennas.
+# Timing is repaired again on global-route parasitics at both corners, then antennas. The SRAMs' inputs and the
+# gates that the partition's inputs drive get diodes first, since the router sees neither an SRAM's own wire
+# nor the top's wire behind an input pin.
 export PRE_GLOBAL_ROUTE_TCL = $(hook_dir)/route_layers.tcl
+export MACRO_DIODE_TCL = $(hook_dir)/macro_diodes.tcl
 export PORT_DIODE_TCL = $(hook_dir)/port_diodes.tcl
 export STACK_CROSSING_TCL = $(hook_dir)/stack_crossings.tcl
 export POST_GLOBAL_ROUTE_TCL = $(hook_dir)/route_report.tcl

@@ -53,7 +53,7 @@ proc legalize_changed {before} {
 
 # routing layers, capacity and clock rule as at global route, without its insertions
 source $::env(FASTROUTE_TCL)
-unset -nocomplain ::env(PORT_DIODE_TCL) ::env(STACK_CROSSING_TCL)
+unset -nocomplain ::env(MACRO_DIODE_TCL) ::env(PORT_DIODE_TCL) ::env(STACK_CROSSING_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 
 remove_fillers

@@ -8,7 +8,10 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 source $::env(PLATFORM_DIR)/clock_rule.tcl
 clock_trunk_rule
 
-# partition input diodes
+# diodes at hardened blocks' inputs, then at the partition's inputs or the gates that partitions drive
+if {[info exists ::env(MACRO_DIODE_TCL)]} {
+  source $::env(MACRO_DIODE_TCL)
+}
 if {[info exists ::env(PORT_DIODE_TCL)]} {
   source $::env(PORT_DIODE_TCL)
 }

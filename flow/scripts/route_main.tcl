@@ -15,7 +15,7 @@ set copies [trunk_to_special $held route_main]
 
 # routing layers, capacity and clock rule as at global route, without its insertions
 source $::env(FASTROUTE_TCL)
-unset -nocomplain ::env(PORT_DIODE_TCL) ::env(STACK_CROSSING_TCL)
+unset -nocomplain ::env(MACRO_DIODE_TCL) ::env(PORT_DIODE_TCL) ::env(STACK_CROSSING_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_main.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
