@@ -300,14 +300,14 @@ checks_antenna_dir := $(checks_dir)/antenna
 define checks_antenna
 .PHONY: antenna-$(1)
 antenna-$(1):
-	$$(call checks_run,CHECK_TIMEOUT=$$(checks_timeout) bash scripts/checks/antenna.sh $(2) $(1) $$(checks_antenna_dir) \
-	  $$(NUM_CORES),$$(checks_antenna_dir)/$(1).log,antenna $(1): )
+	$$(call checks_run,CHECK_TIMEOUT=$$(checks_timeout) CHECK_ODB=$(3) CHECK_PARTITION_ODB=$(4) \
+	  bash scripts/checks/antenna.sh $(2) $(1) $$(checks_antenna_dir) $$(NUM_CORES),$$(checks_antenna_dir)/$(1).log,antenna $(1): )
 antenna: antenna-$(1)
 endef
 
 .PHONY: antenna
-$(eval $(call checks_antenna,pcc_engine,$(checks_partition_results)/6_final.gds))
-$(eval $(call checks_antenna,pcc_bank,$(checks_top_results)/6_final.gds))
+$(eval $(call checks_antenna,pcc_engine,$(checks_partition_results)/6_final.gds,$(checks_partition_odb),))
+$(eval $(call checks_antenna,pcc_bank,$(checks_top_results)/6_final.gds,$(checks_top_odb),$(checks_partition_odb)))
 
 # a gate on a Metal1 plate with no diode, and with a diode that only Metal2 joins, must fail the antenna check;
 # with the diode joined on Metal1 it must pass

@@ -4,6 +4,7 @@ Reads the report database that scripts/checks/antenna_deck.sh's deck writes and 
 the cell it was found in, the gate's centre, the first layer whose rule it breaks and the cumulative ratio
 there, and its largest ratio. Fails on any such gate, and on a report that lacks one of the deck's rules, so
 that a run which stopped early cannot pass.
+The gates' centres, first rules and ratios also go to REPORT.gates, one line each, for antenna_where.tcl.
 usage: python3 antenna_report.py REPORT.lyrdb LEVEL
 """
 import sys
@@ -80,6 +81,9 @@ def main():
         largest = max([gate["ratios"].get(t, 0.0) for t in METAL_SUMS + VIA_SUMS] or [0.0])
         rows.append((-(at_first or 0.0), cell, x, y, first, at_first, largest))
     rows.sort()
+    with open(path.rsplit(".", 1)[0] + ".gates", "w") as gates_file:
+        for _, cell, x, y, first, at_first, largest in rows:
+            gates_file.write(f"{x:.3f} {y:.3f} {first} {at_first or 0.0:.1f}\n")
     for _, cell, x, y, first, at_first, largest in rows:
         ratio = f"{at_first:8.1f}" if at_first is not None else "       -"
         print(f"  {cell:20s} gate at ({x:10.3f}, {y:10.3f})  first {first:16s} ratio {ratio}  largest {largest:8.1f}")
