@@ -5,7 +5,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))cts.mk
 # and partitions, and the gates that the partitions drive, get diodes first, since the router sees neither an
 # SRAM's own wire nor any antenna figure of a partition.
 export PRE_GLOBAL_ROUTE_TCL = $(hook_dir)/route_layers.tcl
-export MACRO_DIODE_TCL = $(hook_dir)/macro_diodes.tcl
+export MACRO_DIODE_TCL = $(hook_dir)/block_diodes.tcl
 export PORT_DIODE_TCL = $(hook_dir)/partition_diodes.tcl
 export POST_GLOBAL_ROUTE_TCL = $(hook_dir)/bank_route_report.tcl
 export SKIP_REPORT_METRICS = 1
