@@ -246,6 +246,28 @@ comes from the kit's Liberty views, whose fast view is at -55 C (``fast_1p32V_m5
 (``fast_1p32V_m40C``). The flow, sign-off and the project's checks pair the two at the fast corner, so every SRAM figure at the fast
 corner is for -55 C. The slow (125 C) and typical (25 C) views match the standard cells'.
 
+Antennas
+--------
+
+Every input of a hardened block has an antenna diode (``sg13g2_antennanp``) placed just outside the block beside its pin. This
+covers the inputs of the partition's three SRAMs and, at the top, the inputs of its three SRAMs and four partitions. Inside the
+partition a diode also stands beside each gate that an input port drives, and at the top beside each gate that a partition's output
+drives. The router's antenna repair reads only abstracts, which leave out an SRAM's own wire behind a pin (up to 41% of the
+cumulative limit) and give no figures for a partition, so these diodes are placed before global route
+(``flow/scripts/macro_diodes.tcl``, ``port_diodes.tcl`` and ``partition_diodes.tcl``). An input driven only by a tie cell has no
+diode, because each tie cell is placed beside the pin it drives. The links between neighbouring partitions have none either,
+because each joins an output pin to the facing input pin across the 14.88 um gap and its driver joins it from below. Clock trunk
+nets are repaired in their own route session.
+
+``make antenna`` runs on each level's final GDS, which includes the metal and gates inside the SRAMs and partitions. It uses
+the kit's antenna deck, edited at run time so that a diode or driver counts only from the layers that join it by then. The
+installed deck counts a diode joined through any layer, so it passes a gate that had no protection while its lower metal was
+etched. In build r24 the partition's final GDS (ECO variant) has no gate over a limit. The top's final GDS was not read in
+that build (section "Open items" of the README).
+
+No diode is placed for the bank's own input pins, and the router's antenna repair counts only the bank's own wire behind them.
+The chip's wire to each input pin must be protected at the chip level.
+
 Estimates
 ---------
 
@@ -259,8 +281,9 @@ These figures rest on typical-only data or on abstract views, and are estimates:
 - The 150 ps limit on register clock pins is checked at the typical corner only.
 - The top's sign-off times each partition by its Liberty timing view (setup +0.408 ns, hold +0.032 ns). The flat timing check below
   gives +0.208 ns and +0.018 ns.
-- DRC and LVS of the top treat the partitions and the SRAMs as black boxes, and those of the partition its SRAMs. Antenna rules at
-  the top were not checked at the partitions' inputs, because the partition's LEF has no gate area.
+- DRC and LVS of the top treat the partitions and the SRAMs as black boxes, and those of the partition its SRAMs. Sign-off's
+  antenna check reads the same abstracts. Antenna figures that include the blocks' own metal and gates come from ``make
+  antenna`` (section "Antennas").
 - SRAM timing at the fast corner is at -55 C (section "SRAMs").
 
 Hand-off views

@@ -66,7 +66,7 @@ the run of `make signoff` above, except where the run column says otherwise. All
 | static IR drop | 1.2% partition, 0.8% top | partition 0.051%, top 0.049% (fed at the pins) | r23 |
 | supply current density | 0.85 of the technology limits | no segment or via over at either level | r23 |
 | clock trunk rule | Metal4 and Metal5, double width and spacing | partition: 0 of 1,098 trunk nets with a violation; top: 0 of 3,329 | r23 |
-| DRC, LVS, antennas, routing | clean | clean at both levels | r23 |
+| DRC, LVS, antennas, routing | clean | clean at both levels in sign-off (r23). On the GDS with the blocks' own metal and gates (`make antenna`): partition 0 gates over a limit (r24); top not read in r24. Build r24's top route left one trunk gate over the limit (`clkbal_213/A`, 340.6 on Metal4) | r23; r24 |
 | clock-domain crossings | every crossing listed and synchronized | both levels pass | r23 |
 | scan | 18 chains, 0011 and random shift | all 18 chains pass on the final netlists (0011 and random patterns, with the clocks in phase and with the ring clock 10 ns late); each reset asserted in test mode clears exactly its flops | r23 |
 | coverage, mutants | 90% lines and branches; 85% and 70% | coverage and mutants pass at both levels in build r23's sign-off; the counts were last read in build r22: partition 26 of 30 (86.7%), control 19 of 20; top 29 of 30 (96.7%), control 17 of 20 | r23; r22 |
@@ -94,7 +94,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs the model's self-c
 model writes, runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, takes `pcc_engine` through detailed
 placement with the flow and floorplan checks (and their tests on bad inputs), writes the partition's placed views and the top's
 netlist, runs the counter-saturation simulation (`make sim-counters`, about 445,000 cycles in Verilator) and the engine test
-(`make engine-test`, two chained engines against the model at both lane counts, the re-arm cases among them), and runs
+(`make engine-test`, two chained engines against the model at both lane counts, the re-arm cases among them), runs the antenna
+check on three small layouts (`make antenna-test`: a gate with no diode and one whose diode only Metal2 joins must fail), and runs
 `signoff run --early` on both levels. `make writeback-lag` (about 3 minutes, outside CI) runs every bench case with a monitor of
 each block's loop-state write-back against its last residual, and `make writeback-lag-test` must see it fail on a lowered bound.
 `make block-idle` (about 3 minutes, outside CI and `make signoff`) runs `aligned` at seeds 1 to 12 and fails when a block has more
@@ -109,7 +110,8 @@ three corners, SDC of each mode and the trunk report) in `build/handoff/`, from 
 `make signoff` runs sign-off on the partition and the top, and the project's
 own checks: `make checks` (flat timing across the hierarchy, slow-corner setup of every SRAM's read paths, clock slew at every tree pin, flat skew and insertion delay,
 utilization and plain channels, supply current density against 0.85 of the technology limits, the clock trunk report with its
-measured clearances, the floorplan check on each final layout, and the bank's timing views against flat timing at its ports),
+measured clearances, the floorplan check on each final layout, the bank's timing views against flat timing at its ports, and `make antenna`, the
+kit's antenna deck on each final GDS with a diode or driver counted only from the metal that joins it),
 `make scan-shift` (all 18 chains of the netlists, 0011 and random patterns, with the clocks in phase and with the ring clock 10 ns
 late, then each reset asserted in test mode) and `make four-state` (Icarus, no control output unknown after reset). Each check has
 a `-test` target that must see it fail on a bad input (`make checks-test`, `make scan-shift-test`). `make boundary-timing` reports
@@ -155,6 +157,13 @@ names.
 - The bank views' recovery of `ring_rst_n` in `shift` at fast: 0.219 ns of gap against a margin of 0.20 in build r23, not traced.
   The removal of `rst_n`, over its margins in build r22, is now within them, since the partitions' views carry `rst_n`'s recovery
   and removal arcs.
+- Antennas of build r24 (commit 783cc97, partition and top routed, sign-off of the top not finished when the session ended).
+  The partition's final GDS passes `make antenna`, and its sign-off passed (`SIGNOFF PASS pcc_engine: 29 passed`). At the top,
+  the trunk session found no free site beside `clkbal_213/A` for a diode (`trunk_diodes.tcl` tries only the two sites beside
+  the gate, and the east one holds a trunk buffer), so the routed top has one check_antennas violation (cumulative 340.6 on
+  Metal4, against 200). The top's GDS was not read by `make antenna`, and its sign-off and checks were not run. The partition
+  keeps `flow/scripts/macro_diodes.tcl`, and the top uses `block_diodes.tcl`, which also leaves out the links between
+  partitions. Both should become one script at the next rebuild of the partition.
 - Release steps not run on build r23: `make checks-test`, `make scan-shift-test` and `signoff run --release`.
 - Placement of chain 17's end. The restitch in clock-tree order ends chain 17 on a ring-node register beside the ring pins, about
   5 mm from `scan_out[17]`, so its last link runs through 20 wire buffers (6.98 ns from `ring_clk` at slow, in `shift` with a
