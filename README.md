@@ -157,7 +157,7 @@ names.
 - The bank views' recovery of `ring_rst_n` in `shift` at fast: 0.219 ns of gap against a margin of 0.20 in build r23, not traced.
   The removal of `rst_n`, over its margins in build r22, is now within them, since the partitions' views carry `rst_n`'s recovery
   and removal arcs.
-- Antennas of build r24 (commit 783cc97, partition and top routed, sign-off of the top not finished when the session ended).
+- Antennas of build r24 ([runs/r24_build.rst](runs/r24_build.rst), commit 783cc97, partition and top routed, sign-off of the top not finished when the session ended).
   The partition's final GDS passes `make antenna`, and its sign-off passed (`SIGNOFF PASS pcc_engine: 29 passed`). At the top,
   the trunk session found no free site beside `clkbal_213/A` for a diode (`trunk_diodes.tcl` tries only the two sites beside
   the gate, and the east one holds a trunk buffer), so the routed top has one check_antennas violation (cumulative 340.6 on
