@@ -141,7 +141,7 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator 5.046, Icarus Verilog,
 ## Open items
 
 `signoff/pending` holds the top's goal `bench_max_block_idle` and two rows of the project's own checks: the
-throughput misses of `make block-idle` and the bank views' removal of `rst_n`. Runs are recorded in `runs/` and listed in
+throughput misses of `make block-idle` and the bank views' recovery of `ring_rst_n` in `shift` at fast. Runs are recorded in `runs/` and listed in
 [runs/index.rst](runs/index.rst): releases 1.0 to 1.10 in `runs/r1_release.rst` to `runs/r9_release.rst`, `runs/r11_release.rst`
 and `runs/r12_release.rst`, builds r10, r14 to r18, r19 to r20, r21, r22 and r23 in `runs/r10_release.rst`, `runs/r14_release.rst`,
 `runs/r19_build.rst`, `runs/r21_build.rst`, `runs/r22_build.rst` and `runs/r23_build.rst`, and the trials of each release in the files that the index
@@ -155,8 +155,6 @@ names.
   block next but one on its engine, which shortens the stop but does not end it. In simulation, 8 to 128 slots did not mend it
   either (trial t37), so the mend needs room for about a turn of reference samples of every such pair.
 - The bank views' recovery of `ring_rst_n` in `shift` at fast: 0.219 ns of gap against a margin of 0.20 in build r23, not traced.
-  The removal of `rst_n`, over its margins in build r22, is now within them, since the partitions' views carry `rst_n`'s recovery
-  and removal arcs.
 - Antennas of build r24 ([runs/r24_build.rst](runs/r24_build.rst), commit 783cc97, partition and top routed, sign-off of the top not finished when the session ended).
   The partition's final GDS passes `make antenna`, and its sign-off passed (`SIGNOFF PASS pcc_engine: 29 passed`). At the top,
   the trunk session found no free site beside `clkbal_213/A` for a diode (`trunk_diodes.tcl` tries only the two sites beside
