@@ -293,23 +293,35 @@ pcc_bank-trunk-report: $(BUILD)/pcc_bank/groute.done
 # flow's extraction put scan_out[17], at the end of a 5 mm buffered wire, 0.375 ns early at slow.
 # The top's settings read no typical view of the partition, so the typical session is given it here. Without
 # it that view loses every arc through the partitions.
+# A second session of each corner rewrites the view's input check arcs with the kit's derates, which
+# write_timing_model leaves out and the level above never applies to a check arc. It first recomputes every arc
+# without them and stops unless each equals the written value within 1 ps. A view whose check fails is
+# removed, so that make writes it again.
 bank_views := $(call final_results,pcc_bank)/pcc_bank.lef $(call final_results,pcc_bank)/pcc_bank_slow.lib \
   $(call final_results,pcc_bank)/pcc_bank_fast.lib $(call final_results,pcc_bank)/pcc_bank_typ.lib
 bank_typical_libs = $(shell $(call orfs,pcc_bank) print-TYP_LIB_FILES | sed 's/^[A-Z_]*: //') \
   $(abspath $(engine_view_dir)/pcc_engine_typ.lib)
 bank_view_spef = $(BUILD)/signoff/pcc_bank/parasitics/$(checks_corner_$(1)).spef
-write_bank_view = TIMING_VIEWS=1 VIEW_SOURCE=6_final $(call orfs,pcc_bank) FLOW_VARIANT=$(FINAL_VARIANT) run \
-  RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$(1) CORNERS=$(1) \
+bank_view_lib = $(call final_results,pcc_bank)/pcc_bank_$(1).lib
+# $(1) corner, $(2) script, $(3) log
+bank_view_session = TIMING_VIEWS=1 VIEW_SOURCE=6_final $(call orfs,pcc_bank) FLOW_VARIANT=$(FINAL_VARIANT) run \
+  RUN_SCRIPT=$(CURDIR)/flow/scripts/$(2) RUN_LOG_NAME_STEM=$(3) CORNERS=$(1) \
   VIEW_SPEF=$(abspath $(call bank_view_spef,$(1))) $(if $(filter typ,$(1)),TYP_LIB_FILES="$(bank_typical_libs)")
+write_bank_view = $(call bank_view_session,$(1),write_views.tcl,views_$(1))
+derate_bank_view = $(call bank_view_session,$(1),view_check_derates.tcl,view_derates_$(1)) \
+  VIEW_LIB=$(abspath $(call bank_view_lib,$(1))) || { rm -f $(call bank_view_lib,$(1)); exit 1; }
 
 $(BUILD)/pcc_bank/views.sum: $(call final_done,pcc_bank) FORCE
 	$(call stamp,$(call final_results,pcc_bank)/6_final.odb flow/scripts/write_views.tcl \
-	  $(foreach corner,slow typ fast,$(call bank_view_spef,$(corner))))
+	  flow/scripts/view_check_derates.tcl $(kit)/derate.tcl $(foreach corner,slow typ fast,$(call bank_view_spef,$(corner))))
 
 $(bank_views) &: $(BUILD)/pcc_bank/views.sum
 	$(call write_bank_view,slow)
+	$(call derate_bank_view,slow)
 	$(call write_bank_view,fast)
+	$(call derate_bank_view,fast)
 	$(call write_bank_view,typ)
+	$(call derate_bank_view,typ)
 
 # both levels routed, with the views that sign-off reads
 .PHONY: levels
