@@ -205,6 +205,25 @@ bank-views-test: $(checks_kit) $(bank_views)
 	  $(call checks_session,shift,slow) CHECK_VIEW_FIGURES=$(checks_dir)/bank_views_test_reset.txt \
 	  CHECK_VIEW_MARGINS="$(checks_view_margins_slow)" $(checks_sta) scripts/checks/bank_views.tcl,$(checks_dir)/bank_views_test_reset.log,^rst *hold .*FAIL)
 
+# a fast view written afresh, with the setup arc of ring_rst_n altered, which the derate session must refuse
+checks_derates_test_dir := $(checks_dir)/bank_view_derates_test
+checks_derates_test_view := $(checks_derates_test_dir)/pcc_bank_fast.lib
+checks_derates_test_session = $(call bank_view_session,fast,$(1),$(2)) RESULTS_DIR=$(abspath $(checks_derates_test_dir)) \
+  LOG_DIR=$(abspath $(checks_derates_test_dir))
+.PHONY: bank-view-derates-test
+bank-view-derates-test: $(checks_kit)
+	@test -s $(checks_top_odb) || { echo "$@: input $(checks_top_odb) is missing"; exit 1; }
+	rm -rf $(checks_derates_test_dir)
+	mkdir -p $(checks_derates_test_dir)
+	ln -s $(abspath $(checks_top_odb)) $(checks_derates_test_dir)/6_final.odb
+	$(call checks_derates_test_session,write_views.tcl,views_fast) > /dev/null || \
+	  { tail -n 25 $(checks_derates_test_dir)/views_fast.log; exit 1; }
+	sed '/pin("ring_rst_n")/,/pin("rst_n")/{/setup_rising/,/values/s/values("[^"]*")/values("9.99999")/}' \
+	  $(checks_derates_test_view) > $(checks_derates_test_dir)/altered.lib
+	test "$$(diff $(checks_derates_test_view) $(checks_derates_test_dir)/altered.lib | grep -c '^>')" = 1
+	$(call checks_expect_failure,$(checks_derates_test_dir)/altered.lib,$(call checks_derates_test_session,view_check_derates.tcl,view_derates_fast) \
+	  VIEW_LIB=$(abspath $(checks_derates_test_dir)/altered.lib),$(checks_derates_test_dir)/check.log,^mismatch ring_rst_n ring_clk setup_rising rise view 9.99999)
+
 # a setup margin that leaves every path at least 11 ns short
 .PHONY: flat-timing-test
 flat-timing-test: $(checks_kit)
@@ -369,4 +388,4 @@ trunk-clearance-test: $(checks_kit)
 checks: flat-timing sram-paths clock-slew clock-skew utilization current-density trunk-report floorplan-final bank-views \
   antenna
 checks-test: flat-timing-test sram-paths-test clock-slew-test clock-skew-test utilization-test current-density-test trunk-report-test \
-  trunk-clearance-test bank-views-test antenna-test
+  trunk-clearance-test bank-views-test bank-view-derates-test antenna-test

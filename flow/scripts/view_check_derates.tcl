@@ -142,7 +142,7 @@ foreach arc $arcs value [port_values $arcs] {
   }
 }
 if {$mismatches} {
-  error "$mismatches check arcs of $view differ from their recomputed values by more than $tolerance ns"
+  error "$mismatches of [llength $arcs] check arcs of $view differ from their recomputed values by more than $tolerance ns"
 }
 puts "matched [llength $arcs] check arcs of $view within $tolerance ns"
 
