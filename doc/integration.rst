@@ -372,7 +372,7 @@ each level equalled byte for byte the ones that sign-off wrote of the same datab
 Timing of the top on the partition's views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The timing views carry no derates. ``write_timing_model`` leaves them out of its arcs (release 1.7's views came out byte for byte
+The partition's timing views carry no derates. ``write_timing_model`` leaves them out of its arcs (release 1.7's views came out byte for byte
 the same with the derates removed), and ``flow/scripts/write_views.tcl`` removes them before writing, so the level above derates each
 delay arc once with its own OCV and aging derates. Each output has one clock-to-output arc, taken from the latest path, which the
 level above uses for hold as well, and the setup and hold arcs at the inputs carry the partition's inside delays without derates. The
@@ -440,12 +440,23 @@ hold margin at the partitions' edges, or time the bank flat.
 Timing on the bank's own views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The bank's timing models are written like the partition's, without derates, but with sign-off's extraction of each corner, which
-is also the SPEF of the hand-off. Each output has one clock-to-output arc, from the latest path, which a timer uses for hold as
-well. A chip timed on them therefore gets optimistic timing at the bank's ports. The margins below must be added to the views at each port group and
-corner: to the setup and hold arcs of an input, to the clock-to-output delay of an output for setup (late), and taken from it for
-hold (early). They hold for a chip that derates the views' delay arcs as the specification asks (0.95 early, 1.09 late on cell
-delays), which does not touch the setup and hold arcs.
+The bank's timing models are written like the partition's, but with sign-off's extraction of each corner, which is also the SPEF
+of the hand-off. Their delay arcs carry no derates, and each output has one clock-to-output arc, from the latest path, which a timer
+uses for hold as well. The setup and hold arcs of the inputs, which include the recovery and removal of both resets, carry the
+specification's derates (0.95 early and 1.09 late on cell delays, 0.95 and 1.05 on net delays), because a timer derates delay arcs
+but never a check arc. The partition's views are still written without derates on any arc.
+
+``write_timing_model`` leaves the derates out, so each corner's view is followed by a session of its own,
+``flow/scripts/view_check_derates.tcl``, on the same database, extraction, constraints and libraries. It times each input alone from
+the rising edge of its related clock, as ``write_timing_model`` does, and recomputes every check arc without derates. Each must equal
+the written value within 1 ps, or the session stops and the view is removed, so that make writes it again. The session then
+recomputes the arcs with the kit's ``derate.tcl`` and writes them into the view, and leaves the rest of the file unchanged. It reads
+scalar setup, hold, recovery and removal arcs on a rising clock edge, the only check forms in these views, and stops on any other.
+
+A chip timed on the views can still be optimistic at the bank's ports. The margins below must be added to the views at each port
+group and corner: to the setup and hold arcs of an input, to the clock-to-output delay of an output for setup (late), and taken from
+it for hold (early). They hold for a chip that derates the views' delay arcs as the specification asks and leaves their check arcs
+as they are.
 
 .. list-table::
    :header-rows: 1
@@ -557,48 +568,21 @@ both resets in ``shift``, where the resets' recovery and removal are timed. ``te
 measured. The views carry a recovery and a removal arc for each reset, and in ``func`` a chip treats both resets as asynchronous,
 as the bank's own constraints do.
 
-In release 1.8 (run r9) the largest gaps were at the slow corner: the setup of ``scan_en``, which reaches every scan flop (0.686
-ns), and of the ring inputs (0.607 ns), whose port registers sit in the hub, 4.4 mm from the ring pins, and the hold of the receive,
-reference and scan inputs (up to 0.448 ns at ``ref_q[7]``). Read once more at slow with the derates removed from both readings, the
-gaps of the inputs fall to at most 0.100 ns, except the setup of the ring inputs (0.234 ns), while the late gaps of the outputs
-change by 7 ps or less. The gaps at the inputs therefore come mostly from the derates that the check arcs lack. Those at the outputs
-do not, and the views' late arcs are optimistic at slow and pessimistic at fast, where sign-off's extraction scales every
-capacitance by 1.12 and by 0.88 (section "Estimates"). Some lines of the check at slow in ``func``:
-
-.. code-block:: text
-
-   group      check   view (ns)  flat (ns)   gap (ns)     margin  port               verdict
-   rx_in      hold        2.555      3.000      0.445      0.450  rx_i[0]            pass
-   res_out    late        4.735      4.841      0.106      0.110  res_valid          pass
-   ring_in    setup       3.076      3.683      0.607      0.610  ring_in_data[7]    pass
-   ring_out   late        5.422      5.747      0.325      0.330  ring_in_ready      pass
-
-In build r10 the ring inputs' setup gap at slow fell to 0.034 ns, with their registers beside the pins. The largest gap is the
-hold of the ring inputs at slow (0.297 ns at ``ring_in_data[7]``, 0.063 ns at fast). Of it, 0.176 ns comes from the derates on
-the 1.8 ns ring clock branch to the port stack and on the short data path, about 0.058 ns from the clock port's driver, which the
-view's arcs, computed at an undriven edge, leave out, and about 0.057 ns from sign-off's capacitance scaling of 1.12 against the
-flow's extraction. All three grow at slow, and the last changes sign at fast. The setup of ``scan_en`` at slow (0.426 ns) comes
-from the derates alone: without them the view is 0.54 ns pessimistic there. These splits come from view sessions rebuilt step by
-step in OpenSTA on build r10's files, whose unmodified sessions gave the check's figures exactly.
-
-Up to build r21a the bank's views were written with the flow's extraction, like the partition's. Sign-off scales every
-capacitance by 1.12 at slow and 0.88 at fast against it, so the views' output arcs were early at slow and late at fast by a share
-of each output's wire delay. In build r21a the last ring-domain flop of chain 17 lies by the ring pins, about 5 mm from
-``scan_out[17]``, and that share reached 0.375 ns at slow and 0.127 ns at fast, over the margins. With sign-off's extraction the
-same layout reads 0.051 ns and -0.014 ns there, and every row passes. The closest is the recovery of ``rst_n`` at fast, 0.254 ns
-against 0.27 ns, up from 0.154 ns with the flow's extraction. The margins were kept, although they were measured on views of the
-flow's extraction.
+The margins were measured on views whose check arcs carried no derates, and they are kept. With the derated arcs they cover what
+the views still leave out: the derates inside the partitions on paths that end at a partition's pin, whose check arc comes from the
+partition's view, the clock port's driver, which the arcs, computed at an undriven edge, leave out, and the single clock-to-output
+arc of each output. On build r24 the largest gaps are at slow: 0.045 ns at the receive, reference, residual and ring inputs
+(hold of ``ring_in_data[4]``), 0.376 ns at the hold of ``scan_in``, whose chains 0 to 15 end in the partitions, 0.222 ns at the
+removal of ``rst_n`` and 0.090 ns at the outputs.
 
 The check clears the uncertainty between each pair of clocks as well as each clock's own, since a plain
 ``set_clock_uncertainty`` does not clear the 2.2 ns that ``shift`` sets between ``core_clk`` and ``ring_clk``.
 
-The views stay as ``write_timing_model`` writes them. It takes neither the derates nor the earliest path, so the views could only
-carry the margins by editing their arcs afterwards, and one arc for each output would then hold for both setup and hold only under
-one choice of derates at the level above. In build r23 the recovery of ``ring_rst_n`` in ``shift`` at fast reads 1.666 ns on the view against 1.885 ns flat, 19 ps over
-its margin, and a chip timed on these views must use the flat figure there. From build r23 on, the partitions' views carry the
-recovery and removal arcs of ``rst_n``, and the removal gap of ``rst_n`` fell from 1.890 ns to 0.216 ns at slow. The ``rst`` margins
-above still carry the earlier builds' gaps. ``make bank-views`` fails when a gap exceeds its margin in this table. ``make bank-views-test`` reads the fast corner's view against slow flat timing and must
-see the residual outputs fail their late margin.
+The delay arcs stay as ``write_timing_model`` writes them. It takes no earliest path, and one arc for each output could carry a
+margin only under one choice of derates at the level above, so the output margins stay in this table. ``make bank-views`` fails
+when a gap exceeds its margin. ``make bank-views-test`` reads the fast corner's view against slow flat timing and must see the
+residual outputs fail their late margin. ``make bank-view-derates-test`` writes a fast view afresh, alters the setup arc of
+``ring_rst_n`` and must see the derate session stop on it.
 
 Kit restriction
 ---------------
