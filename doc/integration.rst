@@ -2,10 +2,10 @@ Integration notes
 =================
 
 These notes are for the chip team that places ``pcc_bank``. Ports and registers are in the interface manual (Interface of the
-paired-carrier canceller bank), the limits in the specification (Humite-PCC specification). The present build is build r23
-(runs table, r23: the RTL and flow of commit efc2710). The partition passed sign-off, and the top passed every item but its goal
-on the throughput bound with a block-wise source (runs table, t38). One row of its views misses its margin below (the recovery of
-``ring_rst_n`` in ``shift`` at fast), so the design is not signed off. The open items are in the README and in ``signoff/pending``. The figures of the sections on clocks, timing on the partition's views and on the bank's own views, estimates and the trunk report
+paired-carrier canceller bank), the limits in the specification (Humite-PCC specification). The present build is build r25
+(runs table, r25: the RTL of commit 0836fd2, the flow of commit cf64d58). The partition passed sign-off, and the top passed every
+item but its goal on the throughput bound with a block-wise source (runs table, t38). Its flat clock arrival spreads 0.606 ns at
+slow against 0.6 ns (section "Open items" of the README), so the design is not signed off. The open items are in the README and in ``signoff/pending``. The figures of the sections on clocks, timing on the partition's views and on the bank's own views, estimates and the trunk report
 come from release 1.8 (runs table, r9), and the others from release 1.3 (runs table, r4), unless a figure names another run.
 
 Outline and pins
@@ -257,13 +257,13 @@ cumulative limit) and give no figures for a partition, so these diodes are place
 (``flow/scripts/macro_diodes.tcl``, ``port_diodes.tcl`` and ``partition_diodes.tcl``). An input driven only by a tie cell has no
 diode, because each tie cell is placed beside the pin it drives. The links between neighbouring partitions have none either,
 because each joins an output pin to the facing input pin across the 14.88 um gap and its driver joins it from below. Clock trunk
-nets are repaired in their own route session.
+nets are repaired in their own route session. A trunk gate that session leaves over the limit gets a diode on the site west of it
+in the top's ECO round, joined to the gate's pin by Metal1 (``flow/scripts/eco_trunk_antennas.tcl``).
 
 ``make antenna`` runs on each level's final GDS, which includes the metal and gates inside the SRAMs and partitions. It uses
 the kit's antenna deck, edited at run time so that a diode or driver counts only from the layers that join it by then. The
 installed deck counts a diode joined through any layer, so it passes a gate that had no protection while its lower metal was
-etched. In build r24 the partition's final GDS (ECO variant) has no gate over a limit. The top's final GDS was not read in
-that build (section "Open items" of the README).
+etched. In build r25 neither level's final GDS (ECO variant) has a gate over a limit.
 
 No diode is placed for the bank's own input pins, and the router's antenna repair counts only the bank's own wire behind them.
 The chip's wire to each input pin must be protected at the chip level.
@@ -571,7 +571,7 @@ as the bank's own constraints do.
 The margins were measured on views whose check arcs carried no derates, and they are kept. With the derated arcs they cover what
 the views still leave out: the derates inside the partitions on paths that end at a partition's pin, whose check arc comes from the
 partition's view, the clock port's driver, which the arcs, computed at an undriven edge, leave out, and the single clock-to-output
-arc of each output. On build r24 the largest gaps are at slow: 0.045 ns at the receive, reference, residual and ring inputs
+arc of each output. On build r25 the largest gaps are at slow: 0.045 ns at the receive, reference, residual and ring inputs
 (hold of ``ring_in_data[4]``), 0.376 ns at the hold of ``scan_in``, whose chains 0 to 15 end in the partitions, 0.222 ns at the
 removal of ``rst_n`` and 0.090 ns at the outputs.
 
