@@ -106,8 +106,15 @@ each corner it matched all 358 check arcs to ``write_timing_model``'s own values
 Largest gaps left on build r25's views at slow: 0.376 ns at the hold of ``scan_in`` (chains 0 to 15 end in the partitions,
 whose views carry no derates), 0.222 ns at the removal of ``rst_n``, 0.090 ns at the outputs.
 
-Not run
--------
+Release steps
+-------------
 
-The records of scan shift, four-state, the hand-off collection and the release steps follow in section "Release steps" when they
-ran.
+``make scan-shift`` (all 18 chains, 22,876 scan flops, each reset in test mode clearing exactly its flops), ``make four-state`` and
+the hand-off collection passed in the make. That make then stopped on ``make checks``, so the release steps were run by hand on the
+same databases: ``make checks-test`` and ``make scan-shift-test`` passed (every check failed on its bad input, the new
+``bank-view-derates-test`` among them), and ``signoff run --release`` gave::
+
+  SIGNOFF FAIL pcc_bank (not signed off): 30 passed; failed: goals; not applicable: frozen, rebuilt, faults
+  SIGNOFF PASS pcc_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The top's release fails only on its open goal, since nothing may be open at release.

@@ -12,7 +12,9 @@ flow of commit cf64d58, with the top's views written by the derate session of co
 top route with the top's ECO round run again. `make -j2 RECORD=1 NUM_CORES=7 release`, at the pinned 7 threads, gave `SIGNOFF
 PASS pcc_engine: 29 passed` and `SIGNOFF OPEN pcc_bank (not signed off): 29 passed; open: goals`. `make antenna` finds no gate
 over a limit on either level's final GDS. `make checks` failed on one row, the flat clock arrival spread at slow (0.606 ns against
-0.6 ns), and passed every other row, all 84 of the bank views among them. RELEASE_STEPS
+0.6 ns), and passed every other row, all 84 of the bank views among them. `make scan-shift`, `make four-state` and the hand-off collection
+passed. The make stopped there, and the release steps were then run by hand: `make checks-test` and `make scan-shift-test`
+passed, and `signoff run --release` gave `SIGNOFF FAIL pcc_bank (not signed off): 30 passed; failed: goals`, since nothing may be open at release, and `SIGNOFF PASS pcc_engine: 30 passed` for the partition.
 
 The design is not signed off. It misses the skew target by 6 ps at slow, and the throughput bound with a block-wise source, two
 whole blocks of a pair a turn (the last segment of the bench's `aligned` run): sign-off's goal `bench_max_block_idle` reads 721 idle
@@ -69,7 +71,7 @@ the run of `make signoff` above, except where the run column says otherwise. All
 | clock trunk rule | Metal4 and Metal5, double width and spacing | partition: 0 of 1,098 trunk nets with a violation; top: 0 of 3,119 | r25 |
 | DRC, LVS, antennas, routing | clean | clean at both levels in sign-off; on the GDS with the blocks' own metal and gates (`make antenna`), 0 gates over a limit at either level | r25 |
 | clock-domain crossings | every crossing listed and synchronized | both levels pass | r25 |
-| scan | 18 chains, 0011 and random shift | all 18 chains pass on the final netlists (0011 and random patterns, with the clocks in phase and with the ring clock 10 ns late); each reset asserted in test mode clears exactly its flops | r23 |
+| scan | 18 chains, 0011 and random shift | all 18 chains pass on the final netlists (0011 and random patterns, with the clocks in phase and with the ring clock 10 ns late); each reset asserted in test mode clears exactly its flops | r25 |
 | coverage, mutants | 90% lines and branches; 85% and 70% | coverage and mutants pass at both levels in build r25's sign-off; the counts were last read in build r22: partition 26 of 30 (86.7%), control 19 of 20; top 29 of 30 (96.7%), control 17 of 20 | r25; r22 |
 | bank views | margins for the chip team | 84 of 84 rows within the margins, on views whose input check arcs carry the derates | r25 |
 | write-back after the last residual | the interface manual's bounds (480, 170, 60 and 8 cycles by pair group) | most 6, 4, 3 and 0 cycles in `aligned` over 492 blocks of each pair group (`make writeback-lag`) | RTL of 03dea45, trial t35 |
