@@ -167,8 +167,10 @@ pcc_bank_final_hook := flow/scripts/connect_held.tcl
 # leaves no free site near some trunk gates for the trunk session's diodes.
 pcc_bank_trunk_hook := flow/scripts/trunk_widen.tcl flow/scripts/trunk_diodes.tcl
 
-# A trunk gate that the trunk session could give no diode gets one in the ECO round, beside it.
-pcc_bank_eco_hook := flow/scripts/eco_trunk_antennas.tcl
+# A trunk gate that the trunk session could give no diode gets one in the ECO round, beside it. The trunk's two
+# halves are then evened out by one buffer size, since the partitions' own spread leaves little of the skew
+# target to the trunk.
+pcc_bank_eco_hook := flow/scripts/eco_trunk_antennas.tcl flow/scripts/eco_trunk_balance.tcl
 pcc_bank_final_inputs = $(engine_view_dir)/6_final.gds
 
 # clock tree and global route of the partition
@@ -238,7 +240,8 @@ $(BUILD)/$(1)/eco.done: $(BUILD)/$(1)/eco.sum
 	mkdir -p $$(call eco_results,$(1))
 	ECO_SOURCE_DIR=$(CURDIR)/$$(call results,$(1)) ECO_PARASITICS_DIR=$(CURDIR)/$(BUILD)/$(1)/eco_parasitics/parasitics \
 	  $$(call orfs_stage,$(1),route) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	$$(foreach hook,$$($(1)_eco_hook),$$(call orfs_stage,$(1),route) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/$$(hook) \
+	$$(foreach hook,$$($(1)_eco_hook),ECO_PARASITICS_DIR=$(CURDIR)/$(BUILD)/$(1)/eco_parasitics/parasitics \
+	  $$(call orfs_stage,$(1),route) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/$$(hook) \
 	  RUN_LOG_NAME_STEM=6_0_$$(basename $$(notdir $$(hook))) &&) true
 	cp $$(call eco_results,$(1))/6_1_fill.sdc $$(call eco_results,$(1))/5_route.sdc
 	$$(call orfs_stage,$(1),route) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
