@@ -2,11 +2,12 @@ Integration notes
 =================
 
 These notes are for the chip team that places ``pcc_bank``. Ports and registers are in the interface manual (Interface of the
-paired-carrier canceller bank), the limits in the specification (Humite-PCC specification). The present build is build r25
-(runs table, r25: the RTL of commit 0836fd2, the flow of commit cf64d58). The partition passed sign-off, and the top passed every
-item but its goal on the throughput bound with a block-wise source (runs table, t38). Its flat clock arrival spreads 0.606 ns at
-slow against 0.6 ns (section "Open items" of the README), so the design is not signed off. The open items are in the README and in ``signoff/pending``. The figures of the sections on clocks, timing on the partition's views and on the bank's own views, estimates and the trunk report
-come from release 1.8 (runs table, r9), and the others from release 1.3 (runs table, r4), unless a figure names another run.
+paired-carrier canceller bank), the limits in the specification (Humite-PCC specification). The present build is build r26
+(runs table, r26: the RTL of commit 0836fd2, the flow of commit 87fd4b0). The partition passed sign-off, and the top passed every
+item but its goal on the throughput bound with a block-wise source (runs table, t38), so the design is not signed off. The open
+items are in the README and in ``signoff/pending``. The clock arrivals come from build r26. The figures of the sections on timing on
+the partition's views and on the bank's own views, estimates and the trunk report come from release 1.8 (runs table, r9), and the
+others from release 1.3 (runs table, r4), unless a figure names another run.
 
 Outline and pins
 ----------------
@@ -74,8 +75,8 @@ Clocks
 ``clk`` (115 MHz) and ``ring_clk`` (25 MHz) are asynchronous, and the only crossing is inside the register-ring node. ``clk`` enters
 at x = 4,126.56 um on the south edge and ``ring_clk`` at x = 1,556.64 um. Both pins are driven in the constraints by ``sg13g2_buf_4``.
 The table gives the late arrivals at every register and SRAM clock pin of the bank, measured from the block's clock pin with the
-partitions' trees inside, with the derates of the constraints, as the clock arrival check (``make clock-skew``) reads them at the slow
-fast and typical corners, in release 1.8.
+partitions' trees inside, with the derates of the constraints, as the clock arrival check (``make clock-skew``) reads them at the slow,
+fast and typical corners, in build r26.
 
 .. list-table::
    :header-rows: 1
@@ -86,41 +87,42 @@ fast and typical corners, in release 1.8.
      - last arrival (ns)
      - skew (ns)
    * - ``clk``, slow_1p08V_125C
-     - 3.582
-     - 3.932
-     - 4.177
-     - 0.595
+     - 3.731
+     - 3.948
+     - 4.324
+     - 0.594
    * - ``clk``, fast_1p32V_m40C
-     - 1.558
-     - 1.689
-     - 1.783
-     - 0.225
+     - 1.592
+     - 1.707
+     - 1.925
+     - 0.333
    * - ``clk``, typ_1p20V_25C
-     - 2.272
-     - 2.487
-     - 2.631
-     - 0.359
+     - 2.361
+     - 2.503
+     - 2.765
+     - 0.404
    * - ``ring_clk``, slow_1p08V_125C
-     - 0.803
-     - 1.059
-     - 1.139
-     - 0.336
+     - 1.512
+     - 1.791
+     - 1.942
+     - 0.431
    * - ``ring_clk``, fast_1p32V_m40C
-     - 0.325
-     - 0.437
-     - 0.468
-     - 0.143
+     - 0.626
+     - 0.754
+     - 0.883
+     - 0.257
    * - ``ring_clk``, typ_1p20V_25C
-     - 0.499
-     - 0.661
-     - 0.711
-     - 0.213
+     - 0.940
+     - 1.123
+     - 1.263
+     - 0.324
 
-The earliest pin of ``clk`` at every corner is port B of ``u_rxbuf0``, which the balancing step clocks ahead of its read
-registers, and the latest at the slow corner a register of ``u_engine1``'s receive queue. The specification asks for an insertion
-delay of 5.1 ns or less and 0.6 ns of skew, and both are met at every corner, the skew at slow by 5 ps. No clock tree pin exceeds 0.5
-ns of slew in either mode at any corner (worst 0.431 ns at slow, at the input of ``u_engine0/clkload4``). The structure of the tree is given in the
-specification, section "Clock tree".
+Both ends of the ``clk`` spread lie inside the partitions at every corner. The earliest pins are lane registers of the MAC band,
+and the latest is a register of the clear counter (``clear_count``) next to the window SRAM, behind the partition's
+``clkbuf_2_0_1_clk_regs``, whose net goes round the east end of the SRAM stack. The specification asks for an insertion delay of
+5.1 ns or less and 0.6 ns of skew, and both are met at every corner, the skew at slow by 6 ps. No clock tree pin exceeds 0.5 ns of
+slew in either mode at any corner (worst 0.303 ns at slow, at the input of ``u_engine0/u_coef_odd_u_macro_clkbuf_repeater1``). The
+structure of the tree is given in the specification, section "Clock tree".
 
 Port budgets
 ------------
@@ -263,7 +265,7 @@ in the top's ECO round, joined to the gate's pin by Metal1 (``flow/scripts/eco_t
 ``make antenna`` runs on each level's final GDS, which includes the metal and gates inside the SRAMs and partitions. It uses
 the kit's antenna deck, edited at run time so that a diode or driver counts only from the layers that join it by then. The
 installed deck counts a diode joined through any layer, so it passes a gate that had no protection while its lower metal was
-etched. In build r25 neither level's final GDS (ECO variant) has a gate over a limit.
+etched. In build r26 neither level's final GDS (ECO variant) has a gate over a limit.
 
 No diode is placed for the bank's own input pins, and the router's antenna repair counts only the bank's own wire behind them.
 The chip's wire to each input pin must be protected at the chip level.
@@ -571,7 +573,7 @@ as the bank's own constraints do.
 The margins were measured on views whose check arcs carried no derates, and they are kept. With the derated arcs they cover what
 the views still leave out: the derates inside the partitions on paths that end at a partition's pin, whose check arc comes from the
 partition's view, the clock port's driver, which the arcs, computed at an undriven edge, leave out, and the single clock-to-output
-arc of each output. On build r25 the largest gaps are at slow: 0.045 ns at the receive, reference, residual and ring inputs
+arc of each output. On build r26 the largest gaps are at slow: 0.045 ns at the receive, reference, residual and ring inputs
 (hold of ``ring_in_data[4]``), 0.376 ns at the hold of ``scan_in``, whose chains 0 to 15 end in the partitions, 0.222 ns at the
 removal of ``rst_n`` and 0.090 ns at the outputs.
 

@@ -446,7 +446,10 @@ Clock tree
 The trunk is a one-dimensional H-tree of ``sg13g2_buf_16`` in the channel. A root buffer at the pin feeds, through two repeaters each
 way, node buffers midway between ``u_engine0`` and ``u_engine1`` and between ``u_engine2`` and ``u_engine3``, and each node feeds two
 partition clock pins through two more. Every partition pin is therefore six buffers and about 1,883 um from ``clk``, and in release
-1.5 the balancing step put one delay cell ahead of the root (``clk_trunk_pad0``). The hub branch starts beside the root, runs west
+1.5 the balancing step put one delay cell ahead of the root (``clk_trunk_pad0``). The partitions spread equally from their own pins,
+so the range of the four pin arrivals adds to the flat skew. The top's ECO round therefore tries one size down on each repeater that
+the early half's two pins share, and keeps the change that leaves the smallest range (``flow/scripts/eco_trunk_balance.tcl``). In
+build r26 it made ``clk_trunkw_2`` an ``sg13g2_buf_8``, which narrowed the range at slow from 0.027 to 0.017 ns. The hub branch starts beside the root, runs west
 along the channel and north to the middle of the hub's sinks, about 3,930 um, through its own root and seven repeaters, and the
 balancing step pads the hub's register tree behind it (in release 1.5 two ``sg13g2_buf_2`` and a delay cell). It is buffered for speed, so that branch plus tree is equal for the hub and
 the partitions. Inside each level the tree builder builds a tree for each gated clock net, with ``sg13g2_buf_8`` roots (in e3

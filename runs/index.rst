@@ -1120,9 +1120,20 @@ channels.
      - 0
      - 0
      - 44,729 cells, 890,907 um2
+   * - r26
+     - 87fd4b0
+     - pcc_bank
+     - build r24's route with the ECO round run again and ``clk_trunkw_2`` one size down; SIGNOFF OPEN (29 passed, goal open);
+       make checks passes, flat clock spread at slow 0.594 ns; ``make antenna`` 0 gates over a limit
+     - +0.393
+     - 0.00
+     - +0.037
+     - 0
+     - 0
+     - 44,729 cells, 890,885 um2
 
 Records: :doc:`p1_area`, :doc:`p3_test_controls`, :doc:`p4_top_area`, :doc:`p6_engine_cts`, :doc:`p7_engine_route`
-(p7 and p8), :doc:`p9_engine_signoff`, :doc:`p12_first_full_pass` (p12 to p14), :doc:`e1_outline` (e1 to e4 and p15), :doc:`e5_eco` (e5, e6, c1 to c5 and the release trial), :doc:`r1_release` (release 1.0), :doc:`t1_tree_eco` (t1 to t9), :doc:`r2_release` (release 1.1), :doc:`t10_sram_clock` (t10 and t11), :doc:`r3_release` (release 1.2), :doc:`r4_release` (release 1.3), :doc:`t12_trunk_last` (t12), :doc:`r5_release` (release 1.4), :doc:`t13_trunk_first` (t13), :doc:`r6_release` (release 1.5), :doc:`t14_trunk_in_flow` (t14), :doc:`t16_trunk_special` (t16 to t19), :doc:`r7_release` (release 1.6), :doc:`t20_trunk_widen` (t20), :doc:`r8_release` (release 1.7), :doc:`t21_trunk_spacing` (t21), :doc:`t22_ring_ports` (t22), :doc:`t23_test_mode` (t23, sign-off timing and scan shift on release 1.7's databases), :doc:`t24_repeat` (t24, detailed placement only), :doc:`r9_release` (release 1.8), :doc:`t25_repeat` (t25), :doc:`t26_ring_ports` (t26), :doc:`r10_release` (build r10), :doc:`r11_release` (release 1.9), :doc:`t27_hold_area` (t27, RTL trial), :doc:`r12_release` (r12a, t28, t29, r12 and release 1.10, r13), :doc:`t30_window_ring` (t30), :doc:`r14_release` (r14 to r18), :doc:`r19_build` (r19 and r20), :doc:`t31_writeback_lag` (t31, simulation only), :doc:`t32_idle_cases` (t32, simulation only), :doc:`t33_send_room` (t33, simulation only), :doc:`t34_reference_wait` (t34, RTL trial, simulation and synthesis only), :doc:`t35_reference_side` (t35, RTL change, simulation and synthesis only), :doc:`r21_build` (r21a, r21b), :doc:`t36_full_load_cases` (t36, simulation only), :doc:`t37_start_of_load` (t37, simulation only), :doc:`r22_build` (r22, r22b), :doc:`t38_held_header` (t38, simulation and synthesis only), :doc:`r23_build` (r23), :doc:`r24_build` (r24), :doc:`r25_build` (r25). Setup and hold of p7 to p9, p12 to p15 and e3
+(p7 and p8), :doc:`p9_engine_signoff`, :doc:`p12_first_full_pass` (p12 to p14), :doc:`e1_outline` (e1 to e4 and p15), :doc:`e5_eco` (e5, e6, c1 to c5 and the release trial), :doc:`r1_release` (release 1.0), :doc:`t1_tree_eco` (t1 to t9), :doc:`r2_release` (release 1.1), :doc:`t10_sram_clock` (t10 and t11), :doc:`r3_release` (release 1.2), :doc:`r4_release` (release 1.3), :doc:`t12_trunk_last` (t12), :doc:`r5_release` (release 1.4), :doc:`t13_trunk_first` (t13), :doc:`r6_release` (release 1.5), :doc:`t14_trunk_in_flow` (t14), :doc:`t16_trunk_special` (t16 to t19), :doc:`r7_release` (release 1.6), :doc:`t20_trunk_widen` (t20), :doc:`r8_release` (release 1.7), :doc:`t21_trunk_spacing` (t21), :doc:`t22_ring_ports` (t22), :doc:`t23_test_mode` (t23, sign-off timing and scan shift on release 1.7's databases), :doc:`t24_repeat` (t24, detailed placement only), :doc:`r9_release` (release 1.8), :doc:`t25_repeat` (t25), :doc:`t26_ring_ports` (t26), :doc:`r10_release` (build r10), :doc:`r11_release` (release 1.9), :doc:`t27_hold_area` (t27, RTL trial), :doc:`r12_release` (r12a, t28, t29, r12 and release 1.10, r13), :doc:`t30_window_ring` (t30), :doc:`r14_release` (r14 to r18), :doc:`r19_build` (r19 and r20), :doc:`t31_writeback_lag` (t31, simulation only), :doc:`t32_idle_cases` (t32, simulation only), :doc:`t33_send_room` (t33, simulation only), :doc:`t34_reference_wait` (t34, RTL trial, simulation and synthesis only), :doc:`t35_reference_side` (t35, RTL change, simulation and synthesis only), :doc:`r21_build` (r21a, r21b), :doc:`t36_full_load_cases` (t36, simulation only), :doc:`t37_start_of_load` (t37, simulation only), :doc:`r22_build` (r22, r22b), :doc:`t38_held_header` (t38, simulation and synthesis only), :doc:`r23_build` (r23), :doc:`r24_build` (r24), :doc:`r25_build` (r25), :doc:`r26_build` (r26). Setup and hold of p7 to p9, p12 to p15 and e3
 are sign-off's, on extracted parasitics, with the partition timed by its views at the top. Utilization is standard-cell area
 over the free area: 1,088,707 um2 of the partition up to p9, and from p12 on the utilization check's 1,084,655 um2 in the
 partition and 1,788,958 um2 at the top, and on the revised outline (e3, p15) 1,197,178 um2 and 1,740,090 um2.

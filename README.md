@@ -5,22 +5,21 @@ complex FIR estimate of the hub's own echo from each receive sample, adapts the 
 echo delay. It is built in IHP SG13G2 for a 115 MHz core clock and a fifteen-year life, as a top level `pcc_bank` with four identical
 hardened partitions `pcc_engine` and 15 SRAMs.
 
-![pcc_bank routed (build r25)](runs/pcc_bank_final.png)
+![pcc_bank routed (build r26)](runs/pcc_bank_final.png)
 
-Build r25 ([runs/r25_build.rst](runs/r25_build.rst)) is the layout of the present sources: the RTL of commit 0836fd2 and the
-flow of commit cf64d58, with the top's views written by the derate session of commit 1ac6a06. It is build r24's partition and
-top route with the top's ECO round run again. `make -j2 RECORD=1 NUM_CORES=7 release`, at the pinned 7 threads, gave `SIGNOFF
-PASS pcc_engine: 29 passed` and `SIGNOFF OPEN pcc_bank (not signed off): 29 passed; open: goals`. `make antenna` finds no gate
-over a limit on either level's final GDS. `make checks` failed on one row, the flat clock arrival spread at slow (0.606 ns against
-0.6 ns), and passed every other row, all 84 of the bank views among them. `make scan-shift`, `make four-state` and the hand-off collection
-passed. The make stopped there, and the release steps were then run by hand: `make checks-test` and `make scan-shift-test`
-passed, and `signoff run --release` gave `SIGNOFF FAIL pcc_bank (not signed off): 30 passed; failed: goals`, since nothing may be open at release, and `SIGNOFF PASS pcc_engine: 30 passed` for the partition.
+Build r26 ([runs/r26_build.rst](runs/r26_build.rst)) is the layout of the present sources: the RTL of commit 0836fd2 and the
+flow of commit 87fd4b0. It is build r24's partition and top route with the top's ECO round run again, which now also evens out
+the clock trunk's two halves. `make -j2 RECORD=1 NUM_CORES=7 release`, at the pinned 7 threads, gave `SIGNOFF PASS pcc_engine: 29
+passed` and `SIGNOFF OPEN pcc_bank (not signed off): 29 passed; open: goals`. `make checks` passed every row, the flat clock
+arrival spread at slow (0.594 ns against 0.6 ns), all 84 rows of the bank views and `make antenna` (no gate over a limit on either
+level's final GDS) among them.
+`make scan-shift` and `make four-state` passed.
 
-The design is not signed off. It misses the skew target by 6 ps at slow, and the throughput bound with a block-wise source, two
-whole blocks of a pair a turn (the last segment of the bench's `aligned` run): sign-off's goal `bench_max_block_idle` reads 721 idle
-cycles after a block against at most 4 at seed 1, and `make block-idle` 422 to 721 over seeds 1 to 12. Every other segment stays
-within 3 idle cycles at every seed (trial t38, [runs/t38_held_header.rst](runs/t38_held_header.rst)). The open items below list
-these misses with the design's other weaknesses. Build r21a, of older sources, is the last layout that signed off at both levels
+The design is not signed off. It misses the throughput bound with a block-wise source, two whole blocks of a pair a turn (the last
+segment of the bench's `aligned` run): sign-off's goal `bench_max_block_idle` reads 721 idle cycles after a block against at most 4
+at seed 1, and `make block-idle` 422 to 721 over seeds 1 to 12. Every other segment stays within 3 idle cycles at every seed (trial
+t38, [runs/t38_held_header.rst](runs/t38_held_header.rst)). The open items below list this miss with the design's other
+weaknesses. Build r21a, of older sources, is the last layout that signed off at both levels
 ([runs/r21_build.rst](runs/r21_build.rst)).
 
 Each pair's reference window is a ring of 80 samples in its engine's window SRAM, so that the top takes a reference sample up to
@@ -44,38 +43,40 @@ After the widening, a third trunk session at the top puts an antenna diode on th
 session's repair rounds left unprotected and routes that net again (`flow/scripts/trunk_diodes.tcl`). A trunk gate with no free
 site beside it keeps its violation into the routed database, and the top's ECO round then puts a diode on the site west of it,
 moving the logic cell there, and joins it to the gate's pin with Metal1 (`flow/scripts/eco_trunk_antennas.tcl`; build r25:
-`clkbal_213`). The final variant is the ECO round's. RTL changes after the freeze at commit ed65e58 need a reason from a report, a
+`clkbal_213`). The round then tries each repeater that the trunk's early half shares one size down and keeps the one that leaves
+the smallest range of arrivals at the four partition clock pins, moving only the input wire's via stack onto the smaller cell's pin
+(`flow/scripts/eco_trunk_balance.tcl`; build r26: `clk_trunkw_2`, range 0.027 to 0.017 ns). The final variant is the ECO round's. RTL changes after the freeze at commit ed65e58 need a reason from a report, a
 review or a failing test.
 
 ## Targets and results
 
-Figures come from build r25: its sign-off and the project's own checks (`make checks`, `make scan-shift`, `make four-state`) in
+Figures come from build r26: its sign-off and the project's own checks (`make checks`, `make scan-shift`, `make four-state`) in
 the run of `make signoff` above, except where the run column says otherwise. All runs are listed in
 [runs/index.rst](runs/index.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| outline | about 5:1; at most 1,600,000 um2 partition, 8,800,000 um2 bank | bank 6,660.00 x 1,319.64 um (5.05:1, 8,788,802 um2); partition 1,240.32 x 1,288.98 um (1,598,748 um2); sign-off's area goals pass | r25 |
-| core clock | 115 MHz (8.695 ns) at slow_1p08V_125C, 5% OCV, 4% aging | partition setup +0.140 ns; top +0.393 ns in func (on the partitions' views); flat +0.173 ns in func, +1.436 ns in shift | r25 |
-| hold | fast and slow corners, 50 ps uncertainty | partition +0.035 ns; top +0.037 ns; flat +0.026 ns at fast | r25 |
-| scan enable, shift | timed at the shift period with its budget | sign-off times `scan_en` to every scan flop in `shift` (19,765 timed endpoints in the partition, 53,394 at the top), and recovery and removal from the reset ports in the tester's window; flat in `shift`: setup +1.436 ns at slow, hold +0.026 ns at fast | r25 |
+| outline | about 5:1; at most 1,600,000 um2 partition, 8,800,000 um2 bank | bank 6,660.00 x 1,319.64 um (5.05:1, 8,788,802 um2); partition 1,240.32 x 1,288.98 um (1,598,748 um2); sign-off's area goals pass | r26 |
+| core clock | 115 MHz (8.695 ns) at slow_1p08V_125C, 5% OCV, 4% aging | partition setup +0.140 ns; top +0.393 ns in func (on the partitions' views); flat +0.173 ns in func, +1.425 ns in shift | r26 |
+| hold | fast and slow corners, 50 ps uncertainty | partition +0.035 ns; top +0.037 ns; flat +0.028 ns at fast | r26 |
+| scan enable, shift | timed at the shift period with its budget | sign-off times `scan_en` to every scan flop in `shift` (19,765 timed endpoints in the partition, 53,394 at the top), and recovery and removal from the reset ports in the tester's window; flat in `shift`: setup +1.425 ns at slow, hold +0.028 ns at fast | r26 |
 | throughput | one sample per engine every 16 cycles, at most 4 idle cycles per 16-sample block (260 cycles a block) | mean 257 cycles a block over the workload (`FIGURE block_cycles`); **721** after a block (`bench_max_block_idle`, seed 1) and **422 to 721** in `make block-idle` (seeds 1 to 12), all in the block-wise segment of `aligned`; every other segment at most 3 at every seed (open items) | r23; t38 |
-| size | about 74,000 placed cells; the top's size count at most 30,000 | 44,431 in each partition, 44,729 at the top; the top's size count 27,530 (same RTL as r23) | r25; r23 |
-| SRAMs | 15 | 15 | r25 |
-| utilization | 52% partition, 54% top | partition 51.4% (616,130 um2 over 1,197,534 um2 of open rows), top 51.2% (890,907 over 1,740,090 um2) | r25 |
-| SRAM read paths | setup met at slow with the aging derate | every one of the 15 met | r25 |
-| clock skew, insertion | 0.6 ns, 5.1 ns | flat over every register and SRAM clock pin: **spread 0.606 ns at slow (3.705 to 4.311 ns)**, 0.340 ns at fast, 0.419 ns at typical; ring clock 0.431 ns at slow | r25 |
-| clock slew | 0.5 ns at every tree pin, 150 ps at flop clock pins at typical | flat: 0 of 51,208 clock pins over 0.5 ns, worst 0.303 ns at slow; sign-off's typical flop check passes at both levels | r25 |
-| static IR drop | 1.2% partition, 0.8% top | partition 0.052%, top 0.049% (fed at the pins) | r25 |
-| supply current density | 0.85 of the technology limits | no segment or via over at either level | r25 |
-| clock trunk rule | Metal4 and Metal5, double width and spacing | partition: 0 of 1,098 trunk nets with a violation; top: 0 of 3,119 | r25 |
-| DRC, LVS, antennas, routing | clean | clean at both levels in sign-off; on the GDS with the blocks' own metal and gates (`make antenna`), 0 gates over a limit at either level | r25 |
-| clock-domain crossings | every crossing listed and synchronized | both levels pass | r25 |
-| scan | 18 chains, 0011 and random shift | all 18 chains pass on the final netlists (0011 and random patterns, with the clocks in phase and with the ring clock 10 ns late); each reset asserted in test mode clears exactly its flops | r25 |
-| coverage, mutants | 90% lines and branches; 85% and 70% | coverage and mutants pass at both levels in build r25's sign-off; the counts were last read in build r22: partition 26 of 30 (86.7%), control 19 of 20; top 29 of 30 (96.7%), control 17 of 20 | r25; r22 |
-| bank views | margins for the chip team | 84 of 84 rows within the margins, on views whose input check arcs carry the derates | r25 |
+| size | about 74,000 placed cells; the top's size count at most 30,000 | 44,431 in each partition, 44,729 at the top; the top's size count 27,530 (same RTL as r23) | r26; r23 |
+| SRAMs | 15 | 15 | r26 |
+| utilization | 52% partition, 54% top | partition 51.4% (616,130 um2 over 1,197,534 um2 of open rows), top 51.2% (890,885 over 1,740,090 um2) | r26 |
+| SRAM read paths | setup met at slow with the aging derate | every one of the 15 met | r26 |
+| clock skew, insertion | 0.6 ns, 5.1 ns | flat over every register and SRAM clock pin: spread 0.594 ns at slow (3.731 to 4.324 ns), 0.333 ns at fast, 0.404 ns at typical; ring clock 0.431 ns at slow | r26 |
+| clock slew | 0.5 ns at every tree pin, 150 ps at flop clock pins at typical | flat: 0 of 51,208 clock pins over 0.5 ns, worst 0.303 ns at slow; sign-off's typical flop check passes at both levels | r26 |
+| static IR drop | 1.2% partition, 0.8% top | partition 0.052%, top 0.049% (fed at the pins) | r26 |
+| supply current density | 0.85 of the technology limits | no segment or via over at either level | r26 |
+| clock trunk rule | Metal4 and Metal5, double width and spacing | partition: 0 of 1,098 trunk nets with a violation; top: 0 of 3,119 | r26 |
+| DRC, LVS, antennas, routing | clean | clean at both levels in sign-off; on the GDS with the blocks' own metal and gates (`make antenna`), 0 gates over a limit at either level | r26 |
+| clock-domain crossings | every crossing listed and synchronized | both levels pass | r26 |
+| scan | 18 chains, 0011 and random shift | all 18 chains pass on the final netlists (0011 and random patterns, with the clocks in phase and with the ring clock 10 ns late); each reset asserted in test mode clears exactly its flops | r26 |
+| coverage, mutants | 90% lines and branches; 85% and 70% | coverage and mutants pass at both levels in build r26's sign-off; the counts were last read in build r22: partition 26 of 30 (86.7%), control 19 of 20; top 29 of 30 (96.7%), control 17 of 20 | r26; r22 |
+| bank views | margins for the chip team | 84 of 84 rows within the margins, on views whose input check arcs carry the derates | r26 |
 | write-back after the last residual | the interface manual's bounds (480, 170, 60 and 8 cycles by pair group) | most 6, 4, 3 and 0 cycles in `aligned` over 492 blocks of each pair group (`make writeback-lag`) | RTL of 03dea45, trial t35 |
-| power | not a target | partition 50.4 mW, top 225.9 mW on the workload | r25 |
+| power | not a target | partition 50.4 mW, top 225.8 mW on the workload | r26 |
 
 ## Layout of the repository
 
@@ -143,11 +144,12 @@ OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator 5.046, Icarus Verilog,
 
 ## Open items
 
-`signoff/pending` holds the top's goal `bench_max_block_idle` and two rows of the project's own checks: the
-throughput misses of `make block-idle` and the flat clock arrival spread at slow. Runs are recorded in `runs/` and listed in
+`signoff/pending` holds the top's goal `bench_max_block_idle` and one row of the project's own checks, the
+throughput misses of `make block-idle`. Runs are recorded in `runs/` and listed in
 [runs/index.rst](runs/index.rst): releases 1.0 to 1.10 in `runs/r1_release.rst` to `runs/r9_release.rst`, `runs/r11_release.rst`
-and `runs/r12_release.rst`, builds r10, r14 to r18, r19 to r20, r21, r22, r23, r24 and r25 in `runs/r10_release.rst`, `runs/r14_release.rst`,
-`runs/r19_build.rst`, `runs/r21_build.rst`, `runs/r22_build.rst` `runs/r23_build.rst`, `runs/r24_build.rst` and `runs/r25_build.rst`, and the trials of each release in the files that the index
+and `runs/r12_release.rst`, builds r10, r14 to r18, r19 to r20, r21, r22, r23, r24, r25 and r26 in `runs/r10_release.rst`, `runs/r14_release.rst`,
+`runs/r19_build.rst`, `runs/r21_build.rst`, `runs/r22_build.rst`, `runs/r23_build.rst`, `runs/r24_build.rst`, `runs/r25_build.rst` and
+`runs/r26_build.rst`, and the trials of each release in the files that the index
 names.
 
 - The idle bound with a block-wise source. In the last segment of `aligned`, two whole blocks of a pair a turn, engines idle up
@@ -156,12 +158,15 @@ names.
   that engine runs them, so a pair's next turn arrives while its previous blocks are unrun, and its samples beyond the window rule
   (`S - D + 45`) fill the four reference slots and stop the port. The held header of design review M4 sends the waiting pair's
   block next but one on its engine, which shortens the stop but does not end it. In simulation, 8 to 128 slots did not mend it
-  either (trial t37), so the mend needs room for about a turn of reference samples of every such pair.
-- The clock spread at slow: 0.606 ns against 0.6 ns in build r25 (3.705 to 4.311 ns). Each engine spreads 0.578 ns from its
-  own clock pin. Its latest 85 sinks are behind `clkbuf_2_0_1_clk_regs`, whose net, like that of `clkbuf_2_0_0_clk_regs`, goes
-  round the east end of the SRAM stack (1,402 and 1,479 um routed against spans of 535 and 612 um), and the partition's SRAM
-  input diodes send these nets further east at global route. In flat timing, `clkbuf_2_0_1_clk_regs` as `sg13g2_buf_16` gives
-  0.545 ns. The mend changes the partition's routed database and so needs the top built again
+  either (trial t37), so the mend needs room for about a turn of reference samples of every such pair. The window SRAM holds 480
+  of its 512 words in the 80-sample rings, and a staging word has 8 spare bits, so neither has that room. A wait at the receive
+  port instead can hold it for good, because the stream contract lets a source send the waiting pair's reference samples behind
+  those of pairs whose receive samples stand behind the wait (trial t34).
+- The clock spread at slow has 6 ps to spare (0.594 ns against 0.6 ns in build r26). Each engine spreads 0.578 ns from its own
+  clock pin. Its latest 85 sinks are behind `clkbuf_2_0_1_clk_regs`, whose net, like that of `clkbuf_2_0_0_clk_regs`, goes round
+  the east end of the SRAM stack (1,402 and 1,479 um routed against spans of 535 and 612 um), and the partition's SRAM input
+  diodes send these nets further east at global route. In flat timing of build r25, `clkbuf_2_0_1_clk_regs` as `sg13g2_buf_16`
+  gave 0.545 ns. That change needs the partition's routed database changed and the top built again
   ([runs/r25_build.rst](runs/r25_build.rst)).
 - The partition keeps `flow/scripts/macro_diodes.tcl`, and the top uses `block_diodes.tcl`, which also leaves out the links
   between partitions. Both should become one script at the next rebuild of the partition.
