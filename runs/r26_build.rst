@@ -84,3 +84,16 @@ which only a change of the partition's routed database can narrow (build r25's r
 hold +0.028 ns at fast; shift setup +1.425 ns at slow. Clock slew: 0 of 51,208 pins over 0.5 ns, worst 0.303 ns at slow. The trunk
 report: 0 of 3,119 top trunk nets with a violation, so the moved via stack lies within pin access. All 84 rows of the bank views
 pass, with the gaps of build r25. ``make antenna`` on the top's final GDS found no gate over a limit (deck ran 2,439 s).
+
+Release steps
+-------------
+
+``make scan-shift`` (all 18 chains, 22,876 scan flops, each reset in test mode clearing exactly its flops), ``make four-state``, the
+hand-off collection, ``make checks-test`` and ``make scan-shift-test`` passed in the make. The two ``signoff run --release`` runs were
+started by hand at the same time as ``make checks-test``, with the make's own arguments and folders, and the make was stopped before
+it reached its own copies of them::
+
+  SIGNOFF PASS pcc_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF FAIL pcc_bank (not signed off): 30 passed; failed: goals; not applicable: frozen, rebuilt, faults
+
+The top's release fails only on its open goal, since nothing may be open at release.

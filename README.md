@@ -12,8 +12,10 @@ flow of commit 87fd4b0. It is build r24's partition and top route with the top's
 the clock trunk's two halves. `make -j2 RECORD=1 NUM_CORES=7 release`, at the pinned 7 threads, gave `SIGNOFF PASS pcc_engine: 29
 passed` and `SIGNOFF OPEN pcc_bank (not signed off): 29 passed; open: goals`. `make checks` passed every row, the flat clock
 arrival spread at slow (0.594 ns against 0.6 ns), all 84 rows of the bank views and `make antenna` (no gate over a limit on either
-level's final GDS) among them.
-`make scan-shift` and `make four-state` passed.
+level's final GDS) among them. `make scan-shift`, `make four-state`, the hand-off collection, `make checks-test` and `make scan-shift-test` passed. `signoff run
+--release` gave `SIGNOFF PASS pcc_engine: 30 passed` and `SIGNOFF FAIL pcc_bank (not signed off): 30 passed; failed: goals`, since
+nothing may be open at release. The two release runs were started by hand while the make ran the test targets, with the make's
+own arguments.
 
 The design is not signed off. It misses the throughput bound with a block-wise source, two whole blocks of a pair a turn (the last
 segment of the bench's `aligned` run): sign-off's goal `bench_max_block_idle` reads 721 idle cycles after a block against at most 4
