@@ -89,7 +89,8 @@ First review
        1.5 ns late.
      - serious
      - Hub branch plus hub tree equal to partition branch plus partition tree; the hub branch is buffered for speed.
-     - Flat clock arrival report over every register and SRAM clock pin at both corners (open: needs the clock tree).
+     - Flat clock arrival report over every register and SRAM clock pin at both corners (``make clock-skew``; build r26: spread
+       0.594 ns at slow and 0.333 ns at fast, latest arrival 4.324 ns).
    * - R13
      - A clock gate driving eight scan flops gives 0.151 ns of slew at typical.
      - serious
