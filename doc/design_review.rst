@@ -73,7 +73,8 @@ First review
      - In shift mode a 0 shifted into a reset synchronizer's output flop resets the level and clears the chains.
      - serious
      - With ``test_mode`` at 1 each reset synchronizer passes its raw reset pin.
-     - Scan shift simulation through all 18 chains (open: needs the stitched netlist).
+     - Scan shift simulation through all 18 chains (``make scan-shift``; build r26: every chain passes, and each reset asserted in
+       test mode clears exactly its flops).
    * - R10
      - At ``d`` = 15 a further move wraps ``d`` to 0 and the window jumps 15 samples.
      - serious
@@ -95,12 +96,14 @@ First review
      - A clock gate driving eight scan flops gives 0.151 ns of slew at typical.
      - serious
      - Tree built to 150 ps at typical; a gate drives at most six flops or a buffer.
-     - ``signoff run --only timing`` and the clock slew script (open: needs the clock tree).
+     - ``signoff run --only timing`` and the clock slew script (``make clock-slew``; build r26: sign-off's typical flop check passes
+       at both levels, and 0 of 51,208 clock pins exceed 0.5 ns, worst 0.303 ns at slow).
    * - R14
      - A Via4 at 0.38 mA passes the kit's DC limit but not fifteen years.
      - serious
      - Current density held to 0.85 of the limits; junction temperature stated in the specification.
-     - Current-density script over sign-off's current files (open: needs a routed grid).
+     - Current-density script over sign-off's current files (``make current-density``; build r26: no segment or via over 0.85 of
+       the limits at either level).
    * - R15
      - The 512x32 reads in 6.56 to 6.86 ns at slow, leaving under 1 ns with derates.
      - minor
