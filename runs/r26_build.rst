@@ -10,8 +10,8 @@ Clock spread
 
 Build r25's flat clock arrival spread at slow was 0.606 ns against 0.6 ns. Each engine spreads 0.578 ns from its own clock pin, so
 the trunk had 22 ps for the range of its four pin arrivals, and it gave 28 ps: engines 0 and 1 were reached ahead of engines 2 and
-3. The trunk is one ``sg13g2_buf_16`` H-tree, each half with the same count of buffers and the same lengths, and the extracted
-difference lies in its routing.
+3. The trunk is one ``sg13g2_buf_16`` H-tree, each half with the same count of buffers at the same distances, and where in the
+extracted halves the difference arises was not traced.
 
 The ECO round now ends with ``eco_trunk_balance.tcl``. It times the four partition clock pins with sign-off's parasitics of the
 base variant, finds the early half, and tries each repeater that both of that half's pins share one size down::
