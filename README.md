@@ -183,7 +183,7 @@ names.
   stopped after the partition's views and is not signed off.
 - Mutant survivors. The top's survivor 2 (bit 2 of a pair's wrap count) needs four wraps of a pair's 16-bit index, about 4.2
   million core cycles, which no bench run reaches. Partition survivors 2, 12, 14, 15 and 107, and top 104, 108 and 109, are stated in
-  the verification plan. The bench's twelve runs took 65 s in a sign-off of the present sources, over the 40 s that sign-off advises for
+  the verification plan. The bench's runs took 73 s in build r26's sign-off of the top, over the 40 s that sign-off advises for
   gatesim and mutants.
 - The loop-state write-back bounds of the interface manual are far above the most that the bench's cases show (trial t31), and
   no worst case has been derived for them.
